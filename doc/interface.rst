@@ -1,0 +1,270 @@
+Fusilier-DFE interface
+======================
+
+This note gives what is seen at the chip's ports and in its registers. The
+pin list, clocks and resets are in the specification.
+
+SPI
+---
+
+The SPI slave works in mode 0 (clock idle low, data sampled on the rising edge
+of ``spi_sclk``), most significant bit first, in frames of exactly 32 bits
+framed by ``spi_cs_n`` low. ``spi_cs_n`` must stay high for at least 200 ns
+between frames, and the first rising edge of ``spi_sclk`` must come at least
+25 ns after ``spi_cs_n`` falls.
+
+.. list-table:: Request frame, on ``spi_mosi``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 1 = write, 0 = read
+   * - 30:24
+     - register address
+   * - 23:0
+     - write data, ignored by a read
+
+The core executes a request after the 32nd rising edge, within the gap before
+the next frame. During each frame ``spi_miso`` returns the response to the
+previous frame. ``spi_miso`` changes after each rising edge of ``spi_sclk``
+and shows bit 31 from the fall of ``spi_cs_n``, so the master samples bit
+``31-j`` on rising edge ``j+1``. A frame with fewer than 32 edges is dropped.
+
+.. list-table:: Response frame, on ``spi_miso``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 1 when the previous frame was a complete request
+   * - 30:24
+     - address of the previous request
+   * - 23:0
+     - read data of the previous request; for a write, the register's value
+       after the write
+
+The first frame after a chip reset returns all zeros.
+
+Register map
+------------
+
+All registers are 24 bits wide. Unused bits read 0 and are not written. An
+address that is not listed reads 0. "W1C" bits are cleared by writing 1.
+Fields marked "pulse" read 0 and act once when written with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x46D501
+     - chip identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x000000
+     - 0 RX_EN: burst controller enabled; 1 FFE_ADAPT; 2 DFE_ADAPT;
+       3 RLS_EN; 4 SAVE_EN; 5 RESTORE_EN; 6 DD_ADAPT: adaptation also in
+       the payload; 8 DP_RST: datapath reset; 9 CVT_RST: converter-side reset
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x000000
+     - 2:0 LOCK per aperture; 3 RELEASED; 6:4 BURST_STATE (0 hunt, 1 header,
+       2 guard, 3 training, 4 payload, 5 end); 7 BIST_BUSY; 8 SNAP_FROZEN;
+       9 MEM_BUSY
+   * - 0x03
+     - IRQ_STATUS
+     - W1C
+     - 0x000000
+     - 0 BURST_DONE; 1 PREAMBLE; 2 BIST_DONE; 3 EB_OVERFLOW; 4 EB_UNDERFLOW;
+       5 SNAP_FROZEN; 6 MEM_ERR
+   * - 0x04
+     - IRQ_EN
+     - RW
+     - 0x000000
+     - enables of the IRQ_STATUS bits; ``irq`` is high while any enabled
+       status bit is set
+   * - 0x05
+     - MU
+     - RW
+     - 0x000023
+     - 2:0 FFE step exponent; 6:4 DFE step exponent
+   * - 0x06
+     - AMP
+     - RW
+     - 0x000100
+     - 11:0 slicer target amplitude ``A``, in units of ``z``
+   * - 0x07
+     - RLS
+     - RW
+     - 0x000004
+     - 2:0 LAMBDA, ``lambda = 1 - 2^-LAMBDA``, 3 to 7
+   * - 0x08
+     - RLS_PINIT
+     - RW
+     - see the RLS section of the specification
+     - 23:0 initial diagonal of ``P``
+   * - 0x09
+     - PRE
+     - RW
+     - 0x00003C
+     - 6:0 THRESH, correlator match count that ends the preamble
+   * - 0x0A
+     - TRAIN
+     - RW
+     - 0x000008
+     - 7:0 WORDS, training length in 32-symbol words, 1 to 254
+   * - 0x0B
+     - PAYLOAD
+     - RW
+     - 0x000010
+     - 7:0 BLOCKS, payload length in 64-symbol blocks, 1 to 255
+   * - 0x0C
+     - NODE
+     - RO
+     - 0x000000
+     - 4:0 node ID of the last burst; 5 its profile was valid;
+       23:8 bursts completed, modulo 2^16
+   * - 0x0D
+     - PVALID_LO
+     - RW
+     - 0x000000
+     - 15:0 profile-valid bits of nodes 0 to 15
+   * - 0x0E
+     - PVALID_HI
+     - RW
+     - 0x000000
+     - 15:0 profile-valid bits of nodes 16 to 31
+   * - 0x0F
+     - EB
+     - RO
+     - 0x000000
+     - 7:0 slips during word alignment; 15:8 recentring events, each
+       counter saturating at 255
+   * - 0x10 to 0x12
+     - W0 to W2
+     - RW
+     - 0x000AAB
+     - 15:0 combiner weight of aperture 0 to 2
+   * - 0x18 to 0x1F
+     - B1 to B8
+     - RW
+     - 0x000000
+     - 9:0 DFE tap 1 to 8
+   * - 0x20 + 16i + k
+     - FFE_i_k
+     - RW
+     - 0x004000 for ``k = FFE_TAPS/2 - 1``, else 0
+     - 15:0 FFE coefficient ``k`` of aperture ``i``, for ``k < FFE_TAPS``
+   * - 0x50
+     - MEM_ADDR
+     - RW
+     - 0x000000
+     - 7:0 word address; 11:8 memory: 0 to 2 snapshot0 to 2, 3 to 5
+       ffe_bank0 to 2, 6 dfe_bank, 7 training
+   * - 0x51
+     - MEM_CMD
+     - pulse
+     - 0x000000
+     - 0 READ; 1 WRITE
+   * - 0x52 to 0x54
+     - MEM_DATA0 to 2
+     - RW
+     - 0x000000
+     - bits 23:0, 47:24 and 63:48 of the memory word
+   * - 0x58
+     - SNAP
+     - RW
+     - 0x000000
+     - 0 ENABLE; 2:1 TRIGGER (0 only FREEZE, 1 preamble found, 2 burst
+       done, 3 elastic-buffer error); 3 FREEZE, pulse; 4 REARM, pulse;
+       15:8 POST, words written after the trigger
+   * - 0x59
+     - SNAP_STATUS
+     - RO
+     - 0x000000
+     - 7:0 next write address at the freeze, which holds the oldest word;
+       8 FROZEN
+   * - 0x60
+     - BIST_CTRL
+     - RW
+     - 0x000000
+     - 0 START, pulse; 3:1 INJECT_SEL; 4 INJECT_EN: the selected SRAM is
+       written with bit 0 inverted in the first March element, so it must
+       fail
+   * - 0x61
+     - BIST_STATUS
+     - RO
+     - 0x000000
+     - 7:0 FAIL per SRAM (snapshot0 to 2, ffe_bank0 to 2, dfe_bank,
+       training); 8 DONE; 9 BUSY
+
+Reading a tap, weight or coefficient register returns the value in force in
+the cycle of the read. Writing one takes effect in the next cycle. The taps
+and weights should be written only while the adaptation that owns them is off;
+a write in the same cycle as an update keeps the update.
+
+Decision output
+---------------
+
+The payload decisions leave in pairs, launched by the rising edge of
+``dec_div_clk``. ``dec_data[0]`` is the
+earlier decision of the pair and ``dec_data[1]`` the later. ``dec_valid`` is 1
+for pairs that hold two payload decisions, and ``dec_data`` is 0 when
+``dec_valid`` is 0. The board captures on the rising edge of ``dec_clk``,
+which comes 11.25 ns after the launch. The first pair of a payload leaves at
+most 8 ``dec_div_clk`` cycles after its second decision is made.
+
+Memory access
+-------------
+
+An indirect access is set up in MEM_ADDR (and MEM_DATA0 to 2 for a write) and
+started by MEM_CMD. STATUS.MEM_BUSY is 1 until it has been done; a read's data
+is then in MEM_DATA0 to 2. Only one access can be pending: a command while
+MEM_BUSY is 1 is dropped and sets IRQ_STATUS.MEM_ERR.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SPI access to a snapshot buffer while it captures
+     - the access waits for a cycle with no snapshot write (three in every
+       four); the data read is whatever that word holds then, so the order
+       against the capture is free
+   * - SPI access to a profile bank during a restore or save
+     - the profile unit goes first; the access is done in the next free cycle
+   * - SPI access to the training store during training
+     - the training read goes first; the access is done in the next free cycle
+   * - SPI access to any SRAM while BIST runs
+     - the access is not done, MEM_BUSY clears, MEM_DATA is unchanged, and
+       IRQ_STATUS.MEM_ERR is set
+   * - BIST start while bursts run
+     - the burst in progress is dropped (no decisions, no save), the
+       snapshot pauses, and the controller stays in the hunt state until BIST
+       is done; BIST destroys every SRAM's contents, so it clears PVALID and
+       the training store must be loaded again
+   * - save and restore of one node
+     - cannot meet: the restore of a burst comes before its own save, and the
+       next restore comes at least 74 symbols after the save
+   * - burst start while a save is under way
+     - cannot meet: the save ends within 20 cycles of the last payload symbol,
+       and the next preamble ends at least 64 symbols after it
+   * - snapshot freeze during a write
+     - the freeze takes effect after the write of the word in progress, so
+       the buffer never holds a part-written word
+   * - register write in the cycle a datapath reset ends
+     - the write takes effect; the datapath starts from the written value
+   * - SPI write of a weight in the cycle of an RLS update
+     - the RLS update is kept
