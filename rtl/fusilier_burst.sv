@@ -1,0 +1,528 @@
+// Burst controller: preamble correlator, header, training sequencer and burst end.
+module fusilier_burst
+  import fusilier_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,             // datapath reset
+
+  // CAPTURE OUTPUT
+  input  logic [5:0]  early0,            // early samples of the capture output
+  input  logic [5:0]  early1,
+  input  logic [5:0]  early2,
+  input  logic        pair_valid,
+
+  // CONFIGURATION
+  input  logic        rx_en,
+  input  logic        ffe_adapt,
+  input  logic        dfe_adapt,
+  input  logic        rls_en,
+  input  logic        dd_adapt,
+  input  logic [6:0]  pre_thresh,
+  input  logic [7:0]  train_words,
+  input  logic [7:0]  payload_blocks,
+  input  logic        bist_busy,
+  input  logic        rls_busy,
+
+  // STATUS
+  output logic        recentre_allowed,
+  output logic [2:0]  burst_state,
+  output logic        preamble_found,    // pulse
+  output logic        burst_done,        // pulse
+
+  // PROFILE UNIT
+  output logic        node_decided,      // pulse in c(n0+10)+2
+  output logic [4:0]  node_id,
+  output logic        save_req,          // pulse
+
+  // DATAPATH CONTROL
+  output logic        ref_train,         // c(n)+8
+  output logic        ref_bit,           // c(n)+8
+  output logic        decision_valid,    // c(n)+8
+  output logic        ffe_upd_en,        // c(m)+9
+  output logic        dfe_upd_en,        // c(m)+9
+  output logic        rls_capture,       // c(m)+5
+
+  // TRAINING STORE
+  output logic        train_req,
+  output logic        train_we,
+  output logic [7:0]  train_addr,
+  output logic [31:0] train_wdata,
+  input  logic [31:0] train_rdata,
+
+  // INDIRECT ACCESS
+  input  logic        mem_req,
+  input  logic        mem_we,
+  input  logic [7:0]  mem_addr,
+  input  logic [31:0] mem_wdata,
+  output logic        mem_ack,
+  output logic [63:0] mem_rdata
+);
+
+  localparam int END_FLUSH_CYCLES = 12;   // last payload symbol to its last update
+  localparam int SAVE_CYCLES      = 2;
+  localparam logic [6:0] RECENTRE_LIMIT = 7'd44;
+
+  burst_state_t state;
+  logic         burst_drop;
+  logic         hunt_enabled;
+
+  // EARLY SAMPLE SUM
+  logic signed [7:0] early_sum;
+  logic              valid1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_sum <= '0;
+      valid1    <= 1'b0;
+    end else begin
+      early_sum <= 8'(signed'(early0)) + 8'(signed'(early1)) + 8'(signed'(early2));
+      valid1    <= pair_valid;
+    end
+  end
+
+  // CORRELATOR HISTORY
+  // history[63] holds the newest q, history[0] the oldest, matching preamble
+  // bit 63 and bit 0.
+  logic [63:0] history;
+  logic [63:0] pattern;
+  logic        valid2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      valid2  <= 1'b0;
+    end else begin
+      valid2 <= valid1;
+      if (valid1) begin
+        history <= {!early_sum[7], history[63:1]};
+      end
+    end
+  end
+
+  // MATCH COUNT
+  logic [63:0] agree;
+  logic [4:0]  group_count [4];
+  logic [6:0]  match_count;
+  logic        valid3;
+  logic        detect;
+
+  assign agree = ~(history ^ pattern);
+
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      total = total + 5'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        group_count[g] <= '0;
+      end
+      valid3 <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        group_count[g] <= count_ones(agree[16*g +: 16]);
+      end
+      valid3 <= valid2;
+    end
+  end
+
+  logic [6:0] match_sum;
+
+  assign match_sum = 7'(group_count[0]) + 7'(group_count[1]) + 7'(group_count[2]) + 7'(group_count[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_count <= '0;
+      detect      <= 1'b0;
+    end else begin
+      detect <= valid3 && (match_sum >= pre_thresh);
+      if (valid3) begin
+        match_count <= match_sum;
+      end
+    end
+  end
+
+  assign recentre_allowed = (state == BURST_HUNT) && (match_count < RECENTRE_LIMIT);
+
+  // HEADER BITS
+  // Each header bit is the sign of two summed early sums, so a running pair
+  // sign is kept for every symbol and the node ID is picked from its history.
+  logic signed [7:0] early_sum_prev;
+  logic signed [8:0] pair_sum;
+  logic              pair_one;
+  logic [7:0]        pair_sign_history;
+  logic              last_header;        // stage 1 holds symbol n0+10
+
+  assign pair_sum = 9'(early_sum) + 9'(early_sum_prev);
+  assign pair_one = (pair_sum >= 9'sd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_sum_prev    <= '0;
+      pair_sign_history <= '0;
+      node_id           <= '0;
+      node_decided      <= 1'b0;
+    end else begin
+      if (valid1) begin
+        early_sum_prev    <= early_sum;
+        pair_sign_history <= {pair_sign_history[6:0], pair_one};
+      end
+      node_decided <= last_header && valid1 && !burst_drop;
+      if (last_header && valid1) begin
+        node_id <= {pair_one, pair_sign_history[1], pair_sign_history[3],
+                    pair_sign_history[5], pair_sign_history[7]};
+      end
+    end
+  end
+
+  // PATTERN LOAD
+  // The preamble is copied from training store words 0 and 1 when RX_EN rises
+  // and when BIST ends, because BIST overwrites the store.
+  logic rx_en_prev;
+  logic bist_busy_prev;
+  logic pattern_start;
+  logic pattern_valid;
+  logic [1:0] pattern_issue;     // words still to request
+  logic [1:0] pattern_pending;   // words still to arrive
+
+  logic pattern_written;
+  logic [6:0] history_fill;      // symbols shifted in since the pattern changed
+
+  assign pattern_start = rx_en && !bist_busy && (!rx_en_prev || bist_busy_prev);
+  assign hunt_enabled  = rx_en && !bist_busy && pattern_valid && (pattern_pending == 2'd0) &&
+                         (history_fill == 7'd64);
+
+  // TRAINING STORE READS
+  // Reads of the controller go first, an indirect access takes a free cycle.
+  // Each read is tagged so that its data is steered two cycles later.
+  typedef enum logic [1:0] {
+    READ_PATTERN_LOW  = 2'd0,
+    READ_PATTERN_HIGH = 2'd1,
+    READ_TRAINING     = 2'd2,
+    READ_MEMORY       = 2'd3
+  } read_kind_t;
+
+  logic       fetch_req;         // next training word wanted
+  logic [7:0] fetch_addr;
+  logic       own_req;
+  logic [7:0] own_addr;
+  read_kind_t own_kind;
+  logic       mem_issue;
+  logic       mem_inflight;
+  logic       read_valid [2];
+  read_kind_t read_kind [2];
+
+  always_comb begin
+    own_req  = 1'b0;
+    own_addr = fetch_addr;
+    own_kind = READ_TRAINING;
+    if (!bist_busy) begin
+      if (pattern_issue == 2'd2) begin
+        own_req  = 1'b1;
+        own_addr = 8'd0;
+        own_kind = READ_PATTERN_LOW;
+      end else if (pattern_issue == 2'd1) begin
+        own_req  = 1'b1;
+        own_addr = 8'd1;
+        own_kind = READ_PATTERN_HIGH;
+      end else if (fetch_req) begin
+        own_req  = 1'b1;
+      end
+    end
+  end
+
+  assign mem_issue   = mem_req && !mem_inflight && !own_req && !bist_busy;
+  assign train_req   = own_req || mem_issue;
+  assign train_we    = !own_req && mem_we;
+  assign train_addr  = own_req ? own_addr : mem_addr;
+  assign train_wdata = mem_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid[0] <= 1'b0;
+      read_valid[1] <= 1'b0;
+      read_kind[0]  <= READ_TRAINING;
+      read_kind[1]  <= READ_TRAINING;
+      mem_inflight  <= 1'b0;
+    end else begin
+      read_valid[0] <= train_req;
+      read_valid[1] <= read_valid[0];
+      read_kind[0]  <= own_req ? own_kind : READ_MEMORY;
+      read_kind[1]  <= read_kind[0];
+      if (mem_issue) begin
+        mem_inflight <= 1'b1;
+      end else if (mem_ack) begin
+        mem_inflight <= 1'b0;
+      end
+    end
+  end
+
+  assign mem_ack   = read_valid[1] && (read_kind[1] == READ_MEMORY);
+  assign mem_rdata = {32'd0, train_rdata};
+
+  // PATTERN REGISTER
+  // An indirect write of word 0 or 1 goes into the pattern register as well,
+  // so that a store loaded again after BIST takes effect without RX_EN
+  // being cleared. The correlator then waits for 64 new symbols, because
+  // the match count of the symbols in view was formed with the old pattern.
+  assign pattern_written = mem_issue && mem_we && (mem_addr[7:1] == 7'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_en_prev      <= 1'b0;
+      bist_busy_prev  <= 1'b0;
+      pattern         <= '0;
+      pattern_valid   <= 1'b0;
+      pattern_issue   <= '0;
+      pattern_pending <= '0;
+      history_fill    <= '0;
+    end else begin
+      rx_en_prev     <= rx_en;
+      bist_busy_prev <= bist_busy;
+      if (pattern_start || pattern_written) begin
+        history_fill <= '0;
+      end else if (valid1 && (history_fill != 7'd64)) begin
+        history_fill <= history_fill + 7'd1;
+      end
+      if (bist_busy) begin
+        pattern_valid   <= 1'b0;
+        pattern_issue   <= '0;
+        pattern_pending <= '0;
+      end else if (pattern_start) begin
+        pattern_valid   <= 1'b0;
+        pattern_issue   <= 2'd2;
+        pattern_pending <= 2'd2;
+      end else begin
+        if (pattern_issue != 2'd0) begin
+          pattern_issue <= pattern_issue - 2'd1;
+        end
+        if (read_valid[1] && (read_kind[1] == READ_PATTERN_LOW)) begin
+          pattern[31:0]   <= train_rdata;
+          pattern_pending <= pattern_pending - 2'd1;
+        end
+        if (read_valid[1] && (read_kind[1] == READ_PATTERN_HIGH)) begin
+          pattern[63:32]  <= train_rdata;
+          pattern_pending <= pattern_pending - 2'd1;
+          pattern_valid   <= 1'b1;
+        end
+        if (pattern_written && mem_addr[0]) begin
+          pattern[63:32] <= mem_wdata;
+        end
+        if (pattern_written && !mem_addr[0]) begin
+          pattern[31:0] <= mem_wdata;
+        end
+      end
+    end
+  end
+
+  // SEQUENCER
+  // The state follows the symbol in the capture output register. Detection
+  // of n0 comes four cycles after c(n0), when n0+4 is already there.
+  logic [4:0]  position;         // n - n0 in the header and guard
+  logic [4:0]  train_bit;
+  logic [7:0]  train_word_index;
+  logic [5:0]  payload_symbol;
+  logic [7:0]  payload_block;
+  logic [31:0] train_word;
+  logic [31:0] next_word;
+  logic [4:0]  end_count;
+  logic        end_saving;
+  logic        start;
+
+  assign start      = (state == BURST_HUNT) && hunt_enabled && detect;
+  assign burst_drop = bist_busy || !rx_en;
+  assign fetch_addr = 8'd2 + train_word_index + 8'(state == BURST_TRAINING);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state            <= BURST_HUNT;
+      position         <= '0;
+      train_bit        <= '0;
+      train_word_index <= '0;
+      payload_symbol   <= '0;
+      payload_block    <= '0;
+      end_count        <= '0;
+      end_saving       <= 1'b0;
+      fetch_req        <= 1'b0;
+      save_req         <= 1'b0;
+      burst_done       <= 1'b0;
+      preamble_found   <= 1'b0;
+      last_header      <= 1'b0;
+    end else begin
+      save_req       <= 1'b0;
+      burst_done     <= 1'b0;
+      preamble_found <= start;
+      last_header    <= 1'b0;
+      if (own_req && (own_kind == READ_TRAINING)) begin
+        fetch_req <= 1'b0;
+      end
+
+      if (burst_drop) begin
+        state     <= BURST_HUNT;
+        fetch_req <= 1'b0;
+      end else begin
+        case (state)
+          BURST_HUNT: begin
+            if (start) begin
+              state            <= BURST_HEADER;
+              position         <= 5'd5;
+              train_word_index <= '0;
+              fetch_req        <= 1'b1;
+            end
+          end
+
+          BURST_HEADER: begin
+            if (pair_valid) begin
+              position <= position + 5'd1;
+              if (position == 5'(HEADER_SYMBOLS)) begin
+                state       <= BURST_GUARD;
+                last_header <= 1'b1;
+              end
+            end
+          end
+
+          BURST_GUARD: begin
+            if (pair_valid) begin
+              position <= position + 5'd1;
+              if (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS)) begin
+                state     <= BURST_TRAINING;
+                train_bit <= '0;
+                fetch_req <= 1'b1;
+              end
+            end
+          end
+
+          BURST_TRAINING: begin
+            if (pair_valid) begin
+              train_bit <= train_bit + 5'd1;
+              if (train_bit == 5'd31) begin
+                train_word_index <= train_word_index + 8'd1;
+                if (train_word_index == train_words - 8'd1) begin
+                  state          <= BURST_PAYLOAD;
+                  payload_symbol <= '0;
+                  payload_block  <= '0;
+                end else begin
+                  fetch_req <= 1'b1;
+                end
+              end
+            end
+          end
+
+          BURST_PAYLOAD: begin
+            if (pair_valid) begin
+              payload_symbol <= payload_symbol + 6'd1;
+              if (payload_symbol == 6'd63) begin
+                payload_block <= payload_block + 8'd1;
+                if (payload_block == payload_blocks - 8'd1) begin
+                  state      <= BURST_END;
+                  end_count  <= '0;
+                  end_saving <= 1'b0;
+                end
+              end
+            end
+          end
+
+          BURST_END: begin
+            // Wait for the last LMS update and the RLS iteration in flight,
+            // then save and leave once the two profile writes are done.
+            if (!end_saving) begin
+              if (end_count != 5'(END_FLUSH_CYCLES)) begin
+                end_count <= end_count + 5'd1;
+              end else if (!rls_busy) begin
+                end_saving <= 1'b1;
+                end_count  <= '0;
+                save_req   <= 1'b1;
+              end
+            end else begin
+              end_count <= end_count + 5'd1;
+              if (end_count == 5'(SAVE_CYCLES - 1)) begin
+                state      <= BURST_HUNT;
+                burst_done <= 1'b1;
+              end
+            end
+          end
+
+          default: state <= BURST_HUNT;
+        endcase
+      end
+    end
+  end
+
+  assign burst_state = state;
+
+  // TRAINING WORDS
+  // The word for the next 32 symbols is fetched at the start of the current
+  // one and moved in after its last bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_word <= '0;
+      next_word  <= '0;
+    end else begin
+      if (read_valid[1] && (read_kind[1] == READ_TRAINING)) begin
+        next_word <= train_rdata;
+      end
+      if (pair_valid && (state == BURST_GUARD) && (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS))) begin
+        train_word <= next_word;
+      end else if (pair_valid && (state == BURST_TRAINING) && (train_bit == 5'd31)) begin
+        train_word <= next_word;
+      end
+    end
+  end
+
+  // SYMBOL TAGS
+  // Tags are formed for the symbol in the capture output register and
+  // delayed to the pipeline stage that uses them.
+  logic training_symbol;
+  logic payload_symbol_tag;
+  logic capture_symbol;
+  logic adapt_symbol;
+  logic reference_symbol;
+
+  assign training_symbol    = pair_valid && (state == BURST_TRAINING) && !burst_drop;
+  assign payload_symbol_tag = pair_valid && (state == BURST_PAYLOAD) && !burst_drop;
+  assign adapt_symbol       = training_symbol || (payload_symbol_tag && dd_adapt);
+  assign capture_symbol     = rls_en && adapt_symbol &&
+                              ((state == BURST_TRAINING) ? (train_bit[3:0] == 4'd0) : (payload_symbol[3:0] == 4'd0));
+  assign reference_symbol   = train_word[train_bit];
+
+  logic [7:0] train_delay;
+  logic [7:0] ref_delay;
+  logic [7:0] payload_delay;
+  logic [8:0] adapt_delay;
+  logic [4:0] capture_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_delay   <= '0;
+      ref_delay     <= '0;
+      payload_delay <= '0;
+      adapt_delay   <= '0;
+      capture_delay <= '0;
+    end else if (burst_drop) begin
+      train_delay   <= '0;
+      ref_delay     <= '0;
+      payload_delay <= '0;
+      adapt_delay   <= '0;
+      capture_delay <= '0;
+    end else begin
+      train_delay   <= {train_delay[6:0], training_symbol};
+      ref_delay     <= {ref_delay[6:0], training_symbol && reference_symbol};
+      payload_delay <= {payload_delay[6:0], payload_symbol_tag};
+      adapt_delay   <= {adapt_delay[7:0], adapt_symbol};
+      capture_delay <= {capture_delay[3:0], capture_symbol};
+    end
+  end
+
+  assign ref_train      = train_delay[7];
+  assign ref_bit        = ref_delay[7];
+  assign decision_valid = payload_delay[7];
+  assign ffe_upd_en     = adapt_delay[8] && ffe_adapt;
+  assign dfe_upd_en     = adapt_delay[8] && dfe_adapt;
+  assign rls_capture    = capture_delay[4];
+
+endmodule

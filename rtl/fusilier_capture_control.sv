@@ -1,0 +1,231 @@
+// Shared pointers, word alignment and fill recentring of the three elastic buffers.
+module fusilier_capture_control (
+  input  logic       adc_clk,
+  input  logic       adc_rst_n,
+  output logic [2:0] write_addr,
+  input  logic       core_clk,
+  input  logic       cvt_rst_n,
+  input  logic       recentre_allowed,
+  input  logic [2:0] group_match,
+  output logic       read_en,
+  output logic [2:0] read_addr,
+  output logic [1:0] read_phase,
+  output logic       pair_valid,
+  output logic [2:0] lock,
+  output logic       released,
+  output logic       eb_overflow,
+  output logic       eb_underflow,
+  output logic       slip,
+  output logic       recentre
+);
+
+  localparam logic signed [4:0] START_FILL = 5'sd5;
+  localparam logic signed [4:0] HIGH_FILL  = 5'sd6;
+  localparam logic signed [4:0] LOW_FILL   = 5'sd3;
+  localparam logic signed [4:0] FULL_FILL  = 5'sd8;
+  localparam logic [2:0]        LOCK_GROUPS = 3'd4;
+
+  // WRITE POINTER
+  logic [4:0] write_count;
+  logic [4:0] write_count_next;
+  logic [4:0] write_gray;
+
+  assign write_count_next = write_count + 5'd1;
+
+  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      write_count <= '0;
+      write_gray  <= '0;
+    end else begin
+      write_count <= write_count_next;
+      write_gray  <= write_count_next ^ (write_count_next >> 1);
+    end
+  end
+
+  assign write_addr = write_count[2:0];
+
+  // POINTER CROSSING
+  logic [4:0] write_gray_seen;
+  logic [4:0] write_seen;
+
+  fusilier_sync #(.WIDTH(5)) u_write_pointer_sync (
+    .clk   (core_clk),
+    .rst_n (cvt_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_seen)
+  );
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      write_seen[bit_index] = ^(write_gray_seen >> bit_index);
+    end
+  end
+
+  // FILL LEVEL
+  logic [4:0]        read_count;
+  logic signed [4:0] fill;
+
+  assign fill = write_seen - read_count;
+
+  // GROUP SEQUENCER
+  logic       running;
+  logic [1:0] group_phase;
+  logic       pause;
+  logic       group_active;
+
+  assign group_active = running && !pause;
+  assign read_en      = group_active && (group_phase != 2'd3);
+  assign read_addr    = read_count[2:0];
+  assign read_phase   = group_phase;
+
+  // ALIGNMENT AND RECENTRING STATE
+  logic [2:0] match_count [3];
+  logic [2:0] lock_reg;
+  logic [2:0] lock_next;
+  logic       eval_valid;
+  logic       first_group;      // starts with the capture register's reset value
+  logic       slip_pending;
+  logic       release_pending;
+  logic       released_reg;
+  logic       fill_high;
+  logic       fill_low;
+  logic       recentre_enable;
+  logic       recentre_hold;    // fill sampled before the last move took effect
+
+  always_comb begin
+    for (int aperture = 0; aperture < 3; aperture++) begin
+      lock_next[aperture] = lock_reg[aperture] || (group_match[aperture] && (match_count[aperture] == LOCK_GROUPS - 3'd1));
+    end
+  end
+
+  // Recentring is also allowed before release, where no pair is delivered,
+  // so that the slips of the alignment search cannot drain the buffers.
+  assign recentre_enable = (!released_reg || recentre_allowed) && !recentre_hold;
+
+  always_ff @(posedge core_clk or negedge cvt_rst_n) begin
+    if (!cvt_rst_n) begin
+      running         <= 1'b0;
+      group_phase     <= 2'd0;
+      pause           <= 1'b0;
+      read_count      <= '0;
+      for (int aperture = 0; aperture < 3; aperture++) begin
+        match_count[aperture] <= '0;
+      end
+      lock_reg        <= '0;
+      eval_valid      <= 1'b0;
+      first_group     <= 1'b1;
+      slip_pending    <= 1'b0;
+      release_pending <= 1'b0;
+      released_reg    <= 1'b0;
+      fill_high       <= 1'b0;
+      fill_low        <= 1'b0;
+      recentre_hold   <= 1'b0;
+      slip            <= 1'b0;
+      recentre        <= 1'b0;
+    end else begin
+      slip     <= 1'b0;
+      recentre <= 1'b0;
+
+      if (!running) begin
+        running <= fill >= START_FILL;
+      end else begin
+        group_phase <= group_phase + 2'd1;
+      end
+
+      if (read_en) begin
+        read_count <= read_count + 5'd1;
+      end
+
+      // Judge the group read before. A mismatch is known only after the next
+      // group has started, so the slip lands at the end of that group.
+      if (running && group_phase == 2'd0) begin
+        fill_high <= fill > HIGH_FILL;
+        fill_low  <= fill < LOW_FILL;
+        if (eval_valid) begin
+          for (int aperture = 0; aperture < 3; aperture++) begin
+            if (!group_match[aperture]) begin
+              match_count[aperture] <= '0;
+            end else if (match_count[aperture] != LOCK_GROUPS) begin
+              match_count[aperture] <= match_count[aperture] + 3'd1;
+            end
+          end
+          lock_reg <= lock_next;
+          if (&lock_next) begin
+            release_pending <= 1'b1;
+          end else if (!released_reg && !(&group_match)) begin
+            slip_pending <= 1'b1;
+          end
+        end
+      end
+
+      // Pointer moves at the end of the group
+      if (running && group_phase == 2'd3) begin
+        pause         <= 1'b0;
+        recentre_hold <= 1'b0;
+        first_group   <= 1'b0;
+        if (slip_pending) begin
+          read_count   <= read_count + 5'd1;
+          slip_pending <= 1'b0;
+          slip         <= 1'b1;
+          eval_valid   <= 1'b0;     // this group still had the old alignment
+        end else begin
+          eval_valid <= group_active && !first_group;
+          if (recentre_enable && fill_high) begin
+            read_count    <= read_count + 5'd3;
+            recentre      <= 1'b1;
+            recentre_hold <= 1'b1;
+          end else if (recentre_enable && fill_low) begin
+            pause         <= 1'b1;
+            recentre      <= 1'b1;
+            recentre_hold <= 1'b1;
+          end
+        end
+        if (release_pending) begin
+          released_reg <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign lock     = lock_reg;
+  assign released = released_reg;
+
+  // PAIR VALID
+  // The capture output register holds a pair two cycles after its read slot.
+  logic valid_stage1;
+  logic valid_stage2;
+
+  always_ff @(posedge core_clk or negedge cvt_rst_n) begin
+    if (!cvt_rst_n) begin
+      valid_stage1 <= 1'b0;
+      valid_stage2 <= 1'b0;
+    end else begin
+      valid_stage1 <= released_reg && group_active;
+      valid_stage2 <= valid_stage1;
+    end
+  end
+
+  assign pair_valid = valid_stage2;
+
+  // BUFFER ERRORS
+  // Both flags are judged on the synchronized write pointer, which trails the
+  // write side. A full buffer counts as overflow, and a read is taken as an
+  // underflow only when the pointer seen is behind it.
+  logic overflow_now;
+  logic overflow_prev;
+
+  assign overflow_now = running && (fill >= FULL_FILL);
+
+  always_ff @(posedge core_clk or negedge cvt_rst_n) begin
+    if (!cvt_rst_n) begin
+      overflow_prev <= 1'b0;
+      eb_overflow   <= 1'b0;
+      eb_underflow  <= 1'b0;
+    end else begin
+      overflow_prev <= overflow_now;
+      eb_overflow   <= overflow_now && !overflow_prev;
+      eb_underflow  <= read_en && (fill < 5'sd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,235 @@
+// Profile unit: restore and save of per-node taps and weights in the four profile banks.
+module fusilier_profile
+  import fusilier_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,            // datapath reset
+  input  logic                     bist_busy,
+  input  logic                     restore_en,
+  input  logic                     save_en,
+
+  // BURST CONTROLLER
+  input  logic                     node_decided,     // pulse in c(n0+10)+2
+  input  logic [4:0]               node_id,
+  input  logic                     save_req,         // pulse
+
+  // CURRENT TAPS AND WEIGHTS
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs0,
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs1,
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs2,
+  input  logic [79:0]              dfe_taps,
+  input  logic [47:0]              weights,
+
+  // LOAD, IN FORCE FROM THE NEXT CYCLE
+  output logic                     load,
+  output logic [FFE_TAPS*16-1:0]   load_coeffs0,
+  output logic [FFE_TAPS*16-1:0]   load_coeffs1,
+  output logic [FFE_TAPS*16-1:0]   load_coeffs2,
+  output logic [79:0]              load_taps,
+  output logic [47:0]              load_weights,
+  output logic                     rls_restart,
+
+  // PROFILE VALID AND NODE STATUS
+  output logic [31:0]              pvalid,
+  input  logic                     pvalid_we_lo,
+  input  logic                     pvalid_we_hi,
+  input  logic [15:0]              pvalid_wdata,
+  output logic [4:0]               last_node,
+  output logic                     last_node_valid,
+
+  // BANKS: 0 TO 2 FFE_BANK0 TO 2, 3 DFE_BANK
+  output logic [3:0]               bank_req,
+  output logic                     bank_we,
+  output logic [5:0]               bank_addr,
+  output logic [255:0]             bank_wdata,       // bank j in bits 64j+63:64j
+  input  logic [255:0]             bank_rdata,
+
+  // INDIRECT ACCESS
+  input  logic                     mem_req,
+  input  logic                     mem_we,
+  input  logic [1:0]               mem_bank,
+  input  logic [7:0]               mem_addr,
+  input  logic [63:0]              mem_wdata,
+  output logic                     mem_ack,
+  output logic [63:0]              mem_rdata
+);
+
+  localparam int STORE_BITS = FFE_STORE_BITS;
+
+  // FFE PROFILE PACKING
+  function automatic logic [127:0] pack_ffe(input logic [FFE_TAPS*16-1:0] coeffs);
+    logic [127:0] packed_bits;
+    packed_bits = '0;
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      packed_bits[STORE_BITS*k +: STORE_BITS] = coeffs[16*k + 16 - STORE_BITS +: STORE_BITS];
+    end
+    return packed_bits;
+  endfunction
+
+  function automatic logic [FFE_TAPS*16-1:0] unpack_ffe(input logic [127:0] packed_bits);
+    logic [FFE_TAPS*16-1:0] coeffs;
+    coeffs = '0;
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      coeffs[16*k + 16 - STORE_BITS +: STORE_BITS] = packed_bits[STORE_BITS*k +: STORE_BITS];
+    end
+    return coeffs;
+  endfunction
+
+  // DEFAULT PROFILE
+  logic [FFE_TAPS*16-1:0] default_coeffs;
+
+  always_comb begin
+    default_coeffs = '0;
+    default_coeffs[16*FFE_CENTRE_TAP +: 16] = COEFF_CENTRE;
+  end
+
+  // RESTORE AND SAVE SEQUENCE
+  // Word 0 is read in the cycle of the node decision and word 1 in the next,
+  // so the load pulse comes three cycles later with word 1 straight from the
+  // wrapper's read register.
+  logic [4:0]  node;
+  logic        restore_read0;
+  logic        restore_read1;
+  logic        restore_wait;
+  logic        restore_load;
+  logic        restore_default;
+  logic        save_word1;
+  logic [2:0]  restart_delay;
+  logic        own_req;
+  logic        own_we;
+  logic        own_word;
+  logic [4:0]  own_node;
+  logic [255:0] word0_data;
+
+  assign restore_read0 = node_decided && restore_en && !bist_busy;
+  assign own_req       = restore_read0 || restore_read1 || (save_req && save_en && !bist_busy) || save_word1;
+  assign own_we        = (save_req && save_en) || save_word1;
+  assign own_word      = restore_read1 || save_word1;
+  assign own_node      = restore_read0 ? node_id : node;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node            <= '0;
+      restore_read1   <= 1'b0;
+      restart_delay   <= '0;
+      restore_wait    <= 1'b0;
+      restore_load    <= 1'b0;
+      restore_default <= 1'b0;
+      save_word1      <= 1'b0;
+      last_node       <= '0;
+      last_node_valid <= 1'b0;
+    end else begin
+      restore_read1 <= restore_read0;
+      restart_delay <= {restart_delay[1:0], node_decided && !bist_busy};
+      restore_wait  <= restore_read1 && !bist_busy;
+      restore_load  <= restore_wait && !bist_busy;
+      save_word1    <= save_req && save_en && !bist_busy;
+      if (node_decided) begin
+        node            <= node_id;
+        last_node       <= node_id;
+        last_node_valid <= pvalid[node_id];
+        restore_default <= !pvalid[node_id];
+      end
+    end
+  end
+
+  // WORD 0 REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word0_data <= '0;
+    end else if (restore_wait) begin
+      word0_data <= bank_rdata;
+    end
+  end
+
+  // LOAD
+  // The RLS engine restarts with every burst, also when nothing is restored.
+  assign load         = restore_load;
+  assign rls_restart  = restart_delay[2];
+  assign load_coeffs0 = restore_default ? default_coeffs : unpack_ffe({bank_rdata[63:0], word0_data[63:0]});
+  assign load_coeffs1 = restore_default ? default_coeffs : unpack_ffe({bank_rdata[127:64], word0_data[127:64]});
+  assign load_coeffs2 = restore_default ? default_coeffs : unpack_ffe({bank_rdata[191:128], word0_data[191:128]});
+  assign load_taps    = restore_default ? 80'd0 : {bank_rdata[207:192], word0_data[255:192]};
+  assign load_weights = restore_default ? {3{WEIGHT_DEFAULT}} : bank_rdata[255:208];
+
+  // SAVE DATA
+  logic [127:0] save_ffe0;
+  logic [127:0] save_ffe1;
+  logic [127:0] save_ffe2;
+  logic [127:0] save_dfe;
+
+  assign save_ffe0 = pack_ffe(ffe_coeffs0);
+  assign save_ffe1 = pack_ffe(ffe_coeffs1);
+  assign save_ffe2 = pack_ffe(ffe_coeffs2);
+  assign save_dfe  = {weights, dfe_taps};
+
+  // PROFILE VALID
+  // A save sets the node's bit after its second word is written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pvalid <= '0;
+    end else if (bist_busy) begin
+      pvalid <= '0;
+    end else begin
+      if (pvalid_we_lo) begin
+        pvalid[15:0] <= pvalid_wdata;
+      end
+      if (pvalid_we_hi) begin
+        pvalid[31:16] <= pvalid_wdata;
+      end
+      if (save_word1) begin
+        pvalid[node] <= 1'b1;
+      end
+    end
+  end
+
+  // BANK PORTS
+  // The unit's own reads and writes go first, an indirect access takes the
+  // next free cycle.
+  logic       mem_issue;
+  logic       mem_inflight;
+  logic [1:0] mem_pipe;
+  logic [1:0] mem_bank_reg;
+
+  assign mem_issue = mem_req && !mem_inflight && !own_req && !bist_busy;
+
+  always_comb begin
+    bank_req   = '0;
+    bank_we    = own_we;
+    bank_addr  = {own_node, own_word};
+    bank_wdata = own_word ? {save_dfe[127:64], save_ffe2[127:64], save_ffe1[127:64], save_ffe0[127:64]}
+                          : {save_dfe[63:0], save_ffe2[63:0], save_ffe1[63:0], save_ffe0[63:0]};
+    if (own_req) begin
+      bank_req = 4'b1111;
+    end else if (mem_issue) begin
+      bank_req[mem_bank] = 1'b1;
+      bank_we            = mem_we;
+      bank_addr          = mem_addr[5:0];
+      bank_wdata         = {4{mem_wdata}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_inflight <= 1'b0;
+      mem_pipe     <= '0;
+      mem_bank_reg <= '0;
+    end else begin
+      mem_pipe <= {mem_pipe[0], mem_issue};
+      if (mem_issue) begin
+        mem_inflight <= 1'b1;
+        mem_bank_reg <= mem_bank;
+      end else if (mem_ack) begin
+        mem_inflight <= 1'b0;
+      end
+    end
+  end
+
+  // The banks hold 64 words, so the upper address bits are ignored.
+  logic mem_addr_unused;
+
+  assign mem_addr_unused = ^mem_addr[7:6];
+  assign mem_ack         = mem_pipe[1];
+  assign mem_rdata       = bank_rdata[64*mem_bank_reg +: 64];
+
+endmodule

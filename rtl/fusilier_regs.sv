@@ -1,0 +1,496 @@
+// Register file, interrupt logic and indirect SRAM access for the SPI slave.
+module fusilier_regs
+  import fusilier_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,            // chip reset
+
+  // SPI REQUESTS
+  input  logic                     req_valid,
+  input  logic                     req_write,
+  input  logic [6:0]               req_addr,
+  input  logic [23:0]              req_wdata,
+  output logic                     resp_valid,
+  output logic [23:0]              resp_data,
+
+  // CONTROL FIELDS
+  output logic                     rx_en,
+  output logic                     ffe_adapt,
+  output logic                     dfe_adapt,
+  output logic                     rls_en,
+  output logic                     save_en,
+  output logic                     restore_en,
+  output logic                     dd_adapt,
+  output logic                     dp_rst,
+  output logic                     cvt_rst,
+  output logic [2:0]               mu_ffe,
+  output logic [2:0]               mu_dfe,
+  output logic [11:0]              amp,
+  output logic [2:0]               rls_lambda,
+  output logic [23:0]              rls_pinit,
+  output logic [6:0]               pre_thresh,
+  output logic [7:0]               train_words,
+  output logic [7:0]               payload_blocks,
+
+  // STATUS AND EVENTS
+  input  logic [2:0]               lock,
+  input  logic                     released,
+  input  logic [2:0]               burst_state,
+  input  logic                     burst_done,
+  input  logic                     preamble_found,
+  input  logic                     eb_overflow,
+  input  logic                     eb_underflow,
+  input  logic                     slip,
+  input  logic                     recentre,
+  output logic                     irq,
+
+  // NODE AND PROFILE VALID
+  input  logic [4:0]               node_id,
+  input  logic                     node_valid,
+  input  logic [31:0]              pvalid,
+  output logic                     pvalid_we_lo,
+  output logic                     pvalid_we_hi,
+  output logic [15:0]              pvalid_wdata,
+
+  // TAPS AND WEIGHTS
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs0,
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs1,
+  input  logic [FFE_TAPS*16-1:0]   ffe_coeffs2,
+  output logic [2:0]               ffe_reg_we,
+  output logic [3:0]               ffe_reg_tap,
+  output logic [15:0]              ffe_reg_wdata,
+  input  logic [47:0]              weights,
+  output logic                     comb_reg_we,
+  output logic [1:0]               comb_reg_index,
+  output logic [15:0]              comb_reg_wdata,
+  input  logic [79:0]              dfe_taps,
+  output logic                     dfe_reg_we,
+  output logic [2:0]               dfe_reg_index,
+  output logic [9:0]               dfe_reg_wdata,
+
+  // SNAPSHOT CONTROL
+  output logic                     snap_enable,
+  output logic [1:0]               snap_trigger,
+  output logic [7:0]               snap_post,
+  output logic                     snap_freeze,
+  output logic                     snap_rearm,
+  input  logic                     snap_frozen,
+  input  logic                     snap_frozen_pulse,
+  input  logic [7:0]               snap_freeze_addr,
+
+  // BIST
+  output logic                     bist_start,
+  output logic [2:0]               bist_inject_sel,
+  output logic                     bist_inject_en,
+  input  logic                     bist_busy,
+  input  logic                     bist_done,
+  input  logic                     bist_done_pulse,
+  input  logic [7:0]               bist_fail,
+
+  // INDIRECT SRAM ACCESS
+  output logic                     mem_we,
+  output logic [7:0]               mem_addr,
+  output logic [63:0]              mem_wdata,
+  output logic [2:0]               snap_mem_req,
+  input  logic [2:0]               snap_mem_ack,
+  input  logic [191:0]             snap_mem_rdata,   // snapshot i in bits 64i+63:64i
+  output logic                     profile_mem_req,
+  output logic [1:0]               profile_mem_bank, // 0 to 2 ffe_bank0 to 2, 3 dfe_bank
+  input  logic                     profile_mem_ack,
+  input  logic [63:0]              profile_mem_rdata,
+  output logic                     train_mem_req,
+  input  logic                     train_mem_ack,
+  input  logic [63:0]              train_mem_rdata
+);
+
+  // WRITE DECODE
+  logic write;
+
+  assign write = req_valid && req_write;
+
+  // CONFIGURATION REGISTERS
+  logic [9:0]  ctrl_reg;
+  logic [2:0]  mu_ffe_reg;
+  logic [2:0]  mu_dfe_reg;
+  logic [11:0] amp_reg;
+  logic [2:0]  rls_lambda_reg;
+  logic [23:0] rls_pinit_reg;
+  logic [6:0]  pre_thresh_reg;
+  logic [7:0]  train_words_reg;
+  logic [7:0]  payload_blocks_reg;
+  logic [6:0]  irq_en_reg;
+  logic [11:0] mem_select_reg;    // MEM_ADDR
+  logic [23:0] mem_data0_reg;
+  logic [23:0] mem_data1_reg;
+  logic [15:0] mem_data2_reg;
+  logic        snap_enable_reg;
+  logic [1:0]  snap_trigger_reg;
+  logic [7:0]  snap_post_reg;
+  logic [2:0]  bist_inject_sel_reg;
+  logic        bist_inject_en_reg;
+
+  logic        mem_read_done;
+  logic [63:0] mem_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_reg            <= '0;
+      mu_ffe_reg          <= MU_RESET[2:0];
+      mu_dfe_reg          <= MU_RESET[6:4];
+      amp_reg             <= AMP_RESET[11:0];
+      rls_lambda_reg      <= RLS_RESET[2:0];
+      rls_pinit_reg       <= RLS_PINIT_RESET;
+      pre_thresh_reg      <= PRE_RESET[6:0];
+      train_words_reg     <= TRAIN_RESET[7:0];
+      payload_blocks_reg  <= PAYLOAD_RESET[7:0];
+      irq_en_reg          <= '0;
+      mem_select_reg      <= '0;
+      mem_data0_reg       <= '0;
+      mem_data1_reg       <= '0;
+      mem_data2_reg       <= '0;
+      snap_enable_reg     <= 1'b0;
+      snap_trigger_reg    <= '0;
+      snap_post_reg       <= '0;
+      bist_inject_sel_reg <= '0;
+      bist_inject_en_reg  <= 1'b0;
+    end else begin
+      if (write) begin
+        case (req_addr)
+          ADDR_CTRL:      ctrl_reg <= req_wdata[9:0] & CTRL_MASK[9:0];
+          ADDR_IRQ_EN:    irq_en_reg <= req_wdata[6:0];
+          ADDR_MU: begin
+            mu_ffe_reg <= req_wdata[2:0];
+            mu_dfe_reg <= req_wdata[6:4];
+          end
+          ADDR_AMP:       amp_reg <= req_wdata[11:0];
+          ADDR_RLS:       rls_lambda_reg <= req_wdata[2:0];
+          ADDR_RLS_PINIT: rls_pinit_reg <= req_wdata;
+          ADDR_PRE:       pre_thresh_reg <= req_wdata[6:0];
+          ADDR_TRAIN:     train_words_reg <= req_wdata[7:0];
+          ADDR_PAYLOAD:   payload_blocks_reg <= req_wdata[7:0];
+          ADDR_MEM_ADDR:  mem_select_reg <= req_wdata[11:0];
+          ADDR_MEM_DATA0: mem_data0_reg <= req_wdata;
+          ADDR_MEM_DATA1: mem_data1_reg <= req_wdata;
+          ADDR_MEM_DATA2: mem_data2_reg <= req_wdata[15:0];
+          ADDR_SNAP: begin
+            snap_enable_reg  <= req_wdata[0];
+            snap_trigger_reg <= req_wdata[2:1];
+            snap_post_reg    <= req_wdata[15:8];
+          end
+          ADDR_BIST_CTRL: begin
+            bist_inject_sel_reg <= req_wdata[3:1];
+            bist_inject_en_reg  <= req_wdata[4];
+          end
+          default: ;
+        endcase
+      end
+
+      // An SPI write and a completed read cannot meet, because a command
+      // finishes within a few cycles and frames are 32 SPI clocks apart.
+      if (mem_read_done) begin
+        mem_data0_reg <= mem_read_data[23:0];
+        mem_data1_reg <= mem_read_data[47:24];
+        mem_data2_reg <= mem_read_data[63:48];
+      end
+    end
+  end
+
+  assign rx_en           = ctrl_reg[CTRL_RX_EN];
+  assign ffe_adapt       = ctrl_reg[CTRL_FFE_ADAPT];
+  assign dfe_adapt       = ctrl_reg[CTRL_DFE_ADAPT];
+  assign rls_en          = ctrl_reg[CTRL_RLS_EN];
+  assign save_en         = ctrl_reg[CTRL_SAVE_EN];
+  assign restore_en      = ctrl_reg[CTRL_RESTORE_EN];
+  assign dd_adapt        = ctrl_reg[CTRL_DD_ADAPT];
+  assign dp_rst          = ctrl_reg[CTRL_DP_RST];
+  assign cvt_rst         = ctrl_reg[CTRL_CVT_RST];
+  assign mu_ffe          = mu_ffe_reg;
+  assign mu_dfe          = mu_dfe_reg;
+  assign amp             = amp_reg;
+  assign rls_lambda      = rls_lambda_reg;
+  assign rls_pinit       = rls_pinit_reg;
+  assign pre_thresh      = pre_thresh_reg;
+  assign train_words     = train_words_reg;
+  assign payload_blocks  = payload_blocks_reg;
+  assign snap_enable     = snap_enable_reg;
+  assign snap_trigger    = snap_trigger_reg;
+  assign snap_post       = snap_post_reg;
+  assign bist_inject_sel = bist_inject_sel_reg;
+  assign bist_inject_en  = bist_inject_en_reg;
+
+  // DATAPATH RESET VIEW
+  // A copy of the register stage in the clock and reset block, so that the
+  // unit reset is not also used as a data signal here.
+  logic dp_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dp_rst_n <= 1'b0;
+    end else begin
+      dp_rst_n <= !ctrl_reg[CTRL_DP_RST];
+    end
+  end
+
+  // PULSE FIELDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_freeze <= 1'b0;
+      snap_rearm  <= 1'b0;
+      bist_start  <= 1'b0;
+    end else begin
+      snap_freeze <= write && (req_addr == ADDR_SNAP) && req_wdata[3];
+      snap_rearm  <= write && (req_addr == ADDR_SNAP) && req_wdata[4];
+      bist_start  <= write && (req_addr == ADDR_BIST_CTRL) && req_wdata[0];
+    end
+  end
+
+  // PROFILE VALID WRITES
+  // The profile unit holds the register, so a write while it is in reset is lost.
+  assign pvalid_we_lo = write && (req_addr == ADDR_PVALID_LO);
+  assign pvalid_we_hi = write && (req_addr == ADDR_PVALID_HI);
+  assign pvalid_wdata = req_wdata[15:0];
+
+  // TAP AND WEIGHT WRITES
+  // Writes are dropped while the datapath is in reset.
+  logic ffe_range;
+  logic ffe_tap_exists;
+
+  assign ffe_range      = (req_addr >= ADDR_FFE_BASE) && (req_addr <= ADDR_FFE_LAST);
+  assign ffe_tap_exists = ffe_range && (req_addr[3:0] < 4'(FFE_TAPS));
+
+  assign ffe_reg_we[0]  = write && dp_rst_n && ffe_tap_exists && (req_addr[6:4] == 3'd2);
+  assign ffe_reg_we[1]  = write && dp_rst_n && ffe_tap_exists && (req_addr[6:4] == 3'd3);
+  assign ffe_reg_we[2]  = write && dp_rst_n && ffe_tap_exists && (req_addr[6:4] == 3'd4);
+  assign ffe_reg_tap    = req_addr[3:0];
+  assign ffe_reg_wdata  = req_wdata[15:0];
+
+  assign comb_reg_we    = write && dp_rst_n && (req_addr >= ADDR_W0) && (req_addr <= ADDR_W2);
+  assign comb_reg_index = req_addr[1:0];
+  assign comb_reg_wdata = req_wdata[15:0];
+
+  assign dfe_reg_we     = write && dp_rst_n && (req_addr >= ADDR_B1) && (req_addr <= ADDR_B8);
+  assign dfe_reg_index  = req_addr[2:0];
+  assign dfe_reg_wdata  = req_wdata[9:0];
+
+  // INDIRECT SRAM ACCESS
+  logic       mem_command;
+  logic       mem_busy;
+  logic       mem_err;
+  logic       mem_write_reg;
+  logic [3:0] mem_target;
+  logic       mem_ack;
+  logic       mem_target_valid;
+
+  assign mem_command      = write && (req_addr == ADDR_MEM_CMD) && (req_wdata[0] || req_wdata[1]);
+  assign mem_target_valid = (mem_select_reg[11:8] <= MEM_TRAINING);
+
+  always_comb begin
+    case (mem_target)
+      MEM_SNAPSHOT0: mem_ack = snap_mem_ack[0];
+      MEM_SNAPSHOT1: mem_ack = snap_mem_ack[1];
+      MEM_SNAPSHOT2: mem_ack = snap_mem_ack[2];
+      MEM_TRAINING:  mem_ack = train_mem_ack;
+      default:       mem_ack = profile_mem_ack;
+    endcase
+  end
+
+  always_comb begin
+    case (mem_target)
+      MEM_SNAPSHOT0: mem_read_data = snap_mem_rdata[63:0];
+      MEM_SNAPSHOT1: mem_read_data = snap_mem_rdata[127:64];
+      MEM_SNAPSHOT2: mem_read_data = snap_mem_rdata[191:128];
+      MEM_TRAINING:  mem_read_data = train_mem_rdata;
+      default:       mem_read_data = profile_mem_rdata;
+    endcase
+  end
+
+  // A command is refused with MEM_ERR while one is pending, while BIST owns
+  // the SRAMs, while the owners are in datapath reset and for an unlisted
+  // memory. A pending command is dropped the same way if a reset starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_busy      <= 1'b0;
+      mem_err       <= 1'b0;
+      mem_write_reg <= 1'b0;
+      mem_target    <= '0;
+    end else begin
+      mem_err <= 1'b0;
+      if (mem_command) begin
+        if (mem_busy || bist_busy || !dp_rst_n || !mem_target_valid) begin
+          mem_err <= 1'b1;
+        end else begin
+          mem_busy      <= 1'b1;
+          mem_write_reg <= req_wdata[1];
+          mem_target    <= mem_select_reg[11:8];
+        end
+      end else if (mem_busy && !dp_rst_n) begin
+        mem_busy <= 1'b0;
+        mem_err  <= 1'b1;
+      end else if (mem_busy && mem_ack) begin
+        mem_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign mem_read_done    = mem_busy && mem_ack && !mem_write_reg;
+  assign mem_we           = mem_write_reg;
+  assign mem_addr         = mem_select_reg[7:0];
+  assign mem_wdata        = {mem_data2_reg, mem_data1_reg, mem_data0_reg};
+  assign snap_mem_req[0]  = mem_busy && (mem_target == MEM_SNAPSHOT0);
+  assign snap_mem_req[1]  = mem_busy && (mem_target == MEM_SNAPSHOT1);
+  assign snap_mem_req[2]  = mem_busy && (mem_target == MEM_SNAPSHOT2);
+  assign profile_mem_req  = mem_busy && (mem_target >= MEM_FFE_BANK0) && (mem_target <= MEM_DFE_BANK);
+  assign profile_mem_bank = 2'(mem_target - MEM_FFE_BANK0);
+  assign train_mem_req    = mem_busy && (mem_target == MEM_TRAINING);
+
+  // COUNTERS
+  logic [7:0]  slip_count;
+  logic [7:0]  recentre_count;
+  logic [15:0] burst_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_count     <= '0;
+      recentre_count <= '0;
+      burst_count    <= '0;
+    end else begin
+      if (slip && (slip_count != 8'hFF)) begin
+        slip_count <= slip_count + 8'd1;
+      end
+      if (recentre && (recentre_count != 8'hFF)) begin
+        recentre_count <= recentre_count + 8'd1;
+      end
+      if (burst_done) begin
+        burst_count <= burst_count + 16'd1;
+      end
+    end
+  end
+
+  // INTERRUPTS
+  // An event in the cycle of a W1C write leaves its bit set.
+  logic [IRQ_COUNT-1:0] irq_status;
+  logic [IRQ_COUNT-1:0] irq_events;
+  logic [IRQ_COUNT-1:0] irq_clear;
+
+  assign irq_events[IRQ_BURST_DONE]   = burst_done;
+  assign irq_events[IRQ_PREAMBLE]     = preamble_found;
+  assign irq_events[IRQ_BIST_DONE]    = bist_done_pulse;
+  assign irq_events[IRQ_EB_OVERFLOW]  = eb_overflow;
+  assign irq_events[IRQ_EB_UNDERFLOW] = eb_underflow;
+  assign irq_events[IRQ_SNAP_FROZEN]  = snap_frozen_pulse;
+  assign irq_events[IRQ_MEM_ERR]      = mem_err;
+
+  assign irq_clear = (write && (req_addr == ADDR_IRQ_STATUS)) ? req_wdata[IRQ_COUNT-1:0] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq        <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_events;
+      irq        <= |(irq_status & irq_en_reg);
+    end
+  end
+
+  // READ MUX
+  // The read is taken one cycle after the request, so a write returns the
+  // register value after the write.
+  logic [23:0] read_data;
+  logic [15:0] ffe_read;
+  logic [15:0] weight_read;
+  logic [9:0]  dfe_read;
+  logic [FFE_TAPS*16-1:0] ffe_selected;
+  logic        read_pending;
+  logic [6:0]  read_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_addr    <= '0;
+    end else begin
+      read_pending <= req_valid;
+      if (req_valid) begin
+        read_addr <= req_addr;
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_addr[6:4])
+      3'd2:    ffe_selected = ffe_coeffs0;
+      3'd3:    ffe_selected = ffe_coeffs1;
+      default: ffe_selected = ffe_coeffs2;
+    endcase
+  end
+
+  always_comb begin
+    ffe_read = '0;
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      if (read_addr[3:0] == 4'(k)) begin
+        ffe_read = ffe_selected[16*k +: 16];
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_addr[1:0])
+      2'd0:    weight_read = weights[15:0];
+      2'd1:    weight_read = weights[31:16];
+      default: weight_read = weights[47:32];
+    endcase
+  end
+
+  assign dfe_read = dfe_taps[10*read_addr[2:0] +: 10];
+
+  always_comb begin
+    read_data = '0;
+    if ((read_addr >= ADDR_W0) && (read_addr <= ADDR_W2)) begin
+      read_data = dp_rst_n ? {8'd0, weight_read} : '0;
+    end else if ((read_addr >= ADDR_B1) && (read_addr <= ADDR_B8)) begin
+      read_data = dp_rst_n ? {14'd0, dfe_read} : '0;
+    end else if ((read_addr >= ADDR_FFE_BASE) && (read_addr <= ADDR_FFE_LAST)) begin
+      read_data = (dp_rst_n && (read_addr[3:0] < 4'(FFE_TAPS))) ? {8'd0, ffe_read} : '0;
+    end else begin
+      case (read_addr)
+        ADDR_ID:          read_data = CHIP_ID;
+        ADDR_CTRL:        read_data = {14'd0, ctrl_reg};
+        ADDR_STATUS:      read_data = {14'd0, mem_busy, snap_frozen, bist_busy, burst_state, released, lock};
+        ADDR_IRQ_STATUS:  read_data = {17'd0, irq_status};
+        ADDR_IRQ_EN:      read_data = {17'd0, irq_en_reg};
+        ADDR_MU:          read_data = {17'd0, mu_dfe_reg, 1'b0, mu_ffe_reg};
+        ADDR_AMP:         read_data = {12'd0, amp_reg};
+        ADDR_RLS:         read_data = {21'd0, rls_lambda_reg};
+        ADDR_RLS_PINIT:   read_data = rls_pinit_reg;
+        ADDR_PRE:         read_data = {17'd0, pre_thresh_reg};
+        ADDR_TRAIN:       read_data = {16'd0, train_words_reg};
+        ADDR_PAYLOAD:     read_data = {16'd0, payload_blocks_reg};
+        ADDR_NODE:        read_data = {burst_count, 2'd0, node_valid, node_id};
+        ADDR_PVALID_LO:   read_data = {8'd0, pvalid[15:0]};
+        ADDR_PVALID_HI:   read_data = {8'd0, pvalid[31:16]};
+        ADDR_EB:          read_data = {8'd0, recentre_count, slip_count};
+        ADDR_MEM_ADDR:    read_data = {12'd0, mem_select_reg};
+        ADDR_MEM_DATA0:   read_data = mem_data0_reg;
+        ADDR_MEM_DATA1:   read_data = mem_data1_reg;
+        ADDR_MEM_DATA2:   read_data = {8'd0, mem_data2_reg};
+        ADDR_SNAP:        read_data = {8'd0, snap_post_reg, 5'd0, snap_trigger_reg, snap_enable_reg};
+        ADDR_SNAP_STATUS: read_data = {15'd0, snap_frozen, snap_freeze_addr};
+        ADDR_BIST_CTRL:   read_data = {19'd0, bist_inject_en_reg, bist_inject_sel_reg, 1'b0};
+        ADDR_BIST_STATUS: read_data = {14'd0, bist_busy, bist_done, bist_fail};
+        default:          read_data = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_valid <= 1'b0;
+      resp_data  <= '0;
+    end else begin
+      resp_valid <= read_pending;
+      if (read_pending) begin
+        resp_data <= read_data;
+      end
+    end
+  end
+
+endmodule
