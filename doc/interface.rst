@@ -110,7 +110,7 @@ Fields marked "pulse" read 0 and act once when written with 1.
    * - 0x08
      - RLS_PINIT
      - RW
-     - see the RLS section of the specification
+     - 0x004000
      - 23:0 initial diagonal of ``P``
    * - 0x09
      - PRE

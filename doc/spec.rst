@@ -329,7 +329,327 @@ exponentially weighted RLS with ``lambda = 1 - 2^-RLS.LAMBDA``::
 
 ``P`` is symmetric and held as six entries. The weights from the capture at
 symbol ``m`` are used from symbol ``m + 16`` on. The formats, the seed table and
-the cycle schedule on four signed multipliers are in the RLS section below.
+the cycle schedule on four signed multipliers are given in the next section.
+
+RLS engine formats and schedule
+-------------------------------
+
+The engine holds ``P`` in block floating point. Its six 24-bit mantissas share
+one exponent ``E``, and the largest diagonal is kept in [0.5, 1) of the
+mantissa range. The input vector is scaled by a power of two so that its
+largest component fills the 12-bit range. With these two scalings every
+product fits a 16 x 16 signed multiplier, whatever the amplitude of ``y`` and
+the forgetting factor. We checked amplitudes from 50 to 1500 in units of
+``y``.
+
+The gain ``g = 1/D`` is formed as a mantissa and an exponent. The mantissa of
+``D`` addresses a 64-entry seed table, one Newton-Raphson step refines it, and
+the exponent is applied as a shift when the products are aligned to the
+weights and to ``P``.
+
+Formats
+~~~~~~~
+
+``L`` is ``RLS.LAMBDA``, clamped to 3..7 (values 0 to 2 act as 3). ``a`` is the
+input shift and ``k`` the exponent of ``D``. ``P_m``, ``h``, ``hl`` and ``gh``
+are the integers held by the hardware. Shifts written ``>>>`` round toward
+minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - held as
+     - value
+   * - input ``x_i = y_i[m]``
+     - 12-bit signed
+     - units of ``y``
+   * - input shift ``a``
+     - 0..10
+     - ``10 - msb(OR_i (x_i XOR sign(x_i)))``, 10 if that OR is 0
+   * - scaled input ``xn_i``
+     - 12-bit signed
+     - ``x_i * 2^a``
+   * - ``P_ij``, six entries 00, 01, 02, 11, 12, 22
+     - 24-bit signed ``P_m`` and 6-bit ``E``
+     - ``P_m * 2^-(E+2)`` in units of ``1/y^2``
+   * - ``h = P x``
+     - 16-bit signed
+     - ``h_i = sat_16((sum_j (P_m,ij >>> 8) * xn_j) >>> 12)``, value ``h_i * 2^(18-E-a)``
+   * - ``h / lambda``
+     - 16-bit signed
+     - ``hl_i = sat_16(h_i + (h_i >>> L) + (h_i >>> 2L))``
+   * - ``x^T h``
+     - 30-bit signed
+     - ``s = sum_i xn_i * h_i``, value ``s * 2^(18-E-2a)``
+   * - ``lambda``
+     - Q0.16
+     - ``2^16 - 2^(16-L)``, exact
+   * - ``D = lambda + x^T h``
+     - 35-bit unsigned, Q19.16
+     - ``lambda + max(0, (s * 2^6) >>> clamp(E + 2a - 28, 0, 63))``
+   * - mantissa of ``D``
+     - 15-bit, Q1.14 in [1, 2)
+     - ``mD = D >>> (msb(D) - 14)``, ``k = msb(D) - 16``
+   * - seed ``g0``
+     - 16-bit unsigned, Q0.15
+     - table entry at ``mD[13:8]``
+   * - ``t = mD * g0``
+     - Q1.29
+     - product
+   * - ``u = 2 - t``
+     - 15-bit, Q1.14
+     - bits 29:15 of the one's complement of ``t``
+   * - ``g h``
+     - 16-bit signed
+     - ``gh_i = sat_16((((g0 * h_i) >>> 15) * u) >>> 14)``, value ``gh_i * 2^(18-E-a-k)``
+   * - ``-e[m]``
+     - 16-bit signed
+     - ``sat_16(-e[m])``
+   * - weight step
+     - Q2.13
+     - ``dw_i = (gh_i * sat_16(-e[m])) >>> clamp(E + a + k - 31, 0, 47)``
+   * - new weight
+     - 16-bit Q2.13
+     - ``sat_16(w_i + dw_i)``
+   * - ``g h_i h_j / lambda``
+     - 26 bits
+     - ``T_ij = (gh_i * hl_j * 2^4) >>> clamp(E + 2a + k - 34, 0, 63)``, for ``i <= j``
+   * - ``P`` before normalization
+     - 26-bit signed, modulo ``2^26``
+     - ``v_ij = P_m,ij + (P_m,ij >>> L) + (P_m,ij >>> 2L) - T_ij``
+
+The division by ``lambda`` is the shift-add ``1 + 2^-L + 2^-2L``. Its relative
+error is ``2^-3L``, so the effective forgetting factor is
+``lambda / (1 - 2^-3L)``, 0.8767 instead of 0.875 at ``L = 3``.
+
+``P`` is symmetric by construction because only the six entries with
+``i <= j`` are stored and updated.
+
+Normalization of P
+~~~~~~~~~~~~~~~~~~
+
+After each update the six values ``v_ij`` are shifted together. With ``b`` the
+position of the leading one of ``|v_00| OR |v_11| OR |v_22|`` (one's complement
+magnitudes), the shift is ``n = 21 - b`` (21 if all three are 0), limited to
+``-E <= n <= 63 - E``. Each entry becomes ``sat_24(v_ij * 2^n)`` and ``E``
+becomes ``E + n``. ``n`` lies between -3 and 21.
+
+Reciprocal seed
+~~~~~~~~~~~~~~~
+
+Entry ``i`` of the seed table (``i`` = 0 to 63) is the reciprocal of the
+midpoint of its mantissa interval, rounded to the nearest integer::
+
+    g0(i) = round(2^15 / (1 + (i + 0.5) / 64)) = floor((2^22 + (129 + 2i) / 2) / (129 + 2i))
+
+The entries run from 32,514 down to 16,448. The seed is within ``2^-7`` of
+``1 / mD``, so after the Newton-Raphson step ``g0 (2 - mD g0)`` the error is
+below ``2^-14`` relative, which is the resolution of the 16-bit operands.
+
+Initial value of P
+~~~~~~~~~~~~~~~~~~
+
+A restart loads ``P = RLS.PINIT * 2^-32 * I`` (units of ``1/y^2``) and marks the next iteration as
+the first. The first iteration multiplies ``P`` by ``2^2a`` of its own input,
+so the start value is set relative to the signal and not in absolute units::
+
+    P0 = RLS.PINIT * 2^(2a - 32)       P0 * max_i x_i^2 = RLS.PINIT * 2^-32 * max_i xn_i^2
+
+Since ``max_i |xn_i|`` lies in [1024, 2048), ``RLS.PINIT`` sets
+``P0 * max_i x_i^2`` to between ``RLS.PINIT * 2^-12`` and
+``RLS.PINIT * 2^-10``, whatever the amplitude of ``y``. The reset value
+``0x004000`` gives 4 to 16. ``RLS.PINIT`` must not be 0.
+
+A larger start value makes the first iterations closer to the least-squares
+solution, but the first update then cancels most of ``P`` in the direction of
+``x``, and the 16-bit operands limit how far it can cancel. In the model the
+combiner output with the engine's weights stayed within 5% of the amplitude
+from the output of a floating-point RLS for ``RLS.PINIT`` up to ``0x010000`` at
+20 dB signal-to-noise ratio per aperture, and up to ``0x004000`` at 30 dB. At
+``0x040000`` the engine diverged.
+
+Loss of positive definiteness
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the apertures carry the same signal at a high signal-to-noise ratio, the
+smallest eigenvalue of ``P`` is far below its entries (about ``2^-11`` of the
+largest at 30 dB), and the rounding of the 16-bit products lets it drift below
+zero after some tens to hundreds of iterations. We detect this by the sign of
+``s = x^T h``, which is never negative for a positive definite ``P``:
+
+* When ``s < 0`` in cycle 5, the weight steps are forced to 0, so the weights
+  written in cycle 11 equal those held by the combiner.
+* In cycle 12 the values ``v_ij`` are replaced by ``diag(PINIT)`` and the
+  exponent by 30, and cycle 13 normalizes them as a restart does. The next
+  iteration is a first iteration. ``PINIT`` here is the value taken at the last
+  restart. ``D`` counts the negative ``x^T h`` as 0 in such an iteration.
+
+In the model, over 1,500 iterations with gains 1.0, 0.6 and 0.3, the rms
+a-priori error of the combiner output was at most 1.27 times the least-squares
+residual at 20, 30 and 40 dB per aperture. ``P`` was restarted 3 to 41 times
+in a run at 30 and 40 dB and never at 20 dB. Without the check the weights ran to the limits of
+Q2.13 at 30 dB.
+
+Range and saturation
+~~~~~~~~~~~~~~~~~~~~
+
+While ``P`` is positive definite and normalized, its entries are below 1 in
+mantissa units. Then ``|h_i| < 3 * 2^14 * 2^11 / 2^12 = 24,576`` and
+``|hl_i| < 28,032``, so neither saturates, and ``|gh_i| <= |h_i|``. The
+saturations therefore act only on a ``P`` that has lost positive definiteness,
+or in these cases:
+
+* ``e[m] = -32768`` gives ``-e[m] = 32767``.
+* A weight step that passes the range of Q2.13 leaves the weight at
+  ``0x7FFF`` or ``0x8000``.
+* ``E`` stops at 0 when ``P`` keeps growing (inputs near 0 for many
+  iterations) and at 63 when it keeps shrinking. At the limit the entries are
+  no longer normalized and saturate at 24 bits.
+
+Cycle schedule
+~~~~~~~~~~~~~~
+
+Schedule cycle 0 is core cycle ``c(m)+9``, when ``e[m]`` is valid. The four
+multipliers ``M0`` to ``M3`` take their operands from registers and write the
+product to their own register at the end of the cycle, so a product is
+available one cycle after it is issued. ``M0`` to ``M2`` can add the product to
+the previous one, which forms ``h`` in three cycles. ``h`` is taken from the
+product registers in cycle 3, ``g0 h`` and ``g h`` in cycles 8 and 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - core cycle
+     - M0
+     - M1
+     - M2
+     - M3
+     - other stages
+   * - 0
+     - ``c(m)+9``
+     - P00 xn0
+     - P01 xn0
+     - P02 xn0
+     -
+     - ``-e[m]``, ``L`` and the iteration exponent registered
+   * - 1
+     - ``c(m)+10``
+     - \+ P01 xn1
+     - \+ P11 xn1
+     - \+ P12 xn1
+     -
+     - ``P00 / lambda``, alignment of ``s``
+   * - 2
+     - ``c(m)+11``
+     - \+ P02 xn2
+     - \+ P12 xn2
+     - \+ P22 xn2
+     -
+     - ``P01 / lambda``
+   * - 3
+     - ``c(m)+12``
+     - xn0 h0
+     - xn1 h1
+     - xn2 h2
+     -
+     - ``h`` registered, ``P02 / lambda``
+   * - 4
+     - ``c(m)+13``
+     -
+     -
+     -
+     -
+     - ``s``, ``h / lambda``, ``P11 / lambda``
+   * - 5
+     - ``c(m)+14``
+     -
+     -
+     -
+     -
+     - ``D``, ``P12 / lambda``
+   * - 6
+     - ``c(m)+15``
+     -
+     -
+     -
+     -
+     - mantissa and exponent of ``D``, seed, ``P22 / lambda``
+   * - 7
+     - ``c(m)+16``
+     - g0 mD
+     - g0 h0
+     - g0 h1
+     - g0 h2
+     - weight and ``P`` shift amounts
+   * - 8
+     - ``c(m)+17``
+     -
+     - (g0 h0) u
+     - (g0 h1) u
+     - (g0 h2) u
+     -
+   * - 9
+     - ``c(m)+18``
+     - gh0 (-e)
+     - gh1 (-e)
+     - gh2 (-e)
+     - gh0 hl0
+     - ``g h`` registered
+   * - 10
+     - ``c(m)+19``
+     - gh1 hl1
+     - gh2 hl2
+     - gh0 hl1
+     - gh0 hl2
+     - weight steps aligned, ``v_00``
+   * - 11
+     - ``c(m)+20``
+     - gh1 hl2
+     -
+     -
+     -
+     - new weights written, ``v_11``, ``v_22``, ``v_01``, ``v_02``
+   * - 12
+     - ``c(m)+21``
+     -
+     -
+     -
+     -
+     - ``v_12``
+   * - 13
+     - ``c(m)+22``
+     -
+     -
+     -
+     -
+     - normalization, ``P`` and ``E`` written
+
+The engine adds the weight step to the weights that the combiner holds in
+cycle 11, so a register write before that cycle is kept as the base of the
+update. The combiner writes the new weights at the end of ``c(m)+20`` and uses
+them from symbol ``m+16`` on.
+
+The next capture comes in ``c(m)+21`` at the earliest, during cycle 12. It
+overwrites only ``xn`` and ``a``, which cycle 7 has finished with, and its own
+cycle 0 is ``c(m)+25``, after ``P`` is written.
+
+Control
+~~~~~~~
+
+* A capture is taken in ``c(m)+5`` when ``capture`` and ``enable`` are high and
+  ``restart`` is low. The iteration then runs to cycle 13, whatever
+  ``enable`` does. ``busy`` is high from ``c(m)+6`` to ``c(m)+22``.
+* ``RLS.LAMBDA`` is sampled in cycle 0 and ``RLS.PINIT`` in the restart cycle.
+* Every capture that is taken and not dropped writes the weights in cycle 11,
+  also when the check above has kept them.
+* ``restart`` drops a capture that has been taken and any iteration in flight,
+  so no weights are written for them. ``P`` and ``E`` hold the restart value
+  from the second cycle after ``restart``. A capture is taken again from the
+  cycle after ``restart``.
+* The datapath reset acts as a restart with the reset value of
+  ``RLS.PINIT``.
 
 Burst format and control
 ------------------------
@@ -349,7 +669,7 @@ A burst is, in symbols:
      - 10
      - node ID, 5 bits, LSB first, each bit sent on two symbols
    * - guard
-     - 16
+     - 15
      - any data, not decided as payload
    * - training
      - ``32 * TRAIN.WORDS``
@@ -378,10 +698,41 @@ restored weights from ``n0+11``, DFE taps 2 to 8 from ``n0+10`` and DFE tap 1 fr
 ``n0+9``. At the same time the RLS engine drops any iteration in flight, sets
 ``P`` to ``RLS.PINIT`` times the identity and restarts its 16-symbol count.
 
-Training starts at ``n0 + 27`` and payload follows it. After the last payload
-symbol, once the RLS iteration in flight has written its weights, the profile
-unit saves the node's taps and weights in two cycles if saving is enabled,
-sets its profile-valid bit, and the controller returns to the hunt state.
+Training bit ``t`` is the reference of decision ``d[n0+27+t]``, and payload
+follows the training. With the default profile the one tap ``k = T/2 - 1``
+centres ``y[n]`` on the symbol sent one symbol before ``n`` (two at
+``FFE_TAPS`` = 10), so the transmitter sends 15 guard symbols and decision
+``d[n]`` is the symbol sent at ``n - 1``. Note that at 6 and 10 taps the
+default tap falls on a late sample, while the correlator and the header use
+early samples.
+
+``CTRL.DD_ADAPT`` gates all three adaptations in the payload: FFE and DFE
+LMS and the RLS captures. Without it nothing adapts from a payload symbol. An
+update belongs to the phase of the symbol whose error it uses, so updates from
+the last training or payload symbols still land after the phase has ended.
+
+After the last payload symbol, once every update of the burst has landed, the
+profile unit saves the node's taps and weights in two cycles if
+``CTRL.SAVE_EN`` is set and sets the node's profile-valid bit. The saved
+profile therefore equals the values read back afterwards. The controller is
+back in the hunt state 21 symbols after the last payload symbol.
+
+Further rules that the model and the RTL share:
+
+* The RLS restart comes with every detected burst, also with
+  ``CTRL.RESTORE_EN`` = 0.
+* ``NODE`` bit 5 is the node's profile-valid bit when its burst is detected.
+* The correlator's shift register starts at 0 after reset and shifts in every
+  state, but a match acts only in the hunt state, and only once 64 symbols
+  have entered since reset, since ``RX_EN`` rose, since BIST ended or since
+  the preamble pattern was written.
+* In the hunt state the DFE keeps deciding, so its decision history moves,
+  while no tap or weight changes.
+* ``sgn(0)`` is +1 for the error too, so an error of 0 moves every tap. The
+  DFE update uses the decisions ``d``, also in training. ``e[n]`` needs no
+  saturation, since its magnitude stays below 16,384.
+* A save writes 0 to the unused bits of an FFE profile, and keeps the upper
+  bits of each coefficient by truncation.
 
 Memories
 --------
