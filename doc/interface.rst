@@ -44,7 +44,8 @@ and shows bit 31 from the fall of ``spi_cs_n``, so the master samples bit
      - read data of the previous request; for a write, the register's value
        after the write
 
-The first frame after a chip reset returns all zeros.
+The first frame after a chip reset returns all zeros, and so does a frame
+that follows a cut frame (fewer than 32 edges), whose bit 31 is therefore 0.
 
 Register map
 ------------
@@ -228,7 +229,9 @@ Memory access
 
 An indirect access is set up in MEM_ADDR (and MEM_DATA0 to 2 for a write) and
 started by MEM_CMD. STATUS.MEM_BUSY is 1 until it has been done; a read's data
-is then in MEM_DATA0 to 2. Only one access can be pending: a command while
+is then in MEM_DATA0 to 2, with the bits above the memory's width at 0. A
+snapshot word holds its oldest pair in bits 11:0. The datapath reset restarts
+the snapshot at address 0. Only one access can be pending: a command while
 MEM_BUSY is 1 is dropped and sets IRQ_STATUS.MEM_ERR.
 
 Where requests meet
