@@ -33,7 +33,7 @@ MU_CASES = 0x24
 FFE_DRIFT_LIMIT = 0x2000
 
 MIN_GAP = 32
-LEAD = 64
+IDLE_BEFORE = 64
 TAIL = 256
 
 # REGISTERS
@@ -166,7 +166,7 @@ def build(case, ffe_taps):
 # Preloaded and written profiles are what one training burst leaves.
 def trained_model(registers, store, ffe_taps, node, link, noise, weights=None):
     rng = np.random.default_rng(channel.SEED_BURSTS + node)
-    case = Case('preload', 0, registers, [Plan(node, link, LEAD)], noise=noise,
+    case = Case('preload', 0, registers, [Plan(node, link, IDLE_BEFORE)], noise=noise,
                 delay=decision_delay(ffe_taps))
     early, late, _ = transmit(case, store, rng)
     model = fm.FusilierModel(registers, store, ffe_taps)
@@ -337,7 +337,7 @@ def cases():
         seed=channel.SEED_WORKLOAD,
         registers=fm.Registers(ctrl=CTRL_ALL | fm.CTRL_DD_ADAPT, mu=MU_CASES, pre=PRE_TURBID,
                                train=8, payload=128),
-        plans=[Plan(3, channel.TURBID, LEAD)],
+        plans=[Plan(3, channel.TURBID, IDLE_BEFORE)],
         snapshot=True,
     )
     bursts = Case(
@@ -345,7 +345,7 @@ def cases():
         seed=channel.SEED_BURSTS,
         registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=4),
         plans=[
-            Plan(5, channel.TURBID, LEAD),
+            Plan(5, channel.TURBID, IDLE_BEFORE),
             Plan(9, channel.CLEAR),
             Plan(5, channel.TURBID, lost=True),
             Plan(5, channel.TURBID),
@@ -359,14 +359,14 @@ def cases():
         name='common_noise',
         seed=channel.SEED_COMMON_NOISE,
         registers=fm.Registers(ctrl=CTRL_ALL | fm.CTRL_DD_ADAPT, mu=MU_CASES, train=8, payload=64),
-        plans=[Plan(0, channel.COMMON, LEAD)],
+        plans=[Plan(0, channel.COMMON, IDLE_BEFORE)],
         noise=channel.COMMON_NOISE,
     )
     fixed = Case(
         name='fixed',
         seed=channel.SEED_FIXED,
         registers=fm.Registers(ctrl=fm.CTRL_RX_EN, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=8),
-        plans=[Plan(21, channel.CLEAR, LEAD), Plan(21, channel.CLEAR)],
+        plans=[Plan(21, channel.CLEAR, IDLE_BEFORE), Plan(21, channel.CLEAR)],
         noise=channel.LOW_SNR,
         written=True,
         error_free=False,
