@@ -4,8 +4,10 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 it. Each row below is a fault they showed with a concrete case, the fix that
 the specification now carries, and the test or run that covers it. A second
-reading of the plan added rows 12 to 16. The status column says whether the
-named test or run exists and passes at the commit that the README gives.
+reading of the plan added rows 12 to 16. Rows 17 to 19 are weaknesses that
+the reference model and the testbench showed later. The status column says
+whether the named test or run exists and passes at the commit that the README
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +26,9 @@ named test or run exists and passes at the commit that the README gives.
      - high
      - One two-row stack per side (about 785 x 225 um), pinwheel fashion,
        each lane entering through the remaining 600 um of its side.
-     - floorplan stage with macro positions by query; floorplan check;
-       global route with no overflow
-     - see README
+     - ``flow/macros.tcl`` (positions by query); ``tests/check_floorplan.py``
+       in CI; global route with no overflow
+     - placed and checked; global route not run yet
    * - 2
      - A pair-wide elastic buffer written 4 pairs per 3 ``adc_clk`` cycles
        steps its Gray pointer by 2 or 4, so a sample between two changed bits
@@ -35,9 +37,9 @@ named test or run exists and passes at the commit that the README gives.
      - The buffer holds 16-bit bus words, one write per ``adc_clk`` cycle,
        and the gearbox is on the ``core_clk`` side. One write pointer and one
        read pointer serve all three apertures.
-     - bench run ``test=ppm`` (clocks at +-100 ppm, random phase, every pair
-       checked); sign-off crossings
-     - see README
+     - bench runs ``test=ppm`` at +100 and -100 ppm with random phase;
+       front-end unit bench (every pair checked); sign-off crossings
+     - passes
    * - 3
      - A 48-bit group spans three bus words and nothing marks the first, so
        after a converter-side reset released in two of three phases every
@@ -45,9 +47,9 @@ named test or run exists and passes at the commit that the README gives.
      - high
      - Word alignment against the converter's pattern with one slip at a
        time, a lock bit per aperture, and no sample used before lock.
-     - bench run ``test=ppm`` (converter-side reset at each of the three
-       phases, relock, no decision before release)
-     - see README
+     - bench run ``test=ppm`` (converter-side reset released in each of the
+       three word phases, relock, no decision before release)
+     - passes
    * - 4
      - The SPI reset was released by a synchronizer on ``spi_sclk``, which
        idles between frames, so the first two edges of the first frame after
@@ -58,7 +60,7 @@ named test or run exists and passes at the commit that the README gives.
        ``spi_sclk`` edge.
      - bench run ``test=resets`` (a write in the first frame after each
        reset, read back); sign-off recovery slack on ``spi_sclk``
-     - see README
+     - bench passes; recovery slack needs the clock tree
    * - 5
      - One RLS iteration with a radix-4 divider and registered multipliers
        takes 18 to 20 cycles against 16, and iterations cannot overlap.
@@ -66,10 +68,11 @@ named test or run exists and passes at the commit that the README gives.
      - Reciprocal by seed table and one Newton-Raphson step on the four
        multipliers, the outer product formed meanwhile, and a schedule of at
        most 14 cycles.
-     - RLS unit bench against the model; bench assertion in the workload
-       run that each iteration writes its weights 11 cycles after it starts;
-       placed slow-corner timing of the RLS paths
-     - see README
+     - RLS unit bench (weights bit-exact, written exactly 15 cycles after
+       each capture); bench run ``test=workload`` (final weights against the
+       model, which applies them from symbol m+16); placed slow-corner timing
+       of the RLS paths
+     - passes; RLS paths meet at placement
    * - 6
      - At 9 or 10 FFE taps a profile of 16-bit coefficients does not fit two
        64-bit words, and a node that was never saved restores whatever the
@@ -78,9 +81,10 @@ named test or run exists and passes at the commit that the README gives.
      - A profile stores the upper min(16, 128 / ``FFE_TAPS``) bits of each
        coefficient, and a profile-valid register makes an unsaved node
        restore the default profile.
-     - bench run ``test=bursts`` (restore of a saved and an unsaved node,
-       taps checked against the model); synthesis at the chosen ``FFE_TAPS``
-     - see README
+     - bench run ``test=bursts`` (restore of a saved, an unsaved and a
+       preloaded node, taps and bank words against the model); synthesis at
+       ``FFE_TAPS`` = 6
+     - passes
    * - 7
      - SRAM pins are on the bottom edge, so MX turned the north macros' pins
        toward the pad channel, and on the rotated W and E macros the Metal4
@@ -88,8 +92,9 @@ named test or run exists and passes at the commit that the README gives.
      - medium
      - N in R0, S in MX, W in R90, E in R270. Over the rotated stacks the
        vertical TopMetal1 straps reach the Metal4 pins by via stacks.
-     - floorplan check (orientation); sign-off macros and grid checks
-     - see README
+     - ``tests/check_floorplan.py`` (orientation, seen to fail on a turned
+       macro); sign-off macros and grid checks
+     - passes at placement
    * - 8
      - With the forwarded clock at mid-period the decision outputs had 0.1 to
        0.6 ns left for pad skew, and failed with 4 mA pads.
@@ -98,7 +103,7 @@ named test or run exists and passes at the commit that the README gives.
        falling ``core_clk`` edge), on matched 16 mA pads.
      - sign-off output setup and hold on ``dec_data`` and ``dec_valid`` in
        ``func`` at the slow and fast corners
-     - see README
+     - open: needs the clock tree (placed with ideal clocks: -0.24 ns)
    * - 9
      - The ``adc_clk`` tree to the far W and E capture registers is about
        1.1 ns, more than the 1.0 ns minimum input delay, so hold fails unless
@@ -109,7 +114,7 @@ named test or run exists and passes at the commit that the README gives.
        its pad.
      - sign-off input hold on ``adc_data`` at both corners; port-register
        window in the clocks check
-     - see README
+     - open: needs the clock tree
    * - 10
      - ``scan_en`` was held by case analysis in both modes, so its own paths
        and the capture cycle were never timed.
@@ -117,7 +122,7 @@ named test or run exists and passes at the commit that the README gives.
      - ``scan_en`` stays a timed input in ``shift``.
      - sign-off constrained and slack in ``shift``; the early sign-off run
        in CI
-     - see README
+     - constrained passes in the early run; slack needs the clock tree
    * - 11
      - The SRAM datasheet allows no access in the cycle before or after
        ``A_BIST_EN`` changes, and snapshot writes every fourth cycle would
@@ -125,9 +130,9 @@ named test or run exists and passes at the commit that the README gives.
      - low
      - The SRAM wrappers hold both enables low around the change, and the
        snapshot pauses while BIST runs.
-     - wrapper assertion; bench run ``test=bist`` (BIST entered and left in
-       mid-traffic)
-     - see README
+     - wrapper assertion; SRAM wrapper unit bench; bench run ``test=bist``
+       (BIST entered and left in mid-traffic)
+     - passes
    * - 12
      - Nothing absorbs the ppm offset between ``adc_clk`` and ``core_clk``:
        at 100 ppm a half-full buffer runs dry after about 400 us and then
@@ -137,9 +142,10 @@ named test or run exists and passes at the commit that the README gives.
        the buffer recentres between bursts by skipping or pausing whole
        groups in all apertures together, and overflow and underflow set
        sticky flags.
-     - bench run ``test=ppm`` (long run at both extremes, no flag during a
-       burst, decisions correct)
-     - see README
+     - bench runs ``test=ppm`` at both extremes (no flag during a burst,
+       decisions correct); front-end unit bench over a burst of 16,384
+       symbols at both extremes
+     - passes; see row 17
    * - 13
      - Apertures that start one core cycle apart after a reset stay one
        symbol apart with every lock bit set, so the combiner adds different
@@ -147,9 +153,9 @@ named test or run exists and passes at the commit that the README gives.
      - high
      - One shared write pointer, one read pointer and one common release of
        all three apertures in the same core cycle.
-     - bench run ``test=ppm`` with random clock phase (decisions against the
-       model); the front-end unit bench
-     - see README
+     - front-end unit bench (all three apertures deliver the same group);
+       bench runs ``test=ppm`` with random clock phase
+     - passes
    * - 14
      - Raising ``spi_cs_n`` shortly after the 32nd edge cleared the received
        word before the core had taken it.
@@ -157,9 +163,9 @@ named test or run exists and passes at the commit that the README gives.
      - The word and the request toggle are kept in registers that only
        ``rst_n`` clears; ``spi_cs_n`` resets only the bit counter and the
        shift state.
-     - bench run ``test=spi`` (``spi_cs_n`` raised at the earliest time the
-       port limits allow after the 32nd edge)
-     - see README
+     - bench run ``test=resets`` (``spi_cs_n`` raised right after the 32nd
+       edge, write read back)
+     - passes
    * - 15
      - An RLS iteration in flight at a profile restore writes the old node's
        updated weights over the restored ones.
@@ -167,15 +173,45 @@ named test or run exists and passes at the commit that the README gives.
      - A restore drops any iteration in flight, sets ``P`` to its initial
        value and restarts the 16-symbol count. The burst controller also
        waits for the last iteration before it saves.
-     - bench run ``test=bursts`` (back-to-back bursts, weights against the
-       model)
-     - see README
+     - bench run ``test=bursts`` (back-to-back bursts 32 idle symbols
+       apart, weights against the model)
+     - passes
    * - 16
      - With a negative combining weight, sign-sign LMS of the FFE taps moves
        them the wrong way and they run to saturation.
      - medium
      - Each aperture's FFE update is multiplied by the sign of its weight,
        delayed to match the error, and held while the weight is 0.
-     - bench run ``test=common_noise`` (noise common to two apertures,
-       negative weight, taps bounded and decisions correct)
-     - see README
+     - bench run ``test=common_noise`` (noise common to two apertures, a
+       weight near -1.6, final taps and every decision against the model)
+     - passes
+   * - 17
+     - While a preamble slides in, the match count stays near 32, so the
+       rule that allows a recentring skip only below a count of 44 does not
+       keep the skip out of a preamble. A skip 30 symbols into a preamble
+       misaligns its first part and the burst is lost.
+     - medium
+     - Planned: at a skip the correlator shifts in four wildcard positions,
+       which count as matches, so that the preamble symbols before the gap
+       keep their alignment.
+     - reference model (a drop inside a preamble); a burst unit check to be
+       added with the fix
+     - open
+   * - 18
+     - The first RLS iteration after a restart scales ``P`` by its own
+       input, so a capture on a closed-eye symbol can throw the weights to
+       the limit of Q2.13.
+     - low
+     - None yet. The committed channels, whose pulses differ per aperture,
+       were clean in 12 of 12 seeds; with one pulse shape on all three, 1 of
+       12 seeds saturated.
+     - reference model seed sweep
+     - open
+   * - 19
+     - On the turbid channel the raw correlator missed about 7% of
+       preambles at the reset threshold of 60 of 64.
+     - low
+     - The cases set ``PRE.THRESH`` to 56. A threshold is a setting of the
+       receiver, so the reset value stays.
+     - bench runs ``test=workload`` and ``test=bursts`` at 56
+     - passes at 56

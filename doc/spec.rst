@@ -177,6 +177,67 @@ Ports
      - ``core_clk``
      - level interrupt, also ``scan_out[3]``
 
+Timing budgets
+--------------
+
+The budgets below follow from the clocks and the port limits. Each is before
+the on-chip variation of 5% unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - budget
+   * - logic per stage
+     - 7.5 ns less 0.225 ns setup uncertainty, 5% derate (0.375 ns), and the
+       clock to output and setup of a scan flop (about 0.9 ns)
+     - about 6 ns
+   * - SRAM read
+     - clock to output of 5.2 to 5.6 ns at the slow corner, so the read
+       data goes straight into a register next to the macro
+     - about 1.5 ns of wire and setup
+   * - decision outputs
+     - ``dec_clk`` rises 11.25 ns after the launch; the board's setup of
+       6.0 ns leaves 5.25 ns, and its hold of 1.0 ns against the next launch
+       at 15 ns leaves 2.75 ns; the 5% derate on two matched pads of about
+       4.2 ns into 10 pF takes about 0.42 ns of either
+     - 5.25 ns setup, 2.75 ns hold
+   * - SPI output
+     - launched on a rising edge, sampled on the next, 50 ns less the 22 ns
+       output delay
+     - 28 ns
+   * - SPI inputs
+     - 50 ns less the 20 ns input delay
+     - 30 ns
+   * - converter inputs
+     - data 1.0 to 4.5 ns after ``adc_clk`` at the pad and captured by the
+       next rising edge; the ``adc_clk`` tree of about 1.1 ns to the far W and
+       E capture registers exceeds the 1.0 ns minimum, so the data inputs get
+       hold delay in the pad channels
+     - 5.5 ns setup less the tree, hold delay of about 0.2 ns
+   * - core clock
+     - from the pad in the SW corner to every register and SRAM
+     - insertion at most 3.5 ns, skew at most 0.6 ns
+   * - RLS iteration
+     - capture to new weights, one iteration every 16 symbols
+     - 16 cycles, scheduled in 14
+   * - profile restore
+     - node ID to loaded taps and weights
+     - 5 cycles, used 4
+   * - word alignment
+     - at most 2 slips of two groups each, then 4 matching groups, from a
+       fill of 5 words
+     - about 10 groups (300 ns) after the read side starts
+
+The elastic buffer holds 8 words and starts reading at a fill of 5. The read
+side takes three words in a group of four cycles, so the fill moves by one
+word within a group, and the synchronized write pointer lags by up to three
+words. At 100 ppm a burst of 16,384 symbols (12,288 words) moves the fill by
+1.3 words. In the worst case of both extremes about one word of margin is left
+on each side at the end of such a burst, and the recentring between bursts
+brings the fill back.
+
 Converter bus
 -------------
 
@@ -769,6 +830,496 @@ All SRAMs are clocked by ``core_clk`` on ``A_CLK`` and ``A_BIST_CLK`` with
 ``A_DLY`` tied to 1. Read data is registered as it leaves the macro. The
 wrappers hold both memory enables low in the cycle before and the cycle after
 ``A_BIST_EN`` changes.
+
+Size
+----
+
+The plan sized the design at about 32,000 cells with 8 FFE taps per
+aperture. The first synthesis of the full RTL gave 52,274 cells at 8 taps
+(run S2 of the run table), so ``FFE_TAPS`` is set to 6, the count of 6 to 10
+that comes nearest the plan. At 6 taps synthesis gives 48,130 cells and 5,039
+registers (run S3). The count stays about 50% above the plan, mostly in the
+RLS engine, and neither the function nor the word lengths were cut to reach
+it.
+
+.. list-table:: Cells per unit, synthesis run S3, ``FFE_TAPS`` = 6
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - plan
+   * - ``u_ffe0`` to ``u_ffe2``
+     - 14,321
+     - 1,056
+     - 16,000 (at 8 taps)
+   * - ``u_rls``
+     - 15,997
+     - 852
+     - 6,000
+   * - ``u_regs``, ``u_spi``
+     - 2,500
+     - 438
+     - 3,000
+   * - ``u_combiner``
+     - 2,930
+     - 170
+     - 2,500
+   * - ``u_frontend``
+     - 2,355
+     - 611
+     - 2,000
+   * - ``u_burst``, ``u_profile``
+     - 4,443
+     - 668
+     - 2,000
+   * - ``u_dfe``
+     - 1,780
+     - 136
+     - 1,500
+   * - ``u_bist``
+     - 663
+     - 99
+     - 1,000
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - 2,208
+     - 537
+     - (in the registers' budget)
+   * - pads, clocks and resets, SRAM wrappers, decision output, glue
+     - 933
+     - 472
+     -
+   * - total
+     - 48,130
+     - 5,039
+     - about 32,000
+
+The four 16 x 16 multipliers of the RLS engine take about 5,200 cells of its
+16,000, and its block-floating-point normalization about 1,800. The profile
+unit's 256-bit restore register takes much of the burst and profile count.
+
+Floorplan
+---------
+
+The die is a square of 2,340 um with 20 pad slots on each side. Four
+two-row SRAM stacks stand pinwheel fashion inside the core, each at one end
+of its side, and the logic fills the centre and the pad channels. All
+coordinates below are in um from the lower left corner of the die.
+
+Die and core
+~~~~~~~~~~~~
+
+The outline follows from the pad ring:
+
+* seal-ring offset and bond pad: 70 + 70 = 140 um from the die edge to the
+  outer edge of the pad cells,
+* pad cells and corner cells: 180 um deep, corners 180 x 180 um,
+* 20 slots of 85 um per side between the corners: 1,700 um.
+
+This gives a die of 2 x 140 + 2 x 180 + 1,700 = 2,340 um. The pad cells are
+80 um wide, so each slot leaves 5 um for an I/O filler. Pads sit on a 1 um
+grid, and slot k starts at 323 + 85 (k - 1) um along its side, which leaves
+3 um next to the west or south corner and 2 um next to the other.
+
+The inner edge of the pad ring is 320 um from the die edge, which opens a
+square of 1,700 um. The core takes 3,375 sites of 0.48 um and 428 rows of
+3.78 um, from (360, 362.88) to (1980, 1980.72), which is 1,620 x 1,617.84 um
+or 2.621 mm2. The 39 to 43 um between the core and the pad ring hold the core
+ring and its pad connections.
+
+Pad ring
+~~~~~~~~
+
+Slots count from west to east on the N and S sides and from south to north
+on the W and E sides. The converter bus takes 16 slots on each of the W, N
+and E sides, with ``adc_clk`` in slot 11 of N. ``core_clk`` is in slot 1 of S
+next to the SW corner. The four matched 16 mA pads of the decision interface
+stand together in slots 13 to 16 of S, between an IOVSS pad and a pair
+of IOVDD and IOVSS pads. We spread the five VDD and five VSS pads around the ring,
+each VDD pad next to a VSS pad, so that no point of the core ring is more
+than about 700 um from a supply pair.
+
+.. list-table:: Pad slots (instance names without the ``pad_`` prefix)
+   :header-rows: 1
+
+   * - slot
+     - W
+     - N
+     - E
+     - S
+   * - 1
+     - adc_data_0
+     - adc_data_16
+     - adc_data_32
+     - core_clk
+   * - 2
+     - adc_data_1
+     - adc_data_17
+     - adc_data_33
+     - rst_n
+   * - 3
+     - adc_data_2
+     - adc_data_18
+     - adc_data_34
+     - vdd_s0
+   * - 4
+     - iovdd_w0
+     - adc_data_19
+     - iovdd_e0
+     - vss_s0
+   * - 5
+     - iovss_w0
+     - adc_data_20
+     - iovss_e0
+     - spi_sclk
+   * - 6
+     - adc_data_3
+     - adc_data_21
+     - adc_data_35
+     - spi_cs_n
+   * - 7
+     - adc_data_4
+     - adc_data_22
+     - adc_data_36
+     - spi_mosi
+   * - 8
+     - adc_data_5
+     - vdd_n0
+     - adc_data_37
+     - spi_miso
+   * - 9
+     - adc_data_6
+     - vss_n0
+     - adc_data_38
+     - test_mode
+   * - 10
+     - adc_data_7
+     - adc_data_23
+     - adc_data_39
+     - scan_en
+   * - 11
+     - adc_data_8
+     - adc_clk
+     - adc_data_40
+     - irq
+   * - 12
+     - vdd_w0
+     - adc_data_24
+     - adc_data_41
+     - iovss_s0
+   * - 13
+     - vss_w0
+     - adc_data_25
+     - adc_data_42
+     - dec_data_0
+   * - 14
+     - adc_data_9
+     - adc_data_26
+     - adc_data_43
+     - dec_data_1
+   * - 15
+     - adc_data_10
+     - adc_data_27
+     - adc_data_44
+     - dec_valid
+   * - 16
+     - adc_data_11
+     - iovdd_n0
+     - vdd_e0
+     - dec_clk
+   * - 17
+     - adc_data_12
+     - adc_data_28
+     - vss_e0
+     - iovdd_s0
+   * - 18
+     - adc_data_13
+     - adc_data_29
+     - adc_data_45
+     - iovss_s1
+   * - 19
+     - adc_data_14
+     - adc_data_30
+     - adc_data_46
+     - vdd_s1
+   * - 20
+     - adc_data_15
+     - adc_data_31
+     - adc_data_47
+     - vss_s1
+
+Every pad carries a ``bondpad_70x70`` at its outer edge, and every gap in
+the ring holds I/O fillers, so two supply pads never abut. The port terminals
+lie on the bond pads.
+
+SRAM stacks
+~~~~~~~~~~~
+
+Each stack is a 784.48 x 64.36 um bank next to the pad channel and, behind a
+40 um pin channel, the 596.48 x 118.78 um snapshot buffer or the
+416.64 x 118.78 um training store, aligned at the corner end. A stack is
+therefore 784.48 um long and 223.14 um deep. Its outer edge stands 80 um
+inside the core edge, which leaves the pad channel for the port registers.
+Both rows have their pins on the edge that faces the core centre, so the
+outer row's pins open into the pin channel. The channel is open at the
+corner end, and along the 188 um (or 368 um in the S stack) by which the
+inner row is shorter.
+
+.. list-table:: Macro placement (lower left and upper right corners)
+   :header-rows: 1
+
+   * - stack
+     - instance
+     - orientation
+     - lower left
+     - upper right
+   * - N, NW end
+     - ``u_ffe_bank1``
+     - R0
+     - (440.16, 1836.24)
+     - (1224.64, 1900.60)
+   * - N
+     - ``u_snapshot_ram1``
+     - R0
+     - (440.16, 1677.48)
+     - (1036.64, 1796.26)
+   * - W, SW end
+     - ``u_ffe_bank0``
+     - R90
+     - (440.16, 442.68)
+     - (504.52, 1227.16)
+   * - W
+     - ``u_snapshot_ram0``
+     - R90
+     - (544.32, 442.68)
+     - (663.10, 1039.16)
+   * - E, NE end
+     - ``u_ffe_bank2``
+     - R270
+     - (1835.52, 1116.36)
+     - (1899.88, 1900.84)
+   * - E
+     - ``u_snapshot_ram2``
+     - R270
+     - (1676.64, 1304.10)
+     - (1795.42, 1900.58)
+   * - S, SE end
+     - ``u_dfe_bank``
+     - MX
+     - (1115.52, 442.68)
+     - (1900.00, 507.04)
+   * - S
+     - ``u_training_ram``
+     - MX
+     - (1483.20, 547.26)
+     - (1899.84, 666.04)
+
+Lower left corners lie on the 0.48 um x 0.42 um track grid, so the pad and
+pin channels come out between 79.8 and 80.2 um and between 39.8 and
+40.2 um. No two stacks meet, and the centre between them is free over about
+1,010 x 1,010 um.
+
+Keep-outs and regions:
+
+* The placement rows are cut 10 um around every SRAM.
+* Each pin channel carries a partial placement blockage of 40% over the
+  length where both rows face each other. All pins of the outer row leave
+  through it, and its read registers must still sit close to the pins, because
+  the SRAM's clock to output takes 5.6 ns of the 7.5 ns period. With a hard
+  blockage the read paths of the outer banks missed by up to 0.76 ns.
+* The 16 capture registers of each converter side are held by an inclusive
+  region to the 80 um pad channel of their side (W, N, E), so that the
+  converter window is met against the clock at the pad.
+* The launch registers of ``dec_data[1:0]`` and ``dec_valid`` and the
+  ``dec_clk`` register are held to the 80 um in front of the four decision
+  pads, so that the forwarded clock and its data leave the core side by side.
+* The ``adc_clk`` and ``spi_sclk`` test multiplexers are held to an
+  80 x 80 um region in front of their own pads.
+* No two regions overlap, and no other cell lies in a region, because the
+  placement check fails a cell inside a region not its own. The N channel
+  region therefore ends at the W and E channels and leaves out the box of
+  the ``adc_clk`` multiplexer.
+
+Utilization
+~~~~~~~~~~~
+
+The SRAMs take 0.464 mm2, or 17.7% of the core. The rows left after the
+halos offer 1.648 mm2 to the standard cells. After scan insertion, placement
+and repair the 53,600 cells of the placed netlist (48,100 from synthesis) take
+0.769 mm2 in placement run P4 of the run table, so cells and SRAMs together fill 47.0% of the core, against a limit
+of 70%. We place at a target
+density of 0.6, which leaves room for the clock tree and the hold buffers of
+the converter inputs.
+
+Power grid
+----------
+
+The core supply enters through five VDD and five VSS pads. A core ring on
+TopMetal1 (W and E sides) and TopMetal2 (N and S sides) is tied to the buses
+of the pad ring along the W and E sides and, by a 12 um stub of its own, to
+each core supply pad. A mesh of upright TopMetal1 and horizontal TopMetal2
+straps covers the whole core, SRAMs included, and reaches the Metal1 rails
+through a via stack at every crossing of a rail with a TopMetal1 strap of its
+own net. Signals are routed on Metal1 to Metal5 only.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - element
+     - layer
+     - width (um)
+     - pitch (um)
+     - note
+   * - core ring
+     - TopMetal1, TopMetal2
+     - 12
+     -
+     - VDD outer, VSS inner, 3 um apart, 4 um from the core
+   * - pad stubs
+     - TopMetal2 (VDD), TopMetal1 (VSS)
+     - 12
+     -
+     - one on each core supply pad
+   * - upright straps
+     - TopMetal1
+     - 3
+     - 25.2
+     - VDD and VSS 12.6 um apart
+   * - horizontal straps
+     - TopMetal2
+     - 10
+     - 75.6
+     -
+   * - rails
+     - Metal1
+     - 0.44
+     - 3.78
+     - on the cell rows
+   * - N and S stacks
+     - Metal5
+     - 2
+     - 16
+     - cross the upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+   * - W and E stacks
+     - TopMetal1
+     - 2
+     - 16
+     - via stacks with Metal5 landing pads onto the horizontal Metal4 pins
+
+The SRAM pins set the strap pitch over the stacks. ``VDDARRAY!`` occupies a
+band of 18.9 um in the 64 x 64 banks, and a pitch of 16 um with 2 um straps
+puts at least one strap of each net across every band. Metal5 over the W and
+E stacks would run parallel to their pins and reach none of them, so there
+the TopMetal1 straps come down to Metal4 by stacked vias. Metal5 carries no
+straps in the logic, so the long buses keep their Metal5 tracks, and the
+rails are fed from TopMetal1 directly every 12.6 um.
+
+Static drop
+~~~~~~~~~~~
+
+The drop limit is 1.6% of 1.2 V, or 19.2 mV, at the workload's power, and so
+2% at 1.25 times that power. Until sign-off measures the workload, we size the
+grid for the vectorless estimate of the placed design (placement runs P2 to
+P4 of the run table) at an input activity of
+0.1, which is 163 mW in the core (136 mA). The drop has three parts:
+
+* Mesh and ring. The TopMetal2 straps conduct in x with
+  0.0145 x 75.6 / 10 = 0.110 ohm a square for each net, and the TopMetal1
+  straps in y with 0.021 x 25.2 / 3 = 0.176 ohm a square. For a uniform load
+  J = I / 2.62 mm2 on a square of side L fed along its edge, the centre drops
+  by about J L^2 / (8 (1/0.110 + 1/0.176)), or 1.2 mV. The ring and the pads'
+  connections add a few millivolts, and the analysis shows 4 to 6 mV across
+  the middle of the core.
+* Via stacks. A rail meets a strap of its own net every 25.2 um through
+  Via1 to Via4 (7 cuts of 20 ohm on each level) and TopVia1 (4 ohm a cut),
+  about 13 ohm a stack. At the average load a stack carries
+  J x 3.78 x 25.2 um2, about 5 uA, so the stacks matter only in hot spots,
+  where the vectorless estimate puts up to 0.5 mA and 6 mV on one stack.
+* Rails. Between two stacks a rail drops by i R L^2 / 8 with
+  R = 0.135 / 0.44 = 0.31 ohm/um and L = 25.2 um, under 0.1 mV.
+
+.. list-table:: Vectorless drop, pads as the only sources
+   :header-rows: 1
+
+   * - TopMetal1 straps
+     - netlist
+     - core power (mW)
+     - VDD drop
+     - VSS drop
+   * - 4 um at 75.6 um
+     - partial, 24,000 cells
+     - 103
+     - 4.19%
+     - 2.25%
+   * - 2.2 um at 25.2 um
+     - full, 55,000 cells
+     - 163
+     - 1.62%
+     - 1.44%
+   * - 3 um at 25.2 um
+     - full, 55,000 cells
+     - 163
+     - 1.50%
+     - 1.29%
+   * - 3 um at 25.2 um
+     - full, 48,000 cells
+     - 150
+     - 1.33%
+     - 1.24%
+
+At a pitch of 75.6 um nearly all of the drop sat in via stacks and rails next
+to the SRAM halos, where a rail was fed from one end only. The worst point of
+the final grid is a single hot spot in the DFE pre-sum (17.9 mV), where the
+vectorless activity runs through long XOR chains, and the rest of the core
+stays under 10 mV. Note that the margin to 1.6% is small at this estimate, so
+the drop must be checked again at the workload's own activity.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Every strap, via and pad connection must carry 1.25 times the workload's
+current at no more than 70% of the technology LEF's DCCURRENTDENSITY. The
+worst currents of the 163 mW run, scaled by 1.25, are:
+
+.. list-table:: Current against 70% of the limit
+   :header-rows: 1
+
+   * - element
+     - limit (LEF)
+     - 70% of limit (mA)
+     - worst x 1.25 (mA)
+   * - via stack from a rail, 7 cuts a level
+     - 0.4 mA a cut (Via1)
+     - 1.96
+     - 0.60
+   * - Metal1 rail, 0.44 um, each side of a stack
+     - 1 mA/um
+     - 0.31
+     - 0.30
+   * - Metal4 SRAM pin, 2.81 um
+     - 2 mA/um
+     - 3.93
+     - 1.58
+   * - Metal5 strap, 2 um
+     - 2 mA/um
+     - 2.80
+     - 1.66
+   * - TopMetal1 strap, 3 um
+     - 15 mA/um
+     - 31.5
+     - 13.8
+   * - TopVia2 at a strap crossing, 5 cuts
+     - 10 mA a cut
+     - 35.0
+     - 3.5
+   * - pad stub, 12 um TopMetal2
+     - 16 mA/um
+     - 134
+     - 27.6
+
+The analysis hangs each cell's current on its nearest via stack and so does
+not resolve the rails. We take half of the worst stack current for each side
+of it, which leaves the rails at the limit in the DFE hot spot.
 
 Scan
 ----

@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each synthesis and layout run that was read. Times are slow
+corner, ``func`` mode, in ns; layout runs before the clock tree use ideal
+clocks. Global routing, detailed routing and DRC have not been run yet, so
+those columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells, utilization
+     - record
+   * - S1
+     - RTL at 8 FFE taps, first full synthesis
+     - synthesis
+     - -1.92 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 54,963 cells
+     - ``synthesis.rst``
+   * - S2
+     - S1 with the ``spi_cs_n`` synchronizer bounded
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 52,274 cells
+     - ``synthesis.rst``
+   * - S3
+     - RTL at 6 FFE taps, layout platform's views
+     - synthesis
+     - -0.33 (layout estimate)
+     -
+     -
+     -
+     -
+     - 48,130 cells, 5,039 registers
+     - ``synthesis.rst``
+   * - P1
+     - S1
+     - placement
+     - -0.65
+     - -9.6
+     - -0.67
+     -
+     -
+     - 54,963 cells, 49.8%
+     - ``placement.rst``
+   * - P2
+     - S2
+     - placement
+     - -0.23
+     - -0.66
+     - -0.66
+     -
+     -
+     - 49.3%
+     - ``placement.rst``
+   * - P3
+     - S2, decision launch registers held at their pads
+     - placement
+     - -0.26
+     - -0.75
+     - -0.62
+     -
+     -
+     - 49.3%
+     - ``placement.rst``
+   * - P4
+     - S3
+     - placement
+     - -0.24
+     - -0.71
+     - -0.67
+     -
+     -
+     - 53,600 placed cells, 47.0%
+     - ``placement.rst``
