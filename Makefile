@@ -1,0 +1,75 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+# PATHS
+BUILD := build
+FILE_LIST := rtl/files.f
+RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null)
+FUNC_SDC := constraints/func/fusilier.sdc
+SHIFT_SDC := constraints/shift/fusilier.sdc
+FUNC_SDC_FILES := $(wildcard constraints/func/*.sdc)
+SIGNOFF_CONFIG := signoff/fusilier.toml
+DESIGN_JSON := design.json
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/fusilier_chip.v
+EQUIV_DIR := $(BUILD)/equiv
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := fusilier_tb
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+LAYOUT_DIR ?= $(BUILD)/layout
+FLOW_SDC := $(FUNC_SDC)
+PLACED_DEF ?= $(LAYOUT_DIR)/3_2_place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/3_2_place.v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth equiv bench early signoff ci ci-function ci-early clean check-files
+
+synth: $(SYNTH_NETLIST)
+
+equiv: equiv-synth
+
+bench: bench-runs
+
+# Constraints and taps of the synthesized netlist, before any layout
+early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# The sign-off configuration lists the RTL files once more, in design.json.
+check-files:
+	@python3 -c 'import json, sys; \
+	listed = json.load(open("$(DESIGN_JSON)"))["files"]; \
+	wanted = [line.strip() for line in open("$(FILE_LIST)") if line.strip() and not line.lstrip().startswith(("#", "//"))]; \
+	sys.exit(0 if listed == wanted else "$(DESIGN_JSON) and $(FILE_LIST) list different files")'
+
+# CI
+# Every step runs, also after one has failed, and the summary line counts them.
+CI_STEPS := check-tools check-files ci-function synth place equiv-placed scan-shift ci-early check_floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff $(BUILD)/ci

@@ -1,0 +1,37 @@
+# CONVERTER AND CORE
+# The Gray write pointer and the buffer words it qualifies cross to
+# core_clk. The bound of one core period keeps the skew between pointer bits
+# under a sampling interval. Hold has no meaning between asynchronous clocks.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
+
+# CTRL.CVT_RST asserts the converter-side reset ahead of its synchronizer.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
+
+# SPI AND CORE
+# The request toggle and the received word cross to core_clk. The word is
+# held until the core has taken it, so one core period bounds its skew.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+
+# spi_cs_n also enters the core through its own synchronizer. Its bound of
+# one core period counts from the pin's latest arrival, 20 ns after the
+# spi_sclk edge.
+set_max_delay 27.5 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+
+# The response word is held in the core while the next frame shifts it out.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# Bit 31 of the response drives spi_miso straight from the core until the
+# first edge of a frame. The word is written at least 225 ns before the
+# master samples it, so that path is given one SPI period, less the pin's
+# own output budget.
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports spi_miso]
+
+# CHIP RESET
+# rst_n is asynchronous and released through a synchronizer in each domain,
+# so only the spread of its arrival is bounded.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,14 @@
+set mode_dir [file dirname [info script]]
+
+source $mode_dir/clocks.sdc
+source $mode_dir/test.sdc
+source $mode_dir/ports.sdc
+
+# BOARD DRIVERS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
