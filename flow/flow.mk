@@ -1,0 +1,91 @@
+# LAYOUT SETTINGS
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLACED_PICTURE ?= doc/images/placed.png
+OPENROAD ?= openroad
+export PLATFORM_DIR SRAM_DIR LAYOUT_DIR SYNTH_NETLIST FLOW_SDC
+
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+    RM_IHPSG13_1P_256x32_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
+
+# Each stage reads the database of the one before and writes its own .odb
+# and .def, with its log under logs/ and its run time in stage_times.txt.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@start=$$(date +%s%N); \
+	echo "$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log"; \
+	$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(LAYOUT_DIR)/reports/stage_times.txt
+endef
+
+# FLOORPLAN
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl
+	$(call run_stage,floorplan,2_1_floorplan)
+
+$(LAYOUT_DIR)/2_2_pads.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/pads.tcl
+	$(call run_stage,pads,2_2_pads)
+
+$(LAYOUT_DIR)/2_3_macros.odb: $(LAYOUT_DIR)/2_2_pads.odb flow/macros.tcl
+	$(call run_stage,macros,2_3_macros)
+
+# Scan flops go in before the grid, because the kit's scan swap fails once
+# the grid is built.
+$(LAYOUT_DIR)/2_4_scan.odb: $(LAYOUT_DIR)/2_3_macros.odb flow/scan_replace.tcl
+	$(call run_stage,scan_replace,2_4_scan)
+
+$(LAYOUT_DIR)/2_5_pdn.odb: $(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl
+	$(call run_stage,pdn,2_5_pdn)
+
+# PLACEMENT
+$(LAYOUT_DIR)/3_1_stitch.odb: $(LAYOUT_DIR)/2_5_pdn.odb flow/scan_stitch.tcl $(FLOW_SDC)
+	$(call run_stage,scan_stitch,3_1_stitch)
+
+$(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl $(FLOW_SDC)
+	$(call run_stage,place,3_2_place)
+
+$(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_place.odb
+
+# Vectorless drop and current, fed at the core supply pads
+$(LAYOUT_DIR)/reports/ir_current.rpt: $(LAYOUT_DIR)/3_2_place.odb flow/ir.tcl
+	$(call run_stage,ir,ir)
+
+floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
+
+place: $(LAYOUT_DIR)/3_2_place.odb
+
+ir: $(LAYOUT_DIR)/reports/ir_current.rpt
+
+# PICTURE
+# The picture is drawn in true colour and then written with a fixed palette,
+# which keeps it under 100 kB.
+picture: $(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl flow/png_palette.py
+	@mkdir -p $(dir $(PLACED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(LAYOUT_DIR)/reports/placed_full.png \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	python3 flow/png_palette.py $(LAYOUT_DIR)/reports/placed_full.png $(PLACED_PICTURE) \
+	  --comment "written by make picture (flow/picture.tcl, flow/png_palette.py) from $(PLACED_DEF)"
+	@ls -l $(PLACED_PICTURE)
+
+# CHECKS
+# The second run holds a copy of the placed DEF with one SRAM turned the
+# wrong way, and must fail.
+FLOORPLAN_CHECK = python3 tests/check_floorplan.py $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --chains $(LAYOUT_DIR)/scan_chains.txt --flow flow
+
+check_floorplan: $(LAYOUT_DIR)/3_2_place.odb tests/check_floorplan.py
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
+	sed -E 's/^( *- \S*u_ffe_bank1\S* RM_IHPSG13_\S+ \+ \S+ \( [0-9]+ [0-9]+ \)) N /\1 FS /' \
+	  $(PLACED_DEF) > $(LAYOUT_DIR)/reports/turned_macro.def
+	@if $(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/reports/turned_macro.def > $(LAYOUT_DIR)/reports/turned_macro.log; then \
+	  echo "check_floorplan passed a DEF with a turned macro"; exit 1; \
+	elif grep "FAIL u_ffe_bank1 is FS" $(LAYOUT_DIR)/reports/turned_macro.log; then \
+	  echo "check_floorplan rejects a turned macro, as it must"; \
+	else \
+	  tail -n 5 $(LAYOUT_DIR)/reports/turned_macro.log; echo "check_floorplan failed otherwise on the turned macro"; exit 1; \
+	fi
+
+.PHONY: floorplan place ir picture check_floorplan

@@ -1,0 +1,9 @@
+source flow/common.tcl
+
+read_physical_views
+read_def $::env(PICTURE_DEF)
+
+# The supply grid is hidden, because it covers the cells.
+save_image -resolution 2.4 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE_PNG)

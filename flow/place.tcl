@@ -1,0 +1,73 @@
+source flow/common.tcl
+
+load_stage 3_1_stitch
+read_timing_views
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+
+# Repair must never use a pad as a buffer, nor add clock gates or hold cells.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -skip_initial_place -density 0.6
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# The scan enable reaches every flop and clock gate, so its tree of buffers
+# and inverters is reported.
+proc buffer_tree {net depth} {
+  set loads 0
+  set cells 0
+  set deepest $depth
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+      lassign [buffer_tree [[$inst findITerm $output] getNet] [expr {$depth + 1}]] below_loads below_cells below_depth
+      incr loads $below_loads
+      incr cells [expr {$below_cells + 1}]
+      set deepest [expr {max($deepest, $below_depth)}]
+    } else {
+      incr loads
+    }
+  }
+  return [list $loads $cells $deepest]
+}
+set scan_enable [[[[ord::get_db_block] findInst pad_scan_en] findITerm p2c] getNet]
+lassign [buffer_tree $scan_enable 0] loads cells levels
+puts "scan_en: $loads loads behind $cells buffers and inverters in $levels levels"
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+
+# Setup repair on the legal placement sizes and buffers only, so that the
+# netlist keeps its logic and stays provable against the RTL.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set reports $layout_dir/reports
+estimate_parasitics -placement
+report_design_area > $reports/3_2_place_area.rpt
+report_worst_slack -max > $reports/3_2_place_slack.rpt
+report_tns -max >> $reports/3_2_place_slack.rpt
+report_worst_slack -min >> $reports/3_2_place_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $reports/3_2_place_paths.rpt
+report_design_area
+report_worst_slack -max
+report_tns -max
+
+save_stage 3_2_place
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400
+  sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000} $layout_dir/3_2_place.v
