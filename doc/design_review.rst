@@ -191,12 +191,15 @@ gives.
        keep the skip out of a preamble. A skip 30 symbols into a preamble
        misaligns its first part and the burst is lost.
      - medium
-     - Planned: at a skip the correlator shifts in four wildcard positions,
-       which count as matches, so that the preamble symbols before the gap
-       keep their alignment.
-     - reference model (a drop inside a preamble); a burst unit check to be
-       added with the fix
-     - open
+     - The front end marks the first pair after a skip (``skip``). With
+       that pair the correlator shifts in four wildcard positions ahead of
+       the new symbol, and a wildcard counts as a match, so the preamble
+       symbols before the gap keep their alignment. A skip that drops the
+       last preamble symbol (60 to 63 symbols in) still loses the burst.
+     - burst unit bench (skips 5, 30 and 58 symbols into a preamble at
+       ``PRE.THRESH`` = 64, ``n0`` and node ID checked); front-end unit
+       bench (the mark is on the first pair after the dropped group)
+     - passes; a skip in the last four preamble symbols is still open
    * - 18
      - The first RLS iteration after a restart scales ``P`` by its own
        input, so a capture on a closed-eye symbol can throw the weights to

@@ -278,9 +278,11 @@ The converter and the core clocks differ by at most 100 ppm from the nominal
 burst is at most 16,384 symbols (12,288 words), so it moves the fill level by
 at most 1.3 words, within the 2 words of margin on each side. Between bursts the
 read side recentres the fill level. It does so only while the burst
-controller is hunting and the correlator's match count is below 44, so that no
-preamble is in view. Above 6 words it skips one whole group of three words in
-all apertures together, which drops four symbols. Below 3 words it pauses for
+controller is hunting and the correlator's match count is below 44. Above 6
+words it skips one whole group of three words in all apertures together,
+which drops four symbols, and it marks the first pair after the gap
+(``skip``). The correlator takes the four dropped symbols as wildcards, so a
+preamble that the skip cuts keeps its alignment. Below 3 words it pauses for
 one group, which gives four cycles with no new pairs (``pair_valid`` = 0). The
 correlator and every symbol count of the burst controller hold in such cycles. A write into a word that has not been read (overflow) or a read of a
 word that has not been written (underflow) sets a sticky status bit.
@@ -744,7 +746,10 @@ symbols (samples near 0) between bursts.
 
 The correlator works on the raw combined samples: ``q[n] = 1`` when
 ``s_0[2n] + s_1[2n] + s_2[2n] >= 0``. The match count at symbol ``n`` is the
-number of ``i`` in 0..63 with ``q[n-63+i]`` equal to preamble bit ``i``. In
+number of ``i`` in 0..63 with ``q[n-63+i]`` equal to preamble bit ``i``.
+Here the index also counts the four symbols that a recentring skip drops, and
+each of them counts as a match. A skip that drops the last preamble symbol
+still loses the burst, because ``n0`` then never reaches the correlator. In
 the hunt state the first symbol ``n0`` with a match count of at least
 ``PRE.THRESH`` ends the preamble. Header bit ``j`` is 1 when the sum of
 ``s_0[2n] + s_1[2n] + s_2[2n]`` over ``n = n0+1+2j`` and ``n0+2+2j`` is at least 0.

@@ -10,6 +10,7 @@ module fusilier_burst
   input  logic [5:0]  early1,
   input  logic [5:0]  early2,
   input  logic        pair_valid,
+  input  logic        skip,              // four symbols dropped before this pair
 
   // CONFIGURATION
   input  logic        rx_en,
@@ -69,32 +70,43 @@ module fusilier_burst
   // EARLY SAMPLE SUM
   logic signed [7:0] early_sum;
   logic              valid1;
+  logic              skip1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_sum <= '0;
       valid1    <= 1'b0;
+      skip1     <= 1'b0;
     end else begin
       early_sum <= 8'(signed'(early0)) + 8'(signed'(early1)) + 8'(signed'(early2));
       valid1    <= pair_valid;
+      skip1     <= pair_valid && skip;
     end
   end
 
   // CORRELATOR HISTORY
   // history[63] holds the newest q, history[0] the oldest, matching preamble
-  // bit 63 and bit 0.
+  // bit 63 and bit 0. A recentring skip shifts in four wildcards (known = 0)
+  // ahead of the new q, so that a preamble cut by the skip keeps its
+  // alignment. A wildcard counts as a match.
   logic [63:0] history;
+  logic [63:0] known;
   logic [63:0] pattern;
   logic        valid2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
+      known   <= '1;
       valid2  <= 1'b0;
     end else begin
       valid2 <= valid1;
-      if (valid1) begin
+      if (valid1 && skip1) begin
+        history <= {!early_sum[7], 4'b0000, history[63:5]};
+        known   <= {1'b1, 4'b0000, known[63:5]};
+      end else if (valid1) begin
         history <= {!early_sum[7], history[63:1]};
+        known   <= {1'b1, known[63:1]};
       end
     end
   end
@@ -106,7 +118,7 @@ module fusilier_burst
   logic        valid3;
   logic        detect;
 
-  assign agree = ~(history ^ pattern);
+  assign agree = ~(history ^ pattern) | ~known;
 
   function automatic logic [4:0] count_ones(input logic [15:0] bits);
     logic [4:0] total;

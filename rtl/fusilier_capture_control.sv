@@ -16,7 +16,8 @@ module fusilier_capture_control (
   output logic       eb_overflow,
   output logic       eb_underflow,
   output logic       slip,
-  output logic       recentre
+  output logic       recentre,
+  output logic       skip
 );
 
   localparam logic signed [4:0] START_FILL = 5'sd5;
@@ -91,6 +92,7 @@ module fusilier_capture_control (
   logic       fill_low;
   logic       recentre_enable;
   logic       recentre_hold;    // fill sampled before the last move took effect
+  logic       skip_group;       // group read after a recentring skip
 
   always_comb begin
     for (int aperture = 0; aperture < 3; aperture++) begin
@@ -122,9 +124,11 @@ module fusilier_capture_control (
       recentre_hold   <= 1'b0;
       slip            <= 1'b0;
       recentre        <= 1'b0;
+      skip_group      <= 1'b0;
     end else begin
-      slip     <= 1'b0;
-      recentre <= 1'b0;
+      slip       <= 1'b0;
+      recentre   <= 1'b0;
+      skip_group <= 1'b0;
 
       if (!running) begin
         running <= fill >= START_FILL;
@@ -174,6 +178,7 @@ module fusilier_capture_control (
             read_count    <= read_count + 5'd3;
             recentre      <= 1'b1;
             recentre_hold <= 1'b1;
+            skip_group    <= 1'b1;
           end else if (recentre_enable && fill_low) begin
             pause         <= 1'b1;
             recentre      <= 1'b1;
@@ -190,22 +195,30 @@ module fusilier_capture_control (
   assign lock     = lock_reg;
   assign released = released_reg;
 
-  // PAIR VALID
+  // PAIR VALID AND SKIP MARK
   // The capture output register holds a pair two cycles after its read slot.
+  // The skip mark goes with the first pair of the group read after the skip.
   logic valid_stage1;
   logic valid_stage2;
+  logic skip_stage1;
+  logic skip_stage2;
 
   always_ff @(posedge core_clk or negedge cvt_rst_n) begin
     if (!cvt_rst_n) begin
       valid_stage1 <= 1'b0;
       valid_stage2 <= 1'b0;
+      skip_stage1  <= 1'b0;
+      skip_stage2  <= 1'b0;
     end else begin
       valid_stage1 <= released_reg && group_active;
       valid_stage2 <= valid_stage1;
+      skip_stage1  <= released_reg && group_active && skip_group;
+      skip_stage2  <= skip_stage1;
     end
   end
 
   assign pair_valid = valid_stage2;
+  assign skip       = skip_stage2;
 
   // BUFFER ERRORS
   // Both flags are judged on the synchronized write pointer, which trails the

@@ -83,6 +83,7 @@ module fusilier_core
   logic        eb_underflow;
   logic        slip;
   logic        recentre;
+  logic        skip;
   logic        recentre_allowed;
 
   fusilier_frontend u_frontend (
@@ -101,7 +102,8 @@ module fusilier_core
     .eb_overflow      (eb_overflow),
     .eb_underflow     (eb_underflow),
     .slip             (slip),
-    .recentre         (recentre)
+    .recentre         (recentre),
+    .skip             (skip)
   );
 
   // FEEDFORWARD EQUALIZERS
@@ -501,6 +503,7 @@ module fusilier_core
     .early1           (pair1[5:0]),
     .early2           (pair2[5:0]),
     .pair_valid       (pair_valid),
+    .skip             (skip),
     .rx_en            (rx_en),
     .ffe_adapt        (ffe_adapt),
     .dfe_adapt        (dfe_adapt),

@@ -15,7 +15,8 @@ module fusilier_frontend (
   output logic        eb_overflow,
   output logic        eb_underflow,
   output logic        slip,
-  output logic        recentre
+  output logic        recentre,
+  output logic        skip
 );
 
   logic [2:0] write_addr;
@@ -42,7 +43,8 @@ module fusilier_frontend (
     .eb_overflow      (eb_overflow),
     .eb_underflow     (eb_underflow),
     .slip             (slip),
-    .recentre         (recentre)
+    .recentre         (recentre),
+    .skip             (skip)
   );
 
   // CAPTURE LANES

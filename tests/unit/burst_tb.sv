@@ -18,6 +18,8 @@ module burst_tb;
   // DEVICE UNDER TEST
   logic [5:0]  early [3];
   logic        pair_valid = 1'b0;
+  logic        skip = 1'b0;
+  logic [6:0]  pre_thresh = 7'd60;
   logic        rx_en = 1'b0;
   logic        bist_busy = 1'b0;
   logic        rls_busy = 1'b0;
@@ -53,12 +55,13 @@ module burst_tb;
     .early1           (early[1]),
     .early2           (early[2]),
     .pair_valid       (pair_valid),
+    .skip             (skip),
     .rx_en            (rx_en),
     .ffe_adapt        (1'b1),
     .dfe_adapt        (1'b1),
     .rls_en           (1'b1),
     .dd_adapt         (1'b1),
-    .pre_thresh       (7'd60),
+    .pre_thresh       (pre_thresh),
     .train_words      (8'(TRAIN_WORDS)),
     .payload_blocks   (8'(PAYLOAD_BLOCKS)),
     .bist_busy        (bist_busy),
@@ -112,6 +115,7 @@ module burst_tb;
   // c(n) = n and every expected output is indexed by its cycle.
   logic [31:0] store [2 + TRAIN_WORDS];
   int          level [CYCLES];
+  bit          skip_at [CYCLES];
   bit          exp_ref_train [CYCLES];
   bit          exp_ref_bit [CYCLES];
   bit          exp_decision_valid [CYCLES];
@@ -129,16 +133,30 @@ module burst_tb;
   endfunction
 
   // Outputs after cycle last_cycle are not expected, which models a burst
-  // dropped by BIST.
+  // dropped by BIST. A skip_offset of 0 to 59 drops preamble symbols
+  // skip_offset to skip_offset + 3, as a recentring skip of the front end
+  // does, and marks the next preamble symbol with skip.
   task automatic place_burst(input int start, input int node, input int last_cycle,
-                             input logic [63:0] preamble);
+                             input logic [63:0] preamble, input int skip_offset = -1);
     int n0;
     int train_start;
     int payload_start;
     int payload_end;
-    n0 = start + 63;
-    for (int i = 0; i < 64; i++) begin
-      level[start + i] = symbol_level(preamble[i]);
+    if (skip_offset < 0) begin
+      n0 = start + 63;
+      for (int i = 0; i < 64; i++) begin
+        level[start + i] = symbol_level(preamble[i]);
+      end
+    end else begin
+      n0 = start + 59;
+      for (int i = 0; i < 64; i++) begin
+        if (i < skip_offset) begin
+          level[start + i] = symbol_level(preamble[i]);
+        end else if (i >= skip_offset + 4) begin
+          level[start + i - 4] = symbol_level(preamble[i]);
+        end
+      end
+      skip_at[start + skip_offset] = 1'b1;
     end
     for (int j = 0; j < 5; j++) begin
       level[n0 + 1 + 2 * j] = symbol_level(node[j]);
@@ -294,6 +312,7 @@ module burst_tb;
     #1ns;
     if (cycle >= 0 && cycle < CYCLES) begin
       pair_valid = 1'b1;
+      skip       = skip_at[cycle];
       for (int i = 0; i < 3; i++) begin
         early[i] = (level[cycle] == 0) ? 6'($urandom_range(0, 8) - 4) : 6'(level[cycle]);
       end
@@ -307,13 +326,17 @@ module burst_tb;
     int second;
     int third;
     int fourth;
+    int skip_start [3];
+    int skip_offset [3] = '{5, 30, 58};
+    int skip_node [3] = '{17, 3, 26};
     logic [63:0] new_preamble;
 
     for (int i = 0; i < 3; i++) begin
       early[i] = '0;
     end
     for (int t = 0; t < CYCLES; t++) begin
-      level[t] = 0;
+      level[t]   = 0;
+      skip_at[t] = 1'b0;
     end
     store[0] = 32'hB5D1_3C6A;
     store[1] = 32'h7E02_94F3;
@@ -332,6 +355,15 @@ module burst_tb;
     place_burst(second, 9, bist_start_cycle, {store[1], store[0]});
     place_burst(third, 5, CYCLES, {store[1], store[0]});
     place_burst(fourth, 30, CYCLES, new_preamble);
+
+    // preambles cut by a recentring skip
+    skip_start[0] = fourth + BURST_SYMBOLS + 80;
+    for (int k = 1; k < 3; k++) begin
+      skip_start[k] = skip_start[k - 1] + BURST_SYMBOLS + 80;
+    end
+    for (int k = 0; k < 3; k++) begin
+      place_burst(skip_start[k], skip_node[k], CYCLES, new_preamble, skip_offset[k]);
+    end
 
     #10ns;
     rst_n = 1'b0;
@@ -373,12 +405,18 @@ module burst_tb;
     mem_access(1'b1, 8'd0, new_preamble[31:0], result);
     mem_access(1'b1, 8'd1, new_preamble[63:32], result);
 
+    // Demand the full count for the cut preambles, so that each of the four
+    // dropped positions must be taken as a match.
+    wait (cycle == skip_start[0] - 40);
+    @(negedge clk);
+    pre_thresh = 7'd64;
+
     wait (cycle == CYCLES - 1);
     @(negedge clk);
-    if (node_events != 4 || save_events != 3 || done_events != 3 || preamble_events != 4
-        || complete_sequences != 3) begin
+    if (node_events != 7 || save_events != 6 || done_events != 6 || preamble_events != 7
+        || complete_sequences != 6) begin
       errors++;
-      $error("events: %0d node, %0d save, %0d done, %0d preamble, %0d state sequences, expected 4, 3, 3, 4, 3",
+      $error("events: %0d node, %0d save, %0d done, %0d preamble, %0d state sequences, expected 7, 6, 6, 7, 6",
              node_events, save_events, done_events, preamble_events, complete_sequences);
     end
     if (errors == 0) begin

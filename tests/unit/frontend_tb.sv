@@ -36,6 +36,7 @@ module frontend_tb;
   logic        eb_underflow;
   logic        slip;
   logic        recentre;
+  logic        skip;
 
   fusilier_frontend dut (
     .adc_clk          (adc_clk),
@@ -53,7 +54,8 @@ module frontend_tb;
     .eb_overflow      (eb_overflow),
     .eb_underflow     (eb_underflow),
     .slip             (slip),
-    .recentre         (recentre)
+    .recentre         (recentre),
+    .skip             (skip)
   );
 
   // CONVERTER MODEL
@@ -138,6 +140,8 @@ module frontend_tb;
   int          data_groups_checked;
   int          skip_credit;
   int          skips;
+  int          skip_marks;
+  bit          skip_marked;       // skip came with the first pair of this group
   int          pauses;
   int          slips;
   int          flag_overflows;
@@ -178,11 +182,13 @@ module frontend_tb;
       return;
     end
     if (group_is(next_group)) begin
+      if (skip_marked) fail($sformatf("skip mark on group %0d, which follows its predecessor", next_group));
       next_group++;
     end else if (skip_credit > 0 && group_is(next_group + 1)) begin
       next_group += 2;
       skips++;
       skip_credit = 0;
+      if (!skip_marked) fail($sformatf("group %0d follows a skip but its first pair has no skip mark", next_group - 1));
     end else begin
       fail($sformatf("group %0d: aperture 0 got %h, expected %h", next_group, received[0], data_group(0, next_group)));
       next_group++;
@@ -199,6 +205,12 @@ module frontend_tb;
       if (eb_overflow) flag_overflows++;
       if (eb_underflow) flag_underflows++;
       if (recentre && released) skip_credit = 3;
+      if (skip && !pair_valid) fail("skip mark without a pair");
+      if (skip && pair_valid) begin
+        skip_marks++;
+        if (pair_index != 0) fail($sformatf("skip mark on pair %0d of a group", pair_index));
+        skip_marked = 1'b1;
+      end
       if (released && !pair_valid) begin
         invalid_run++;
       end else begin
@@ -214,6 +226,7 @@ module frontend_tb;
         if (pair_index == 4) begin
           pair_index = 0;
           check_group();
+          skip_marked = 1'b0;
         end
       end
     end
@@ -224,6 +237,7 @@ module frontend_tb;
     in_data = 1'b0;
     pair_index = 0;
     skip_credit = 0;
+    skip_marked = 1'b0;
     invalid_run = 0;
     occupancy_write_max = -99;
     occupancy_read_min = 99;
@@ -253,9 +267,9 @@ module frontend_tb;
   endtask
 
   task automatic report(string name);
-    $display("%s: groups %6d  data %6d  fill %0d..%0d  occupancy %0d..%0d  slips %0d skips %0d pauses %0d  flags %0d/%0d",
+    $display("%s: groups %6d  data %6d  fill %0d..%0d  occupancy %0d..%0d  slips %0d skips %0d (marked %0d) pauses %0d  flags %0d/%0d",
              name, groups_checked, data_groups_checked, fill_min, fill_max, occupancy_read_min, occupancy_write_max,
-             slips, skips, pauses, flag_overflows, flag_underflows);
+             slips, skips, skip_marks, pauses, flag_overflows, flag_underflows);
     if (true_overflows != 0) fail($sformatf("%0d writes into unread words", true_overflows));
     if (true_underflows != 0) fail($sformatf("%0d reads of unwritten words", true_underflows));
     if (flag_overflows != 0 || flag_underflows != 0) fail("buffer error flag raised");
@@ -284,6 +298,7 @@ module frontend_tb;
     data_groups_checked = 0;
     slips = 0;
     skips = 0;
+    skip_marks = 0;
     pauses = 0;
     flag_overflows = 0;
     flag_underflows = 0;
@@ -344,12 +359,14 @@ module frontend_tb;
     run_groups(3000);
     report("recentring, ppm +3000");
     if (skips == 0) fail("no recentring skip seen");
+    if (skip_marks < skips) fail("fewer skip marks than skips");
     reset_all(-3000.0);
     wait_release(4000);
     recentre_allowed = 1'b1;
     run_groups(3000);
     report("recentring, ppm -3000");
     if (pauses == 0) fail("no recentring pause seen");
+    if (skip_marks != 0) fail("skip mark at a recentring pause");
     recentre_allowed = 1'b0;
 
     if (errors == 0) $display("BENCH PASS");
