@@ -89,3 +89,23 @@ those columns are empty.
      -
      - 53,600 placed cells, 47.0%
      - ``placement.rst``
+   * - S4
+     - RTL of commit 7dfed9d (correlator wildcards), CI run
+     - synthesis
+     - -0.29 (layout estimate)
+     -
+     -
+     -
+     -
+     - 48,503 cells, 5,107 registers
+     - ``synthesis.rst``
+   * - P5
+     - S4, CI run on a clean checkout of commit 7dfed9d
+     - placement
+     - -0.27
+     - -0.75
+     - -0.68
+     -
+     -
+     - 47.0%
+     - ``placement.rst``

@@ -27,7 +27,9 @@ synthesized netlist the same paths show +0.3 ns, so they are judged after the
 clock tree.
 
 P4 placed the S3 netlist. Placement, grid and macros pass in sign-off, and
-the early sign-off run passes.
+the early sign-off run passes. P5 is the CI run on a clean checkout of commit
+7dfed9d, whose burst controller gained 373 cells for the correlator's
+wildcard mask; its figures are those of the README.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +63,12 @@ the early sign-off run passes.
      - -0.71
      - -0.67
      - +2.27 / -0.62
+     - 47.0%
+   * - P5
+     - -0.27
+     - -0.75
+     - -0.68
+     - not read
      - 47.0%
 
 Hold misses are on the converter inputs and the SRAM data inputs, before any
