@@ -6,6 +6,10 @@ EQUIV := eqcheck
 
 PNR_THREADS ?= 4
 PNR_FLAGS ?= -no_splash -threads $(PNR_THREADS)
+# The router's tree builder spends skew on timing unless it is bounded, and
+# balances gated branches by delaying them; both options are its own.
+CTS_ARGS ?= -max_skew 0.3 -no_tree_balance
+export CTS_ARGS
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
