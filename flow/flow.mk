@@ -89,3 +89,38 @@ check_floorplan: $(LAYOUT_DIR)/3_2_place.odb tests/check_floorplan.py
 	fi
 
 .PHONY: floorplan place ir picture check_floorplan
+
+# CLOCK TREE
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl $(FLOW_SDC)
+	$(call run_stage,cts,4_1_cts)
+
+# GLOBAL ROUTE
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/global_route.tcl $(FLOW_SDC)
+	$(call run_stage,global_route,5_1_grt)
+
+cts: $(LAYOUT_DIR)/4_1_cts.odb
+
+global_route: $(LAYOUT_DIR)/5_1_grt.odb
+
+# CLOCK REPORT
+# Each corner is timed in a session of its own. The last run sets the skew
+# limit below any tree that can be built and must fail.
+CLOCK_STAGE ?= 4_1_cts
+CLOCK_REPORT = CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl
+
+clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_$$corner.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/$(CLOCK_STAGE)_clocks_$$corner.rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_$$corner.log; exit 1; }; \
+	done
+	@if CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 0.01 ns"; exit 1; \
+	elif grep "FAIL core_clk skew" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; then \
+	  echo "clock_report rejects a skew limit of 0.01 ns, as it must"; \
+	else \
+	  tail -n 5 $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; echo "clock_report failed otherwise on a skew limit of 0.01 ns"; exit 1; \
+	fi
+
+.PHONY: cts global_route clock_report

@@ -3,8 +3,8 @@ Runs
 
 One row for each synthesis and layout run that was read. Times are slow
 corner, ``func`` mode, in ns; layout runs before the clock tree use ideal
-clocks. Global routing, detailed routing and DRC have not been run yet, so
-those columns are empty.
+clocks. Detailed routing and DRC have not been run yet, so the DRC column
+is empty.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,23 @@ those columns are empty.
      -
      - 47.0%
      - ``placement.rst``
+   * - T1
+     - P5
+     - clock trees, setup and hold repair
+     - +0.387
+     - 0
+     - +0.100
+     -
+     -
+     - 844 clock buffers, 296 hold buffers
+     - ``clock_tree.rst``
+   * - G1
+     - T1
+     - global route, hold repair
+     - +0.401
+     - 0
+     - +0.100
+     - 7 tracks on 7 edges
+     -
+     - 108 more hold buffers
+     - ``clock_tree.rst``

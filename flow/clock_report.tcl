@@ -1,0 +1,211 @@
+source flow/common.tcl
+
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+load_stage $stage
+
+# ONE CORNER
+# Each corner is judged in a session of its own, because with several
+# loaded a divided clock takes the slow corner's latency up to its divider.
+set corner_libs [dict create \
+  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C} \
+  typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}]
+lassign [dict get $corner_libs $corner] stdcell io sram
+read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell.lib
+read_liberty $platform_dir/lib/sg13g2_io_$io.lib
+foreach master $sram_masters {
+  read_liberty $sram_dir/lib/${master}_$sram.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# LIMITS
+set insertion_limit [expr {[info exists ::env(CORE_INSERTION_LIMIT)] ? $::env(CORE_INSERTION_LIMIT) : 3.5}]
+set skew_limit [expr {[info exists ::env(CORE_SKEW_LIMIT)] ? $::env(CORE_SKEW_LIMIT) : 0.6}]
+set failures 0
+set lines {}
+
+proc fail {text} {
+  global failures lines
+  incr failures
+  lappend lines "FAIL $text"
+}
+
+# CLOCK PIN LATENCIES
+# The latency of a pin is its late arrival less the time of the clock edge
+# that reaches it, so both edges of a clock count alike. all_registers also
+# returns the pins that a clock reaches only through the test inputs of the
+# clock multiplexers, so each pin is kept only where the clock arrives in
+# this mode. Integrated clock gates are not registers and are left out.
+proc clock_latencies {clock} {
+  set period [get_property [get_clocks $clock] period]
+  set latencies [dict create]
+  foreach {edge offset} [list -rise_clock 0.0 -fall_clock [expr {$period / 2}]] {
+    foreach pin [all_registers $edge $clock -clock_pins] {
+      if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[string match *lgcp* $master]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      dict set latencies [get_full_name $pin] [list [get_full_name $inst] $master [expr {$arrival - $offset}] \
+        [get_property $pin slew_max]]
+    }
+  }
+
+  # The SRAMs' BIST clock pins have no checks of their own, so all_registers
+  # leaves them out.
+  foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach pin [get_pins -of_objects $inst] {
+      set name [get_full_name $pin]
+      if {[dict exists $latencies $name] || ![get_property $pin is_clock]
+          || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+        continue
+      }
+      dict set latencies $name [list [get_full_name $inst] [get_property $inst ref_name] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+  }
+  return $latencies
+}
+
+set clocks {core_clk adc_clk spi_sclk dec_div_clk}
+set pins_of [dict create]
+foreach clock $clocks {
+  dict set pins_of $clock [clock_latencies $clock]
+}
+
+# CORE CLOCK
+# Insertion counts from the core_clk pad, and skew spans every register and
+# SRAM clock pin of the clock.
+set core [dict get $pins_of core_clk]
+set latest -1e9
+set earliest 1e9
+set latest_pin ""
+set earliest_pin ""
+set sram_pins 0
+dict for {pin entry} $core {
+  lassign $entry inst master latency
+  if {[string match RM_IHPSG13_* $master]} {
+    incr sram_pins
+  }
+  if {$latency > $latest} {
+    set latest $latency
+    set latest_pin $pin
+  }
+  if {$latency < $earliest} {
+    set earliest $latency
+    set earliest_pin $pin
+  }
+}
+set skew [expr {$latest - $earliest}]
+lappend lines "stage $stage, corner $corner"
+lappend lines [format "core_clk: %d clock pins (%d of SRAMs)" [dict size $core] $sram_pins]
+lappend lines [format "  insertion %.3f ns at %s (limit %.2f)" $latest $latest_pin $insertion_limit]
+lappend lines [format "  earliest  %.3f ns at %s" $earliest $earliest_pin]
+lappend lines [format "  skew      %.3f ns (limit %.2f)" $skew $skew_limit]
+if {$sram_pins == 0} {
+  fail "core_clk reaches no SRAM clock pin"
+}
+if {$latest > $insertion_limit} {
+  fail [format "core_clk insertion %.3f ns above %.2f ns" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  fail [format "core_clk skew %.3f ns above %.2f ns" $skew $skew_limit]
+}
+
+# CLOCK PIN SLEW
+lappend lines [format "%-12s %9s %9s" clock pins slew_ns]
+foreach clock $clocks {
+  set slew 0.0
+  dict for {pin entry} [dict get $pins_of $clock] {
+    set slew [expr {max($slew, [lindex $entry 3])}]
+  }
+  lappend lines [format "%-12s %9d %9.3f" $clock [dict size [dict get $pins_of $clock]] $slew]
+}
+
+# PORT REGISTERS
+# The registers that capture from or launch to a port with a budget must lie
+# within 2% of the period or 300 ps of their mean clock arrival, whichever is
+# more, and within 3% or 500 ps where an SRAM is among them. Scan inputs of
+# flops do not count.
+set port_pins {}
+foreach pin [get_pins [get_fanout -from [get_ports {adc_data* spi_mosi spi_cs_n}] -endpoints_only]] {
+  if {![string match */SC? [get_full_name $pin]]} {
+    lappend port_pins $pin
+  }
+}
+set port_insts {}
+foreach inst [get_cells -of_objects $port_pins] {
+  lappend port_insts [get_full_name $inst]
+}
+foreach pin [get_fanin -to [get_ports {spi_miso dec_data* dec_valid}] -startpoints_only] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  lappend port_insts [get_full_name [get_cells -of_objects $pin]]
+}
+set port_insts [lsort -unique $port_insts]
+
+lappend lines [format "%-12s %9s %9s %9s %9s" clock registers mean_ns spread_ns limit_ns]
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  set found {}
+  set with_macro 0
+  dict for {pin entry} [dict get $pins_of $clock] {
+    lassign $entry inst master latency
+    if {[lsearch -exact -sorted $port_insts $inst] >= 0} {
+      lappend found $latency
+      if {[string match RM_IHPSG13_* $master]} {
+        set with_macro 1
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    fail "$clock has no registers on port paths"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$found] / [llength $found]}]
+  set spread 0.0
+  foreach latency $found {
+    set spread [expr {max($spread, abs($latency - $mean))}]
+  }
+  if {$with_macro} {
+    set limit [expr {max(0.03 * $period, 0.5)}]
+  } else {
+    set limit [expr {max(0.02 * $period, 0.3)}]
+  }
+  lappend lines [format "%-12s %9d %9.3f %9.3f %9.3f" $clock [llength $found] $mean $spread $limit]
+  if {$spread > $limit} {
+    fail [format "%s port registers spread %.3f ns from their mean, above %.3f ns" $clock $spread $limit]
+  }
+}
+
+# FORWARDED CLOCK
+foreach port {dec_data[0] dec_data[1] dec_valid} {
+  set pin [get_ports $port]
+  lappend lines [format "%-12s setup %.3f ns, hold %.3f ns" $port \
+    [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+set reports $layout_dir/reports
+set file [open $reports/${stage}_clocks_$corner.rpt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+if {$failures > 0} {
+  puts "$failures clock check(s) failed"
+  exit 1
+}
+puts "clock checks passed"
