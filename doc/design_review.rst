@@ -103,7 +103,9 @@ gives.
        falling ``core_clk`` edge), on matched 16 mA pads.
      - sign-off output setup and hold on ``dec_data`` and ``dec_valid`` in
        ``func`` at the slow and fast corners
-     - open: needs the clock tree (placed with ideal clocks: -0.24 ns)
+     - at least 3.1 ns of setup and 2.5 ns of hold slack after the clock
+       tree and global route (run G1, estimated parasitics); sign-off not
+       run
    * - 9
      - The ``adc_clk`` tree to the far W and E capture registers is about
        1.1 ns, more than the 1.0 ns minimum input delay, so hold fails unless
@@ -113,8 +115,9 @@ gives.
        channels with hold delay on the inputs, and the ``adc_clk`` mux beside
        its pad.
      - sign-off input hold on ``adc_data`` at both corners; port-register
-       window in the clocks check
-     - open: needs the clock tree
+       window in the clocks check; the project's clock report
+     - capture registers within 0.136 ns of their mean and hold repaired
+       after global route (run G1); sign-off not run
    * - 10
      - ``scan_en`` was held by case analysis in both modes, so its own paths
        and the capture cycle were never timed.
