@@ -61,7 +61,8 @@
       "+test=ppm +ppm=100 +seed=1",
       "+test=ppm +ppm=-100 +seed=2",
       "+test=bist",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -100,7 +100,11 @@ Resets
 ``rst_n`` asserts asynchronously and is released through a two-stage reset
 synchronizer in each of the ``core_clk``, ``adc_clk`` and ``dec_div_clk``
 domains. In ``test_mode`` the synchronizers are bypassed so that the reset is
-controlled from the pad.
+controlled from the pad. The SPI slave is then reset by ``rst_n`` alone, so
+``spi_cs_n`` frames nothing and the register interface is not usable; test
+mode serves scan only. Note also that every branch then runs on
+``core_clk``, so the elastic buffers see a 1:1 clock ratio, outside the
+converter's range, and do not reach lock.
 
 The SPI slave has no synchronizer because ``spi_sclk`` runs only inside
 frames. It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high and

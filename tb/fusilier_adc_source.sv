@@ -1,4 +1,5 @@
 module fusilier_adc_source (
+  input  logic        core_clk,
   output logic        adc_clk,
   output logic [47:0] adc_data
 );
@@ -17,6 +18,8 @@ module fusilier_adc_source (
   int   delay_ps  = 2500;       // pad to data change, 1.0 to 4.5 ns
   bit   running   = 1'b0;
   int   hold_ps   = 0;          // one pause of the clock, low
+  bit   stopped   = 1'b0;       // clock held low until cleared
+  bit   on_core   = 1'b0;       // bus words on core_clk, as in test mode
   bit   idle_zero = 1'b0;       // idle pairs all zero instead of small noise
 
   // STREAM
@@ -57,6 +60,21 @@ module fusilier_adc_source (
 
   task automatic hold_clock(input int pause_ps);
     hold_ps = pause_ps;
+  endtask
+
+  // The clock stops low after the edge in progress.
+  task automatic stop_clock();
+    stopped = 1'b1;
+  endtask
+
+  task automatic restart_clock();
+    stopped = 1'b0;
+  endtask
+
+  // In test mode the chip captures the bus on core_clk, so the words follow
+  // it. Switch only while both clocks are low.
+  task automatic follow_core(input bit enable);
+    on_core = enable;
   endtask
 
   task automatic set_delay(input int data_delay_ps);
@@ -147,11 +165,17 @@ module fusilier_adc_source (
         #(hold_ps * 1ps);
         hold_ps = 0;
       end
+      if (stopped)
+        wait (!stopped);
     end
   end
 
   // BUS WORDS
-  always @(posedge adc_clk) begin
+  logic word_clk;
+
+  assign word_clk = on_core ? core_clk : adc_clk;
+
+  always @(posedge word_clk) begin
     if (word_phase == 0) begin
       send_pattern = send_pattern_next;
       build_groups();

@@ -47,6 +47,7 @@ module fusilier_tb;
   logic monitor_enable;
 
   fusilier_adc_source u_adc (
+    .core_clk (core_clk),
     .adc_clk  (adc_clk),
     .adc_data (adc_data)
   );
@@ -1060,6 +1061,43 @@ module fusilier_tb;
     end
   endtask
 
+  // Seven words are written before the converter clock stops, so a converter
+  // side that missed the second reset would show a filled buffer to the core.
+  task automatic stopped_converter_reset_test();
+    string       what;
+    logic [31:0] response;
+    logic [6:0]  addresses [3];
+
+    what = "chip reset with the converter clock stopped";
+    u_adc.select_pattern(1'b1);
+    rst_n = 1'b0;
+    #100ns;
+    @(negedge adc_clk);
+    rst_n = 1'b1;
+    repeat (9) @(posedge adc_clk);
+    u_adc.stop_clock();
+    #1us;
+
+    chip_reset(100ns);
+    #50ns;
+    addresses[0] = ADDR_STATUS;
+    addresses[1] = ADDR_IRQ_STATUS;
+    addresses[2] = ADDR_EB;
+    spi_frame({1'b0, addresses[0], 24'h0}, response);
+    check(response == 32'h0, $sformatf("%s: first frame answered %08h", what, response));
+    for (int index = 1; index <= 3; index++) begin
+      spi_frame({1'b0, (index < 3) ? addresses[index] : ADDR_ID, 24'h0}, response);
+      check(response == {1'b1, addresses[index - 1], 24'h0},
+            $sformatf("%s: read of 0x%02h answered %08h, expected %02h000000",
+                      what, addresses[index - 1], response, {1'b1, addresses[index - 1]}));
+    end
+
+    u_adc.restart_clock();
+    wait_release({what, ", clock restarted"});
+    setup_bench_traffic(1, 1, TRAFFIC_CTRL);
+    bench_traffic_check(1, 7, {what, ": bursts after the clock restarted"});
+  endtask
+
   task automatic test_resets();
     u_adc.start_clock(10000, 2100);
     bring_up("resets");
@@ -1073,6 +1111,7 @@ module fusilier_tb;
     frame_abort_test();
     reset_in_frame_test();
     reset_word_phase_test();
+    stopped_converter_reset_test();
   endtask
 
   // CONVERTER AT ITS PPM LIMITS
@@ -1493,6 +1532,52 @@ module fusilier_tb;
     buffer_error_test();
   endtask
 
+  // TEST MODE
+  // Every clock branch takes core_clk and the resets come from the pad, so the
+  // bus words follow core_clk. At this 1:1 rate the buffer runs over and
+  // alignment need not finish, but the search must have started, which shows
+  // as lock bits or slips. No port shows them in test mode, so the mode is
+  // left with every clock low and they are read in func before the converter
+  // clock starts.
+  task automatic test_test_mode();
+    logic [23:0] status;
+    logic [23:0] buffer_counts;
+    realtime     func_period;
+    int          unknown_cycles;
+
+    #1ns;
+    func_period = core_period;
+    core_period = 40ns;
+    test_mode   = 1'b1;
+    scan_en     = 1'b0;
+    u_adc.follow_core(1'b1);
+    chip_reset(200ns);
+
+    // scan outputs
+    unknown_cycles = 0;
+    repeat (400) begin
+      @(negedge core_clk);
+      if ($isunknown({dec_data, dec_valid, irq}))
+        unknown_cycles++;
+    end
+    check(unknown_cycles == 0,
+          $sformatf("scan outputs unknown in %0d test mode cycles", unknown_cycles));
+
+    @(negedge core_clk);
+    u_adc.follow_core(1'b0);
+    test_mode   = 1'b0;
+    core_period = func_period;
+    #200ns;
+    read_status(status);
+    reg_read(ADDR_EB, buffer_counts);
+    check(status[2:0] != 3'b000 || buffer_counts[7:0] != 8'd0,
+          $sformatf("no word alignment after the pattern in test mode: STATUS %06h, EB %06h",
+                    status, buffer_counts));
+
+    u_adc.start_clock(10000, 1700);
+    bring_up("func after test mode");
+  endtask
+
   // MODEL CASES
   task automatic test_case(input string name, input bit measure);
     u_adc.idle_zero = 1'b1;
@@ -1512,6 +1597,7 @@ module fusilier_tb;
       "ppm":          test_ppm();
       "bist":         test_bist();
       "collisions":   test_collisions();
+      "test_mode":    test_test_mode();
       default:        check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
   endtask
