@@ -39,6 +39,15 @@ proc save_stage {name} {
   write_def $layout_dir/$name.def
 }
 
+# Half of Metal2 and Metal3 is kept back for pin access and vias, which
+# detailed routing needs most on those layers, and 15% of the upper layers.
+# Placement takes the same figures as global route, to judge congestion alike.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
 proc find_master_insts {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -21,15 +21,11 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # LAYERS
-# Signals run on Metal2 to Metal5 and reach the cell pins on Metal1. Half
-# of Metal2 and Metal3 is kept back for pin access and vias, which detailed
-# routing needs most on those layers, and 15% of the upper layers. With 65%
-# kept back on Metal2, as is usual here, the vertical layers overflowed over
-# the RLS engine while the horizontal ones stayed under a quarter full.
+# Signals run on Metal2 to Metal5 and reach the cell pins on Metal1. With
+# 65% of Metal2 kept back, as is usual here, the vertical layers overflowed
+# over the RLS engine while the horizontal ones stayed under a quarter full.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_layer_adjustments
 
 # GLOBAL ROUTE
 # A route with overflow is kept, so that its congestion report can be read.

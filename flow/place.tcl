@@ -10,7 +10,20 @@ set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -skip_initial_place -density 0.6
+# The RLS engine's cells keep a free site on each side. At the target
+# density its multiplier arrays left too few vertical tracks for their own
+# wires and for the profile's nets to the DFE bank that cross it.
+set rls_cells [get_cells u_core.u_rls.*]
+if {[llength $rls_cells] == 0} {
+  error "no cells under u_core.u_rls to pad"
+}
+set_placement_padding -instances $rls_cells -left 1 -right 1
+
+# Congestion is aimed at 0.9 of the tracks, because the clock tree and hold
+# repair add their wires after placement.
+set_layer_adjustments
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
+  -skip_initial_place -density 0.6
 
 # REPAIR
 estimate_parasitics -placement
