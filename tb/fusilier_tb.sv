@@ -284,7 +284,9 @@ module fusilier_tb;
     for (int index = 0; index < 10; index++)
       frame_bits[64 + index] = 1'(node >> (index / 2));
 
-    for (int index = 0; index < total_symbols; index++) begin
+    // Two symbols past the end are filled too, because the late sample of the
+    // last symbol reads ahead of it by up to the centre tap.
+    for (int index = 0; index < total_symbols + 2; index++) begin
       if (index < training_start)
         data_bits[index] = random_bit();
       else if (index < payload_start)
