@@ -129,3 +129,33 @@ is empty.
      -
      - 108 more hold buffers
      - ``clock_tree.rst``
+   * - P6
+     - RTL of 7dfed9d, placement of commit 5da674b (RLS padding, routability-driven), CI run C2
+     - placement
+     - -0.27
+     - -0.71
+     - -0.67
+     -
+     -
+     - 47.0%
+     - ``clock_tree.rst``
+   * - T2
+     - P6
+     - clock trees, setup and hold repair
+     - +0.545
+     - 0
+     - +0.100
+     -
+     -
+     - 48% after the tree
+     - ``clock_tree.rst``
+   * - G2
+     - T2
+     - global route, hold repair
+     - +0.642
+     - 0
+     - +0.100
+     - 3 tracks on 3 edges
+     -
+     -
+     - ``clock_tree.rst``

@@ -1,5 +1,5 @@
-Clock tree and global route runs T1 and G1
-==========================================
+Clock tree and global route runs T1, G1, T2 and G2
+==================================================
 
 T1 built the clock trees (stage 4_1_cts) and G1 the global route (5_1_grt)
 on the placement of commit 7dfed9d (run P5), in a clean checkout, with
@@ -119,3 +119,58 @@ A netlist written from the G1 database was proved equivalent to the RTL with
 shift simulation. Not run: detailed routing, extraction, antennas and
 sign-off. The clock-report run that sets the skew limit to 0.01 ns fails as
 it must.
+
+Runs T2 and G2
+--------------
+
+The seven overflowing edges of G1 lay in (1080 to 1275, 640 to 677) um over
+the RLS multiplier arrays, five on Metal4, one on Metal2 and one on Metal5::
+
+    Total   1 / 2 / 7
+    GRT-9011 Tightest area (1152.0, 648.0) (1180.8, 676.8) um: 99%
+
+Placement density in 50 um bins averaged 0.635 there, with peaks of 0.76. The
+placer had not seen it: without the router's layer adjustments it judged
+congestion against more tracks than the router has, and read its worst
+1% at 1.077 of the target. Placement now sets the same adjustments, runs
+routability-driven with an aim of 0.9 (the tree and hold repair add their
+wires later), and pads every cell of the RLS engine by one site on each side.
+Turning off the placer's own timing repair instead made it worse (99 edges).
+Each change was first tried alone; the padding and the routability aim
+together gave the best result, and a lower target density did not help.
+
+T2 and G2 are the clock tree and global route of the CI placement P6 of
+commit 5da674b, built with ``make cts global_route clock_report`` on 6
+threads (16 s and 7 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G1
+     - G2
+   * - overflow
+     - 7 tracks on 7 edges
+     - 3 tracks on 3 edges, at SRAM pin-channel ends
+   * - density over the RLS engine
+     - 0.635
+     - 0.537
+   * - setup WNS slow / fast (ns)
+     - +0.401 / +2.158
+     - +0.642 / +2.108
+   * - hold WNS slow / fast after repair (ns)
+     - +0.192 / +0.100
+     - +0.193 / +0.100
+   * - core clock insertion / skew, slow (ns)
+     - 2.230 / 0.372 (T1)
+     - 2.191 / 0.350 (T2)
+   * - core clock insertion / skew, fast (ns)
+     - 1.062 / 0.214 (T1)
+     - 1.076 / 0.228 (T2)
+
+The three edges left are two at the east end of the north stack's pin
+channel, where ``u_snapshot_ram1`` ends before ``u_ffe_bank1``, and one at
+the top of ``u_snapshot_ram0``'s pin edge. Extending the pin channels'
+partial blockage to the end of the outer SRAM is the next thing to try. The
+padding is set only in the placement session; whether it holds in the later
+legalizations was not checked.
