@@ -8,6 +8,7 @@ RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null)
 FUNC_SDC := constraints/func/fusilier.sdc
 SHIFT_SDC := constraints/shift/fusilier.sdc
 FUNC_SDC_FILES := $(wildcard constraints/func/*.sdc)
+SHIFT_SDC_FILES := $(wildcard constraints/shift/*.sdc)
 SIGNOFF_CONFIG := signoff/fusilier.toml
 DESIGN_JSON := design.json
 

@@ -57,3 +57,92 @@ proc find_master_insts {pattern} {
   }
   return $found
 }
+
+# Both corners in one session, for routing and repair. Sign-off times one
+# corner at a time, so the final reports are written a corner per session.
+proc read_corner_views {{corners {slow fast}}} {
+  global platform_dir sram_dir sram_masters
+  set names {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $names $corner] stdcell io sram
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$stdcell.lib
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_io_$io.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram.lib
+    }
+  }
+}
+
+# Worst and total slack of each corner, in ns
+proc corner_slacks {{corners {slow fast}}} {
+  set lines [list [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e9 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    lappend lines [format "%-6s %10.3f %10.2f %10.3f %10.2f" $corner {*}$figures]
+  }
+  return [join $lines \n]
+}
+
+proc write_report {name text} {
+  global layout_dir
+  set file [open $layout_dir/reports/$name w]
+  puts $file $text
+  close $file
+}
+
+# Nets on the pads' pins stay as they are: repair cannot place a cell
+# beside a pad, which lies outside the rows.
+proc keep_pad_nets {} {
+  foreach inst [find_master_insts sg13g2_IOPad*] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set_dont_touch [$net getName]
+      }
+    }
+  }
+}
+
+# One round of repair on the routed database: fill comes out, the edits
+# are routed again incrementally, and fill goes back.
+proc routed_repair {steps} {
+  global platform_dir
+  set rules $platform_dir/IHP_rcx_patterns.rules
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  foreach step $steps {
+    {*}$step
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+proc route_checks {name} {
+  global layout_dir
+  set reports $layout_dir/reports
+  detailed_route -check_only -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $reports/${name}_drc.rpt
+  set markers 0
+  if {[file exists $reports/${name}_drc.rpt]} {
+    set file [open $reports/${name}_drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  set antennas [check_antennas -report_file $reports/${name}_antenna.rpt]
+  set faults [check_wiring]
+  return "route markers: $markers\nantenna violations: $antennas\nwiring faults: $faults"
+}

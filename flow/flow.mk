@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLACED_PICTURE ?= doc/images/placed.png
 OPENROAD ?= openroad
-export PLATFORM_DIR SRAM_DIR LAYOUT_DIR SYNTH_NETLIST FLOW_SDC
+export PLATFORM_DIR SRAM_DIR LAYOUT_DIR SYNTH_NETLIST FLOW_SDC SHIFT_SDC
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
@@ -124,3 +124,36 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	fi
 
 .PHONY: cts global_route clock_report
+
+# DETAILED ROUTE
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SDC)
+	$(call run_stage,detail_route,5_2_route)
+
+route: $(LAYOUT_DIR)/5_2_route.odb
+
+.PHONY: route
+
+# ECO AND FINAL VIEWS
+$(LAYOUT_DIR)/6_1_eco.odb: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_SDC)
+	$(call run_stage,eco,6_1_eco)
+
+$(LAYOUT_DIR)/6_2_eco_shift.odb: $(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl $(SHIFT_SDC_FILES)
+	$(call run_stage,eco_shift,6_2_eco_shift)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_2_eco_shift.odb flow/final.tcl
+	$(call run_stage,final,6_final)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# Setup and hold of each mode at each corner, a session each
+final_report: $(LAYOUT_DIR)/6_final.odb flow/final_report.tcl
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do for corner in slow fast; do \
+	  REPORT_SDC=$$sdc REPORT_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/final_report.tcl \
+	    > $(LAYOUT_DIR)/logs/final_report_$$(basename $$(dirname $$sdc))_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/final_report_$$(basename $$(dirname $$sdc))_$$corner.log; exit 1; }; \
+	  echo "$$sdc $$corner"; tail -n 1 $(LAYOUT_DIR)/reports/6_final_$$(basename $$(dirname $$sdc))_$$corner.rpt; \
+	done; done
+
+final: $(LAYOUT_DIR)/6_final.odb
+
+.PHONY: final final_report

@@ -11,7 +11,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 set pad_channel 80.0
-set pin_channel 40.0
+set pin_channel 60.0
 set halo 10.0
 
 # Each SRAM is found by its master inside the wrapper instance, so that the
@@ -77,6 +77,9 @@ place_on_grid $training [expr {$core_x1 - $pad_channel - $training_w}] [expr {$s
 # of a stack is held to 40% cell density: the outer row's read registers must
 # sit at its pins, because 5.6 ns of the 7.5 ns period go to the SRAM's clock
 # to output, and the rest of the channel is left to the wires that leave it.
+# The channel runs the whole length of the longer, outer row: where it
+# stopped at the end of the shorter row, cells packed under the outer row's
+# pin edge, and global route overflowed there on three gcell edges (run G2).
 proc bbox_um {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -84,6 +87,7 @@ proc bbox_um {inst} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+set pin_channels {}
 foreach {outer inner} {
   u_ffe_bank1 u_snapshot_ram1
   u_ffe_bank0 u_snapshot_ram0
@@ -92,16 +96,13 @@ foreach {outer inner} {
 } {
   lassign [bbox_um [find_sram $outer]] ox0 oy0 ox1 oy1
   lassign [bbox_um [find_sram $inner]] ix0 iy0 ix1 iy1
-  set x0 [expr {max($ox0, $ix0)}]
-  set y0 [expr {max($oy0, $iy0)}]
-  set x1 [expr {min($ox1, $ix1)}]
-  set y1 [expr {min($oy1, $iy1)}]
-  if {$x1 <= $x0} {
-    set gap [list [expr {min($ox1, $ix1)}] $y0 [expr {max($ox0, $ix0)}] $y1]
+  if {min($ox1, $ix1) <= max($ox0, $ix0)} {
+    set gap [list [expr {min($ox1, $ix1)}] $oy0 [expr {max($ox0, $ix0)}] $oy1]
   } else {
-    set gap [list $x0 [expr {min($oy1, $iy1)}] $x1 [expr {max($oy0, $iy0)}]]
+    set gap [list $ox0 [expr {min($oy1, $iy1)}] $ox1 [expr {max($oy0, $iy0)}]]
   }
   create_blockage -region $gap -max_density 40
+  dict set pin_channels $outer $gap
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -246,6 +247,33 @@ foreach {pattern pad} {*u_adc_clock_mux* pad_adc_clk *u_spi_clock_mux* pad_spi_s
     error "expected one instance matching $pattern, found [llength $muxes]"
   }
   make_region [string trim [string map {* ""} $pattern]] [list [pad_front $pad $pad_channel]] $muxes
+}
+
+# READ REGISTERS
+# The registers behind each outer SRAM's data outputs are held in its pin
+# channel. Left free, the placer pulled some of them round the inner SRAM
+# towards their loads, and those outputs then drove up to 127 fF of wire
+# against the SRAM's limit of 64 fF (run R1, sign-off electrical check).
+dict for {outer gap} $pin_channels {
+  set sram [find_sram $outer]
+  set registers {}
+  set outputs 0
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    incr outputs
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  if {[llength $registers] != $outputs} {
+    error "$outer: [llength $registers] registers on $outputs data outputs"
+  }
+  make_region read_$outer [list $gap] $registers
 }
 
 save_stage 2_3_macros

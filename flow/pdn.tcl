@@ -178,7 +178,27 @@ proc tie_pad_to_ring {pad_name net_name other_name stub_layer} {
     set centre [lrepeat 2 0]
     lset centre $along [expr {$start + $width / 2}]
     lset centre $across [expr {([lindex $ring $across] + [lindex $ring $high]) / 2}]
-    odb::dbSBox_create $swire $via {*}$centre STRIPE
+    set stub_via [odb::dbSBox_create $swire $via {*}$centre STRIPE]
+
+    # A strap of the same net that meets the ring under the stub has its own
+    # via there, whose cuts overlapped the stub's (TopVia2 cut shorts and
+    # spacing in the routed database, run R1). The stub's via serves both.
+    set near [expr {3 * $dbu}]
+    foreach other_swire [$net getSWires] {
+      foreach sbox [$other_swire getWires] {
+        if {$sbox == $stub_via || ![$sbox isVia] || [$sbox getBlockVia] == "NULL"} {
+          continue
+        }
+        if {[[[$sbox getBlockVia] getTopLayer] getName] != "TopMetal2"
+            || [[[$sbox getBlockVia] getBottomLayer] getName] != "TopMetal1"} {
+          continue
+        }
+        if {[$sbox xMin] < [$stub_via xMax] + $near && [$sbox xMax] > [$stub_via xMin] - $near
+            && [$sbox yMin] < [$stub_via yMax] + $near && [$sbox yMax] > [$stub_via yMin] - $near} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
   }
   set feed [lrepeat 2 0]
   lset feed $along [expr {($start + $width / 2) / double($dbu)}]

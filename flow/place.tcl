@@ -25,6 +25,20 @@ set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
   -skip_initial_place -density 0.6
 
+# The legalizer takes the pin channels' 40% density blockages as full
+# blockages, and failed on the read registers held in the channels. Global
+# placement has kept to the density by now, so the blockages go.
+set channels 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] == 40} {
+    odb::dbBlockage_destroy $blockage
+    incr channels
+  }
+}
+if {$channels != 4} {
+  error "found $channels pin-channel blockages, not 4"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -165,7 +165,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# Feed points on the core supply pads, as the grid stage lists them in
+# reports/supply_pads.txt
 sources.VDD = [["TopMetal2", 289.0, 1307.0], ["TopMetal2", 934.5, 2051.0], ["TopMetal2", 2051.0, 1647.0],
                ["TopMetal2", 509.5, 289.0], ["TopMetal2", 1869.5, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1389.655], ["TopMetal1", 1034.0, 2031.0], ["TopMetal2", 2031.0, 1729.655],
-               ["TopMetal1", 587.0, 309.0], ["TopMetal1", 1947.0, 309.0]]
+sources.VSS = [["TopMetal2", 309.0, 1389.655], ["TopMetal1", 1019.5, 2031.0], ["TopMetal2", 2031.0, 1729.655],
+               ["TopMetal1", 591.0, 309.0], ["TopMetal1", 1951.5, 309.0]]

@@ -1,0 +1,38 @@
+source flow/common.tcl
+
+load_stage 5_2_route
+read_corner_views
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+keep_pad_nets
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set before [corner_slacks]
+puts "routed and extracted\n$before"
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_1_eco_limits_before.rpt
+
+# REPAIR
+# Limits first, then setup, then hold, and limits again on the hold
+# buffers, one of which had driven an SRAM data input from 190 um away
+# (run S6). The hold margin covers the
+# fast-corner difference between this session, which holds both corners,
+# and sign-off, which times one corner at a time.
+routed_repair {
+  repair_design
+  {repair_timing -setup -skip_pin_swap -setup_margin 0.05}
+  {repair_timing -hold -hold_margin 0.05}
+  repair_design
+}
+set after [corner_slacks]
+puts "after repair\n$after"
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_1_eco_limits_after.rpt
+
+set checks [route_checks 6_1_eco]
+puts $checks
+write_report 6_1_eco_summary.rpt "routed and extracted\n$before\nafter repair\n$after\n$checks"
+
+save_stage 6_1_eco
