@@ -24,6 +24,21 @@ FLOW_SDC := $(FUNC_SDC)
 PLACED_DEF ?= $(LAYOUT_DIR)/3_2_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_2_place.v
 
+# CONTENT STAMPS
+# A stage is rebuilt when the content of one of its inputs changes, not its
+# date: each input stands behind a checksum file that is rewritten only when
+# the checksum differs.
+STAMP_DIR := $(BUILD)/stamps
+hashed = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 -include flow/flow.mk
 

@@ -22,34 +22,34 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashed,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl)
 	$(call run_stage,floorplan,2_1_floorplan)
 
-$(LAYOUT_DIR)/2_2_pads.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/pads.tcl
+$(LAYOUT_DIR)/2_2_pads.odb: $(call hashed,$(LAYOUT_DIR)/2_1_floorplan.odb flow/pads.tcl flow/common.tcl)
 	$(call run_stage,pads,2_2_pads)
 
-$(LAYOUT_DIR)/2_3_macros.odb: $(LAYOUT_DIR)/2_2_pads.odb flow/macros.tcl
+$(LAYOUT_DIR)/2_3_macros.odb: $(call hashed,$(LAYOUT_DIR)/2_2_pads.odb flow/macros.tcl flow/common.tcl)
 	$(call run_stage,macros,2_3_macros)
 
 # Scan flops go in before the grid, because the kit's scan swap fails once
 # the grid is built.
-$(LAYOUT_DIR)/2_4_scan.odb: $(LAYOUT_DIR)/2_3_macros.odb flow/scan_replace.tcl
+$(LAYOUT_DIR)/2_4_scan.odb: $(call hashed,$(LAYOUT_DIR)/2_3_macros.odb flow/scan_replace.tcl flow/common.tcl)
 	$(call run_stage,scan_replace,2_4_scan)
 
-$(LAYOUT_DIR)/2_5_pdn.odb: $(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_5_pdn.odb: $(call hashed,$(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl flow/common.tcl)
 	$(call run_stage,pdn,2_5_pdn)
 
 # PLACEMENT
-$(LAYOUT_DIR)/3_1_stitch.odb: $(LAYOUT_DIR)/2_5_pdn.odb flow/scan_stitch.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/3_1_stitch.odb: $(call hashed,$(LAYOUT_DIR)/2_5_pdn.odb flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,scan_stitch,3_1_stitch)
 
-$(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/3_2_place.odb: $(call hashed,$(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,place,3_2_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_place.odb
 
 # Vectorless drop and current, fed at the core supply pads
-$(LAYOUT_DIR)/reports/ir_current.rpt: $(LAYOUT_DIR)/3_2_place.odb flow/ir.tcl
+$(LAYOUT_DIR)/reports/ir_current.rpt: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/ir.tcl flow/common.tcl)
 	$(call run_stage,ir,ir)
 
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
@@ -91,11 +91,11 @@ check_floorplan: $(LAYOUT_DIR)/3_2_place.odb tests/check_floorplan.py
 .PHONY: floorplan place ir picture check_floorplan
 
 # CLOCK TREE
-$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,cts,4_1_cts)
 
 # GLOBAL ROUTE
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/global_route.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/5_1_grt.odb: $(call hashed,$(LAYOUT_DIR)/4_1_cts.odb flow/global_route.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,global_route,5_1_grt)
 
 cts: $(LAYOUT_DIR)/4_1_cts.odb
@@ -126,7 +126,7 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 .PHONY: cts global_route clock_report
 
 # DETAILED ROUTE
-$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/5_2_route.odb: $(call hashed,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,detail_route,5_2_route)
 
 route: $(LAYOUT_DIR)/5_2_route.odb
@@ -134,13 +134,13 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 .PHONY: route
 
 # ECO AND FINAL VIEWS
-$(LAYOUT_DIR)/6_1_eco.odb: $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_SDC)
+$(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,eco,6_1_eco)
 
-$(LAYOUT_DIR)/6_2_eco_shift.odb: $(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl $(SHIFT_SDC_FILES)
+$(LAYOUT_DIR)/6_2_eco_shift.odb: $(call hashed,$(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl flow/common.tcl $(SHIFT_SDC_FILES))
 	$(call run_stage,eco_shift,6_2_eco_shift)
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_2_eco_shift.odb flow/final.tcl
+$(LAYOUT_DIR)/6_final.odb: $(call hashed,$(LAYOUT_DIR)/6_2_eco_shift.odb flow/final.tcl flow/common.tcl)
 	$(call run_stage,final,6_final)
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
