@@ -1065,9 +1065,9 @@ SRAM stacks
 ~~~~~~~~~~~
 
 Each stack is a 784.48 x 64.36 um bank next to the pad channel and, behind a
-40 um pin channel, the 596.48 x 118.78 um snapshot buffer or the
+60 um pin channel, the 596.48 x 118.78 um snapshot buffer or the
 416.64 x 118.78 um training store, aligned at the corner end. A stack is
-therefore 784.48 um long and 223.14 um deep. Its outer edge stands 80 um
+therefore 784.48 um long and 243.14 um deep. Its outer edge stands 80 um
 inside the core edge, which leaves the pad channel for the port registers.
 Both rows have their pins on the edge that faces the core centre, so the
 outer row's pins open into the pin channel. The channel is open at the
@@ -1090,8 +1090,8 @@ inner row is shorter.
    * - N
      - ``u_snapshot_ram1``
      - R0
-     - (440.16, 1677.48)
-     - (1036.64, 1796.26)
+     - (440.16, 1657.74)
+     - (1036.64, 1776.52)
    * - W, SW end
      - ``u_ffe_bank0``
      - R90
@@ -1100,8 +1100,8 @@ inner row is shorter.
    * - W
      - ``u_snapshot_ram0``
      - R90
-     - (544.32, 442.68)
-     - (663.10, 1039.16)
+     - (564.48, 442.68)
+     - (683.26, 1039.16)
    * - E, NE end
      - ``u_ffe_bank2``
      - R270
@@ -1110,8 +1110,8 @@ inner row is shorter.
    * - E
      - ``u_snapshot_ram2``
      - R270
-     - (1676.64, 1304.10)
-     - (1795.42, 1900.58)
+     - (1656.96, 1304.10)
+     - (1775.74, 1900.58)
    * - S, SE end
      - ``u_dfe_bank``
      - MX
@@ -1120,22 +1120,32 @@ inner row is shorter.
    * - S
      - ``u_training_ram``
      - MX
-     - (1483.20, 547.26)
-     - (1899.84, 666.04)
+     - (1483.20, 567.42)
+     - (1899.84, 686.20)
 
 Lower left corners lie on the 0.48 um x 0.42 um track grid, so the pad and
-pin channels come out between 79.8 and 80.2 um and between 39.8 and
-40.2 um. No two stacks meet, and the centre between them is free over about
-1,010 x 1,010 um.
+pin channels come out between 79.8 and 80.2 um and between 59.8 and
+60.2 um. No two stacks meet, and the centre between them is free over about
+970 x 970 um.
+
+The pin channel was 40 um wide at first. Once the read registers were held
+in it, global route overflowed by 41 tracks on 29 gcell edges at the
+channel ends, where all of the outer row's wires leave. At 60 um the ends
+have half as many tracks again, and 4 edges remain one track over the
+adjusted capacity, each with free tracks.
 
 Keep-outs and regions:
 
 * The placement rows are cut 10 um around every SRAM.
 * Each pin channel carries a partial placement blockage of 40% over the
-  length where both rows face each other. All pins of the outer row leave
-  through it, and its read registers must still sit close to the pins, because
-  the SRAM's clock to output takes 5.6 ns of the 7.5 ns period. With a hard
-  blockage the read paths of the outer banks missed by up to 0.76 ns.
+  whole length of the outer row, for global placement only. All pins of the
+  outer row leave through the channel. The legalizer takes such a blockage
+  as a full one, so it is removed once the cells are spread.
+* The registers on the outer row's data outputs are held in its pin channel
+  by an inclusive region. The SRAM's clock to output takes 5.6 ns of the
+  7.5 ns period and its outputs drive at most 64 fF. Left free, some of them
+  were placed behind the inner row, 170 um and more of wire from their
+  pins, which broke the load limit by up to 63 fF.
 * The 16 capture registers of each converter side are held by an inclusive
   region to the 80 um pad channel of their side (W, N, E), so that the
   converter window is met against the clock at the pad.
@@ -1144,10 +1154,9 @@ Keep-outs and regions:
   pads, so that the forwarded clock and its data leave the core side by side.
 * The ``adc_clk`` and ``spi_sclk`` test multiplexers are held to an
   80 x 80 um region in front of their own pads.
-* No two regions overlap, and no other cell lies in a region, because the
-  placement check fails a cell inside a region not its own. The N channel
-  region therefore ends at the W and E channels and leaves out the box of
-  the ``adc_clk`` multiplexer.
+* No two regions overlap. The placement check fails a cell that lies inside
+  a region not its own, so the N pad-channel region ends at the W and E pad
+  channels and leaves out the box of the ``adc_clk`` multiplexer.
 
 Utilization
 ~~~~~~~~~~~

@@ -28,10 +28,8 @@ check_placement -verbose
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
   -output_drc $reports/5_2_route_drc.rpt
-set markers [detailed_route -check_only -bottom_routing_layer Metal1 -top_routing_layer Metal5]
-set antennas [check_antennas -report_file $reports/5_2_route_antenna.rpt]
-set faults [check_wiring]
-puts "route markers: $markers, antenna violations: $antennas, wiring faults: $faults"
-write_report 5_2_route_summary.rpt "route markers: $markers\nantenna violations: $antennas\nwiring faults: $faults"
+set checks [route_checks 5_2_route]
+puts $checks
+write_report 5_2_route_summary.rpt $checks
 
 save_stage 5_2_route

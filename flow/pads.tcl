@@ -68,4 +68,30 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} pad_*
 place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
+# The port pins are moved from TopMetal2 to the bond pads' own Metal5.
+# Sign-off counts a port's pin as wire of its net, and signals may not rise
+# above Metal5; the bond pad's stack still joins every layer to the top.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus $status
+    incr moved
+  }
+}
+if {$moved != 80} {
+  error "moved $moved port pins to Metal5, not 80"
+}
+
 save_stage 2_2_pads
