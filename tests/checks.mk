@@ -1,0 +1,49 @@
+LAYOUT_DIR ?= build/layout
+FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
+SIGNOFF_OUT ?= build/signoff/fusilier
+SIGNOFF_CONFIG ?= signoff/fusilier.toml
+CHECK_REPORTS ?= $(LAYOUT_DIR)/reports
+
+# CURRENT DENSITY
+# Reads the segment currents and pin voltages of the sign-off ir check, which
+# must have run on FINAL_DEF. The second run holds a copy in which one Metal1
+# rail segment carries 1 mA, and must fail.
+SUPPLY_V ?= 1.2
+EM_CHECK = python3 tests/check_em.py $(addprefix --lef ,$(LAYOUT_LEFS)) --def $(FINAL_DEF) \
+  --config $(SIGNOFF_CONFIG) --supply $(SUPPLY_V)
+
+check-em: tests/check_em.py
+	$(EM_CHECK) --ir $(SIGNOFF_OUT)/ir
+	@rm -rf $(CHECK_REPORTS)/hot_rail && mkdir -p $(CHECK_REPORTS)/hot_rail
+	cp $(SIGNOFF_OUT)/ir/*.csv $(CHECK_REPORTS)/hot_rail/
+	sed -i '0,/^Metal1,[^,]*,[^,]*,Metal1,/{/^Metal1,/s/,[^,]*$$/,1.0e-3/}' $(CHECK_REPORTS)/hot_rail/VDD.current.csv
+	@if $(EM_CHECK) --ir $(CHECK_REPORTS)/hot_rail > $(CHECK_REPORTS)/hot_rail.log; then \
+	  echo "check-em passed a rail segment carrying 1 mA"; exit 1; \
+	elif grep "FAIL VDD Metal1 wire" $(CHECK_REPORTS)/hot_rail.log; then \
+	  echo "check-em rejects a rail segment carrying 1 mA, as it must"; \
+	else \
+	  tail -n 5 $(CHECK_REPORTS)/hot_rail.log; echo "check-em failed otherwise on the hot rail"; exit 1; \
+	fi
+
+# UTILIZATION
+# The second run holds a copy of the DEF that keeps only the rows below
+# y = 767.34 um, the lowest quarter of the core, and must fail the limit.
+UTILIZATION_DEF ?= $(FINAL_DEF)
+UTILIZATION_MAX_PCT ?= 70
+CORE_BOX ?= 360 362.88 1980 1980.72
+UTILIZATION_CHECK = python3 tests/check_utilization.py $(addprefix --lef ,$(LAYOUT_LEFS)) \
+  --core $(CORE_BOX) --max-pct $(UTILIZATION_MAX_PCT)
+
+check-utilization: tests/check_utilization.py
+	$(UTILIZATION_CHECK) --def $(UTILIZATION_DEF)
+	@mkdir -p $(CHECK_REPORTS)
+	awk '!/^ROW / || $$5 < 767340' $(UTILIZATION_DEF) > $(CHECK_REPORTS)/quarter_rows.def
+	@if $(UTILIZATION_CHECK) --def $(CHECK_REPORTS)/quarter_rows.def > $(CHECK_REPORTS)/quarter_rows.log; then \
+	  echo "check-utilization passed a DEF with a quarter of its rows"; exit 1; \
+	elif grep "FAIL utilization" $(CHECK_REPORTS)/quarter_rows.log; then \
+	  echo "check-utilization rejects a DEF with a quarter of its rows, as it must"; \
+	else \
+	  tail -n 5 $(CHECK_REPORTS)/quarter_rows.log; echo "check-utilization failed otherwise on a quarter of the rows"; exit 1; \
+	fi
+
+.PHONY: check-em check-utilization
