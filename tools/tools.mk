@@ -39,7 +39,7 @@ check-tools:
 	done
 
 # SYNTHESIS
-$(SYNTH_NETLIST): tools/synth.tcl $(FILE_LIST) $(RTL_FILES) $(FUNC_SDC_FILES)
+$(SYNTH_NETLIST): $(call hashed,tools/synth.tcl $(FILE_LIST) $(RTL_FILES) $(FUNC_SDC_FILES))
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
