@@ -683,6 +683,11 @@ module fusilier_tb;
   endtask
 
   // SPI TEST
+  task automatic check_restore(input int address, input logic [31:0] response);
+    check(response == {1'b1, 7'(address), reset_value(address)},
+          $sformatf("write %06h to 0x%02h answered %08h", reset_value(address), address, response));
+  endtask
+
   task automatic test_spi();
     logic [23:0] values [0:127];
     logic [23:0] data;
@@ -690,6 +695,7 @@ module fusilier_tb;
     logic [63:0] word;
     logic [63:0] written [0:15];
     int          sweep_count;
+    int          restored;
 
     u_adc.start_clock(10000, 1300);
     bring_up("spi");
@@ -710,7 +716,10 @@ module fusilier_tb;
     end
 
     // write sweep
+    // The write that restores a register is answered in the first frame of
+    // the next one, and the last by an ID read.
     sweep_count = 0;
+    restored = -1;
     for (int address = 0; address < 128; address++) begin
       logic [23:0] expected_after;
       if (!in_write_sweep(address))
@@ -718,17 +727,23 @@ module fusilier_tb;
       if (!is_listed(address) && !is_ffe(address) && !(address inside {'h13, 'h17, 'h55, 'h5A, 'h62, 'h7F}))
         continue;
       spi_frame({1'b1, 7'(address), sweep_value(address)}, response);
+      if (restored >= 0)
+        check_restore(restored, response);
       spi_frame({1'b1, 7'(address), reset_value(address)}, response);
       expected_after = (address == 'h00) ? CHIP_ID : (sweep_value(address) & write_mask(address));
       check(response == {1'b1, 7'(address), expected_after},
             $sformatf("write %06h to 0x%02h answered %08h, expected %06h",
                       sweep_value(address), address, response, expected_after));
-      spi_frame({1'b0, ADDR_ID, 24'h0}, response);
-      check(response == {1'b1, 7'(address), reset_value(address)},
-            $sformatf("write %06h to 0x%02h answered %08h", reset_value(address), address, response));
+      restored = address;
       sweep_count++;
     end
+    spi_frame({1'b0, ADDR_ID, 24'h0}, response);
+    check_restore(restored, response);
     note($sformatf("%0d registers swept", sweep_count));
+
+    // All ones in BIST_CTRL start a memory test, which must end before the
+    // interrupt flags are cleared below.
+    wait_bist_done("BIST started by the write sweep", data);
 
     // pulse and W1C fields with nothing pending
     reg_write(ADDR_MEM_CMD, 24'h0);
@@ -1016,11 +1031,13 @@ module fusilier_tb;
   endtask
 
   // The chip reset ends before the first edge (position 0) or after edge k.
+  // AMP is set to 0x155 ahead of each reset, in the frame that also carries
+  // the answer to the read of AMP after the previous one.
   task automatic reset_in_frame_test();
     logic [31:0] response;
     logic [31:0] cut_response;
+    reg_write(ADDR_AMP, 24'h000155);
     for (int position = 0; position <= 32; position++) begin
-      reg_write(ADDR_AMP, 24'h000155);
       fork
         begin
           #200ns;
@@ -1039,7 +1056,10 @@ module fusilier_tb;
       end else
         check(response == 32'h0,
               $sformatf("reset released after edge %0d: next frame answered %08h", position, response));
-      spi_frame({1'b0, ADDR_ID, 24'h0}, response);
+      if (position < 32)
+        spi_frame({1'b1, ADDR_AMP, 24'h000155}, response);
+      else
+        spi_frame({1'b0, ADDR_ID, 24'h0}, response);
       check(response == {1'b1, ADDR_AMP, (position == 0) ? 24'h000200 : 24'h000100},
             $sformatf("reset released after edge %0d: AMP answered %08h", position, response));
     end
