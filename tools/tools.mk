@@ -104,13 +104,23 @@ bench-runs: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES)
 	test $$failed -eq 0 -a $$passed -gt 0
 
 # Shift through the four chains of the placed netlist, each checked against
-# the length that the stitch stage wrote.
+# the length that the stitch stage wrote. The second run claims chain 0 one
+# flop longer than it is, and must fail.
+SCAN_SHIFT = $(SIM) sim tests/scan_shift_tb.sv $(PLACED_NETLIST) $(KIT_MODELS) --top scan_shift_tb --seed 1 \
+  -nospecify -DFUNCTIONAL --threads $(SIM_THREADS)
+SCAN_LENGTHS = $$(awk -v extra=$(1) '!/^\#/ {n[$$1]++} END {for (c = 0; c < 4; c++) printf "+length%d=%d ", c, n[c] + (c == 0 ? extra : 0)}' \
+  $(LAYOUT_DIR)/scan_chains.txt)
+
 scan-shift: $(PLACED_NETLIST) tests/scan_shift_tb.sv
 	@mkdir -p $(LAYOUT_DIR)/logs
-	$(SIM) sim tests/scan_shift_tb.sv $(PLACED_NETLIST) $(KIT_MODELS) --top scan_shift_tb --seed 1 \
-	  -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) \
-	  $$(awk '!/^#/ {n[$$1]++} END {for (c = 0; c < 4; c++) printf "+length%d=%d ", c, n[c]}' $(LAYOUT_DIR)/scan_chains.txt) \
-	  > $(LAYOUT_DIR)/logs/scan_shift.log 2>&1; \
+	$(SCAN_SHIFT) $(call SCAN_LENGTHS,0) > $(LAYOUT_DIR)/logs/scan_shift.log 2>&1; \
 	  status=$$?; tail -n 6 $(LAYOUT_DIR)/logs/scan_shift.log; exit $$status
+	@if $(SCAN_SHIFT) $(call SCAN_LENGTHS,1) > $(LAYOUT_DIR)/logs/scan_shift_long.log 2>&1; then \
+	  echo "scan-shift passed a chain 0 one flop too long"; exit 1; \
+	elif grep "FAIL  chain 0" $(LAYOUT_DIR)/logs/scan_shift_long.log; then \
+	  echo "scan-shift rejects a chain 0 one flop too long, as it must"; \
+	else \
+	  tail -n 5 $(LAYOUT_DIR)/logs/scan_shift_long.log; echo "scan-shift failed otherwise on a chain 0 one flop too long"; exit 1; \
+	fi
 
 .PHONY: check-tools equiv-synth equiv-placed bench-runs scan-shift
