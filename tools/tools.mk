@@ -4,7 +4,7 @@ PNR := laypnr -exit
 SIM := poppy
 EQUIV := eqcheck
 
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_FLAGS ?= -no_splash -threads $(PNR_THREADS)
 # The router's tree builder spends skew on timing unless it is bounded, and
 # balances gated branches by delaying them; both options are its own.
