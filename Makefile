@@ -41,8 +41,11 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/gds.mk
+-include tools/sim_checks.mk
+-include tests/checks.mk
 
-.PHONY: synth equiv bench early signoff ci ci-function ci-early clean check-files
+.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
 
 synth: $(SYNTH_NETLIST)
 
@@ -54,8 +57,38 @@ bench: bench-runs
 early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
+# SIGN-OFF
+# The whole level from the RTL to the GDS, the sign-off command on it, and
+# the project's own checks on the final views. Every step runs, also after
+# one has failed, and the summary line counts them. The current-density
+# check reads the drop analysis of the sign-off run.
+SIGNOFF_OUT := $(BUILD)/signoff/fusilier
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+SIGNOFF_STEPS := final gds signoff-run final_report clock-final scan-shift-final xstate bist-gate \
+  check-em check-utilization
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FINAL_DEF) $(LAYOUT_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+clock-final:
+	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(FINAL_NETLIST)
 
 # The sign-off configuration lists the RTL files once more, in design.json.
 check-files:
@@ -66,7 +99,8 @@ check-files:
 
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
-CI_STEPS := check-tools check-files ci-function synth place equiv-placed scan-shift ci-early check_floorplan
+CI_STEPS := check-tools check-files ci-function synth final equiv-final scan-shift-final xstate bist-gate \
+  ci-layout check_floorplan check-utilization
 
 ci:
 	@passed=0; failed=0; \
@@ -83,6 +117,15 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+
+# Layout checks of sign-off on the final DEF, without the GDS decks and the
+# workload
+ci-layout: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only placement,routing,antenna,slack,electrical,clocks,parasitics \
+	  --out $(BUILD)/ci/layout
+
+equiv-final:
+	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early

@@ -21,7 +21,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-if {[string match 5_* $stage]} {
+# A routed stage is timed on sign-off's own extraction of the final DEF. The
+# router's extraction counts each bond pad's pin stack as 1.6 pF of wire,
+# which put 2.4 ns more on the core_clk pad than sign-off sees.
+if {[string match 6_* $stage]} {
+  set spef $::env(CLOCK_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  if {![file exists $spef]} {
+    error "no sign-off parasitics $spef"
+  }
+  read_spef $spef
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -88,7 +88,19 @@ check_floorplan: $(LAYOUT_DIR)/3_2_place.odb tests/check_floorplan.py
 	  tail -n 5 $(LAYOUT_DIR)/reports/turned_macro.log; echo "check_floorplan failed otherwise on the turned macro"; exit 1; \
 	fi
 
-.PHONY: floorplan place ir picture check_floorplan
+# The routed picture shows the signal wires as well; fill cells are left out.
+ROUTED_PICTURE ?= doc/images/routed.png
+
+picture-routed: $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/png_palette.py
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/reports/routed_full.png \
+	  PICTURE_HIDE_FILL=1 $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
+	python3 flow/png_palette.py $(LAYOUT_DIR)/reports/routed_full.png $(ROUTED_PICTURE) \
+	  --comment "written by make picture-routed (flow/picture.tcl, flow/png_palette.py) from $(LAYOUT_DIR)/6_final.def"
+	@ls -l $(ROUTED_PICTURE)
+
+.PHONY: floorplan place ir picture picture-routed check_floorplan
 
 # CLOCK TREE
 $(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/common.tcl $(FUNC_SDC_FILES))
@@ -106,7 +118,8 @@ global_route: $(LAYOUT_DIR)/5_1_grt.odb
 # Each corner is timed in a session of its own. The last run sets the skew
 # limit below any tree that can be built and must fail.
 CLOCK_STAGE ?= 4_1_cts
-CLOCK_REPORT = CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
+CLOCK_REPORT = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl
 
 clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
