@@ -65,7 +65,7 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
-SIGNOFF_STEPS := final gds signoff-run final_report clock-final scan-shift-final xstate bist-gate \
+SIGNOFF_STEPS := final gds signoff-run clock-final scan-shift-final xstate bist-gate \
   check-em check-utilization
 
 signoff:

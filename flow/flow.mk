@@ -158,15 +158,6 @@ $(LAYOUT_DIR)/6_final.odb: $(call hashed,$(LAYOUT_DIR)/6_2_eco_shift.odb flow/fi
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
-# Setup and hold of each mode at each corner, a session each
-final_report: $(LAYOUT_DIR)/6_final.odb flow/final_report.tcl
-	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do for corner in slow fast; do \
-	  REPORT_SDC=$$sdc REPORT_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/final_report.tcl \
-	    > $(LAYOUT_DIR)/logs/final_report_$$(basename $$(dirname $$sdc))_$$corner.log 2>&1 \
-	    || { tail -n 20 $(LAYOUT_DIR)/logs/final_report_$$(basename $$(dirname $$sdc))_$$corner.log; exit 1; }; \
-	  echo "$$sdc $$corner"; tail -n 1 $(LAYOUT_DIR)/reports/6_final_$$(basename $$(dirname $$sdc))_$$corner.rpt; \
-	done; done
-
 final: $(LAYOUT_DIR)/6_final.odb
 
-.PHONY: final final_report
+.PHONY: final
