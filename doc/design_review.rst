@@ -7,7 +7,7 @@ the specification now carries, and the test or run that covers it. A second
 reading of the plan added rows 12 to 16. Rows 17 to 19 are weaknesses that
 the reference model and the testbench showed later. The status column says
 whether the named test or run exists and passes at the commit that the README
-gives.
+gives. Runs named W2 and R5 are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,8 @@ gives.
        each lane entering through the remaining 600 um of its side.
      - ``flow/macros.tcl`` (positions by query); ``tests/check_floorplan.py``
        in CI; global route with no overflow
-     - placed and checked; global route not run yet
+     - placed and checked; global route 4 edges one track over the
+       adjusted capacity with free tracks (run R5), routed with no marker
    * - 2
      - A pair-wide elastic buffer written 4 pairs per 3 ``adc_clk`` cycles
        steps its Gray pointer by 2 or 4, so a sample between two changed bits
@@ -60,7 +61,7 @@ gives.
        ``spi_sclk`` edge.
      - bench run ``test=resets`` (a write in the first frame after each
        reset, read back); sign-off recovery slack on ``spi_sclk``
-     - bench passes; recovery slack needs the clock tree
+     - passes; recovery slack met in sign-off run W2
    * - 5
      - One RLS iteration with a radix-4 divider and registered multipliers
        takes 18 to 20 cycles against 16, and iterations cannot overlap.
@@ -72,7 +73,7 @@ gives.
        each capture); bench run ``test=workload`` (final weights against the
        model, which applies them from symbol m+16); placed slow-corner timing
        of the RLS paths
-     - passes; RLS paths meet at placement
+     - passes; RLS paths meet in sign-off run W2
    * - 6
      - At 9 or 10 FFE taps a profile of 16-bit coefficients does not fit two
        64-bit words, and a node that was never saved restores whatever the
@@ -94,7 +95,7 @@ gives.
        vertical TopMetal1 straps reach the Metal4 pins by via stacks.
      - ``tests/check_floorplan.py`` (orientation, seen to fail on a turned
        macro); sign-off macros and grid checks
-     - passes at placement
+     - passes; sign-off macros and grid pass in run W2
    * - 8
      - With the forwarded clock at mid-period the decision outputs had 0.1 to
        0.6 ns left for pad skew, and failed with 4 mA pads.
@@ -103,9 +104,8 @@ gives.
        falling ``core_clk`` edge), on matched 16 mA pads.
      - sign-off output setup and hold on ``dec_data`` and ``dec_valid`` in
        ``func`` at the slow and fast corners
-     - at least 3.1 ns of setup and 2.5 ns of hold slack after the clock
-       tree and global route (run G1, estimated parasitics); sign-off not
-       run
+     - passes in sign-off run W2 at every corner; at least 3.26 ns of setup
+       and 2.44 ns of hold slack in the clock report on the final views
    * - 9
      - The ``adc_clk`` tree to the far W and E capture registers is about
        1.1 ns, more than the 1.0 ns minimum input delay, so hold fails unless
@@ -116,8 +116,8 @@ gives.
        its pad.
      - sign-off input hold on ``adc_data`` at both corners; port-register
        window in the clocks check; the project's clock report
-     - capture registers within 0.136 ns of their mean and hold repaired
-       after global route (run G1); sign-off not run
+     - passes in sign-off run W2; capture registers within 0.113 ns of
+       their mean at the slow corner
    * - 10
      - ``scan_en`` was held by case analysis in both modes, so its own paths
        and the capture cycle were never timed.
@@ -125,7 +125,7 @@ gives.
      - ``scan_en`` stays a timed input in ``shift``.
      - sign-off constrained and slack in ``shift``; the early sign-off run
        in CI
-     - constrained passes in the early run; slack needs the clock tree
+     - passes in sign-off run W2
    * - 11
      - The SRAM datasheet allows no access in the cycle before or after
        ``A_BIST_EN`` changes, and snapshot writes every fourth cycle would

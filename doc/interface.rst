@@ -30,6 +30,9 @@ the next frame. During each frame ``spi_miso`` returns the response to the
 previous frame. ``spi_miso`` changes after each rising edge of ``spi_sclk``
 and shows bit 31 from the fall of ``spi_cs_n``, so the master samples bit
 ``31-j`` on rising edge ``j+1``. A frame with fewer than 32 edges is dropped.
+The pad of ``spi_miso`` is a plain output and is always driven: between
+frames it shows bit 31 of the pending response, never a high impedance, so
+a second slave cannot share the line.
 
 .. list-table:: Response frame, on ``spi_miso``
    :header-rows: 1

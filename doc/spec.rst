@@ -1161,13 +1161,14 @@ Keep-outs and regions:
 Utilization
 ~~~~~~~~~~~
 
-The SRAMs take 0.464 mm2, or 17.7% of the core. The rows left after the
-halos offer 1.648 mm2 to the standard cells. After scan insertion, placement
-and repair the 53,600 cells of the placed netlist (48,100 from synthesis) take
-0.769 mm2 in placement run P4 of the run table, so cells and SRAMs together fill 47.0% of the core, against a limit
-of 70%. We place at a target
-density of 0.6, which leaves room for the clock tree and the hold buffers of
-the converter inputs.
+The SRAMs take 0.464 mm2, or 17.7% of the core, and the rows cut around
+them keep a further 0.137 mm2 out of use, so the rows offer 2.020 mm2 to the
+standard cells. In the final layout of run W2 the 55,864 standard cells
+(48,477 in the synthesized netlist, and clock tree, repair and antenna cells)
+take 0.806 mm2. That is a utilization of 39.9% of the core less SRAMs and
+keep-outs, and cells and SRAMs together fill 48.5% of the core, against a
+limit of 70%. We place at a target density of 0.6, which leaves room for
+the clock tree and the hold buffers. Fill cells are not counted.
 
 Power grid
 ----------
@@ -1292,6 +1293,12 @@ vectorless activity runs through long XOR chains, and the rest of the core
 stays under 10 mV. Note that the margin to 1.6% is small at this estimate, so
 the drop must be checked again at the workload's own activity.
 
+Sign-off runs the workload on the final netlist with extracted parasitics
+and feeds the grid at the ten supply pads alone. In run W2 the chip takes
+78.3 mW, and the static drop is 2.34 mV on VDD (0.19%) and 2.40 mV on VSS
+(0.20%), well under the limit. The vectorless estimate was about twice the
+workload's power and spread it over fewer, hotter cells.
+
 Current density
 ~~~~~~~~~~~~~~~
 
@@ -1338,6 +1345,12 @@ worst currents of the 163 mW run, scaled by 1.25, are:
 The analysis hangs each cell's current on its nearest via stack and so does
 not resolve the rails. We take half of the worst stack current for each side
 of it, which leaves the rails at the limit in the DFE hot spot.
+
+The project's current-density check (``make check-em``) reads sign-off's
+segment currents at the workload and resolves the rails. In run W2 the
+worst element is a VSS Metal1 rail at 0.24 of its allowance (1.25 times its
+current against 70% of the LEF limit), the worst via level 0.07, the
+TopMetal straps 0.11 and the pad stubs 0.12.
 
 Scan
 ----

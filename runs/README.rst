@@ -3,8 +3,8 @@ Runs
 
 One row for each synthesis and layout run that was read. Times are slow
 corner, ``func`` mode, in ns; layout runs before the clock tree use ideal
-clocks. Detailed routing and DRC have not been run yet, so the DRC column
-is empty.
+clocks. Routed runs give sign-off's figures on their final DEF, worst over
+both modes and all corners, and the DRC column gives the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,93 @@ is empty.
      -
      -
      - ``clock_tree.rst``
+   * - G3
+     - RTL of 7dfed9d, read registers held in 40 um pin channels, channel blockages removed after global placement
+     - global route
+     - +0.634
+     - 0
+     - +0.101
+     - 43 tracks on 29 edges
+     -
+     -
+     - ``routing.rst``
+   * - R1
+     - G2 with detailed route
+     - detailed route
+     -
+     -
+     -
+     - 3 tracks on 3 edges
+     - 36 (TopVia2, VSS pad stubs)
+     -
+     - ``routing.rst``
+   * - R2
+     - R1 with the pad stub vias mended
+     - detailed route
+     - -0.097 (S5)
+     -
+     - -0.339 (S5, shift)
+     - 3 tracks on 3 edges
+     - 0
+     - 49 SRAM outputs over 64 fF
+     - ``routing.rst``
+   * - R4
+     - G3
+     - detailed route
+     -
+     -
+     -
+     - 43 tracks on 29 edges
+     - 1, and 214 antenna violations
+     -
+     - ``routing.rst``
+   * - R5
+     - 60 um pin channels
+     - detailed route
+     -
+     -
+     -
+     - 4 tracks on 4 edges
+     - 0
+     -
+     - ``routing.rst``
+   * - E1
+     - R5, routed ECO in func and shift
+     - ECO, final views
+     - +0.35 (S6)
+     - 0
+     - +0.107 (S6)
+     -
+     - 0
+     - 2 SRAM inputs over the slew limit
+     - ``routing.rst``
+   * - E2
+     - E1 with limit repair after hold repair, commit 56ec9b6
+     - ECO, final views
+     - +0.351 (S7)
+     - 0
+     - +0.107 (S7)
+     -
+     - 0
+     - electrical clean
+     - ``routing.rst``
+   * - W1
+     - E2 with port pins on Metal5, layout of commit 852f6d8, first fill
+     - whole sign-off, stopped in DRC
+     - +0.351
+     - 0
+     - +0.107
+     - 4 tracks on 4 edges
+     - 515 fill spacing markers (extra rules)
+     - 39.9% (own check)
+     - ``signoff.rst``
+   * - W2
+     - W1 with fill spacing kept, commit 6c4d0d5
+     - whole sign-off, SIGNOFF PASS
+     - +0.351
+     - 0
+     - +0.107
+     - 4 tracks on 4 edges
+     - 0
+     - 39.9% (own check)
+     - ``signoff.rst``
