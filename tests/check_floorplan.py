@@ -220,10 +220,21 @@ def check_macros(check, design, sizes, core):
         corner = {"west": outer_box[0] - core[0] <= PAD_CHANNEL + 2, "east": core[2] - outer_box[2] <= PAD_CHANNEL + 2,
                   "south": outer_box[1] - core[1] <= PAD_CHANNEL + 2, "north": core[3] - outer_box[3] <= PAD_CHANNEL + 2}
         check.expect(corner[end], f"{side} stack is not at the {end} end of its side")
-        check.expect(any(overlaps(b, [min(outer_box[0], inner_box[0]), min(outer_box[1], inner_box[1]),
-                                      max(outer_box[2], inner_box[2]), max(outer_box[3], inner_box[3])])
-                         and not overlaps(b, outer_box) and not overlaps(b, inner_box)
-                         for b in design["blockages"]), f"{side} pin channel has no placement blockage")
+        # The outer row's read registers are held in the pin channel
+        stack_box = [min(outer_box[0], inner_box[0]), min(outer_box[1], inner_box[1]),
+                     max(outer_box[2], inner_box[2]), max(outer_box[3], inner_box[3])]
+        region = design["regions"].get(f"read_{outer[0]}", [])
+        check.expect(len(region) == 1 and overlaps(region[0], stack_box)
+                     and not overlaps(region[0], outer_box) and not overlaps(region[0], inner_box),
+                     f"{side} pin channel has no read-register region")
+        members = design["groups"].get(f"read_{outer[0]}", (None, []))[1]
+        registers = [m for m in members if m.startswith(f"u_core.{outer[0]}.rdata")]
+        check.expect(len(registers) >= 32, f"{side} pin channel holds {len(registers)} read registers")
+        if len(region) == 1:
+            strays = [m for m in registers if m not in design["components"]
+                      or not (region[0][0] - 0.01 <= design["components"][m]["x"] < region[0][2]
+                              and region[0][1] - 0.01 <= design["components"][m]["y"] < region[0][3])]
+            check.expect(not strays, f"{len(strays)} read registers outside the {side} pin channel, such as {strays[:2]}")
     names = list(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
