@@ -18,16 +18,25 @@ define expect_fail
 endef
 
 # Four-state run from power-up without any reset of the cells: the control
-# outputs must be known after a reset of the minimum length, and unknown
-# without one.
-xstate: $(FINAL_NETLIST) tests/xstate_tb.sv
+# outputs and dec_data must be known after a reset of the minimum length, and
+# unknown without one. Two short bursts follow, and from the first payload
+# pair on the decision outputs must stay known. The bad inputs are a run
+# without reset, a run that never enables the receiver, so no payload pair
+# arrives, and a run with one DFE decision-history bit forced unknown between
+# the bursts.
+XSTATE_BENCH := tb/fusilier_tb_pkg.sv tb/fusilier_spi_master.sv tb/fusilier_adc_source.sv tests/xstate_tb.sv
+XSTATE_SIM = $(GATE_SIM) $(XSTATE_BENCH) $(1) $(FINAL_NETLIST) $(KIT_MODELS) --top xstate_tb
+
+xstate: $(FINAL_NETLIST) $(XSTATE_BENCH) tests/xstate_planted_x.sv
 	@mkdir -p $(GATE_CHECK_DIR)
-	$(GATE_SIM) tests/xstate_tb.sv $(FINAL_NETLIST) $(KIT_MODELS) --top xstate_tb \
-	  > $(GATE_CHECK_DIR)/xstate.log 2>&1
+	$(call XSTATE_SIM) > $(GATE_CHECK_DIR)/xstate.log 2>&1
 	$(call expect_pass,$(GATE_CHECK_DIR)/xstate.log)
-	! $(GATE_SIM) tests/xstate_tb.sv $(FINAL_NETLIST) $(KIT_MODELS) --top xstate_tb +no_reset \
-	  > $(GATE_CHECK_DIR)/xstate_no_reset.log 2>&1
+	! $(call XSTATE_SIM) +no_reset > $(GATE_CHECK_DIR)/xstate_no_reset.log 2>&1
 	$(call expect_fail,$(GATE_CHECK_DIR)/xstate_no_reset.log,^unknown samples: dec_valid [1-9])
+	! $(call XSTATE_SIM) +no_burst > $(GATE_CHECK_DIR)/xstate_no_burst.log 2>&1
+	$(call expect_fail,$(GATE_CHECK_DIR)/xstate_no_burst.log,^first payload pair -1 core cycles)
+	! $(call XSTATE_SIM,tests/xstate_planted_x.sv --top xstate_planted_x) > $(GATE_CHECK_DIR)/xstate_planted_x.log 2>&1
+	$(call expect_fail,$(GATE_CHECK_DIR)/xstate_planted_x.log,^unknown after the first payload pair: dec_valid 0$(comma) dec_data [1-9])
 
 # Four-state memory test through SPI. The bad input is a copy of the netlist
 # in which one profile bank has a read data bit stuck at 0.
