@@ -84,3 +84,7 @@ against = "pin"
 figure = "decisions_per_cycle"
 value = "bench_decisions / bench_cycles"
 min = 0.999
+
+[[goal]]
+figure = "die_area_um2"
+max = 5017600
