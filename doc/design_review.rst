@@ -192,27 +192,41 @@ gives. Runs named W2 and R5 are recorded in ``runs/``.
      - While a preamble slides in, the match count stays near 32, so the
        rule that allows a recentring skip only below a count of 44 does not
        keep the skip out of a preamble. A skip 30 symbols into a preamble
-       misaligns its first part and the burst is lost.
+       misaligns its first part and the burst is lost. A skip decided up to
+       10 symbols before ``n0`` drops ``n0`` or header symbols, which no
+       count at the decision can see.
      - medium
-     - The front end marks the first pair after a skip (``skip``). With
-       that pair the correlator shifts in four wildcard positions ahead of
-       the new symbol, and a wildcard counts as a match, so the preamble
-       symbols before the gap keep their alignment. A skip that drops the
-       last preamble symbol (60 to 63 symbols in) still loses the burst.
+     - A skip marks the first pair after it, and the correlator shifts in
+       four wildcards that count as matches, so a skip that drops only
+       symbols before ``n0`` keeps the alignment. A lookahead matches the
+       newest 48 symbols against preamble bits 0 to 47 at
+       ``PRE.THRESH`` less 16 and holds recentring off for 24 symbols, from
+       16 symbols before ``n0``. A skip that would start at preamble symbol
+       54 or later waits for the end of the burst. The rule on the match
+       count is removed.
      - burst unit bench (skips 5, 30 and 58 symbols into a preamble at
-       ``PRE.THRESH`` = 64, ``n0`` and node ID checked); front-end unit
-       bench (the mark is on the first pair after the dropped group)
-     - passes; a skip in the last four preamble symbols is still open
+       ``PRE.THRESH`` = 64; skips asked at every position from 12 symbols
+       before the preamble to 90 symbols into it, with the front end's
+       decision delay, ``n0``, node ID and every training reference
+       checked); front-end unit bench (mark on the first pair after the
+       dropped group, permission taken in the last cycle of a group alone,
+       mark three cycles after the decision)
+     - passes in the unit benches; no testbench case yet
    * - 18
      - The first RLS iteration after a restart scales ``P`` by its own
        input, so a capture on a closed-eye symbol can throw the weights to
-       the limit of Q2.13.
+       the limit of Q2.13. The first model sweep found it in 1 of 12 seeds
+       with one pulse shape on all three apertures.
      - low
-     - None yet. The committed channels, whose pulses differ per aperture,
-       were clean in 12 of 12 seeds; with one pulse shape on all three, 1 of
-       12 seeds saturated.
-     - reference model seed sweep
-     - open
+     - The first iteration scales ``P`` by the peak of the signal since the
+       restart, the OR of the magnitudes of every ``y_i`` the engine has
+       seen, so a closed-eye capture gets a small first step. The schedule
+       keeps 14 cycles on four multipliers.
+     - ``tests/rls_seed_sweep.py`` (model, 24 seeds on each committed
+       channel and on six channels with one pulse shape on all apertures);
+       RLS unit bench with ``rls_restart.hex`` and ``+weight_limit``
+     - passes; in run A1 before the fix 17 of 216 sweep runs and 192 unit
+       bench weight writes reached the limit, in run A2 none
    * - 19
      - On the turbid channel the raw correlator missed about 7% of
        preambles at the reset threshold of 60 of 64.

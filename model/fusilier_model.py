@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from rls import RLS_PINIT_DEFAULT, rls_iteration, rls_restart
+from rls import RLS_PINIT_DEFAULT, magnitude, rls_iteration, rls_restart
 
 # BURST FORMAT
 PREAMBLE_SYMBOLS = 64
@@ -12,11 +12,18 @@ TRAIN_START = 27  # first training symbol, from n0
 RLS_INTERVAL = 16
 HUNT_RESUME = 21  # symbols after the last payload symbol
 
+# RECENTRING
+SKIP_SYMBOLS = 4  # dropped by a recentring skip
+SKIP_LEAD = 7  # first dropped symbol, from the newest symbol the correlator has counted
+LOOKAHEAD = 16  # symbols from a match of preamble bits 0 to 47 to n0
+LOOKAHEAD_HOLD = 24  # symbols without recentring after such a match
+
 # UPDATE DELAYS, in symbols from the error to the first symbol that uses it
 FFE_UPDATE_DELAY = 8
 DFE_TAP1_UPDATE_DELAY = 3
 DFE_TAP_UPDATE_DELAY = 4
 RLS_WEIGHT_DELAY = 16
+RLS_PEAK_START = 11  # first symbol, from n0, in the signal peak after the restart
 
 # RESTORE, first symbol that uses the restored values, from n0
 RESTORE_FFE = 14
@@ -128,6 +135,8 @@ class FusilierModel:
         self.weights = [WEIGHT_DEFAULT] * 3
         self.dfe = [0] * (DFE_TAPS + 1)  # index 1..8
         self.p = rls_restart(registers.rls_pinit)
+        self.y_peak = 0
+        self.peak_from = 0
         self.pvalid = 0
         self.ffe_bank = [dict() for _ in range(3)]
         self.dfe_bank = dict()
@@ -149,20 +158,39 @@ class FusilierModel:
 
     # BURST DETECTION
 
-    def find_bursts(self, early):
+    def find_bursts(self, early, skips=()):
+        """skips holds the symbols that carry the skip mark, so that four
+        wildcards enter the window ahead of them."""
         pattern = [self.preamble_bit(i) for i in range(PREAMBLE_SYMBOLS)]
         window = [0] * PREAMBLE_SYMBOLS
         bursts = []
         hunt_from = 0
+        hold = 0
+        self.recentre_allowed = []
         burst_length = TRAIN_START + self.regs.train_symbols + self.regs.payload_symbols
         threshold = self.regs.pre & 0x7F
         symbols = len(early)
         for n in range(symbols):
             raw = early[n][0] + early[n][1] + early[n][2]
-            window = window[1:] + [1 if raw >= 0 else 0]
+            if n in skips:
+                window = window[SKIP_SYMBOLS + 1:] + [None] * SKIP_SYMBOLS
+            else:
+                window = window[1:]
+            window.append(1 if raw >= 0 else 0)
+
+            # recentring lookahead
+            ahead = LOOKAHEAD + sum(1 for i in range(LOOKAHEAD, PREAMBLE_SYMBOLS)
+                                    if window[i] is None or window[i] == pattern[i - LOOKAHEAD])
+            if ahead >= threshold:
+                hold = LOOKAHEAD_HOLD
+            elif hold:
+                hold -= 1
+            self.recentre_allowed.append(n >= hunt_from and hold == 0)
+
             if n < hunt_from or not self.regs.ctrl & CTRL_RX_EN:
                 continue
-            matches = sum(1 for i in range(PREAMBLE_SYMBOLS) if window[i] == pattern[i])
+            matches = sum(1 for i in range(PREAMBLE_SYMBOLS)
+                          if window[i] is None or window[i] == pattern[i])
             if matches < threshold:
                 continue
             if n + HEADER_SYMBOLS >= symbols:
@@ -223,9 +251,9 @@ class FusilierModel:
 
     # DATAPATH
 
-    def run(self, early, late):
+    def run(self, early, late, skips=()):
         regs = self.regs
-        bursts = self.find_bursts(early)
+        bursts = self.find_bursts(early, set(skips))
         events = {}
 
         def at(symbol, action):
@@ -317,8 +345,10 @@ class FusilierModel:
                 pending_dfe.setdefault(n + DFE_TAP_UPDATE_DELAY, []).append(update)
             if adapting and regs.ctrl & CTRL_RLS_EN and index % RLS_INTERVAL == 0:
                 self.p, w_new = rls_iteration(self.p, tuple(weights), tuple(y), error,
-                                              regs.lambda_exp)
+                                              regs.lambda_exp, self.y_peak)
                 pending_weights[n + RLS_WEIGHT_DELAY] = w_new
+            if n >= self.peak_from:
+                self.y_peak |= magnitude(y)
 
             self.decisions = [d] + self.decisions[:-1]
 
@@ -333,6 +363,8 @@ class FusilierModel:
         self.last_node_valid = burst.profile_valid
         self.irq_status |= 2
         self.p = rls_restart(regs.rls_pinit)
+        self.y_peak = 0
+        self.peak_from = burst.n0 + RLS_PEAK_START
         if not regs.ctrl & CTRL_RESTORE_EN:
             return
         coeffs, weights, taps = self.stored_profile(burst.node)

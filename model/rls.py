@@ -22,6 +22,19 @@ def msb(value):
     return value.bit_length() - 1
 
 
+def magnitude(values):
+    """OR of the one's complement magnitudes of 12-bit inputs."""
+    total = 0
+    for value in values:
+        value = wrap(value, 12)
+        total |= ~value if value < 0 else value
+    return total
+
+
+def input_shift(bits):
+    return 10 - msb(bits) if bits else 10
+
+
 def lambda_exponent(lambda_exp):
     return min(max(lambda_exp, 3), 7)
 
@@ -62,9 +75,10 @@ def rls_restart(pinit):
     return entries, exponent, True, pinit
 
 
-def rls_iteration(p, w, x, e, lambda_exp):
+def rls_iteration(p, w, x, e, lambda_exp, peak=0):
     """p = ((P00, P01, P02, P11, P12, P22), E, first, pinit) with P = Pm * 2^-(E + 2)
-    in units of 1/y^2; w in Q2.13; x in units of y; e = e[m]."""
+    in units of 1/y^2; w in Q2.13; x in units of y; e = e[m]; peak is the
+    magnitude() of every y since the last restart, before x."""
     entries, exponent, first, pinit = p
     shift_l = lambda_exponent(lambda_exp)
     pm = [[entries[0], entries[1], entries[2]],
@@ -73,14 +87,14 @@ def rls_iteration(p, w, x, e, lambda_exp):
 
     # INPUT NORMALIZATION
     x = [wrap(value, 12) for value in x]
-    magnitude = 0
-    for value in x:
-        magnitude |= ~value if value < 0 else value
-    a = 10 - msb(magnitude) if magnitude else 10
+    a = input_shift(magnitude(x))
     xn = [value << a for value in x]
     minus_e = sat(-wrap(e, 16), 16)
+
+    # A first iteration scales P by the peak of the signal since the restart,
+    # not by its own input, which may be a closed-eye symbol.
     if first:
-        exponent -= 2 * a
+        exponent -= 2 * input_shift(peak | magnitude(x))
 
     # H = P X
     h = []

@@ -61,7 +61,8 @@ module fusilier_burst
 
   localparam int END_FLUSH_CYCLES = 12;   // last payload symbol to its last update
   localparam int SAVE_CYCLES      = 2;
-  localparam logic [6:0] RECENTRE_LIMIT = 7'd44;
+  localparam int LOOKAHEAD        = 16;   // symbols between a prefix match and n0
+  localparam logic [4:0] LOOKAHEAD_HOLD = 5'd24;
 
   burst_state_t state;
   logic         burst_drop;
@@ -114,7 +115,6 @@ module fusilier_burst
   // MATCH COUNT
   logic [63:0] agree;
   logic [4:0]  group_count [4];
-  logic [6:0]  match_count;
   logic        valid3;
   logic        detect;
 
@@ -149,17 +149,43 @@ module fusilier_burst
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_count <= '0;
-      detect      <= 1'b0;
+      detect <= 1'b0;
     end else begin
       detect <= valid3 && (match_sum >= pre_thresh);
-      if (valid3) begin
-        match_count <= match_sum;
+    end
+  end
+
+  // RECENTRING LOOKAHEAD
+  // A skip drops symbols 7 to 10 after the newest one counted, so recentring
+  // waits from 16 symbols before any n0 that will reach PRE.THRESH. The
+  // newest 48 symbols are matched against bits 0 to 47 for that.
+  logic [47:0] ahead_agree;
+  logic [4:0]  ahead_count [3];
+  logic [6:0]  ahead_sum;
+  logic [4:0]  ahead_hold;
+
+  assign ahead_agree = ~(history[63:LOOKAHEAD] ^ pattern[63-LOOKAHEAD:0]) | ~known[63:LOOKAHEAD];
+  assign ahead_sum   = 7'(ahead_count[0]) + 7'(ahead_count[1]) + 7'(ahead_count[2]) + 7'(LOOKAHEAD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 3; g++) begin
+        ahead_count[g] <= '0;
+      end
+      ahead_hold <= '0;
+    end else begin
+      for (int g = 0; g < 3; g++) begin
+        ahead_count[g] <= count_ones(ahead_agree[16*g +: 16]);
+      end
+      if (valid3 && (ahead_sum >= pre_thresh)) begin
+        ahead_hold <= LOOKAHEAD_HOLD;
+      end else if (valid3 && (ahead_hold != 5'd0)) begin
+        ahead_hold <= ahead_hold - 5'd1;
       end
     end
   end
 
-  assign recentre_allowed = (state == BURST_HUNT) && (match_count < RECENTRE_LIMIT);
+  assign recentre_allowed = (state == BURST_HUNT) && (ahead_hold == 5'd0);
 
   // HEADER BITS
   // Each header bit is the sign of two summed early sums, so a running pair

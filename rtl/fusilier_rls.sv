@@ -98,17 +98,48 @@ module fusilier_rls (
     end
   end
 
+  // SIGNAL PEAK
+  // The first iteration after a restart scales P by the largest input seen
+  // since the restart and not by its own, which may be a closed-eye symbol.
+  logic [10:0] y_peak;
+  logic [10:0] peak_magnitude;
+  logic [3:0]  peak_shift;
+  logic [3:0]  first_shift;
+
+  assign peak_magnitude = y_peak | y_magnitude;
+
+  always_comb begin
+    peak_shift = 4'd10;
+    for (int b = 0; b < 11; b++) begin
+      if (peak_magnitude[b]) begin
+        peak_shift = 4'(10 - b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_peak <= '0;
+    end else if (restart) begin
+      y_peak <= '0;
+    end else begin
+      y_peak <= peak_magnitude;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         xn[i] <= '0;
       end
-      x_shift <= '0;
+      x_shift     <= '0;
+      first_shift <= '0;
     end else if (take) begin
       for (int i = 0; i < 3; i++) begin
         xn[i] <= y[i] <<< y_shift;
       end
-      x_shift <= y_shift;
+      x_shift     <= y_shift;
+      first_shift <= peak_shift;
     end
   end
 
@@ -132,7 +163,7 @@ module fusilier_rls (
     end else if (at[0]) begin
       minus_error <= (error == 16'h8000) ? 16'sh7fff : -signed'(error);
       shift_l     <= (lambda_exp < 3'd3) ? 3'd3 : lambda_exp;
-      exponent_it <= first ? exponent_p - {1'b0, x_shift, 1'b0} : exponent_p;
+      exponent_it <= first ? exponent_p - {1'b0, first_shift, 1'b0} : exponent_p;
     end else if (at[12] && fault) begin
       exponent_it <= RESTART_EXPONENT;
     end

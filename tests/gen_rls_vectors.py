@@ -10,9 +10,10 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / 'model'))
 
-from rls import RLS_PINIT_DEFAULT, rls_iteration, rls_restart  # noqa: E402
+from rls import RLS_PINIT_DEFAULT, magnitude, rls_iteration, rls_restart  # noqa: E402
 
 WEIGHT_DEFAULT = 0x0AAB
+WEIGHT_LIMITS = (0x7FFF, 0x8000)
 OP_ITERATION = 1
 OP_RESTART = 2
 OP_DISABLED = 3
@@ -43,7 +44,9 @@ class Engine:
     def __init__(self):
         self.p = rls_restart(RLS_PINIT_DEFAULT)
         self.w = (WEIGHT_DEFAULT,) * 3
+        self.peak = 0
         self.records = []
+        self.limit_writes = 0
 
     def settle(self):
         # A restart drops the iteration in flight, so let the previous one finish first.
@@ -51,21 +54,26 @@ class Engine:
             self.records[-1]['gap'] = SETTLE_GAP
 
     def iterate(self, x, error, lambda_exp, gap=MIN_GAP):
-        self.p, self.w = rls_iteration(self.p, self.w, x, error, lambda_exp)
+        self.p, self.w = rls_iteration(self.p, self.w, x, error, lambda_exp, self.peak)
+        self.peak |= magnitude(x)
+        self.limit_writes += any(value in WEIGHT_LIMITS for value in self.w)
         self.records.append(dict(op=OP_ITERATION, lambda_exp=lambda_exp, x=x, error=error,
                                  gap=gap, w=self.w))
 
     def restart(self, pinit):
         self.settle()
         self.p = rls_restart(pinit)
+        self.peak = 0
         self.records.append(dict(op=OP_RESTART, pinit=pinit, gap=SETTLE_GAP))
 
     def disabled(self, x, error):
+        self.peak |= magnitude(x)
         self.records.append(dict(op=OP_DISABLED, lambda_exp=4, x=x, error=error, gap=SETTLE_GAP))
 
     def dropped(self, x, error, pinit, offset):
         self.settle()
         self.p = rls_restart(pinit)
+        self.peak = 0
         self.records.append(dict(op=OP_DROPPED, lambda_exp=4, pinit=pinit, x=x, error=error,
                                  gap=SETTLE_GAP, offset=offset))
 
@@ -113,6 +121,42 @@ def convergence_run(engine, scenario, amplitude, lambda_exp, iterations, seed):
     rms = np.sqrt(np.mean(data ** 2, axis=0))
     misfit = np.max(np.abs(weights - least_squares) * rms) / amplitude
     return weights, least_squares, misfit
+
+
+# Turbid pulse of aperture 0 at the symbol instants, main cursor first. Its
+# eye is closed: the pre- and post-cursors outweigh the main cursor.
+ONE_PULSE = (1.0, 0.55, 0.3, 0.12)
+ONE_PULSE_PRE = 0.08
+ONE_PULSE_GAINS = (1.0, 0.7, 0.45)
+
+
+def one_pulse_run(engine, seed, amplitude=200, symbols_before=16, iterations=24):
+    """Every aperture sees the same pulse. The first capture after the restart
+    is the most closed-eye symbol of the run, after symbols_before symbols
+    that the engine sees but does not capture."""
+    rng = np.random.default_rng(seed)
+    length = 16 * (iterations + 2) + symbols_before
+    bits = rng.integers(0, 2, length + 8)
+    levels = 2.0 * bits - 1.0
+    clean = np.zeros(length)
+    for n in range(length):
+        clean[n] = ONE_PULSE_PRE * levels[n + 5] + sum(
+            tap * levels[n + 4 - k] for k, tap in enumerate(ONE_PULSE))
+    first = symbols_before + int(np.argmin(np.abs(clean[symbols_before:symbols_before + 16])))
+
+    def sample(n):
+        x = np.array(ONE_PULSE_GAINS) * clean[n] * amplitude + rng.normal(0, 2.0, 3)
+        x = np.clip(np.round(x), -2048, 2047).astype(int)
+        return tuple(int(value) for value in x), amplitude * levels[n + 4]
+
+    engine.restart(RLS_PINIT_DEFAULT)
+    for n in range(first - symbols_before, first):
+        x, _ = sample(n)
+        engine.disabled(x, 0)
+    for n in range(first, first + 16 * iterations, 16):
+        x, target = sample(n)
+        z = signed_weights(engine.w) @ np.array(x)
+        engine.iterate(x, int(np.clip(round(z - target), -32768, 32767)), 4)
 
 
 def stress(engine, rng):
@@ -183,6 +227,16 @@ def main():
     print('high SNR run: %d restarts of P, a-priori error %.4f of the amplitude' % (restarts, rms))
     failures += rms > 0.02 or restarts == 0
     engine.write(Path(arguments.out) / 'rls_high_snr.hex', command)
+
+    # FIRST ITERATION ON A CLOSED-EYE SYMBOL
+    engine = Engine()
+    for seed in range(12):
+        one_pulse_run(engine, seed)
+    iterations = sum(1 for fields in engine.records if fields['op'] == OP_ITERATION)
+    print('one pulse shape: %d weight writes, %d at the limit of Q2.13'
+          % (iterations, engine.limit_writes))
+    failures += engine.limit_writes != 0
+    engine.write(Path(arguments.out) / 'rls_restart.hex', command)
 
     # STRESS
     engine = Engine()

@@ -319,6 +319,194 @@ module burst_tb;
     end
   end
 
+  // RECENTRING SWEEP
+  // The bench stands in for the front end: it asks for a recentring skip so
+  // that the skip would drop the four symbols from preamble symbol
+  // sweep_offset on. As in the front end, recentre_allowed is sampled once in
+  // every group of four cycles, a skip then drops the symbols that would have
+  // been delivered 3 to 6 cycles later, and a refused skip is tried again one
+  // group later. Every burst must keep its n0, node ID and training.
+  localparam int SWEEP_FIRST  = -12;
+  localparam int SWEEP_LAST   = 90;
+  localparam int SWEEP_BURSTS = SWEEP_LAST - SWEEP_FIRST + 1;
+  localparam int SWEEP_GAP    = 80;
+  localparam int SWEEP_LENGTH = SWEEP_BURSTS * (BURST_SYMBOLS + SWEEP_GAP) + 200;
+
+  bit          sweep_active = 1'b0;
+  int          sweep_cycle = 0;
+  int          sweep_source = 0;
+  int          sweep_level [SWEEP_LENGTH];
+  int          sweep_train [SWEEP_LENGTH];   // training bit of a stream symbol, or -1
+  int          delivered_at [SWEEP_LENGTH];  // cycle of a stream symbol, -1 if dropped
+  int          delivered [SWEEP_LENGTH];     // stream symbol of a cycle
+  int          sweep_start [SWEEP_BURSTS];
+  int          sweep_node [SWEEP_BURSTS];
+  int          sweep_taken [SWEEP_BURSTS];   // first dropped symbol from the preamble start
+  int          sweep_refs [SWEEP_BURSTS];
+  int          sweep_nodes_seen [SWEEP_BURSTS];
+  int          sweep_owner [SWEEP_LENGTH];   // burst of a stream symbol, or -1
+  int          request_burst = 0;
+  bit          request_active = 1'b0;
+  int          request_cycle;
+  int          jump_cycle = -1;
+  int          sweep_preamble_events = 0;
+
+  task automatic build_sweep(input logic [63:0] preamble);
+    int start;
+    int n0;
+    for (int s = 0; s < SWEEP_LENGTH; s++) begin
+      sweep_level[s]  = 0;
+      sweep_train[s]  = -1;
+      sweep_owner[s]  = -1;
+      delivered_at[s] = -1;
+      delivered[s]    = -1;
+    end
+    start = SWEEP_GAP;
+    for (int b = 0; b < SWEEP_BURSTS; b++) begin
+      sweep_start[b]      = start;
+      sweep_node[b]       = (7 * b + 3) % 32;
+      sweep_taken[b]      = 9999;
+      sweep_refs[b]       = 0;
+      sweep_nodes_seen[b] = 0;
+      n0 = start + 63;
+      for (int i = 0; i < 64; i++) begin
+        sweep_level[start + i] = symbol_level(preamble[i]);
+      end
+      for (int j = 0; j < 5; j++) begin
+        sweep_level[n0 + 1 + 2 * j] = symbol_level(sweep_node[b][j]);
+        sweep_level[n0 + 2 + 2 * j] = symbol_level(sweep_node[b][j]);
+      end
+      for (int t = 0; t < 32 * TRAIN_WORDS; t++) begin
+        sweep_train[n0 + 27 + t] = int'(store[2 + t / 32][t % 32]);
+        sweep_level[n0 + 27 + t] = symbol_level(store[2 + t / 32][t % 32]);
+      end
+      for (int s = start; s < start + BURST_SYMBOLS; s++) begin
+        sweep_owner[s] = b;
+      end
+      start += BURST_SYMBOLS + SWEEP_GAP;
+    end
+  endtask
+
+  // SWEEP DRIVER
+  always @(posedge clk) begin
+    #1ns;
+    if (sweep_active) begin
+      int source;
+      source = sweep_source;
+      skip   = 1'b0;
+      if (sweep_cycle == jump_cycle) begin
+        for (int s = source; s < source + 4; s++) begin
+          delivered_at[s] = -1;
+        end
+        source += 4;
+        skip = 1'b1;
+      end
+      delivered[sweep_cycle] = source;
+      delivered_at[source]   = sweep_cycle;
+      pair_valid = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        early[i] = (sweep_level[source] == 0) ? 6'($urandom_range(0, 8) - 4) : 6'(sweep_level[source]);
+      end
+      if (!request_active && request_burst < SWEEP_BURSTS
+          && source + 3 == sweep_start[request_burst] + SWEEP_FIRST + request_burst) begin
+        request_active = 1'b1;
+        request_cycle  = sweep_cycle;
+      end
+      sweep_source = source + 1;
+    end
+  end
+
+  // SWEEP CHECKS
+  always @(negedge clk) begin
+    if (sweep_active) begin
+      int owner;
+      int s;
+
+      // skip decision of the group
+      if (request_active && sweep_cycle == request_cycle) begin
+        if (recentre_allowed) begin
+          jump_cycle = sweep_cycle + 3;
+          sweep_taken[request_burst] = delivered[sweep_cycle] + 3 - sweep_start[request_burst];
+          request_active = 1'b0;
+          request_burst++;
+        end else begin
+          request_cycle = sweep_cycle + 4;
+        end
+      end
+
+      if (node_decided) begin
+        owner = (sweep_cycle >= 12) ? sweep_owner[delivered[sweep_cycle - 12]] : -1;
+        if (owner < 0 || delivered[sweep_cycle - 12] != sweep_start[owner] + 63) begin
+          errors++;
+          $error("sweep cycle %0d: node decision %0d out of place", sweep_cycle, node_id);
+        end else begin
+          sweep_nodes_seen[owner]++;
+          if (node_id != 5'(sweep_node[owner])) begin
+            errors++;
+            $error("sweep cycle %0d: node %0d, expected %0d", sweep_cycle, node_id, sweep_node[owner]);
+          end
+        end
+      end
+      if (preamble_found) begin
+        sweep_preamble_events++;
+      end
+
+      s = (sweep_cycle >= 8) ? delivered[sweep_cycle - 8] : -1;
+      if (ref_train !== (s >= 0 && sweep_train[s] >= 0)) begin
+        errors++;
+        $error("sweep cycle %0d: ref_train %b for stream symbol %0d", sweep_cycle, ref_train, s);
+      end else if (ref_train) begin
+        sweep_refs[sweep_owner[s]]++;
+        if (ref_bit !== 1'(sweep_train[s])) begin
+          errors++;
+          $error("sweep cycle %0d: ref_bit %b, expected %0d", sweep_cycle, ref_bit, sweep_train[s]);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sweep_active) begin
+      sweep_cycle <= sweep_cycle + 1;
+    end
+  end
+
+  task automatic run_sweep();
+    int lost;
+    string taken_line;
+    pre_thresh = 7'd60;
+    sweep_active = 1'b1;
+    wait (sweep_source >= SWEEP_LENGTH - 100);
+    @(negedge clk);
+    sweep_active = 1'b0;
+    lost = 0;
+    for (int b = 0; b < SWEEP_BURSTS; b++) begin
+      if (sweep_nodes_seen[b] != 1 || sweep_refs[b] != 32 * TRAIN_WORDS) begin
+        lost++;
+        errors++;
+        $error("sweep: skip asked at preamble symbol %0d, taken at %0d: %0d node decisions, %0d training references",
+               SWEEP_FIRST + b, sweep_taken[b], sweep_nodes_seen[b], sweep_refs[b]);
+      end
+      if (sweep_taken[b] == 9999) begin
+        errors++;
+        $error("sweep: skip asked at preamble symbol %0d never taken", SWEEP_FIRST + b);
+      end
+    end
+    taken_line = "";
+    for (int b = 0; b < SWEEP_BURSTS; b++) begin
+      if (sweep_taken[b] != SWEEP_FIRST + b) begin
+        taken_line = {taken_line, $sformatf(" %0d->%0d", SWEEP_FIRST + b, sweep_taken[b])};
+      end
+    end
+    $display("recentring sweep: skips asked at preamble symbols %0d to %0d, %0d bursts lost, %0d preambles found",
+             SWEEP_FIRST, SWEEP_LAST, lost, sweep_preamble_events);
+    $display("recentring sweep: skips moved (asked->taken):%s", taken_line);
+    if (sweep_preamble_events != SWEEP_BURSTS) begin
+      errors++;
+      $error("sweep: %0d preambles found, expected %0d", sweep_preamble_events, SWEEP_BURSTS);
+    end
+  endtask
+
   // TEST
   initial begin
     logic [31:0] result;
@@ -419,6 +607,10 @@ module burst_tb;
       $error("events: %0d node, %0d save, %0d done, %0d preamble, %0d state sequences, expected 7, 6, 6, 7, 6",
              node_events, save_events, done_events, preamble_events, complete_sequences);
     end
+
+    build_sweep(new_preamble);
+    run_sweep();
+
     if (errors == 0) begin
       $display("burst_tb: PASS");
     end else begin

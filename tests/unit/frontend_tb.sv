@@ -232,6 +232,41 @@ module frontend_tb;
     end
   end
 
+  // SKIP DECISION TIMING
+  // In timed mode 1 recentring is allowed in every cycle but the last of a
+  // group, in mode 2 only in that cycle. A skip must follow the value in the
+  // last cycle alone, and its mark must come three cycles after it, since the
+  // burst controller's lookahead counts on that delay.
+  int timed_mode = 0;
+  int core_cycle = 0;
+  int last_recentre_cycle = -1;
+  int timed_skips;
+  int timed_recentres;
+  int fill_high_groups;
+
+  always @(posedge core_clk) begin
+    #0.5;
+    if (timed_mode == 1) recentre_allowed = (dut.u_control.group_phase != 2'd3);
+    if (timed_mode == 2) recentre_allowed = (dut.u_control.group_phase == 2'd3);
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (timed_mode != 0 && released) begin
+      if (dut.u_control.group_phase == 2'd3 && dut.u_control.fill_high) fill_high_groups++;
+      if (recentre) begin
+        timed_recentres++;
+        last_recentre_cycle = core_cycle;
+        if (timed_mode == 1) fail("recentring taken while it was refused in the last cycle of the group");
+      end
+      if (skip && pair_valid) begin
+        timed_skips++;
+        if (core_cycle - last_recentre_cycle != 2)
+          fail($sformatf("skip mark %0d cycles after the recentring decision, expected 3", core_cycle - last_recentre_cycle + 1));
+      end
+    end
+  end
+
   // SEQUENCES
   task automatic clear_checker();
     in_data = 1'b0;
@@ -368,6 +403,24 @@ module frontend_tb;
     if (pauses == 0) fail("no recentring pause seen");
     if (skip_marks != 0) fail("skip mark at a recentring pause");
     recentre_allowed = 1'b0;
+
+    // Skip decision timing, with the fill level held above the skip limit
+    reset_all(3000.0);
+    wait_release(4000);
+    timed_recentres = 0;
+    timed_skips = 0;
+    fill_high_groups = 0;
+    timed_mode = 1;
+    while (fill_high_groups < 40 && errors == 0 && groups_checked < 1000) @(posedge core_clk);
+    report("skip timing, allowed outside the decision cycle only");
+    if (fill_high_groups < 40) fail("fill level never stayed above the skip limit");
+    if (timed_recentres != 0) fail("recentring without permission in the decision cycle");
+    timed_mode = 2;
+    run_groups(600);
+    timed_mode = 0;
+    recentre_allowed = 1'b0;
+    report("skip timing, allowed in the decision cycle only");
+    if (timed_skips == 0) fail("no skip with permission in the decision cycle");
 
     if (errors == 0) $display("BENCH PASS");
     else $error("BENCH FAIL (%0d errors)", errors);

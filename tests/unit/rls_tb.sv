@@ -50,6 +50,7 @@ module rls_tb;
 
   logic [143:0] vectors [MAX_RECORDS];
   string        vector_file;
+  bit           weight_limit;            // a weight at the limit of Q2.13 is a miss
 
   // SCHEDULE BY CYCLE
 
@@ -89,6 +90,7 @@ module rls_tb;
       vector_file = "tests/cases/rls_converge.hex";
     end
     $readmemh(vector_file, vectors);
+    weight_limit = $test$plusargs("weight_limit");
 
     start = 8;
     expected_writes = 0;
@@ -168,6 +170,7 @@ module rls_tb;
 
   int writes = 0;
   int misses = 0;
+  int limit_writes = 0;
 
   always @(negedge clk) begin
     if (rst_n && cycle < MAX_CYCLES) begin
@@ -180,6 +183,14 @@ module rls_tb;
           $display("cycle %0d: w_new %h, expected %h", cycle, w_new, expect_w[cycle]);
           misses++;
         end
+        if (weight_limit) begin
+          for (int i = 0; i < 3; i++) begin
+            if (w_new[16 * i +: 16] inside {16'h7fff, 16'h8000}) begin
+              $display("cycle %0d: weight %0d at the limit, %h", cycle, i, w_new[16 * i +: 16]);
+              limit_writes++;
+            end
+          end
+        end
         if (!busy) begin
           $display("cycle %0d: busy low during the weight write", cycle);
           misses++;
@@ -191,9 +202,10 @@ module rls_tb;
         $display("busy still high at the end");
         misses++;
       end
-      $display("%s: %0d weight writes of %0d checked, %0d misses", vector_file, writes,
-               expected_writes, misses);
-      if (misses == 0 && writes == expected_writes && writes > 0) begin
+      $display("%s: %0d weight writes of %0d checked, %0d misses, %0d weights at the limit%s",
+               vector_file, writes, expected_writes, misses, limit_writes,
+               weight_limit ? "" : " (not checked)");
+      if (misses == 0 && limit_writes == 0 && writes == expected_writes && writes > 0) begin
         $display("BENCH PASS");
         $finish;
       end else begin
