@@ -42,8 +42,10 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/gds.mk
+-include flow/views.mk
 -include tools/sim_checks.mk
 -include tests/checks.mk
+-include tests/power.mk
 
 .PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
 
@@ -65,8 +67,8 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
-SIGNOFF_STEPS := final gds signoff-run clock-final scan-shift-final xstate bist-gate \
-  check-em check-utilization
+SIGNOFF_STEPS := final gds signoff-run views views-check pad-map clock-final scan-shift-final xstate bist-gate \
+  check-em check-utilization power-reports pad-transitions
 
 signoff:
 	@passed=0; failed=0; \

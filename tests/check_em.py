@@ -567,6 +567,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="factor on every current")
     parser.add_argument("--derate", type=float, default=0.7, help="share of the LEF limit allowed")
     parser.add_argument("--worst", type=int, default=3, help="items shown per layer")
+    parser.add_argument("--items", help="file for every judged item, worst first")
     options = parser.parse_args()
     folder = Path(options.ir)
 
@@ -578,7 +579,7 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    failures, summary, drops = [], [], []
+    failures, summary, drops, judged = [], [], [], []
     for net in options.nets:
         try:
             if not sources.get(net):
@@ -589,6 +590,8 @@ def main():
         except (InputError, OSError, ValueError, IndexError) as error:
             failures.append(f"{net}: {error}")
             continue
+
+        judged.extend((net, *item) for item in items)
 
         # WORST ITEMS
         print(f"{net}: {count} resistors, {len(items)} items, currents x {options.scale:g} "
@@ -632,6 +635,11 @@ def main():
     for net, pins, drop, instance, terminal, x, y in drops:
         print(f"{net:<6}{pins:>8}{1e3 * drop:>11.2f}{f'{100.0 * drop / options.supply:.2f}%':>11}"
               f"{1e3 * drop * options.scale:>12.2f}  {instance}/{terminal} ({x:.2f}, {y:.2f})")
+    if options.items:
+        with open(options.items, "w") as stream:
+            stream.write(f"net\tlayer\tkind\tx_um\ty_um\tsize\tx{options.scale:g}_ma\tlimit_ma\tratio\n")
+            for net, layer, kind, ratio, current, limit, size, (x, y) in sorted(judged, key=lambda item: -item[3]):
+                stream.write(f"{net}\t{layer}\t{kind}\t{x:.2f}\t{y:.2f}\t{size}\t{current:.5f}\t{limit:.3f}\t{ratio:.4f}\n")
     for failure in failures:
         print(f"FAIL {failure}")
     print("PASS" if not failures else f"{len(failures)} failures")

@@ -1,0 +1,360 @@
+Fusilier-DFE integration notes
+==============================
+
+Fusilier-DFE is a three-aperture diversity equalizer in IHP SG13G2. It takes
+two 6-bit samples per symbol from each of three photodiode channels over a
+48-bit bus at 100 MHz, equalizes and combines them, and returns one decision
+per symbol at 133.33 Mbaud with a forwarded clock. An SPI slave gives access
+to the registers and the eight SRAMs. These notes are for the integrator of
+the die and for the designer of the receiver board. Functions, formats and
+the register fields are in the *Fusilier-DFE specification* and the
+*Fusilier-DFE interface*.
+
+Unless a figure names another run, it comes from the whole sign-off run W2 on
+the 2,340 um layout (run record *Whole sign-off*). The next layout has a die
+of 2,240 um square. Figures marked (L) depend on the layout and must be
+taken again from its sign-off run and from the *Fusilier-DFE pad map* that
+``make pad-map`` generates.
+
+Supplies and pads
+-----------------
+
+The die has 80 pads, 20 on each side: 56 inputs, 6 outputs and 18 supply
+pads. Every supply pad stands next to its partner, and the core pairs are
+spread around the ring so that no point of the core ring is far from one.
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - supply
+     - nominal
+     - range signed off
+     - pads (slot)
+   * - ``VDD``, core
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - ``vdd_w0`` (W12), ``vdd_n0`` (N8), ``vdd_e0`` (E16), ``vdd_s0`` (S3), ``vdd_s1`` (S19)
+   * - ``VSS``, core ground
+     - 0 V
+     -
+     - ``vss_w0`` (W13), ``vss_n0`` (N9), ``vss_e0`` (E17), ``vss_s0`` (S4), ``vss_s1`` (S20)
+   * - ``IOVDD``, pad ring
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - ``iovdd_w0`` (W4), ``iovdd_n0`` (N16), ``iovdd_e0`` (E4), ``iovdd_s0`` (S17)
+   * - ``IOVSS``, pad ring ground
+     - 0 V
+     -
+     - ``iovss_w0`` (W5), ``iovss_e0`` (E5), ``iovss_s0`` (S12), ``iovss_s1`` (S18)
+
+The signal pads are LVCMOS at the I/O supply. The slot of every pad is in
+the pad table of the specification (section *Floorplan*, *Pad ring*), and
+the bond pad centres (L) are in the pad map. Slots count from west to east
+on the N and S sides and from south to north on the W and E sides.
+
+Power-up and reset
+------------------
+
+No order between the core and the I/O supply is specified. We bring the
+chip up as follows:
+
+1. Apply both supplies and start ``core_clk`` (133.33 MHz) and ``adc_clk``
+   (100 MHz) with ``rst_n`` low and ``test_mode`` and ``scan_en`` at 0.
+2. Hold ``rst_n`` low for at least 100 ns with both clocks running, then
+   release it. It is released inside the chip through two-stage
+   synchronizers in the ``core_clk``, ``adc_clk`` and ``dec_div_clk``
+   domains, so the clocks must run across the release.
+3. Start the first SPI frame 50 ns or more after ``rst_n`` rises, as the
+   testbench does. The SPI slave is reset once more about three core
+   cycles after the chip reset ends, and the first frame after a chip reset
+   returns all zeros.
+4. Load the training store and the registers, then let the converter send
+   its alignment pattern until ``STATUS.RELEASED`` is set. All three
+   apertures lock and are released together.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - applied by
+     - minimum length
+   * - chip reset
+     - ``rst_n`` low
+     - 100 ns
+   * - SPI reset
+     - ``spi_cs_n`` high between frames
+     - 200 ns
+   * - converter-side reset
+     - ``CTRL.CVT_RST`` set and cleared by two SPI writes
+     - 8 core cycles
+   * - datapath reset
+     - ``CTRL.DP_RST``
+     - 8 core cycles
+
+After a converter-side reset the converter must send the alignment pattern
+again until lock. While the datapath reset is set, ``dec_valid`` stays 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - note
+   * - ``core_clk``
+     - board oscillator, pad S1
+     - 133.33 MHz; 25 MHz in scan shift
+     - datapath, registers, SRAMs, BIST
+   * - ``adc_clk``
+     - converter's forwarded clock, pad N11
+     - 100 MHz, within 100 ppm of 3/4 of ``core_clk``
+     - capture registers and the write side of the elastic buffers
+   * - ``spi_sclk``
+     - SPI master, pad S5
+     - up to 20 MHz, only inside frames
+     - SPI mode 0
+   * - ``dec_clk``
+     - output, pad S16, a register on the falling edge of ``core_clk``
+     - 66.67 MHz
+     - the board captures the decisions on its rising edge
+
+``adc_clk`` is asynchronous to ``core_clk``, and so is ``spi_sclk``.
+
+Board timing
+------------
+
+Every output is timed into 10 pF, and every input is driven by a buffer of
+modest strength. Delays count from the clock at the pad.
+
+.. list-table:: Interface timing
+   :header-rows: 1
+
+   * - interface
+     - requirement at the pads
+     - signed off (W2)
+   * - converter bus, ``adc_data[47:0]``
+     - data valid from 1.0 ns to 4.5 ns after the rising edge of ``adc_clk``,
+       captured on the next rising edge
+     - met at every corner
+   * - decisions, ``dec_data[1:0]`` and ``dec_valid``
+     - the board's setup of 6.0 ns and hold of 1.0 ns against the rising edge
+       of ``dec_clk``, which comes 11.25 ns after the launch
+     - at least 3.26 ns setup and 2.44 ns hold slack (L)
+   * - SPI inputs, ``spi_mosi`` and ``spi_cs_n``
+     - valid from 0 to 20 ns after the rising edge of ``spi_sclk``; first
+       rising edge at least 25 ns after ``spi_cs_n`` falls
+     - met at every corner
+   * - SPI output, ``spi_miso``
+     - changes after each rising edge of ``spi_sclk``, and is valid 22 ns
+       before the next one, which the master samples
+     - met at every corner
+   * - ``irq``
+     - level, at most 15 ns from ``core_clk``
+     - met at every corner
+
+``dec_clk``, ``dec_data[1:0]`` and ``dec_valid`` leave through four matched
+16 mA pads side by side (S13 to S16). Route the four board traces to equal
+length, since the decision timing is met pin to pin against ``dec_clk``.
+``spi_miso`` is always driven, also between frames, so no second slave can
+share the line.
+
+The output transitions below are read from the pads' Liberty at 10 pF and
+an input transition of 0.17 ns on the core side of the pad
+(``tests/pad_transition.py``, ``make pad-transitions``). They do not
+depend on the layout.
+
+.. list-table:: Output pads at 10 pF, rise and fall (ns)
+   :header-rows: 1
+
+   * - pads
+     - corner
+     - transition
+     - delay
+   * - 16 mA: ``dec_clk``, ``dec_data[1:0]``, ``dec_valid``
+     - slow
+     - 3.75, 3.55
+     - 4.29, 4.05
+   * -
+     - typical
+     - 2.45, 2.27
+     - 2.63, 2.27
+   * -
+     - fast
+     - 1.73, 1.61
+     - 1.87, 1.51
+   * - 4 mA: ``spi_miso``, ``irq``
+     - slow
+     - 14.2, 13.3
+     - 8.66, 8.60
+   * -
+     - typical
+     - 9.19, 8.48
+     - 5.44, 5.20
+   * -
+     - fast
+     - 6.43, 6.01
+     - 3.78, 3.60
+
+Registers
+---------
+
+The register map, the SPI frame format and the outcome of colliding requests
+are given in the *Fusilier-DFE interface*, sections *SPI*, *Register map*,
+*Memory access* and *Where requests meet*. Frames are exactly 32 bits, most
+significant bit first, and each frame returns the response to the one
+before.
+
+Memory BIST
+-----------
+
+The memory BIST tests all eight SRAMs and is run over SPI:
+
+1. Write ``BIST_CTRL`` (0x60) with ``START`` (bit 0) set. To check the
+   failure path, also set ``INJECT_EN`` (bit 4) and select a memory in
+   ``INJECT_SEL`` (bits 3:1); that memory must then fail.
+2. Poll ``BIST_STATUS`` (0x61) until ``DONE`` (bit 8) is 1 and ``BUSY``
+   (bit 9) is 0, or enable ``IRQ_STATUS.BIST_DONE`` (bit 2) in ``IRQ_EN``
+   and wait for ``irq``.
+3. Read the result in ``BIST_STATUS``.
+
+.. list-table:: BIST result
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - ``BIST_STATUS`` (0x61)
+     - 7:0
+     - ``FAIL`` per SRAM: snapshot0 to 2, ffe_bank0 to 2, dfe_bank, training
+   * -
+     - 8
+     - ``DONE``
+   * -
+     - 9
+     - ``BUSY``
+   * - ``STATUS`` (0x02)
+     - 7
+     - ``BIST_BUSY``
+   * - ``IRQ_STATUS`` (0x03)
+     - 2
+     - ``BIST_DONE``, cleared by writing 1
+
+BIST destroys the contents of every SRAM. It clears the profile-valid bits,
+so the training store must be loaded again afterwards. A burst in progress
+when BIST starts is dropped, and an SPI memory access during BIST is not
+done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W2 the BIST
+bench passed 102 checks, and an FFE bank with a read bit stuck at 0 failed
+9 of them (``make bist-gate``).
+
+Test mode and scan
+------------------
+
+Test mode serves scan only. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, so ``rst_n`` acts directly from its pad, and clock
+multiplexers put ``core_clk`` on every clock branch. The SPI interface is
+not usable in test mode.
+
+.. list-table:: Scan pins
+   :header-rows: 1
+
+   * - function
+     - pins
+   * - mode
+     - ``test_mode`` = 1
+   * - shift enable
+     - ``scan_en``, 1 to shift, 0 to capture
+   * - shift clock
+     - ``core_clk``, 25 MHz (40 ns)
+   * - scan inputs, chains 0 to 3
+     - ``adc_data[3:0]``
+   * - scan outputs, chains 0 to 3
+     - ``dec_data[1:0]``, ``dec_valid``, ``irq``
+
+There are four chains of 1,276 and 1,277 flops in W2 (L), all four flushed
+on the final netlist (``make scan-shift-final``). The tester drives every input,
+``scan_en`` included, 5 to 10 ns after the rising edge of the shift clock,
+and strobes the outputs 10 ns before the next rising edge, into 10 pF. At
+those settings the shift mode has a setup slack of +2.084 ns and a hold
+slack of +0.251 ns at the slow corner (L). Clock gates pass the clock while
+``scan_en`` is 1.
+
+Power
+-----
+
+Sign-off takes the power from the testbench's workload, one training burst
+of 256 training and 8,192 payload symbols with every adaptation and the
+snapshot on, on the final netlist with extracted parasitics at the typical
+corner.
+
+.. list-table:: Power at the workload, run W2 (L)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - whole chip
+     - 78.3
+   * - of it the core rails ``VDD`` and ``VSS``
+     - 65.8
+   * - of it the pads
+     - 12.5
+   * - of it the clock network
+     - 13.4
+   * - of it the SRAMs
+     - 4.9
+   * - leakage
+     - 0.01
+
+The static drop in W2 is at most 2.40 mV (0.20%) on either rail, and
+3.00 mV (0.25%) at 1.25 times the power. At that current no strap, via or
+pad connection carries more than 0.24 of 70% of its LEF limit (run record
+*Drop and current density, run W2*). The power window of W2 ended before
+the profile save at the burst's end. The testbench window is being widened
+to hold it (see that run record), and the next sign-off run gives the
+power over the widened window.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout into ``build/views/``:
+
+* the GDS,
+* the abstract LEF,
+* Liberty at the slow, typical and fast corners,
+* the netlist with and without physical cells,
+* SPEF at each corner,
+* the SDC.
+
+``make pad-map`` writes the *Fusilier-DFE pad map* with the position,
+cell, signal, direction, drive and supply domain of every pad. Both come
+from the same final DEF as the sign-off run and must be rebuilt after each
+layout.
+
+Figures that change with the layout
+-----------------------------------
+
+These figures of W2 must be replaced by those of the sign-off run of the
+2,240 um layout:
+
+* die and core size, and the bond pad positions of the pad map,
+* the decision slack against ``dec_clk`` (3.26 ns setup, 2.44 ns hold),
+* the scan chain lengths (1,276 and 1,277) and the shift slack,
+* the power (78.3 mW and its parts), the static drop and the current density.
+
+Open items
+----------
+
+* The cell count is about 50% above the plan, mostly in the RLS engine. An
+  architecture review of the RLS multiplier plan is open.
+* A recentring skip in the last four symbols of a preamble still loses the
+  burst, and two further weaknesses of the design review stay open.
+* In four-state simulation of the netlist the DFE feedback loop keeps an
+  unknown value once one has entered it, so the four-state checks do not
+  judge ``dec_data``.
+* The slow-corner clock skew leaves 57 ps to its limit, and global route
+  keeps four edges one track over its adjusted capacity (W2).
+* Not run: the kit's stricter antenna deck, timing with the fill's
+  coupling, sign-off's power and drop over the widened workload window, and
+  any dynamic drop.

@@ -1,0 +1,150 @@
+# HAND-OFF VIEWS
+# The views are written from the final database, the GDS that sign-off read
+# and the parasitics of sign-off's extraction.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)
+VIEWS_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
+VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_TOP ?= fusilier_chip
+VIEWS_PYTHON ?= $(or $(GDS_PYTHON),python3)
+VIEWS_RUN = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
+  $(PNR) $(PNR_FLAGS) flow/views.tcl
+
+# The timing model is written from a copy of the func constraints without
+# the board drivers. write_timing_model would count the driver's delay into
+# every arc of the model, and the board or a top level that reads the model
+# gives its own drive.
+VIEWS_MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
+
+views: views-gds views-physical views-liberty views-spef views-sdc
+	@ls -l $(VIEWS_DIR) | grep -v '^total\|^d'
+
+views-gds: $(VIEWS_LAYOUT)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $(VIEWS_DIR)/$(VIEWS_TOP).gds
+	@test -s $(VIEWS_DIR)/$(VIEWS_TOP).gds || { echo "empty GDS $<"; rm -f $(VIEWS_DIR)/$(VIEWS_TOP).gds; exit 1; }
+	@$(VIEWS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  tops = [cell.name for cell in layout.top_cells()]; print("GDS top cells:", " ".join(tops)); \
+	  sys.exit(0 if tops == [sys.argv[2]] else "GDS top cell is not " + sys.argv[2])' \
+	  $(VIEWS_DIR)/$(VIEWS_TOP).gds $(VIEWS_TOP) || { rm -f $(VIEWS_DIR)/$(VIEWS_TOP).gds; exit 1; }
+
+views-physical: $(VIEWS_LAYOUT)/6_final.odb flow/views.tcl flow/common.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_STEP=physical $(VIEWS_RUN) > $(VIEWS_DIR)/logs/physical.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/logs/physical.log; exit 1; }
+	@grep -E '^(wrote|abstract|netlists)' $(VIEWS_DIR)/logs/physical.log
+
+$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc: $(FUNC_SDC_FILES)
+	@rm -rf $(VIEWS_MODEL_SDC_DIR)
+	@mkdir -p $(VIEWS_MODEL_SDC_DIR)
+	cp $(FUNC_SDC_FILES) $(VIEWS_MODEL_SDC_DIR)
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(VIEWS_MODEL_SDC_DIR)/*.sdc
+	@! grep -n set_driving_cell $(VIEWS_MODEL_SDC_DIR)/*.sdc
+
+# One corner a session: with several corners loaded, the fast model gets
+# the slow corner's clock-to-output delays.
+views-liberty: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_MODEL_SDC_DIR)/fusilier.sdc flow/views.tcl flow/common.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for corner in $(VIEWS_CORNERS); do \
+	  test -s $(VIEWS_SPEF_DIR)/$$corner.spef || { echo "missing or empty $(VIEWS_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  echo "timing model, corner $$corner"; \
+	  VIEWS_STEP=liberty VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef \
+	    $(VIEWS_RUN) > $(VIEWS_DIR)/logs/liberty_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/liberty_$$corner.log; exit 1; }; \
+	  grep -E '^(wrote|timing model)' $(VIEWS_DIR)/logs/liberty_$$corner.log; \
+	done
+
+views-spef:
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in $(VIEWS_CORNERS); do \
+	  test -s $(VIEWS_SPEF_DIR)/$$corner.spef || { echo "missing or empty $(VIEWS_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	  grep -m 1 -q '^\*DESIGN "$(VIEWS_TOP)"' $(VIEWS_SPEF_DIR)/$$corner.spef \
+	    || { echo "$(VIEWS_SPEF_DIR)/$$corner.spef is not of $(VIEWS_TOP)"; exit 1; }; \
+	  cp $(VIEWS_SPEF_DIR)/$$corner.spef $(VIEWS_DIR)/$(VIEWS_TOP)_$$corner.spef; \
+	  test -s $(VIEWS_DIR)/$(VIEWS_TOP)_$$corner.spef || exit 1; \
+	  echo "copied $(VIEWS_SPEF_DIR)/$$corner.spef"; \
+	done
+
+views-sdc: $(VIEWS_LAYOUT)/6_final.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) flow/views.tcl flow/common.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for mode in func shift; do \
+	  VIEWS_STEP=sdc VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode/fusilier.sdc \
+	    $(VIEWS_RUN) > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	  grep -E '^(wrote|constraints)' $(VIEWS_DIR)/logs/sdc_$$mode.log; \
+	done
+
+.PHONY: views views-gds views-physical views-liberty views-spef views-sdc
+
+# MODEL CHECK
+# The model of each corner is read back beside the flat design and its arcs
+# compared. The last two runs hold a copy of the slow model whose spi_miso
+# arcs name spi_cs_n in place of spi_sclk, and a copy of the abstract without
+# the spi_miso pin. Both must fail.
+VIEWS_CHECK = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
+  $(PNR) $(PNR_FLAGS) flow/views_check.tcl
+VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
+
+views-check: flow/views_check.tcl flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$$corner.spef \
+	    VIEWS_LIBERTY=$(VIEWS_DIR)/$(VIEWS_TOP)_func_$$corner.lib VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_TOP).lef \
+	    $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^abstract: /,$$p' $(VIEWS_DIR)/logs/check_$$corner.log; \
+	  test $$status -eq 0 || { tail -n 5 $(VIEWS_DIR)/logs/check_$$corner.log; exit 1; }; \
+	done
+	@sed '/pin("spi_miso")/,/pin("spi_mosi")/ s/related_pin : "spi_sclk"/related_pin : "spi_cs_n"/' \
+	  $(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib > $(VIEWS_DIR)/logs/renamed_arc.lib
+	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
+	     VIEWS_LIBERTY=$(VIEWS_DIR)/logs/renamed_arc.lib VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_TOP).lef \
+	     $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_renamed_arc.log 2>&1; then \
+	  echo "views-check passed a model without the spi_sclk -> spi_miso arcs"; exit 1; \
+	elif grep "spi_miso .* MISSING" $(VIEWS_DIR)/logs/check_renamed_arc.log; then \
+	  echo "views-check rejects a model without the spi_sclk -> spi_miso arcs, as it must"; \
+	else \
+	  tail -n 5 $(VIEWS_DIR)/logs/check_renamed_arc.log; echo "views-check failed otherwise on the renamed arcs"; exit 1; \
+	fi
+	@sed '/^ *PIN spi_miso$$/,/^ *END spi_miso$$/d' $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/missing_pin.lef
+	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
+	     VIEWS_LIBERTY=$(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib VIEWS_LEF=$(VIEWS_DIR)/logs/missing_pin.lef \
+	     $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_missing_pin.log 2>&1; then \
+	  echo "views-check passed an abstract without the spi_miso pin"; exit 1; \
+	elif grep "FAIL the abstract has no pin for 1 ports: spi_miso" $(VIEWS_DIR)/logs/check_missing_pin.log; then \
+	  echo "views-check rejects an abstract without the spi_miso pin, as it must"; \
+	else \
+	  tail -n 5 $(VIEWS_DIR)/logs/check_missing_pin.log; echo "views-check failed otherwise on the missing pin"; exit 1; \
+	fi
+
+.PHONY: views-check
+
+# PAD MAP
+# The map is written from the final DEF into the views as CSV, and the
+# document is compared with a fresh copy. The second run holds a copy of
+# the DEF without its first input pad, and must fail.
+PAD_COUNT ?= 80
+PAD_MAP_DEF_NAME ?= $(VIEWS_LAYOUT)/6_final.def
+PAD_MAP = python3 flow/pad_map.py $(addprefix --lef ,$(filter %_io.lef %/bondpad_70x70.lef,$(LAYOUT_LEFS))) \
+  --pads $(PAD_COUNT) --def-name $(PAD_MAP_DEF_NAME)
+
+pad-map: $(VIEWS_LAYOUT)/6_final.def flow/pad_map.py
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(PAD_MAP) --def $< --csv $(VIEWS_DIR)/pad_map.csv --rst $(VIEWS_DIR)/pad_map.rst
+	@test -s $(VIEWS_DIR)/pad_map.csv
+	@diff -u doc/pad_map.rst $(VIEWS_DIR)/pad_map.rst > $(VIEWS_DIR)/logs/pad_map.diff \
+	  || { head -n 20 $(VIEWS_DIR)/logs/pad_map.diff; echo "doc/pad_map.rst differs from the layout: make doc/pad_map.rst"; exit 1; }
+	@echo "doc/pad_map.rst matches $<"
+	@sed '0,/^ *- \S* sg13g2_IOPadIn /{//d}' $< > $(VIEWS_DIR)/logs/missing_pad.def
+	@if $(PAD_MAP) --def $(VIEWS_DIR)/logs/missing_pad.def > $(VIEWS_DIR)/logs/missing_pad.log 2>&1; then \
+	  rm -f $(VIEWS_DIR)/logs/missing_pad.def; echo "pad_map.py passed a DEF with a pad missing"; exit 1; \
+	elif grep "FAIL $$(($(PAD_COUNT) - 1)) signal and supply pads" $(VIEWS_DIR)/logs/missing_pad.log; then \
+	  rm -f $(VIEWS_DIR)/logs/missing_pad.def; echo "pad_map.py rejects a DEF with a pad missing, as it must"; \
+	else \
+	  rm -f $(VIEWS_DIR)/logs/missing_pad.def; tail -n 5 $(VIEWS_DIR)/logs/missing_pad.log; \
+	  echo "pad_map.py failed otherwise on a DEF with a pad missing"; exit 1; \
+	fi
+
+doc/pad_map.rst: $(VIEWS_LAYOUT)/6_final.def flow/pad_map.py
+	$(PAD_MAP) --def $< --rst $@
+
+.PHONY: pad-map
