@@ -55,3 +55,26 @@ bist-gate: $(FINAL_NETLIST) tests/bist_gate_tb.sv tests/sram_64x64_stuck_bit.sv 
 	$(call expect_fail,$(GATE_CHECK_DIR)/bist_gate_stuck_bit.log,^CHECK FAIL .*: BIST: FAIL reads 10$(comma) expected 00)
 
 .PHONY: xstate bist-gate
+
+# CLOCK-DOMAIN CROSSING PROBES
+# The bench runs once more with assertions bound inside the chip on the
+# elastic buffer, the SPI word and response, the resets and the kick. The
+# sign-off bench may not reach into the design, so they run here, on the
+# RTL. Planted faults in the sign-off configuration must fail this target.
+CDC_DIR ?= $(BUILD)/cdc
+CDC_TESTS ?= fixed resets
+
+bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
+	@mkdir -p $(CDC_DIR)
+	@{ printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST); \
+	  printf '%s\n' $(BENCH_FILES) tb/fusilier_cdc_probes.sv; } > $(CDC_DIR)/files.f
+	@for test in $(CDC_TESTS); do \
+	  $(SIM) sim -f $(CDC_DIR)/files.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) \
+	    -DFUNCTIONAL +test=$$test +period_ns=7.5 > $(CDC_DIR)/$$test.log 2>&1; \
+	  status=$$?; grep -m 5 'CHECK FAIL' $(CDC_DIR)/$$test.log; tail -n 1 $(CDC_DIR)/$$test.log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(CDC_DIR)/$$test.log | grep -q '^BENCH PASS'; then \
+	    echo "FAIL bench-cdc $$test ($(CDC_DIR)/$$test.log)"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: bench-cdc
