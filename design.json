@@ -45,6 +45,7 @@
       "tb/fusilier_spi_master.sv",
       "tb/fusilier_adc_source.sv",
       "tb/fusilier_dec_monitor.sv",
+      "tb/fusilier_cdc_checks.sv",
       "tb/fusilier_tb.sv"
     ],
     "inc": [],
@@ -52,8 +53,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bursts",
-      "+test=common_noise",
+      "+test=skip_sweep +then=bursts",
+      "+test=common_noise +then=one_pulse",
       "+test=fixed",
       "+test=spi",
       "+test=resets",

@@ -21,6 +21,7 @@ module fusilier_adc_source (
   bit   stopped   = 1'b0;       // clock held low until cleared
   bit   on_core   = 1'b0;       // bus words on core_clk, as in test mode
   bit   idle_zero = 1'b0;       // idle pairs all zero instead of small noise
+  int   short_cycles = 0;       // cycles cut to three quarters of the period
 
   // STREAM
   // One symbol is {ap2 late, ap2 early, ap1 late, ap1 early, ap0 late, ap0 early}.
@@ -60,6 +61,12 @@ module fusilier_adc_source (
 
   task automatic hold_clock(input int pause_ps);
     hold_ps = pause_ps;
+  endtask
+
+  // Four cycles at three quarters of the period send one word more than the
+  // core reads in the same time, and leave the clock in its old phase.
+  task automatic advance_words(input int words);
+    short_cycles += 4 * words;
   endtask
 
   // The clock stops low after the edge in progress.
@@ -157,10 +164,19 @@ module fusilier_adc_source (
     wait (running);
     #(start_ps * 1ps);
     forever begin
+      int high_now;
+      int low_now;
+      high_now = high_ps;
+      low_now  = low_ps;
+      if (short_cycles > 0) begin
+        high_now = 3 * high_ps / 4;
+        low_now  = 3 * low_ps / 4;
+        short_cycles--;
+      end
       adc_clk = 1'b1;
-      #(high_ps * 1ps);
+      #(high_now * 1ps);
       adc_clk = 1'b0;
-      #(low_ps * 1ps);
+      #(low_now * 1ps);
       if (hold_ps > 0) begin
         #(hold_ps * 1ps);
         hold_ps = 0;

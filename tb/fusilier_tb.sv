@@ -59,6 +59,14 @@ module fusilier_tb;
     .spi_miso (spi_miso)
   );
 
+  fusilier_cdc_checks u_cdc (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n)
+  );
+
   fusilier_dec_monitor u_monitor (
     .dec_clk   (dec_clk),
     .dec_data  (dec_data),
@@ -86,6 +94,9 @@ module fusilier_tb;
   always @(posedge core_clk)
     core_cycles++;
 
+  // Set while a test stops or speeds up the converter clock on purpose.
+  bit buffer_faults_expected = 1'b0;
+
   // CHECK BOOKKEEPING
   string test_name;
   int    errors;
@@ -106,9 +117,11 @@ module fusilier_tb;
   // WATCHDOG
   realtime watchdog_limit = 5ms;
 
+  // A test may move the limit, so it is polled.
   initial begin
     #1ns;
-    #(watchdog_limit);
+    while ($realtime < watchdog_limit)
+      #1us;
     $display("CHECK FAIL [%s] watchdog expired at %0t", test_name, $realtime);
     $display("BENCH FAIL");
     $error("watchdog");
@@ -259,8 +272,35 @@ module fusilier_tb;
       u_adc.push_symbol(u_adc.idle_symbol());
   endtask
 
+  // INDEXED SYMBOLS
+  // An indexed symbol carries its queue position modulo 64 in the aperture 0
+  // sample that the default FFE tap does not use, so the snapshot shows which
+  // symbols reached the core. With that code in an early sample, apertures 1
+  // and 2 at the symbol level still set the sign of the correlator's sum.
+  function automatic logic [35:0] indexed(input logic [35:0] symbol, input int index);
+    logic [35:0] marked;
+    marked = symbol;
+    marked[6 * (center_tap % 2) +: 6] = 6'(index + 32);
+    return marked;
+  endfunction
+
+  function automatic int index_of(input logic [11:0] pair);
+    return int'(6'(pair[6 * (center_tap % 2) +: 6] + 6'd32));
+  endfunction
+
+  task automatic push_indexed_idle(input int count);
+    for (int index = 0; index < count; index++) begin
+      logic [35:0] symbol;
+      logic        value;
+      value = random_bit();
+      for (int field = 0; field < 6; field++)
+        symbol[6 * field +: 6] = level(value);
+      u_adc.push_symbol(indexed(symbol, u_adc.stream_tail));
+    end
+  endtask
+
   // With record cleared, the payload is not expected (lost or dropped bursts).
-  task automatic push_burst(input int node, input bit record);
+  task automatic push_burst(input int node, input bit record, input bit mark = 1'b0);
     int   frame_symbols;
     int   training_start;
     int   payload_start;
@@ -312,7 +352,7 @@ module fusilier_tb;
         for (int ap = 0; ap < 3; ap++)
           symbol[12 * ap + 6 * half +: 6] = level(sample_bit);
       end
-      u_adc.push_symbol(symbol);
+      u_adc.push_symbol(mark ? indexed(symbol, u_adc.stream_tail) : symbol);
     end
   endtask
 
@@ -487,10 +527,14 @@ module fusilier_tb;
     note($sformatf("%s: %0d saved profile words read, %0d wrong", name, count, mismatches));
   endtask
 
-  // THROUGHPUT WINDOW
-  // The window opens and closes on received pairs, well inside the payload.
-  task automatic measure_window(input int open_at, input int close_at, input realtime limit,
-                                input string what);
+  // THROUGHPUT AND POWER WINDOWS
+  // The throughput window opens and closes on received pairs, well inside the
+  // payload. The power window opens with it but closes POWER_TAIL_CYCLES after
+  // the last payload pair, so that it holds the profile save at the burst's end.
+  localparam int POWER_TAIL_CYCLES = 32;
+
+  task automatic measure_window(input int open_at, input int close_at, input int last_at,
+                                input realtime limit, input string what);
     longint  start_cycle;
     longint  end_cycle;
     int      start_count;
@@ -514,38 +558,57 @@ module fusilier_tb;
           $sformatf("%s: window not reached, %0d decisions by %0t", what, end_count, end_time));
     $display("FIGURE cycles %0d", end_cycle - start_cycle);
     $display("FIGURE decisions %0d", end_count - start_count);
-    $display("FIGURE workload_start_ns %0d", longint'(start_time / 1ns));
-    $display("FIGURE workload_end_ns %0d", longint'(end_time / 1ns));
     check(real'(end_count - start_count) >= 0.999 * real'(end_cycle - start_cycle),
           $sformatf("%s: %0d decisions in %0d cycles", what, end_count - start_count,
                     end_cycle - start_cycle));
+
+    while (u_monitor.count < last_at && $realtime < deadline)
+      @(posedge core_clk);
+    check(u_monitor.count >= last_at,
+          $sformatf("%s: last payload pair not received, %0d decisions by %0t", what, u_monitor.count, $realtime));
+    repeat (POWER_TAIL_CYCLES)
+      @(posedge core_clk);
+    $display("FIGURE workload_start_ns %0d", longint'(start_time / 1ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
   endtask
 
-  task automatic run_case(input string name, input bit measure, input bit check_irq);
-    int symbols;
-    int first_expected;
-    int first_received;
-    int payload;
+  int case_base;  // queue index of the first case symbol
 
+  task automatic push_case(input string name, output int first_expected, output int first_received,
+                           input int lead = 0);
+    int symbols;
     first_expected = expected_count;
     first_received = u_monitor.count;
     load_case_decisions(name);
     load_case_stream(name, symbols);
     load_case_training(name);
     apply_case_registers(name);
+    push_idle(lead);
+    case_base = u_adc.stream_tail;
     for (int index = 1; index <= symbols; index++)
       u_adc.push_symbol(stream[index]);
+  endtask
 
+  task automatic finish_case(input string name, input int first_expected, input int first_received,
+                             input bit check_irq);
+    int payload;
     payload = expected_count - first_expected;
-    if (measure)
-      measure_window(first_received + 512, first_received + payload - 512, 400us, name);
-
     wait_stream_drained(2us);
     check(u_monitor.count - first_received == payload,
           $sformatf("%s: %0d decisions received, %0d expected", name, u_monitor.count - first_received, payload));
     check_decisions(first_received, first_expected, payload, name);
     check_case_registers(name, check_irq);
     check_case_banks(name);
+  endtask
+
+  task automatic run_case(input string name, input bit measure, input bit check_irq);
+    int first_expected;
+    int first_received;
+    push_case(name, first_expected, first_received);
+    if (measure)
+      measure_window(first_received + 512, first_received + expected_count - first_expected - 512,
+                     first_received + expected_count - first_expected, 400us, name);
+    finish_case(name, first_expected, first_received, check_irq);
   endtask
 
   // REGISTER TABLE
@@ -1097,6 +1160,7 @@ module fusilier_tb;
     @(negedge adc_clk);
     rst_n = 1'b1;
     repeat (9) @(posedge adc_clk);
+    buffer_faults_expected = 1'b1;
     u_adc.stop_clock();
     #1us;
 
@@ -1116,6 +1180,7 @@ module fusilier_tb;
 
     u_adc.restart_clock();
     wait_release({what, ", clock restarted"});
+    buffer_faults_expected = 1'b0;
     setup_bench_traffic(1, 1, TRAFFIC_CTRL);
     bench_traffic_check(1, 7, {what, ": bursts after the clock restarted"});
   endtask
@@ -1445,6 +1510,7 @@ module fusilier_tb;
     logic [23:0] data;
 
     monitor_enable = 1'b0;
+    buffer_faults_expected = 1'b1;
     reg_write(ADDR_PAYLOAD, 24'd16);
     bench_payload_blocks = 16;
     reg_write(ADDR_IRQ_STATUS, 24'h00007F);
@@ -1568,6 +1634,7 @@ module fusilier_tb;
     int          unknown_cycles;
 
     #1ns;
+    buffer_faults_expected = 1'b1;
     func_period = core_period;
     core_period = 40ns;
     test_mode   = 1'b1;
@@ -1598,6 +1665,317 @@ module fusilier_tb;
 
     u_adc.start_clock(10000, 1700);
     bring_up("func after test mode");
+    buffer_faults_expected = 1'b0;
+  endtask
+
+  // BUS GROUP TIMES
+  // The converter model takes four queued symbols at the start of each group.
+  // From the moment the queue head moves, a queued symbol leaves in the group
+  // that starts (symbol - head + 4) / 4 group periods later.
+  localparam realtime GROUP_PERIOD = 30ns;
+
+  task automatic group_time(input int symbol, output realtime at);
+    int head;
+    head = u_adc.stream_head;
+    wait (u_adc.stream_head != head);
+    at = $realtime + ((symbol - u_adc.stream_head + 4) / 4) * GROUP_PERIOD;
+  endtask
+
+  // The frame is started so that its 32nd rising edge falls at target.
+  task automatic timed_reg_read(input realtime target, input logic [6:0] address, output logic [23:0] data);
+    logic [31:0] response;
+    realtime     start;
+    start = target - 25ns - 31 * 50ns;
+    if (start > $realtime)
+      #(start - $realtime);
+    else
+      check(1'b0, $sformatf("timed read of 0x%02h came %0t late", address, $realtime - start));
+    spi_frame({1'b0, address, 24'h0}, response);
+    spi_frame({1'b0, ADDR_ID, 24'h0}, response);
+    check(response[31:24] == {1'b1, address}, $sformatf("timed read of 0x%02h answered as %08h", address, response));
+    data = response[23:0];
+  endtask
+
+  // RECENTRING SKIPS IN THE PREAMBLE
+  // A skip is forced by sending one word more than the core reads while the
+  // fill stands one word below the recentring level. Two words go ahead of
+  // each burst and the third when the bus reaches the group to be dropped,
+  // less a lead that the first bursts calibrate. The snapshot of aperture 0
+  // then shows from the indexed symbols which group was dropped.
+  localparam int SKIP_FIRST      = -8;   // first dropped symbol, from the first preamble symbol
+  localparam int SKIP_LAST       = 63;
+  localparam int SWEEP_LEAD_IDLE = 96;
+  localparam int SWEEP_TAIL_IDLE = 400;
+  localparam int BURST_SYMBOLS   = 90 + 32 + 64;   // one training word and one payload block
+
+  logic [63:0] snapshot_words [0:255];
+  bit          snapshot_read [0:255];
+
+  function automatic int modulo(input int value, input int base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  task automatic snapshot_word(input int address, output logic [63:0] word);
+    if (!snapshot_read[address]) begin
+      mem_read(MEM_SNAPSHOT0, address, snapshot_words[address]);
+      snapshot_read[address] = 1'b1;
+    end
+    word = snapshot_words[address];
+  endtask
+
+  // Queue index of the first symbol of the youngest dropped group after
+  // oldest, or -1. Pairs count back from the newest; a pair that lies before
+  // a gap carries an index four below its count.
+  task automatic find_dropped_group(input int oldest, input int newest_guess, output int dropped);
+    logic [23:0] status;
+    logic [63:0] word;
+    int          newest_address;
+    int          newest;
+    int          words_back;
+    int          low;
+    int          high;
+    int          gap;
+
+    dropped = -1;
+    for (int address = 0; address < 256; address++)
+      snapshot_read[address] = 1'b0;
+    reg_read(ADDR_SNAP_STATUS, status);
+    check(status[8] == 1'b1, $sformatf("skip sweep: SNAP_STATUS %06h after FREEZE", status));
+    newest_address = modulo(int'(status[7:0]) - 1, 256);
+    snapshot_word(newest_address, word);
+    newest = newest_guess + modulo(index_of(word[47:36]) - newest_guess + 32, 64) - 32;
+    words_back = (newest - oldest) / 4;
+    if (words_back > 250)
+      words_back = 250;
+
+    // gap after pair j of word b: index four below newest - (4b + 3 - j)
+    snapshot_word(modulo(newest_address - words_back, 256), word);
+    gap = modulo(newest - (4 * words_back + 3) - index_of(word[11:0]), 64);
+    if (gap == 0)
+      return;
+    check(gap == 4, $sformatf("skip sweep: oldest pair searched is %0d symbols out of sequence", gap));
+    low  = -1;
+    high = words_back;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      snapshot_word(modulo(newest_address - middle, 256), word);
+      gap = modulo(newest - (4 * middle + 3) - index_of(word[11:0]), 64);
+      check(gap == 0 || gap == 4, $sformatf("skip sweep: snapshot word %0d back is %0d symbols out of sequence",
+                                            middle, gap));
+      if (gap == 0)
+        low = middle;
+      else
+        high = middle;
+    end
+    snapshot_word(modulo(newest_address - high, 256), word);
+    for (int pair = 3; pair >= 0; pair--) begin
+      int count;
+      count = 4 * high + 3 - pair;
+      if (modulo(newest - count - index_of(word[12 * pair +: 12]), 64) == 4) begin
+        dropped = newest - count - 4 + 1;
+        break;
+      end
+    end
+  endtask
+
+  // Recentring skips come one after another from the fill at release until
+  // one is seen, which leaves the fill just below the recentring level.
+  task automatic prime_fill();
+    logic [23:0] eb_before;
+    logic [23:0] eb_after;
+    reg_read(ADDR_EB, eb_before);
+    eb_after = eb_before;
+    for (int words = 0; words < 8 && eb_after[15:8] == eb_before[15:8]; words++) begin
+      u_adc.advance_words(1);
+      #300ns;
+      reg_read(ADDR_EB, eb_after);
+    end
+    check(eb_after[15:8] != eb_before[15:8], $sformatf("skip sweep: no recentring skip after 8 words ahead, EB %06h", eb_after));
+  endtask
+
+  task automatic test_skip_sweep();
+    int          outcome [SKIP_FIRST:SKIP_LAST];   // 0 not placed, 1 kept, 2 lost, 3 held off
+    int          skip_lead;
+    int          bursts_done;
+    int          node;
+    string       lost_list;
+    string       held_list;
+
+    watchdog_limit = $realtime + 12ms;
+    u_adc.start_clock(10000, 2900);
+    bring_up("skip_sweep");
+    find_center_tap();
+    setup_bench_traffic(1, 1, 24'(1 << CTRL_RX_EN));
+    reg_write(ADDR_SNAP, 24'h000001);
+    prime_fill();
+    for (int position = SKIP_FIRST; position <= SKIP_LAST; position++)
+      outcome[position] = 0;
+    skip_lead   = 16;
+    bursts_done = 0;
+    node        = 0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int target = SKIP_FIRST; target <= SKIP_LAST; target++) begin
+        int          start;
+        int          preamble;
+        int          lead_idle;
+        int          dropped;
+        int          position;
+        int          received_from;
+        int          expected_from;
+        bit          kept;
+        logic [23:0] node_reg;
+        if (outcome[target] != 0)
+          continue;
+        node = node % 31 + 1;
+        wait_stream_drained(0ns);
+        check(u_adc.stream_tail % 4 == 0, "skip sweep: queue off its group boundary");
+
+        // bursts with every symbol indexed
+        start     = u_adc.stream_tail;
+        lead_idle = SWEEP_LEAD_IDLE + modulo(-target, 4);
+        preamble  = start + lead_idle;
+        received_from = u_monitor.count;
+        expected_from = expected_count;
+        push_indexed_idle(lead_idle);
+        push_burst(node, 1'b1, 1'b1);
+        push_indexed_idle(SWEEP_TAIL_IDLE + modulo(target, 4));
+
+        // two words ahead, then the third ahead of the group to drop
+        wait (u_adc.stream_head >= start + 4);
+        u_adc.advance_words(2);
+        wait (u_adc.stream_head >= preamble + target - skip_lead);
+        u_adc.advance_words(1);
+
+        wait (u_adc.stream_head >= preamble + 100);
+        reg_write(ADDR_SNAP, 24'h000009);
+        find_dropped_group(preamble + SKIP_FIRST - 32, u_adc.stream_head - 42, dropped);
+        reg_write(ADDR_SNAP, 24'h000010);
+        reg_write(ADDR_SNAP, 24'h000001);
+        wait_stream_drained(2us);
+
+        // detection, node ID and decisions
+        reg_read(ADDR_NODE, node_reg);
+        kept = (u_monitor.count - received_from == 64) && node_reg[4:0] == 5'(node)
+               && node_reg[23:8] == 16'(bursts_done + 1);
+        if (node_reg[23:8] != 16'(bursts_done))
+          bursts_done++;
+        position = (dropped < 0) ? SKIP_LAST + 1000 : dropped - preamble;
+        if (dropped < 0)
+          note($sformatf("skip sweep: no skip found for target %0d (lead %0d)", target, skip_lead));
+        else
+          note($sformatf("skip sweep: target %0d, skip at %0d, node %0d, NODE %06h, %0d decisions",
+                         target, position, node, node_reg, u_monitor.count - received_from));
+        if (kept)
+          check_decisions(received_from, expected_from, 64, $sformatf("burst with a skip at %0d", position));
+        else begin
+          check(1'b0, $sformatf("skip sweep: burst of node %0d with a skip at %0d lost: NODE %06h, %0d decisions",
+                                node, position, node_reg, u_monitor.count - received_from));
+          expected_count = expected_from;
+        end
+        if (position >= SKIP_FIRST && position <= SKIP_LAST && outcome[position] != 2)
+          outcome[position] = kept ? 1 : 2;
+        else if (dropped >= 0 && position > SKIP_LAST && position < BURST_SYMBOLS)
+          check(1'b0, $sformatf("skip sweep: skip at %0d, inside the burst after its preamble", position));
+        else if (dropped >= 0 && position >= BURST_SYMBOLS && outcome[target] == 0)
+          outcome[target] = kept ? 3 : 2;
+        if (dropped >= 0 && skip_lead + position - target >= -64 && skip_lead + position - target <= 64)
+          skip_lead = skip_lead + position - target;
+      end
+    end
+
+    // A target whose skip the front end held off until after the burst counts
+    // as covered.
+    lost_list = "";
+    held_list = "";
+    for (int position = SKIP_FIRST; position <= SKIP_LAST; position++) begin
+      check(outcome[position] != 0, $sformatf("skip sweep: no burst had a skip at %0d", position));
+      if (outcome[position] == 2)
+        lost_list = {lost_list, $sformatf(" %0d", position)};
+      if (outcome[position] == 3)
+        held_list = {held_list, $sformatf(" %0d", position)};
+    end
+    note($sformatf("skip sweep: bursts lost with the skip at%s", (lost_list == "") ? " no position" : lost_list));
+    note($sformatf("skip sweep: skips held off until after the burst for targets%s",
+                   (held_list == "") ? " none" : held_list));
+    reg_expect(ADDR_IRQ_STATUS, 24'h0, 24'h000018, "elastic buffer flags after the skip sweep");
+  endtask
+
+  // FIRST RLS ITERATION ON ONE PULSE SHAPE
+  // A bench burst measures the time from the bus to the preamble interrupt.
+  // After a chip reset, a read of the weight that the model's first
+  // iteration moves furthest lands in the window where that iteration's
+  // weights are in force, about 6 core cycles into it.
+  logic [63:0] weight_file [0:64];
+
+  task automatic test_one_pulse();
+    string       name;
+    realtime     latency;
+    realtime     preamble_end;
+    realtime     target;
+    logic [23:0] data;
+    int          first_expected;
+    int          first_received;
+    int          start;
+    int          window;
+    int          aperture;
+    int          peak;
+    logic [15:0] expected;
+
+    name = "one_pulse";
+    u_adc.idle_zero = 1'b1;
+    u_adc.start_clock(10000, 3100);
+    bring_up({name, " latency"});
+    find_center_tap();
+    setup_bench_traffic(1, 1, TRAFFIC_CTRL);
+    reg_write(ADDR_IRQ_EN, 24'h000002);
+    start = u_adc.stream_tail;
+    push_idle(64);
+    push_burst(9, 1'b0);
+    push_idle(48);
+    group_time(start + 64 + 63, preamble_end);
+    wait (irq == 1'b1 || $realtime > preamble_end + 5us);
+    latency = $realtime - preamble_end;
+    check(irq == 1'b1, "no preamble interrupt for the latency burst");
+    note($sformatf("preamble interrupt %0.1f ns after the group of symbol 63", latency / 1ns));
+    wait_stream_drained(1us);
+
+    bring_up(name);
+    for (int index = 0; index <= 64; index++)
+      weight_file[index] = '0;
+    $readmemh({"tests/cases/", name, "_weights.hex"}, weight_file);
+    window = -1;
+    for (int index = 1; index <= 64 && index <= int'(weight_file[0]); index++)
+      if (weight_file[index][48] && window < 0)
+        window = index;
+    check(window > 0, $sformatf("%s: no first iteration in the weights file", name));
+    aperture = 0;
+    peak     = -1;
+    for (int ap = 0; ap < 3 && window > 0; ap++) begin
+      int value;
+      value = int'($signed(weight_file[window][32 - 16 * ap +: 16]));
+      if (value < 0)
+        value = -value;
+      if (value > peak) begin
+        peak     = value;
+        aperture = ap;
+      end
+    end
+    expected = (window > 0) ? weight_file[window][32 - 16 * aperture +: 16] : 16'h0;
+
+    push_case(name, first_expected, first_received, 256);
+    if (window > 0) begin
+      group_time(case_base + int'(weight_file[window][63:52]), target);
+      timed_reg_read(target + latency + 6 * core_period, 7'(ADDR_W0 + aperture), data);
+      note($sformatf("%s: W%0d reads %04h in the window of the first RLS iteration, model %04h",
+                     name, aperture, data[15:0], expected));
+      check(data[15:0] == expected, $sformatf("%s: W%0d reads %04h after the first RLS iteration, model %04h",
+                                              name, aperture, data[15:0], expected));
+      check(data[15:0] != 16'h7FFF && data[15:0] != 16'h8000,
+            $sformatf("%s: W%0d at the Q2.13 limit (%04h) after the first RLS iteration", name, aperture, data[15:0]));
+    end
+    finish_case(name, first_expected, first_received, 1'b1);
   endtask
 
   // MODEL CASES
@@ -1620,6 +1998,8 @@ module fusilier_tb;
       "bist":         test_bist();
       "collisions":   test_collisions();
       "test_mode":    test_test_mode();
+      "skip_sweep":   test_skip_sweep();
+      "one_pulse":    test_one_pulse();
       default:        check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1643,7 +2023,10 @@ module fusilier_tb;
     void'($urandom(seed));
 
     run_test();
+    if ($value$plusargs("then=%s", test_name))
+      run_test();
 
+    check(u_cdc.failures == 0, $sformatf("%0d clock-domain crossing assertions failed at the pins", u_cdc.failures));
     check(u_adc.symbols_dropped == 0, $sformatf("%0d symbols dropped by the converter queue", u_adc.symbols_dropped));
     check(u_monitor.timing_errors == 0 && u_monitor.unknown_errors == 0 && u_monitor.idle_data_errors == 0
           && u_monitor.overflow_errors == 0,

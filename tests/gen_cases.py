@@ -29,8 +29,24 @@ PRE_TURBID = 0x38
 # burst; at the reset step of 2^-11 short bursts kept payload errors.
 MU_CASES = 0x24
 
-# Trained taps stay within 0.5 of the default profile on these channels.
-FFE_DRIFT_LIMIT = 0x2000
+# Trained taps stay within 0.5625 of the default profile on these channels.
+# Since the first RLS step after a restart scales P by the signal peak, the
+# workload's combining weights settle lower and its FFE main taps take up
+# the gain, 0.525 from the default (was 0.48), with no payload error.
+FFE_DRIFT_LIMIT = 0x2400
+
+# One pulse shape on all three apertures, so that the three FFE outputs, and
+# with them the inputs of the RLS engine, are nearly collinear. The case takes
+# the seed of the sweep whose first RLS iteration after the restart moves a
+# weight furthest, which reaches the Q2.13 limit in the reference model.
+ONE_PULSE = channel.Channel(
+    pulses=(channel.TURBID.pulses[1],) * 3,
+    main=channel.TURBID.main,
+    gains=channel.TURBID.gains,
+    amplitude=channel.TURBID.amplitude,
+)
+ONE_PULSE_SEEDS = range(2001, 2013)
+WEIGHT_LIMITS = (-2 ** 15, 2 ** 15 - 1)
 
 MIN_GAP = 32
 IDLE_BEFORE = 64
@@ -78,6 +94,7 @@ class Case:
     written: bool = False  # setup writes trained taps and weights, no adaptation
     error_free: bool = True
     delay: int = 1
+    trace: bool = False  # also write the weights of every RLS iteration
 
 
 # The default tap sits on s[2n + 2 - T/2], so d[n] decides the symbol sent one
@@ -279,8 +296,63 @@ def pack_decisions(bursts):
     return words
 
 
+# RLS TRACE
+# Records every iteration of the reference model's engine as (first after a
+# restart, new weights), in the order of the captures.
+class RlsTrace:
+
+    def __init__(self):
+        self.iterations = []
+        self.original = fm.rls_iteration
+
+    def __enter__(self):
+        def traced(p, *arguments):
+            p_new, w_new = self.original(p, *arguments)
+            self.iterations.append((p[2], tuple(fm.to_signed(v, 16) for v in w_new)))
+            return p_new, w_new
+        fm.rls_iteration = traced
+        return self
+
+    def __exit__(self, *_):
+        fm.rls_iteration = self.original
+
+
+# The captures of a burst come every 16 symbols of its training, and of its
+# payload with DD_ADAPT; the weights of capture m are in force from m + 16.
+def weight_windows(model, bursts, iterations):
+    regs = model.regs
+    symbols = regs.train_symbols
+    if regs.ctrl & fm.CTRL_DD_ADAPT:
+        symbols += regs.payload_symbols
+    captures = [burst.n0 + fm.TRAIN_START + index for burst in bursts
+                for index in range(0, symbols, fm.RLS_INTERVAL)]
+    if len(captures) != len(iterations):
+        return None
+    return [(m + fm.RLS_WEIGHT_DELAY, first, weights)
+            for m, (first, weights) in zip(captures, iterations)]
+
+
+def first_iteration_peak(case, ffe_taps):
+    with RlsTrace() as trace:
+        build(case, ffe_taps)
+    firsts = [weights for first, weights in trace.iterations if first]
+    return max((abs(w) for weights in firsts for w in weights), default=0)
+
+
+def one_pulse_seed(ffe_taps):
+    peaks = []
+    for seed in ONE_PULSE_SEEDS:
+        case = one_pulse_case(seed)
+        peaks.append((first_iteration_peak(case, ffe_taps), seed))
+    limited = [seed for peak, seed in peaks if peak >= 2 ** 15 - 1]
+    print(f'one_pulse sweep: first RLS iteration at the Q2.13 limit for seeds {limited}, '
+          f'{len(limited)} of {len(peaks)}; peaks {[peak for peak, _ in peaks]}')
+    return max(peaks, key=lambda entry: (entry[0], -entry[1]))[1]
+
+
 def generate(case, ffe_taps, out):
-    store, early, late, model, bursts, expected, profiles, reference = build(case, ffe_taps)
+    with RlsTrace() as trace:
+        store, early, late, model, bursts, expected, profiles, reference = build(case, ffe_taps)
     failures = []
 
     # DETECTION
@@ -328,10 +400,33 @@ def generate(case, ffe_taps, out):
     burst_entries = [burst.n0 << 48 | burst.first_payload << 32 | len(burst.decisions) << 16
                      | burst.profile_valid << 5 | burst.node for burst in bursts]
     write_hex(out / f'{case.name}_bursts.hex', 16, burst_entries)
+    if case.trace:
+        windows = weight_windows(model, bursts, trace.iterations)
+        if windows is None:
+            failures.append(f'{len(trace.iterations)} RLS iterations do not match the captures of the bursts')
+            windows = []
+        for start, first, weights in windows:
+            if first:
+                print(f'  first iteration after the restart: weights {list(weights)} from symbol {start}')
+        entries = [start << 52 | first << 48 | sum(fm.to_unsigned(w, 16) << (32 - 16 * i)
+                                                  for i, w in enumerate(weights))
+                   for start, first, weights in windows]
+        write_hex(out / f'{case.name}_weights.hex', 16, entries)
     return failures
 
 
-def cases():
+def one_pulse_case(seed):
+    return Case(
+        name='one_pulse',
+        seed=seed,
+        registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=1),
+        plans=[Plan(7, ONE_PULSE, IDLE_BEFORE)],
+        error_free=False,
+        trace=True,
+    )
+
+
+def cases(ffe_taps):
     workload = Case(
         name='workload',
         seed=channel.SEED_WORKLOAD,
@@ -371,18 +466,21 @@ def cases():
         written=True,
         error_free=False,
     )
-    return [workload, bursts, common_noise, fixed]
+    return [workload, bursts, common_noise, fixed, one_pulse_case(one_pulse_seed(ffe_taps))]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--ffe-taps', type=int, default=None)
     parser.add_argument('--out', type=Path, default=ROOT / 'tests' / 'cases')
+    parser.add_argument('--only', nargs='+', metavar='CASE', help='write only these cases')
     args = parser.parse_args()
     ffe_taps = args.ffe_taps or package_ffe_taps()
     args.out.mkdir(parents=True, exist_ok=True)
     failed = False
-    for case in cases():
+    for case in cases(ffe_taps):
+        if args.only and case.name not in args.only:
+            continue
         for failure in generate(case, ffe_taps, args.out):
             print(f'FAIL {case.name}: {failure}')
             failed = True
