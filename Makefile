@@ -83,8 +83,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_DEF) $(LAYOUT_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 clock-final:
 	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final

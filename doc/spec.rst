@@ -242,6 +242,50 @@ words. At 100 ppm a burst of 16,384 symbols (12,288 words) moves the fill by
 on each side at the end of such a burst, and the recentring between bursts
 brings the fill back.
 
+Output pads at the board load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the output pads to their delay tables only, so the output
+transition at the 10 pF board load is taken from the pads' Liberty at each
+corner, at an input transition of 0.17 ns on ``c2p`` (``tests/pad_transition.py``,
+``make pad-transitions``). The load lies inside the tables of both cells.
+The transition barely depends on the input transition.
+
+.. list-table:: Output pads at 10 pF, rise and fall (ns)
+   :header-rows: 1
+
+   * - cell, ports
+     - corner
+     - transition
+     - delay
+   * - sg13g2_IOPadOut16mA: ``dec_clk``, ``dec_data[1:0]``, ``dec_valid``
+     - slow
+     - 3.75, 3.55
+     - 4.29, 4.05
+   * -
+     - typical
+     - 2.45, 2.27
+     - 2.63, 2.27
+   * -
+     - fast
+     - 1.73, 1.61
+     - 1.87, 1.51
+   * - sg13g2_IOPadOut4mA: ``spi_miso``, ``irq``
+     - slow
+     - 14.2, 13.3
+     - 8.66, 8.60
+   * -
+     - typical
+     - 9.19, 8.48
+     - 5.44, 5.20
+   * -
+     - fast
+     - 6.43, 6.01
+     - 3.78, 3.60
+
+The 4 mA pads take up to 14.2 ns to swing into 10 pF, which the 50 ns SPI
+period absorbs, and ``irq`` is a level.
+
 Converter bus
 -------------
 
@@ -281,15 +325,20 @@ The converter and the core clocks differ by at most 100 ppm from the nominal
 3:4 ratio. The fill level therefore drifts by at most one word in 10,000. A
 burst is at most 16,384 symbols (12,288 words), so it moves the fill level by
 at most 1.3 words, within the 2 words of margin on each side. Between bursts the
-read side recentres the fill level. It does so only while the burst
-controller is hunting and the correlator's match count is below 44. Above 6
-words it skips one whole group of three words in all apertures together,
-which drops four symbols, and it marks the first pair after the gap
-(``skip``). The correlator takes the four dropped symbols as wildcards, so a
-preamble that the skip cuts keeps its alignment. Below 3 words it pauses for
-one group, which gives four cycles with no new pairs (``pair_valid`` = 0). The
-correlator and every symbol count of the burst controller hold in such cycles. A write into a word that has not been read (overflow) or a read of a
+read side recentres the fill level. It does so only when the burst controller
+allows it (``recentre_allowed``, see Recentring and the preamble below), and
+it takes that permission in the last cycle of a group alone. Above 6 words it
+skips one whole group of three words in all apertures together, which drops
+four symbols, and it marks the first pair after the gap (``skip``). Below 3
+words it pauses for one group, which gives four cycles with no new pairs
+(``pair_valid`` = 0). The correlator and every symbol count of the burst
+controller hold in such cycles. A refused move is tried again in the next
+group. A write into a word that has not been read (overflow) or a read of a
 word that has not been written (underflow) sets a sticky status bit.
+
+A skip decided in cycle ``t`` removes the pairs that the capture output would
+have held in cycles ``t+3`` to ``t+6``, and the pair in ``t+3`` carries the
+mark. The burst controller relies on this delay.
 
 Datapath
 --------
@@ -434,6 +483,9 @@ minus infinity.
    * - input shift ``a``
      - 0..10
      - ``10 - msb(OR_i (x_i XOR sign(x_i)))``, 10 if that OR is 0
+   * - peak shift ``a_p``
+     - 0..10
+     - as ``a``, over the OR of ``x`` and every ``y_i`` since the restart
    * - scaled input ``xn_i``
      - 12-bit signed
      - ``x_i * 2^a``
@@ -517,16 +569,33 @@ below ``2^-14`` relative, which is the resolution of the 16-bit operands.
 Initial value of P
 ~~~~~~~~~~~~~~~~~~
 
-A restart loads ``P = RLS.PINIT * 2^-32 * I`` (units of ``1/y^2``) and marks the next iteration as
-the first. The first iteration multiplies ``P`` by ``2^2a`` of its own input,
-so the start value is set relative to the signal and not in absolute units::
+A restart loads ``P = RLS.PINIT * 2^-32 * I`` (units of ``1/y^2``) and marks
+the next iteration as the first. The first iteration multiplies ``P`` by
+``2^(2 a_p)``, where ``a_p`` is the input shift of the signal peak, so the
+start value is set relative to the signal and not in absolute units::
 
-    P0 = RLS.PINIT * 2^(2a - 32)       P0 * max_i x_i^2 = RLS.PINIT * 2^-32 * max_i xn_i^2
+    P0 = RLS.PINIT * 2^(2 a_p - 32)
 
-Since ``max_i |xn_i|`` lies in [1024, 2048), ``RLS.PINIT`` sets
-``P0 * max_i x_i^2`` to between ``RLS.PINIT * 2^-12`` and
-``RLS.PINIT * 2^-10``, whatever the amplitude of ``y``. The reset value
-``0x004000`` gives 4 to 16. ``RLS.PINIT`` must not be 0.
+The signal peak is the OR of the one's complement magnitudes of every
+``y_i`` that the engine has seen since the restart, the captured ``x``
+included. The engine sees ``y_i[m]`` in cycle ``c(m)+5``. The peak is cleared
+in the restart cycle and collects from the next cycle on, so after the
+restart of a detected burst, in ``c(n0+10)+5``, it covers ``y[n0+11]`` to the
+capture. After the datapath reset it covers every symbol since the reset,
+and a restart after a loss of positive definiteness keeps it.
+
+With ``p`` the largest ``|y_i|`` since the restart, ``RLS.PINIT`` sets
+``P0 * p^2`` to between ``RLS.PINIT * 2^-12`` and ``RLS.PINIT * 2^-10``,
+whatever the amplitude of ``y``. The reset value ``0x004000`` gives 4 to 16.
+``RLS.PINIT`` must not be 0.
+
+The first step moves the weights by ``P0 x (-e) / (lambda + x^T P0 x)``.
+Were ``P0`` scaled by the captured input alone, ``x^T P0 x`` would be 4 to 16
+for every capture, and the first step would remove most of the error of that
+one capture. On a closed-eye capture (``|x|`` far below the peak) that step
+runs to the limit of Q2.13. Scaled by the peak, such a capture gives a small
+``x^T P0 x`` and a small step, and a capture near the peak gives the same
+step as one scaled by itself.
 
 A larger start value makes the first iterations closer to the least-squares
 solution, but the first update then cancels most of ``P`` in the direction of
@@ -709,6 +778,8 @@ Control
   ``restart`` is low. The iteration then runs to cycle 13, whatever
   ``enable`` does. ``busy`` is high from ``c(m)+6`` to ``c(m)+22``.
 * ``RLS.LAMBDA`` is sampled in cycle 0 and ``RLS.PINIT`` in the restart cycle.
+  The signal peak is cleared in the restart cycle, and ``a_p`` is taken with
+  the capture.
 * Every capture that is taken and not dropped writes the weights in cycle 11,
   also when the check above has kept them.
 * ``restart`` drops a capture that has been taken and any iteration in flight,
@@ -752,10 +823,8 @@ The correlator works on the raw combined samples: ``q[n] = 1`` when
 ``s_0[2n] + s_1[2n] + s_2[2n] >= 0``. The match count at symbol ``n`` is the
 number of ``i`` in 0..63 with ``q[n-63+i]`` equal to preamble bit ``i``.
 Here the index also counts the four symbols that a recentring skip drops, and
-each of them counts as a match. A skip that drops the last preamble symbol
-still loses the burst, because ``n0`` then never reaches the correlator. In
-the hunt state the first symbol ``n0`` with a match count of at least
-``PRE.THRESH`` ends the preamble. Header bit ``j`` is 1 when the sum of
+each of them counts as a match. In the hunt state the first symbol ``n0``
+with a match count of at least ``PRE.THRESH`` ends the preamble. Header bit ``j`` is 1 when the sum of
 ``s_0[2n] + s_1[2n] + s_2[2n]`` over ``n = n0+1+2j`` and ``n0+2+2j`` is at least 0.
 The node ID is decided in cycle ``c(n0+10)+2``.
 
@@ -786,6 +855,55 @@ profile unit saves the node's taps and weights in two cycles if
 ``CTRL.SAVE_EN`` is set and sets the node's profile-valid bit. The saved
 profile therefore equals the values read back afterwards. The controller is
 back in the hunt state 21 symbols after the last payload symbol.
+
+Recentring and the preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The permission ``recentre_allowed`` in cycle ``c(n)+4`` belongs to symbol
+``n``, the newest symbol in the match count of that cycle. With the delay of
+the front end, a skip then drops symbols ``n+7`` to ``n+10``. A skip that
+drops only symbols before ``n0`` is harmless, because the wildcards keep the
+alignment of the preamble. A skip that drops ``n0`` or a header symbol loses
+the burst or its node ID, and the match count at ``n`` cannot see it coming:
+for ``n0`` between ``n+7`` and ``n+10`` the count is near 32, as it is for
+idle symbols.
+
+We therefore keep recentring away from the end of a preamble rather than
+repair a cut preamble afterwards. A repair cannot work in general, since a
+skip that starts at preamble symbol 62 or 63 removes both copies of header
+bit 0. Besides the match count, the correlator matches its newest 48
+symbols against preamble bits 0 to 47 (lookahead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - lookahead count at ``n``
+     - number of ``i`` in 16..63 with ``q[n-63+i]`` equal to preamble bit
+       ``i-16``, wildcards counting as matches
+   * - lookahead match
+     - lookahead count + 16 >= ``PRE.THRESH``
+   * - hold
+     - set to 24 by a lookahead match, less 1 for each other symbol
+   * - ``recentre_allowed`` in ``c(n)+4``
+     - hunt state, and hold 0 after symbol ``n``
+
+A preamble that reaches ``PRE.THRESH`` at ``n0`` has at most
+``64 - PRE.THRESH`` mismatches, so its first 48 symbols have no more and the
+lookahead matches at ``n0-16``. Recentring then waits from ``n0-16`` to
+``n0+7``, and from ``n0+1`` the burst state keeps it waiting until the
+controller hunts again. A skip decided before ``n0-16`` starts at preamble
+symbol 53 at the latest and ends before ``n0``, which the wildcards cover, and
+a skip that would start at preamble symbol 54 or later waits for the end of
+the burst. The fill level then enters the burst at most at the skip limit, as
+it does when the limit is crossed just after ``n0``, so the margin derived
+above holds.
+
+On idle symbols the lookahead matches by chance with a probability of
+``1.7e-6`` per symbol at a ``PRE.THRESH`` of 56, so recentring is seldom
+delayed. At 48 it is refused for about 30% of the idle time, and at 16 or
+below it is never allowed in the hunt state.
 
 Further rules that the model and the RTL share:
 
@@ -910,10 +1028,11 @@ unit's 256-bit restore register takes much of the burst and profile count.
 Floorplan
 ---------
 
-The die is a square of 2,340 um with 20 pad slots on each side. Four
-two-row SRAM stacks stand pinwheel fashion inside the core, each at one end
-of its side, and the logic fills the centre and the pad channels. All
-coordinates below are in um from the lower left corner of the die.
+The die is a square of 2,240 um with 20 pad cells abutted on each side.
+Four two-row SRAM stacks stand pinwheel fashion inside the core, each at one
+end of its side, and the logic fills the centre, the lanes between the
+stacks and the pad channels. All coordinates below are in um from the lower
+left corner of the die.
 
 Die and core
 ~~~~~~~~~~~~
@@ -923,18 +1042,21 @@ The outline follows from the pad ring:
 * seal-ring offset and bond pad: 70 + 70 = 140 um from the die edge to the
   outer edge of the pad cells,
 * pad cells and corner cells: 180 um deep, corners 180 x 180 um,
-* 20 slots of 85 um per side between the corners: 1,700 um.
+* 20 pad cells of 80 um per side between the corners, abutted: 1,600 um.
 
-This gives a die of 2 x 140 + 2 x 180 + 1,700 = 2,340 um. The pad cells are
-80 um wide, so each slot leaves 5 um for an I/O filler. Pads sit on a 1 um
-grid, and slot k starts at 323 + 85 (k - 1) um along its side, which leaves
-3 um next to the west or south corner and 2 um next to the other.
+This gives a die of 2 x 140 + 2 x 180 + 1,600 = 2,240 um, or 5,017,600 um2.
+A pad-limited ring has no gaps, and no rule of the kit needs one: slot k
+starts at 320 + 80 (k - 1) um along its side. The 70 um bond pads are
+centred on their 80 um cells, so neighbouring bond pads stand 10 um apart
+edge to edge. The first layout used 85 um slots with 5 um fillers and a
+2,340 um die (run W2).
 
 The inner edge of the pad ring is 320 um from the die edge, which opens a
-square of 1,700 um. The core takes 3,375 sites of 0.48 um and 428 rows of
-3.78 um, from (360, 362.88) to (1980, 1980.72), which is 1,620 x 1,617.84 um
-or 2.621 mm2. The 39 to 43 um between the core and the pad ring hold the core
-ring and its pad connections.
+square of 1,600 um. The core takes 3,166 sites of 0.48 um and 401 rows of
+3.78 um, from (360, 362.88) to (1879.68, 1878.66), which is
+1,519.68 x 1,515.78 um or 2.304 mm2. The 40 to 42.9 um between the core and
+the pad ring hold the core ring (31 um) and its pad connections. The lower
+edge of the core lies on a multiple of the row height.
 
 Pad ring
 ~~~~~~~~
@@ -1057,9 +1179,9 @@ than about 700 um from a supply pair.
      - adc_data_47
      - vss_s1
 
-Every pad carries a ``bondpad_70x70`` at its outer edge, and every gap in
-the ring holds I/O fillers, so two supply pads never abut. The port terminals
-lie on the bond pads.
+Every pad carries a ``bondpad_70x70`` at its outer edge, and the pads abut
+with no I/O filler between them. The port terminals lie on the bond pads.
+The generated pad map (doc/pad_map.rst) gives every bond pad's centre.
 
 SRAM stacks
 ~~~~~~~~~~~
@@ -1085,13 +1207,13 @@ inner row is shorter.
    * - N, NW end
      - ``u_ffe_bank1``
      - R0
-     - (440.16, 1836.24)
-     - (1224.64, 1900.60)
+     - (440.16, 1734.18)
+     - (1224.64, 1798.54)
    * - N
      - ``u_snapshot_ram1``
      - R0
-     - (440.16, 1657.74)
-     - (1036.64, 1776.52)
+     - (440.16, 1555.68)
+     - (1036.64, 1674.46)
    * - W, SW end
      - ``u_ffe_bank0``
      - R90
@@ -1105,34 +1227,35 @@ inner row is shorter.
    * - E, NE end
      - ``u_ffe_bank2``
      - R270
-     - (1835.52, 1116.36)
-     - (1899.88, 1900.84)
+     - (1735.20, 1014.30)
+     - (1799.56, 1798.78)
    * - E
      - ``u_snapshot_ram2``
      - R270
-     - (1656.96, 1304.10)
-     - (1775.74, 1900.58)
+     - (1556.64, 1202.04)
+     - (1675.42, 1798.52)
    * - S, SE end
      - ``u_dfe_bank``
      - MX
-     - (1115.52, 442.68)
-     - (1900.00, 507.04)
+     - (1015.20, 442.68)
+     - (1799.68, 507.04)
    * - S
      - ``u_training_ram``
      - MX
-     - (1483.20, 567.42)
-     - (1899.84, 686.20)
+     - (1382.88, 567.42)
+     - (1799.52, 686.20)
 
-Lower left corners lie on the 0.48 um x 0.42 um track grid, so the pad and
-pin channels come out between 79.8 and 80.2 um and between 59.8 and
-60.2 um. No two stacks meet, and the centre between them is free over about
-970 x 970 um.
+Lower left corners lie on the 0.48 um x 0.42 um track grid, so the pad
+channels come out between 80.1 and 82.3 um and the pin channels between
+59.7 and 60.4 um. No two stacks meet. The lanes between a stack's end and
+the next stack's inner edge are 328 to 332 um wide (W 328.5, N 332.0,
+E 328.1, S 331.9), and the centre between the stacks is 873 x 870 um, or
+0.76 mm2.
 
 The pin channel was 40 um wide at first. Once the read registers were held
 in it, global route overflowed by 41 tracks on 29 gcell edges at the
 channel ends, where all of the outer row's wires leave. At 60 um the ends
-have half as many tracks again, and 4 edges remain one track over the
-adjusted capacity, each with free tracks.
+have half as many tracks again.
 
 Keep-outs and regions:
 
@@ -1141,6 +1264,13 @@ Keep-outs and regions:
   whole length of the outer row, for global placement only. All pins of the
   outer row leave through the channel. The legalizer takes such a blockage
   as a full one, so it is removed once the cells are spread.
+* The channel's exit, the part of the stack beside the shorter inner row,
+  carries the same 40% blockage. The outer row's wires leave through it,
+  and the FFE of the N aperture, packed there, overflowed global route.
+* The pad channel behind each stack carries a 20% blockage for global
+  placement. Logic spread there must reach its loads round the end of the
+  stack, and at 2,240 um it overflowed global route on 54 edges in the E
+  channel beside the S stack. The port registers may still go there.
 * The registers on the outer row's data outputs are held in its pin channel
   by an inclusive region. The SRAM's clock to output takes 5.6 ns of the
   7.5 ns period and its outputs drive at most 64 fF. Left free, some of them
@@ -1202,8 +1332,8 @@ own net. Signals are routed on Metal1 to Metal5 only.
    * - upright straps
      - TopMetal1
      - 3
-     - 25.2
-     - VDD and VSS 12.6 um apart
+     - 50.4
+     - VDD and VSS 25.2 um apart
    * - horizontal straps
      - TopMetal2
      - 10
@@ -1231,7 +1361,7 @@ puts at least one strap of each net across every band. Metal5 over the W and
 E stacks would run parallel to their pins and reach none of them, so there
 the TopMetal1 straps come down to Metal4 by stacked vias. Metal5 carries no
 straps in the logic, so the long buses keep their Metal5 tracks, and the
-rails are fed from TopMetal1 directly every 12.6 um.
+rails are fed from TopMetal1 directly every 25.2 um, alternating VDD and VSS.
 
 Static drop
 ~~~~~~~~~~~
@@ -1244,18 +1374,22 @@ P4 of the run table) at an input activity of
 
 * Mesh and ring. The TopMetal2 straps conduct in x with
   0.0145 x 75.6 / 10 = 0.110 ohm a square for each net, and the TopMetal1
-  straps in y with 0.021 x 25.2 / 3 = 0.176 ohm a square. For a uniform load
-  J = I / 2.62 mm2 on a square of side L fed along its edge, the centre drops
-  by about J L^2 / (8 (1/0.110 + 1/0.176)), or 1.2 mV. The ring and the pads'
+  straps in y with 0.021 x 50.4 / 3 = 0.353 ohm a square. For a uniform load
+  J = I / 2.31 mm2 on a square of side L fed along its edge, the centre drops
+  by about J L^2 / (8 (1/0.110 + 1/0.353)), or 1.5 mV. The ring and the pads'
   connections add a few millivolts, and the analysis shows 4 to 6 mV across
   the middle of the core.
-* Via stacks. A rail meets a strap of its own net every 25.2 um through
+* Via stacks. A rail meets a strap of its own net every 50.4 um through
   Via1 to Via4 (7 cuts of 20 ohm on each level) and TopVia1 (4 ohm a cut),
   about 13 ohm a stack. At the average load a stack carries
-  J x 3.78 x 25.2 um2, about 5 uA, so the stacks matter only in hot spots,
+  J x 3.78 x 50.4 um2, about 10 uA, so the stacks matter only in hot spots,
   where the vectorless estimate puts up to 0.5 mA and 6 mV on one stack.
 * Rails. Between two stacks a rail drops by i R L^2 / 8 with
-  R = 0.135 / 0.44 = 0.31 ohm/um and L = 25.2 um, under 0.1 mV.
+  R = 0.135 / 0.44 = 0.31 ohm/um and L = 50.4 um, under 0.4 mV.
+
+The table below comes from the first, 2,340 um layout, with upright straps
+every 25.2 um. At the 2,240 um outline their via stacks took the Metal2 to
+Metal4 tracks where global route overflowed, and the pitch became 50.4 um.
 
 .. list-table:: Vectorless drop, pads as the only sources
    :header-rows: 1
@@ -1294,9 +1428,34 @@ stays under 10 mV. Note that the margin to 1.6% is small at this estimate, so
 the drop must be checked again at the workload's own activity.
 
 Sign-off runs the workload on the final netlist with extracted parasitics
-and feeds the grid at the ten supply pads alone. In run W2 the chip takes
-78.3 mW, and the static drop is 2.34 mV on VDD (0.19%) and 2.40 mV on VSS
-(0.20%), well under the limit. The vectorless estimate was about twice the
+and feeds the grid at the ten supply pads alone. The power is taken over a
+window of the run ``test=workload`` that the testbench marks
+(``workload_start_ns``, ``workload_end_ns``). It must hold the peak of a
+training burst, so every activity of the burst must fall inside it: FFE
+updates in all three apertures, RLS iterations, snapshot writes and the
+profile save at the burst's end. The workload sends one burst to node 3 with
+256 training and 8,192 payload symbols, all adaptations on in the payload
+(``CTRL.DD_ADAPT``) and the snapshot enabled. Counted in ``core_clk``
+cycles from the start of the run, its training phase runs from cycle 12,110
+to 12,366 and the payload to 20,558, and the save takes cycles 20,571 and
+20,572 (bench probe run BP1).
+
+The window of run W2 covers cycles 12,890 to 20,058 (96,671 to 150,431 ns),
+payload decisions 512 to 7,680. It holds 7,168 FFE updates of each
+aperture, 448 RLS iterations and 1,792 writes of each snapshot buffer, but
+not the save, which comes 513 cycles after it. The window therefore closes
+32 cycles after the last payload pair reaches the board, in cycle 20,602
+(154,511 ns). It then covers 7,712 cycles with 7,678 FFE updates of each
+aperture, 480 RLS iterations, 1,928 writes of each snapshot buffer and both
+save cycles (bench probe run BP2). The throughput figures keep their own
+window of 7,168 cycles. The record *Drop and current density, run W2* in
+the run records gives the probe and the change to the testbench.
+
+In run W2 the chip takes 78.3 mW, 65.8 mW of it in the core rails, and the
+static drop is 2.34 mV on VDD (0.19%) and 2.40 mV on VSS (0.20%), well under
+the limit. At 1.25 times that power the drop is 2.92 mV (0.24%) and
+3.00 mV (0.25%), against 2%. Both rails are worst in the centre of the core
+(``make power-reports``). The vectorless estimate was about twice the
 workload's power and spread it over fewer, hotter cells.
 
 Current density
@@ -1350,7 +1509,9 @@ The project's current-density check (``make check-em``) reads sign-off's
 segment currents at the workload and resolves the rails. In run W2 the
 worst element is a VSS Metal1 rail at 0.24 of its allowance (1.25 times its
 current against 70% of the LEF limit), the worst via level 0.07, the
-TopMetal straps 0.11 and the pad stubs 0.12.
+TopMetal straps 0.11 and the pad stubs 0.12. ``make power-reports`` lists
+every strap, via level and pad connection of both rails, worst first, with
+the drop per rail and a map of each.
 
 Scan
 ----

@@ -42,9 +42,12 @@ proc save_stage {name} {
 # Half of Metal2 and Metal3 is kept back for pin access and vias, which
 # detailed routing needs most on those layers, and 15% of the upper layers.
 # Placement takes the same figures as global route, to judge congestion alike.
+# Metal2 and Metal3 keep 40% back for pin access. At 50% the 2,240 um
+# outline overflowed the kept capacity on 20 to 50 edges, all with free
+# tracks, and the routed layouts so far used none of that reserve up.
 proc set_layer_adjustments {} {
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal2 0.4
+  set_global_routing_layer_adjustment Metal3 0.4
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
 

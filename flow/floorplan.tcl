@@ -6,12 +6,13 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design fusilier_chip
 
 # OUTLINE
-# The core takes 3375 sites and 428 rows inside the 1700 um opening of the
-# pad ring, which leaves 40 um for the core ring at the sides, 42.88 um at
-# the bottom and 39.28 um at the top.
+# The pad ring leaves a 1600 um opening inside its 180 um corners. The core
+# takes 3166 sites and 401 rows of it, 40 um from the ring at the sides,
+# 42.88 um at the bottom and 41.34 um at the top for the core ring. Its
+# lower edge lies on a multiple of the row height.
 initialize_floorplan -site CoreSite \
-  -die_area {0 0 2340 2340} \
-  -core_area {360 362.88 1980 1980.72}
+  -die_area {0 0 2240 2240} \
+  -core_area {360 362.88 1879.68 1878.66}
 
 # TRACKS
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 take the

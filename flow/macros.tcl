@@ -43,7 +43,7 @@ proc place_on_grid {inst x y orient} {
 
 # STACKS
 # Two rows per side: the FFE or DFE bank (784.48 x 64.36) next to the pad
-# channel, the snapshot or training store behind it across a 40 um pin
+# channel, the snapshot or training store behind it across a 60 um pin
 # channel. Pins of both rows face the core centre.
 set ffe [find_sram u_ffe_bank1]
 set snap [find_sram u_snapshot_ram1]
@@ -103,6 +103,35 @@ foreach {outer inner} {
   }
   create_blockage -region $gap -max_density 40
   dict set pin_channels $outer $gap
+
+  # The outer row's wires leave the channel past the end of the shorter
+  # inner row. That exit, beside the inner row, is held to 40% as well: the
+  # N aperture's FFE packed it and global route overflowed there.
+  if {$ox1 - $ox0 > $oy1 - $oy0} {
+    set exit [expr {$ix1 < $ox1 - 1 ? [list $ix1 $iy0 $ox1 $iy1] : [list $ox0 $iy0 $ix0 $iy1]}]
+  } else {
+    set exit [expr {$iy1 < $oy1 - 1 ? [list $ix0 $iy1 $ix1 $oy1] : [list $ix0 $oy0 $ix1 $iy0]}]
+  }
+  create_blockage -region $exit -max_density 40
+}
+
+# The pad channel behind each stack is held to 20% during global placement.
+# Logic that the placer spread there had to reach its loads round the end of
+# the stack, and global route overflowed by up to two tracks on 54 edges in
+# the E channel beside the S stack. Port registers may still go there.
+foreach outer {u_ffe_bank1 u_ffe_bank0 u_ffe_bank2 u_dfe_bank} {
+  lassign [bbox_um [find_sram $outer]] x0 y0 x1 y1
+  set along_x [expr {$x1 - $x0 > $y1 - $y0}]
+  if {$along_x && $y1 >= $core_y1 - $pad_channel - 1} {
+    set behind [list $x0 $y1 $x1 $core_y1]
+  } elseif {$along_x} {
+    set behind [list $x0 $core_y0 $x1 $y0]
+  } elseif {$x0 <= $core_x0 + $pad_channel + 1} {
+    set behind [list $core_x0 $y0 $x0 $y1]
+  } else {
+    set behind [list $x1 $y0 $core_x1 $y1]
+  }
+  create_blockage -region $behind -max_density 20
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -18,8 +18,8 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
 
 # PAD MAP
 # Slots count from west to east on N and S, from south to north on W and E.
-# Slot k starts at 323 + 85 (k - 1) um, so every pad has a 5 um filler on
-# each side, also between two supply pads.
+# The 80 um pad cells abut: slot k starts at 320 + 80 (k - 1) um, right after
+# the 180 um corner cell.
 set pad_map {
   IO_WEST {
     pad_adc_data_0 pad_adc_data_1 pad_adc_data_2 pad_iovdd_w0 pad_iovss_w0
@@ -50,7 +50,7 @@ set pad_map {
 foreach {row pads} $pad_map {
   set slot 0
   foreach pad $pads {
-    place_pad -row $row -location [expr {323 + 85 * $slot}] $pad
+    place_pad -row $row -location [expr {320 + 80 * $slot}] $pad
     incr slot
   }
 }

@@ -19,7 +19,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} \
   -spacings {3.0 3.0} -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 25.2 -offset 6.0 \
+# Each upright strap reaches every rail of its net through a via stack that
+# takes Metal2 to Metal4 tracks. At a 25.2 um pitch the stack columns held
+# most of the vertical overflow of the 2,240 um outline, and the drop used
+# 0.2% of its 1.6%, so the pitch is 50.4 um.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 6.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring

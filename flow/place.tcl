@@ -12,31 +12,37 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # GLOBAL PLACEMENT
 # The RLS engine's cells keep a free site on each side. At the target
 # density its multiplier arrays left too few vertical tracks for their own
-# wires and for the profile's nets to the DFE bank that cross it.
-set rls_cells [get_cells u_core.u_rls.*]
-if {[llength $rls_cells] == 0} {
-  error "no cells under u_core.u_rls to pad"
+# wires and for the profile's nets to the DFE bank that cross it. The
+# register file, where the SRAM read words and every setting meet, gets two
+# sites and the profile unit one: at the 2,240 um outline the two held the
+# worst overflow of the core.
+foreach {unit sites} {u_rls 1 u_regs 2 u_profile 1} {
+  set cells [get_cells u_core.$unit.*]
+  if {[llength $cells] == 0} {
+    error "no cells under u_core.$unit to pad"
+  }
+  set_placement_padding -instances $cells -left $sites -right $sites
 }
-set_placement_padding -instances $rls_cells -left 1 -right 1
 
-# Congestion is aimed at 0.9 of the tracks, because the clock tree and hold
+# Congestion is aimed at 0.85 of the tracks, because the clock tree and hold
 # repair add their wires after placement.
 set_layer_adjustments
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
-  -skip_initial_place -density 0.6
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+  -skip_initial_place -density 0.68
 
-# The legalizer takes the pin channels' 40% density blockages as full
-# blockages, and failed on the read registers held in the channels. Global
-# placement has kept to the density by now, so the blockages go.
+# The legalizer takes the partial blockages of the pin channels and their
+# exits (40%) and of the pad channels behind the stacks (20%) as full
+# blockages, and failed on the read registers held in the pin channels.
+# Global placement has kept to the density by now, so the blockages go.
 set channels 0
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] == 40} {
+  if {[lsearch -exact {20 40} [expr {round([$blockage getMaxDensity])}]] >= 0} {
     odb::dbBlockage_destroy $blockage
     incr channels
   }
 }
-if {$channels != 4} {
-  error "found $channels pin-channel blockages, not 4"
+if {$channels != 12} {
+  error "found $channels pin channel, exit and pad channel blockages, not 12"
 }
 
 # REPAIR

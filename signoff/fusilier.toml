@@ -1,10 +1,13 @@
 include = "signoff/fusilier.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/fusilier_chip.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # CORNERS
 # The pads' Liberty, from the layout platform, is added to each of the kit's corners.
@@ -97,7 +100,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the SPI slave is held in reset by rst_n or spi_cs_n and released by spi_cs_n, which is timed against spi_sclk; no frame starts before the chip reset ends"
+reason = "the SPI slave is held in reset by rst_n or spi_cs_n and released by spi_cs_n, which is timed against spi_sclk; no frame starts before the chip reset ends (bench assertions rst_n_length, sclk_in_reset_release, sclk_after_cs_n)"
 
 [[crossing]]
 scheme = "reset"
@@ -109,19 +112,19 @@ reason = "the chip reset asserts asynchronously and is released through a two-st
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and rst_n is timed against core_clk from the pad"
+reason = "test mode bypasses the reset synchronizers, and rst_n is timed against core_clk from the pad (bench assertion rst_n_length)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clock_reset.u_core_reset_sync.stage2"]
 to = ["u_core.u_spi.*"]
-reason = "the chip reset, released on core_clk, clears the received SPI word and its toggle while spi_sclk is idle; no frame starts before it ends"
+reason = "the chip reset, released on core_clk, clears the received SPI word and its toggle; no frame starts before it ends (assertions core_reset_length and sclk_in_spi_release of make bench-cdc)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.kick"]
 to = ["u_core.u_spi.*"]
-reason = "a single pulse about three core cycles after the chip reset ends, which resets the SPI registers once more while spi_sclk is idle"
+reason = "a pulse of one core cycle, one cycle after the chip reset ends, which clears the received word and its toggle once more; a frame may have begun, but none can end in it, since a word takes 32 spi_sclk edges (assertions kick_length and sclk_in_spi_release of make bench-cdc)"
 
 [[crossing]]
 scheme = "reset"
@@ -131,12 +134,12 @@ reason = "CTRL.CVT_RST asserts the converter-side reset asynchronously and is re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_frontend.u_control.write_gray"]
-reason = "the elastic buffers' shared write pointer, in Gray code, one step per adc_clk cycle"
+reason = "the elastic buffers' shared write pointer, in Gray code, one step per adc_clk cycle (assertion write_gray_step of make bench-cdc)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_frontend.u_capture*.buffer"]
-reason = "elastic-buffer words, read only after the synchronized write pointer has passed them"
+reason = "elastic-buffer words, read only after the synchronized write pointer has passed them (assertions buffer_read_after_sync, buffer_read_after_write and buffer_overwrite of make bench-cdc)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -146,7 +149,7 @@ reason = "the SPI request toggle, which moves once per complete frame"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.rx_word"]
-reason = "the received SPI word, taken by the core only once the synchronized toggle has moved, and held for at least 32 SPI clocks"
+reason = "the received SPI word, taken by the core only once the synchronized toggle has moved, and held for at least 32 SPI clocks (assertion rx_word_stable of make bench-cdc)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -157,7 +160,7 @@ reason = "the frame signal, seen by the core through its own synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.response"]
-reason = "the response word is written in the core at least 225 ns before the first spi_sclk edge of the next frame samples it, and holds through that frame"
+reason = "the response word is written in the core at least 225 ns before the first spi_sclk edge of the next frame samples it, and holds through that frame (assertion response_stable of make bench-cdc)"
 
 # POWER
 [power]
@@ -167,7 +170,42 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points on the core supply pads, as the grid stage lists them in
 # reports/supply_pads.txt
-sources.VDD = [["TopMetal2", 289.0, 1307.0], ["TopMetal2", 934.5, 2051.0], ["TopMetal2", 2051.0, 1647.0],
-               ["TopMetal2", 509.5, 289.0], ["TopMetal2", 1869.5, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1389.655], ["TopMetal1", 1019.5, 2031.0], ["TopMetal2", 2031.0, 1729.655],
-               ["TopMetal1", 591.0, 309.0], ["TopMetal1", 1951.5, 309.0]]
+sources.VDD = [["TopMetal2", 289.0, 1249.0], ["TopMetal2", 896.5, 1951.0], ["TopMetal2", 1951.0, 1569.0],
+               ["TopMetal2", 496.5, 289.0], ["TopMetal2", 1776.5, 289.0]]
+sources.VSS = [["TopMetal2", 309.0, 1326.655], ["TopMetal1", 969.0, 1931.0], ["TopMetal2", 1931.0, 1646.655],
+               ["TopMetal1", 569.0, 309.0], ["TopMetal1", 1851.0, 309.0]]
+
+# PLANTED FAULTS
+# The clock-domain crossing assertions. Those on the pins are in the bench;
+# those inside the chip run in make bench-cdc, on the RTL.
+[[fault]]
+patch = "tests/faults/cdc_short_spi_lead.patch"
+fails = "bench:run/test=fixed"
+
+[[fault]]
+patch = "tests/faults/cdc_short_chip_reset.patch"
+fails = "bench:run/test=fixed"
+
+[[fault]]
+name = "cdc_binary_write_pointer"
+patch = "tests/faults/cdc_binary_write_pointer.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "write_gray_step"
+
+[[fault]]
+name = "cdc_early_read"
+patch = "tests/faults/cdc_early_read.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "buffer_read_after_sync"
+
+[[fault]]
+name = "cdc_rx_word_mid_frame"
+patch = "tests/faults/cdc_rx_word_mid_frame.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "rx_word_stable"
+
+[[fault]]
+name = "cdc_long_kick"
+patch = "tests/faults/cdc_long_kick.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "kick_length"

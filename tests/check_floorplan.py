@@ -8,6 +8,8 @@ from pathlib import Path
 
 # FLOORPLAN TARGETS
 PAD_CHANNEL = 80.0
+PAD_RING_START = 320.0
+PAD_PITCH = 80.0
 PIN_CHANNEL = 60.0
 HALO = 10.0
 MAX_UTILIZATION = 0.70
@@ -138,13 +140,14 @@ def inside(box, outer, tolerance=0.01):
 
 
 def side_of(box, die):
-    if box[3] <= 400:
+    # A pad's outer edge lies 140 um inside the die edge of its own side.
+    if box[1] <= 200:
         return "south"
-    if box[1] >= die - 400:
+    if box[3] >= die - 200:
         return "north"
-    if box[2] <= 400:
+    if box[0] <= 200:
         return "west"
-    if box[0] >= die - 400:
+    if box[2] >= die - 200:
         return "east"
     return None
 
@@ -158,7 +161,7 @@ def check_pads(check, design, sizes, die):
         box = box_of(component, sizes)
         side = side_of(box, die)
         along = box[0] if side in ("north", "south") else box[1]
-        slots[name] = (side, round((along - 323.0) / 85.0) + 1)
+        slots[name] = (side, round((along - PAD_RING_START) / PAD_PITCH) + 1)
     for side, names in SIDE_SIGNALS.items():
         for name in names:
             check.expect(slots.get(name, (None,))[0] == side, f"{name} is not on the {side} side")
@@ -172,19 +175,16 @@ def check_pads(check, design, sizes, die):
     decision = sorted(slots[name][1] for name in DECISION_PADS)
     check.expect(decision == list(range(decision[0], decision[0] + 4)),
                  f"decision pads are not together: slots {decision}")
-    fillers = [box_of(c, sizes) for c in design["components"].values()
-               if c["master"].startswith("sg13g2_Filler")]
-    supplies = [name for name in pads if re.fullmatch(r"pad_(io)?v(dd|ss)_[wnes]\d", name)]
-    for first in supplies:
-        for second in supplies:
-            if first < second and slots[first][0] == slots[second][0] \
-                    and abs(slots[first][1] - slots[second][1]) == 1:
-                a, b = box_of(pads[first], sizes), box_of(pads[second], sizes)
-                gap = [min(a[2], b[2]), min(a[3], b[3]), max(a[0], b[0]), max(a[1], b[1])]
-                gap = [min(gap[0], gap[2]), min(gap[1], gap[3]), max(gap[0], gap[2]), max(gap[1], gap[3])]
-                filled = any(f[0] <= gap[0] + 0.01 and f[2] >= gap[0] + 0.5 and f[1] <= gap[1] + 0.01
-                             and f[3] >= gap[1] + 0.5 for f in fillers) if gap[2] - gap[0] > 0 and gap[3] - gap[1] > 0 else False
-                check.expect(filled, f"no I/O filler between {first} and {second}")
+    # The ring is pad-limited: the 20 pads of a side abut, from the corner
+    # cell at 320 um on, with no I/O filler between them.
+    for side in SIDE_SIGNALS:
+        along = sorted((box_of(pads[name], sizes)[0 if side in ("north", "south") else 1], name)
+                       for name in pads if slots[name][0] == side)
+        starts = [round(start, 3) for start, _ in along]
+        check.expect(starts == [PAD_RING_START + PAD_PITCH * k for k in range(20)],
+                     f"{side} pads do not abut from {PAD_RING_START:g} um at a {PAD_PITCH:g} um pitch")
+    fillers = [c for c in design["components"].values() if c["master"].startswith("sg13g2_Filler")]
+    check.expect(not fillers, f"{len(fillers)} I/O fillers in a ring of abutted pads")
     corners = [c for c in design["components"].values() if c["master"] == "sg13g2_Corner"]
     check.expect(len(corners) == 4, f"{len(corners)} corner cells, expected 4")
     bonds = [c for c in design["components"].values() if c["master"] == "bondpad_70x70"]

@@ -27,17 +27,17 @@ check-em: tests/check_em.py
 
 # UTILIZATION
 # The second run holds a copy of the DEF that keeps only the rows below
-# y = 767.34 um, the lowest quarter of the core, and must fail the limit.
+# y = 740.88 um, the lowest quarter of the core, and must fail the limit.
 UTILIZATION_DEF ?= $(FINAL_DEF)
 UTILIZATION_MAX_PCT ?= 70
-CORE_BOX ?= 360 362.88 1980 1980.72
+CORE_BOX ?= 360 362.88 1879.68 1878.66
 UTILIZATION_CHECK = python3 tests/check_utilization.py $(addprefix --lef ,$(LAYOUT_LEFS)) \
   --core $(CORE_BOX) --max-pct $(UTILIZATION_MAX_PCT)
 
 check-utilization: tests/check_utilization.py
 	$(UTILIZATION_CHECK) --def $(UTILIZATION_DEF)
 	@mkdir -p $(CHECK_REPORTS)
-	awk '!/^ROW / || $$5 < 767340' $(UTILIZATION_DEF) > $(CHECK_REPORTS)/quarter_rows.def
+	awk '!/^ROW / || $$5 < 740880' $(UTILIZATION_DEF) > $(CHECK_REPORTS)/quarter_rows.def
 	@if $(UTILIZATION_CHECK) --def $(CHECK_REPORTS)/quarter_rows.def > $(CHECK_REPORTS)/quarter_rows.log; then \
 	  echo "check-utilization passed a DEF with a quarter of its rows"; exit 1; \
 	elif grep "FAIL utilization" $(CHECK_REPORTS)/quarter_rows.log; then \
