@@ -7,7 +7,9 @@ the specification now carries, and the test or run that covers it. A second
 reading of the plan added rows 12 to 16. Rows 17 to 19 are weaknesses that
 the reference model and the testbench showed later. The status column says
 whether the named test or run exists and passes at the commit that the README
-gives. Runs named W2 and R5 are recorded in ``runs/``.
+gives. Runs named W2, W3, R5, A1 and A2 are recorded in ``runs/``. Row 20
+is the change of outline at RTL freeze, read against the requirements, the
+plan and the built layout's records.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +212,12 @@ gives. Runs named W2 and R5 are recorded in ``runs/``.
        decision delay, ``n0``, node ID and every training reference
        checked); front-end unit bench (mark on the first pair after the
        dropped group, permission taken in the last cycle of a group alone,
-       mark three cycles after the decision)
-     - passes in the unit benches; no testbench case yet
+       mark three cycles after the decision); bench run
+       ``test=skip_sweep`` (a skip at every position from 8 symbols before
+       the preamble to its last symbol, ``n0``, node ID and decisions
+       checked)
+     - passes; on the frozen RTL the bench run lost the bursts with the skip
+       at positions 60 to 63
    * - 18
      - The first RLS iteration after a restart scales ``P`` by its own
        input, so a capture on a closed-eye symbol can throw the weights to
@@ -224,7 +230,9 @@ gives. Runs named W2 and R5 are recorded in ``runs/``.
        keeps 14 cycles on four multipliers.
      - ``tests/rls_seed_sweep.py`` (model, 24 seeds on each committed
        channel and on six channels with one pulse shape on all apertures);
-       RLS unit bench with ``rls_restart.hex`` and ``+weight_limit``
+       RLS unit bench with ``rls_restart.hex`` and ``+weight_limit``; bench
+       run ``test=one_pulse`` (the saturating seed, a timed read of the
+       weights in the first iteration's window)
      - passes; in run A1 before the fix 17 of 216 sweep runs and 192 unit
        bench weight writes reached the limit, in run A2 none
    * - 19
@@ -235,3 +243,19 @@ gives. Runs named W2 and R5 are recorded in ``runs/``.
        receiver, so the reset value stays.
      - bench runs ``test=workload`` and ``test=bursts`` at 56
      - passes at 56
+   * - 20
+     - The first layout's 85 um pad slots left 100 um of gaps on each side
+       that no rule of the kit needs, on a die of 2,340 um. At 2,240 um with
+       abutted pads the estimates were lanes of about 332 um, 47% cell
+       utilization and track use up from 20% to 22%. It was not settled
+       whether the 0.76 mm2 centre and the RLS padding hold congestion.
+     - medium
+     - Die of 2,240 um with 80 um pads abutted. Global route first
+       overflowed 142 tracks on 127 edges. Blockages behind the stacks and
+       on the pin-channel exits, padding on the register file and profile
+       unit, 40% kept back on Metal2 and Metal3 and upright straps every
+       50.4 um brought it to 2 tracks on 2 edges, all with free tracks.
+     - placement and global route of the 2,240 um layout; whole sign-off
+       run W3 (``runs/signoff.rst``)
+     - see the README; 2 gcell edges stay one track over the kept capacity
+
