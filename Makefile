@@ -42,6 +42,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/gds.mk
+-include flow/fill_timing.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
 -include tests/checks.mk

@@ -1,0 +1,228 @@
+Timing with metal fill
+======================
+
+Fusilier-DFE is timed by sign-off on parasitics that are extracted from the
+final DEF. The metal fill is added only when the GDS is merged, so every
+figure of run W2 was timed without it. These runs time the W2 layout (die
+2,340 um, its final DEF and GDS as sign-off read them in W2) with the fill
+included, in both modes at the slow, typical and fast corners.
+
+Method
+------
+
+``make fill-timing`` (``flow/fill_timing.py``, ``flow/fill_timing.mk``) runs
+four steps:
+
+- The fill pieces are read from the GDS (datatype 22 on Metal1 to Metal5,
+  TopMetal1 and TopMetal2) and written into a copy of the final DEF as
+  wiring of the special net VSS, one flush-ended FILLWIRE segment per piece.
+  The step first checks that the GDS was merged from this DEF (same die,
+  same count of instances per master), and it stops if it finds no fill.
+- Sign-off's slack check (``signoff run --only slack -j 3``) runs on the
+  unchanged DEF and on the DEF with fill, each in a folder of its own with
+  the GDS beside it.
+- The comparison reads both reports, the extraction logs and the SPEF files.
+  It fails unless the extractor counted exactly one more wire for every
+  piece, and unless the slack check with fill passes.
+
+Every piece is thus extracted as a plate tied to ground. Real fill floats,
+and a floating plate couples less than a grounded one, so the figures with
+fill are an upper bound of the fill's capacitance on each net. Activ and
+GatPoly fill are not carried, because the extraction rules (IHP_rcx_patterns)
+describe only the seven metal layers.
+
+What the extractor counts
+-------------------------
+
+We first tested both DEF forms on a 150 x 150 um window of the core (run
+K0, 7,338 pieces, one OpenROAD extraction with the kit's rules for each
+form). A FILLS section was read into the database (7,338 fill shapes) but
+left every net's capacitance unchanged. The same pieces as VSS wiring raised
+the wire count by 7,338 and the capacitance of 1,141 nets, by up to 23%.
+
+Run K2 repeated the FILLS form through sign-off on the whole die. Sign-off's
+database held all 1,371,750 fill shapes, yet the extraction counted 501,207
+wires with and without them, and every slack figure stayed the same. The
+comparison failed as it must::
+
+    [fill-timing] ERROR: the extractor counted 0 more wires with fill, and 1371750 pieces were carried
+
+Run K1 carries the fill as VSS wiring. The extractor then counted every
+piece, and the capacitance of almost every net went up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pieces
+     - fill area (mm2)
+     - share of the die
+   * - Metal1
+     - 240,159
+     - 0.605
+     - 11.0%
+   * - Metal2
+     - 282,085
+     - 1.072
+     - 19.6%
+   * - Metal3
+     - 222,601
+     - 0.890
+     - 16.3%
+   * - Metal4
+     - 289,963
+     - 1.033
+     - 18.9%
+   * - Metal5
+     - 315,397
+     - 1.300
+     - 23.7%
+   * - TopMetal1
+     - 4,218
+     - 0.152
+     - 2.8%
+   * - TopMetal2
+     - 17,327
+     - 0.624
+     - 11.4%
+
+::
+
+    extraction                     wires   nets   rsegs    caps     ccs
+    slow_1p08V_125C    without    501207  56414  373760  373760  493282
+    slow_1p08V_125C    with      1872957  56414  373760  373760  461921
+
+    SPEF, pF             nets  total without  total with  change  nets up  up >5%  down
+    slow_1p08V_125C     56350          612.5       662.0   +8.1%    53592   25847    97
+    typ_1p20V_25C       56350          546.9       591.1   +8.1%    53592   25847    97
+    fast_1p32V_m40C     56350          481.2       520.2   +8.1%    53592   25847    97
+
+Sign-off extracts once and scales the result for the corners, which is why
+the change is the same at each. Couplings to the fill become grounded
+capacitance, so the count of coupling capacitors falls. The run without fill
+gives exactly W2's slack figures.
+
+Slack with fill
+---------------
+
+Slack in ns of K1, the worst over each mode and corner as sign-off states
+it (setup includes output setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without fill
+     - setup with fill
+     - hold without fill
+     - hold with fill
+   * - ``func``, slow
+     - +0.351
+     - +0.202
+     - +0.251
+     - +0.260
+   * - ``func``, typical
+     - +1.547
+     - +1.507
+     - +0.160
+     - +0.169
+   * - ``func``, fast
+     - +2.035
+     - +2.011
+     - +0.107
+     - +0.111
+   * - ``shift``, slow
+     - +2.084
+     - +1.784
+     - +0.251
+     - +0.260
+   * - ``shift``, typical
+     - +5.044
+     - +4.870
+     - +0.160
+     - +0.169
+   * - ``shift``, fast
+     - +6.565
+     - +6.469
+     - +0.107
+     - +0.111
+
+Every check still passes with fill. The worst setup path is the same
+register-file read path as in W2, and it loses 0.149 ns::
+
+    setup/func/slow_1p08V_125C
+      without: 0.35098 ns (at least 0), u_core.u_regs.read_addr[1]$_DFFE_PN0P_/Q to u_core.u_regs.resp_data[6]$_DFFE_PN0P_/D
+      with:    0.20239 ns (at least 0), u_core.u_regs.read_addr[1]$_DFFE_PN0P_/Q to u_core.u_regs.resp_data[6]$_DFFE_PN0P_/D
+
+Its data path grows from 6.362 to 6.520 ns, mostly in the two weak stages
+(``_2317_``, an a221oi_1 on 83 fF, 1.441 to 1.471 ns, and ``_2339_``, a
+nor4_1, 0.998 to 1.059 ns). The clock trunk from the ``core_clk`` pad picks
+up the most capacitance of the path (34.6 to 45.2 fF at the pad's output,
+242 to 283 fF on the fifth trunk buffer), which delays launch by 0.113 ns
+and capture by 0.110 ns, so the two nearly cancel. The worst endpoints at
+``func``, slow:
+
+::
+
+    0.202 (without   0.351, -0.149)  u_core.u_regs.read_addr[1]$_DFFE_PN0P_/Q -> u_core.u_regs.resp_data[6]$_DFFE_PN0P_/D
+    0.364 (without   0.477, -0.113)  u_core.u_regs.read_addr[1]$_DFFE_PN0P_/Q -> u_core.u_regs.resp_data[1]$_DFFE_PN0P_/D
+    0.430 (without   0.618, -0.189)  u_core.u_burst.adapt_delay[8]$_DFF_PN0_/Q -> u_core.u_ffe1.coeffs[88]$_DFFE_PN0P_/D
+    0.461 (without   0.650, -0.189)  u_core.u_burst.adapt_delay[8]$_DFF_PN0_/Q -> u_core.u_ffe1.coeffs[85]$_DFFE_PN0P_/D
+    0.474 (without   0.650, -0.176)  u_core.u_burst.adapt_delay[8]$_DFF_PN0_/Q -> u_core.u_ffe1.coeffs[38]$_DFFE_PN0P_/D
+
+In ``shift`` the worst setup endpoint is the forwarded clock output
+(``u_decision_out.dec_clk`` to ``dec_clk``, 2.084 to 1.784 ns), which loses
+more than any other of the worst five.
+
+Hold improves slightly with fill at every corner, as the added capacitance
+slows the short data paths into the SRAMs a little more than their clocks.
+The worst hold endpoints at ``func``, fast, all on the first snapshot SRAM:
+
+::
+
+    0.111 (without   0.111, +0.000)  u_core.u_snapshot0.sram_we$_DFF_PN0_/Q -> u_core.u_snapshot_ram0.u_macro/A_WEN
+    0.114 (without   0.110, +0.004)  u_core.u_snapshot0.sram_wdata[25]$_DFFE_PN0P_/Q -> u_core.u_snapshot_ram0.u_macro/A_DIN[25]
+    0.116 (without   0.112, +0.004)  u_core.u_snapshot0.sram_wdata[15]$_DFFE_PN0P_/Q -> u_core.u_snapshot_ram0.u_macro/A_DIN[15]
+    0.117 (without   0.111, +0.005)  u_core.u_snapshot0.sram_wdata[41]$_DFFE_PN0P_/Q -> u_core.u_snapshot_ram0.u_macro/A_DIN[41]
+    0.117 (without   0.111, +0.006)  u_core.u_snapshot0.sram_wdata[44]$_DFFE_PN0P_/Q -> u_core.u_snapshot_ram0.u_macro/A_DIN[44]
+
+Because floating fill lies between the two extractions, we take the lower of
+the two figures as the design's margin: setup from K1 (+0.202 ns at
+``func``, slow) and hold from the run without fill (+0.107 ns at fast).
+Both clock and data paths move, so this bracket is an engineering bound and
+not a strict one.
+
+Bad inputs
+----------
+
+With a copy of the W2 GDS from which every fill cell was deleted, the target
+stops in its first step, before any timing::
+
+    [fill-timing] ERROR: no fill found on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 (datatype 22) in .../6_final.gds
+
+The W2 GDS against the 2,240 um DEF of another layout stops on the die, and
+against a copy of the W2 DEF with one component removed it stops on the
+instance count (``the GDS places 2 of sg13g2_antennanp and the DEF 1``).
+K2 above is the failure of the extraction check.
+
+Run time
+--------
+
+K1 took 11 min 36 s on 3 cores: 26 s to carry the fill, 214 s for the
+slack check without fill and 434 s with it, and about 14 s for the
+comparison. The extraction accounts for most of the difference (38 s
+without fill, 235 s with 1.87 million wires). An earlier pass of the same
+steps, before the instance count was checked, gave the same figures in
+10 min 6 s. K2 took 6 min 27 s.
+
+Not run
+-------
+
+- The electrical check (slew and capacitance limits) and the clock check
+  with fill. The 8% more capacitance may move the worst slew and load
+  figures.
+- An extraction of floating fill, which OpenRCX does not model. The coupling
+  between two signal wires through a shared floating piece is therefore not
+  seen, and sign-off has no crosstalk analysis in any case.
+- Activ and GatPoly fill, which the extraction rules can't describe.
+- The 2,240 um layout, which has no GDS yet.
