@@ -68,7 +68,7 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
-SIGNOFF_STEPS := final gds signoff-run views views-check pad-map clock-final scan-shift-final xstate bist-gate \
+SIGNOFF_STEPS := final gds check-sources signoff-run views views-check pad-map clock-final scan-shift-final xstate bist-gate \
   check-em check-utilization power-reports pad-transitions bench-cdc
 
 signoff:
@@ -106,7 +106,7 @@ check-files:
 
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
-CI_STEPS := check-tools check-files ci-function bench-cdc synth final equiv-final scan-shift-final xstate bist-gate \
+CI_STEPS := check-tools check-files ci-function bench-cdc synth final check-sources equiv-final scan-shift-final xstate bist-gate \
   ci-layout check_floorplan check-utilization
 
 ci:
