@@ -205,6 +205,64 @@ against a copy of the W2 DEF with one component removed it stops on the
 instance count (``the GDS places 2 of sg13g2_antennanp and the DEF 1``).
 K2 above is the failure of the extraction check.
 
+Run K3: the 2,240 um layout
+---------------------------
+
+K3 is ``make fill-timing`` on the final DEF and GDS of the 2,240 um layout
+(commit a5b0aae, the views of sign-off run W3). It carried 1,168,818 pieces,
+and the extractor counted exactly that many more wires. Total capacitance
+rose by 8.0% (592.9 to 640.5 pF at the slow corner), on 51,682 of 54,111
+nets.
+
+.. list-table:: Worst slack (ns) of K3 without and with the fill
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without
+     - setup with
+     - hold without
+     - hold with
+   * - ``func``, slow
+     - +0.210
+     - +0.064
+     - +0.240
+     - +0.266
+   * - ``func``, typical
+     - +1.808
+     - +1.746
+     - +0.151
+     - +0.166
+   * - ``func``, fast
+     - +2.222
+     - +2.179
+     - +0.075
+     - +0.094
+   * - ``shift``, slow
+     - +2.454
+     - +2.018
+     - +0.240
+     - +0.266
+   * - ``shift``, typical
+     - +5.261
+     - +5.012
+     - +0.151
+     - +0.166
+   * - ``shift``, fast
+     - +6.703
+     - +6.566
+     - +0.075
+     - +0.094
+
+The worst setup path stays in the register file's read multiplexer::
+
+    without: 0.20997 ns, u_core.u_regs.read_addr[5]$_DFFE_PN0P_/Q to u_core.u_regs.resp_data[7]$_DFFE_PN0P_/D
+    with:    0.064351 ns, u_core.u_regs.read_addr[5]$_DFFE_PN0P_/Q to u_core.u_regs.resp_data[7]$_DFFE_PN0P_/D
+
+With every piece grounded, setup keeps 64 ps at the slow corner. Hold gets
+better with fill at every corner, because the capture clocks slow down with
+their data. We read the figures without fill as the design's hold margin
+and those with fill as a lower bound of its setup margin.
+
 Run time
 --------
 
@@ -225,4 +283,4 @@ Not run
   between two signal wires through a shared floating piece is therefore not
   seen, and sign-off has no crosstalk analysis in any case.
 - Activ and GatPoly fill, which the extraction rules can't describe.
-- The 2,240 um layout, which has no GDS yet.
+- The electrical and clock checks with fill on the 2,240 um layout (K3).
