@@ -78,3 +78,32 @@ bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 	done
 
 .PHONY: bench-cdc
+
+# UNIT BENCHES
+# Every unit bench on the RTL with the kit's SRAM models, the RLS bench once
+# for each vector file, and the restart vectors with weights at the Q2.13
+# limit counted as misses. A run passes on its last line alone.
+UNIT_DIR ?= $(BUILD)/unit
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+UNIT_RUNS := $(filter-out rls_tb,$(UNIT_BENCHES)) \
+  rls_tb:+vectors=tests/cases/rls_converge.hex rls_tb:+vectors=tests/cases/rls_high_snr.hex \
+  rls_tb:+vectors=tests/cases/rls_stress.hex rls_tb:+vectors=tests/cases/rls_restart.hex:+weight_limit
+
+unit-benches: $(FILE_LIST) $(RTL_FILES) $(wildcard tests/unit/*.sv)
+	@mkdir -p $(UNIT_DIR)
+	@{ printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST); } > $(UNIT_DIR)/files.f
+	@failed=0; passed=0; \
+	for run in $(UNIT_RUNS); do \
+	  top=$${run%%:*}; args=$$(echo "$$run" | cut -s -d: -f2- | tr ':' ' '); \
+	  log=$(UNIT_DIR)/$$(echo "$$run" | tr ':/=+' '____').log; \
+	  if $(SIM) sim -f $(UNIT_DIR)/files.f tests/unit/$$top.sv --top $$top --seed 1 --threads $(SIM_THREADS) \
+	       -DFUNCTIONAL $$args > $$log 2>&1 && tail -n 1 $$log | grep -q 'PASS'; then \
+	    passed=$$((passed + 1)); echo "pass  $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run ($$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+.PHONY: unit-benches
