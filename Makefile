@@ -106,7 +106,7 @@ check-files:
 
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
-CI_STEPS := check-tools check-files ci-function bench-cdc synth final check-sources equiv-final scan-shift-final xstate bist-gate \
+CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate \
   ci-layout check_floorplan check-utilization
 
 ci:

@@ -65,4 +65,10 @@ check-sources: tests/check_sources.py $(LAYOUT_DIR)/2_5_pdn.odb
 	  tail -n 5 $(CHECK_REPORTS)/moved_source.log; echo "check-sources failed otherwise on a moved source"; exit 1; \
 	fi
 
-.PHONY: check-em check-utilization check-sources
+# RLS SEED SWEEP
+# The reference model's RLS over every seed of the committed and the
+# one-pulse channels; no combining weight may reach the Q2.13 limit.
+rls-sweep: tests/rls_seed_sweep.py
+	python3 tests/rls_seed_sweep.py
+
+.PHONY: check-em check-utilization check-sources rls-sweep
