@@ -411,8 +411,11 @@ def check_net(net, folder, layers, cuts, masters, design, sources, options):
             cell_grid.add(transform((0, 0) + size, size, (x, y, orient)), name)
 
     def nearest_via(grid, points):
+        # The buckets around each point count too: a via within reach may
+        # lie in the next bucket.
         near = [(max(box[0] - x, x - box[2], box[1] - y, y - box[3]), serial)
-                for x, y in points for box, serial in grid.cells.get((x // grid.step, y // grid.step), [])]
+                for x, y in points for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                for box, serial in grid.cells.get((x // grid.step + dx, y // grid.step + dy), [])]
         near = [entry for entry in near if entry[0] <= VIA_REACH_UM * dbu]
         return min(near)[1] if near else None
 
