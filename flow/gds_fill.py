@@ -12,8 +12,13 @@ ROW_HEIGHT_LIMIT = 10.0  # um; taller instances are blocks: pads, corners, I/O f
 # Each pass: (shape width, shape height, pitch x, pitch y) in um. A second
 # pass with smaller shapes takes what the first one leaves.
 METAL_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.0, 1.0, 1.5, 1.5)]
+# Metal2 runs upright between the rows' pins, so its gaps are narrow and
+# tall. Upright bars fill them where squares do not fit: with squares alone,
+# 0.5 um from drawn metal, the centre's 800 um window held 24.0% against
+# M2Fil.h's 25% (run W3). With the bars, 0.45 um away, it holds 26.3%.
+EXTRA_PASSES = {"Metal2": [(0.5, 3.0, 1.0, 3.5)]}
 TOP_METAL_PASSES = [(6.0, 6.0, 9.0, 9.0)]
-METAL_SPACE = 0.5  # to drawn metal of the same layer (MFil.c asks 0.42)
+METAL_SPACE = 0.45  # to drawn metal of the same layer (MFil.c asks 0.42)
 TOP_METAL_SPACE = 3.5  # TM1Fil.c and TM2Fil.c ask 3.0
 METAL_FILL_SPACE, TOP_METAL_FILL_SPACE = 0.42, 3.0  # MFil.b, TM1Fil.b and TM2Fil.b
 SEAL_SPACE = 5.0  # from the seal ring's inner edge (Seal.b asks 4.9 for Activ)
@@ -149,7 +154,8 @@ def fill(layout, top, die, masters, threads, log):
                        f"inside - metal.sized({um(space)}) - blocks.sized({um(max(space, BLOCK_SPACE))})"
                        f" - pads.sized({um(PAD_SPACE + space)}) - trans.sized({um(1.0 + space)}) - nofill")
         cells = []
-        for at, (width, height, pitch_x, pitch_y) in enumerate(TOP_METAL_PASSES if top_metal else METAL_PASSES):
+        passes = TOP_METAL_PASSES if top_metal else METAL_PASSES + EXTRA_PASSES.get(name, [])
+        for at, (width, height, pitch_x, pitch_y) in enumerate(passes):
             cell = fill_cell(layout, f"fill_{name.lower()}_{at}", [((number, FILLER), db.Box(0, 0, um(width), um(height)))])
             cells.append(cell)
             # The margin keeps a later pass one fill space away from this one.

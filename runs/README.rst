@@ -249,3 +249,74 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39.9% (own check)
      - ``signoff.rst``
+   * - F1
+     - RTL of 7dfed9d, 2,240 um die, W2's layout settings
+     - global route
+     - +0.578
+     - 0
+     - +0.189
+     - 142 tracks on 127 edges
+     -
+     -
+     - ``outline_2240.rst``
+   * - F4
+     - F1 with blockages behind the stacks and on the pin-channel exits,
+       padding, 40% kept back on Metal2 and Metal3
+     - global route
+     - +0.564
+     - 0
+     - +0.216
+     - 5 tracks on 5 edges
+     -
+     -
+     - ``outline_2240.rst``
+   * - F6
+     - F4 with upright straps every 50.4 um
+     - global route
+     - +0.519
+     - 0
+     - +0.198
+     - 2 tracks on 2 edges
+     -
+     -
+     - ``outline_2240.rst``
+   * - R6
+     - F6, detailed route
+     - routed
+     -
+     -
+     -
+     -
+     - 1 marker, 199 antenna nets before the routed antenna repair
+     -
+     - ``outline_2240.rst``
+   * - F7
+     - RTL of 0a0d379 (rows 17 and 18), F6's settings
+     - global route
+     - +0.575
+     - 0
+     - +0.209
+     - 2 tracks on 2 edges
+     - 0 after routing
+     - 46,513 cells
+     - ``outline_2240.rst``
+   * - W3
+     - F7, commit c1bfd34
+     - whole sign-off, SIGNOFF FAIL (M2Fil.h, a stale pending row)
+     - +0.210
+     - 0
+     - +0.075
+     - 2 tracks on 2 edges
+     - 1 (Metal2 fill density)
+     - 46.3% (own check)
+     - ``signoff.rst``
+   * - K3
+     - F7 with the fill as grounded plates
+     - timing only
+     - +0.064
+     - 0
+     - +0.094
+     -
+     -
+     -
+     - ``fill_timing.rst``

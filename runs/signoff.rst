@@ -1,9 +1,10 @@
 Whole sign-off
 ==============
 
-The whole sign-off reads the final DEF and GDS of the routed layout (runs
-R5, E2 and the port pins on Metal5), with the RTL of commit 7dfed9d. Both
-modes are timed at the slow, typical and fast corners on sign-off's own
+The whole sign-off reads the final DEF and GDS of the routed layout. Runs
+W1 and W2 read the 2,340 um layout with the RTL of commit 7dfed9d, and runs
+W3 and W4 the 2,240 um layout with the RTL of commit 0a0d379. Both modes
+are timed at the slow, typical and fast corners on sign-off's own
 extraction.
 
 Run W1: fill spacing
@@ -128,3 +129,32 @@ sinks from the core centre.
 Not judged by sign-off, and not run: the kit's stricter antenna deck, which
 counts a driver that only a higher metal joins; timing with the fill's
 coupling.
+
+Run W3: the 2,240 um layout
+---------------------------
+
+W3 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit c1bfd34. A first start on commit a5b0aae was stopped after the drop
+analysis stopped on a VSS source at (1851, 309), 12.5 um from the stub that
+the grid stage had laid on pad ``pad_vss_s1`` once the strap pitch changed.
+The source was corrected, and ``make check-sources`` now holds every source
+to the grid stage's feed points.
+
+W3 ended ``SIGNOFF FAIL fusilier (not signed off): 27 passed; failed: drc,
+goals``::
+
+    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+      ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00)
+    fail pending/die_area_um2: nothing fails under the pending row
+      fusilier:goals:die_area_um2: remove the row
+
+The die met its goal, so the pending row went. The fill script's own
+density report showed the same window at 24.0% of Metal2. The smaller core
+packs the centre, where upright Metal2
+runs between the rows' pins and leaves gaps too narrow for the 1.0 um
+squares. The fill script now adds upright Metal2 bars of 0.5 x 3.0 um after
+the squares. Of the project's own checks, the current-density check
+stopped on three TopVia2 resistors that the drop analysis tied to a node
+1.5 um outside its via, across an edge of the check's search buckets; it
+now looks into the neighbouring buckets. Every other own check passed.
+
