@@ -11,12 +11,12 @@ ROW_HEIGHT_LIMIT = 10.0  # um; taller instances are blocks: pads, corners, I/O f
 # FILL PATTERNS
 # Each pass: (shape width, shape height, pitch x, pitch y) in um. A second
 # pass with smaller shapes takes what the first one leaves.
-METAL_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.0, 1.0, 1.5, 1.5)]
-# Metal2 runs upright between the rows' pins, so its gaps are narrow and
-# tall. Upright bars fill them where squares do not fit: with squares alone,
-# 0.5 um from drawn metal, the centre's 800 um window held 24.0% against
-# M2Fil.h's 25% (run W3). With the bars, 0.45 um away, it holds 26.3%.
-EXTRA_PASSES = {"Metal2": [(0.5, 3.0, 1.0, 3.5)]}
+METAL_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.0, 1.0, 1.42, 1.42)]
+# The deck's extra rules want metal filler at least 1.0 um wide (M2Fil.a1),
+# so narrow gaps take no fill. The 1.0 um squares stand at the fill spacing
+# of 0.42 um, 0.45 um from drawn metal: with 1.5 um and 0.5 um the centre's
+# 800 um window held 24.0% of Metal2 against M2Fil.h's 25% (run W3), and
+# now 24.7% in this script's own report, which is still short.
 TOP_METAL_PASSES = [(6.0, 6.0, 9.0, 9.0)]
 METAL_SPACE = 0.45  # to drawn metal of the same layer (MFil.c asks 0.42)
 TOP_METAL_SPACE = 3.5  # TM1Fil.c and TM2Fil.c ask 3.0
@@ -154,8 +154,7 @@ def fill(layout, top, die, masters, threads, log):
                        f"inside - metal.sized({um(space)}) - blocks.sized({um(max(space, BLOCK_SPACE))})"
                        f" - pads.sized({um(PAD_SPACE + space)}) - trans.sized({um(1.0 + space)}) - nofill")
         cells = []
-        passes = TOP_METAL_PASSES if top_metal else METAL_PASSES + EXTRA_PASSES.get(name, [])
-        for at, (width, height, pitch_x, pitch_y) in enumerate(passes):
+        for at, (width, height, pitch_x, pitch_y) in enumerate(TOP_METAL_PASSES if top_metal else METAL_PASSES):
             cell = fill_cell(layout, f"fill_{name.lower()}_{at}", [((number, FILLER), db.Box(0, 0, um(width), um(height)))])
             cells.append(cell)
             # The margin keeps a later pass one fill space away from this one.
