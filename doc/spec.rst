@@ -1291,14 +1291,15 @@ Keep-outs and regions:
 Utilization
 ~~~~~~~~~~~
 
-The SRAMs take 0.464 mm2, or 17.7% of the core, and the rows cut around
-them keep a further 0.137 mm2 out of use, so the rows offer 2.020 mm2 to the
-standard cells. In the final layout of run W2 the 55,864 standard cells
-(48,477 in the synthesized netlist, and clock tree, repair and antenna cells)
-take 0.806 mm2. That is a utilization of 39.9% of the core less SRAMs and
-keep-outs, and cells and SRAMs together fill 48.5% of the core, against a
-limit of 70%. We place at a target density of 0.6, which leaves room for
-the clock tree and the hold buffers. Fill cells are not counted.
+The SRAMs take 0.464 mm2, or 20.1% of the core, and the rows cut around
+them keep a further 0.142 mm2 out of use, so the rows offer 1.703 mm2 to the
+standard cells. In the final layout of run W4 the 53,632 standard cells
+(46,487 in the synthesized netlist, and clock tree, repair and antenna cells)
+take 0.788 mm2. That is a utilization of 46.3% of the core less SRAMs and
+keep-outs, and cells and SRAMs together fill 54.2% of the core, against a
+limit of 70%. We place at a target density of 0.68, with routability aimed
+at 0.85 of the tracks, which leaves room for the clock tree and the hold
+buffers. Fill cells are not counted.
 
 Power grid
 ----------
@@ -1451,11 +1452,12 @@ save cycles (bench probe run BP2). The throughput figures keep their own
 window of 7,168 cycles. The record *Drop and current density, run W2* in
 the run records gives the probe and the change to the testbench.
 
-In run W2 the chip takes 78.3 mW, 65.8 mW of it in the core rails, and the
-static drop is 2.34 mV on VDD (0.19%) and 2.40 mV on VSS (0.20%), well under
-the limit. At 1.25 times that power the drop is 2.92 mV (0.24%) and
-3.00 mV (0.25%), against 2%. Both rails are worst in the centre of the core
-(``make power-reports``). The vectorless estimate was about twice the
+In run W4 the chip takes 77.2 mW over the widened window, 64.7 mW of it
+in the core rails, and the static drop is 3.90 mV on VDD (0.33%) and
+2.80 mV on VSS (0.23%), well under the limit. At 1.25 times that power the
+drop is 4.88 mV (0.41%) and 3.50 mV (0.29%), against 2%. In run W2, on the
+2,340 um layout with straps every 25.2 um and the shorter window, it was
+2.34 mV and 2.40 mV at 78.3 mW. The vectorless estimate was about twice the
 workload's power and spread it over fewer, hotter cells.
 
 Current density
@@ -1506,10 +1508,11 @@ not resolve the rails. We take half of the worst stack current for each side
 of it, which leaves the rails at the limit in the DFE hot spot.
 
 The project's current-density check (``make check-em``) reads sign-off's
-segment currents at the workload and resolves the rails. In run W2 the
-worst element is a VSS Metal1 rail at 0.24 of its allowance (1.25 times its
-current against 70% of the LEF limit), the worst via level 0.07, the
-TopMetal straps 0.11 and the pad stubs 0.12. ``make power-reports`` lists
+segment currents at the workload and resolves the rails. In run W4 the
+worst element is a VSS Metal1 rail at 0.37 of its allowance (1.25 times its
+current against 70% of the LEF limit; 0.24 in W2, where the straps fed the
+rails twice as often), the worst via level 0.07 and the pad stubs 0.14.
+``make power-reports`` lists
 every strap, via level and pad connection of both rails, worst first, with
 the drop per rail and a map of each.
 

@@ -320,3 +320,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``fill_timing.rst``
+   * - W4
+     - W3 with Metal2 fill bars, commit b9a5db1, clean checkout
+     - whole sign-off, SIGNOFF FAIL (M2Fil.a1, the bars)
+     - +0.210
+     - 0
+     - +0.075
+     - 2 tracks on 2 edges
+     - 21,082 (Metal2 filler width)
+     - 46.3% (own check)
+     - ``signoff.rst``, ``power_W4.rst``

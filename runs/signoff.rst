@@ -158,3 +158,109 @@ stopped on three TopVia2 resistors that the drop analysis tied to a node
 1.5 um outside its via, across an edge of the check's search buckets; it
 now looks into the neighbouring buckets. Every other own check passed.
 
+Run W4
+------
+
+W4 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit b9a5db1, and wrote ``runs/signoff.csv``. Sign-off took 63 minutes,
+most of it in DRC, and ended ``SIGNOFF FAIL fusilier (not signed off): 28
+passed; failed: drc``::
+
+    fail rule/M2Fil.a1: 21082 of 'Min. Metal2:filler width = 1.00' at (1164.87, 1569.18) ...
+
+The Metal2 bars that W4's fill added after W3 were 0.5 um wide, and the
+deck's extra rules want metal filler at least 1.0 um wide. The window DRC
+run on that fill before W4 held only the main rules. Every other check
+passed, the density rule M2Fil.h included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``func``, slow
+     - +0.210
+     - +0.240
+   * - ``func``, typical
+     - +1.808
+     - +0.151
+   * - ``func``, fast
+     - +2.222
+     - +0.075
+   * - ``shift``, slow
+     - +2.454
+     - +0.240
+   * - ``shift``, typical
+     - +5.261
+     - +0.151
+   * - ``shift``, fast
+     - +6.703
+     - +0.075
+
+The worst setup path at the slow corner is the register file's read
+multiplexer, from ``u_regs.read_addr[5]`` to ``u_regs.resp_data[7]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die and core area
+     - 5,017,600 um2 and 2,303,501 um2
+   * - cells
+     - 46,487 synthesized, 53,632 placed; standard-cell area 787,838 um2
+   * - signal wire
+     - 3.363 m
+   * - power at the workload
+     - 77.2 mW (12.5 mW in the pads, 12.4 mW in the clock network)
+   * - static drop
+     - 3.90 mV VDD (0.33%), 2.80 mV VSS (0.23%)
+   * - DRC
+     - 21,082 markers of M2Fil.a1; no other rule broken
+   * - LVS
+     - 21 of 21 items
+   * - crossings, faults
+     - 16 of 16 items; 6 of 6 planted faults caught
+
+The project's own steps of ``make signoff`` ended ``15 passed, 1 failed``,
+the failure being the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - core clock insertion and skew, slow corner
+     - 2.111 ns and 0.372 ns (limits 3.5 and 0.6)
+   * - core clock insertion and skew, fast corner
+     - 0.941 ns and 0.180 ns
+   * - decision outputs against ``dec_clk``
+     - at least 3.18 ns setup and 2.55 ns hold
+   * - scan shift, final netlist
+     - four chains of 1,284 flops flushed
+   * - four-state outputs
+     - known after reset and at every ``dec_clk`` edge from the first
+       payload pair, which comes 190 cycles after the burst
+   * - memory BIST, final netlist
+     - 102 checks passed
+   * - current density at 1.25 times the workload
+     - worst 0.37 of 70% of the LEF limit (VSS Metal1 rail)
+   * - utilization
+     - 46.3%; cells and SRAMs 54.2% of the core
+   * - hand-off views
+     - all built; the timing model's setup and hold arcs equal flat timing,
+       its clock-to-output arcs differ by 0.36 to 0.62 ns at the slow corner
+   * - crossing probes on the RTL
+     - ``fixed`` and ``resets`` pass
+
+The slow-corner skew of 0.372 ns is set by the N inner SRAM's clock pin,
+the earliest sink at 1.739 ns, against the N FFE bank's read registers in
+its pin channel at 2.111 ns. At the fast corner the earliest sink is the
+falling-edge ``dec_clk`` register and the latest the DFE bank's read
+registers.
+
+After W4 the fill keeps 1.0 um squares only, now at a pitch of 1.42 um and
+0.45 um from drawn metal. That fill has not been through sign-off's DRC;
+its density is given in ``signoff/pending``.
+
