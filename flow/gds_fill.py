@@ -13,10 +13,12 @@ ROW_HEIGHT_LIMIT = 10.0  # um; taller instances are blocks: pads, corners, I/O f
 # pass with smaller shapes takes what the first one leaves.
 METAL_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.0, 1.0, 1.42, 1.42)]
 # The deck's extra rules want metal filler at least 1.0 um wide (M2Fil.a1),
-# so narrow gaps take no fill. The 1.0 um squares stand at the fill spacing
-# of 0.42 um, 0.45 um from drawn metal: with 1.5 um and 0.5 um the centre's
-# 800 um window held 24.0% of Metal2 against M2Fil.h's 25% (run W3), and
-# now 24.7% in this script's own report, which is still short.
+# so narrow gaps take no fill. Metal2 carries the upright wires, and what
+# they leave in the centre is mostly upright channels a few tracks wide.
+# Upright bars of 1.0 x 4.58 um fill those channels before the squares do:
+# with squares alone the centre's 800 um window held 24.7% of Metal2
+# against M2Fil.h's 25%.
+METAL2_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.0, 4.58, 1.42, 5.0), (1.0, 1.0, 1.42, 1.42)]
 TOP_METAL_PASSES = [(6.0, 6.0, 9.0, 9.0)]
 METAL_SPACE = 0.45  # to drawn metal of the same layer (MFil.c asks 0.42)
 TOP_METAL_SPACE = 3.5  # TM1Fil.c and TM2Fil.c ask 3.0
@@ -154,7 +156,8 @@ def fill(layout, top, die, masters, threads, log):
                        f"inside - metal.sized({um(space)}) - blocks.sized({um(max(space, BLOCK_SPACE))})"
                        f" - pads.sized({um(PAD_SPACE + space)}) - trans.sized({um(1.0 + space)}) - nofill")
         cells = []
-        for at, (width, height, pitch_x, pitch_y) in enumerate(TOP_METAL_PASSES if top_metal else METAL_PASSES):
+        passes = TOP_METAL_PASSES if top_metal else METAL2_PASSES if name == "Metal2" else METAL_PASSES
+        for at, (width, height, pitch_x, pitch_y) in enumerate(passes):
             cell = fill_cell(layout, f"fill_{name.lower()}_{at}", [((number, FILLER), db.Box(0, 0, um(width), um(height)))])
             cells.append(cell)
             # The margin keeps a later pass one fill space away from this one.

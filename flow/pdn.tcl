@@ -22,8 +22,11 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_
 # Each upright strap reaches every rail of its net through a via stack that
 # takes Metal2 to Metal4 tracks. At a 25.2 um pitch the stack columns held
 # most of the vertical overflow of the 2,240 um outline, and the drop used
-# 0.2% of its 1.6%, so the pitch is 50.4 um.
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 6.0 \
+# 0.2% of its 1.6%, so the pitch is 50.4 um. The offset keeps the stack
+# columns off the corners where the N and S pin channels' wires leave
+# beside the inner rows: at 6.0 um a column stood 10 um from the N corner
+# and global route overflowed on its two gcell edges.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 18.6 \
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 20.0 \
   -extend_to_core_ring
@@ -142,6 +145,7 @@ proc tie_pad_to_ring {pad_name net_name other_name stub_layer} {
   set width [expr {12 * $dbu}]
   set clearance [expr {3 * $dbu}]
   set others [net_boxes [$block findNet $other_name] $stub_layer]
+  set sames [net_boxes $net $stub_layer]
   set free 0
   for {set start [expr {[lindex $bus $along] + $clearance}]} \
       {$start + $width <= [lindex $bus [expr {$along + 2}]] - $clearance} {incr start [expr {$dbu / 2}]} {
@@ -154,6 +158,18 @@ proc tie_pad_to_ring {pad_name net_name other_name stub_layer} {
     foreach box $others {
       if {[lindex $box 0] < [lindex $stub 2] + $clearance && [lindex $box 2] > [lindex $stub 0] - $clearance
           && [lindex $box 1] < [lindex $stub 3] + $clearance && [lindex $box 3] > [lindex $stub 1] - $clearance} {
+        set free 0
+        break
+      }
+    }
+
+    # A strap of the same net either merges with the stub or stands clear of
+    # it: a narrow slot between the two broke the TopMetal1 spacing when the
+    # straps moved by half a pitch.
+    foreach box $sames {
+      set gap [expr {max([lindex $box 0] - [lindex $stub 2], [lindex $stub 0] - [lindex $box 2],
+                         [lindex $box 1] - [lindex $stub 3], [lindex $stub 1] - [lindex $box 3])}]
+      if {$gap > 0 && $gap < $clearance} {
         set free 0
         break
       }

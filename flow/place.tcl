@@ -15,8 +15,9 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # wires and for the profile's nets to the DFE bank that cross it. The
 # register file, where the SRAM read words and every setting meet, gets two
 # sites and the profile unit one: at the 2,240 um outline the two held the
-# worst overflow of the core.
-foreach {unit sites} {u_rls 1 u_regs 2 u_profile 1} {
+# worst overflow of the core. Each snapshot unit gets one site, because its
+# write and read words pack the strip along its buffer's pin edge.
+foreach {unit sites} {u_rls 1 u_regs 2 u_profile 1 u_snapshot0 1 u_snapshot1 1 u_snapshot2 1} {
   set cells [get_cells u_core.$unit.*]
   if {[llength $cells] == 0} {
     error "no cells under u_core.$unit to pad"
@@ -25,10 +26,12 @@ foreach {unit sites} {u_rls 1 u_regs 2 u_profile 1} {
 }
 
 # Congestion is aimed at 0.85 of the tracks, because the clock tree and hold
-# repair add their wires after placement.
+# repair add their wires after placement. At a density of 0.68 the centre
+# kept one or two gcell edges a track over after hold repair, so the cells
+# are spread to 0.64.
 set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
-  -skip_initial_place -density 0.68
+  -skip_initial_place -density 0.64
 
 # The legalizer takes the partial blockages of the pin channels and their
 # exits (40%) and of the pad channels behind the stacks (20%) as full

@@ -173,7 +173,7 @@ to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 289.0, 1249.0], ["TopMetal2", 896.5, 1951.0], ["TopMetal2", 1951.0, 1569.0],
                ["TopMetal2", 496.5, 289.0], ["TopMetal2", 1776.5, 289.0]]
 sources.VSS = [["TopMetal2", 309.0, 1326.655], ["TopMetal1", 969.0, 1931.0], ["TopMetal2", 1931.0, 1646.655],
-               ["TopMetal1", 569.0, 309.0], ["TopMetal1", 1863.5, 309.0]]
+               ["TopMetal1", 569.0, 309.0], ["TopMetal1", 1851.0, 309.0]]
 
 # PLANTED FAULTS
 # The clock-domain crossing assertions. Those on the pins are in the bench;
