@@ -61,6 +61,8 @@ bist-gate: $(FINAL_NETLIST) tests/bist_gate_tb.sv tests/sram_64x64_stuck_bit.sv 
 # elastic buffer, the SPI word and response, the resets and the kick. The
 # sign-off bench may not reach into the design, so they run here, on the
 # RTL. Planted faults in the sign-off configuration must fail this target.
+# The bench's verdict does not count the probes' failures, so their lines
+# fail the run as well as the simulator's exit code.
 CDC_DIR ?= $(BUILD)/cdc
 CDC_TESTS ?= fixed resets
 
@@ -72,7 +74,8 @@ bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 	  $(SIM) sim -f $(CDC_DIR)/files.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) \
 	    -DFUNCTIONAL +test=$$test +period_ns=7.5 > $(CDC_DIR)/$$test.log 2>&1; \
 	  status=$$?; grep -m 5 'CHECK FAIL' $(CDC_DIR)/$$test.log; tail -n 1 $(CDC_DIR)/$$test.log; \
-	  if [ $$status -ne 0 ] || ! tail -n 1 $(CDC_DIR)/$$test.log | grep -q '^BENCH PASS'; then \
+	  if [ $$status -ne 0 ] || grep -q 'CHECK FAIL' $(CDC_DIR)/$$test.log \
+	    || ! tail -n 1 $(CDC_DIR)/$$test.log | grep -q '^BENCH PASS'; then \
 	    echo "FAIL bench-cdc $$test ($(CDC_DIR)/$$test.log)"; exit 1; \
 	  fi; \
 	done
