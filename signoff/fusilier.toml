@@ -209,3 +209,39 @@ name = "cdc_long_kick"
 patch = "tests/faults/cdc_long_kick.patch"
 command = "make bench-cdc CDC_TESTS=fixed"
 says = "kick_length"
+
+[[fault]]
+name = "cdc_late_read"
+patch = "tests/faults/cdc_late_read.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "buffer_read_after_write"
+
+[[fault]]
+name = "cdc_high_fill_pause"
+patch = "tests/faults/cdc_high_fill_pause.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "buffer_overwrite"
+
+[[fault]]
+name = "cdc_response_drop_at_start"
+patch = "tests/faults/cdc_response_drop_at_start.patch"
+command = "make bench-cdc CDC_TESTS=resets"
+says = "response_stable"
+
+[[fault]]
+name = "cdc_cvt_reset_strobe"
+patch = "tests/faults/cdc_cvt_reset_strobe.patch"
+command = "make bench-cdc CDC_TESTS=resets"
+says = "cvt_reset_length"
+
+[[fault]]
+name = "cdc_short_spi_gap"
+patch = "tests/faults/cdc_short_spi_gap.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "cs_n_gap"
+
+[[fault]]
+name = "cdc_single_stage_release"
+patch = "tests/faults/cdc_single_stage_release.patch"
+command = "make bench-cdc CDC_TESTS=fixed"
+says = "core_reset_release"

@@ -195,6 +195,22 @@ module fusilier_cdc_probes (
     if (!test_mode && core_low_cycles < CORE_RESET_CYCLES)
       fail("core_reset_length", $sformatf("core reset low for %0d core cycles", core_low_cycles));
 
+  // The pad's reset must reach the core flops through both synchronizer
+  // stages. The length check above can't see a short release, because the
+  // pad holds rst_n low for far longer than two cycles.
+  int core_release_cycles;
+
+  always @(posedge rst_n)
+    core_release_cycles = 0;
+
+  always @(posedge core_clk)
+    if (rst_n)
+      core_release_cycles++;
+
+  always @(posedge core_rst_n)
+    if (!test_mode && core_release_cycles < CORE_RESET_CYCLES)
+      fail("core_reset_release", $sformatf("core reset released %0d core cycles after rst_n", core_release_cycles));
+
   always @(posedge cvt_rst)
     cvt_high_cycles = 0;
 
@@ -266,7 +282,7 @@ bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
   .running         (\u_core.u_frontend.u_control.running ),
   .pause           (\u_core.u_frontend.u_control.pause ),
   .group_phase     ({\u_core.u_frontend.u_control.group_phase[1] , \u_core.u_frontend.u_control.group_phase[0] }),
-  .core_rst_n      (\u_core.u_clock_reset.u_core_reset_sync.stage2 ),
+  .core_rst_n      (\u_core.u_clock_reset.u_core_reset_sync.rst_n_out ),
   .cvt_rst         (\u_core.u_regs.ctrl_reg[9] ),
   .kick            (\u_core.u_spi.kick ),
   .rx_word         ({\u_core.u_spi.rx_word[31] , \u_core.u_spi.rx_word[30] , \u_core.u_spi.rx_word[29] ,
@@ -310,7 +326,7 @@ bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
   .running         (u_core.u_frontend.u_control.running),
   .pause           (u_core.u_frontend.u_control.pause),
   .group_phase     (u_core.u_frontend.u_control.group_phase),
-  .core_rst_n      (u_core.u_clock_reset.u_core_reset_sync.stage2),
+  .core_rst_n      (u_core.u_clock_reset.u_core_reset_sync.rst_n_out),
   .cvt_rst         (u_core.u_regs.ctrl_reg[9]),
   .kick            (u_core.u_spi.kick),
   .rx_word         (u_core.u_spi.rx_word),
