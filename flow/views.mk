@@ -78,12 +78,29 @@ views-sdc: $(VIEWS_LAYOUT)/6_final.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) flow
 
 # MODEL CHECK
 # The model of each corner is read back beside the flat design and its arcs
-# compared. The last two runs hold a copy of the slow model whose spi_miso
-# arcs name spi_cs_n in place of spi_sclk, and a copy of the abstract without
-# the spi_miso pin. Both must fail.
+# compared. Then planted copies are checked, and each must fail with its
+# own line: a slow model whose spi_miso arcs name spi_cs_n in place of
+# spi_sclk, the writer's slow model before its clock-to-output arcs were
+# derated, a slow model that gives IOVDD the core voltage, an abstract
+# without the spi_miso pin, the writer's abstract with its obstructions
+# over the pins, and an abstract with one Metal5 obstruction left out.
 VIEWS_CHECK = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
   $(PNR) $(PNR_FLAGS) flow/views_check.tcl
 VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
+VIEWS_SLOW_LIBERTY := $(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib
+
+# Arguments: name of the run, model, abstract, line that the check must
+# print, and what is wrong with the copy
+define planted_check
+	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
+	     VIEWS_LIBERTY=$(2) VIEWS_LEF=$(3) $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_$(1).log 2>&1; then \
+	  echo "views-check passed $(5)"; exit 1; \
+	elif grep "$(strip $(4))" $(VIEWS_DIR)/logs/check_$(1).log; then \
+	  echo "views-check rejects $(5), as it must"; \
+	else \
+	  tail -n 5 $(VIEWS_DIR)/logs/check_$(1).log; echo "views-check failed otherwise on $(5)"; exit 1; \
+	fi
+endef
 
 views-check: flow/views_check.tcl flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -95,26 +112,22 @@ views-check: flow/views_check.tcl flow/views.tcl
 	  test $$status -eq 0 || { tail -n 5 $(VIEWS_DIR)/logs/check_$$corner.log; exit 1; }; \
 	done
 	@sed '/pin("spi_miso")/,/pin("spi_mosi")/ s/related_pin : "spi_sclk"/related_pin : "spi_cs_n"/' \
-	  $(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib > $(VIEWS_DIR)/logs/renamed_arc.lib
-	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
-	     VIEWS_LIBERTY=$(VIEWS_DIR)/logs/renamed_arc.lib VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_TOP).lef \
-	     $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_renamed_arc.log 2>&1; then \
-	  echo "views-check passed a model without the spi_sclk -> spi_miso arcs"; exit 1; \
-	elif grep "spi_miso .* MISSING" $(VIEWS_DIR)/logs/check_renamed_arc.log; then \
-	  echo "views-check rejects a model without the spi_sclk -> spi_miso arcs, as it must"; \
-	else \
-	  tail -n 5 $(VIEWS_DIR)/logs/check_renamed_arc.log; echo "views-check failed otherwise on the renamed arcs"; exit 1; \
-	fi
+	  $(VIEWS_SLOW_LIBERTY) > $(VIEWS_DIR)/logs/renamed_arc.lib
+	$(call planted_check,renamed_arc,$(VIEWS_DIR)/logs/renamed_arc.lib,$(VIEWS_DIR)/$(VIEWS_TOP).lef,\
+	  spi_miso .* MISSING,a model without the spi_sclk -> spi_miso arcs)
+	$(call planted_check,underated_arcs,$(VIEWS_DIR)/logs/$(VIEWS_TOP)_func_$(VIEWS_SLOW)_writer.lib,$(VIEWS_DIR)/$(VIEWS_TOP).lef,\
+	  FAIL 8 of 16 arcs differ from flat timing,a model whose clock-to-output arcs lack the derates)
+	@sed 's/voltage_map("IOVDD", [0-9.]*)/voltage_map("IOVDD", 1.08)/' $(VIEWS_SLOW_LIBERTY) > $(VIEWS_DIR)/logs/core_iovdd.lib
+	$(call planted_check,core_iovdd,$(VIEWS_DIR)/logs/core_iovdd.lib,$(VIEWS_DIR)/$(VIEWS_TOP).lef,\
+	  FAIL voltage_map IOVDD 1.08 V,a model that gives IOVDD the core voltage)
 	@sed '/^ *PIN spi_miso$$/,/^ *END spi_miso$$/d' $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/missing_pin.lef
-	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
-	     VIEWS_LIBERTY=$(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib VIEWS_LEF=$(VIEWS_DIR)/logs/missing_pin.lef \
-	     $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_missing_pin.log 2>&1; then \
-	  echo "views-check passed an abstract without the spi_miso pin"; exit 1; \
-	elif grep "FAIL the abstract has no pin for 1 ports: spi_miso" $(VIEWS_DIR)/logs/check_missing_pin.log; then \
-	  echo "views-check rejects an abstract without the spi_miso pin, as it must"; \
-	else \
-	  tail -n 5 $(VIEWS_DIR)/logs/check_missing_pin.log; echo "views-check failed otherwise on the missing pin"; exit 1; \
-	fi
+	$(call planted_check,missing_pin,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/missing_pin.lef,\
+	  FAIL the abstract has no pin for 1 ports: spi_miso,an abstract without the spi_miso pin)
+	$(call planted_check,covered_pins,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/$(VIEWS_TOP)_writer.lef,\
+	  FAIL the obstructions cover the pins of,an abstract whose obstructions cover the pins)
+	@sed '/^  OBS$$/,/^  END$$/ {/LAYER Metal5 ;/ {n;d}}' $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/open_obstruction.lef
+	$(call planted_check,open_obstruction,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/open_obstruction.lef,\
+	  of occupied Metal5 outside the pins is not obstructed,an abstract with one Metal5 obstruction left out)
 
 .PHONY: views-check
 

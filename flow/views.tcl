@@ -17,11 +17,169 @@ proc read_view {file} {
   return $text
 }
 
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# RECTANGLES
+# Rectangles are lists {x1 y1 x2 y2} in database units.
+proc rects_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+# The area of the rectangles outside the holes, as rectangles that do not
+# overlap. Each rectangle is cut into vertical slabs at the hole edges, and
+# slabs that leave the same spans free are joined again.
+proc subtract_rects {rects holes} {
+  set result {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set cuts {}
+    foreach hole $holes {
+      if {[rects_overlap $rect $hole]} {
+        lassign $hole hx1 hy1 hx2 hy2
+        lappend cuts [list [expr {max($hx1, $x1)}] [expr {max($hy1, $y1)}] \
+          [expr {min($hx2, $x2)}] [expr {min($hy2, $y2)}]]
+      }
+    }
+    if {[llength $cuts] == 0} {
+      lappend result $rect
+      continue
+    }
+    set edges [list $x1 $x2]
+    foreach cut $cuts {
+      lappend edges [lindex $cut 0] [lindex $cut 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set open [dict create]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set blocked [lsort -integer -index 0 [lmap cut $cuts {
+        if {[lindex $cut 0] > $left || [lindex $cut 2] < $right} continue
+        list [lindex $cut 1] [lindex $cut 3]
+      }]]
+      set free {}
+      set y $y1
+      foreach span $blocked {
+        lassign $span low high
+        if {$low > $y} {
+          lappend free [list $y $low]
+        }
+        set y [expr {max($y, $high)}]
+      }
+      if {$y < $y2} {
+        lappend free [list $y $y2]
+      }
+      dict for {span start} $open {
+        if {$span ni $free} {
+          lappend result [list $start [lindex $span 0] $left [lindex $span 1]]
+          dict unset open $span
+        }
+      }
+      foreach span $free {
+        if {![dict exists $open $span]} {
+          dict set open $span $left
+        }
+      }
+    }
+    dict for {span start} $open {
+      lappend result [list $start [lindex $span 0] $x2 [lindex $span 1]]
+    }
+  }
+  return $result
+}
+
+proc rects_area {rects} {
+  set area 0
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * wide($y2 - $y1)}]
+  }
+  return $area
+}
+
+# Obstructions of a LEF macro by layer, and the pin shapes of the block's
+# ports by layer, both in database units
+proc obstruction_span {text} {
+  if {![regexp -indices {\n *OBS\n} $text head]
+      || ![regexp -indices -start [lindex $head 1] {\n *END\n} $text tail]} {
+    error "no OBS section in the abstract"
+  }
+  return [list [expr {[lindex $head 1] + 1}] [lindex $tail 0]]
+}
+
+proc lef_obstructions {text dbu} {
+  set obstructions [dict create]
+  foreach line [split [string range $text {*}[obstruction_span $text]] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      dict lappend obstructions $layer
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict lappend obstructions $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed obstruction line: $line"
+    }
+  }
+  return $obstructions
+}
+
+proc port_shapes {block} {
+  set shapes [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] \
+          [list [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # ABSTRACT AND NETLISTS
 if {$step eq "physical"} {
   set lef $views_dir/$top.lef
-  write_abstract_lef -bloat_occupied_layers $lef
+  set writer_lef $views_dir/logs/${top}_writer.lef
+  write_abstract_lef -bloat_occupied_layers $writer_lef
+  set text [read_text $writer_lef]
+
+  # The writer blocks each occupied layer over the whole extent of its
+  # shapes, the bond pads' pins included. The pin shapes are cut out of the
+  # obstructions, and the rest of each layer stays blocked.
+  set dbu [$block getDbUnitsPerMicron]
+  set shapes [port_shapes $block]
+  set lines {}
+  set cut 0
+  dict for {layer rects} [lef_obstructions $text $dbu] {
+    set holes {}
+    if {[dict exists $shapes $layer]} {
+      set holes [lmap shape [dict get $shapes $layer] {lindex $shape 1}]
+    }
+    foreach hole $holes {
+      if {[llength [lmap rect $rects {if {![rects_overlap $rect $hole]} continue; list}]] > 0} {
+        incr cut
+      }
+    }
+    set kept [subtract_rects $rects $holes]
+    lappend lines "    LAYER $layer ;"
+    foreach rect $kept {
+      set microns [lmap value $rect {string trimright [string trimright [format %.4f [expr {$value / double($dbu)}]] 0] .}]
+      lappend lines "      RECT  [join $microns { }] ;"
+    }
+  }
+  lassign [obstruction_span $text] first last
+  write_text $lef [string replace $text $first $last [join $lines \n]\n]
   set text [read_view $lef]
+  puts "abstract: $cut pin shapes cut out of the obstructions"
 
   # Every port of the die, signal and supply, must come out as a pin with
   # shapes on the bond pads.
@@ -114,7 +272,90 @@ if {$step in {liberty timing}} {
 # TIMING MODEL
 if {$step eq "liberty"} {
   set liberty $views_dir/${top}_func_$corner_name.lib
-  write_timing_model -corner $corner -library_name ${top}_func_$corner_name -cell_name $top $liberty
+  set writer_liberty $views_dir/logs/${top}_func_${corner_name}_writer.lib
+  write_timing_model -corner $corner -library_name ${top}_func_$corner_name -cell_name $top $writer_liberty
+  set text [read_text $writer_liberty]
+
+  # DERATES
+  # The writer takes its clock-to-output arcs from the underated arc
+  # delays, while its setup and hold arcs carry set_timing_derate. Those
+  # arcs are scaled here by the design's late and early factors, as the
+  # timer reads them back from its constraints. The early times are the
+  # groups with an sdf_cond. Derates that differ by kind or object would
+  # need a factor per stage, which the model cannot take, so they stop the step.
+  set derate_sdc $views_dir/logs/liberty_$corner_name.sdc
+  write_sdc -no_timestamp $derate_sdc
+  set derates {early 1.0 late 1.0}
+  foreach line [split [read_text $derate_sdc] \n] {
+    if {![string match "set_timing_derate*" $line]} {
+      continue
+    }
+    if {![regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+      error "the model takes design-wide derates only, not: $line"
+    }
+    dict set derates $side $factor
+  }
+
+  set lines {}
+  set group {}
+  set depth 0
+  set scaled 0
+  foreach line [split $text \n] {
+    if {$depth == 0 && ![regexp {^\s*timing\(\) \{\s*$} $line]} {
+      lappend lines $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    if {[regexp {timing_type : (rising|falling)_edge;} [join $group \n]]} {
+      set factor [dict get $derates [expr {[regexp {sdf_cond} [join $group \n]] ? "early" : "late"}]]
+      set table ""
+      set group [lmap entry $group {
+        regexp {^\s*(\w+)\(.*\{\s*$} $entry -> table
+        if {$table in {cell_rise cell_fall} && [regexp {^(.*?")([^"]*)(".*)$} $entry -> head values tail]} {
+          set values [lmap value [split $values ,] {
+            string trimright [string trimright [format %.5f [expr {$value * $factor}]] 0] .
+          }]
+          set entry $head[join $values ,]$tail
+        }
+        set entry
+      }]
+      incr scaled
+    }
+    lappend lines {*}$group
+    set group {}
+  }
+  if {$depth != 0 || $scaled == 0} {
+    error "$writer_liberty: no clock-to-output arcs found, or a timing group is not closed"
+  }
+  set text [join $lines \n]
+  puts "timing model: $scaled clock-to-output arcs scaled by [dict get $derates late] late, [dict get $derates early] early"
+
+  # SUPPLY VOLTAGES
+  # The writer gives every supply the core voltage. The I/O supply takes
+  # its value from the pads' Liberty of the corner.
+  set io_library [get_libs sg13g2_io_*]
+  if {[llength $io_library] != 1} {
+    error "expected one pad library in the timer, found [llength $io_library]"
+  }
+  set io_text [read_text [get_property $io_library filename]]
+  set supplies {}
+  foreach name {IOVDD IOVSS} {
+    if {![regexp "voltage_map *\\( *[string tolower $name] *, *(\[0-9.\]+) *\\)" $io_text -> voltage]} {
+      error "[get_name $io_library] has no voltage_map for [string tolower $name]"
+    }
+    set voltage [format %.2f $voltage]
+    if {[regsub "voltage_map\\(\"$name\", \[0-9.\]+\\);" $text "voltage_map(\"$name\", $voltage);" text] != 1} {
+      error "$writer_liberty has no single voltage_map for $name"
+    }
+    lappend supplies "$name $voltage V"
+  }
+  puts "timing model: [join $supplies {, }] from [get_name $io_library]"
+
+  write_text $liberty $text
   set text [read_view $liberty]
   if {![regexp "cell *\\(\"?$top\"?\\)" $text]} {
     error "$liberty has no cell $top"

@@ -74,6 +74,67 @@ if {[llength $absent] > 0} {
 }
 puts "abstract: [llength [$block getBTerms]] ports, each with a pin"
 
+# ABSTRACT OBSTRUCTIONS
+# The obstructions must leave every pin shape of every port open, and cover
+# the rest of what the abstract writer finds occupied, which is written
+# afresh here for reference.
+set reference_lef $views_dir/logs/abstract_reference_$corner_name.lef
+write_abstract_lef -bloat_occupied_layers $reference_lef
+set dbu [$block getDbUnitsPerMicron]
+set occupied [lef_obstructions [read_text $reference_lef] $dbu]
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set shapes [port_shapes $block]
+set covered {}
+dict for {layer pins} $shapes {
+  if {![dict exists $obstructions $layer]} {
+    continue
+  }
+  foreach pin $pins {
+    lassign $pin port rect
+    foreach obstruction [dict get $obstructions $layer] {
+      if {[rects_overlap $rect $obstruction] && $port ni $covered} {
+        lappend covered $port
+      }
+    }
+  }
+}
+set faults 0
+if {[llength $covered] > 0} {
+  puts "FAIL the obstructions cover the pins of [llength $covered] ports: [join [lrange $covered 0 9] { }]"
+  incr faults
+}
+foreach layer [lsort -unique [concat [dict keys $occupied] [dict keys $obstructions]]] {
+  set blocked {}
+  set holes {}
+  set drawn {}
+  if {[dict exists $occupied $layer]} {
+    set blocked [dict get $occupied $layer]
+  }
+  if {[dict exists $shapes $layer]} {
+    set holes [lmap pin [dict get $shapes $layer] {lindex $pin 1}]
+  }
+  if {[dict exists $obstructions $layer]} {
+    set drawn [dict get $obstructions $layer]
+  }
+  set open [expr {[rects_area [subtract_rects [subtract_rects $blocked $holes] $drawn]] / double($dbu * $dbu)}]
+  set beyond [expr {[rects_area [subtract_rects $drawn $blocked]] / double($dbu * $dbu)}]
+  if {$open > 0} {
+    puts "FAIL [format %.3f $open] um2 of occupied $layer outside the pins is not obstructed"
+    incr faults
+  }
+  if {$beyond > 0} {
+    puts "FAIL [format %.3f $beyond] um2 of $layer obstructions lie outside the occupied area"
+    incr faults
+  }
+}
+if {$faults > 0} {
+  exit 1
+}
+puts "abstract: obstructions on [dict size $obstructions] layers, clear of [llength [concat {*}[dict values $shapes]]] pin shapes, over all other occupied area"
+
 set model [odb::dbInst_create $block $master u_views_model]
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {SIGNAL CLOCK}} {
@@ -90,6 +151,7 @@ set lines [list "corner $corner_name"]
 lappend lines [format "%-12s %-9s %-6s %-5s %9s %9s %9s" port clock kind data flat_ns model_ns delta_ns]
 set missing 0
 set apart 0
+set tolerance 0.01
 foreach arc $arcs {
   lassign $arc port clock kind launch
   set role [dict get {setup setup hold hold late "Reg Clk to Q" early "Reg Clk to Q"} $kind]
@@ -124,15 +186,71 @@ foreach arc $arcs {
     set reference [dict get $flat $key]
     lappend lines [format "%-12s %-9s %-6s %-5s %9.3f %9.3f %+9.3f" $port $clock $kind $edge \
       $reference $value [expr {$value - $reference}]]
-    if {abs($value - $reference) > 0.01} {
+    if {abs($value - $reference) > $tolerance} {
       incr apart
     }
   }
 }
-lappend lines "$apart of [expr {2 * [llength $arcs]}] arcs differ from flat timing by more than 0.01 ns"
 puts [join $lines \n]
-if {$missing > 0} {
-  puts "FAIL $missing arcs missing, corner $corner_name"
+
+# SUPPLY VOLTAGES
+# Each supply of the model must have the voltage that the pads' Liberty of
+# the corner gives it, and the I/O supply must agree with the I/O voltage
+# in that library's name (3p0V).
+set io_library [get_libs sg13g2_io_*]
+if {[llength $io_library] != 1} {
+  puts "FAIL expected one pad library in the timer, found [llength $io_library]"
   exit 1
 }
-puts "all [expr {2 * [llength $arcs]}] arcs found, corner $corner_name"
+set io_name [get_name $io_library]
+set io_voltages [dict create]
+foreach {-> name voltage} [regexp -all -inline {voltage_map *\( *(\w+) *, *([0-9.]+) *\)} [read_text [get_property $io_library filename]]] {
+  dict set io_voltages [string tolower $name] $voltage
+}
+if {![regexp {_[0-9]+p[0-9]+V_([0-9]+)p([0-9]+)V_} $io_name -> whole fraction]} {
+  puts "FAIL no I/O voltage in the name $io_name"
+  exit 1
+}
+set io_voltage $whole.$fraction
+set model_voltages [regexp -all -inline {voltage_map\("(\w+)", *([0-9.]+)\);} [read_text $::env(VIEWS_LIBERTY)]]
+if {[llength $model_voltages] == 0} {
+  puts "FAIL no voltage_map in $::env(VIEWS_LIBERTY)"
+  exit 1
+}
+set supplies {}
+set wrong 0
+foreach {-> name voltage} $model_voltages {
+  set key [string tolower $name]
+  lappend supplies "$name $voltage"
+  if {![dict exists $io_voltages $key]} {
+    puts "FAIL supply $name of the model is not in $io_name"
+    incr wrong
+    continue
+  }
+  set expected [dict get $io_voltages $key]
+  if {abs($voltage - $expected) > 0.005} {
+    puts "FAIL voltage_map $name $voltage V, where $io_name gives $expected V"
+    incr wrong
+  }
+  if {$key eq "iovdd" && abs($voltage - $io_voltage) > 0.005} {
+    puts "FAIL voltage_map $name $voltage V, where the name $io_name gives $io_voltage V"
+    incr wrong
+  }
+}
+if {"IOVDD" ni $model_voltages} {
+  puts "FAIL no voltage_map for IOVDD in $::env(VIEWS_LIBERTY)"
+  incr wrong
+}
+
+set count [expr {2 * [llength $arcs]}]
+if {$missing > 0} {
+  puts "FAIL $missing arcs missing, corner $corner_name"
+}
+if {$apart > 0} {
+  puts "FAIL $apart of $count arcs differ from flat timing by more than $tolerance ns, corner $corner_name"
+}
+if {$missing > 0 || $apart > 0 || $wrong > 0} {
+  exit 1
+}
+puts "all $count arcs found and within $tolerance ns of flat timing, corner $corner_name"
+puts "supplies: [join $supplies {, }] V, as $io_name gives"
