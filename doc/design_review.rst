@@ -255,7 +255,11 @@ plan and the built layout's records.
        on the pin-channel exits, padding on the register file and profile
        unit, 40% kept back on Metal2 and Metal3 and upright straps every
        50.4 um brought it to 2 tracks on 2 edges, all with free tracks.
-     - placement and global route of the 2,240 um layout; whole sign-off
-       run W3 (``runs/signoff.rst``)
-     - see the README; 2 gcell edges stay one track over the kept capacity
+       Straps moved by half their spacing off the pin-channel exit corners,
+       one site of padding on the snapshot units and a placement density
+       of 0.64 cleared the last two.
+     - placement and global route of the 2,240 um layout (runs F1 to F15,
+       ``runs/outline_2240.rst``); whole sign-off run W5
+       (``runs/signoff.rst``)
+     - closed; no overflow, and run W5 signs off at 2,240 um
 

@@ -1293,13 +1293,28 @@ Utilization
 
 The SRAMs take 0.464 mm2, or 20.1% of the core, and the rows cut around
 them keep a further 0.142 mm2 out of use, so the rows offer 1.703 mm2 to the
-standard cells. In the final layout of run W4 the 53,632 standard cells
+standard cells. In the final layout of run W5 the 53,980 standard cells
 (46,487 in the synthesized netlist, and clock tree, repair and antenna cells)
 take 0.788 mm2. That is a utilization of 46.3% of the core less SRAMs and
-keep-outs, and cells and SRAMs together fill 54.2% of the core, against a
-limit of 70%. We place at a target density of 0.68, with routability aimed
+keep-outs, and cells and SRAMs together fill 54.4% of the core, against a
+limit of 70%. We place at a target density of 0.64, with routability aimed
 at 0.85 of the tracks, which leaves room for the clock tree and the hold
-buffers. Fill cells are not counted.
+buffers. At 0.68 the centre kept one or two gcell edges a track over its
+capacity after hold repair (runs F11 to F15). Fill cells are not counted.
+
+Metal fill
+~~~~~~~~~~
+
+The GDS merge adds fill on Activ, GatPoly and every metal, so that each
+800 um window of the die holds at least the kit's minimum density (25% on
+Metal1 to Metal5). Metal fill keeps 0.45 um from drawn metal and 0.42 um
+between pieces, and is at least 1.0 um wide, as the kit's filler rules ask.
+Each metal takes 3.4 um squares where there is room and 1.0 um squares in
+the gaps. Metal2 carries the upright signal wires, so the centre leaves it
+mostly upright channels a few tracks wide, and 1.0 x 4.58 um upright bars
+go in before the small squares. With them the centre window holds 26.4%
+of Metal2 (24.7% with squares alone). The fill is not in the DEF that
+sign-off extracts. Its effect on timing is bounded in run K4.
 
 Power grid
 ----------
@@ -1334,7 +1349,7 @@ own net. Signals are routed on Metal1 to Metal5 only.
      - TopMetal1
      - 3
      - 50.4
-     - VDD and VSS 25.2 um apart
+     - VDD and VSS 25.2 um apart, the first 18.6 um from the core edge
    * - horizontal straps
      - TopMetal2
      - 10
@@ -1391,6 +1406,9 @@ P4 of the run table) at an input activity of
 The table below comes from the first, 2,340 um layout, with upright straps
 every 25.2 um. At the 2,240 um outline their via stacks took the Metal2 to
 Metal4 tracks where global route overflowed, and the pitch became 50.4 um.
+The first strap stands 18.6 um from the core edge, so that no column of
+via stacks lies beside the corners where the N and S pin channels' wires
+leave past the inner rows (run F8).
 
 .. list-table:: Vectorless drop, pads as the only sources
    :header-rows: 1
@@ -1452,10 +1470,11 @@ save cycles (bench probe run BP2). The throughput figures keep their own
 window of 7,168 cycles. The record *Drop and current density, run W2* in
 the run records gives the probe and the change to the testbench.
 
-In run W4 the chip takes 77.2 mW over the widened window, 64.7 mW of it
-in the core rails, and the static drop is 3.90 mV on VDD (0.33%) and
-2.80 mV on VSS (0.23%), well under the limit. At 1.25 times that power the
-drop is 4.88 mV (0.41%) and 3.50 mV (0.29%), against 2%. In run W2, on the
+In run W5 the chip takes 77.1 mW over the widened window, 64.6 mW of it
+in the core rails, and the static drop is 3.48 mV on VDD (0.29%) and
+2.88 mV on VSS (0.24%), well under the limit. At 1.25 times that power the
+drop is 4.35 mV (0.36%) and 3.60 mV (0.30%), against 2%. Run W4, before the
+straps moved by half their spacing, gave 3.90 mV and 2.80 mV at 77.2 mW. In run W2, on the
 2,340 um layout with straps every 25.2 um and the shorter window, it was
 2.34 mV and 2.40 mV at 78.3 mW. The vectorless estimate was about twice the
 workload's power and spread it over fewer, hotter cells.
@@ -1508,10 +1527,11 @@ not resolve the rails. We take half of the worst stack current for each side
 of it, which leaves the rails at the limit in the DFE hot spot.
 
 The project's current-density check (``make check-em``) reads sign-off's
-segment currents at the workload and resolves the rails. In run W4 the
-worst element is a VSS Metal1 rail at 0.37 of its allowance (1.25 times its
-current against 70% of the LEF limit; 0.24 in W2, where the straps fed the
-rails twice as often), the worst via level 0.07 and the pad stubs 0.14.
+segment currents at the workload and resolves the rails. In run W5 the
+worst element is a VDD Metal1 rail at 0.29 of its allowance (1.25 times its
+current against 70% of the LEF limit; 0.37 in W4 and 0.24 in W2, where the
+straps fed the rails twice as often), the worst via level 0.07 and the pad
+stubs 0.14.
 ``make power-reports`` lists
 every strap, via level and pad connection of both rails, worst first, with
 the drop per rail and a map of each.

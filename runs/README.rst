@@ -330,3 +330,103 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 21,082 (Metal2 filler width)
      - 46.3% (own check)
      - ``signoff.rst``, ``power_W4.rst``
+   * - F8
+     - W4's netlist, straps at offset 18.6 um
+     - global route
+     - +0.478
+     - 0
+     - +0.201
+     - 1 track on 1 edge
+     -
+     -
+     - ``outline_2240.rst``
+   * - F9
+     - F8, snapshot units padded by one site
+     - detailed route, stopped on a TopMetal1 spacing marker at a pad stub
+     - +0.548
+     - 0
+     - +0.198
+     - 0
+     - 1 (TopMetal1 spacing, VSS)
+     -
+     - ``outline_2240.rst``
+   * - F10
+     - F9, straps at offset 12.0 um
+     - global route
+     - +0.559
+     - 0
+     - +0.204
+     - 2 tracks on 2 edges
+     -
+     -
+     - ``outline_2240.rst``
+   * - F11
+     - F9, pad stubs kept clear of same-net straps
+     - routed
+     - +0.548
+     - 0
+     - +0.199
+     - 1 track on 1 edge
+     - 0 after routing
+     -
+     - ``outline_2240.rst``
+   * - F12
+     - F11, exit blockages 40 um deeper
+     - global route
+     - +0.482
+     - 0
+     - +0.176
+     - 1 track on 1 edge
+     -
+     -
+     - ``outline_2240.rst``
+   * - F13
+     - F11, exit blockages 80 um deeper
+     - global route
+     - +0.561
+     - 0
+     - +0.221
+     - 10 tracks on 10 edges
+     -
+     -
+     - ``outline_2240.rst``
+   * - F14
+     - F11, routability target 0.80
+     - global route
+     - +0.456
+     - 0
+     - +0.222
+     - 1 track on 1 edge
+     -
+     -
+     - ``outline_2240.rst``
+   * - F15
+     - F11, placement density 0.64
+     - routed; sign-off slack alone +0.484 setup, +0.090 hold
+     - +0.576
+     - 0
+     - +0.189
+     - 0
+     - 0 after routing
+     -
+     - ``outline_2240.rst``
+   * - W5
+     - F15 with upright Metal2 fill bars, commit 1c2b218, clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - +0.484
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 46.3% (own check)
+     - ``signoff.rst``, ``power_W5.rst``
+   * - K4
+     - W5's layout with the fill as grounded plates
+     - timing only
+     - +0.362
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - ``fill_timing.rst``

@@ -263,6 +263,57 @@ better with fill at every corner, because the capture clocks slow down with
 their data. We read the figures without fill as the design's hold margin
 and those with fill as a lower bound of its setup margin.
 
+Run K4: the layout of W5
+------------------------
+
+K4 repeats ``make fill-timing`` on the final DEF and GDS of commit 1c2b218,
+the layout of run W5, whose Metal2 fill adds upright 1.0 x 4.58 um bars.
+It carried 1,315,541 pieces (0.965 mm2 of them on Metal2), and the total
+capacitance rose by 9.8% at every corner.
+
+.. list-table:: Worst slack (ns) of K4 without and with the fill
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without
+     - setup with
+     - hold without
+     - hold with
+   * - ``func``, slow
+     - +0.484
+     - +0.362
+     - +0.223
+     - +0.219
+   * - ``func``, typical
+     - +1.797
+     - +1.742
+     - +0.160
+     - +0.158
+   * - ``func``, fast
+     - +2.214
+     - +2.176
+     - +0.091
+     - +0.098
+   * - ``shift``, slow
+     - +2.739
+     - +2.463
+     - +0.223
+     - +0.219
+   * - ``shift``, fast
+     - +6.798
+     - +6.705
+     - +0.090
+     - +0.098
+
+The worst setup path of the new layout lies in the RLS engine::
+
+    without: 0.48415 ns (at least 0), u_core.u_rls.step[2]$_DFFE_PN0P_/Q to u_core.u_rls.pre[76]$_DFFE_PN0P_/D
+    with:    0.36244 ns (at least 0), u_core.u_rls.step[2]$_DFFE_PN0P_/Q to u_core.u_rls.pre[76]$_DFFE_PN0P_/D
+
+With every piece grounded, setup keeps 362 ps at the slow corner. Hold at
+the slow corner loses 4 ps and stays above 0.2 ns. K4 took 5 min on 3 cores,
+with a whole sign-off running beside it.
+
 Run time
 --------
 

@@ -97,6 +97,84 @@ the falling-edge ``dec_clk`` register in front of the decision pads, close
 to the clock pad at the SW corner, and the latest the DFE bank's read
 registers in the S stack's pin channel at the SE end.
 
+Runs F8 to F15: the last two edges
+----------------------------------
+
+F7's two edges had a capacity of 19 and 10 tracks against about 20
+elsewhere. The second holds the via stacks of the upright VSS strap at
+x = 1,046.4 um, 10 um east of the N inner row's SE corner, where rows start
+again after the halo. The FFE bank's read words leave the pin channel's exit
+there and turn west past the end of the row. The S stack's exit corner at
+x = 1,382.88 um had a column 8.9 um from it as well.
+
+F8 moves the straps by half their spacing (offset 18.6 um in place of
+6.0 um), so that the columns next to both corners stand over the macros,
+where rows are cut and no stack is dropped, or about 22 um away. The edges
+under the N corner cleared, and one edge beside the W inner row's pin edge
+went a track over. There the snapshot unit's write and read words pack the
+strip in front of its buffer, so F9 pads the three snapshot units by one
+site. F9 reached global route with no overflow, but its detailed route
+stopped on a TopMetal1 spacing marker on VSS at (1,841.7, 346.9): a shifted
+strap stood 1.3 um from the stub of the second S VSS pad. The stub now
+either merges with a strap of its own net or keeps 3 um from it, and its
+feed point moves from x = 1,863.5 to 1,851.0 um (F11). That small change
+gave one edge a track over again, under the N corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow after hold repair
+     - WNS at global route
+   * - F7
+     - straps at offset 6.0 um
+     - 2 on 2 (N corner)
+     - +0.575
+   * - F8
+     - straps at offset 18.6 um
+     - 1 on 1 (W inner row, pin edge)
+     - +0.478
+   * - F9
+     - F8 with the snapshot units padded by one site
+     - 0
+     - +0.548
+   * - F10
+     - F9 with the straps at offset 12.0 um
+     - 2 on 2 (N exit, centre)
+     - +0.559
+   * - F11
+     - F9 with the stub kept clear of same-net straps
+     - 1 on 1 (N corner)
+     - +0.548
+   * - F12
+     - F11 with the exit blockages 40 um deeper toward the centre
+     - 1 on 1 (centre)
+     - +0.482
+   * - F13
+     - F11 with the exit blockages 80 um deeper
+     - 10 on 10 (centre)
+     - +0.561
+   * - F14
+     - F11 with the placement's routability target at 0.80
+     - 1 on 1 (N corner)
+     - +0.456
+   * - F15
+     - F11 with placement density 0.64 in place of 0.68
+     - 0
+     - +0.576
+
+Deeper exit blockages push the FFE logic into the centre, which then
+overflows. A lower routability target left the same edge. F15 spreads the
+cells to 0.64 and ends with no overflow after the incremental hold repair,
+both with and without the stub change, and detailed routing closes with no
+marker and no antenna violation. Sign-off's timing alone (``--only slack``)
+on F15 gave a setup slack of +0.484 ns and a hold slack of +0.090 ns, against
++0.210 and +0.075 ns on F7. F15's settings are those of run W5.
+
+Not run on F8 to F14: detailed routing (except F9's, which stopped) and
+sign-off. We did not try further offsets or densities.
+
 Detailed routing
 ----------------
 

@@ -264,3 +264,122 @@ After W4 the fill keeps 1.0 um squares only, now at a pitch of 1.42 um and
 0.45 um from drawn metal. That fill has not been through sign-off's DRC;
 its density is given in ``signoff/pending``.
 
+
+Run W5: signed off
+------------------
+
+W5 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 1c2b218, and wrote ``runs/signoff.csv``. It holds the layout of run
+F15 (``runs/outline_2240.rst``) and the Metal2 fill with upright
+1.0 x 4.58 um bars, whose centre 800 um window holds 26.4% of Metal2 by the
+fill script's report (24.7% before). The whole of ``make signoff`` took
+44 min 32 s, of which DRC 31 min. The verdict::
+
+    PASS  drc          3 of 3 items passed, 1875 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 91 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fusilier: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+``lock`` was not applicable because the clean checkout stood in a folder
+with no locked limits beside it. The project's own steps ended ``16 passed,
+0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``func``, slow
+     - +0.484
+     - +0.223
+   * - ``func``, typical
+     - +1.797
+     - +0.160
+   * - ``func``, fast
+     - +2.214
+     - +0.091
+   * - ``shift``, slow
+     - +2.740
+     - +0.223
+   * - ``shift``, typical
+     - +5.436
+     - +0.160
+   * - ``shift``, fast
+     - +6.798
+     - +0.090
+
+Each figure is the worst of the setup, output and recovery checks (or hold,
+output hold and removal) of that mode and corner. The worst setup path at
+the slow corner is in the RLS engine, from ``u_rls.step[2]`` to
+``u_rls.pre[76]``, and in ``shift`` it is the forwarded ``dec_clk`` output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die and core area
+     - 5,017,600 um2 and 2,303,501 um2
+   * - cells
+     - 46,487 synthesized, 53,980 placed; standard-cell area 788,707 um2
+   * - signal wire
+     - 3.350 m
+   * - global route before detailed routing
+     - no overflow
+   * - power at the workload
+     - 77.1 mW (12.5 mW in the pads, 12.0 mW in the clock buffers and
+       gates, 5.0 mW in the SRAMs, summed from sign-off's instance table)
+   * - static drop
+     - 3.48 mV VDD (0.29%), 2.88 mV VSS (0.24%)
+   * - DRC
+     - no marker of the main and extra rules or the density rules; the
+       back-end file also lists 877 markers of the recommended rule Pad.fR
+       (metal exit length at the bond pads), which sign-off does not count
+   * - LVS
+     - 21 of 21 items, 150,668 instances, 54,525 nets, 66 ports
+   * - routing, antennas
+     - 0 violations, 0 opens, 0 shorts; 0 nets over an antenna ratio
+   * - crossings, faults
+     - 16 of 16 items; 6 of 6 planted faults caught
+   * - mutants, coverage
+     - 30 of 30 and 20 of 20 caught; 97.6% of lines, 94.9% of branches
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - core clock insertion and skew, slow corner
+     - 2.057 ns and 0.289 ns (limits 3.5 and 0.6)
+   * - core clock insertion and skew, fast corner
+     - 0.942 ns and 0.184 ns
+   * - decision outputs against ``dec_clk``
+     - at least 3.338 ns setup and 2.559 ns hold
+   * - scan shift, final netlist
+     - four chains of 1,284 flops flushed
+   * - four-state outputs
+     - known after reset and at every ``dec_clk`` edge from the first
+       payload pair, 190 cycles after the burst
+   * - memory BIST, final netlist
+     - 102 checks passed; the stuck read bit fails 9
+   * - current density at 1.25 times the workload
+     - worst 0.287 of 70% of the LEF limit (VDD Metal1 rail)
+   * - utilization
+     - 46.3%; cells and SRAMs 54.4% of the core
+   * - hand-off views
+     - all built (the views of commit 1c2b218, before the derated model)
+   * - crossing probes on the RTL
+     - ``fixed`` and ``resets`` pass
+
+At both corners the earliest clock sink is the E inner SRAM's clock pin
+(1.768 ns slow). The latest at the slow corner is a profile word register
+(``u_profile.word0_data[110]``, 2.057 ns), at the fast corner the DFE
+bank's read registers. In W4 the slow-corner skew of 0.372 ns was set by
+the N inner SRAM against the N FFE bank's read registers. We have not
+traced which change of the layout moved the latest sink.
+
+Not run in W5: the kit's stricter antenna deck, an extraction of floating
+fill, and the electrical and clock checks with the fill. Timing with the
+fill carried as grounded plates is run K4 (``runs/fill_timing.rst``).
