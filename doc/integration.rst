@@ -300,8 +300,8 @@ corner.
      - 64.6
    * - of it the pads
      - 12.5
-   * - of it the clock buffers and gates
-     - 12.0
+   * - of it the clock network
+     - 12.3
    * - of it the SRAMs
      - 5.0
    * - leakage

@@ -430,3 +430,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``fill_timing.rst``
+   * - W6
+     - W5's layout, commit 08f024f, clean checkout, release 1.0
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +0.484
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 46.3% (own check)
+     - ``signoff.rst``

@@ -329,8 +329,8 @@ the slow corner is in the RLS engine, from ``u_rls.step[2]`` to
    * - global route before detailed routing
      - no overflow
    * - power at the workload
-     - 77.1 mW (12.5 mW in the pads, 12.0 mW in the clock buffers and
-       gates, 5.0 mW in the SRAMs, summed from sign-off's instance table)
+     - 77.1 mW (12.5 mW in the pads, 12.3 mW in the clock network,
+       5.0 mW in the SRAMs)
    * - static drop
      - 3.48 mV VDD (0.29%), 2.88 mV VSS (0.24%)
    * - DRC
@@ -383,3 +383,33 @@ traced which change of the layout moved the latest sink.
 Not run in W5: the kit's stricter antenna deck, an extraction of floating
 fill, and the electrical and clock checks with the fill. Timing with the
 fill carried as grounded plates is run K4 (``runs/fill_timing.rst``).
+
+Run W6: release 1.0
+-------------------
+
+W6 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 08f024f, in a folder with the locked limits beside it, so the lock
+was compared as well. It adds to W5's commit the derated timing model and
+the cleared abstract, the ``core_reset_release`` probe and six more planted
+faults, and the records of W5. The whole of ``make signoff`` took
+35 min 55 s. The verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 933 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: not counted: 877 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    PASS  faults       12 of 12 items passed, 154 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check found every figure within 2% of W5's ``runs/signoff.csv``,
+and the layout is the same as W5's, so every figure of W5 above holds for
+the release. The extra rules that a release leaves out passed in W5 on the
+same GDS. The project's own steps ended ``16 passed, 0 failed``, and
+``views-check`` read every arc of the model within 0.01 ns of flat timing::
+
+    dec_data[0]  core_clk  late   rise      7.715     7.718    +0.003
+    spi_miso     spi_sclk  late   rise     13.077    13.085    +0.008
+    all 16 arcs found and within 0.01 ns of flat timing, corner slow_1p08V_125C
+    supplies: IOVDD 3.00, IOVSS 0.00, VDD 1.08, VSS 0.00 V, as sg13g2_io_slow_1p08V_3p0V_125C gives
+    abstract: obstructions on 7 layers, clear of 80 pin shapes, over all other occupied area
