@@ -60,7 +60,8 @@ bist-gate: $(FINAL_NETLIST) tests/bist_gate_tb.sv tests/sram_64x64_stuck_bit.sv 
 # The bench runs once more with assertions bound inside the chip on the
 # elastic buffer, the SPI word and response, the resets and the kick. The
 # sign-off bench may not reach into the design, so they run here, on the
-# RTL. Planted faults in the sign-off configuration must fail this target.
+# RTL and on the routed netlist. Planted faults in the sign-off configuration
+# must fail the RTL target.
 # The bench's verdict does not count the probes' failures, so their lines
 # fail the run as well as the simulator's exit code.
 CDC_DIR ?= $(BUILD)/cdc
@@ -75,12 +76,48 @@ bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 	    -DFUNCTIONAL +test=$$test +period_ns=7.5 > $(CDC_DIR)/$$test.log 2>&1; \
 	  status=$$?; grep -m 5 'CHECK FAIL' $(CDC_DIR)/$$test.log; tail -n 1 $(CDC_DIR)/$$test.log; \
 	  if [ $$status -ne 0 ] || grep -q 'CHECK FAIL' $(CDC_DIR)/$$test.log \
+	    || ! grep -q '^NOTE \[cdc\] .*: probe binding checked$$' $(CDC_DIR)/$$test.log \
 	    || ! tail -n 1 $(CDC_DIR)/$$test.log | grep -q '^BENCH PASS'; then \
 	    echo "FAIL bench-cdc $$test ($(CDC_DIR)/$$test.log)"; exit 1; \
 	  fi; \
 	done
 
-.PHONY: bench-cdc
+# The same probes on the routed netlist. The bad inputs are a copy in which
+# the phase register's net is renamed, so that its probe floats, and a copy
+# in which the core reset is taken from the first synchronizer stage.
+CDC_FINAL_SIM = $(GATE_SIM) -DFUSILIER_NETLIST $(BENCH_FILES) tb/fusilier_cdc_probes.sv $(1) $(KIT_MODELS) \
+  --top $(BENCH_TOP) +period_ns=7.5
+PHASE_NET := \\u_core\.u_frontend\.u_control\.read_phase\[
+CORE_RESET_STAGE := \\u_core\.u_clock_reset\.u_core_reset_sync\.stage
+
+define expect_cdc_fail
+	@grep -m 3 'CHECK FAIL' $(1); grep -q 'CHECK FAIL \[cdc\] .*: $(2)' $(1) \
+	  || { echo "the bad input was not caught: $(1)" >&2; exit 1; }
+endef
+
+bench-cdc-final: $(FINAL_NETLIST) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
+	@mkdir -p $(GATE_CHECK_DIR)
+	@for test in $(CDC_TESTS); do \
+	  log=$(GATE_CHECK_DIR)/cdc_final_$$test.log; \
+	  $(call CDC_FINAL_SIM,$(FINAL_NETLIST)) +test=$$test > $$log 2>&1; \
+	  status=$$?; grep -m 5 'CHECK FAIL' $$log; tail -n 1 $$log; \
+	  if [ $$status -ne 0 ] || grep -q 'CHECK FAIL' $$log \
+	    || ! grep -q '^NOTE \[cdc\] .*: probe binding checked$$' $$log \
+	    || ! tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	    echo "FAIL bench-cdc-final $$test ($$log)"; exit 1; \
+	  fi; \
+	done
+	sed 's/$(PHASE_NET)/\\u_core.u_frontend.u_control.phase_renamed[/g' $(FINAL_NETLIST) > $(GATE_CHECK_DIR)/cdc_renamed.v
+	test "$$(grep -c '$(PHASE_NET)' $(GATE_CHECK_DIR)/cdc_renamed.v)" -eq 0
+	test "$$(grep -c 'u_control\.phase_renamed\[' $(GATE_CHECK_DIR)/cdc_renamed.v)" -gt 0
+	! $(call CDC_FINAL_SIM,$(GATE_CHECK_DIR)/cdc_renamed.v) +test=fixed > $(GATE_CHECK_DIR)/cdc_final_renamed.log 2>&1
+	$(call expect_cdc_fail,$(GATE_CHECK_DIR)/cdc_final_renamed.log,probe: group_phase not found)
+	sed 's/\.A0($(CORE_RESET_STAGE)2 )/.A0($(CORE_RESET_STAGE)1 )/' $(FINAL_NETLIST) > $(GATE_CHECK_DIR)/cdc_one_stage.v
+	test "$$(grep -c '\.A0($(CORE_RESET_STAGE)1 )' $(GATE_CHECK_DIR)/cdc_one_stage.v)" -eq 1
+	! $(call CDC_FINAL_SIM,$(GATE_CHECK_DIR)/cdc_one_stage.v) +test=fixed > $(GATE_CHECK_DIR)/cdc_final_one_stage.log 2>&1
+	$(call expect_cdc_fail,$(GATE_CHECK_DIR)/cdc_final_one_stage.log,core_reset_release)
+
+.PHONY: bench-cdc bench-cdc-final
 
 # UNIT BENCHES
 # Every unit bench on the RTL with the kit's SRAM models, the RLS bench once
