@@ -67,6 +67,7 @@ module fusilier_cdc_probes (
     if (floating(rx_toggle, 1))       fail("probe", "rx_toggle not found");
     if (floating(toggle_seen, 1))     fail("probe", "toggle_seen not found");
     if (floating(response, 32))       fail("probe", "response not found");
+    $display("NOTE [cdc] %0t: probe binding checked", $realtime);
   end
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
@@ -254,8 +255,12 @@ module fusilier_cdc_probes (
 
 endmodule
 
-// The synthesized and routed netlists keep the register names of the RTL as
-// escaped flat names. A probe that a netlist lacks fails its elaboration.
+// The synthesized and routed netlists keep most register names of the RTL as
+// escaped flat names. The phase register takes the name of the read_phase
+// port that it drives. The CTRL.CVT_RST flop and the core reset multiplexer
+// drive numbered nets only, so these two probes take the output pin of the
+// cell instance, whose name the layout keeps. A missing net becomes a
+// floating probe, and a missing instance fails the elaboration.
 `ifdef FUSILIER_NETLIST
 bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
   .core_clk        (core_clk),
@@ -281,9 +286,9 @@ bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
                      \u_core.u_frontend.u_control.read_count[0] }),
   .running         (\u_core.u_frontend.u_control.running ),
   .pause           (\u_core.u_frontend.u_control.pause ),
-  .group_phase     ({\u_core.u_frontend.u_control.group_phase[1] , \u_core.u_frontend.u_control.group_phase[0] }),
-  .core_rst_n      (\u_core.u_clock_reset.u_core_reset_sync.rst_n_out ),
-  .cvt_rst         (\u_core.u_regs.ctrl_reg[9] ),
+  .group_phase     ({\u_core.u_frontend.u_control.read_phase[1] , \u_core.u_frontend.u_control.read_phase[0] }),
+  .core_rst_n      (\u_core.u_clock_reset.u_core_reset_sync.u_bypass_mux.u_cell .X),
+  .cvt_rst         (\u_core.u_regs.ctrl_reg[9]$_DFFE_PN0P_ .Q),
   .kick            (\u_core.u_spi.kick ),
   .rx_word         ({\u_core.u_spi.rx_word[31] , \u_core.u_spi.rx_word[30] , \u_core.u_spi.rx_word[29] ,
                      \u_core.u_spi.rx_word[28] , \u_core.u_spi.rx_word[27] , \u_core.u_spi.rx_word[26] ,
