@@ -314,6 +314,23 @@ With every piece grounded, setup keeps 362 ps at the slow corner. Hold at
 the slow corner loses 4 ps and stays above 0.2 ns. K4 took 5 min on 3 cores,
 with a whole sign-off running beside it.
 
+Run K5: electrical and clock checks with the fill
+-------------------------------------------------
+
+K5 ran sign-off's electrical and clock checks (``signoff run --only
+electrical,clocks -j 3``) on K4's DEF with the fill carried as VSS wiring.
+Both passed, 19 of 19 items each. No pin is over its slew, capacitance or
+fanout limit in either mode at any corner. The clock slew at the typical
+corner rose from 85 ps to 110 ps (limit 150 ps), and the spread of the
+``adc_clk`` port registers at the slow corner from 0.072 ns to 0.097 ns
+(limit 0.5 ns)::
+
+    PASS  electrical   19 of 19 items passed, 205 s
+    PASS  clocks       19 of 19 items passed, 326 s
+
+The run took 5 min 27 s. The command itself is not part of ``make
+fill-timing``.
+
 Run time
 --------
 
@@ -334,4 +351,5 @@ Not run
   between two signal wires through a shared floating piece is therefore not
   seen, and sign-off has no crosstalk analysis in any case.
 - Activ and GatPoly fill, which the extraction rules can't describe.
-- The electrical and clock checks with fill on the 2,240 um layout (K3).
+- The electrical and clock checks with fill on the 2,240 um layout of K3.
+  They ran on W5's layout in K5.
