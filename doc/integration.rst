@@ -346,5 +346,6 @@ Open items
 * The abstract obstructs Metal4, TopMetal1 and TopMetal2 over the whole
   die, so the bond pads' pins are open on Metal5 only. The model's
   clock-tree path arcs carry no derate.
-* Not run: the kit's stricter antenna deck, sign-off's electrical and clock
-  checks with the fill, and any dynamic drop.
+* Not run: an extraction of floating fill, and any dynamic drop. The fill
+  was timed and checked as grounded plates (runs K4 and K5), and the kit's
+  own antenna rules found no violation (run D1).

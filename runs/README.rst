@@ -440,3 +440,23 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 46.3% (own check)
      - ``signoff.rst``
+   * - K5
+     - W5's layout with the fill as grounded plates
+     - electrical and clock checks only, both passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fill_timing.rst``
+   * - D1
+     - W6's GDS
+     - the kit's antenna rules only, no violation
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``signoff.rst``

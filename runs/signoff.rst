@@ -413,3 +413,17 @@ same GDS. The project's own steps ended ``16 passed, 0 failed``, and
     all 16 arcs found and within 0.01 ns of flat timing, corner slow_1p08V_125C
     supplies: IOVDD 3.00, IOVSS 0.00, VDD 1.08, VSS 0.00 V, as sg13g2_io_slow_1p08V_3p0V_125C gives
     abstract: obstructions on 7 layers, clear of 80 pin shapes, over all other occupied area
+
+Run D1: the kit's antenna deck
+------------------------------
+
+Sign-off's antenna check reads the router's antenna model. D1 ran the kit's
+own KLayout antenna rules on the release GDS of W6 (the same layout as W5),
+with the kit's DRC runner and its options ``--antenna_only --mp=4``. It
+took 27 min 34 s and found no violation::
+
+    INFO | Completed running Antenna checks.
+    INFO | KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+The marker database holds no item. D1 is a single run and is not part of
+``make signoff``.
