@@ -460,3 +460,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      -
      - ``signoff.rst``
+   * - W7
+     - W5's layout, commit 3aa2186, clean checkout
+     - whole sign-off, SIGNOFF PASS, 17 own steps passed
+     - +0.484
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 46.3% (own check)
+     - ``signoff.rst``

@@ -427,3 +427,19 @@ took 27 min 34 s and found no violation::
 
 The marker database holds no item. D1 is a single run and is not part of
 ``make signoff``.
+
+Run W7: after the release
+-------------------------
+
+W7 was ``make signoff`` on a clean checkout of commit 3aa2186, beside the
+locked limits, with the crossing probes on the routed netlist
+(``bench-cdc-final``) added to the project's own steps. The layout is that
+of W5 and W6. It took 57 min 46 s, DRC with the kit's extra rules 38 min::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2293 s
+    PASS  faults       12 of 12 items passed, 204 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The project's own steps ended ``17 passed, 0 failed``.
