@@ -221,6 +221,7 @@ module fusilier_core
   fusilier_rls u_rls (
     .clk        (core_clk),
     .rst_n      (dp_rst_n),
+    .scan_en    (scan_en),
     .enable     (rls_en),
     .y0         (y0),
     .y1         (y1),

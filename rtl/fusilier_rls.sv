@@ -2,6 +2,7 @@
 module fusilier_rls (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [11:0] y0,
   input  logic [11:0] y1,

@@ -29,6 +29,7 @@ module rls_tb;
   fusilier_rls u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .enable     (enable),
     .y0         (y0),
     .y1         (y1),
