@@ -30,8 +30,10 @@ plan and the built layout's records.
        each lane entering through the remaining 600 um of its side.
      - ``flow/macros.tcl`` (positions by query); ``tests/check_floorplan.py``
        in CI; global route with no overflow
-     - placed and checked; global route 4 edges one track over the
-       adjusted capacity with free tracks (run R5), routed with no marker
+     - placed and checked at the 2,240 um outline (784.48 x 243.14 um
+       stacks, 60 um pin channels); global route with no overflow (run W5,
+       after the strap and density changes of runs F8 to F15), routed with
+       no marker
    * - 2
      - A pair-wide elastic buffer written 4 pairs per 3 ``adc_clk`` cycles
        steps its Gray pointer by 2 or 4, so a sample between two changed bits

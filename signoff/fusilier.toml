@@ -175,6 +175,17 @@ sources.VDD = [["TopMetal2", 289.0, 1249.0], ["TopMetal2", 896.5, 1951.0], ["Top
 sources.VSS = [["TopMetal2", 309.0, 1326.655], ["TopMetal1", 969.0, 1931.0], ["TopMetal2", 1931.0, 1646.655],
                ["TopMetal1", 569.0, 309.0], ["TopMetal1", 1851.0, 309.0]]
 
+# RELEASE 1.1 TARGETS
+# Synthesized cells (spare cells are added in the layout and are not among
+# them) and power at the workload, 10% below release 1.0's 77.1 mW.
+[[goal]]
+figure = "synth_cells"
+max = 43000
+
+[[goal]]
+figure = "power_mw"
+max = 69.4
+
 # PLANTED FAULTS
 # The clock-domain crossing assertions. Those on the pins are in the bench;
 # those inside the chip run in make bench-cdc, on the RTL.
