@@ -63,4 +63,24 @@ pad-transitions: tests/pad_transition.py
 	  tail -n 3 $(POWER_DIR)/cut/pad_transitions.txt; echo "pad_transition failed otherwise"; exit 1; \
 	fi
 
-.PHONY: power-reports pad-transitions
+# POWER BY CLASS
+# Pads, SRAMs, flops, clock network and logic, from the per-instance power of
+# the last whole sign-off run. The second run reads a copy cut in the middle
+# of a line, and must fail.
+POWER_SPLIT = python3 tests/power_split.py
+
+power-split: tests/power_split.py
+	@mkdir -p $(POWER_DIR)/cut
+	$(POWER_SPLIT) --units $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_DIR)/power_split.txt; \
+	  status=$$?; head -n 7 $(POWER_DIR)/power_split.txt; exit $$status
+	head -n 2000 $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_DIR)/cut/instances.tsv
+	printf 'u_core.u_rls._1000_\tsg13g2_nand2_1\t1.0e-7' >> $(POWER_DIR)/cut/instances.tsv
+	@if $(POWER_SPLIT) $(POWER_DIR)/cut/instances.tsv > $(POWER_DIR)/cut/power_split.txt; then \
+	  echo "power_split passed a cut instance table"; exit 1; \
+	elif grep "FAIL .*instances.tsv:2001: unparsed line" $(POWER_DIR)/cut/power_split.txt; then \
+	  echo "power_split rejects a cut instance table, as it must"; \
+	else \
+	  tail -n 3 $(POWER_DIR)/cut/power_split.txt; echo "power_split failed otherwise on a cut instance table"; exit 1; \
+	fi
+
+.PHONY: power-reports pad-transitions power-split
