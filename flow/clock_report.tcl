@@ -134,6 +134,54 @@ if {$skew > $skew_limit} {
   fail [format "core_clk skew %.3f ns above %.2f ns" $skew $skew_limit]
 }
 
+# PATHS TO THE EARLIEST AND LATEST SINKS
+# Each stage from the pad to the sink, with its place and the arrival at its
+# output, so that a moved sink can be traced to the stage that moved it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_stages {sink} {
+  global block dbu
+  set stages {}
+  set pin [get_pins $sink]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    set place [$block findInst $name]
+    set location [lmap value [$place getLocation] {format %.1f [expr {$value / double($dbu)}]}]
+    # Behind an inverter the sink's rising edge is the falling one here, and
+    # the other edge comes half a period later.
+    set arrival [expr {min([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
+    set stages [linsert $stages 0 [format "    %-44s %-22s (%7s, %7s) %7.3f" $name \
+      [get_property $inst ref_name] {*}$location $arrival]]
+    set next ""
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] > 0} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set pin $next
+  }
+  return $stages
+}
+
+foreach {label pin} [list earliest $earliest_pin latest $latest_pin] {
+  lappend lines "  path to the $label sink $pin"
+  lappend lines {*}[clock_stages $pin]
+}
+
 # CLOCK PIN SLEW
 lappend lines [format "%-12s %9s %9s" clock pins slew_ns]
 foreach clock $clocks {
