@@ -18,6 +18,10 @@ OP_ITERATION = 1
 OP_RESTART = 2
 OP_DISABLED = 3
 OP_DROPPED = 4
+OP_LAMBDA = 5
+OP_PINIT = 6
+OP_EN_DROP = 7
+ITERATIONS = (OP_ITERATION, OP_LAMBDA, OP_EN_DROP)
 MIN_GAP = 16
 SETTLE_GAP = 20
 
@@ -50,21 +54,37 @@ class Engine:
 
     def settle(self):
         # A restart drops the iteration in flight, so let the previous one finish first.
-        if self.records and self.records[-1]['op'] == OP_ITERATION:
+        if self.records and self.records[-1]['op'] in ITERATIONS:
             self.records[-1]['gap'] = SETTLE_GAP
 
-    def iterate(self, x, error, lambda_exp, gap=MIN_GAP):
+    def iterate(self, x, error, lambda_exp, gap=MIN_GAP, op=OP_ITERATION, pinit=0, offset=0):
         self.p, self.w = rls_iteration(self.p, self.w, x, error, lambda_exp, self.peak)
         self.peak |= magnitude(x)
         self.limit_writes += any(value in WEIGHT_LIMITS for value in self.w)
-        self.records.append(dict(op=OP_ITERATION, lambda_exp=lambda_exp, x=x, error=error,
-                                 gap=gap, w=self.w))
+        self.records.append(dict(op=op, lambda_exp=lambda_exp, x=x, error=error,
+                                 gap=gap, w=self.w, pinit=pinit, offset=offset))
 
-    def restart(self, pinit):
+    def lambda_write(self, x, error, before, sampled, after, offset):
+        """RLS.LAMBDA holds before up to c(m)+4+offset, sampled from there to
+        c(m)+9 and after from c(m)+10 on."""
+        self.iterate(x, error, sampled, op=OP_LAMBDA, pinit=after << 4 | before, offset=offset)
+
+    def enable_drop(self, x, error, lambda_exp):
+        """RLS.EN falls in the cycle after the capture and stays low up to the next record."""
+        self.iterate(x, error, lambda_exp, op=OP_EN_DROP)
+
+    def pinit_write(self, pinit, gap):
+        self.records.append(dict(op=OP_PINIT, pinit=pinit, gap=gap))
+
+    def restart(self, pinit, gap=SETTLE_GAP):
         self.settle()
         self.p = rls_restart(pinit)
         self.peak = 0
-        self.records.append(dict(op=OP_RESTART, pinit=pinit, gap=SETTLE_GAP))
+        self.records.append(dict(op=OP_RESTART, pinit=pinit, gap=gap))
+
+    def fault_restarts(self):
+        """True when the last iteration found P no longer positive definite."""
+        return bool(self.records and self.records[-1]['op'] in ITERATIONS and self.p[2])
 
     def disabled(self, x, error):
         self.peak |= magnitude(x)
@@ -182,6 +202,64 @@ def stress(engine, rng):
         engine.iterate(x, error, lambda_exp, gap=rng.choice((16, 16, 17, 23)))
 
 
+def random_input(rng, scale):
+    return tuple(max(-2048, min(2047, int(rng.gauss(0, scale)))) for _ in range(3))
+
+
+def restart_capture(engine, rng):
+    """A capture in the cycle after each restart, then back-to-back captures."""
+    pinits = [1, 0x000100, RLS_PINIT_DEFAULT, 0x010000, 0x040000, 0xFFFFFF]
+    for index in range(48):
+        engine.restart(pinits[index % len(pinits)], gap=1)
+        for _ in range(rng.choice((1, 2, 3))):
+            x = random_input(rng, rng.choice((30, 300, 2047)))
+            engine.iterate(x, rng.randrange(-3000, 3000), rng.randrange(8))
+
+
+def definite_loss(engine, rng, pinits, writes=False):
+    """Apertures with one common signal at about 40 dB, so that P loses
+    positive definiteness now and then. Each block starts with a restart to
+    its own RLS.PINIT, and with writes the register changes afterwards, so
+    that a restart from within an iteration must take the sampled value."""
+    numbers = np.random.default_rng(rng.randrange(1 << 30))
+    restarts = 0
+    for pinit in pinits:
+        if writes:
+            engine.settle()
+            engine.pinit_write(pinit, gap=rng.choice((1, 3)))
+        engine.restart(pinit, gap=rng.choice((1, SETTLE_GAP)))
+        if writes:
+            engine.pinit_write(rng.randrange(1, 1 << 24), gap=MIN_GAP)
+        lambda_exp = rng.choice((3, 4, 5))
+        for index in range(150):
+            x, target = scenario_sample(numbers, 'gains', 1000, noise=0.01)
+            z = signed_weights(engine.w) @ np.array(x)
+            engine.iterate(x, int(np.clip(round(z - target), -32768, 32767)), lambda_exp)
+            restarts += engine.fault_restarts()
+            if writes and index % 50 == 25:
+                engine.pinit_write(rng.randrange(1, 1 << 24), gap=MIN_GAP)
+    return restarts
+
+
+def lambda_writes(engine, rng):
+    """RLS.LAMBDA written in c(m)+7, c(m)+8 or c(m)+9 and again after cycle 0."""
+    for index in range(120):
+        values = rng.sample(range(8), 3)
+        x = random_input(rng, rng.choice((100, 1000)))
+        engine.lambda_write(x, rng.randrange(-2000, 2000), *values, offset=2 + index % 3)
+
+
+def enable_drops(engine, rng):
+    """RLS.EN low from the cycle after a capture, between normal iterations."""
+    for index in range(90):
+        x = random_input(rng, rng.choice((100, 1000)))
+        error = rng.randrange(-2000, 2000)
+        if index % 3 == 1:
+            engine.enable_drop(x, error, 4)
+        else:
+            engine.iterate(x, error, 4)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--iterations', type=int, default=20)
@@ -242,6 +320,35 @@ def main():
     engine = Engine()
     stress(engine, random.Random(5))
     engine.write(Path(arguments.out) / 'rls_stress.hex', command)
+
+    # CAPTURE IN THE CYCLE AFTER A RESTART
+    engine = Engine()
+    restart_capture(engine, random.Random(11))
+    engine.write(Path(arguments.out) / 'rls_restart_capture.hex', command)
+
+    # LOSS OF POSITIVE DEFINITENESS
+    engine = Engine()
+    restarts = definite_loss(engine, random.Random(12), (0x002000, 0x008000, 0x001000, 0x004000))
+    print('definiteness run: %d restarts of P from within an iteration' % restarts)
+    failures += restarts < 8
+    engine.write(Path(arguments.out) / 'rls_definite.hex', command)
+
+    # RLS.PINIT WRITTEN AROUND RESTARTS
+    engine = Engine()
+    restarts = definite_loss(engine, random.Random(13), (0x003000, 0x006000, 0x000800), writes=True)
+    print('RLS.PINIT run: %d restarts of P from within an iteration' % restarts)
+    failures += restarts < 4
+    engine.write(Path(arguments.out) / 'rls_pinit.hex', command)
+
+    # RLS.LAMBDA WRITTEN NEAR CYCLE 0
+    engine = Engine()
+    lambda_writes(engine, random.Random(14))
+    engine.write(Path(arguments.out) / 'rls_lambda.hex', command)
+
+    # RLS.EN DROPPED MID-ITERATION
+    engine = Engine()
+    enable_drops(engine, random.Random(15))
+    engine.write(Path(arguments.out) / 'rls_enable.hex', command)
 
     print('CONVERGENCE %s (%d misses)' % ('PASS' if failures == 0 else 'FAIL', failures))
     return 1 if failures else 0

@@ -11,6 +11,9 @@ module rls_tb;
   localparam logic [3:0] OP_RESTART   = 4'd2;
   localparam logic [3:0] OP_DISABLED  = 4'd3;
   localparam logic [3:0] OP_DROPPED   = 4'd4;
+  localparam logic [3:0] OP_LAMBDA    = 4'd5;
+  localparam logic [3:0] OP_PINIT     = 4'd6;
+  localparam logic [3:0] OP_EN_DROP   = 4'd7;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -104,6 +107,10 @@ module rls_tb;
       if (op == OP_RESTART) begin
         drive_restart[start] = 1'b1;
         drive_pinit[start]   = word[135:112];
+      end else if (op == OP_PINIT) begin
+        for (int c = start; c < MAX_CYCLES; c++) begin
+          drive_pinit[c] = word[135:112];
+        end
       end else begin
         drive_capture[start] = 1'b1;
         drive_enable[start]  = (op != OP_DISABLED);
@@ -112,7 +119,24 @@ module rls_tb;
           drive_lambda[c] = word[138:136];
         end
         drive_error[start + ERROR_DELAY] = word[75:60];
-        if (op == OP_ITERATION) begin
+
+        // RLS.LAMBDA written before and after its sample in cycle 0
+        if (op == OP_LAMBDA) begin
+          for (int c = start; c < start + int'(word[51:48]); c++) begin
+            drive_lambda[c] = word[114:112];
+          end
+          for (int c = start + ERROR_DELAY + 1; c < start + int'(word[59:52]); c++) begin
+            drive_lambda[c] = word[118:116];
+          end
+        end
+
+        if (op == OP_EN_DROP) begin
+          for (int c = start + 1; c < start + int'(word[59:52]); c++) begin
+            drive_enable[c] = 1'b0;
+          end
+        end
+
+        if (op inside {OP_ITERATION, OP_LAMBDA, OP_EN_DROP}) begin
           expect_write[start + WRITE_DELAY] = 1'b1;
           expect_w[start + WRITE_DELAY]     = word[47:0];
           expected_writes++;
@@ -167,6 +191,91 @@ module rls_tb;
     end
   end
 
+  // ASSERTIONS
+  // They follow the engine's ports and the registers p_entry, exponent_p, xn
+  // and x_shift alone, so they hold for any schedule that keeps the cycles of
+  // the specification.
+
+  localparam int P_FIRST_CYCLE = 16;      // schedule cycle 12, c(m)+21
+  localparam int P_LAST_CYCLE  = 17;      // schedule cycle 13, c(m)+22
+
+  bit          write_due    [MAX_CYCLES + 32];
+  bit          p_allowed    [MAX_CYCLES + 32];
+  bit          scramble_due [MAX_CYCLES + 32];
+  bit          capture_taken [MAX_CYCLES + 32];
+  bit          scramble;
+  int          assertion_failures = 0;
+  logic [23:0] p_previous [6];
+  logic [5:0]  exponent_previous;
+
+  initial begin
+    scramble = !$test$plusargs("no_scramble");
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && cycle > 6 && cycle < MAX_CYCLES) begin
+      capture_taken[cycle] = capture && enable && !restart;
+
+      // dropped work
+      if (restart) begin
+        for (int c = cycle + 1; c <= cycle + P_LAST_CYCLE; c++) begin
+          write_due[c]    = 1'b0;
+          p_allowed[c]    = 1'b0;
+          scramble_due[c] = 1'b0;
+        end
+        p_allowed[cycle + 1] = 1'b1;
+      end
+
+      // taken capture
+      if (capture && enable && !restart) begin
+        write_due[cycle + WRITE_DELAY]      = 1'b1;
+        p_allowed[cycle + P_FIRST_CYCLE]    = 1'b1;
+        p_allowed[cycle + P_LAST_CYCLE]     = 1'b1;
+        scramble_due[cycle + P_FIRST_CYCLE] = 1'b1;
+        scramble_due[cycle + P_LAST_CYCLE]  = 1'b1;
+      end
+
+      // weights written at the end of c(m)+20 and at no other time
+      if (w_we !== write_due[cycle]) begin
+        $error("ASSERT weight_write_cycle: cycle %0d w_we %b, expected %b", cycle, w_we, write_due[cycle]);
+        assertion_failures++;
+      end
+
+      // P and E change only in cycles 12 and 13 and in the cycle after a restart
+      for (int i = 0; i < 6; i++) begin
+        if (u_dut.p_entry[i] !== p_previous[i] && !p_allowed[cycle - 1]) begin
+          $error("ASSERT p_write_cycle: cycle %0d P entry %0d changed outside cycles 12 and 13", cycle - 1, i);
+          assertion_failures++;
+        end
+      end
+      if (u_dut.exponent_p !== exponent_previous && !p_allowed[cycle - 1]) begin
+        $error("ASSERT p_write_cycle: cycle %0d exponent changed outside cycles 12 and 13", cycle - 1);
+        assertion_failures++;
+      end
+
+      // xn and x_shift are overwritten with noise in cycles 12 and 13, so an
+      // engine that reads them after cycle 11 misses the model. A capture
+      // taken in cycle 12 loads them at its end and ends the noise.
+      if (scramble && scramble_due[cycle]) begin
+        if (!capture_taken[cycle - 1]) begin
+          force u_dut.xn[0] = 12'($urandom);
+          force u_dut.xn[1] = 12'($urandom);
+          force u_dut.xn[2] = 12'($urandom);
+          force u_dut.x_shift = 4'($urandom);
+          release u_dut.xn[0];
+          release u_dut.xn[1];
+          release u_dut.xn[2];
+          release u_dut.x_shift;
+        end
+      end
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      p_previous[i] = u_dut.p_entry[i];
+    end
+    exponent_previous = u_dut.exponent_p;
+  end
+
   // CHECKS
 
   int writes = 0;
@@ -206,7 +315,10 @@ module rls_tb;
       $display("%s: %0d weight writes of %0d checked, %0d misses, %0d weights at the limit%s",
                vector_file, writes, expected_writes, misses, limit_writes,
                weight_limit ? "" : " (not checked)");
-      if (misses == 0 && limit_writes == 0 && writes == expected_writes && writes > 0) begin
+      if (assertion_failures != 0) begin
+        $display("%0d assertion failures", assertion_failures);
+      end
+      if (misses == 0 && limit_writes == 0 && assertion_failures == 0 && writes == expected_writes && writes > 0) begin
         $display("BENCH PASS");
         $finish;
       end else begin
