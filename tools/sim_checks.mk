@@ -127,7 +127,10 @@ UNIT_DIR ?= $(BUILD)/unit
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 UNIT_RUNS := $(filter-out rls_tb,$(UNIT_BENCHES)) \
   rls_tb:+vectors=tests/cases/rls_converge.hex rls_tb:+vectors=tests/cases/rls_high_snr.hex \
-  rls_tb:+vectors=tests/cases/rls_stress.hex rls_tb:+vectors=tests/cases/rls_restart.hex:+weight_limit
+  rls_tb:+vectors=tests/cases/rls_stress.hex rls_tb:+vectors=tests/cases/rls_restart.hex:+weight_limit \
+  rls_tb:+vectors=tests/cases/rls_restart_capture.hex rls_tb:+vectors=tests/cases/rls_definite.hex \
+  rls_tb:+vectors=tests/cases/rls_lambda.hex rls_tb:+vectors=tests/cases/rls_pinit.hex \
+  rls_tb:+vectors=tests/cases/rls_enable.hex
 
 unit-benches: $(FILE_LIST) $(RTL_FILES) $(wildcard tests/unit/*.sv)
 	@mkdir -p $(UNIT_DIR)
@@ -146,4 +149,14 @@ unit-benches: $(FILE_LIST) $(RTL_FILES) $(wildcard tests/unit/*.sv)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
-.PHONY: unit-benches
+# The RLS vector files are written by the model's generator. The target
+# writes them again into the build folder and compares them with the
+# committed ones.
+rls-vectors: model/rls.py tests/gen_rls_vectors.py
+	@mkdir -p $(UNIT_DIR)/vectors
+	python3 tests/gen_rls_vectors.py --out $(UNIT_DIR)/vectors
+	@for file in $(UNIT_DIR)/vectors/rls_*.hex; do \
+	  cmp $$file tests/cases/$$(basename $$file) || { echo "differs from the generator: $$file" >&2; exit 1; }; \
+	done
+
+.PHONY: unit-benches rls-vectors
