@@ -19,6 +19,8 @@
     "rtl/fusilier_rls_multiplier.sv",
     "rtl/fusilier_rls_normalize.sv",
     "rtl/fusilier_rls_seed.sv",
+    "rtl/fusilier_rls_operands.sv",
+    "rtl/fusilier_rls_p_update.sv",
     "rtl/fusilier_rls.sv",
     "rtl/fusilier_dfe.sv",
     "rtl/fusilier_snapshot.sv",

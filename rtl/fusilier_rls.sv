@@ -23,56 +23,63 @@ module fusilier_rls (
   localparam logic [5:0] RESTART_EXPONENT = 6'd30;
 
   // SCHEDULE CONTROL
-
-  logic       launch_0;
-  logic       launch_1;
-  logic       launch_2;
-  logic       running;
-  logic [3:0] step;
-  logic       take;
-  logic       last;
+  // stage is one-hot over the schedule cycles, so every select and clock
+  // enable below comes from a register set in the cycle before its use. The
+  // operand selects are kept once per multiplier to hold their fanout at 16.
+  logic        launch_0;
+  logic        launch_1;
+  logic        launch_2;
+  logic        running;
+  logic [13:0] stage;
+  logic [2:0]  x_select;                // b inputs take xn
+  logic [2:0]  h_select;                // a inputs take h
+  logic [2:0]  gh_select;               // a inputs take g h
+  logic        accumulate;
+  logic [2:0]  issue;
+  logic        take;
 
   assign take = capture & enable & ~restart;
-  assign last = running & (step == 4'd13);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      launch_0 <= 1'b0;
-      launch_1 <= 1'b0;
-      launch_2 <= 1'b0;
-      running  <= 1'b0;
-      step     <= '0;
+      launch_0   <= 1'b0;
+      launch_1   <= 1'b0;
+      launch_2   <= 1'b0;
+      running    <= 1'b0;
+      stage      <= '0;
+      x_select   <= '0;
+      h_select   <= '0;
+      gh_select  <= '0;
+      accumulate <= 1'b0;
+      issue      <= '0;
     end else if (restart) begin
-      launch_0 <= 1'b0;
-      launch_1 <= 1'b0;
-      launch_2 <= 1'b0;
-      running  <= 1'b0;
-      step     <= '0;
+      launch_0   <= 1'b0;
+      launch_1   <= 1'b0;
+      launch_2   <= 1'b0;
+      running    <= 1'b0;
+      stage      <= '0;
+      x_select   <= '0;
+      h_select   <= '0;
+      gh_select  <= '0;
+      accumulate <= 1'b0;
+      issue      <= '0;
     end else begin
-      launch_0 <= take;
-      launch_1 <= launch_0;
-      launch_2 <= launch_1;
-      if (launch_2) begin
-        running <= 1'b1;
-        step    <= '0;
-      end else if (last) begin
-        running <= 1'b0;
-        step    <= '0;
-      end else if (running) begin
-        step <= step + 4'd1;
-      end
+      launch_0   <= take;
+      launch_1   <= launch_0;
+      launch_2   <= launch_1;
+      running    <= launch_2 | (running & ~stage[13]);
+      stage      <= {stage[12:0], launch_2};
+      x_select   <= {3{launch_1 | launch_2 | stage[0] | stage[1]}};
+      h_select   <= {3{stage[1]}};
+      gh_select  <= {3{stage[8]}};
+      accumulate <= launch_2 | stage[0];
+      issue[0]   <= launch_1 | launch_2 | stage[0] | stage[1] | stage[5] | stage[7] | stage[8] | stage[9] | stage[10];
+      issue[1]   <= launch_1 | launch_2 | stage[0] | stage[1] | stage[5] | stage[7] | stage[8] | stage[9] | stage[10];
+      issue[2]   <= launch_1 | launch_2 | stage[0] | stage[1] | stage[5] | stage[6] | stage[7] | stage[8] | stage[9] | stage[10];
     end
   end
 
   assign busy = running | launch_0 | launch_1 | launch_2;
-
-  logic at [14];
-
-  always_comb begin
-    for (int i = 0; i < 14; i++) begin
-      at[i] = running & (step == 4'(i));
-    end
-  end
 
   // INPUT NORMALIZATION
 
@@ -153,142 +160,84 @@ module fusilier_rls (
   logic        [5:0]  exponent_it;
   logic        [23:0] pinit_held;
   logic               fault;              // x^T P x < 0, P is no longer positive definite
+  logic               sample_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fusilier_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (stage[0]),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       minus_error <= '0;
       shift_l     <= 3'd3;
       exponent_it <= RESTART_EXPONENT;
-    end else if (restart) begin
-      exponent_it <= RESTART_EXPONENT;
-    end else if (at[0]) begin
+    end else begin
       minus_error <= (error == 16'h8000) ? 16'sh7fff : -signed'(error);
       shift_l     <= (lambda_exp < 3'd3) ? 3'd3 : lambda_exp;
       exponent_it <= first ? exponent_p - {1'b0, first_shift, 1'b0} : exponent_p;
-    end else if (at[12] && fault) begin
-      exponent_it <= RESTART_EXPONENT;
     end
   end
 
-  // P STATE
-
-  logic signed [23:0] p_entry [6];        // 00, 01, 02, 11, 12, 22
-  logic signed [25:0] pre [6];
-  logic signed [23:0] p_normalized [6];
-  logic        [5:0]  exponent_normalized;
-  logic               restart_pending;
-
-  fusilier_rls_normalize u_normalize (
-    .pre          (pre),
-    .exponent_in  (exponent_it),
-    .entry        (p_normalized),
-    .exponent_out (exponent_normalized)
-  );
-
+  // The restart value stays on the free-running clock. It is read in the
+  // cycle after the datapath reset, before any gated clock has ticked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 6; i++) begin
-        p_entry[i] <= '0;
-      end
-      exponent_p      <= '0;
-      first           <= 1'b1;
-      restart_pending <= 1'b1;
+      pinit_held <= RLS_PINIT_RESET;
     end else if (restart) begin
-      first           <= 1'b1;
-      restart_pending <= 1'b1;
-    end else if (restart_pending || last) begin
-      p_entry         <= p_normalized;
-      exponent_p      <= exponent_normalized;
-      first           <= restart_pending | fault;
-      restart_pending <= 1'b0;
+      pinit_held <= pinit;
     end
   end
 
   // MULTIPLIERS
 
-  logic signed [15:0] operand_a [4];
-  logic signed [15:0] operand_b [4];
-  logic signed [31:0] product [4];
-  logic               accumulate;
+  logic signed [15:0] operand_a [3];
+  logic signed [15:0] operand_b [3];
+  logic signed [31:0] product [3];
 
-  assign accumulate = at[1] | at[2];
-
-  for (genvar k = 0; k < 4; k++) begin : g_multiplier
-    fusilier_rls_multiplier #(
-      .ACCUMULATE (k < 3)
-    ) u_multiplier (
+  for (genvar k = 0; k < 3; k++) begin : g_multiplier
+    fusilier_rls_multiplier u_multiplier (
       .clk        (clk),
       .rst_n      (rst_n),
-      .enable     (running),
+      .scan_en    (scan_en),
+      .issue      (issue[k]),
       .accumulate (accumulate),
       .a          (operand_a[k]),
       .b          (operand_b[k]),
+      .addend     (product[(k + 2) % 3]),
       .product    (product[k])
     );
   end
 
-  // PRODUCT SLICES
+  // OPERANDS
 
-  function automatic logic signed [15:0] saturate_16(input logic signed [31:0] value);
-    if (value > 32'sd32767) begin
-      return 16'sh7fff;
-    end else if (value < -32'sd32768) begin
-      return -16'sh8000;
-    end
-    return value[15:0];
-  endfunction
+  logic signed [23:0] p_entry [6];        // 00, 01, 02, 11, 12, 22
+  logic        [14:0] mantissa;           // Q1.14, leading one in bit 14
+  logic        [14:0] mantissa_q14;
+  logic        [15:0] seed_value;
 
-  function automatic logic signed [15:0] over_lambda_16(input logic signed [15:0] value,
-                                                        input logic [2:0] shift);
-    logic signed [17:0] sum;
-    sum = 18'(value) + 18'(value >>> shift) + 18'(value >>> {shift, 1'b0});
-    return saturate_16(32'(sum));
-  endfunction
-
-  logic signed [15:0] h_product [3];
-  logic signed [15:0] g0h_product [3];
-  logic signed [15:0] gh_product [3];
-  logic signed [15:0] residual;           // 2 - m g0, Q1.14
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      h_product[i]   = saturate_16(product[i] >>> 12);
-      g0h_product[i] = product[i + 1][30:15];
-      gh_product[i]  = saturate_16(product[i + 1] >>> 14);
-    end
-    residual = {1'b0, ~product[0][29:15]};
-  end
-
-  // H, H / LAMBDA AND G H
-
-  logic signed [15:0] h [3];
-  logic signed [15:0] hl [3];
-  logic signed [15:0] gh [3];
-  logic signed [15:0] hl_next;
-
-  assign hl_next = over_lambda_16(h[(step == 4'd5) ? 1 : (step == 4'd6) ? 2 : 0], shift_l);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        h[i]  <= '0;
-        hl[i] <= '0;
-        gh[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (at[3]) begin
-          h[i] <= h_product[i];
-        end
-        if (running && step == 4'(i + 4)) begin
-          hl[i] <= hl_next;
-        end
-        if (at[9]) begin
-          gh[i] <= gh_product[i];
-        end
-      end
-    end
-  end
+  fusilier_rls_operands u_operands (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .launch_1    (launch_1),
+    .launch_2    (launch_2),
+    .stage       (stage),
+    .x_select    (x_select),
+    .h_select    (h_select),
+    .gh_select   (gh_select),
+    .p_entry     (p_entry),
+    .xn          (xn),
+    .product     (product),
+    .seed        (seed_value),
+    .mantissa    (mantissa_q14),
+    .minus_error (minus_error),
+    .shift_l     (shift_l),
+    .operand_a   (operand_a),
+    .operand_b   (operand_b)
+  );
 
   // DENOMINATOR AND RECIPROCAL SEED
 
@@ -297,11 +246,7 @@ module fusilier_rls (
   logic        [34:0] denominator;        // D, Q19.16
   logic signed [34:0] aligned;
   logic        [4:0]  leading;
-  logic        [14:0] mantissa;           // Q1.14, leading one in bit 14
-  logic        [14:0] mantissa_q14;
   logic        [16:0] lambda_q16;
-  logic        [15:0] seed_value;
-  logic        [15:0] seed;
   logic signed [5:0]  exponent_d;
   logic signed [8:0]  align_raw;
   logic signed [8:0]  shift_w_raw;
@@ -311,7 +256,7 @@ module fusilier_rls (
 
   always_comb begin
     align_raw = 9'(exponent_it) + 9'({x_shift, 1'b0}) - 9'sd28;
-    aligned   = (35'(quadratic) <<< 6) >>> align;
+    quadratic = 30'(product[0]) + 30'(product[1]) + 30'(product[2]);
     leading   = '0;
     for (int b = 15; b < 35; b++) begin
       if (denominator[b]) begin
@@ -334,125 +279,103 @@ module fusilier_rls (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quadratic    <= '0;
-      fault        <= 1'b0;
-      align        <= '0;
-      denominator  <= '0;
-      mantissa_q14 <= '0;
-      seed         <= '0;
-      exponent_d   <= '0;
-      shift_w      <= '0;
-      shift_t      <= '0;
+      align <= '0;
+    end else if (stage[1]) begin
+      align <= (align_raw < 0) ? 6'd0 : (align_raw > 9'sd63) ? 6'd63 : 6'(align_raw);
+    end
+  end
+
+  logic quadratic_clk;
+  logic denominator_clk;
+  logic mantissa_clk;
+  logic shift_clk;
+
+  fusilier_clock_gate u_quadratic_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (quadratic_clk)
+  );
+
+  fusilier_clock_gate u_denominator_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (scan_en),
+    .gated_clk   (denominator_clk)
+  );
+
+  fusilier_clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (scan_en),
+    .gated_clk   (mantissa_clk)
+  );
+
+  fusilier_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (stage[6]),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  // The alignment of s is taken into the cycle of the sum, so that the
+  // denominator's own cycle holds its adder alone.
+  always_ff @(posedge quadratic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= '0;
+      fault   <= 1'b0;
     end else begin
-      if (at[1]) begin
-        align <= (align_raw < 0) ? 6'd0 : (align_raw > 9'sd63) ? 6'd63 : 6'(align_raw);
-      end
-      if (at[4]) begin
-        quadratic <= 30'(product[0]) + 30'(product[1]) + 30'(product[2]);
-      end
-      if (at[5]) begin
-        fault <= quadratic[29];
-      end
-      if (at[5]) begin
-        denominator <= 35'(lambda_q16) + (aligned[34] ? 35'd0 : 35'(aligned));
-      end
-      if (at[6]) begin
-        mantissa_q14 <= mantissa;
-        seed         <= seed_value;
-        exponent_d   <= 6'(leading) - 6'sd16;
-      end
-      if (at[7]) begin
-        shift_w <= (shift_w_raw < 0) ? 6'd4 : (shift_w_raw > 9'sd47) ? 6'd51 : 6'(shift_w_raw + 9'sd4);
-        shift_t <= (shift_t_raw < 0) ? 6'd0 : (shift_t_raw > 9'sd63) ? 6'd63 : 6'(shift_t_raw);
-      end
+      aligned <= (35'(quadratic) <<< 6) >>> align;
+      fault   <= quadratic[29];
     end
   end
 
-  // OPERAND SELECT
-
-  logic [1:0] column;
-
-  assign column = at[1] ? 2'd1 : at[2] ? 2'd2 : 2'd0;
-
-  function automatic int p_index(input int row, input int col);
-    int low;
-    int high;
-    low  = (row < col) ? row : col;
-    high = (row < col) ? col : row;
-    return (low == 0) ? high : (low == 1) ? high + 2 : 5;
-  endfunction
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      operand_a[k] = '0;
-      operand_b[k] = '0;
-    end
-
-    if (at[0] || at[1] || at[2]) begin
-      for (int i = 0; i < 3; i++) begin
-        operand_a[i] = p_entry[p_index(i, int'(column))][23:8];
-        operand_b[i] = 16'(xn[column]);
-      end
-    end
-
-    if (at[3]) begin
-      for (int i = 0; i < 3; i++) begin
-        operand_a[i] = h_product[i];
-        operand_b[i] = 16'(xn[i]);
-      end
-    end
-
-    if (at[7]) begin
-      operand_a[0] = seed;
-      operand_b[0] = {1'b0, mantissa_q14};
-      for (int i = 0; i < 3; i++) begin
-        operand_a[i + 1] = h[i];
-        operand_b[i + 1] = seed;
-      end
-    end
-
-    if (at[8]) begin
-      for (int i = 0; i < 3; i++) begin
-        operand_a[i + 1] = g0h_product[i];
-        operand_b[i + 1] = residual;
-      end
-    end
-
-    if (at[9]) begin
-      for (int i = 0; i < 3; i++) begin
-        operand_a[i] = gh_product[i];
-        operand_b[i] = minus_error;
-      end
-      operand_a[3] = gh_product[0];
-      operand_b[3] = hl[0];
-    end
-
-    if (at[10]) begin
-      operand_a[0] = gh[1];
-      operand_b[0] = hl[1];
-      operand_a[1] = gh[2];
-      operand_b[1] = hl[2];
-      operand_a[2] = gh[0];
-      operand_b[2] = hl[1];
-      operand_a[3] = gh[0];
-      operand_b[3] = hl[2];
-    end
-
-    if (at[11]) begin
-      operand_a[0] = gh[1];
-      operand_b[0] = hl[2];
+  always_ff @(posedge denominator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      denominator <= '0;
+    end else begin
+      denominator <= 35'(lambda_q16) + (aligned[34] ? 35'd0 : 35'(aligned));
     end
   end
 
-  // PRODUCT ALIGNMENT
-
-  logic signed [35:0] term [4];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      term[k] = (36'(product[k]) <<< 4) >>> ((at[10] && k < 3) ? shift_w : shift_t);
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa_q14 <= '0;
+      exponent_d   <= '0;
+    end else begin
+      mantissa_q14 <= mantissa;
+      exponent_d   <= 6'(leading) - 6'sd16;
     end
   end
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_w <= '0;
+      shift_t <= '0;
+    end else begin
+      shift_w <= (shift_w_raw < 0) ? 6'd4 : (shift_w_raw > 9'sd47) ? 6'd51 : 6'(shift_w_raw + 9'sd4);
+      shift_t <= (shift_t_raw < 0) ? 6'd0 : (shift_t_raw > 9'sd63) ? 6'd63 : 6'(shift_t_raw);
+    end
+  end
+
+  // P UPDATE
+
+  logic signed [25:0] pre [6];
+  logic signed [35:0] term [3];
+
+  fusilier_rls_p_update u_p_update (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .stage   (stage),
+    .p_entry (p_entry),
+    .shift_l (shift_l),
+    .shift_w (shift_w),
+    .shift_t (shift_t),
+    .product (product),
+    .pre     (pre),
+    .term    (term)
+  );
 
   // WEIGHT UPDATE
 
@@ -460,13 +383,21 @@ module fusilier_rls (
   logic signed [15:0] weight [3];
   logic signed [18:0] weight_sum [3];
   logic signed [15:0] weight_new [3];
+  logic               delta_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fusilier_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (stage[10]),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         delta[i] <= '0;
       end
-    end else if (at[10]) begin
+    end else begin
       for (int i = 0; i < 3; i++) begin
         if (fault) begin
           delta[i] <= '0;
@@ -479,6 +410,15 @@ module fusilier_rls (
     end
   end
 
+  function automatic logic signed [15:0] saturate_16(input logic signed [31:0] value);
+    if (value > 32'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -32'sd32768) begin
+      return -16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       weight[i]     = weights[16 * i +: 16];
@@ -487,69 +427,108 @@ module fusilier_rls (
     end
   end
 
-  assign w_we  = at[11];
+  assign w_we  = stage[11];
   assign w_new = {weight_new[2], weight_new[1], weight_new[0]};
 
-  // P UPDATE
+  // NORMALIZATION OF P
+  // Three lanes take the diagonals in cycle 12 and the other entries in 13.
+  // While a restart is pending, or when the iteration lost positive
+  // definiteness, the lanes take diag(PINIT) with exponent 30 and the whole
+  // restart value is loaded at once, so that no normalized entry of the
+  // iteration is left beside it.
+  localparam int DIAGONAL [3] = '{0, 3, 5};
+  localparam int OFF_DIAGONAL [3] = '{1, 2, 4};
 
-  function automatic logic signed [25:0] over_lambda_p(input logic signed [23:0] value,
-                                                       input logic [2:0] shift);
-    return 26'(value) + 26'(value >>> shift) + 26'(value >>> {shift, 1'b0});
-  endfunction
+  logic               restart_pending;
+  logic               restart_select;
+  logic signed [25:0] diagonal [3];
+  logic signed [25:0] lane_in [3];
+  logic signed [23:0] lane_out [3];
+  logic        [5:0]  exponent_in;
+  logic        [5:0]  exponent_normalized;
 
-  logic signed [23:0] scale_in;
-  logic signed [25:0] scale_out;
-  logic [2:0]         scale_index;
+  assign restart_select = restart_pending | (stage[12] & fault);
+  assign exponent_in    = restart_select ? RESTART_EXPONENT : exponent_it;
 
-  assign scale_index = 3'(step - 4'd1);
-  assign scale_in    = p_entry[(scale_index < 3'd6) ? scale_index : 3'd0];
-  assign scale_out   = over_lambda_p(scale_in, shift_l);
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      diagonal[k] = restart_select ? 26'(pinit_held) : pre[DIAGONAL[k]];
+      lane_in[k]  = restart_select ? 26'(pinit_held) : stage[13] ? pre[OFF_DIAGONAL[k]] : pre[DIAGONAL[k]];
+    end
+  end
+
+  fusilier_rls_normalize u_normalize (
+    .diagonal     (diagonal),
+    .lane_in      (lane_in),
+    .exponent_in  (exponent_in),
+    .lane_out     (lane_out),
+    .exponent_out (exponent_normalized)
+  );
+
+  // P STATE
+
+  logic signed [23:0] p_diagonal [3];     // 00, 11, 22
+  logic signed [23:0] p_off_diagonal [3]; // 01, 02, 12
+  logic               diagonal_clk;
+  logic               off_diagonal_clk;
+
+  fusilier_clock_gate u_diagonal_gate (
+    .clk         (clk),
+    .enable      (restart_pending | stage[12]),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_clk)
+  );
+
+  fusilier_clock_gate u_off_diagonal_gate (
+    .clk         (clk),
+    .enable      (restart_select | (stage[13] & ~fault)),
+    .test_enable (scan_en),
+    .gated_clk   (off_diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        p_diagonal[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        p_diagonal[k] <= lane_out[k];
+      end
+    end
+  end
+
+  always_ff @(posedge off_diagonal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        p_off_diagonal[k] <= '0;
+      end
+      exponent_p <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        p_off_diagonal[k] <= restart_select ? 24'sd0 : lane_out[k];
+      end
+      exponent_p <= exponent_normalized;
+    end
+  end
+
+  assign p_entry[0] = p_diagonal[0];
+  assign p_entry[1] = p_off_diagonal[0];
+  assign p_entry[2] = p_off_diagonal[1];
+  assign p_entry[3] = p_diagonal[1];
+  assign p_entry[4] = p_off_diagonal[2];
+  assign p_entry[5] = p_diagonal[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pinit_held <= RLS_PINIT_RESET;
-      pre[0] <= 26'(RLS_PINIT_RESET);
-      pre[1] <= '0;
-      pre[2] <= '0;
-      pre[3] <= 26'(RLS_PINIT_RESET);
-      pre[4] <= '0;
-      pre[5] <= 26'(RLS_PINIT_RESET);
+      first           <= 1'b1;
+      restart_pending <= 1'b1;
     end else if (restart) begin
-      pinit_held <= pinit;
-      pre[0] <= 26'(pinit);
-      pre[1] <= '0;
-      pre[2] <= '0;
-      pre[3] <= 26'(pinit);
-      pre[4] <= '0;
-      pre[5] <= 26'(pinit);
-    end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (running && step == 4'(i + 1)) begin
-          pre[i] <= scale_out;
-        end
-      end
-      if (at[10]) begin
-        pre[0] <= pre[0] - term[3][25:0];
-      end
-      if (at[11]) begin
-        pre[3] <= pre[3] - term[0][25:0];
-        pre[5] <= pre[5] - term[1][25:0];
-        pre[1] <= pre[1] - term[2][25:0];
-        pre[2] <= pre[2] - term[3][25:0];
-      end
-      if (at[12]) begin
-        pre[4] <= pre[4] - term[0][25:0];
-      end
-
-      // A P that has lost positive definiteness is restarted, and the weights are kept.
-      if (at[12] && fault) begin
-        pre[0] <= 26'(pinit_held);
-        pre[1] <= '0;
-        pre[2] <= '0;
-        pre[3] <= 26'(pinit_held);
-        pre[4] <= '0;
-        pre[5] <= 26'(pinit_held);
-      end
+      first           <= 1'b1;
+      restart_pending <= 1'b1;
+    end else if (restart_pending || stage[13]) begin
+      first           <= restart_pending | fault;
+      restart_pending <= 1'b0;
     end
   end
 

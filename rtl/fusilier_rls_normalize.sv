@@ -1,8 +1,9 @@
-// Shared-exponent normalization of the P entries of the RLS engine.
+// Shared-exponent normalization of the P entries of the RLS engine, three lanes.
 module fusilier_rls_normalize (
-  input  logic signed [25:0] pre [6],      // 00, 01, 02, 11, 12, 22
+  input  logic signed [25:0] diagonal [3],  // 00, 11, 22
+  input  logic signed [25:0] lane_in [3],
   input  logic        [5:0]  exponent_in,
-  output logic signed [23:0] entry [6],
+  output logic signed [23:0] lane_out [3],
   output logic        [5:0]  exponent_out
 );
 
@@ -14,10 +15,8 @@ module fusilier_rls_normalize (
 
   always_comb begin
     magnitude = '0;
-    for (int i = 0; i < 6; i++) begin
-      if (i == 0 || i == 3 || i == 5) begin
-        magnitude = magnitude | 25'(pre[i][25] ? ~pre[i] : pre[i]);
-      end
+    for (int i = 0; i < 3; i++) begin
+      magnitude = magnitude | 25'(diagonal[i][25] ? ~diagonal[i] : diagonal[i]);
     end
     leading = '0;
     for (int b = 0; b < 25; b++) begin
@@ -47,16 +46,16 @@ module fusilier_rls_normalize (
   // right shifts of up to three places need no second shifter. An entry
   // saturates when its leading bit would pass bit 25 of the shifted value.
   logic        [4:0]  amount;
-  logic signed [49:0] wide [6];
-  logic        [24:0] entry_magnitude [6];
-  logic        [5:0]  entry_leading [6];
+  logic signed [49:0] wide [3];
+  logic        [24:0] entry_magnitude [3];
+  logic        [5:0]  entry_leading [3];
 
   assign amount = 5'(shift + 8'sd3);
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      wide[i] = 50'(pre[i]) <<< amount;
-      entry_magnitude[i] = 25'(pre[i][25] ? ~pre[i] : pre[i]);
+    for (int i = 0; i < 3; i++) begin
+      wide[i] = 50'(lane_in[i]) <<< amount;
+      entry_magnitude[i] = 25'(lane_in[i][25] ? ~lane_in[i] : lane_in[i]);
       entry_leading[i] = '0;
       for (int b = 0; b < 25; b++) begin
         if (entry_magnitude[i][b]) begin
@@ -64,9 +63,9 @@ module fusilier_rls_normalize (
         end
       end
       if (entry_magnitude[i] != '0 && entry_leading[i] + 6'(amount) > 6'd25) begin
-        entry[i] = pre[i][25] ? -24'sh800000 : 24'sh7fffff;
+        lane_out[i] = lane_in[i][25] ? -24'sh800000 : 24'sh7fffff;
       end else begin
-        entry[i] = wide[i][26:3];
+        lane_out[i] = wide[i][26:3];
       end
     end
   end
