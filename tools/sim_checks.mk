@@ -160,3 +160,53 @@ rls-vectors: model/rls.py tests/gen_rls_vectors.py
 	done
 
 .PHONY: unit-benches rls-vectors
+
+# PLANTED RLS FAULTS
+# Each patch, applied to a copy of the RTL and the RLS bench, must fail one
+# named check of the bench: an assertion by its name, or a vector case by
+# its verdict. The other RLS cases run as well and are listed when they also
+# fail. The late read of x_shift must pass without the noise that the bench
+# puts on xn and x_shift, which shows that the noise finds it.
+RLS_FAULT_DIR ?= $(BUILD)/rls_faults
+RLS_CASES := converge high_snr stress restart restart_capture definite lambda pinit enable
+RLS_FAULTS := weight_late:converge:weight_write_cycle p_late:converge:p_write_cycle \
+  shift_t_live:converge:w_new take_after_restart:restart_capture:BENCH.FAIL \
+  definite_live_pinit:definite:BENCH.FAIL pinit_idle:pinit:BENCH.FAIL \
+  lambda_early:lambda:BENCH.FAIL enable_gates_products:enable:BENCH.FAIL
+
+rls-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/rls_tb.sv $(wildcard tests/faults/rls_*.patch)
+	@rm -rf $(RLS_FAULT_DIR); mkdir -p $(RLS_FAULT_DIR)
+	@caught=0; missed=0; \
+	for entry in $(RLS_FAULTS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; pattern=$${rest#*:}; \
+	  copy=$(RLS_FAULT_DIR)/$$fault; mkdir -p $$copy/tests; \
+	  cp -r rtl $$copy/; cp -r tests/unit tests/cases $$copy/tests/; \
+	  patch -s -p1 -d $$copy < tests/faults/rls_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  also=""; \
+	  for other in $(RLS_CASES); do \
+	    log=$$copy/$$other.log; \
+	    $(SIM) sim -f $$copy/files.f $$copy/tests/unit/rls_tb.sv --top rls_tb --seed 1 --threads $(SIM_THREADS) \
+	      -DFUNCTIONAL +vectors=$$copy/tests/cases/rls_$$other.hex > $$log 2>&1; \
+	    if [ $$? -ne 0 ] || ! tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	      [ $$other = $$case ] || also="$$also $$other"; \
+	    fi; \
+	  done; \
+	  log=$$copy/$$case.log; \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS' || ! grep -q "$$pattern" $$log; then \
+	    missed=$$((missed + 1)); echo "FAIL  $$fault: rls_$$case.hex does not show $$pattern ($$log)"; continue; \
+	  fi; \
+	  if [ $$fault = shift_t_live ]; then \
+	    $(SIM) sim -f $$copy/files.f $$copy/tests/unit/rls_tb.sv --top rls_tb --seed 1 --threads $(SIM_THREADS) \
+	      -DFUNCTIONAL +vectors=$$copy/tests/cases/rls_$$case.hex +no_scramble > $$copy/no_scramble.log 2>&1; \
+	    if ! tail -n 1 $$copy/no_scramble.log | grep -q '^BENCH PASS'; then \
+	      missed=$$((missed + 1)); echo "FAIL  $$fault: fails without the noise on xn as well"; continue; \
+	    fi; \
+	  fi; \
+	  caught=$$((caught + 1)); \
+	  echo "caught  $$fault: rls_$$case.hex, $$(grep -m 1 "$$pattern" $$log | cut -c1-90)$${also:+ (also fails:$$also)}"; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+.PHONY: rls-faults

@@ -162,5 +162,47 @@ foreach unit [lsort [dict keys $count]] {
 puts $table [format "%-20s %8d %10d %12.1f" total $total_count $total_registers $total_area]
 close $table
 
+# RLS ENGINE BY PART
+# The engine's parts are modules of their own. Registers and clock gates are
+# counted apart, wherever they sit, and the top of the engine is the rest.
+set parts {multipliers normalizer seed p_update operands registers clock_gates rest}
+set part_count [dict create]
+foreach part $parts {
+  dict set part_count $part 0
+}
+foreach cell [get_cells u_core.u_rls/*] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set local [string range $name [string length u_core.u_rls/] end]
+  if {[string match sg13g2_df* $master] || [string match sg13g2_sdf* $master]} {
+    set part registers
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    set part clock_gates
+  } elseif {[string match g_multiplier*u_multiplier/* $local]} {
+    set part multipliers
+  } elseif {[string match u_normalize/* $local]} {
+    set part normalizer
+  } elseif {[string match u_seed/* $local]} {
+    set part seed
+  } elseif {[string match u_p_update/* $local]} {
+    set part p_update
+  } elseif {[string match u_operands/* $local]} {
+    set part operands
+  } else {
+    set part rest
+  }
+  dict incr part_count $part
+}
+
+set table [open $out_dir/rls_parts.txt w]
+puts $table [format "%-20s %8s" part cells]
+set total_count 0
+foreach part $parts {
+  puts $table [format "%-20s %8d" $part [dict get $part_count $part]]
+  incr total_count [dict get $part_count $part]
+}
+puts $table [format "%-20s %8d" total $total_count]
+close $table
+
 # NETLIST
 write_netlist -flat -paths $out_dir/fusilier_chip.v
