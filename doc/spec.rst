@@ -646,12 +646,19 @@ or in these cases:
 Cycle schedule
 ~~~~~~~~~~~~~~
 
-Schedule cycle 0 is core cycle ``c(m)+9``, when ``e[m]`` is valid. The four
-multipliers ``M0`` to ``M3`` take their operands from registers and write the
-product to their own register at the end of the cycle, so a product is
-available one cycle after it is issued. ``M0`` to ``M2`` can add the product to
-the previous one, which forms ``h`` in three cycles. ``h`` is taken from the
-product registers in cycle 3, ``g0 h`` and ``g h`` in cycles 8 and 9.
+Schedule cycle 0 is core cycle ``c(m)+9``, when ``e[m]`` is valid. The
+three multipliers ``M0`` to ``M2`` write their product to their own register
+at the end of the cycle in which they are issued, so a product is available
+one cycle after issue and is held until the next issue of the same
+multiplier. The launch cycles 1 and 2 are ``c(m)+7`` and ``c(m)+8``. ``P``
+and ``xn`` are valid from launch cycle 1 on, also for a capture in the cycle
+after a restart, so ``h`` is formed before cycle 0.
+
+``h = P x`` is summed around a ring. ``Mk`` multiplies an entry of column
+``k`` of ``P`` by ``xn_k`` and adds the product that ``M(k-1)`` issued in the
+cycle before (``M0`` takes ``M2``'s). Row ``i`` starts on ``Mi`` in launch
+cycle 2 and ends in the product register of ``M(i+2)`` after cycle 1. The
+sum is exact, so its order does not change ``h``.
 
 .. list-table::
    :header-rows: 1
@@ -661,67 +668,69 @@ product registers in cycle 3, ``g0 h`` and ``g h`` in cycles 8 and 9.
      - M0
      - M1
      - M2
-     - M3
      - other stages
+   * - launch 1
+     - ``c(m)+7``
+     -
+     -
+     -
+     - ``P00``, ``P11``, ``P22`` taken into the operand registers
+   * - launch 2
+     - ``c(m)+8``
+     - P00 xn0
+     - P11 xn1
+     - P22 xn2
+     -
    * - 0
      - ``c(m)+9``
-     - P00 xn0
-     - P01 xn0
-     - P02 xn0
-     -
+     - \+ P02 xn0
+     - \+ P01 xn1
+     - \+ P12 xn2
      - ``-e[m]``, ``L`` and the iteration exponent registered
    * - 1
      - ``c(m)+10``
-     - \+ P01 xn1
-     - \+ P11 xn1
+     - \+ P01 xn0
      - \+ P12 xn1
-     -
-     - ``P00 / lambda``, alignment of ``s``
+     - \+ P02 xn2
+     - alignment of ``s``, ``P00 / lambda``
    * - 2
      - ``c(m)+11``
-     - \+ P02 xn2
-     - \+ P12 xn2
-     - \+ P22 xn2
-     -
-     - ``P01 / lambda``
-   * - 3
-     - ``c(m)+12``
      - xn0 h0
      - xn1 h1
      - xn2 h2
+     - ``h`` registered, ``P01 / lambda``
+   * - 3
+     - ``c(m)+12``
      -
-     - ``h`` registered, ``P02 / lambda``
+     -
+     -
+     - ``s`` summed and aligned, its sign registered, ``h0 / lambda``, ``P02 / lambda``
    * - 4
      - ``c(m)+13``
      -
      -
      -
-     -
-     - ``s``, ``h / lambda``, ``P11 / lambda``
+     - ``D``, ``h1 / lambda``, ``P11 / lambda``
    * - 5
      - ``c(m)+14``
      -
      -
      -
-     -
-     - ``D``, ``P12 / lambda``
+     - mantissa and exponent of ``D``, seed, ``h2 / lambda``, ``P12 / lambda``
    * - 6
      - ``c(m)+15``
-     -
-     -
-     -
-     -
-     - mantissa and exponent of ``D``, seed, ``P22 / lambda``
-   * - 7
-     - ``c(m)+16``
-     - g0 mD
      - g0 h0
      - g0 h1
+     - g0 mD
+     - weight and ``P`` shift amounts, ``P22 / lambda``
+   * - 7
+     - ``c(m)+16``
+     -
+     -
      - g0 h2
-     - weight and ``P`` shift amounts
+     - ``u`` registered
    * - 8
      - ``c(m)+17``
-     -
      - (g0 h0) u
      - (g0 h1) u
      - (g0 h2) u
@@ -731,45 +740,76 @@ product registers in cycle 3, ``g0 h`` and ``g h`` in cycles 8 and 9.
      - gh0 (-e)
      - gh1 (-e)
      - gh2 (-e)
-     - gh0 hl0
      - ``g h`` registered
    * - 10
      - ``c(m)+19``
+     - gh0 hl0
      - gh1 hl1
      - gh2 hl2
-     - gh0 hl1
-     - gh0 hl2
-     - weight steps aligned, ``v_00``
+     - weight steps aligned
    * - 11
      - ``c(m)+20``
+     - gh0 hl2
+     - gh0 hl1
      - gh1 hl2
-     -
-     -
-     -
-     - new weights written, ``v_11``, ``v_22``, ``v_01``, ``v_02``
+     - new weights written, ``v_00``, ``v_11``, ``v_22``
    * - 12
      - ``c(m)+21``
      -
      -
      -
-     -
-     - ``v_12``
+     - ``v_01``, ``v_02``, ``v_12``, diagonals of ``P`` normalized and written
    * - 13
      - ``c(m)+22``
      -
      -
      -
-     -
-     - normalization, ``P`` and ``E`` written
+     - other entries of ``P`` normalized and written with ``E``
 
 The engine adds the weight step to the weights that the combiner holds in
 cycle 11, so a register write before that cycle is kept as the base of the
 update. The combiner writes the new weights at the end of ``c(m)+20`` and uses
 them from symbol ``m+16`` on.
 
+Each multiplier input selects one of at most four sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - sources
+   * - ``a`` of ``M0``, ``M1``
+     - own operand register, ``h`` from the product of the previous multiplier, ``g h`` from its own product
+   * - ``a`` of ``M2``
+     - as ``M0``, and the mantissa of ``D``
+   * - ``b`` of ``M0``, ``M1``
+     - ``xn_k``, own second operand register
+   * - ``b`` of ``M2``
+     - as ``M0``, and ``g0 h2`` from its own product
+
+The operand registers are loaded a cycle ahead: the first with the ``P``
+entries, then ``h``, ``g0 h`` (``u`` for ``M2``) and ``g h``, and in cycle 10
+``M1`` and ``M2`` take ``gh0`` and ``gh1`` from their neighbours. The second
+takes the seed, ``u``, ``-e[m]`` and ``h / lambda``. Every select line comes
+from a register of the sequencer set in the cycle before its use.
+
+Normalization uses three lanes. The shift is taken from the three diagonals,
+which are final from cycle 12. The lanes normalize the diagonals in cycle 12
+and the other three entries in cycle 13, and each group is written at the
+end of its cycle. The next iteration reads the diagonals from launch cycle 1
+and the other entries from launch cycle 2.
+
+When a restart is pending, that is in the cycle after ``restart`` or in cycle
+12 of an iteration with ``s < 0``, the lanes take ``diag(PINIT)`` with
+exponent 30 instead, and all six entries and ``E`` are written in that cycle
+with the off-diagonal entries 0. Cycle 13 of such an iteration writes
+nothing, so no normalized entry of the iteration is left beside the restart
+value.
+
 The next capture comes in ``c(m)+21`` at the earliest, during cycle 12. It
-overwrites only ``xn`` and ``a``, which cycle 7 has finished with, and its own
-cycle 0 is ``c(m)+25``, after ``P`` is written.
+overwrites ``xn``, ``a`` and ``a_p``. Nothing reads ``xn`` after cycle 2 or
+``a`` after cycle 6, and its own launch cycle 1 is ``c(m)+23``, after ``P``
+is written.
 
 Control
 ~~~~~~~
@@ -788,6 +828,12 @@ Control
   cycle after ``restart``.
 * The datapath reset acts as a restart with the reset value of
   ``RLS.PINIT``.
+* The operand, product, sample, ``P`` and weight-step registers are clocked
+  through clock gates only in the cycles that load them, with the gates'
+  test enable on ``scan_en``. The sequencer, the capture registers (``xn``,
+  ``a``, ``a_p``), the signal peak and the sampled ``RLS.PINIT`` stay on the
+  free-running clock, so the peak collects from a restart to the first
+  capture and an iteration runs to its end whatever ``enable`` does.
 
 Burst format and control
 ------------------------
