@@ -445,7 +445,7 @@ exponentially weighted RLS with ``lambda = 1 - 2^-RLS.LAMBDA``::
 
 ``P`` is symmetric and held as six entries. The weights from the capture at
 symbol ``m`` are used from symbol ``m + 16`` on. The formats, the seed table and
-the cycle schedule on four signed multipliers are given in the next section.
+the cycle schedule on three signed multipliers are given in the next section.
 
 RLS engine formats and schedule
 -------------------------------
@@ -614,12 +614,14 @@ largest at 30 dB), and the rounding of the 16-bit products lets it drift below
 zero after some tens to hundreds of iterations. We detect this by the sign of
 ``s = x^T h``, which is never negative for a positive definite ``P``:
 
-* When ``s < 0`` in cycle 5, the weight steps are forced to 0, so the weights
-  written in cycle 11 equal those held by the combiner.
-* In cycle 12 the values ``v_ij`` are replaced by ``diag(PINIT)`` and the
-  exponent by 30, and cycle 13 normalizes them as a restart does. The next
-  iteration is a first iteration. ``PINIT`` here is the value taken at the last
-  restart. ``D`` counts the negative ``x^T h`` as 0 in such an iteration.
+* The sign of ``s`` is registered in cycle 3. When ``s < 0``, the weight
+  steps are forced to 0, so the weights written in cycle 11 equal those held
+  by the combiner.
+* In cycle 12 the normalizer takes ``diag(PINIT)`` with exponent 30 in place
+  of the values ``v_ij``, and all six entries and ``E`` are written in that
+  cycle as at a restart. The next iteration is a first iteration. ``PINIT``
+  here is the value taken at the last restart. ``D`` counts the negative
+  ``x^T h`` as 0 in such an iteration.
 
 In the model, over 1,500 iterations with gains 1.0, 0.6 and 0.3, the rms
 a-priori error of the combiner output was at most 1.27 times the least-squares
