@@ -74,14 +74,41 @@ proc trunk_branch {name pins feed_net location} {
   return $buffer
 }
 
-# The trees behind the five clock gates add about half a nanosecond, so the
-# gates take the clock one trunk stage ahead of the centre.
+# The core clock gates sit in every unit, and each gate's own tree adds two
+# to four levels behind it. The gates take the clock two trunk stages ahead
+# of the centre, through a tree of their own, so that gated and free
+# registers end near the same arrival. No gate drives more than 96
+# registers, which keeps the trees behind them alike. Gates on the converter
+# and SPI clocks stay on their clock's tree.
 set gate_pins {}
 foreach inst [find_master_insts sg13g2_slgcp_1] {
-  lappend gate_pins [$inst getName]/CLK
+  if {[[$inst findITerm CLK] getNet] == $trunk_net} {
+    lappend gate_pins [$inst getName]/CLK
+  }
 }
-set feed_net [[[lindex $trunk_buffers end] findITerm A] getNet]
-lappend trunk_buffers [trunk_branch core_clk_gate_branch $gate_pins $feed_net [lindex $trunk_points end]]
+set feed_net [[[lindex $trunk_buffers 3] findITerm A] getNet]
+set gate_branch [trunk_branch core_clk_gate_branch $gate_pins $feed_net [lindex $trunk_points end]]
+lappend trunk_buffers $gate_branch
+puts "core_clk gates: [llength $gate_pins], fed ahead of trunk stage 3"
+
+# In test mode the three clock multiplexers pass the core clock to the
+# converter, SPI and decision trees. Taken as tree sinks they would start
+# those trees at a leaf's arrival, and the converter words behind their
+# own gates then ended 1.3 ns after the mean of the shift registers. Their
+# core clock inputs take the clock one trunk stage ahead of the centre
+# instead.
+set mux_pins {}
+foreach iterm [$trunk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *_clock_mux.u_cell [$inst getName]]} {
+    lappend mux_pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+if {[llength $mux_pins] > 0} {
+  set feed_net [[[lindex $trunk_buffers 4] findITerm A] getNet]
+  lappend trunk_buffers [trunk_branch core_clk_mux_branch $mux_pins $feed_net [lindex $trunk_points end]]
+  puts "clock multiplexer inputs on the core clock: [llength $mux_pins], fed ahead of trunk stage 4"
+}
 
 # dec_clk_reg takes the falling edge, which leaves the pad about 0.65 ns
 # after the rising one at the slow corner, behind an inverter of its own.
@@ -108,7 +135,7 @@ puts "core_clk trunk and branches: [llength $trunk_buffers] buffers, tree from [
 # Every net that starts a tree is named: the core centre, the outputs of the
 # clock gates, of the three clock multiplexers and of the inverter ahead of
 # dec_clk_reg. A net left off the list keeps its clock unbuffered.
-set tree_nets [list [$trunk_net getName]]
+set tree_nets [list [$trunk_net getName] [[[$gate_branch findITerm X] getNet] getName]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master == "sg13g2_slgcp_1"} {
@@ -124,12 +151,19 @@ puts "tree roots: $tree_nets"
 
 # CLOCK TREE
 # Leaves drive 8 pins at most, which is the fanout limit of the kit's
-# Liberty. CTS_ARGS adds the tree builder's own options: the tree must be
-# bounded in skew and kept from ending late to spare hold buffers, or the
-# slow-corner skew reaches 0.7 ns against the limit of 0.6 ns.
+# Liberty. The tree is built from buffers and inverters of drive 4 and up:
+# with the weak ones allowed, buf_1 and inv_1 stages in the upper levels
+# put an SRAM clock pin 0.73 ns after the earliest sink once extracted. A
+# leaf cluster spans 100 um at most, so that the capture registers spread
+# along a pad channel keep their clock slew under 150 ps. CTS_ARGS adds the
+# tree builder's own options: the tree must be bounded in skew and kept
+# from ending late to spare hold buffers, or the slow-corner skew reaches
+# 0.7 ns against the limit of 0.6 ns.
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 puts "tree builder options: $cts_args"
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$cts_args
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -buf_list $tree_cells {*}$cts_args
 report_cts
 
 # The trunk and branch nets are clock nets as well, and take the routing

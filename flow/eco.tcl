@@ -21,12 +21,17 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # (run S6). The hold margin covers the
 # fast-corner difference between this session, which holds both corners,
 # and sign-off, which times one corner at a time.
-routed_repair {
-  repair_design
-  {repair_timing -setup -skip_pin_swap -setup_margin 0.05}
-  {repair_timing -hold -hold_margin 0.05}
-  repair_design
-}
+# Setup is repaired to a wide margin, because this session saw the register
+# file's read path 0.59 ns better than sign-off did: 0.18 ns of clock
+# reconvergence credit through the pad's bond stack in the common clock path,
+# and lower wire loads. The last step of setup repair may change clock cells,
+# so it is left out and the tree stays as built.
+set setup_margin 0.7
+routed_repair [list \
+  repair_design \
+  [list repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin] \
+  {repair_timing -hold -hold_margin 0.05} \
+  repair_design]
 set after [corner_slacks]
 puts "after repair\n$after"
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_1_eco_limits_after.rpt

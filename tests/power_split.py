@@ -10,7 +10,7 @@ import sys
 CLASSES = [
     ("pads", ["sg13g2_IOPad*", "bondpad*"], []),
     ("SRAMs", ["RM_IHPSG13_*"], []),
-    ("flops", ["sg13g2_sdf*", "sg13g2_df*", "sg13g2_dl*"], []),
+    ("flops", ["sg13g2_sdf*", "sg13g2_df*", "sg13g2_dlh*", "sg13g2_dll*"], []),
     ("clock network", ["sg13g2_slgcp_*", "sg13g2_lgcp_*"],
      ["clkbuf_*", "clkload*", "core_clk_*", "*clock_mux.u_cell"]),
 ]
