@@ -691,6 +691,7 @@ module fusilier_core
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -702,6 +703,7 @@ module fusilier_core
   fusilier_regs u_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),

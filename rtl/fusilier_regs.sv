@@ -4,6 +4,7 @@ module fusilier_regs
 (
   input  logic                     clk,
   input  logic                     rst_n,            // chip reset
+  input  logic                     scan_en,
 
   // SPI REQUESTS
   input  logic                     req_valid,
@@ -132,25 +133,16 @@ module fusilier_regs
   logic        mem_read_done;
   logic [63:0] mem_read_data;
 
+  // CTRL holds the datapath and converter resets, so it stays on the
+  // free-running clock with the fields of fewer than eight bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_reg            <= '0;
       mu_ffe_reg          <= MU_RESET[2:0];
       mu_dfe_reg          <= MU_RESET[6:4];
-      amp_reg             <= AMP_RESET[11:0];
       rls_lambda_reg      <= RLS_RESET[2:0];
-      rls_pinit_reg       <= RLS_PINIT_RESET;
       pre_thresh_reg      <= PRE_RESET[6:0];
-      train_words_reg     <= TRAIN_RESET[7:0];
-      payload_blocks_reg  <= PAYLOAD_RESET[7:0];
       irq_en_reg          <= '0;
-      mem_select_reg      <= '0;
-      mem_data0_reg       <= '0;
-      mem_data1_reg       <= '0;
-      mem_data2_reg       <= '0;
-      snap_enable_reg     <= 1'b0;
-      snap_trigger_reg    <= '0;
-      snap_post_reg       <= '0;
       bist_inject_sel_reg <= '0;
       bist_inject_en_reg  <= 1'b0;
     end else begin
@@ -162,21 +154,8 @@ module fusilier_regs
             mu_ffe_reg <= req_wdata[2:0];
             mu_dfe_reg <= req_wdata[6:4];
           end
-          ADDR_AMP:       amp_reg <= req_wdata[11:0];
           ADDR_RLS:       rls_lambda_reg <= req_wdata[2:0];
-          ADDR_RLS_PINIT: rls_pinit_reg <= req_wdata;
           ADDR_PRE:       pre_thresh_reg <= req_wdata[6:0];
-          ADDR_TRAIN:     train_words_reg <= req_wdata[7:0];
-          ADDR_PAYLOAD:   payload_blocks_reg <= req_wdata[7:0];
-          ADDR_MEM_ADDR:  mem_select_reg <= req_wdata[11:0];
-          ADDR_MEM_DATA0: mem_data0_reg <= req_wdata;
-          ADDR_MEM_DATA1: mem_data1_reg <= req_wdata;
-          ADDR_MEM_DATA2: mem_data2_reg <= req_wdata[15:0];
-          ADDR_SNAP: begin
-            snap_enable_reg  <= req_wdata[0];
-            snap_trigger_reg <= req_wdata[2:1];
-            snap_post_reg    <= req_wdata[15:8];
-          end
           ADDR_BIST_CTRL: begin
             bist_inject_sel_reg <= req_wdata[3:1];
             bist_inject_en_reg  <= req_wdata[4];
@@ -184,14 +163,164 @@ module fusilier_regs
           default: ;
         endcase
       end
+    end
+  end
 
-      // An SPI write and a completed read cannot meet, because a command
-      // finishes within a few cycles and frames are 32 SPI clocks apart.
-      if (mem_read_done) begin
-        mem_data0_reg <= mem_read_data[23:0];
-        mem_data1_reg <= mem_read_data[47:24];
-        mem_data2_reg <= mem_read_data[63:48];
-      end
+  // GATED CONFIGURATION REGISTERS
+  // Each wider field has a clock gate of its own, opened by the write to its
+  // address. Every gate also runs in reset, so that the reset values are
+  // written on a clock edge even when the reset never falls (two-state start).
+  logic amp_clk;
+  logic rls_pinit_clk;
+  logic train_words_clk;
+  logic payload_blocks_clk;
+  logic mem_select_clk;
+  logic snap_clk;
+
+  fusilier_clock_gate u_amp_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_AMP)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (amp_clk)
+  );
+
+  fusilier_clock_gate u_rls_pinit_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_RLS_PINIT)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rls_pinit_clk)
+  );
+
+  fusilier_clock_gate u_train_words_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_TRAIN)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (train_words_clk)
+  );
+
+  fusilier_clock_gate u_payload_blocks_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_PAYLOAD)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (payload_blocks_clk)
+  );
+
+  fusilier_clock_gate u_mem_select_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_MEM_ADDR)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_select_clk)
+  );
+
+  fusilier_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_SNAP)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge amp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_reg <= AMP_RESET[11:0];
+    end else begin
+      amp_reg <= req_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge rls_pinit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rls_pinit_reg <= RLS_PINIT_RESET;
+    end else begin
+      rls_pinit_reg <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge train_words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      train_words_reg <= TRAIN_RESET[7:0];
+    end else begin
+      train_words_reg <= req_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge payload_blocks_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_blocks_reg <= PAYLOAD_RESET[7:0];
+    end else begin
+      payload_blocks_reg <= req_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge mem_select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_select_reg <= '0;
+    end else begin
+      mem_select_reg <= req_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge snap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_enable_reg  <= 1'b0;
+      snap_trigger_reg <= '0;
+      snap_post_reg    <= '0;
+    end else begin
+      snap_enable_reg  <= req_wdata[0];
+      snap_trigger_reg <= req_wdata[2:1];
+      snap_post_reg    <= req_wdata[15:8];
+    end
+  end
+
+  // MEMORY DATA REGISTERS
+  // Written by SPI or by a completed indirect read. The two cannot meet,
+  // because a command finishes within a few cycles and frames are 32 SPI
+  // clocks apart, and the read data wins as before.
+  logic mem_data0_clk;
+  logic mem_data1_clk;
+  logic mem_data2_clk;
+
+  fusilier_clock_gate u_mem_data0_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_MEM_DATA0)) || mem_read_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_data0_clk)
+  );
+
+  fusilier_clock_gate u_mem_data1_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_MEM_DATA1)) || mem_read_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_data1_clk)
+  );
+
+  fusilier_clock_gate u_mem_data2_gate (
+    .clk         (clk),
+    .enable      ((write && (req_addr == ADDR_MEM_DATA2)) || mem_read_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_data2_clk)
+  );
+
+  always_ff @(posedge mem_data0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_data0_reg <= '0;
+    end else begin
+      mem_data0_reg <= mem_read_done ? mem_read_data[23:0] : req_wdata;
+    end
+  end
+
+  always_ff @(posedge mem_data1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_data1_reg <= '0;
+    end else begin
+      mem_data1_reg <= mem_read_done ? mem_read_data[47:24] : req_wdata;
+    end
+  end
+
+  always_ff @(posedge mem_data2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_data2_reg <= '0;
+    end else begin
+      mem_data2_reg <= mem_read_done ? mem_read_data[63:48] : req_wdata[15:0];
     end
   end
 
@@ -348,21 +477,52 @@ module fusilier_regs
   logic [7:0]  recentre_count;
   logic [15:0] burst_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        slip_clk;
+  logic        recentre_clk;
+  logic        burst_count_clk;
+
+  fusilier_clock_gate u_slip_gate (
+    .clk         (clk),
+    .enable      ((slip && (slip_count != 8'hFF)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slip_clk)
+  );
+
+  fusilier_clock_gate u_recentre_gate (
+    .clk         (clk),
+    .enable      ((recentre && (recentre_count != 8'hFF)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (recentre_clk)
+  );
+
+  fusilier_clock_gate u_burst_count_gate (
+    .clk         (clk),
+    .enable      (burst_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (burst_count_clk)
+  );
+
+  always_ff @(posedge slip_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slip_count     <= '0;
-      recentre_count <= '0;
-      burst_count    <= '0;
+      slip_count <= '0;
     end else begin
-      if (slip && (slip_count != 8'hFF)) begin
-        slip_count <= slip_count + 8'd1;
-      end
-      if (recentre && (recentre_count != 8'hFF)) begin
-        recentre_count <= recentre_count + 8'd1;
-      end
-      if (burst_done) begin
-        burst_count <= burst_count + 16'd1;
-      end
+      slip_count <= slip_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge recentre_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recentre_count <= '0;
+    end else begin
+      recentre_count <= recentre_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge burst_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_count <= '0;
+    end else begin
+      burst_count <= burst_count + 16'd1;
     end
   end
 
@@ -481,15 +641,28 @@ module fusilier_regs
     end
   end
 
+  logic resp_clk;
+
+  fusilier_clock_gate u_resp_gate (
+    .clk         (clk),
+    .enable      (read_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (resp_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
-      resp_data  <= '0;
     end else begin
       resp_valid <= read_pending;
-      if (read_pending) begin
-        resp_data <= read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge resp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_data <= '0;
+    end else begin
+      resp_data <= read_data;
     end
   end
 

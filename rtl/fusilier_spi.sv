@@ -11,6 +11,7 @@ module fusilier_spi (
   input  logic        clk,
   input  logic        rst_n,         // chip reset
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        req_valid,
   output logic        req_write,
   output logic [6:0]  req_addr,
@@ -115,17 +116,34 @@ module fusilier_spi (
     if (!word_reset_n) begin
       toggle_seen <= 1'b0;
       req_valid   <= 1'b0;
-      req_write   <= 1'b0;
-      req_addr    <= '0;
-      req_wdata   <= '0;
     end else begin
       toggle_seen <= toggle_sync;
       req_valid   <= toggle_sync != toggle_seen;
-      if (toggle_sync != toggle_seen) begin
-        req_write <= rx_word[31];
-        req_addr  <= rx_word[30:24];
-        req_wdata <= rx_word[23:0];
-      end
+    end
+  end
+
+  // The request word is taken through a clock gate opened by the
+  // synchronized toggle. The gate also runs in reset, so that the reset
+  // values are written on a clock edge even when the reset never falls
+  // (two-state start).
+  logic request_clk;
+
+  fusilier_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((toggle_sync != toggle_seen) || !word_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge word_reset_n) begin
+    if (!word_reset_n) begin
+      req_write <= 1'b0;
+      req_addr  <= '0;
+      req_wdata <= '0;
+    end else begin
+      req_write <= rx_word[31];
+      req_addr  <= rx_word[30:24];
+      req_wdata <= rx_word[23:0];
     end
   end
 
@@ -171,12 +189,21 @@ module fusilier_spi (
   // RESPONSE REGISTER
   // Held in the core domain and sampled by the first SPI edge of the next
   // frame, which comes at least 225 ns after the request was taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic response_clk;
+
+  fusilier_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (resp_valid || drop_response || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       response <= '0;
     end else if (resp_valid) begin
       response <= {1'b1, req_addr, resp_data};
-    end else if (drop_response) begin
+    end else begin
       response <= '0;
     end
   end

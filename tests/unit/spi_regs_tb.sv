@@ -34,6 +34,7 @@ module spi_regs_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -101,6 +102,7 @@ module spi_regs_tb;
   fusilier_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),
