@@ -351,6 +351,7 @@ module fusilier_core
   fusilier_snapshot u_snapshot0 (
     .clk             (core_clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .pair            (pair0),
     .pair_valid      (pair_valid),
     .enable          (snap_enable),
@@ -397,6 +398,7 @@ module fusilier_core
   fusilier_snapshot u_snapshot1 (
     .clk             (core_clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .pair            (pair1),
     .pair_valid      (pair_valid),
     .enable          (snap_enable),
@@ -443,6 +445,7 @@ module fusilier_core
   fusilier_snapshot u_snapshot2 (
     .clk             (core_clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .pair            (pair2),
     .pair_valid      (pair_valid),
     .enable          (snap_enable),
@@ -572,6 +575,7 @@ module fusilier_core
   fusilier_profile u_profile (
     .clk             (core_clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .bist_busy       (bist_busy),
     .restore_en      (restore_en),
     .save_en         (save_en),

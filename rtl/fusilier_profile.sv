@@ -4,6 +4,7 @@ module fusilier_profile
 (
   input  logic                     clk,
   input  logic                     rst_n,            // datapath reset
+  input  logic                     scan_en,
   input  logic                     bist_busy,
   input  logic                     restore_en,
   input  logic                     save_en,
@@ -109,35 +110,60 @@ module fusilier_profile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      node            <= '0;
       restore_read1   <= 1'b0;
       restart_delay   <= '0;
       restore_wait    <= 1'b0;
       restore_load    <= 1'b0;
-      restore_default <= 1'b0;
       save_word1      <= 1'b0;
-      last_node       <= '0;
-      last_node_valid <= 1'b0;
     end else begin
       restore_read1 <= restore_read0;
       restart_delay <= {restart_delay[1:0], node_decided && !bist_busy};
       restore_wait  <= restore_read1 && !bist_busy;
       restore_load  <= restore_wait && !bist_busy;
       save_word1    <= save_req && save_en && !bist_busy;
-      if (node_decided) begin
-        node            <= node_id;
-        last_node       <= node_id;
-        last_node_valid <= pvalid[node_id];
-        restore_default <= !pvalid[node_id];
-      end
+    end
+  end
+
+  // NODE REGISTERS
+  // The gates of this unit also run in reset, so that the reset values are
+  // written on a clock edge even when the reset never falls (two-state start).
+  logic node_clk;
+
+  fusilier_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_decided || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node            <= '0;
+      last_node       <= '0;
+      last_node_valid <= 1'b0;
+      restore_default <= 1'b0;
+    end else begin
+      node            <= node_id;
+      last_node       <= node_id;
+      last_node_valid <= pvalid[node_id];
+      restore_default <= !pvalid[node_id];
     end
   end
 
   // WORD 0 REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word0_clk;
+
+  fusilier_clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (restore_wait || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word0_clk)
+  );
+
+  always_ff @(posedge word0_clk or negedge rst_n) begin
     if (!rst_n) begin
       word0_data <= '0;
-    end else if (restore_wait) begin
+    end else begin
       word0_data <= bank_rdata;
     end
   end
@@ -165,7 +191,16 @@ module fusilier_profile
 
   // PROFILE VALID
   // A save sets the node's bit after its second word is written.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pvalid_clk;
+
+  fusilier_clock_gate u_pvalid_gate (
+    .clk         (clk),
+    .enable      (bist_busy || pvalid_we_lo || pvalid_we_hi || save_word1 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pvalid_clk)
+  );
+
+  always_ff @(posedge pvalid_clk or negedge rst_n) begin
     if (!rst_n) begin
       pvalid <= '0;
     end else if (bist_busy) begin
