@@ -4,6 +4,7 @@ module fusilier_burst
 (
   input  logic        clk,
   input  logic        rst_n,             // datapath reset
+  input  logic        scan_en,
 
   // CAPTURE OUTPUT
   input  logic [5:0]  early0,            // early samples of the capture output
@@ -92,23 +93,38 @@ module fusilier_burst
   // alignment. A wildcard counts as a match.
   logic [63:0] history;
   logic [63:0] known;
-  logic [63:0] pattern;
+  logic [63:0] pattern;            // preamble bits 63 to 0
   logic        valid2;
+  logic        symbol_clk;
+
+  // The registers that move once per symbol share one gate. Every gate of
+  // this unit also runs in reset, so that the reset values are written on a
+  // clock edge even when the reset never falls (two-state start).
+  fusilier_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (valid1 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
-      known   <= '1;
-      valid2  <= 1'b0;
+      valid2 <= 1'b0;
     end else begin
       valid2 <= valid1;
-      if (valid1 && skip1) begin
-        history <= {!early_sum[7], 4'b0000, history[63:5]};
-        known   <= {1'b1, 4'b0000, known[63:5]};
-      end else if (valid1) begin
-        history <= {!early_sum[7], history[63:1]};
-        known   <= {1'b1, known[63:1]};
-      end
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      known   <= '1;
+    end else if (skip1) begin
+      history <= {!early_sum[7], 4'b0000, history[63:5]};
+      known   <= {1'b1, 4'b0000, known[63:5]};
+    end else begin
+      history <= {!early_sum[7], history[63:1]};
+      known   <= {1'b1, known[63:1]};
     end
   end
 
@@ -199,17 +215,21 @@ module fusilier_burst
   assign pair_sum = 9'(early_sum) + 9'(early_sum_prev);
   assign pair_one = (pair_sum >= 9'sd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_sum_prev    <= '0;
       pair_sign_history <= '0;
-      node_id           <= '0;
-      node_decided      <= 1'b0;
     end else begin
-      if (valid1) begin
-        early_sum_prev    <= early_sum;
-        pair_sign_history <= {pair_sign_history[6:0], pair_one};
-      end
+      early_sum_prev    <= early_sum;
+      pair_sign_history <= {pair_sign_history[6:0], pair_one};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_id      <= '0;
+      node_decided <= 1'b0;
+    end else begin
       node_decided <= last_header && valid1 && !burst_drop;
       if (last_header && valid1) begin
         node_id <= {pair_one, pair_sign_history[1], pair_sign_history[3],
@@ -314,7 +334,6 @@ module fusilier_burst
     if (!rst_n) begin
       rx_en_prev      <= 1'b0;
       bist_busy_prev  <= 1'b0;
-      pattern         <= '0;
       pattern_valid   <= 1'b0;
       pattern_issue   <= '0;
       pattern_pending <= '0;
@@ -340,23 +359,61 @@ module fusilier_burst
           pattern_issue <= pattern_issue - 2'd1;
         end
         if (read_valid[1] && (read_kind[1] == READ_PATTERN_LOW)) begin
-          pattern[31:0]   <= train_rdata;
           pattern_pending <= pattern_pending - 2'd1;
         end
         if (read_valid[1] && (read_kind[1] == READ_PATTERN_HIGH)) begin
-          pattern[63:32]  <= train_rdata;
           pattern_pending <= pattern_pending - 2'd1;
           pattern_valid   <= 1'b1;
-        end
-        if (pattern_written && mem_addr[0]) begin
-          pattern[63:32] <= mem_wdata;
-        end
-        if (pattern_written && !mem_addr[0]) begin
-          pattern[31:0] <= mem_wdata;
         end
       end
     end
   end
+
+  // Each half of the pattern has its own gate. An indirect write wins over
+  // a store read in the same cycle.
+  logic [31:0] pattern_low;
+  logic [31:0] pattern_high;
+  logic        pattern_update;
+  logic        low_written;
+  logic        high_written;
+  logic        pattern_low_clk;
+  logic        pattern_high_clk;
+
+  assign pattern_update = !bist_busy && !pattern_start;
+  assign low_written    = pattern_written && !mem_addr[0];
+  assign high_written   = pattern_written && mem_addr[0];
+
+  fusilier_clock_gate u_pattern_low_gate (
+    .clk         (clk),
+    .enable      ((pattern_update && ((read_valid[1] && (read_kind[1] == READ_PATTERN_LOW)) || low_written)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pattern_low_clk)
+  );
+
+  fusilier_clock_gate u_pattern_high_gate (
+    .clk         (clk),
+    .enable      ((pattern_update && ((read_valid[1] && (read_kind[1] == READ_PATTERN_HIGH)) || high_written)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pattern_high_clk)
+  );
+
+  always_ff @(posedge pattern_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_low <= '0;
+    end else begin
+      pattern_low <= low_written ? mem_wdata : train_rdata;
+    end
+  end
+
+  always_ff @(posedge pattern_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_high <= '0;
+    end else begin
+      pattern_high <= high_written ? mem_wdata : train_rdata;
+    end
+  end
+
+  assign pattern = {pattern_high, pattern_low};
 
   // SEQUENCER
   // The state follows the symbol in the capture output register. Detection
@@ -378,19 +435,12 @@ module fusilier_burst
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= BURST_HUNT;
-      position         <= '0;
-      train_bit        <= '0;
-      train_word_index <= '0;
-      payload_symbol   <= '0;
-      payload_block    <= '0;
-      end_count        <= '0;
-      end_saving       <= 1'b0;
-      fetch_req        <= 1'b0;
-      save_req         <= 1'b0;
-      burst_done       <= 1'b0;
-      preamble_found   <= 1'b0;
-      last_header      <= 1'b0;
+      state          <= BURST_HUNT;
+      fetch_req      <= 1'b0;
+      save_req       <= 1'b0;
+      burst_done     <= 1'b0;
+      preamble_found <= 1'b0;
+      last_header    <= 1'b0;
     end else begin
       save_req       <= 1'b0;
       burst_done     <= 1'b0;
@@ -407,61 +457,38 @@ module fusilier_burst
         case (state)
           BURST_HUNT: begin
             if (start) begin
-              state            <= BURST_HEADER;
-              position         <= 5'd5;
-              train_word_index <= '0;
-              fetch_req        <= 1'b1;
+              state     <= BURST_HEADER;
+              fetch_req <= 1'b1;
             end
           end
 
           BURST_HEADER: begin
-            if (pair_valid) begin
-              position <= position + 5'd1;
-              if (position == 5'(HEADER_SYMBOLS)) begin
-                state       <= BURST_GUARD;
-                last_header <= 1'b1;
-              end
+            if (pair_valid && (position == 5'(HEADER_SYMBOLS))) begin
+              state       <= BURST_GUARD;
+              last_header <= 1'b1;
             end
           end
 
           BURST_GUARD: begin
-            if (pair_valid) begin
-              position <= position + 5'd1;
-              if (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS)) begin
-                state     <= BURST_TRAINING;
-                train_bit <= '0;
+            if (pair_valid && (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS))) begin
+              state     <= BURST_TRAINING;
+              fetch_req <= 1'b1;
+            end
+          end
+
+          BURST_TRAINING: begin
+            if (pair_valid && (train_bit == 5'd31)) begin
+              if (train_word_index == train_words - 8'd1) begin
+                state <= BURST_PAYLOAD;
+              end else begin
                 fetch_req <= 1'b1;
               end
             end
           end
 
-          BURST_TRAINING: begin
-            if (pair_valid) begin
-              train_bit <= train_bit + 5'd1;
-              if (train_bit == 5'd31) begin
-                train_word_index <= train_word_index + 8'd1;
-                if (train_word_index == train_words - 8'd1) begin
-                  state          <= BURST_PAYLOAD;
-                  payload_symbol <= '0;
-                  payload_block  <= '0;
-                end else begin
-                  fetch_req <= 1'b1;
-                end
-              end
-            end
-          end
-
           BURST_PAYLOAD: begin
-            if (pair_valid) begin
-              payload_symbol <= payload_symbol + 6'd1;
-              if (payload_symbol == 6'd63) begin
-                payload_block <= payload_block + 8'd1;
-                if (payload_block == payload_blocks - 8'd1) begin
-                  state      <= BURST_END;
-                  end_count  <= '0;
-                  end_saving <= 1'b0;
-                end
-              end
+            if (pair_valid && (payload_symbol == 6'd63) && (payload_block == payload_blocks - 8'd1)) begin
+              state <= BURST_END;
             end
           end
 
@@ -469,19 +496,12 @@ module fusilier_burst
             // Wait for the last LMS update and the RLS iteration in flight,
             // then save and leave once the two profile writes are done.
             if (!end_saving) begin
-              if (end_count != 5'(END_FLUSH_CYCLES)) begin
-                end_count <= end_count + 5'd1;
-              end else if (!rls_busy) begin
-                end_saving <= 1'b1;
-                end_count  <= '0;
-                save_req   <= 1'b1;
+              if ((end_count == 5'(END_FLUSH_CYCLES)) && !rls_busy) begin
+                save_req <= 1'b1;
               end
-            end else begin
-              end_count <= end_count + 5'd1;
-              if (end_count == 5'(SAVE_CYCLES - 1)) begin
-                state      <= BURST_HUNT;
-                burst_done <= 1'b1;
-              end
+            end else if (end_count == 5'(SAVE_CYCLES - 1)) begin
+              state      <= BURST_HUNT;
+              burst_done <= 1'b1;
             end
           end
 
@@ -491,24 +511,121 @@ module fusilier_burst
     end
   end
 
+  // SEQUENCER COUNTERS
+  // The counters move only on a start, on a pair inside a burst and in the
+  // end state, so they share one gate.
+  logic sequence_clk;
+
+  fusilier_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      ((!burst_drop && (start || (pair_valid && (state != BURST_HUNT)) || (state == BURST_END))) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position         <= '0;
+      train_bit        <= '0;
+      train_word_index <= '0;
+      payload_symbol   <= '0;
+      payload_block    <= '0;
+      end_count        <= '0;
+      end_saving       <= 1'b0;
+    end else begin
+      case (state)
+        BURST_HUNT: begin
+          position         <= 5'd5;
+          train_word_index <= '0;
+        end
+
+        BURST_HEADER: begin
+          position <= position + 5'd1;
+        end
+
+        BURST_GUARD: begin
+          position <= position + 5'd1;
+          if (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS)) begin
+            train_bit <= '0;
+          end
+        end
+
+        BURST_TRAINING: begin
+          train_bit <= train_bit + 5'd1;
+          if (train_bit == 5'd31) begin
+            train_word_index <= train_word_index + 8'd1;
+            if (train_word_index == train_words - 8'd1) begin
+              payload_symbol <= '0;
+              payload_block  <= '0;
+            end
+          end
+        end
+
+        BURST_PAYLOAD: begin
+          payload_symbol <= payload_symbol + 6'd1;
+          if (payload_symbol == 6'd63) begin
+            payload_block <= payload_block + 8'd1;
+            if (payload_block == payload_blocks - 8'd1) begin
+              end_count  <= '0;
+              end_saving <= 1'b0;
+            end
+          end
+        end
+
+        BURST_END: begin
+          if (!end_saving) begin
+            if (end_count != 5'(END_FLUSH_CYCLES)) begin
+              end_count <= end_count + 5'd1;
+            end else if (!rls_busy) begin
+              end_saving <= 1'b1;
+              end_count  <= '0;
+            end
+          end else begin
+            end_count <= end_count + 5'd1;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
   assign burst_state = state;
 
   // TRAINING WORDS
   // The word for the next 32 symbols is fetched at the start of the current
   // one and moved in after its last bit.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_word_clk;
+  logic train_word_clk;
+
+  fusilier_clock_gate u_next_word_gate (
+    .clk         (clk),
+    .enable      ((read_valid[1] && (read_kind[1] == READ_TRAINING)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_word_clk)
+  );
+
+  fusilier_clock_gate u_train_word_gate (
+    .clk         (clk),
+    .enable      ((pair_valid && (state == BURST_GUARD) && (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS)))
+                  || (pair_valid && (state == BURST_TRAINING) && (train_bit == 5'd31)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (train_word_clk)
+  );
+
+  always_ff @(posedge next_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else begin
+      next_word <= train_rdata;
+    end
+  end
+
+  always_ff @(posedge train_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       train_word <= '0;
-      next_word  <= '0;
     end else begin
-      if (read_valid[1] && (read_kind[1] == READ_TRAINING)) begin
-        next_word <= train_rdata;
-      end
-      if (pair_valid && (state == BURST_GUARD) && (position == 5'(HEADER_SYMBOLS + GUARD_SYMBOLS))) begin
-        train_word <= next_word;
-      end else if (pair_valid && (state == BURST_TRAINING) && (train_bit == 5'd31)) begin
-        train_word <= next_word;
-      end
+      train_word <= next_word;
     end
   end
 

@@ -503,6 +503,7 @@ module fusilier_core
   fusilier_burst u_burst (
     .clk              (core_clk),
     .rst_n            (dp_rst_n),
+    .scan_en          (scan_en),
     .early0           (pair0[5:0]),
     .early1           (pair1[5:0]),
     .early2           (pair2[5:0]),

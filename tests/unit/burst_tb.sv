@@ -51,6 +51,7 @@ module burst_tb;
   fusilier_burst u_burst (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .early0           (early[0]),
     .early1           (early[1]),
     .early2           (early[2]),
