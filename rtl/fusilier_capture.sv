@@ -2,6 +2,7 @@
 module fusilier_capture (
   input  logic        adc_clk,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
   input  logic [15:0] adc_word,
   input  logic [2:0]  write_addr,
   input  logic        core_clk,
@@ -29,10 +30,21 @@ module fusilier_capture (
   end
 
   // ELASTIC BUFFER, WRITE SIDE
+  // One gate per word on the converter clock, opened by the write pointer.
   logic [15:0] buffer [8];
+  logic [7:0]  word_clk;
 
-  always_ff @(posedge adc_clk) begin
-    buffer[write_addr] <= capture_reg;
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    fusilier_clock_gate u_word_gate (
+      .clk         (adc_clk),
+      .enable      (write_addr == 3'(word)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[word])
+    );
+
+    always_ff @(posedge word_clk[word]) begin
+      buffer[word] <= capture_reg;
+    end
   end
 
   // READ SIDE
@@ -45,17 +57,32 @@ module fusilier_capture (
 
   always_ff @(posedge core_clk or negedge cvt_rst_n) begin
     if (!cvt_rst_n) begin
-      word_reg    <= '0;
-      prev_high   <= '0;
       word_phase  <= 2'd3;
       word_active <= 1'b0;
     end else begin
-      if (read_en) begin
-        word_reg  <= buffer[read_addr];
-        prev_high <= word_reg[15:8];
-      end
       word_phase  <= read_phase;
       word_active <= read_en;
+    end
+  end
+
+  // The gate also runs in reset, so that the reset values are written on a
+  // clock edge even when the reset never falls (two-state start).
+  logic read_clk;
+
+  fusilier_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_en || !cvt_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge cvt_rst_n) begin
+    if (!cvt_rst_n) begin
+      word_reg  <= '0;
+      prev_high <= '0;
+    end else begin
+      word_reg  <= buffer[read_addr];
+      prev_high <= word_reg[15:8];
     end
   end
 

@@ -89,6 +89,7 @@ module fusilier_core
   fusilier_frontend u_frontend (
     .adc_clk          (adc_clk),
     .adc_rst_n        (adc_rst_n),
+    .scan_en          (scan_en),
     .adc_data         (adc_data),
     .core_clk         (core_clk),
     .cvt_rst_n        (cvt_rst_n),

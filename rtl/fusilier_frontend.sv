@@ -2,6 +2,7 @@
 module fusilier_frontend (
   input  logic        adc_clk,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
   input  logic [47:0] adc_data,
   input  logic        core_clk,
   input  logic        cvt_rst_n,
@@ -51,6 +52,7 @@ module fusilier_frontend (
   fusilier_capture u_capture0 (
     .adc_clk     (adc_clk),
     .adc_rst_n   (adc_rst_n),
+    .scan_en     (scan_en),
     .adc_word    (adc_data[15:0]),
     .write_addr  (write_addr),
     .core_clk    (core_clk),
@@ -65,6 +67,7 @@ module fusilier_frontend (
   fusilier_capture u_capture1 (
     .adc_clk     (adc_clk),
     .adc_rst_n   (adc_rst_n),
+    .scan_en     (scan_en),
     .adc_word    (adc_data[31:16]),
     .write_addr  (write_addr),
     .core_clk    (core_clk),
@@ -79,6 +82,7 @@ module fusilier_frontend (
   fusilier_capture u_capture2 (
     .adc_clk     (adc_clk),
     .adc_rst_n   (adc_rst_n),
+    .scan_en     (scan_en),
     .adc_word    (adc_data[47:32]),
     .write_addr  (write_addr),
     .core_clk    (core_clk),

@@ -41,6 +41,7 @@ module frontend_tb;
   fusilier_frontend dut (
     .adc_clk          (adc_clk),
     .adc_rst_n        (adc_rst_n),
+    .scan_en          (1'b0),
     .adc_data         (adc_data),
     .core_clk         (core_clk),
     .cvt_rst_n        (cvt_rst_n),
