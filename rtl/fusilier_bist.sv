@@ -2,6 +2,7 @@
 module fusilier_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [2:0]   inject_sel,
   input  logic         inject_en,
@@ -67,11 +68,31 @@ module fusilier_bist (
   end
 
   // SEQUENCER
+  // The sequencer holds in IDLE until a start, so it runs on a gate that is
+  // closed in between. The gate also runs in reset, so that the reset values
+  // are written on a clock edge even when the reset never falls (two-state
+  // start).
   logic op_issue;
+  logic sequence_clk;
 
   assign op_issue = (state == RUN);
 
+  fusilier_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      ((state != IDLE) || start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_pulse <= 1'b0;
+    end else begin
+      done_pulse <= (state == LEAVE) && (&ready);
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       element     <= '0;
@@ -80,17 +101,13 @@ module fusilier_bist (
       drain_count <= '0;
       busy        <= 1'b0;
       done        <= 1'b0;
-      done_pulse  <= 1'b0;
       bist_mode   <= 1'b0;
     end else begin
-      done_pulse <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
-            state <= PREPARE;
-            busy  <= 1'b1;
-            done  <= 1'b0;
-          end
+          state <= PREPARE;
+          busy  <= 1'b1;
+          done  <= 1'b0;
         end
         PREPARE: begin
           state     <= ENTER;
@@ -129,10 +146,9 @@ module fusilier_bist (
         end
         LEAVE: begin
           if (&ready) begin
-            state      <= IDLE;
-            busy       <= 1'b0;
-            done       <= 1'b1;
-            done_pulse <= 1'b1;
+            state <= IDLE;
+            busy  <= 1'b0;
+            done  <= 1'b1;
           end
         end
         default: state <= IDLE;

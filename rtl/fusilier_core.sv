@@ -294,6 +294,7 @@ module fusilier_core
   fusilier_bist u_bist (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (bist_start),
     .inject_sel       (bist_inject_sel),
     .inject_en        (bist_inject_en),

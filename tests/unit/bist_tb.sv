@@ -4,6 +4,7 @@ module bist_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #3.75 clk = !clk;
 
