@@ -69,6 +69,172 @@ of it retimed on the falling edge of ``core_clk``, so it rises 1.5 core cycles
 (11.25 ns) after each rising edge of ``dec_div_clk``, which launches the
 decision outputs.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group of eight flops or more that loads under a common condition
+runs on a gated clock instead of through enable multiplexers. Each gate is
+the clock-gate wrapper around one sg13g2_slgcp_1, with its test enable on
+``scan_en``, and is placed in the unit that owns the group. The gate opens on
+the group's load condition, and the register then loads on every edge that
+reaches it. Where a group has several load conditions, the gate opens on
+their OR and the register keeps only the choice between them. Every gate of
+a group with a reset also opens while that reset is asserted, so that the
+reset values are written on a clock edge even when a two-state simulation
+starts with the reset already low.
+
+.. list-table:: Gated register groups (flops per instance)
+   :header-rows: 1
+
+   * - unit
+     - group
+     - flops
+     - gate opens on
+     - clock
+   * - ``u_ffe0`` to ``u_ffe2``
+     - taps
+     - 96
+     - profile load, LMS update or SPI tap write
+     - ``core_clk``
+   * - ``u_dfe``
+     - taps
+     - 80
+     - profile load, LMS update or SPI tap write
+     - ``core_clk``
+   * - ``u_combiner``
+     - weights
+     - 48
+     - profile load, RLS write or SPI weight write
+     - ``core_clk``
+   * - ``u_regs``
+     - ``AMP``, ``RLS.PINIT``, ``TRAIN``, ``PAYLOAD``, ``MEM_ADDR``, ``SNAP``
+       (one gate each)
+     - 75
+     - SPI write to the register
+     - ``core_clk``
+   * - ``u_regs``
+     - ``MEM_DATA0`` to ``MEM_DATA2`` (one gate each)
+     - 64
+     - SPI write to the register or a completed indirect read
+     - ``core_clk``
+   * - ``u_regs``
+     - slip, recentring and burst counters (one gate each)
+     - 32
+     - the counted event, while a saturating count is below 255
+     - ``core_clk``
+   * - ``u_regs``
+     - read response
+     - 24
+     - read pending
+     - ``core_clk``
+   * - ``u_spi``
+     - request word (core side)
+     - 32
+     - synchronized request toggle moved
+     - ``core_clk``
+   * - ``u_spi``
+     - response word
+     - 32
+     - read response or dropped response
+     - ``core_clk``
+   * - ``u_bist``
+     - sequencer state, element, address and flags
+     - 20
+     - a start, or any state but idle
+     - ``core_clk``
+   * - ``u_profile``
+     - node, last node and restore-default registers
+     - 12
+     - node decided
+     - ``core_clk``
+   * - ``u_profile``
+     - restore word 0
+     - 256
+     - word 0 read from the banks
+     - ``core_clk``
+   * - ``u_profile``
+     - profile-valid register
+     - 32
+     - BIST busy, ``PVALID`` write or completed save
+     - ``core_clk``
+   * - ``u_burst``
+     - correlator history and header signs
+     - 144
+     - pair in the first pipeline stage
+     - ``core_clk``
+   * - ``u_burst``
+     - preamble pattern (one gate per half)
+     - 64
+     - store read or indirect write of that half
+     - ``core_clk``
+   * - ``u_burst``
+     - sequencer counters
+     - 38
+     - a start, a pair inside a burst, or the end state
+     - ``core_clk``
+   * - ``u_burst``
+     - next and current training word (one gate each)
+     - 64
+     - store read of a training word, or the last bit of the current word
+     - ``core_clk``
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - packing slices (one gate per pair of the word)
+     - 36
+     - that pair arriving while capturing
+     - ``core_clk``
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - words left and write pointer (one gate each)
+     - 17
+     - trigger or counted word, and rearm or written word
+     - ``core_clk``
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - SPI access word
+     - 57
+     - access accepted
+     - ``core_clk``
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - SRAM address and write data
+     - 56
+     - word written or access issued
+     - ``core_clk``
+   * - ``u_frontend``, each aperture
+     - elastic-buffer words (one gate per word)
+     - 128
+     - write pointer at that word
+     - ``adc_clk``
+   * - ``u_frontend``, each aperture
+     - read word and kept byte
+     - 24
+     - read enable
+     - ``core_clk``
+   * - ``u_rls``
+     -
+     -
+     -
+     - ``core_clk``
+
+An elastic-buffer word on its gated ``adc_clk`` is still held data, read only
+after the synchronized write pointer has passed it, and the gate's enable
+comes from the ``adc_clk`` domain. The SPI request word is likewise loaded
+only once the synchronized toggle has moved.
+
+These stay on the free-running clocks:
+
+* synchronizers, reset synchronizers, the clock divider and the clock and
+  reset multiplexers;
+* registers that load every cycle, such as the capture registers, the
+  pipelines of the equalizers and the symbol tags;
+* ``CTRL``, whose bits drive the datapath and converter resets, and the
+  fields and state registers of fewer than eight flops, which keep their
+  multiplexers;
+* the ``spi_sclk`` domain, whose clock runs only inside frames;
+* the SRAM wrappers' read registers.
+
+The synthesized netlist holds 78 gates. Without the RLS engine, 2,259 of its
+4,270 flops (52.9%) are behind a gate, against 416 behind 5 gates in
+release 1.0. ``tests/gated_flops.py`` counts them by tracing each flop's
+clock pin to a gate's output.
+
 Resets
 ------
 
