@@ -31,8 +31,11 @@ module fusilier_capture (
 
   // ELASTIC BUFFER, WRITE SIDE
   // One gate per word on the converter clock, opened by the write pointer.
-  logic [15:0] buffer [8];
-  logic [7:0]  word_clk;
+  // The words form a packed array, because an unpacked one written on eight
+  // clocks reads as a memory with eight write ports, which the mutant
+  // prover cannot model.
+  logic [7:0][15:0] buffer;
+  logic [7:0]       word_clk;
 
   for (genvar word = 0; word < 8; word++) begin : g_word
     fusilier_clock_gate u_word_gate (
