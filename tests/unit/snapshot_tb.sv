@@ -66,7 +66,10 @@ module snapshot_tb;
     if (errors <= 10) $display("ERROR %0t: %s", $time, message);
   endtask
 
+  int ack_cycles = 0;
+
   always @(posedge clk) begin
+    if (mem_ack) ack_cycles++;
     if (frozen_pulse) frozen_pulses++;
     if (frozen && sram_req && sram_we && !dut.access_we) writes_while_frozen++;
     if (bist_busy && sram_req) requests_in_bist++;
@@ -124,6 +127,28 @@ module snapshot_tb;
     end
     result = mem_rdata[47:0];
     if (!mem_ack) fail_with("no mem_ack");
+  endtask
+
+  // Held as the register file holds it, through the edge that ends the
+  // cycle of mem_ack. Exactly one mem_ack must answer the request.
+  task automatic held_access(input int address, string name);
+    int acks_before;
+    int cycles;
+    repeat (2) @(negedge clk);
+    acks_before = ack_cycles;
+    mem_req   = 1'b1;
+    mem_we    = 1'b0;
+    mem_addr  = 8'(address);
+    cycles = 0;
+    while (!mem_ack && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    @(negedge clk);
+    mem_req = 1'b0;
+    repeat (10) @(negedge clk);
+    if (ack_cycles - acks_before != 1)
+      fail_with($sformatf("%s: %0d mem_ack cycles for one held request", name, ack_cycles - acks_before));
   endtask
 
   function automatic logic [47:0] expected_word(int word);
@@ -224,11 +249,13 @@ module snapshot_tb;
         repeat (10) @(negedge clk);
         access(1'b0, 5, '0, word, latency);
         if (latency > 2) fail_with("access during BIST not answered at once");
+        held_access(6, "held access during BIST");
         repeat (80) @(negedge clk);
         bist_busy = 1'b0;
       end
     join
     if (requests_in_bist != 0) fail_with($sformatf("%0d SRAM requests while BIST was busy", requests_in_bist));
+    held_access(7, "held access");
 
     if (errors == 0) $display("BENCH PASS");
     else $error("BENCH FAIL (%0d errors)", errors);
