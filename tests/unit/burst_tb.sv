@@ -612,6 +612,18 @@ module burst_tb;
     build_sweep(new_preamble);
     run_sweep();
 
+    // RX_EN off and on again reloads the pattern from the store, which now
+    // holds the new preamble
+    @(negedge clk);
+    rx_en = 1'b0;
+    repeat (4) @(negedge clk);
+    rx_en = 1'b1;
+    repeat (8) @(negedge clk);
+    if (u_burst.pattern !== new_preamble) begin
+      errors++;
+      $error("pattern reloaded from the store as %h, expected %h", u_burst.pattern, new_preamble);
+    end
+
     if (errors == 0) begin
       $display("burst_tb: PASS");
     end else begin
