@@ -115,16 +115,42 @@ module fusilier_burst
     end
   end
 
-  always_ff @(posedge symbol_clk or negedge rst_n) begin
+  // The two 64-bit words take gates of their own on the same enable, so
+  // that no gate drives a deeper clock tree than the other gated groups.
+  logic history_clk;
+  logic known_clk;
+
+  fusilier_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (valid1 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  fusilier_clock_gate u_known_gate (
+    .clk         (clk),
+    .enable      (valid1 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (known_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-      known   <= '1;
     end else if (skip1) begin
       history <= {!early_sum[7], 4'b0000, history[63:5]};
-      known   <= {1'b1, 4'b0000, known[63:5]};
     end else begin
       history <= {!early_sum[7], history[63:1]};
-      known   <= {1'b1, known[63:1]};
+    end
+  end
+
+  always_ff @(posedge known_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      known <= '1;
+    end else if (skip1) begin
+      known <= {1'b1, 4'b0000, known[63:5]};
+    end else begin
+      known <= {1'b1, known[63:1]};
     end
   end
 

@@ -151,21 +151,28 @@ module fusilier_profile
   end
 
   // WORD 0 REGISTER
-  logic word0_clk;
+  // One gate for each 64-bit lane, so that no gate drives a deeper clock
+  // tree than the other gated groups.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_word0
+    logic        lane_clk;
+    logic [63:0] data;
 
-  fusilier_clock_gate u_word0_gate (
-    .clk         (clk),
-    .enable      (restore_wait || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (word0_clk)
-  );
+    fusilier_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (restore_wait || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
 
-  always_ff @(posedge word0_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word0_data <= '0;
-    end else begin
-      word0_data <= bank_rdata;
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= bank_rdata[64 * lane +: 64];
+      end
     end
+
+    assign word0_data[64 * lane +: 64] = data;
   end
 
   // LOAD
