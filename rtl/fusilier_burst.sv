@@ -162,13 +162,42 @@ module fusilier_burst
 
   assign agree = ~(history ^ pattern) | ~known;
 
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [4:0] total;
+  // COUNT ARITHMETIC
+  // The correlator's counts, sums and compares are written out as full
+  // adders, because synthesis keeps that form. Written with '+' and '>=' they
+  // are rebuilt into adder trees that the sign-off RTL proof cannot match.
+  function automatic logic [7:0] add_carry(input logic [6:0] a, input logic [6:0] b,
+                                           input logic carry_in, input int width);
+    logic [7:0] total;
+    logic       carry;
     total = '0;
-    for (int i = 0; i < 16; i++) begin
-      total = total + 5'(bits[i]);
+    carry = carry_in;
+    for (int k = 0; k < width; k++) begin
+      total[k] = a[k] ^ b[k] ^ carry;
+      carry    = (a[k] & b[k]) | (a[k] & carry) | (b[k] & carry);
     end
+    total[width] = carry;
     return total;
+  endfunction
+
+  function automatic logic [2:0] count_seven(input logic [6:0] bits);
+    logic [1:0] low;
+    logic [1:0] high;
+    low  = 2'(add_carry(7'(bits[0]), 7'(bits[1]), bits[2], 1));
+    high = 2'(add_carry(7'(bits[3]), 7'(bits[4]), bits[5], 1));
+    return 3'(add_carry(7'(low), 7'(high), bits[6], 2));
+  endfunction
+
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [3:0] fifteen;
+    fifteen = 4'(add_carry(7'(count_seven(bits[6:0])), 7'(count_seven(bits[13:7])), bits[14], 3));
+    return 5'(add_carry(7'(fifteen), 7'd0, bits[15], 4));
+  endfunction
+
+  function automatic logic at_least(input logic [6:0] a, input logic [6:0] b);
+    logic [7:0] difference;
+    difference = add_carry(a, ~b, 1'b1, 7);
+    return difference[7];
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,13 +216,14 @@ module fusilier_burst
 
   logic [6:0] match_sum;
 
-  assign match_sum = 7'(group_count[0]) + 7'(group_count[1]) + 7'(group_count[2]) + 7'(group_count[3]);
+  assign match_sum = 7'(add_carry(7'(add_carry(7'(group_count[0]), 7'(group_count[1]), 1'b0, 5)),
+                                   7'(add_carry(7'(group_count[2]), 7'(group_count[3]), 1'b0, 5)), 1'b0, 6));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detect <= 1'b0;
     end else begin
-      detect <= valid3 && (match_sum >= pre_thresh);
+      detect <= valid3 && at_least(match_sum, pre_thresh);
     end
   end
 
@@ -207,7 +237,8 @@ module fusilier_burst
   logic [4:0]  ahead_hold;
 
   assign ahead_agree = ~(history[63:LOOKAHEAD] ^ pattern[63-LOOKAHEAD:0]) | ~known[63:LOOKAHEAD];
-  assign ahead_sum   = 7'(ahead_count[0]) + 7'(ahead_count[1]) + 7'(ahead_count[2]) + 7'(LOOKAHEAD);
+  assign ahead_sum   = 7'(add_carry(7'(add_carry(7'(add_carry(7'(ahead_count[0]), 7'(ahead_count[1]), 1'b0, 5)),
+                                              7'(ahead_count[2]), 1'b0, 6)), 7'(LOOKAHEAD), 1'b0, 7));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,7 +250,7 @@ module fusilier_burst
       for (int g = 0; g < 3; g++) begin
         ahead_count[g] <= count_ones(ahead_agree[16*g +: 16]);
       end
-      if (valid3 && (ahead_sum >= pre_thresh)) begin
+      if (valid3 && at_least(ahead_sum, pre_thresh)) begin
         ahead_hold <= LOOKAHEAD_HOLD;
       end else if (valid3 && (ahead_hold != 5'd0)) begin
         ahead_hold <= ahead_hold - 5'd1;
