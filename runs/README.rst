@@ -470,3 +470,23 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 46.3% (own check)
      - ``signoff.rst``
+   * - V1
+     - release 1.0 layout against the RTL of commit ac5c7c4, ``rtl`` check alone
+     - sign-off ``rtl``, 617 of 17,334 points on random cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_proof.rst``
+   * - V4
+     - RTL of commit 2768cae, correlator written out as full adders
+     - synthesis; sign-off ``rtl`` on it, 591 points on random cycles
+     - -0.29 (layout estimate)
+     -
+     -
+     -
+     -
+     - 46,486 cells, 5,136 registers
+     - ``rtl_proof.rst``
