@@ -1,5 +1,9 @@
 include = "signoff/fusilier.limits.toml"
 design = "design.json"
+# The RTL proof's second attempt on this design takes about four minutes
+# against its two-minute limit; with three times the time-outs it proves
+# 182 more compare points in the multipliers.
+patience = 3
 
 [vars]
 layout = "build/layout"
