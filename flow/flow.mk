@@ -43,7 +43,7 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call hashed,$(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl
 $(LAYOUT_DIR)/3_1_stitch.odb: $(call hashed,$(LAYOUT_DIR)/2_5_pdn.odb flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,scan_stitch,3_1_stitch)
 
-$(LAYOUT_DIR)/3_2_place.odb: $(call hashed,$(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl flow/common.tcl $(FUNC_SDC_FILES))
+$(LAYOUT_DIR)/3_2_place.odb: $(call hashed,$(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl flow/spares.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,place,3_2_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_place.odb

@@ -33,6 +33,11 @@ set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
   -skip_initial_place -density 0.64
 
+# SPARE CELLS
+# Spares go in after the chains are stitched and before the clock tree, so
+# they join neither.
+source flow/spares.tcl
+
 # The legalizer takes the partial blockages of the pin channels and their
 # exits (40%) and of the pad channels behind the stacks (20%) as full
 # blockages, and failed on the read registers held in the pin channels.
