@@ -345,7 +345,9 @@ def check_chains(check, design, chain_path):
     check.expect(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} are not near-equal")
     unescape = lambda name: name.replace("\\", "")
     components = {unescape(name): c for name, c in design["components"].items()}
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    # Spare flops are scan flops that stay out of the chains
+    scan_flops = {name for name, c in components.items()
+                  if c["master"].startswith("sg13g2_sdf") and not name.startswith("spare_")}
     listed = [flop for members in chains.values() for _, flop, _ in members]
     check.expect(len(listed) == len(set(listed)), "a flop is listed in two places")
     check.expect(set(listed) == scan_flops,
