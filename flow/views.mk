@@ -16,7 +16,7 @@ VIEWS_RUN = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(
 # gives its own drive.
 VIEWS_MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
 
-views: views-gds views-physical views-liberty views-spef views-sdc
+views: views-gds views-physical views-liberty views-spef views-sdc views-spares
 	@ls -l $(VIEWS_DIR) | grep -v '^total\|^d'
 
 views-gds: $(VIEWS_LAYOUT)/6_final.gds
@@ -74,7 +74,28 @@ views-sdc: $(VIEWS_LAYOUT)/6_final.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) flow
 	  grep -E '^(wrote|constraints)' $(VIEWS_DIR)/logs/sdc_$$mode.log; \
 	done
 
-.PHONY: views views-gds views-physical views-liberty views-spef views-sdc
+# SPARE CELLS
+# The list of spares and their tie cells is written from the final DEF. The
+# second run holds a copy of the DEF in which the clock pin of one spare flop
+# is cut from its tie cell, and must fail.
+SPARE_LIST = python3 flow/spare_list.py $(addprefix --lef ,$(filter %_stdcell.lef,$(LAYOUT_LEFS))) \
+  --chains $(VIEWS_LAYOUT)/scan_chains.txt
+
+views-spares: $(VIEWS_LAYOUT)/6_final.def flow/spare_list.py
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(SPARE_LIST) --def $< --out $(VIEWS_DIR)/spare_cells.txt
+	@head -n 2 $(VIEWS_DIR)/spare_cells.txt
+	@sed -E '0,/ \( spare_[0-9]+_[0-9]+_flop CLK \)/s///' $< > $(VIEWS_DIR)/logs/untied_flop.def
+	@if $(SPARE_LIST) --def $(VIEWS_DIR)/logs/untied_flop.def > $(VIEWS_DIR)/logs/untied_flop.log 2>&1; then \
+	  rm -f $(VIEWS_DIR)/logs/untied_flop.def; echo "spare_list.py passed a DEF with an untied spare flop"; exit 1; \
+	elif grep -m 1 "FAIL spare_[0-9]*_[0-9]*_flop CLK is not tied" $(VIEWS_DIR)/logs/untied_flop.log; then \
+	  rm -f $(VIEWS_DIR)/logs/untied_flop.def; echo "spare_list.py rejects a DEF with an untied spare flop, as it must"; \
+	else \
+	  rm -f $(VIEWS_DIR)/logs/untied_flop.def; tail -n 5 $(VIEWS_DIR)/logs/untied_flop.log; \
+	  echo "spare_list.py failed otherwise on a DEF with an untied spare flop"; exit 1; \
+	fi
+
+.PHONY: views views-gds views-physical views-liberty views-spef views-sdc views-spares
 
 # MODEL CHECK
 # The model of each corner is read back beside the flat design and its arcs
