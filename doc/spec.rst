@@ -1530,6 +1530,114 @@ go in before the small squares. With them the centre window holds 26.4%
 of Metal2 (24.7% with squares alone). The fill is not in the DEF that
 sign-off extracts. Its effect on timing is bounded in run K4.
 
+Spare cells
+~~~~~~~~~~~
+
+A grid of spare-cell clusters covers the logic area, so that a fault found
+after the base layers are made can be mended by a metal-only ECO. Each
+cluster holds ten spare cells and the three tie cells that hold their
+inputs. Every output is left open.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_nand2_2``
+     - 2
+     - tied high
+   * - ``sg13g2_nor2_2``
+     - 2
+     - tied low
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_buf_2``
+     - 2
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - ``RESET_B`` tied high; ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the NAND2 inputs and the flop's reset
+   * - ``sg13g2_tielo``
+     - 2
+     - one drives the flop and the multiplexer, the other the rest
+
+The flop is the scan flop that the scan stage uses. Its reset is held
+inactive and its clock low, so no clock net reaches it. Its state after
+power-up is unknown, and nothing reads it. The low inputs are split over two
+tie cells because no tie cell may drive more than 8 pins, the fanout limit
+of the kit's Liberty.
+
+We size the grid from the area it serves. The rows outside the SRAMs, their
+halos, the placement regions and the blockages give about 1.09 mm2 of free
+logic area. About 1% of the synthesized cells is 430 spare gates at
+43,000 cells, or 43 clusters, and 1.09 mm2 / 43 is about 25,400 um2 for
+each, a square of about 160 um. The grid therefore has 9 x 9 points at a
+pitch of 160 um, centred on the core, from (479.84, 480.77) to
+(1759.84, 1760.77). Each cluster fills a box of 24 um (50 sites) by three
+rows at its point, with one free site between neighbours. A point is used
+only where that box lies on rows over its whole width and clear of every
+region and blockage, so the pin channels, their exits, the pad channels and
+the port regions get no spares. 41 of the 81 points qualify.
+
+.. list-table:: Spare cells in the layout
+   :header-rows: 1
+
+   * - item
+     - count
+   * - clusters, 160 um apart
+     - 41
+   * - spare gates and flops
+     - 410 (82 each of NAND2, NOR2, inverter and buffer, 41 multiplexers
+       and 41 flops)
+   * - tie cells
+     - 123
+   * - area
+     - 7,588 um2, 0.45% of the rows for standard cells
+
+The spares are counted apart from the synthesized cells. Their 410 gates
+and flops are 0.88% of the 46,487 cells of the release 1.0 netlist.
+
+The placement stage adds the spares after global placement. The chains are
+stitched in the stage before, so no spare is in a chain, and the clock tree
+is built in the stage after, from clock nets that no spare reaches. The
+cells go in fixed at their places, and the legalizer moves the logic off
+them. The gates and tie cells are set dont_touch, so that repair neither
+splits the tie nets nor moves the tie cells. The flops are left free,
+because the tree builder stops on a dont_touch flop even with its clock
+tied.
+
+The cells of the cluster at grid column ``c`` and row ``r`` (counted from 0
+at the SW corner) are named ``spare_c_r_`` followed by ``nand2_0``,
+``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``buf_0``,
+``buf_1``, ``mux2``, ``flop``, ``tiehi``, ``tielo_0`` and ``tielo_1``, and
+its tie nets ``spare_c_r_high``, ``spare_c_r_low_0`` and
+``spare_c_r_low_1``. ``make views`` writes every spare with its cell,
+location and tie cells to ``spare_cells.txt`` among the views. It fails
+unless every spare input is tied within its own cluster, every output is
+open, each flop has its reset high and its clock low, and no spare is in a
+chain.
+
+A metal-only ECO reaches the spares on the routed database:
+
+* Pick spares near the logic to be changed from ``spare_cells.txt``.
+* Clear dont_touch on them.
+* Move the inputs that the change needs from their tie net to the logic,
+  and connect the outputs. Unused inputs stay tied.
+* Route the changed nets again on the metal and via layers alone. No cell
+  is added, moved or removed, so the base layers stay as they are.
+
+A spare flop in an ECO takes its clock from a nearby leaf net of the tree,
+so the skew of that leaf must be timed again. Its scan pins stay tied, and
+it stays out of the chains unless the ECO stitches it in.
+
 Power grid
 ----------
 
