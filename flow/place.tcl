@@ -33,11 +33,6 @@ set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
   -skip_initial_place -density 0.64
 
-# SPARE CELLS
-# Spares go in after the chains are stitched and before the clock tree, so
-# they join neither.
-source flow/spares.tcl
-
 # The legalizer takes the partial blockages of the pin channels and their
 # exits (40%) and of the pad channels behind the stacks (20%) as full
 # blockages, and failed on the read registers held in the pin channels.
@@ -93,6 +88,14 @@ improve_placement
 # netlist keeps its logic and stays provable against the RTL.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+
+# SPARE CELLS
+# Spares go in after the chains are stitched and before the clock tree, so
+# they join neither. They also follow setup repair, and the legalizer moves
+# the logic off them. Added ahead of repair, they left the register file's
+# read path 0.37 ns less setup slack at sign-off.
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -107,9 +107,8 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 
     # Tie nets first, then the cells packed row by row with one free site
-    # between neighbours. The cells are fixed where they go in, and the
-    # legalizer moves the logic off them. Left free, the clusters were
-    # pulled apart and global route kept 2 tracks of overflow in the centre.
+    # between neighbours. The cells are fixed where they go in, so that each
+    # cluster stays whole at its grid point.
     set prefix spare_${column}_${line}
     set nets [dict create]
     foreach tie [dict keys $tie_outputs] {
