@@ -1605,14 +1605,15 @@ the port regions get no spares. 41 of the 81 points qualify.
 The spares are counted apart from the synthesized cells. Their 410 gates
 and flops are 0.88% of the 46,487 cells of the release 1.0 netlist.
 
-The placement stage adds the spares after global placement. The chains are
-stitched in the stage before, so no spare is in a chain, and the clock tree
-is built in the stage after, from clock nets that no spare reaches. The
-cells go in fixed at their places, and the legalizer moves the logic off
-them. The gates and tie cells are set dont_touch, so that repair neither
-splits the tie nets nor moves the tie cells. The flops are left free,
-because the tree builder stops on a dont_touch flop even with its clock
-tied.
+The placement stage adds the spares at its end, after global placement and
+setup repair. The chains are stitched in the stage before, so no spare is
+in a chain, and the clock tree is built in the stage after, from clock nets
+that no spare reaches. The cells go in fixed at their places, and the last
+legalization moves the logic off them. Setup repair therefore works on the
+logic as global placement left it. The gates and tie cells are set
+dont_touch, so that later repair neither splits the tie nets nor moves the
+tie cells. The flops are left free, because the tree builder stops on a
+dont_touch flop even with its clock tied.
 
 The cells of the cluster at grid column ``c`` and row ``r`` (counted from 0
 at the SW corner) are named ``spare_c_r_`` followed by ``nand2_0``,
