@@ -38,8 +38,11 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 # blockages, and failed on the read registers held in the pin channels.
 # Global placement has kept to the density by now, so the blockages go.
 set channels 0
+set channel_boxes {}
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[lsearch -exact {20 40} [expr {round([$blockage getMaxDensity])}]] >= 0} {
+    set box [$blockage getBBox]
+    lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
     incr channels
   }
@@ -91,9 +94,9 @@ repair_timing -setup -skip_pin_swap
 
 # SPARE CELLS
 # Spares go in after the chains are stitched and before the clock tree, so
-# they join neither. They also follow setup repair, and the legalizer moves
-# the logic off them. Added ahead of repair, they left the register file's
-# read path 0.37 ns less setup slack at sign-off.
+# they join neither. They also follow setup repair, so that repair works on
+# the logic as global placement left it, and the legalizer below moves the
+# logic off them.
 source flow/spares.tcl
 
 detailed_placement

@@ -43,9 +43,11 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # KEEP-OUTS
-# Regions hold the port, read and launch registers, and the blockages cover
-# the pin channels, their exits and the pad channels behind the stacks.
-set keep_outs {}
+# Regions hold the port, read and launch registers. The pin channels, their
+# exits and the pad channels behind the stacks were blockages for global
+# placement, and the placement stage keeps their boxes in channel_boxes
+# once it has removed them.
+set keep_outs $channel_boxes
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
