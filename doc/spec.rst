@@ -1569,11 +1569,11 @@ inputs. Every output is left open.
      - 2
      - one drives the flop and the multiplexer, the other the rest
 
-The flop is the scan flop that the scan stage uses. Its reset is held
-inactive and its clock low, so no clock net reaches it. Its state after
-power-up is unknown, and nothing reads it. The low inputs are split over two
-tie cells because no tie cell may drive more than 8 pins, the fanout limit
-of the kit's Liberty.
+The flop is one of the scan flops that the scan stage swaps in. Its reset
+is held inactive and its clock low, so no clock net reaches it. Its state
+after power-up is unknown, and nothing reads it. The low inputs are split
+over two tie cells because no tie cell may drive more than 8 pins, the
+fanout limit of the kit's Liberty.
 
 We size the grid from the area it serves. The rows outside the SRAMs, their
 halos, the placement regions and the blockages give about 1.09 mm2 of free
@@ -1584,8 +1584,8 @@ pitch of 160 um, centred on the core, from (479.84, 480.77) to
 (1759.84, 1760.77). Each cluster fills a box of 24 um (50 sites) by three
 rows at its point, with one free site between neighbours. A point is used
 only where that box lies on rows over its whole width and clear of every
-region and blockage, so the pin channels, their exits, the pad channels and
-the port regions get no spares. 41 of the 81 points qualify.
+region and placement blockage, so the pin channels, their exits, the pad
+channels and the port regions get no spares. 41 of the 81 points qualify.
 
 .. list-table:: Spare cells in the layout
    :header-rows: 1
