@@ -27,11 +27,12 @@ foreach {unit sites} {u_rls 1 u_regs 2 u_profile 1 u_snapshot0 1 u_snapshot1 1 u
 
 # Congestion is aimed at 0.85 of the tracks, because the clock tree and hold
 # repair add their wires after placement. At a density of 0.68 the centre
-# kept one or two gcell edges a track over after hold repair, so the cells
-# are spread to 0.64.
+# kept one or two gcell edges a track over after hold repair, and at 0.64
+# two edges stayed a track over once the gates' trees and the spare cells
+# came in, so the cells are spread to 0.62.
 set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
-  -skip_initial_place -density 0.64
+  -skip_initial_place -density 0.62
 
 # The legalizer takes the partial blockages of the pin channels and their
 # exits (40%) and of the pad channels behind the stacks (20%) as full

@@ -260,3 +260,9 @@ name = "cdc_single_stage_release"
 patch = "tests/faults/cdc_single_stage_release.patch"
 command = "make bench-cdc CDC_TESTS=fixed"
 says = "core_reset_release"
+
+# The clock gates of the register file: a gate that misses one of its load
+# conditions must fail the bench.
+[[fault]]
+patch = "tests/faults/gate_mem_data_read.patch"
+fails = "bench"

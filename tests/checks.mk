@@ -71,4 +71,22 @@ check-sources: tests/check_sources.py $(LAYOUT_DIR)/2_5_pdn.odb
 rls-sweep: tests/rls_seed_sweep.py
 	python3 tests/rls_seed_sweep.py
 
-.PHONY: check-em check-utilization check-sources rls-sweep
+# FLOPS BEHIND CLOCK GATES
+# Each flop's clock pin traced to a gate's output in the final netlist. The
+# second run reads a copy whose first gate output is cut, and must fail.
+GATED_FLOPS = python3 tests/gated_flops.py
+
+gated-flops: tests/gated_flops.py $(FINAL_NETLIST)
+	@mkdir -p $(CHECK_REPORTS)
+	$(GATED_FLOPS) $(FINAL_NETLIST) > $(CHECK_REPORTS)/gated_flops.txt; \
+	  status=$$?; tail -n 3 $(CHECK_REPORTS)/gated_flops.txt; exit $$status
+	sed '0,/\.GCLK([^)]*)/s//.GCLK()/' $(FINAL_NETLIST) > $(CHECK_REPORTS)/gated_flops_cut.v
+	@if $(GATED_FLOPS) $(CHECK_REPORTS)/gated_flops_cut.v > $(CHECK_REPORTS)/gated_flops_cut.txt 2>&1; then \
+	  echo "gated_flops passed a netlist with a cut gate output"; exit 1; \
+	elif grep "has no GCLK net" $(CHECK_REPORTS)/gated_flops_cut.txt; then \
+	  echo "gated_flops rejects a netlist with a cut gate output, as it must"; \
+	else \
+	  tail -n 3 $(CHECK_REPORTS)/gated_flops_cut.txt; echo "gated_flops failed otherwise on a cut gate output"; exit 1; \
+	fi
+
+.PHONY: check-em check-utilization check-sources rls-sweep gated-flops

@@ -9,9 +9,10 @@ from collections import Counter, defaultdict
 FLOP = re.compile(r"^sg13g2_s?df")
 GATE = re.compile(r"^sg13g2_s?lgcp")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|clkbuf|inv|clkinv|dlygate)")
-INSTANCE_START = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(\s*$")
+# An instance may hold its first pins, or all of them, on its first line.
+INSTANCE_START = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*)$")
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]+)?\s*\)")
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
 INPUT_PORT = re.compile(r"^\s*input\s+(?:wire\s+)?(?:\[[^]]*\]\s*)?(\\\S+|\w+)")
 ANY_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(")
 UNIT = re.compile(r"^\\?u_core[./](u_[A-Za-z0-9_]+)[./]")
@@ -32,15 +33,14 @@ def read_cells(path):
                 if other and other.group(1) != "module":
                     sys.exit(f"cannot read the instance line: {line.strip()[:80]}")
                 continue
-            master, name = start.groups()
-            body = []
-            for body_line in lines:
-                if body_line.strip() == ");":
-                    break
+            master, name, rest = start.groups()
+            body = [rest.strip()]
+            while not body[-1].endswith(");"):
+                body_line = next(lines, None)
+                if body_line is None:
+                    sys.exit(f"unterminated instance {name}")
                 body.append(body_line.strip())
-            else:
-                sys.exit(f"unterminated instance {name}")
-            text = " ".join(body) + " "
+            text = " ".join(body)[:-2] + " "
             pins = {}
             for found in PIN.finditer(text):
                 pins[found.group(1)] = (found.group(2) or "").strip()
@@ -98,7 +98,9 @@ def main():
                     pending.append(load)
         behind[gate] = flops
 
-    flops = [name for master, name, pins in cells if FLOP.match(master)]
+    # Spare flops come with the layout and are counted apart.
+    flops = [name for master, name, pins in cells if FLOP.match(master) and not name.startswith("spare_")]
+    spares = sum(1 for master, name, pins in cells if FLOP.match(master) and name.startswith("spare_"))
     gated = {flop for members in behind.values() for flop in members}
     problems = []
     if not flops:
@@ -122,6 +124,8 @@ def main():
     print(f"{'total':<16} {len(flops):>6} {len(gated):>6} {len(gates):>6}")
     if flops:
         print(f"gated: {len(gated)} of {len(flops)} flops ({100.0 * len(gated) / len(flops):.1f}%)")
+    if spares:
+        print(f"spare flops, not counted: {spares}")
     if options.gates:
         for gate in sorted(behind):
             print(f"{len(behind[gate]):>5}  {gate}")
