@@ -9,7 +9,8 @@ the reference model and the testbench showed later. The status column says
 whether the named test or run exists and passes at the commit that the README
 gives. Runs named W2, W3, R5, A1 and A2 are recorded in ``runs/``. Row 20
 is the change of outline at RTL freeze, read against the requirements, the
-plan and the built layout's records.
+plan and the built layout's records. Rows 21 to 25 are the reading of
+release 1.1 before its change.
 
 .. list-table::
    :header-rows: 1
@@ -264,4 +265,84 @@ plan and the built layout's records.
        ``runs/outline_2240.rst``); whole sign-off run W5
        (``runs/signoff.rst``)
      - closed; no overflow, and run W5 signs off at 2,240 um
+
+Release 1.1: power and area recovery
+------------------------------------
+
+Clock gates on every enabled register group and an RLS engine on three
+multipliers were read against the specification's RLS sections, the
+engine's RTL and its synthesis records before the change. Schedule cycle 0
+is ``c(m)+9`` and the weights are written at the end of ``c(m)+20``. Each
+row got its check before the engine was rebuilt, and each check was seen to
+fail on a planted fault (``make rls-faults``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 21
+     - Three multipliers that start in cycle 0 must issue ``t`` and the
+       three ``g0 h`` products in cycle 7, so the weights are written in
+       cycle 12 and every iteration differs from the model. Two multipliers
+       cannot meet the deadline at all.
+     - high
+     - ``h`` is formed around a ring from launch cycle 2, when ``P`` and
+       ``xn`` are valid, ``u`` is registered, and the weights stay in
+       cycle 11.
+     - assertion ``weight_write_cycle`` of the RLS unit bench; the locked
+       bench's decisions
+     - closed; 19 unit runs and 12 bench runs pass, fault
+       ``rls_weight_late`` caught
+   * - 22
+     - With ``h`` formed earlier, the next iteration reads ``P`` in
+       ``c(m)+23`` and the next capture in ``c(m)+21`` overwrites ``xn``,
+       ``a`` and ``a_p``. ``P`` work moved into cycles 14 and 15 gives
+       every iteration a stale ``P``.
+     - high
+     - ``xn`` is last read in cycle 2 and ``a`` in cycle 6, and ``P`` is
+       written in cycles 12 and 13.
+     - assertion ``p_write_cycle``; noise on ``xn`` and ``x_shift`` in cycles
+       12 and 13 of every unit run; back-to-back captures of the unit cases
+     - closed; faults ``rls_p_late`` and ``rls_shift_t_live`` caught
+   * - 23
+     - A shared normalizer serializes the restart: a capture in the cycle
+       after a restart reads ``P`` before normalization ends, and the
+       loss-of-definiteness restart in cycle 12 mixes early-normalized
+       entries with the restart diagonal.
+     - high
+     - A pending restart selects ``diag(PINIT)`` and exponent 30 at the
+       normalizer input and loads all six entries in one cycle.
+     - unit cases ``rls_restart_capture`` and ``rls_definite`` against the
+       model
+     - closed; faults ``rls_take_after_restart`` and
+       ``rls_definite_live_pinit`` caught
+   * - 24
+     - Folding away the registers that sample ``RLS.LAMBDA``, ``RLS.PINIT``
+       and ``e[m]`` changes the weights when the host writes ``RLS.LAMBDA``
+       in ``c(m)+7`` to ``c(m)+9`` or ``RLS.PINIT`` before a restart.
+     - medium
+     - Those sampling registers and both over-lambda adders are kept.
+     - unit cases ``rls_lambda`` and ``rls_pinit`` against the model
+     - closed; faults ``rls_lambda_early`` and ``rls_pinit_idle`` caught
+   * - 25
+     - Gating the engine's clock with its busy or enable signal stops the
+       peak register between a restart and the first capture, and freezes
+       an iteration when ``RLS.EN`` falls mid-iteration. A wider operand
+       multiplexer also lengthens the worst path (step to pre-sum, +0.48 ns
+       at the slow corner).
+     - medium
+     - The peak, capture and sequencer registers stay on the free-running
+       clock, the gates' test enable is ``scan_en``, and the operand selects
+       come from one-hot registers set a cycle ahead, at most four sources
+       an input.
+     - unit case ``rls_enable``; bench run ``test=common_noise
+       +then=one_pulse``; slow-corner timing
+     - closed; fault ``rls_enable_gates_products`` caught; the worst
+       path is now in the register file (run W8)
 

@@ -148,7 +148,7 @@ starts with the reset already low.
      - node decided
      - ``core_clk``
    * - ``u_profile``
-     - restore word 0
+     - restore word 0 (one gate per 64-bit lane)
      - 256
      - word 0 read from the banks
      - ``core_clk``
@@ -158,7 +158,7 @@ starts with the reset already low.
      - BIST busy, ``PVALID`` write or completed save
      - ``core_clk``
    * - ``u_burst``
-     - correlator history and header signs
+     - correlator history, known mask (one gate each) and header signs
      - 144
      - pair in the first pipeline stage
      - ``core_clk``
@@ -208,9 +208,32 @@ starts with the reset already low.
      - read enable
      - ``core_clk``
    * - ``u_rls``
-     -
-     -
-     -
+     - product register of each multiplier (one gate each)
+     - 96
+     - the multiplier is issued in that cycle
+     - ``core_clk``
+   * - ``u_rls``
+     - operand registers ``a``, ``b`` and ``h / lambda`` of each multiplier
+       (one gate each)
+     - 144
+     - the cycle before the operand is used
+     - ``core_clk``
+   * - ``u_rls``
+     - sampled ``-e[m]``, ``L`` and exponent, ``s``, ``D``, mantissa and
+       seed, shift amounts, weight steps (one gate each)
+     - 183
+     - the schedule cycle that writes the group
+     - ``core_clk``
+   * - ``u_rls``
+     - ``P`` before normalization (one gate per entry)
+     - 156
+     - division by lambda, subtraction of its term, or restart
+     - ``core_clk``
+   * - ``u_rls``
+     - normalized diagonal and off-diagonal entries of ``P`` with ``E``
+       (one gate each)
+     - 150
+     - cycle 12, cycle 13, or the restart load
      - ``core_clk``
 
 An elastic-buffer word on its gated ``adc_clk`` is still held data, read only
@@ -230,10 +253,36 @@ These stay on the free-running clocks:
 * the ``spi_sclk`` domain, whose clock runs only inside frames;
 * the SRAM wrappers' read registers.
 
-The synthesized netlist holds 78 gates. Without the RLS engine, 2,259 of its
-4,270 flops (52.9%) are behind a gate, against 416 behind 5 gates in
-release 1.0. ``tests/gated_flops.py`` counts them by tracing each flop's
-clock pin to a gate's output.
+The synthesized netlist holds 109 gates, and 2,988 of its 5,116 flops
+(58.4%) are behind one, against 416 flops behind 5 gates in release 1.0.
+``make gated-flops`` counts them in the final netlist by tracing each flop's
+clock pin to a gate's output. No gate drives more than 96 flops, so that the
+trees behind the gates have two to four levels and end near the free
+registers (see *Core clock tree*). In the RLS engine the peak register, the
+capture registers (``xn``, ``a``, ``a_p``), the sampled ``RLS.PINIT``, the
+alignment and the sequencer stay on the free-running clock, because the peak
+collects from a restart to the first capture and an iteration runs to its end
+whatever ``RLS.EN`` does.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The clock leaves the pad at the SW corner through a trunk of five
+sg13g2_buf_16 to the core centre, where the tree of the free registers and
+SRAMs starts. Three branches leave the trunk early, each for loads whose own
+delay the tree does not balance:
+
+* The 85 gates on ``core_clk`` take the clock ahead of the fourth trunk stage,
+  through a tree of their own, because the gate and the tree behind it add
+  about 0.5 ns.
+* The core clock inputs of the three clock multiplexers take it ahead of the
+  fifth stage, so that in ``shift`` the converter, SPI and decision trees
+  start at about the arrival of the centre and not of a leaf.
+* The inverter ahead of the falling-edge ``dec_clk`` register takes it ahead
+  of the fourth stage.
+
+The tree is built of buffers and inverters of drive 4 and more, with leaf
+clusters of at most 8 pins within 100 um.
 
 Resets
 ------
@@ -1239,6 +1288,96 @@ The four 16 x 16 multipliers of the RLS engine take about 5,200 cells of its
 16,000, and its block-floating-point normalization about 1,800. The profile
 unit's 256-bit restore register takes much of the burst and profile count.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 puts the enabled register groups behind clock gates, which
+removes their enable multiplexers, and rebuilds the RLS engine on three
+multipliers with shared normalizer lanes. Synthesis of commit 3e7ac0b's RTL
+gives 40,988 cells (sign-off counts 40,962 in the same netlist, against
+43,000 targeted and 46,487 in release 1.0). The FFEs grew by about 300 cells
+each with unchanged RTL, as synthesis spent the timing slack that the other
+units freed differently.
+
+.. list-table:: Cells per unit, release 1.0 and 1.1 synthesis
+   :header-rows: 1
+
+   * - unit
+     - 1.0
+     - 1.1
+   * - ``u_rls``
+     - 16,044
+     - 12,743
+   * - ``u_ffe0`` to ``u_ffe2``
+     - 11,976
+     - 12,929
+   * - ``u_combiner``
+     - 2,966
+     - 2,935
+   * - ``u_burst``, ``u_profile``
+     - 5,122
+     - 4,191
+   * - ``u_regs``, ``u_spi``
+     - 2,490
+     - 2,178
+   * - ``u_frontend``
+     - 2,347
+     - 1,351
+   * - ``u_snapshot0`` to ``u_snapshot2``
+     - 2,207
+     - 1,304
+   * - ``u_dfe``
+     - 1,785
+     - 1,820
+   * - ``u_bist``, ``u_decision_out``
+     - 701
+     - 700
+   * - pads, clocks and resets, SRAM wrappers, glue
+     - 875
+     - 837
+   * - total
+     - 46,513
+     - 40,988
+
+.. list-table:: Cells of the RLS engine by part, synthesis
+   :header-rows: 1
+
+   * - part
+     - 1.0
+     - 1.1
+   * - multipliers
+     - 5,444 (four)
+     - 3,729 (three)
+   * - normalizer
+     - 2,136 (six lanes)
+     - 1,412 (three lanes)
+   * - reciprocal seed
+     - 141
+     - 146
+   * - ``P`` update
+     - in the rest
+     - 2,542
+   * - operand selection
+     - in the rest
+     - 1,263
+   * - registers
+     - 866
+     - 846
+   * - clock gates
+     - 0
+     - 26
+   * - rest (control, denominator, alignment, weight update)
+     - 7,457
+     - 2,779
+   * - total
+     - 16,044
+     - 12,743
+
+The release 1.0 engine has no module around its ``P`` update and operand
+selection, so those fall in its rest. The three rows together went from
+7,457 to 6,584 cells. ``make synth`` writes the part counts to
+``build/synth/rls_parts.txt``.
+
 Floorplan
 ---------
 
@@ -1511,10 +1650,12 @@ standard cells. In the final layout of run W5 the 53,980 standard cells
 (46,487 in the synthesized netlist, and clock tree, repair and antenna cells)
 take 0.788 mm2. That is a utilization of 46.3% of the core less SRAMs and
 keep-outs, and cells and SRAMs together fill 54.4% of the core, against a
-limit of 70%. We place at a target density of 0.64, with routability aimed
+limit of 70%. We place at a target density of 0.62, with routability aimed
 at 0.85 of the tracks, which leaves room for the clock tree and the hold
 buffers. At 0.68 the centre kept one or two gcell edges a track over its
-capacity after hold repair (runs F11 to F15). Fill cells are not counted.
+capacity after hold repair (runs F11 to F15), and at 0.64 two edges stayed a
+track over once the gates' trees and the spare cells came in (run I11). Fill
+cells are not counted.
 
 Metal fill
 ~~~~~~~~~~

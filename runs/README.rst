@@ -481,7 +481,7 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      - ``rtl_proof.rst``
    * - V4
-     - RTL of commit 2768cae, correlator written out as full adders
+     - RTL of commit 3e7ac0b, correlator written out as full adders
      - synthesis; sign-off ``rtl`` on it, 591 points on random cycles
      - -0.29 (layout estimate)
      -

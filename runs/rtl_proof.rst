@@ -85,7 +85,7 @@ gives the same count as the release layout.
      - 3
      - 292 s
    * - V4
-     - synthesized, commit 2768cae
+     - synthesized, commit 3e7ac0b
      - 591 of 17,334
      - 0
      - 298 s
@@ -107,7 +107,7 @@ multipliers and one bit of an FFE partial sum. V5 was run on a copy of the
 configuration, and ``signoff/fusilier.toml`` does not set ``patience``.
 
 The equivalence run of the synthesized netlist against the RTL (``make
-equiv``) proved commit 2768cae equal in 17 s, with registers free to pair
+equiv``) proved commit 3e7ac0b equal in 17 s, with registers free to pair
 as the proof finds them. It proved the synthesized netlist of ac5c7c4 as
 well, in 36 s with synthesis included. That netlist is the same file as the
 release synthesis, which sign-off's ``equiv`` check proved equal to the
