@@ -490,3 +490,133 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      - 46,486 cells, 5,136 registers
      - ``rtl_proof.rst``
+   * - I1
+     - release 1.1 RTL before the gate split, every gate on the core gate branch
+     - clock tree stopped (ODB-1200)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - I2
+     - same, only core gates on a branch with its own tree
+     - global route, skew 0.743
+     - +0.632
+     - 0
+     - +0.258
+     - 1 track on 1 edge
+     -
+     - 39,926 cells
+     - ``release_1_1.rst``
+   * - I3
+     - I2 with the two widest gates one stage earlier
+     - global route, skew 0.500
+     - +0.550
+     - 0
+     - +0.244
+     - 0
+     -
+     -
+     - ``release_1_1.rst``
+   * - I4
+     - I2 with the tree builder balancing gated branches
+     - global route, skew 1.144
+     - +0.447
+     - 0
+     - +0.180
+     - 3 tracks on 3 edges
+     -
+     -
+     - ``release_1_1.rst``
+   * - I5
+     - RTL with no gate over 96 flops, gate branch ahead of the fourth stage
+     - global route, skew 0.498
+     - +0.503
+     - 0
+     - +0.247
+     - 0
+     -
+     - 40,969 cells
+     - ``release_1_1.rst``
+   * - I6
+     - I5 with the gate branch ahead of the third stage
+     - global route, skew 0.528
+     - +0.462
+     - 0
+     - +0.230
+     - 2 tracks on 2 edges
+     -
+     -
+     - ``release_1_1.rst``
+   * - I7
+     - I5 routed, setup repair margin 0.05
+     - sign-off slack, clocks, power
+     - -0.487
+     -
+     - +0.057
+     -
+     -
+     - 65.5 mW
+     - ``release_1_1.rst``
+   * - I8
+     - multiplexer branch, setup repair margin 0.7
+     - sign-off slack, clocks, power; skew 0.735
+     - +0.282
+     - 0
+     - +0.073
+     -
+     -
+     - 66.1 mW
+     - ``release_1_1.rst``
+   * - I9
+     - tree cells of drive 4 and more
+     - sign-off slack, clocks; skew 0.490, clock slew 200 ps
+     - +0.533
+     - 0
+     - +0.088
+     - 0
+     - 0
+     -
+     - ``release_1_1.rst``
+   * - I10
+     - leaf clusters within 100 um
+     - sign-off slack, clocks; skew 0.543
+     - +0.365
+     - 0
+     - +0.096
+     - 3 tracks on 3 edges
+     -
+     -
+     - ``release_1_1.rst``
+   * - I11
+     - all release 1.1 RTL and spare cells, density 0.64
+     - routed; sign-off slack, clocks, power
+     - +0.472
+     - 0
+     - +0.089
+     - 2 tracks on 2 edges
+     - 1
+     - 66.1 mW
+     - ``release_1_1.rst``
+   * - I12
+     - I11 at densities 0.62 and 0.66
+     - global route
+     - +0.596, +0.643
+     - 0
+     - +0.201, +0.231
+     - 0 and 3 tracks on 3 edges
+     -
+     -
+     - ``release_1_1.rst``
+   * - I13
+     - I11 at density 0.62, commit 06ae904
+     - routed; 15 sign-off checks pass, skew 0.569
+     - +0.416
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 40,962 cells, 66.2 mW
+     - ``release_1_1.rst``
