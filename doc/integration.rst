@@ -327,6 +327,13 @@ Hand-off views
 * SPEF at each corner,
 * the SDC.
 
+The base layers carry 41 clusters of spare cells (NAND2, NOR2, inverters,
+buffers, a 2:1 multiplexer and a scan flop each, 410 cells in all, inputs
+tied, outputs open) for metal-only ECOs. ``make views`` lists each spare
+with its place and tie cells in ``build/views/spare_cells.txt``. They are
+outside the scan chains and the clock trees, and the specification's
+*Spare cells* says how an ECO reaches them.
+
 ``make pad-map`` writes the *Fusilier-DFE pad map* with the position,
 cell, signal, direction, drive and supply domain of every pad. Both come
 from the same final DEF as the sign-off run and must be rebuilt after each
