@@ -443,3 +443,80 @@ of W5 and W6. It took 57 min 46 s, DRC with the kit's extra rules 38 min::
     SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
 
 The project's own steps ended ``17 passed, 0 failed``.
+
+Run W8: release 1.1, recorded
+-----------------------------
+
+W8 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+06ae904, beside the locked limits, with the RTL and layout of release 1.1
+(``release_1_1.rst``) and the locked testbench. It took 45 min 3 s, DRC with
+the kit's extra rules 28 min::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 103 s
+    PASS  rtl          7 of 7 items passed, 420 s
+            note: not a full proof: 382 of 17274 compare points rest on 20000 random cycles
+    PASS  power        5 of 5 items passed, 612 s
+    PASS  mutants      2 of 2 items passed, 817 s
+    PASS  lvs          21 of 21 items passed, 906 s
+    PASS  drc          3 of 3 items passed, 1672 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 185 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fusilier: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The goals hold synthesized cells at 40,962 (at most 43,000) and power at
+66.219 mW (at most 69.4). The project's own steps ended ``20 passed, 1
+failed``. ``views-check`` failed on one arc of the slow timing model::
+
+    spi_miso     spi_sclk  late   rise     13.385    13.396    +0.011
+    FAIL 1 of 16 arcs differ from flat timing by more than 0.01 ns, corner slow_1p08V_125C
+
+The same arc was +0.008 ns in W5. The typical and fast models, run by hand
+on W8's views, are within 0.003 ns. The cause in the model writer was not
+found, and the tolerance is kept.
+
+.. list-table:: W5 and W8
+   :header-rows: 1
+
+   * - figure
+     - W5
+     - W8
+   * - setup slow / typical / fast, ``func`` (ns)
+     - +0.484 / +1.797 / +2.214
+     - +0.416 / +1.781 / +2.203
+   * - hold slow / typical / fast, ``func`` (ns)
+     - +0.223 / +0.160 / +0.091
+     - +0.286 / +0.138 / +0.070
+   * - setup slow / typical / fast, ``shift`` (ns)
+     - +2.740 / +5.436 / +6.798
+     - +1.938 / +4.959 / +6.521
+   * - core clock insertion, skew (slow; fast) (ns)
+     - 2.057, 0.289; 0.942, 0.184
+     - 2.391, 0.569; 1.002, 0.221
+   * - power at the workload (mW)
+     - 77.08
+     - 66.22
+   * - drop at 1.25 times, VDD / VSS (mV)
+     - 4.35 / 3.60
+     - 3.69 / 4.13
+   * - worst current density at 1.25 times
+     - 0.287
+     - 0.255
+   * - synthesized, placed cells
+     - 46,487, 53,980
+     - 40,962, 49,433
+   * - LVS instances, nets
+     - 150,668, 54,525
+     - 144,861, 50,023
+   * - mutants, all / control
+     - 30 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+   * - coverage, lines / branches
+     - 97.6%, 94.9%
+     - 98.4%, 95.9%
+
+The worst ``func`` setup path is now the register file's read
+(``u_regs.read_addr[4]`` to ``resp_data[2]``); the RLS engine's worst is
++0.545 ns. Not run in W8: timing with the fill, an extraction of floating
+fill, any dynamic drop, and the kit's stricter antenna deck.
