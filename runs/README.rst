@@ -630,3 +630,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,962 cells, 44.6% (own check), 66.2 mW
      - ``signoff.rst``
+   * - W9
+     - release 1.1, commit 996e001, clean checkout, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks; own steps 20 passed, 1 failed (views-check)
+     - +0.416
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 40,962 cells, 66.2 mW
+     - ``signoff.rst``

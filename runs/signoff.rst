@@ -520,3 +520,19 @@ The worst ``func`` setup path is now the register file's read
 (``u_regs.read_addr[4]`` to ``resp_data[2]``); the RLS engine's worst is
 +0.545 ns. Not run in W8: timing with the fill, an extraction of floating
 fill, any dynamic drop, and the kit's stricter antenna deck.
+
+Run W9: release 1.1
+-------------------
+
+W9 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 996e001, beside the locked limits. It took 44 min 57 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1213 s
+    PASS  faults       13 of 13 items passed, 224 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every recorded figure lies within 2% of W8's. The project's own steps ended
+``20 passed, 1 failed``, ``views-check`` on the same slow-model arc as in
+W8. Commit 996e001 is tagged ``v1.1``.
