@@ -187,22 +187,193 @@ module spi_regs_tb;
   );
 
   // TAP MODELS
+  // The taps and weights hold what the register file writes until the tap
+  // reads below set them moving: then every tap and weight takes a new value
+  // in every cycle, as while adapting, from a pattern that differs per tap and
+  // per group. With the weights held, the RLS write is modelled as one change
+  // of all three weights at the end of cycle weight_edge, its c(m)+20.
+  int unsigned cycle = 0;           // number of the current core cycle
+  bit          taps_moving = 1'b0;
+  bit          weights_moving = 1'b0;
+  longint      weight_edge = -1;
+  logic [47:0] weight_next = '0;
+
+  localparam int TAP_COUNT = 3 * FFE_TAPS + 8;  // pattern index of weight w: TAP_COUNT + w
+
+  // Low byte: a counter with an odd step of its own, so that it differs from
+  // one cycle to the next; high byte: a hash of the cycle and the tap.
+  function automatic logic [15:0] tap_pattern(input int unsigned c, input int unsigned index);
+    logic [31:0] x;
+    x = (c * 32'h9E3779B1) ^ ((index + 1) * 32'h85EBCA77);
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    return {x[7:0], 8'(c * (2 * index + 1) + 16 * index)};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         ffe_coeffs[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (ffe_reg_we[i]) begin
-          ffe_coeffs[i][16*ffe_reg_tap +: 16] <= ffe_reg_wdata;
+      if (taps_moving) begin
+        for (int i = 0; i < 3; i++) begin
+          for (int k = 0; k < FFE_TAPS; k++) begin
+            ffe_coeffs[i][16*k +: 16] <= tap_pattern(cycle + 1, i * FFE_TAPS + k);
+          end
+        end
+        for (int j = 0; j < 8; j++) begin
+          dfe_taps[10*j +: 10] <= 10'(tap_pattern(cycle + 1, 3 * FFE_TAPS + j));
+        end
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          if (ffe_reg_we[i]) begin
+            ffe_coeffs[i][16*ffe_reg_tap +: 16] <= ffe_reg_wdata;
+          end
+        end
+        if (dfe_reg_we) begin
+          dfe_taps[10*dfe_reg_index +: 10] <= dfe_reg_wdata;
         end
       end
-      if (comb_reg_we) begin
+      if (weights_moving) begin
+        for (int w = 0; w < 3; w++) begin
+          weights[16*w +: 16] <= tap_pattern(cycle + 1, TAP_COUNT + w);
+        end
+      end else if (longint'(cycle) == weight_edge) begin
+        weights <= weight_next;
+      end else if (comb_reg_we) begin
         weights[16*comb_reg_index +: 16] <= comb_reg_wdata;
       end
-      if (dfe_reg_we) begin
-        dfe_taps[10*dfe_reg_index +: 10] <= dfe_reg_wdata;
+    end
+  end
+
+  // READ MONITOR
+  // At the middle of each cycle the monitor keeps the taps, the weights and
+  // DP_RST in a history, logs each request with its cycle r, and takes each
+  // response from resp_valid in request order, whatever its latency. A tap or
+  // weight access must return the value present in cycle r+1 (a write: the
+  // value after the write). Accesses near a datapath reset are not judged.
+  localparam int HISTORY = 1024;
+
+  typedef struct {
+    int unsigned cycle;
+    logic [6:0]  addr;
+    logic        write;
+  } request_t;
+
+  request_t               request_log [$];  // every request, in order
+  int                     responses = 0;    // responses taken so far
+  logic [FFE_TAPS*16-1:0] ffe_history [3][HISTORY];
+  logic [79:0]            dfe_history [HISTORY];
+  logic [47:0]            weight_history [HISTORY];
+  bit                     dp_rst_history [HISTORY];
+  longint                 recorded = -1;    // last cycle in the history
+  int                     tap_reads_judged = 0;
+  int                     weight_reads_judged = 0;
+  int                     errors = 0;
+
+  // weight reads that place the RLS write: the next request to weight_arm_addr
+  // moves the weights at the end of r+1 (r+1 the last cycle of the old
+  // value) or, with weight_arm_after, at the end of r (r+1 the first cycle of
+  // the new value)
+  bit         weight_armed = 1'b0;
+  bit         weight_arm_after = 1'b0;
+  logic [6:0] weight_arm_addr = '0;
+
+  function automatic bit is_weight(input logic [6:0] addr);
+    return (addr >= ADDR_W0) && (addr <= ADDR_W2);
+  endfunction
+
+  function automatic bit is_tap(input logic [6:0] addr);
+    return ((addr >= ADDR_B1) && (addr <= ADDR_B8)) || ((addr >= ADDR_FFE_BASE) && (addr <= ADDR_FFE_LAST));
+  endfunction
+
+  function automatic string register_name(input logic [6:0] addr);
+    if (is_weight(addr)) return $sformatf("W%0d", addr - ADDR_W0);
+    if ((addr >= ADDR_B1) && (addr <= ADDR_B8)) return $sformatf("B%0d", addr - ADDR_B1 + 1);
+    return $sformatf("FFE_%0d_%0d", (addr - ADDR_FFE_BASE) >> 4, addr[3:0]);
+  endfunction
+
+  function automatic bit in_history(input longint c);
+    return (c >= 0) && (c <= recorded) && (c > recorded - HISTORY);
+  endfunction
+
+  // the register's value in cycle c, from the history
+  function automatic logic [23:0] tap_register(input logic [6:0] addr, input longint c);
+    int h;
+    h = int'(c % HISTORY);
+    if (is_weight(addr)) begin
+      return {8'd0, weight_history[h][16*(addr - ADDR_W0) +: 16]};
+    end else if ((addr >= ADDR_B1) && (addr <= ADDR_B8)) begin
+      return {14'd0, dfe_history[h][10*(addr - ADDR_B1) +: 10]};
+    end else if (addr[3:0] < 4'(FFE_TAPS)) begin
+      return {8'd0, ffe_history[(addr - ADDR_FFE_BASE) >> 4][h][16*addr[3:0] +: 16]};
+    end
+    return '0;
+  endfunction
+
+  function automatic string history_text(input logic [6:0] addr, input longint c);
+    return in_history(c) ? $sformatf("%h", tap_register(addr, c)) : "-";
+  endfunction
+
+  // Judges one returned word against cycle r+1 of its request; where says
+  // which side returned it (resp_data or the SPI response word).
+  task automatic judge_read(input string where, input request_t request, input logic [23:0] seen);
+    longint r;
+    string  check;
+    r = request.cycle;
+    check = is_weight(request.addr) ? "weight_read_cycle" : "tap_read_cycle";
+    if (!in_history(r - 1) || !in_history(r + 1)) begin
+      errors++;
+      $error("%s %s (%s): cycles %0d to %0d are not in the history", check, register_name(request.addr), where,
+             r - 1, r + 1);
+      return;
+    end
+    for (longint c = r - 1; c <= r + 1; c++) begin
+      if (dp_rst_history[int'(c % HISTORY)]) return;
+    end
+    if (is_weight(request.addr)) weight_reads_judged++; else tap_reads_judged++;
+    if (seen !== tap_register(request.addr, r + 1)) begin
+      errors++;
+      $error("%s %s (%s): %s in cycle r = %0d returned %h, value in r+1 %s (r: %s, r+2: %s)", check,
+             register_name(request.addr), where, request.write ? "write" : "read", r, seen,
+             history_text(request.addr, r + 1), history_text(request.addr, r), history_text(request.addr, r + 2));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      int h;
+      h = int'(cycle % HISTORY);
+      for (int i = 0; i < 3; i++) begin
+        ffe_history[i][h] = ffe_coeffs[i];
+      end
+      dfe_history[h] = dfe_taps;
+      weight_history[h] = weights;
+      dp_rst_history[h] = dp_rst;
+      recorded = cycle;
+      if (resp_valid) begin
+        if (responses >= request_log.size()) begin
+          errors++;
+          $error("response in cycle %0d without a request", cycle);
+        end else begin
+          if (is_weight(request_log[responses].addr) || is_tap(request_log[responses].addr)) begin
+            judge_read("resp_data", request_log[responses], resp_data);
+          end
+          responses++;
+        end
+      end
+      if (req_valid) begin
+        request_log.push_back('{cycle: cycle, addr: req_addr, write: req_write});
+        if (weight_armed && !req_write && (req_addr == weight_arm_addr)) begin
+          weight_edge = weight_arm_after ? longint'(cycle) : longint'(cycle) + 1;
+          weight_armed = 1'b0;
+        end
       end
     end
   end
@@ -257,8 +428,6 @@ module spi_regs_tb;
     #200ns;
   endtask
 
-  int errors = 0;
-
   task automatic expect_word(input string what, input logic [31:0] seen, input logic [31:0] wanted);
     if (seen !== wanted) begin
       errors++;
@@ -288,6 +457,65 @@ module spi_regs_tb;
     expect_word($sformatf("write of %h", addr), {8'd0, result}, {8'd0, wanted});
   endtask
 
+  // A read over SPI, judged on the response word of the next frame against
+  // cycle r+1 of its request, as logged by the monitor.
+  task automatic check_tap_read(input logic [6:0] addr, output request_t request, output logic [23:0] result);
+    logic [31:0] response;
+    int          logged;
+    logged = request_log.size();
+    frame({1'b0, addr, 24'd0}, response);
+    if (request_log.size() != logged + 1) begin
+      errors++;
+      $error("%s %s: %0d requests logged for one frame", is_weight(addr) ? "weight_read_cycle" : "tap_read_cycle",
+             register_name(addr), request_log.size() - logged);
+      request = '{cycle: 0, addr: addr, write: 1'b0};
+      result = 'x;
+      return;
+    end
+    request = request_log[logged];
+    frame({1'b0, ADDR_ID, 24'd0}, response);
+    expect_word($sformatf("response flag and address of %h", addr), {response[31:24], 24'd0}, {1'b1, addr, 24'd0});
+    result = response[23:0];
+    judge_read("SPI", request, result);
+  endtask
+
+  // A weight read whose r+1 is the last cycle before the RLS write (after = 0)
+  // or the first cycle after it (after = 1). The monitor places the write,
+  // the end of c(m)+20, from the request's cycle r.
+  task automatic check_weight_edge(input int index, input bit after, input logic [47:0] next_weights);
+    logic [6:0]  addr;
+    logic [47:0] old_weights;
+    logic [15:0] wanted;
+    request_t    request;
+    logic [23:0] result;
+    addr = ADDR_W0 + 7'(index);
+    @(negedge clk);
+    old_weights = weights;
+    weight_next = next_weights;
+    weight_arm_addr = addr;
+    weight_arm_after = after;
+    weight_armed = 1'b1;
+    check_tap_read(addr, request, result);
+    if (weight_armed || (weight_edge != longint'(request.cycle) + (after ? 0 : 1))) begin
+      errors++;
+      $error("weight_read_cycle W%0d: the RLS write was not placed (request in cycle %0d, write at the end of %0d)",
+             index, request.cycle, weight_edge);
+      weight_armed = 1'b0;
+      return;
+    end
+    if (weights !== next_weights) begin
+      errors++;
+      $error("weight_read_cycle W%0d: the weights did not change at the end of cycle %0d", index, weight_edge);
+    end
+    wanted = after ? next_weights[16*index +: 16] : old_weights[16*index +: 16];
+    if (result !== {8'd0, wanted}) begin
+      errors++;
+      $error("weight_read_cycle W%0d %s the RLS write: read in cycle r = %0d, write at the end of c(m)+20 = %0d, got %h, expected the %s value %h (old %h, new %h)",
+             index, after ? "after" : "before", request.cycle, weight_edge, result, after ? "new" : "old", wanted,
+             old_weights[16*index +: 16], next_weights[16*index +: 16]);
+    end
+  endtask
+
   task automatic pulse(ref logic event_signal);
     @(negedge clk);
     event_signal = 1'b1;
@@ -299,6 +527,7 @@ module spi_regs_tb;
   initial begin
     logic [31:0] response;
     logic [23:0] result;
+    request_t    request;
 
     #10ns;
     rst_n = 1'b0;
@@ -396,6 +625,52 @@ module spi_regs_tb;
     check_write(ADDR_CTRL, 24'h000000, 24'h000000);
     check_read(ADDR_W0, 24'h000AAB);
     check_read(7'h33, 24'h001234);
+
+    // TAP AND WEIGHT READS WHILE THEY MOVE
+    // Every FFE tap in use, one index past them, every DFE tap and every
+    // weight, each changing in every cycle: each read returns cycle r+1.
+    @(negedge clk);
+    taps_moving = 1'b1;
+    weights_moving = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < FFE_TAPS; k++) begin
+        check_tap_read(ADDR_FFE_BASE + 7'(16 * i + k), request, result);
+      end
+    end
+    if (FFE_TAPS < 16) begin
+      check_tap_read(ADDR_FFE_BASE + 7'(16 + FFE_TAPS), request, result);
+      expect_word("tap_read_cycle FFE index past FFE_TAPS", {8'd0, result}, 32'd0);
+    end
+    for (int j = 0; j < 8; j++) begin
+      check_tap_read(ADDR_B1 + 7'(j), request, result);
+    end
+    for (int w = 0; w < 3; w++) begin
+      check_tap_read(ADDR_W0 + 7'(w), request, result);
+    end
+
+    // WEIGHT READS AT THE RLS WRITE
+    // The weights hold and change once, at the end of c(m)+20; a read with
+    // r+1 = c(m)+20 returns the old value, one with r+1 = c(m)+21 the new one.
+    @(negedge clk);
+    weights_moving = 1'b0;
+    for (int w = 0; w < 3; w++) begin
+      for (int after = 0; after < 2; after++) begin
+        check_weight_edge(w, after[0], weights ^ {16'(16'h1111 * (2 * w + after + 1)), 16'(16'h0F0F + 16'h0101 * w),
+                                                 16'(16'h2345 + 16'h0111 * after)});
+      end
+    end
+
+    expect_word("responses taken", responses, request_log.size());
+    if (tap_reads_judged < 2 * (3 * FFE_TAPS + 8)) begin
+      errors++;
+      $error("tap_read_cycle: only %0d tap reads judged", tap_reads_judged);
+    end
+    if (weight_reads_judged < 2 * (3 + 6)) begin
+      errors++;
+      $error("weight_read_cycle: only %0d weight reads judged", weight_reads_judged);
+    end
+    $display("spi_regs_tb: %0d tap and %0d weight accesses judged against cycle r+1", tap_reads_judged,
+             weight_reads_judged);
 
     if (errors == 0) begin
       $display("spi_regs_tb: PASS");
