@@ -210,3 +210,53 @@ rls-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/rls_tb.sv $(wildcard tests/faul
 	test $$missed -eq 0 -a $$caught -gt 0
 
 .PHONY: rls-faults
+
+# PLANTED REGISTER-FILE FAULTS
+# The register bench runs on an unchanged copy of the RTL, where it must
+# pass, and on a copy with each patch tests/faults/regs_<fault>.patch, where
+# it must fail with every check named for the fault (names separated by
+# commas). A patch that is not listed fails the target.
+REGS_FAULT_DIR ?= $(BUILD)/regs_faults
+REGS_FAULTS := late_sample:tap_read_cycle,weight_read_cycle
+REGS_FAULT_PATCHES := $(wildcard tests/faults/regs_*.patch)
+
+regs-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/spi_regs_tb.sv $(REGS_FAULT_PATCHES)
+	@rm -rf $(REGS_FAULT_DIR); mkdir -p $(REGS_FAULT_DIR)
+	@for file in $(REGS_FAULT_PATCHES); do \
+	  name=$$(basename $$file .patch); \
+	  case " $(REGS_FAULTS) " in *" $${name#regs_}:"*) ;; *) echo "FAIL  $$file is not in REGS_FAULTS"; exit 1;; esac; \
+	done
+	@caught=0; missed=0; \
+	for entry in unchanged $(REGS_FAULTS); do \
+	  fault=$${entry%%:*}; checks=$$(echo "$${entry#*:}" | tr ',' ' '); \
+	  copy=$(REGS_FAULT_DIR)/$$fault; log=$$copy/spi_regs_tb.log; mkdir -p $$copy/tests; \
+	  cp -r rtl $$copy/; cp -r tests/unit $$copy/tests/; \
+	  if [ $$fault != unchanged ]; then \
+	    patch -s -p1 -d $$copy < tests/faults/regs_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
+	  fi; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  $(SIM) sim -f $$copy/files.f $$copy/tests/unit/spi_regs_tb.sv --top spi_regs_tb --seed 1 --threads $(SIM_THREADS) \
+	    -DFUNCTIONAL > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$fault = unchanged ]; then \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q 'PASS'; then \
+	      echo "FAIL  spi_regs_tb does not pass on the unchanged RTL ($$log)"; exit 1; \
+	    fi; \
+	    echo "pass    unchanged RTL: $$(tail -n 2 $$log | head -n 1)"; continue; \
+	  fi; \
+	  absent=""; found=""; \
+	  for check in $$checks; do \
+	    count=$$(grep -c "$$check" $$log); \
+	    if [ $$count -eq 0 ]; then absent="$$absent $$check"; else found="$$found, $$check $$count"; fi; \
+	  done; \
+	  reason=""; [ -z "$$absent" ] || reason="no failure named$$absent"; \
+	  if [ $$status -eq 0 ] || tail -n 1 $$log | grep -q 'PASS'; then reason="the bench passes"; fi; \
+	  if [ -n "$$reason" ]; then \
+	    missed=$$((missed + 1)); echo "FAIL  $$fault: missed, $$reason ($$log)"; continue; \
+	  fi; \
+	  caught=$$((caught + 1)); echo "caught  $$fault: $${found#, } ($$(grep -m 1 "FAIL, " $$log | sed 's/.*: //'))"; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+.PHONY: regs-faults
