@@ -256,7 +256,57 @@ foreach port {dec_data[0] dec_data[1] dec_valid} {
     [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
+# CLOCK GATE ENABLES
+# A gate takes its clock ahead of its flops, so its enable is set up to that
+# earlier edge. Every gate's enable pin is listed, setup and hold, in a
+# report of its own, and the worst of each side here.
 set reports $layout_dir/reports
+set gate_lines [list [format "%-64s %-10s %9s %9s" gate clock setup_ns hold_ns]]
+set worst_setup 1e9
+set worst_hold 1e9
+set worst_setup_gate ""
+set worst_hold_gate ""
+set enable_pins 0
+foreach inst [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] {
+  set name [get_full_name $inst]
+  set clock_names [get_full_name [get_property [get_pins $name/CLK] clocks]]
+  if {[llength $clock_names] == 0} {
+    continue
+  }
+  set enable [get_pins $name/GATE]
+  set setup [get_property $enable slack_max]
+  set hold [get_property $enable slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+    fail "$name/GATE has no timed setup or hold check"
+    continue
+  }
+  incr enable_pins
+  lappend gate_lines [format "%-64s %-10s %9.3f %9.3f" $name [lindex $clock_names 0] $setup $hold]
+  if {$setup < $worst_setup} {
+    set worst_setup $setup
+    set worst_setup_gate $name
+  }
+  if {$hold < $worst_hold} {
+    set worst_hold $hold
+    set worst_hold_gate $name
+  }
+}
+set file [open $reports/${stage}_gate_enables_$corner.rpt w]
+puts $file [join $gate_lines \n]
+close $file
+if {$enable_pins == 0} {
+  fail "no clock gate enable pin found"
+} else {
+  lappend lines [format "gate enables: %d pins, worst setup %.3f ns at %s, worst hold %.3f ns at %s" \
+    $enable_pins $worst_setup $worst_setup_gate $worst_hold $worst_hold_gate]
+  if {$worst_setup < 0} {
+    fail [format "gate enable setup %.3f ns at %s" $worst_setup $worst_setup_gate]
+  }
+  if {$worst_hold < 0} {
+    fail [format "gate enable hold %.3f ns at %s" $worst_hold $worst_hold_gate]
+  }
+}
+
 set file [open $reports/${stage}_clocks_$corner.rpt w]
 puts $file [join $lines \n]
 close $file

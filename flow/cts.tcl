@@ -28,6 +28,8 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set pad_channel 80.0
 
+source flow/clock_gates.tcl
+
 # CORE CLOCK TRUNK
 # The trunk leaves the pad eastward along the south channel, clear of the
 # west capture region and the spi_sclk multiplexer box, turns at the inner
@@ -74,22 +76,22 @@ proc trunk_branch {name pins feed_net location} {
   return $buffer
 }
 
-# The core clock gates sit in every unit, and each gate's own tree adds two
-# to four levels behind it. The gates take the clock two trunk stages ahead
-# of the centre, through a tree of their own, so that gated and free
-# registers end near the same arrival. No gate drives more than 96
-# registers, which keeps the trees behind them alike. Gates on the converter
-# and SPI clocks stay on their clock's tree.
+# The core clock gates sit in every unit, each within 50 um of its flops,
+# and each gate's own tree adds one to four levels behind it. The gates
+# take the clock three trunk stages ahead of the centre, through a tree of
+# their own, so that even the groups of 96 flops end near the free tree's
+# median; the balance step after the tree delays the small groups. Gates on
+# the converter and SPI clocks stay on their clock's tree.
 set gate_pins {}
 foreach inst [find_master_insts sg13g2_slgcp_1] {
   if {[[$inst findITerm CLK] getNet] == $trunk_net} {
     lappend gate_pins [$inst getName]/CLK
   }
 }
-set feed_net [[[lindex $trunk_buffers 3] findITerm A] getNet]
+set feed_net [[[lindex $trunk_buffers 2] findITerm A] getNet]
 set gate_branch [trunk_branch core_clk_gate_branch $gate_pins $feed_net [lindex $trunk_points end]]
 lappend trunk_buffers $gate_branch
-puts "core_clk gates: [llength $gate_pins], fed ahead of trunk stage 3"
+puts "core_clk gates: [llength $gate_pins], fed ahead of trunk stage 2"
 
 # In test mode the three clock multiplexers pass the core clock to the
 # converter, SPI and decision trees. Taken as tree sinks they would start
@@ -112,8 +114,10 @@ if {[llength $mux_pins] > 0} {
 
 # dec_clk_reg takes the falling edge, which leaves the pad about 0.65 ns
 # after the rising one at the slow corner, behind an inverter of its own.
-# That inverter is fed two trunk stages ahead of the centre.
-set feed_net [[[lindex $trunk_buffers 3] findITerm A] getNet]
+# Fed two stages ahead of the centre, it became the earliest sink (1.82 ns
+# against a median of 2.2 in run I13), so the inverter is fed one stage
+# ahead of the centre.
+set feed_net [[[lindex $trunk_buffers 4] findITerm A] getNet]
 set fall_inverters {}
 foreach iterm [$trunk_net getITerms] {
   set inst [$iterm getInst]
@@ -185,6 +189,8 @@ foreach buffer $trunk_buffers {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
 estimate_parasitics -placement
 
 # Worst and total slack of each corner, in ns

@@ -103,7 +103,7 @@ picture-routed: $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/png_palette.py
 .PHONY: floorplan place ir picture picture-routed check_floorplan
 
 # CLOCK TREE
-$(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/common.tcl $(FUNC_SDC_FILES))
+$(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,cts,4_1_cts)
 
 # GLOBAL ROUTE
@@ -161,3 +161,24 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 final: $(LAYOUT_DIR)/6_final.odb
 
 .PHONY: final
+
+# TIMING CALIBRATION
+# The flow's own slack on the final database against sign-off's, on the
+# endpoints within 1 ns of the worst at each corner. This sets the routed
+# repair's margins and is not part of make signoff. In shift mode only hold
+# is tabled: its setup stands 1.5 ns above that of func.
+CALIBRATION_SIGNOFF ?= $(BUILD)/signoff/fusilier/timing
+timing-calibration: $(LAYOUT_DIR)/6_final.odb flow/timing_calibration.tcl flow/timing_calibration.py
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@for mode in func shift; do \
+	  CALIBRATION_STAGE=6_final CALIBRATION_SDC=constraints/$$mode/fusilier.sdc \
+	    CALIBRATION_OUT=$(LAYOUT_DIR)/reports/6_final_endpoints_$$mode.tsv \
+	    $(PNR) $(PNR_FLAGS) flow/timing_calibration.tcl > $(LAYOUT_DIR)/logs/timing_calibration_$$mode.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/timing_calibration_$$mode.log; exit 1; }; \
+	  echo "== $$mode"; \
+	  checks=$$([ $$mode = func ] && echo setup,hold || echo hold); \
+	  python3 flow/timing_calibration.py --flow $(LAYOUT_DIR)/reports/6_final_endpoints_$$mode.tsv \
+	    --signoff $(CALIBRATION_SIGNOFF)/$$mode --checks $$checks | tee $(LAYOUT_DIR)/reports/timing_calibration_$$mode.rpt || exit 1; \
+	done
+
+.PHONY: timing-calibration
