@@ -115,11 +115,103 @@ proc keep_pad_nets {} {
   }
 }
 
+# PARASITICS BY CORNER
+# Sign-off extracts with the platform's rules and takes every capacitance
+# 1.12 times at the slow corner and 0.88 times at the fast one (max and min
+# RC). The flow does the same, in its estimates as in its extraction, so
+# that routed repair sees the wire loads that sign-off will.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  global platform_dir corner_capacitance
+  source $platform_dir/setRC.tcl
+  set file [open $platform_dir/setRC.tcl]
+  set settings [read $file]
+  close $file
+  foreach line [split $settings \n] {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\w+) -resistance (\S+) -capacitance (\S+)} $line \
+          all command resistance capacitance]} {
+      dict for {corner scale} $corner_capacitance {
+        {*}$command -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+  }
+}
+
+# The nets from the bond pads to the pad cells carry no wire, and sign-off
+# gives them none. The router's extractor counts the bond pad's pin stack
+# on each as 1.6 pF, which slowed the core_clk pad by 2.4 ns at the slow
+# corner and tripled the clock reconvergence credit through it in the
+# common clock path. Those nets are left out of the corners' parasitics.
+proc extract_corner_parasitics {} {
+  global platform_dir layout_dir corner_capacitance
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set raw $layout_dir/extracted.spef
+  write_spef $raw
+
+  set pad_nets {}
+  foreach inst [find_master_insts bondpad_70x70] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pad_nets [$net getName]
+      }
+    }
+  }
+  set file [open $raw]
+  set lines [split [read $file] \n]
+  close $file
+  set dropped_index {}
+  set in_map 0
+  foreach line $lines {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line all index name]} {
+      if {[lsearch -exact $pad_nets [string map {\\ {}} $name]] >= 0} {
+        dict set dropped_index $index 1
+      }
+    } elseif {[string match {\*D_NET *} $line]} {
+      break
+    }
+  }
+  if {[dict size $dropped_index] != [llength $pad_nets]} {
+    error "found [dict size $dropped_index] of [llength $pad_nets] bond pad nets in $raw"
+  }
+
+  set kept {}
+  set skipping 0
+  set units 0
+  foreach line $lines {
+    if {[regexp {^\*D_NET (\S+) } $line all index] && [dict exists $dropped_index $index]} {
+      set skipping 1
+    }
+    if {!$skipping} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT @SCALE@ PF"
+        incr units
+      }
+      lappend kept $line
+    } elseif {$line eq "*END"} {
+      set skipping 0
+    }
+  }
+  if {$units != 1} {
+    error "$raw has no '*C_UNIT 1 PF' line"
+  }
+  set kept [join $kept \n]
+  dict for {corner scale} $corner_capacitance {
+    set spef $layout_dir/extracted_$corner.spef
+    set file [open $spef w]
+    puts $file [string map [list @SCALE@ $scale] $kept]
+    close $file
+    read_spef -corner $corner $spef
+  }
+  puts "parasitics: [dict size $dropped_index] bond pad nets left out, capacitance scaled by corner ($corner_capacitance)"
+}
+
 # One round of repair on the routed database: fill comes out, the edits
 # are routed again incrementally, and fill goes back.
 proc routed_repair {steps} {
-  global platform_dir
-  set rules $platform_dir/IHP_rcx_patterns.rules
   remove_fillers
   global_route -start_incremental -allow_congestion
   foreach step $steps {
@@ -131,7 +223,7 @@ proc routed_repair {steps} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_corner_parasitics
 }
 
 proc route_checks {name} {

@@ -5,12 +5,12 @@ read_corner_views
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 keep_pad_nets
 
 # TIMING ON THE ROUTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_corner_parasitics
 set before [corner_slacks]
 puts "routed and extracted\n$before"
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_1_eco_limits_before.rpt
@@ -18,19 +18,20 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # REPAIR
 # Limits first, then setup, then hold, and limits again on the hold
 # buffers, one of which had driven an SRAM data input from 190 um away
-# (run S6). The hold margin covers the
-# fast-corner difference between this session, which holds both corners,
-# and sign-off, which times one corner at a time.
-# Setup is repaired to a wide margin, because this session saw the register
-# file's read path 0.59 ns better than sign-off did: 0.18 ns of clock
-# reconvergence credit through the pad's bond stack in the common clock path,
-# and lower wire loads. The last step of setup repair may change clock cells,
-# so it is left out and the tree stays as built.
-set setup_margin 0.7
+# (run S6). Each margin is the largest residual of this session's slack
+# over sign-off's on the endpoints within 1 ns of the worst, at the corner
+# that binds, plus the cost of the fill there (runs/timing_calibration.rst):
+# setup at the slow corner 0.12 + 0.19 ns, hold at the fast corner
+# 0.07 + 0.03 ns. The other corner of each check stands more than 1.8 ns
+# (setup) and 0.2 ns (hold) above the binding one. The last step of setup
+# repair may change clock cells, so it is left out and the tree stays as
+# built.
+set setup_margin 0.31
+set hold_margin 0.10
 routed_repair [list \
   repair_design \
   [list repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin] \
-  {repair_timing -hold -hold_margin 0.05} \
+  [list repair_timing -hold -hold_margin $hold_margin] \
   repair_design]
 set after [corner_slacks]
 puts "after repair\n$after"

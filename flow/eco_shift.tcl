@@ -9,16 +9,17 @@ read_corner_views
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 keep_pad_nets
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_corner_parasitics
 set before [corner_slacks]
 puts "shift mode, routed and extracted\n$before"
 
+# The hold margin is the func mode's (eco.tcl).
 routed_repair {
-  {repair_timing -hold -hold_margin 0.05}
+  {repair_timing -hold -hold_margin 0.10}
   repair_design
 }
 set after [corner_slacks]
