@@ -553,99 +553,307 @@ module fusilier_regs
   end
 
   // READ MUX
-  // The read is taken one cycle after the request, so a write returns the
-  // register value after the write.
-  logic [23:0] read_data;
-  logic [15:0] ffe_read;
-  logic [15:0] weight_read;
-  logic [9:0]  dfe_read;
-  logic [FFE_TAPS*16-1:0] ffe_selected;
-  logic        read_pending;
-  logic [6:0]  read_addr;
+  // A read is taken in the cycle after the request, so a write returns the
+  // register value after the write. The taps of each FFE, the DFE taps and
+  // the weights lie across the die, so each of these groups takes its own
+  // copy of the address with the request, selects and masks its word in the
+  // read cycle and holds it in a word register of its own. The other
+  // registers are read in the same cycle into one more word. The response
+  // word takes the word of the read in the next cycle, so it loads at the
+  // end of the second cycle after the request. Each word register is behind
+  // a gate opened by its own pending read.
+  logic [2:0]  ffe_select;
+  logic        dfe_select;
+  logic        weight_select;
+  logic        other_select;
+
+  assign ffe_select[0] = (req_addr[6:4] == 3'd2);
+  assign ffe_select[1] = (req_addr[6:4] == 3'd3);
+  assign ffe_select[2] = (req_addr[6:4] == 3'd4);
+  assign dfe_select    = (req_addr >= ADDR_B1) && (req_addr <= ADDR_B8);
+  assign weight_select = (req_addr >= ADDR_W0) && (req_addr <= ADDR_W2);
+  assign other_select  = !(|ffe_select) && !dfe_select && !weight_select;
+
+  // A tap index at or above FFE_TAPS reads 0.
+  function automatic logic [15:0] ffe_tap(input logic [FFE_TAPS*16-1:0] coeffs, input logic [3:0] tap);
+    logic [15:0] word;
+    word = '0;
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      if (tap == 4'(k)) begin
+        word = coeffs[16*k +: 16];
+      end
+    end
+    return word;
+  endfunction
+
+  // FFE TAP WORDS
+  logic [2:0]  ffe_pending;
+  logic [3:0]  ffe0_read_tap;
+  logic [3:0]  ffe1_read_tap;
+  logic [3:0]  ffe2_read_tap;
+  logic [15:0] ffe0_word;
+  logic [15:0] ffe1_word;
+  logic [15:0] ffe2_word;
+  logic        ffe0_word_clk;
+  logic        ffe1_word_clk;
+  logic        ffe2_word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_addr    <= '0;
+      ffe_pending   <= '0;
+      ffe0_read_tap <= '0;
+      ffe1_read_tap <= '0;
+      ffe2_read_tap <= '0;
     end else begin
-      read_pending <= req_valid;
-      if (req_valid) begin
-        read_addr <= req_addr;
+      ffe_pending <= {3{req_valid}} & ffe_select;
+      if (req_valid && ffe_select[0]) begin
+        ffe0_read_tap <= req_addr[3:0];
+      end
+      if (req_valid && ffe_select[1]) begin
+        ffe1_read_tap <= req_addr[3:0];
+      end
+      if (req_valid && ffe_select[2]) begin
+        ffe2_read_tap <= req_addr[3:0];
+      end
+    end
+  end
+
+  fusilier_clock_gate u_ffe0_word_gate (
+    .clk         (clk),
+    .enable      (ffe_pending[0] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ffe0_word_clk)
+  );
+
+  fusilier_clock_gate u_ffe1_word_gate (
+    .clk         (clk),
+    .enable      (ffe_pending[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ffe1_word_clk)
+  );
+
+  fusilier_clock_gate u_ffe2_word_gate (
+    .clk         (clk),
+    .enable      (ffe_pending[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ffe2_word_clk)
+  );
+
+  always_ff @(posedge ffe0_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe0_word <= '0;
+    end else begin
+      ffe0_word <= dp_rst_n ? ffe_tap(ffe_coeffs0, ffe0_read_tap) : '0;
+    end
+  end
+
+  always_ff @(posedge ffe1_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe1_word <= '0;
+    end else begin
+      ffe1_word <= dp_rst_n ? ffe_tap(ffe_coeffs1, ffe1_read_tap) : '0;
+    end
+  end
+
+  always_ff @(posedge ffe2_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe2_word <= '0;
+    end else begin
+      ffe2_word <= dp_rst_n ? ffe_tap(ffe_coeffs2, ffe2_read_tap) : '0;
+    end
+  end
+
+  // DFE TAP WORD
+  logic       dfe_pending;
+  logic [2:0] dfe_read_index;
+  logic [9:0] dfe_word;
+  logic       dfe_word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfe_pending    <= 1'b0;
+      dfe_read_index <= '0;
+    end else begin
+      dfe_pending <= req_valid && dfe_select;
+      if (req_valid && dfe_select) begin
+        dfe_read_index <= req_addr[2:0];
+      end
+    end
+  end
+
+  fusilier_clock_gate u_dfe_word_gate (
+    .clk         (clk),
+    .enable      (dfe_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dfe_word_clk)
+  );
+
+  always_ff @(posedge dfe_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfe_word <= '0;
+    end else begin
+      dfe_word <= dp_rst_n ? dfe_taps[10*dfe_read_index +: 10] : '0;
+    end
+  end
+
+  // WEIGHT WORD
+  logic        weight_pending;
+  logic [1:0]  weight_read_index;
+  logic [15:0] weight_read;
+  logic [15:0] weight_word;
+  logic        weight_word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_pending    <= 1'b0;
+      weight_read_index <= '0;
+    end else begin
+      weight_pending <= req_valid && weight_select;
+      if (req_valid && weight_select) begin
+        weight_read_index <= req_addr[1:0];
       end
     end
   end
 
   always_comb begin
-    case (read_addr[6:4])
-      3'd2:    ffe_selected = ffe_coeffs0;
-      3'd3:    ffe_selected = ffe_coeffs1;
-      default: ffe_selected = ffe_coeffs2;
-    endcase
-  end
-
-  always_comb begin
-    ffe_read = '0;
-    for (int k = 0; k < FFE_TAPS; k++) begin
-      if (read_addr[3:0] == 4'(k)) begin
-        ffe_read = ffe_selected[16*k +: 16];
-      end
-    end
-  end
-
-  always_comb begin
-    case (read_addr[1:0])
+    case (weight_read_index)
       2'd0:    weight_read = weights[15:0];
       2'd1:    weight_read = weights[31:16];
       default: weight_read = weights[47:32];
     endcase
   end
 
-  assign dfe_read = dfe_taps[10*read_addr[2:0] +: 10];
+  fusilier_clock_gate u_weight_word_gate (
+    .clk         (clk),
+    .enable      (weight_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (weight_word_clk)
+  );
 
-  always_comb begin
-    read_data = '0;
-    if ((read_addr >= ADDR_W0) && (read_addr <= ADDR_W2)) begin
-      read_data = dp_rst_n ? {8'd0, weight_read} : '0;
-    end else if ((read_addr >= ADDR_B1) && (read_addr <= ADDR_B8)) begin
-      read_data = dp_rst_n ? {14'd0, dfe_read} : '0;
-    end else if ((read_addr >= ADDR_FFE_BASE) && (read_addr <= ADDR_FFE_LAST)) begin
-      read_data = (dp_rst_n && (read_addr[3:0] < 4'(FFE_TAPS))) ? {8'd0, ffe_read} : '0;
+  always_ff @(posedge weight_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_word <= '0;
     end else begin
-      case (read_addr)
-        ADDR_ID:          read_data = CHIP_ID;
-        ADDR_CTRL:        read_data = {14'd0, ctrl_reg};
-        ADDR_STATUS:      read_data = {14'd0, mem_busy, snap_frozen, bist_busy, burst_state, released, lock};
-        ADDR_IRQ_STATUS:  read_data = {17'd0, irq_status};
-        ADDR_IRQ_EN:      read_data = {17'd0, irq_en_reg};
-        ADDR_MU:          read_data = {17'd0, mu_dfe_reg, 1'b0, mu_ffe_reg};
-        ADDR_AMP:         read_data = {12'd0, amp_reg};
-        ADDR_RLS:         read_data = {21'd0, rls_lambda_reg};
-        ADDR_RLS_PINIT:   read_data = rls_pinit_reg;
-        ADDR_PRE:         read_data = {17'd0, pre_thresh_reg};
-        ADDR_TRAIN:       read_data = {16'd0, train_words_reg};
-        ADDR_PAYLOAD:     read_data = {16'd0, payload_blocks_reg};
-        ADDR_NODE:        read_data = {burst_count, 2'd0, node_valid, node_id};
-        ADDR_PVALID_LO:   read_data = {8'd0, pvalid[15:0]};
-        ADDR_PVALID_HI:   read_data = {8'd0, pvalid[31:16]};
-        ADDR_EB:          read_data = {8'd0, recentre_count, slip_count};
-        ADDR_MEM_ADDR:    read_data = {12'd0, mem_select_reg};
-        ADDR_MEM_DATA0:   read_data = mem_data0_reg;
-        ADDR_MEM_DATA1:   read_data = mem_data1_reg;
-        ADDR_MEM_DATA2:   read_data = {8'd0, mem_data2_reg};
-        ADDR_SNAP:        read_data = {8'd0, snap_post_reg, 5'd0, snap_trigger_reg, snap_enable_reg};
-        ADDR_SNAP_STATUS: read_data = {15'd0, snap_frozen, snap_freeze_addr};
-        ADDR_BIST_CTRL:   read_data = {19'd0, bist_inject_en_reg, bist_inject_sel_reg, 1'b0};
-        ADDR_BIST_STATUS: read_data = {14'd0, bist_busy, bist_done, bist_fail};
-        default:          read_data = '0;
-      endcase
+      weight_word <= dp_rst_n ? weight_read : '0;
     end
   end
 
-  logic resp_clk;
+  // OTHER REGISTERS' WORD
+  logic        other_pending;
+  logic [6:0]  read_addr;
+  logic [23:0] read_data;
+  logic [23:0] other_word;
+  logic        other_word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_pending <= 1'b0;
+      read_addr     <= '0;
+    end else begin
+      other_pending <= req_valid && other_select;
+      if (req_valid && other_select) begin
+        read_addr <= req_addr;
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_addr)
+      ADDR_ID:          read_data = CHIP_ID;
+      ADDR_CTRL:        read_data = {14'd0, ctrl_reg};
+      ADDR_STATUS:      read_data = {14'd0, mem_busy, snap_frozen, bist_busy, burst_state, released, lock};
+      ADDR_IRQ_STATUS:  read_data = {17'd0, irq_status};
+      ADDR_IRQ_EN:      read_data = {17'd0, irq_en_reg};
+      ADDR_MU:          read_data = {17'd0, mu_dfe_reg, 1'b0, mu_ffe_reg};
+      ADDR_AMP:         read_data = {12'd0, amp_reg};
+      ADDR_RLS:         read_data = {21'd0, rls_lambda_reg};
+      ADDR_RLS_PINIT:   read_data = rls_pinit_reg;
+      ADDR_PRE:         read_data = {17'd0, pre_thresh_reg};
+      ADDR_TRAIN:       read_data = {16'd0, train_words_reg};
+      ADDR_PAYLOAD:     read_data = {16'd0, payload_blocks_reg};
+      ADDR_NODE:        read_data = {burst_count, 2'd0, node_valid, node_id};
+      ADDR_PVALID_LO:   read_data = {8'd0, pvalid[15:0]};
+      ADDR_PVALID_HI:   read_data = {8'd0, pvalid[31:16]};
+      ADDR_EB:          read_data = {8'd0, recentre_count, slip_count};
+      ADDR_MEM_ADDR:    read_data = {12'd0, mem_select_reg};
+      ADDR_MEM_DATA0:   read_data = mem_data0_reg;
+      ADDR_MEM_DATA1:   read_data = mem_data1_reg;
+      ADDR_MEM_DATA2:   read_data = {8'd0, mem_data2_reg};
+      ADDR_SNAP:        read_data = {8'd0, snap_post_reg, 5'd0, snap_trigger_reg, snap_enable_reg};
+      ADDR_SNAP_STATUS: read_data = {15'd0, snap_frozen, snap_freeze_addr};
+      ADDR_BIST_CTRL:   read_data = {19'd0, bist_inject_en_reg, bist_inject_sel_reg, 1'b0};
+      ADDR_BIST_STATUS: read_data = {14'd0, bist_busy, bist_done, bist_fail};
+      default:          read_data = '0;
+    endcase
+  end
+
+  fusilier_clock_gate u_other_word_gate (
+    .clk         (clk),
+    .enable      (other_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (other_word_clk)
+  );
+
+  always_ff @(posedge other_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_word <= '0;
+    end else begin
+      other_word <= read_data;
+    end
+  end
+
+  // RESPONSE WORD
+  // Loaded in the cycle after the read from the word register of the read.
+  logic [2:0]  ffe_ready;
+  logic        dfe_ready;
+  logic        weight_ready;
+  logic        other_ready;
+  logic        response_load;
+  logic [23:0] response_word;
+  logic        resp_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe_ready    <= '0;
+      dfe_ready    <= 1'b0;
+      weight_ready <= 1'b0;
+      other_ready  <= 1'b0;
+    end else begin
+      ffe_ready    <= ffe_pending;
+      dfe_ready    <= dfe_pending;
+      weight_ready <= weight_pending;
+      other_ready  <= other_pending;
+    end
+  end
+
+  assign response_load = (|ffe_ready) || dfe_ready || weight_ready || other_ready;
+
+  // Only the word of the read has its flag set, so the words are ORed.
+  always_comb begin
+    response_word = '0;
+    if (ffe_ready[0]) begin
+      response_word = response_word | {8'd0, ffe0_word};
+    end
+    if (ffe_ready[1]) begin
+      response_word = response_word | {8'd0, ffe1_word};
+    end
+    if (ffe_ready[2]) begin
+      response_word = response_word | {8'd0, ffe2_word};
+    end
+    if (dfe_ready) begin
+      response_word = response_word | {14'd0, dfe_word};
+    end
+    if (weight_ready) begin
+      response_word = response_word | {8'd0, weight_word};
+    end
+    if (other_ready) begin
+      response_word = response_word | other_word;
+    end
+  end
 
   fusilier_clock_gate u_resp_gate (
     .clk         (clk),
-    .enable      (read_pending || !rst_n),
+    .enable      (response_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (resp_clk)
   );
@@ -654,7 +862,7 @@ module fusilier_regs
     if (!rst_n) begin
       resp_valid <= 1'b0;
     end else begin
-      resp_valid <= read_pending;
+      resp_valid <= response_load;
     end
   end
 
@@ -662,7 +870,7 @@ module fusilier_regs
     if (!rst_n) begin
       resp_data <= '0;
     end else begin
-      resp_data <= read_data;
+      resp_data <= response_word;
     end
   end
 
