@@ -188,7 +188,7 @@ module fusilier_spi (
 
   // RESPONSE REGISTER
   // Held in the core domain and sampled by the first SPI edge of the next
-  // frame, which comes at least 225 ns after the request was taken.
+  // frame, which comes at least 165 ns after the word is written.
   logic response_clk;
 
   fusilier_clock_gate u_response_gate (

@@ -164,7 +164,7 @@ reason = "the frame signal, seen by the core through its own synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.response"]
-reason = "the response word is written in the core at least 225 ns before the first spi_sclk edge of the next frame samples it, and holds through that frame (assertion response_stable of make bench-cdc)"
+reason = "the response word is written in the core at least 165 ns before the first spi_sclk edge of the next frame samples it (at most 60 ns after the request's 32nd spi_sclk edge, or after spi_cs_n rises on a frame without a request, both at least 225 ns before that edge), and holds until that edge (assertion response_stable of make bench-cdc)"
 
 # POWER
 [power]

@@ -152,18 +152,33 @@ module fusilier_cdc_probes (
 
   // RESPONSE WORD
   // Bit 31 goes out from spi_cs_n falling, and the first rising edge loads
-  // the rest into the shift register.
-  bit frame_loading;
+  // the rest into the shift register. The core writes the word at least
+  // RESPONSE_LEAD before that edge, so it must not change in that time, nor
+  // between the fall of spi_cs_n and that edge. A reset's clear is no write.
+  localparam realtime RESPONSE_LEAD = 165ns;
+
+  bit      frame_loading;
+  realtime response_written;
+
+  initial
+    response_written = -RESPONSE_LEAD;
 
   always @(negedge spi_cs_n)
     frame_loading = 1'b1;
 
-  always @(posedge spi_sclk or posedge spi_cs_n)
+  always @(posedge spi_sclk or posedge spi_cs_n) begin
+    if (frame_loading && !spi_cs_n && rst_n && !test_mode && $realtime - response_written < RESPONSE_LEAD)
+      fail("response_stable", $sformatf("response written %0.1f ns before the first spi_sclk edge of a frame",
+                                        $realtime - response_written));
     frame_loading = 1'b0;
+  end
 
-  always @(response)
+  always @(response) begin
+    if (rst_n)
+      response_written = $realtime;
     if (frame_loading && rst_n && !test_mode)
       fail("response_stable", $sformatf("response changes to %08h while a frame shifts it out", response));
+  end
 
   // RESET LENGTHS
   int core_low_cycles;

@@ -25,9 +25,11 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # Bit 31 of the response drives spi_miso straight from the core until the
-# first edge of a frame. The word is written at least 225 ns before the
-# master samples it, so that path is given one SPI period, less the pin's
-# own output budget.
+# first edge of a frame. The word is written at least 165 ns before the
+# master samples it (at most 60 ns after the request's 32nd spi_sclk edge,
+# or after spi_cs_n rises on a frame without a request, both at least 225 ns
+# ahead of that sample), so that path is given one SPI period, less the
+# pin's own output budget.
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports spi_miso]
 
 # CHIP RESET
