@@ -26,13 +26,18 @@ between frames, and the first rising edge of ``spi_sclk`` must come at least
      - write data, ignored by a read
 
 The core executes a request after the 32nd rising edge, within the gap before
-the next frame. During each frame ``spi_miso`` returns the response to the
-previous frame. ``spi_miso`` changes after each rising edge of ``spi_sclk``
-and shows bit 31 from the fall of ``spi_cs_n``, so the master samples bit
-``31-j`` on rising edge ``j+1``. A frame with fewer than 32 edges is dropped.
-The pad of ``spi_miso`` is a plain output and is always driven: between
-frames it shows bit 31 of the pending response, never a high impedance, so
-a second slave cannot share the line.
+the next frame. The request reaches the core through a synchronizer, and the
+core reads the register in the cycle after the one in which it takes the
+request, within 45 ns of the 32nd edge: a read returns the register's value in
+that core cycle, and a write the value after the write. The response is ready
+at most 60 ns after the 32nd edge, at least 165 ns before the first rising
+edge of the next frame samples it. During each frame ``spi_miso`` returns the
+response to the previous frame. ``spi_miso`` changes after each rising edge of
+``spi_sclk`` and shows bit 31 from the fall of ``spi_cs_n``, so the master
+samples bit ``31-j`` on rising edge ``j+1``. A frame with fewer than 32 edges
+is dropped. The pad of ``spi_miso`` is a plain output and is always driven:
+between frames it shows bit 31 of the pending response, never a high
+impedance, so a second slave cannot share the line.
 
 .. list-table:: Response frame, on ``spi_miso``
    :header-rows: 1
@@ -212,9 +217,10 @@ Fields marked "pulse" read 0 and act once when written with 1.
        training); 8 DONE; 9 BUSY
 
 Reading a tap, weight or coefficient register returns the value in force in
-the cycle of the read. Writing one takes effect in the next cycle. The taps
-and weights should be written only while the adaptation that owns them is off;
-a write in the same cycle as an update keeps the update.
+the core cycle of the read (see *SPI*), also while adaptation moves it every
+symbol. Writing one takes effect in the next cycle, the one that its response
+reads. The taps and weights should be written only while the adaptation that
+owns them is off; a write in the same cycle as an update keeps the update.
 
 Decision output
 ---------------

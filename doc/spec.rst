@@ -123,9 +123,15 @@ starts with the reset already low.
      - the counted event, while a saturating count is below 255
      - ``core_clk``
    * - ``u_regs``
+     - read words of the FFE taps (one per FFE), DFE taps, weights and other
+       registers (one gate each)
+     - 98
+     - a read of the word's group in its read cycle
+     - ``core_clk``
+   * - ``u_regs``
      - read response
      - 24
-     - read pending
+     - a read word ready
      - ``core_clk``
    * - ``u_spi``
      - request word (core side)
@@ -253,8 +259,10 @@ These stay on the free-running clocks:
 * the ``spi_sclk`` domain, whose clock runs only inside frames;
 * the SRAM wrappers' read registers.
 
-The synthesized netlist holds 109 gates, and 2,988 of its 5,116 flops
-(58.4%) are behind one, against 416 flops behind 5 gates in release 1.0.
+The synthesized netlist holds 115 gates, and 3,086 of its 5,242 flops
+(58.9%) are behind one, against 416 flops behind 5 gates in release 1.0
+(release 1.1 had 109 gates and 2,988 of 5,116 flops, before the register
+read was split in two stages).
 ``make gated-flops`` counts them in the final netlist by tracing each flop's
 clock pin to a gate's output. No gate drives more than 96 flops, so that the
 trees behind the gates have two to four levels and end near the free
@@ -429,6 +437,12 @@ the on-chip variation of 5% unless it says otherwise.
    * - SPI inputs
      - 50 ns less the 20 ns input delay
      - 30 ns
+   * - SPI response
+     - written at most 60 ns after the 32nd ``spi_sclk`` edge of a request,
+       or after ``spi_cs_n`` rises on a frame without one; the first edge of
+       the next frame comes at least 225 ns after either (see *SPI requests
+       and responses*)
+     - at least 165 ns before the edge that samples it
    * - converter inputs
      - data 1.0 to 4.5 ns after ``adc_clk`` at the pad and captured by the
        next rising edge; the ``adc_clk`` tree of about 1.1 ns to the far W and
@@ -456,6 +470,45 @@ words. At 100 ppm a burst of 16,384 symbols (12,288 words) moves the fill by
 1.3 words. In the worst case of both extremes about one word of margin is left
 on each side at the end of such a burst, and the recentring between bursts
 brings the fill back.
+
+SPI requests and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32nd rising edge of ``spi_sclk`` in a frame stores the received word and
+moves the request toggle. The toggle crosses to ``core_clk`` through a
+two-flop synchronizer, and the edge after the synchronized toggle has moved
+takes the word into the core: the request is valid in the core cycle that this
+edge starts, cycle r. A write takes effect at the end of r, in the register
+file and in the units that hold taps and weights.
+
+The read of a request, also the one that returns a write's new value, is taken
+in cycle r+1 for every register. The taps of each FFE, the DFE taps and the
+weights lie across the die, so each of these five groups takes its own copy of
+the address at the end of r, selects and masks its word in r+1 and holds it in
+a word register of its own from the end of r+1. The other registers are read
+in r+1 into one more word. The register file's response word takes the word of
+the read at the end of r+2, with its valid flag, and the SPI slave's response
+word, which the next frame shifts out, is written at the end of r+3.
+
+The crossing bound lets the toggle reach the synchronizer up to one core
+period after the 32nd edge, and the first core edge that takes it comes up to
+one period after that, at most 15 ns after the 32nd edge. The response word is
+written six core edges later (second synchronizer stage, request, address
+copies, word registers, the register file's response word, the SPI response
+word), at most 60 ns after the 32nd edge. A frame that ends without a request
+has its response word cleared as late: ``spi_cs_n`` reaches its synchronizer
+within one core period of the pin, and the clear comes six core edges after
+the first stage has taken it. ``spi_cs_n`` may rise right after the 32nd edge,
+stays high for at least 200 ns and falls at least 25 ns before the next
+frame's first rising edge, which loads the response into the shift register;
+bit 31 is driven from the response word itself from the fall of ``spi_cs_n``.
+So the response word is written at least 165 ns before the edge that samples
+it, and holds until that edge, which the ``response_stable`` assertion of
+``make bench-cdc`` checks. These counts are at ideal clocks, as the crossing
+bounds count. While the read was one stage, taken and loaded into the response
+in r+1, the response word was written one core cycle earlier, at least 172.5
+ns before its edge, and the cleared response of a frame without a request set
+the 165 ns already.
 
 Output pads at the board load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
