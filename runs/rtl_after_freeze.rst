@@ -1,11 +1,12 @@
-RTL changes after freeze, runs A1 and A2
-========================================
+RTL changes after freeze, runs A1 to A4
+=======================================
 
 Two functional faults of the design review (rows 17 and 18) were fixed in the
 reference model and the RTL after the RTL freeze. Run A1 is the frozen RTL and
 model, run through the extended unit benches and the new model sweep. Run A2
 is the same set on the fixed RTL and model. Both used seed 1 in the simulator
-and two threads.
+and two threads. After release 1.1 the register read was split in two stages
+for timing (runs A3 and A4, *Register read in two stages*).
 
 Recentring skip at the end of a preamble (row 17)
 -------------------------------------------------
@@ -183,3 +184,123 @@ Open points
   recentring permission is checked against the RTL only through the burst
   unit bench's front-end stand-in, at ``PRE.THRESH`` = 60.
 * The sign-off runs, layout and equivalence were not run on the A2 RTL.
+
+Register read in two stages (runs A3 and A4)
+--------------------------------------------
+
+The worst ``func`` setup path of release 1.1 is the register file's read,
+``u_regs.read_addr[4]`` to ``resp_data[2]``, about 7.0 ns of data at the slow
+corner against the period of 7.5 ns (run W8, ``signoff.rst``). In one cycle
+the read selected among the taps of the three FFEs, the DFE taps and the
+combiner weights, which lie across the die, for an SPI response that has more
+than 100 ns to spare before the next frame samples it.
+
+The read now takes two stages. With the request in cycle r, each FFE's taps,
+the DFE taps and the weights take their own copy of the address at the end of
+r, select and mask their word in r+1 and load it into a word register of
+their own at the end of r+1. The other registers are read in r+1 into one more
+word. ``resp_data`` and ``resp_valid`` load at the end of r+2 from the word of
+the read, and the SPI response word at the end of r+3. The sample cycle r+1 is
+the cycle that was read before, so every register returns what it did: a
+write's response reads the value after the write, a tap that adapts every
+symbol is read in the same cycle, and the datapath reset masks the taps and
+weights as before. The response is one core cycle later. Each word register
+is behind a clock gate of its own, opened by its group's pending read (six
+gates, 98 flops); the address copies and read flags, fewer than eight flops
+each, stay on the free-running clock. The SPI slave is unchanged but for a
+comment.
+
+Counted as in the specification (*SPI requests and responses*), the SPI
+response word is now written at most 60 ns after the request's 32nd
+``spi_sclk`` edge, 7.5 ns later than before, and the next frame's first edge
+comes at least 225 ns after that edge: the word is written at least 165 ns
+before the edge that samples it, against 172.5 ns before. The cleared
+response of a frame without a request already came 60 ns after ``spi_cs_n``
+rises, so 165 ns was already the bound of the crossing. The crossing's reason
+in ``signoff/fusilier.toml`` and the comments in
+``constraints/func/crossings.sdc`` and ``rtl/fusilier_spi.sv`` counted 225 ns
+from the request; they now give 165 ns from the write of the word, as the
+specification does. The ``response_stable`` assertion of ``make bench-cdc``
+now also fails a frame whose first ``spi_sclk`` edge comes less than 165 ns
+after the last write of the response word, besides a change between the fall
+of ``spi_cs_n`` and that edge.
+
+Run A3 is release 1.1's RTL (commit 29ab78f), run A4 the changed RTL. Both
+used seed 1 in the simulator and four threads::
+
+    A3  make unit-benches: 19 passed, 0 failed
+    A4  make unit-benches: 19 passed, 0 failed
+    A4  signoff run signoff/fusilier.toml --only design,bench
+        PASS  design       14 of 14 items passed, 1 s
+        PASS  bench        17 of 17 items passed, 103 s
+    A3  make bench-cdc: BENCH PASS (fixed), BENCH PASS (resets)
+    A4  make bench-cdc: BENCH PASS (fixed), BENCH PASS (resets)
+    A4  cdc_response_drop_at_start: response_stable: response written 7.5 ns before the first spi_sclk edge of a frame
+    A3  make equiv: Verdict: EQUIVALENT
+    A4  make equiv: Verdict: EQUIVALENT
+
+``spi_regs_tb`` and the locked testbench judge the response by its frame, not
+by its core cycle, so both pass on either RTL. The shortest time from a write
+of the response word to the first edge of a frame in the bench runs of
+``make bench-cdc``, measured with the assertion's bound raised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the bench
+     - A3
+     - A4
+   * - ``fixed``, 115 frames
+     - 232.2 ns
+     - 224.8 ns
+   * - ``resets``, 354 frames
+     - 175.0 ns
+     - 175.0 ns
+
+In ``resets`` the shortest is the cleared response after a cut frame, which
+the change does not move.
+
+Synthesis with the main flow's script and libraries gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A3
+     - A4
+   * - cells (synthesis report; sign-off's ``synth_cells``)
+     - 40,988; 40,962
+     - 39,849; 39,823
+   * - registers
+     - 5,116
+     - 5,242
+   * - ``u_regs`` cells, registers
+     - 1,701, 260
+     - 1,855, 386
+   * - ``u_ffe0`` to ``u_ffe2`` cells
+     - 12,929
+     - 11,848
+   * - clock gates, flops behind them
+     - 109, 2,988
+     - 115, 3,086
+   * - longest logic of a read stage, synthesized netlist without wires, slow
+     - 2.544 ns (to ``resp_data``)
+     - 1.965 ns (to ``other_word``), 1.748 ns (to an FFE word), 0.976 ns
+       (to ``resp_data``)
+
+The register file grew by 154 cells and 126 registers. The FFEs, whose RTL
+did not change, came out about 360 cells smaller each, as synthesis spent the
+slack differently (release 1.1 saw them grow by 300 each for the same
+reason), so the chip total moves by more than the change.
+
+Open points:
+
+* Layout and sign-off were not run on A4, so the slack that the split gains on
+  the die is not measured. The figures without wires show only the logic of
+  each stage; the path was long through its wires across the die.
+* The specification's clock tree section counts the 85 gates on ``core_clk``
+  of release 1.1's layout; the six new gates raise that to 91.
+* A bench that checks the read cycle of a tap that moves every cycle is being
+  written elsewhere. A4's sample cycle was checked by hand against A3's
+  register file, with both fed the same requests and taps that changed every
+  cycle: 57,216 responses, each one cycle later and equal.
