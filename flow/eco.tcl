@@ -20,14 +20,14 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # buffers, one of which had driven an SRAM data input from 190 um away
 # (run S6). Each margin is the largest residual of this session's slack
 # over sign-off's on the endpoints within 1 ns of the worst, at the corner
-# that binds, plus the cost of the fill there (runs/timing_calibration.rst):
-# setup at the slow corner 0.12 + 0.19 ns, hold at the fast corner
-# 0.07 + 0.03 ns. The other corner of each check stands more than 1.8 ns
-# (setup) and 0.2 ns (hold) above the binding one. The last step of setup
-# repair may change clock cells, so it is left out and the tree stays as
-# built.
-set setup_margin 0.31
-set hold_margin 0.10
+# that binds, plus the cost of the fill there, both measured on routed
+# layouts (runs/timing_calibration.rst): setup at the slow corner
+# 0.16 + 0.24 ns, hold at the fast corner 0.08 + 0.01 ns. The other corner
+# of each check stands more than 1.8 ns (setup) and 0.2 ns (hold) above the
+# binding one. The last step of setup repair may change clock cells, so it
+# is left out and the tree stays as built.
+set setup_margin 0.40
+set hold_margin 0.09
 routed_repair [list \
   repair_design \
   [list repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin] \
