@@ -342,17 +342,31 @@ layout.
 The timing model gives every port arc within 0.01 ns of the flat timing
 of the routed design at its corner, on-chip-variation derate included
 (``make views-check``). Its voltage map gives the I/O supply the pad
-library's voltage (3.0, 3.3 and 3.6 V). The abstract obstructs every layer
-that the die uses, except over the pins of its ports.
+library's voltage (3.0, 3.3 and 3.6 V).
+
+The abstract gives every signal and supply port a pin on each of its bond
+pads, in two shapes:
+
+* the pad's TopMetal2 square (70 x 70 um), the top metal of the bond pad,
+  which a package or top-level router reaches from above;
+* the same square on Metal5, which is the port's pin in the final DEF.
+
+Every layer that the die uses is obstructed elsewhere. On TopMetal2 the
+obstruction stays 2 um (the layer's minimum spacing) clear of every bond
+pad, and on Metal5 it is cut exactly to the pin. The Metal5 shapes are kept
+so that the abstract and the DEF name the same pin for each port. They are
+metal of the same pad, joined to its TopMetal2 by the pad's via stack, but
+cannot be reached on their own, because Metal5 around them and TopMetal1
+above them are obstructed. Note that the kit's recommended rule TM2.bR asks for 5 um
+beside TopMetal2 wider than 5 um, which the 2 um clearance does not give, so
+a router that keeps recommended rules must add the difference itself.
 
 Open items
 ----------
 
 * The cell count is about 45% above the plan, mostly in the RLS engine. An
   architecture review of the RLS multiplier plan is open.
-* The abstract obstructs Metal4, TopMetal1 and TopMetal2 over the whole
-  die, so the bond pads' pins are open on Metal5 only. The model's
-  clock-tree path arcs carry no derate.
+* The model's clock-tree path arcs carry no derate.
 * Not run: an extraction of floating fill, and any dynamic drop. The fill
   was timed and checked as grounded plates (runs K4 and K5), and the kit's
   own antenna rules found no violation (run D1).

@@ -104,7 +104,8 @@ views-spares: $(VIEWS_LAYOUT)/6_final.def flow/spare_list.py
 # spi_sclk, the writer's slow model before its clock-to-output arcs were
 # derated, a slow model that gives IOVDD the core voltage, an abstract
 # without the spi_miso pin, the writer's abstract with its obstructions
-# over the pins, and an abstract with one Metal5 obstruction left out.
+# over the pins, an abstract with one Metal5 obstruction left out, and an
+# abstract with a TopMetal2 obstruction over the spi_miso bond pad.
 VIEWS_CHECK = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
   $(PNR) $(PNR_FLAGS) flow/views_check.tcl
 VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
@@ -149,6 +150,11 @@ views-check: flow/views_check.tcl flow/views.tcl
 	@sed '/^  OBS$$/,/^  END$$/ {/LAYER Metal5 ;/ {n;d}}' $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/open_obstruction.lef
 	$(call planted_check,open_obstruction,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/open_obstruction.lef,\
 	  of occupied Metal5 outside the pins is not obstructed,an abstract with one Metal5 obstruction left out)
+	@awk '/^  PIN spi_miso$$/,/^  END spi_miso$$/ {if (top) {rect = $$0; top = 0} if (/LAYER TopMetal2 ;/) top = 1} \
+	  {print} /^  OBS$$/ {obstructions = 1} obstructions && /LAYER TopMetal2 ;/ {print rect; obstructions = 0}' \
+	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/covered_pad.lef
+	$(call planted_check,covered_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/covered_pad.lef,\
+	  FAIL the obstructions cover the top-metal bond-pad pins of 1 ports: spi_miso,an abstract with a TopMetal2 obstruction over the spi_miso bond pad)
 
 .PHONY: views-check
 

@@ -145,6 +145,64 @@ proc port_shapes {block} {
   return $shapes
 }
 
+# The pin of every bond pad on a port's net, on the highest routing layer of
+# the pad master's pin, as {port layer rect}
+proc bond_pad_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set port [[lindex [$net getBTerms] 0] getName]
+      set top_level 0
+      set boxes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          set level [$layer getRoutingLevel]
+          if {$level > $top_level} {
+            set top_level $level
+            set top_layer [$layer getName]
+            set boxes {}
+          }
+          if {$level == $top_level} {
+            lappend boxes $box
+          }
+        }
+      }
+      set transform [$inst getTransform]
+      foreach box $boxes {
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        lappend pins [list $port $top_layer [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc grow_rect {rect margin} {
+  lassign $rect x1 y1 x2 y2
+  list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+}
+
+proc layer_spacing {name} {
+  [[ord::get_db_tech] findLayer $name] getSpacing
+}
+
+proc microns {rect dbu} {
+  lmap value $rect {string trimright [string trimright [format %.4f [expr {$value / double($dbu)}]] 0] .}
+}
+
 # ABSTRACT AND NETLISTS
 if {$step eq "physical"} {
   set lef $views_dir/$top.lef
@@ -153,33 +211,66 @@ if {$step eq "physical"} {
   set text [read_text $writer_lef]
 
   # The writer blocks each occupied layer over the whole extent of its
-  # shapes, the bond pads' pins included. The pin shapes are cut out of the
-  # obstructions, and the rest of each layer stays blocked.
+  # shapes, the bond pads' pins included. The port pins on Metal5 are cut
+  # out of the obstructions, and the rest of each layer stays blocked.
   set dbu [$block getDbUnitsPerMicron]
   set shapes [port_shapes $block]
+  set holes [dict create]
+  dict for {layer pins} $shapes {
+    dict set holes $layer [lmap pin $pins {lindex $pin 1}]
+  }
+
+  # BOND-PAD PINS
+  # The database keeps the port pins on Metal5 for sign-off, which counts
+  # them as wire of their nets. The abstract adds each bond pad's own pin on
+  # its top metal, where a package or top-level router reaches it from above,
+  # and clears that layer's obstruction by the layer's spacing around it.
+  set pad_pins [bond_pad_pins $block]
+  set pad_shapes [llength [concat {*}[dict values $shapes]]]
+  if {[llength $pad_pins] != $pad_shapes} {
+    error "found [llength $pad_pins] bond-pad pins for $pad_shapes port pin shapes"
+  }
+  set pad_layers {}
+  foreach pad_pin $pad_pins {
+    lassign $pad_pin port layer rect
+    dict lappend holes $layer [grow_rect $rect [layer_spacing $layer]]
+    set pad_layers [lsort -unique [concat $pad_layers $layer]]
+  }
+
   set lines {}
   set cut 0
   dict for {layer rects} [lef_obstructions $text $dbu] {
-    set holes {}
-    if {[dict exists $shapes $layer]} {
-      set holes [lmap shape [dict get $shapes $layer] {lindex $shape 1}]
+    set layer_holes {}
+    if {[dict exists $holes $layer]} {
+      set layer_holes [dict get $holes $layer]
     }
-    foreach hole $holes {
+    foreach hole $layer_holes {
       if {[llength [lmap rect $rects {if {![rects_overlap $rect $hole]} continue; list}]] > 0} {
         incr cut
       }
     }
-    set kept [subtract_rects $rects $holes]
     lappend lines "    LAYER $layer ;"
-    foreach rect $kept {
-      set microns [lmap value $rect {string trimright [string trimright [format %.4f [expr {$value / double($dbu)}]] 0] .}]
-      lappend lines "      RECT  [join $microns { }] ;"
+    foreach rect [subtract_rects $rects $layer_holes] {
+      lappend lines "      RECT  [join [microns $rect $dbu] { }] ;"
     }
   }
   lassign [obstruction_span $text] first last
-  write_text $lef [string replace $text $first $last [join $lines \n]\n]
+  set text [string replace $text $first $last [join $lines \n]\n]
+
+  foreach pad_pin $pad_pins {
+    lassign $pad_pin port layer rect
+    set head [string first "\n  PIN $port\n" $text]
+    set tail [string first "\n  END $port\n" $text $head]
+    if {$head < 0 || $tail < 0} {
+      error "no pin $port in $writer_lef"
+    }
+    set port_text "\n    PORT\n      LAYER $layer ;\n        RECT  [join [microns $rect $dbu] { }] ;\n    END"
+    set text [string replace $text $tail $tail $port_text\n]
+  }
+  write_text $lef $text
   set text [read_view $lef]
   puts "abstract: $cut pin shapes cut out of the obstructions"
+  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], cleared by [join [lmap layer $pad_layers {expr {[layer_spacing $layer] / double($dbu)}}] {, }] um"
 
   # Every port of the die, signal and supply, must come out as a pin with
   # shapes on the bond pads.

@@ -74,18 +74,81 @@ if {[llength $absent] > 0} {
 }
 puts "abstract: [llength [$block getBTerms]] ports, each with a pin"
 
+# BOND-PAD PINS
+# Every bond pad on a port's net must be a pin of that port on the pad's
+# top metal, with no obstruction of that layer over the pin or within the
+# layer's spacing of it.
+set dbu [$block getDbUnitsPerMicron]
+set pad_pins [bond_pad_pins $block]
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set unpinned {}
+set covered_pads {}
+set crowded_pads {}
+set pad_layers {}
+foreach pad_pin $pad_pins {
+  lassign $pad_pin port layer rect
+  set pad_layers [lsort -unique [concat $pad_layers $layer]]
+  set found 0
+  set mterm [$master findMTerm $port]
+  if {$mterm ne "NULL"} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lassign $rect x1 y1 x2 y2
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x1 && [$box yMin] <= $y1
+            && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+          set found 1
+        }
+      }
+    }
+  }
+  if {!$found} {
+    lappend unpinned $port
+  }
+  if {![dict exists $obstructions $layer]} {
+    continue
+  }
+  set clearance [grow_rect $rect [layer_spacing $layer]]
+  foreach obstruction [dict get $obstructions $layer] {
+    if {[rects_overlap $rect $obstruction]} {
+      lappend covered_pads $port
+    } elseif {[rects_overlap $clearance $obstruction]} {
+      lappend crowded_pads $port
+    }
+  }
+}
+set faults 0
+if {[llength $pad_pins] == 0} {
+  puts "FAIL no bond pad on a port's net in the database"
+  incr faults
+}
+if {[llength $unpinned] > 0} {
+  puts "FAIL the abstract has no top-metal pin on [llength $unpinned] bond pads: [join [lrange [lsort -unique $unpinned] 0 9] { }]"
+  incr faults
+}
+set covered_pads [lsort -unique $covered_pads]
+if {[llength $covered_pads] > 0} {
+  puts "FAIL the obstructions cover the top-metal bond-pad pins of [llength $covered_pads] ports: [join [lrange $covered_pads 0 9] { }]"
+  incr faults
+}
+set crowded_pads [lsort -unique $crowded_pads]
+if {[llength $crowded_pads] > 0} {
+  puts "FAIL the obstructions come within the layer's spacing of the top-metal bond-pad pins of [llength $crowded_pads] ports: [join [lrange $crowded_pads 0 9] { }]"
+  incr faults
+}
+if {$faults == 0} {
+  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], each clear of obstructions by the layer's spacing"
+}
+
 # ABSTRACT OBSTRUCTIONS
 # The obstructions must leave every pin shape of every port open, and cover
 # the rest of what the abstract writer finds occupied, which is written
 # afresh here for reference.
 set reference_lef $views_dir/logs/abstract_reference_$corner_name.lef
 write_abstract_lef -bloat_occupied_layers $reference_lef
-set dbu [$block getDbUnitsPerMicron]
 set occupied [lef_obstructions [read_text $reference_lef] $dbu]
-set obstructions [dict create]
-foreach box [$master getObstructions] {
-  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set shapes [port_shapes $block]
 set covered {}
 dict for {layer pins} $shapes {
@@ -101,7 +164,6 @@ dict for {layer pins} $shapes {
     }
   }
 }
-set faults 0
 if {[llength $covered] > 0} {
   puts "FAIL the obstructions cover the pins of [llength $covered] ports: [join [lrange $covered 0 9] { }]"
   incr faults
@@ -115,6 +177,12 @@ foreach layer [lsort -unique [concat [dict keys $occupied] [dict keys $obstructi
   }
   if {[dict exists $shapes $layer]} {
     set holes [lmap pin [dict get $shapes $layer] {lindex $pin 1}]
+  }
+  foreach pad_pin $pad_pins {
+    lassign $pad_pin port pad_layer rect
+    if {$pad_layer eq $layer} {
+      lappend holes [grow_rect $rect [layer_spacing $layer]]
+    }
   }
   if {[dict exists $obstructions $layer]} {
     set drawn [dict get $obstructions $layer]
