@@ -124,14 +124,17 @@ define planted_check
 	fi
 endef
 
+# A corner that fails is noted and the target fails at the end, so that
+# every corner and every planted copy is still checked.
 views-check: flow/views_check.tcl flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $(VIEWS_DIR)/logs/check_failed
 	@for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$$corner.spef \
 	    VIEWS_LIBERTY=$(VIEWS_DIR)/$(VIEWS_TOP)_func_$$corner.lib VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_TOP).lef \
 	    $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_$$corner.log 2>&1; \
 	  status=$$?; sed -n '/^abstract: /,$$p' $(VIEWS_DIR)/logs/check_$$corner.log; \
-	  test $$status -eq 0 || { tail -n 5 $(VIEWS_DIR)/logs/check_$$corner.log; exit 1; }; \
+	  test $$status -eq 0 || { tail -n 5 $(VIEWS_DIR)/logs/check_$$corner.log; echo $$corner >> $(VIEWS_DIR)/logs/check_failed; }; \
 	done
 	@sed '/pin("spi_miso")/,/pin("spi_mosi")/ s/related_pin : "spi_sclk"/related_pin : "spi_cs_n"/' \
 	  $(VIEWS_SLOW_LIBERTY) > $(VIEWS_DIR)/logs/renamed_arc.lib
@@ -155,6 +158,9 @@ views-check: flow/views_check.tcl flow/views.tcl
 	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/covered_pad.lef
 	$(call planted_check,covered_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/covered_pad.lef,\
 	  FAIL the obstructions cover the top-metal bond-pad pins of 1 ports: spi_miso,an abstract with a TopMetal2 obstruction over the spi_miso bond pad)
+	@if test -e $(VIEWS_DIR)/logs/check_failed; then \
+	  echo "views-check failed at corners: $$(cat $(VIEWS_DIR)/logs/check_failed | tr '\n' ' ')"; exit 1; \
+	fi
 
 .PHONY: views-check
 
