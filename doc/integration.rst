@@ -341,7 +341,9 @@ layout.
 
 The timing model gives every port arc within 0.01 ns of the flat timing
 of the routed design at its corner, on-chip-variation derate included
-(``make views-check``). Its voltage map gives the I/O supply the pad
+(``make views-check``), except one. The slow model's ``spi_sclk`` to
+``spi_miso`` late rise arc is 0.011 ns later than flat timing (13.396
+against 13.385 ns). Its voltage map gives the I/O supply the pad
 library's voltage (3.0, 3.3 and 3.6 V).
 
 The abstract gives every signal and supply port a pin on each of its bond
@@ -357,9 +359,10 @@ pad, and on Metal5 it is cut exactly to the pin. The Metal5 shapes are kept
 so that the abstract and the DEF name the same pin for each port. They are
 metal of the same pad, joined to its TopMetal2 by the pad's via stack, but
 cannot be reached on their own, because Metal5 around them and TopMetal1
-above them are obstructed. Note that the kit's recommended rule TM2.bR asks for 5 um
-beside TopMetal2 wider than 5 um, which the 2 um clearance does not give, so
-a router that keeps recommended rules must add the difference itself.
+above them are obstructed. Note that the kit's recommended rule TM2.bR
+asks for 5 um beside TopMetal2 wider than 5 um, which the 2 um clearance
+does not give, so a router that keeps recommended rules must add the
+difference itself.
 
 Open items
 ----------
@@ -367,6 +370,10 @@ Open items
 * The cell count is about 45% above the plan, mostly in the RLS engine. An
   architecture review of the RLS multiplier plan is open.
 * The model's clock-tree path arcs carry no derate.
+* The slow model's late ``spi_miso`` arc is 0.011 ns pessimistic, which
+  the model writer adds to its own table. The model's late clock-to-output
+  arcs are up to 0.011 ns late at the slow corner and up to 0.003 ns at
+  the others, and its early arcs are within 0.002 ns.
 * Not run: an extraction of floating fill, and any dynamic drop. The fill
   was timed and checked as grounded plates (runs K4 and K5), and the kit's
   own antenna rules found no violation (run D1).
