@@ -10,7 +10,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / 'model'))
 
-from rls import RLS_PINIT_DEFAULT, magnitude, rls_iteration, rls_restart  # noqa: E402
+from rls import RLS_PINIT_DEFAULT, magnitude, rls_iteration, rls_restart, wrap  # noqa: E402
 
 WEIGHT_DEFAULT = 0x0AAB
 WEIGHT_LIMITS = (0x7FFF, 0x8000)
@@ -260,6 +260,60 @@ def enable_drops(engine, rng):
             engine.iterate(x, error, 4)
 
 
+# Index of each entry of the symmetric P in the engine's six, by row and column.
+P_INDEX = ((0, 1, 2), (1, 3, 4), (2, 4, 5))
+
+
+def ring_carry_input(p, row, rng, tries=64):
+    """An input at full scale, so that xn = y, whose row of P x sums to a
+    multiple of 2^12 after a partial sum of its terms in columns row and
+    row + 1 that is odd, or None where P has no such input. The ring of
+    multipliers adds row r in two steps: multiplier r + 1 adds its term in
+    column r + 1 to multiplier r's in column r in schedule cycle 0, and
+    multiplier r + 2 adds column r + 2 in cycle 1. h keeps bits 12 and up of
+    the whole sum, so a low bit lost in the first step moves h by one."""
+    entries = p[0]
+    first, second, last = row, (row + 1) % 3, (row + 2) % 3
+    scale = [entries[P_INDEX[row][column]] >> 8 for column in range(3)]
+    # An odd partial sum needs an odd scale in columns row or row + 1, and
+    # an odd whole sum beside it reaches a multiple of 2^12 only through an
+    # odd scale in column row + 2.
+    if scale[last] % 2 == 0 or (scale[first] % 2 == 0 and scale[second] % 2 == 0):
+        return None
+    x = [0, 0, 0]
+    for _ in range(tries):
+        x[first] = rng.choice((-1, 1)) * rng.randrange(1025, 2048)
+        x[second] = rng.randrange(-2048, 2048)
+        partial = scale[first] * x[first] + scale[second] * x[second]
+        if partial % 2 == 1:
+            # scale[last] is odd, so it has an inverse modulo 2^12
+            x[last] = wrap(-partial * pow(scale[last], -1, 4096), 12)
+            return tuple(x)
+    return None
+
+
+def ring_carries(engine, rng, iterations=150):
+    """Each iteration lands a row of P x on a multiple of 2^12, as
+    ring_carry_input says, starting its search from the rows in turn, so that
+    each multiplier of the ring takes the first step of some (row 2 is the
+    first step of multiplier 0). Where no row
+    can, the input is random. The errors are large and of either sign, so
+    that a change of h by one reaches the weights. Returns the count of
+    iterations for each row."""
+    hits = [0, 0, 0]
+    for index in range(iterations):
+        for row in (index % 3, (index + 1) % 3, (index + 2) % 3):
+            x = ring_carry_input(engine.p, row, rng)
+            if x is not None:
+                hits[row] += 1
+                break
+        else:
+            x = random_input(rng, 1000)
+        error = rng.choice((-1, 1)) * rng.randrange(4000, 24000)
+        engine.iterate(x, error, rng.choice((3, 4, 5)))
+    return hits
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--iterations', type=int, default=20)
@@ -349,6 +403,14 @@ def main():
     engine = Engine()
     enable_drops(engine, random.Random(15))
     engine.write(Path(arguments.out) / 'rls_enable.hex', command)
+
+    # ROW SUMS OF P X ON THE CUT OF H
+    engine = Engine()
+    hits = ring_carries(engine, random.Random(16))
+    print('ring carry run: %d, %d and %d iterations with row 0, 1 or 2 of P x on a multiple of 2^12'
+          ' after an odd partial sum' % tuple(hits))
+    failures += min(hits) < 20
+    engine.write(Path(arguments.out) / 'rls_ring_carry.hex', command)
 
     print('CONVERGENCE %s (%d misses)' % ('PASS' if failures == 0 else 'FAIL', failures))
     return 1 if failures else 0
