@@ -130,7 +130,7 @@ UNIT_RUNS := $(filter-out rls_tb,$(UNIT_BENCHES)) \
   rls_tb:+vectors=tests/cases/rls_stress.hex rls_tb:+vectors=tests/cases/rls_restart.hex:+weight_limit \
   rls_tb:+vectors=tests/cases/rls_restart_capture.hex rls_tb:+vectors=tests/cases/rls_definite.hex \
   rls_tb:+vectors=tests/cases/rls_lambda.hex rls_tb:+vectors=tests/cases/rls_pinit.hex \
-  rls_tb:+vectors=tests/cases/rls_enable.hex
+  rls_tb:+vectors=tests/cases/rls_enable.hex rls_tb:+vectors=tests/cases/rls_ring_carry.hex
 
 unit-benches: $(FILE_LIST) $(RTL_FILES) $(wildcard tests/unit/*.sv)
 	@mkdir -p $(UNIT_DIR)
@@ -166,13 +166,15 @@ rls-vectors: model/rls.py tests/gen_rls_vectors.py
 # named check of the bench: an assertion by its name, or a vector case by
 # its verdict. The other RLS cases run as well and are listed when they also
 # fail. The late read of x_shift must pass without the noise that the bench
-# puts on xn and x_shift, which shows that the noise finds it.
+# puts on xn and x_shift, which shows that the noise finds it. Patches named
+# mutant_* are survivors of sign-off's mutants check (runs/mutants.rst).
 RLS_FAULT_DIR ?= $(BUILD)/rls_faults
-RLS_CASES := converge high_snr stress restart restart_capture definite lambda pinit enable
+RLS_CASES := converge high_snr stress restart restart_capture definite lambda pinit enable ring_carry
 RLS_FAULTS := weight_late:converge:weight_write_cycle p_late:converge:p_write_cycle \
   shift_t_live:converge:w_new take_after_restart:restart_capture:BENCH.FAIL \
   definite_live_pinit:definite:BENCH.FAIL pinit_idle:pinit:BENCH.FAIL \
-  lambda_early:lambda:BENCH.FAIL enable_gates_products:enable:BENCH.FAIL
+  lambda_early:lambda:BENCH.FAIL enable_gates_products:enable:BENCH.FAIL \
+  mutant_m0_sum_bit0:ring_carry:w_new
 
 rls-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/rls_tb.sv $(wildcard tests/faults/rls_*.patch)
 	@rm -rf $(RLS_FAULT_DIR); mkdir -p $(RLS_FAULT_DIR)
