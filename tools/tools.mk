@@ -81,6 +81,36 @@ equiv-placed: $(EQUIV_DIR)/placed/in/ref.v $(PLACED_NETLIST)
 	cd "$$(realpath $(EQUIV_DIR)/placed)" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 5 run.log; exit $$status
 
+# MUTANTS PROVED EQUIVALENT
+# Survivors of sign-off's mutants check that no test can catch are proved
+# equivalent instead: each patch in tests/mutants/ is applied to a copy of
+# the RTL, the unit named is synthesized from the copy and proved against the
+# unmutated RTL at all its outputs and register inputs. Each entry is
+# patch:unit:expected, where a control (different) must be found unequal,
+# which shows that the proof sees the mutated logic. Only the checker's exit
+# 0 proves, and only its exit 1 finds; no answer fails. See runs/mutants.rst.
+MUTANT_EQUIV_DIR ?= $(EQUIV_DIR)/mutants
+MUTANT_EQUIV_WALL_S ?= 600
+EQUIV_MUTANTS := normalize_magnitude_bit1:fusilier_rls_normalize:equivalent \
+  normalize_magnitude_bit1:fusilier_rls:equivalent \
+  normalize_magnitude_bit2:fusilier_rls_normalize:different \
+  normalize_magnitude_bit2:fusilier_rls:different
+
+equiv-mutants: $(FILE_LIST) $(RTL_FILES) tools/mutant_equiv.sh tools/mutant_synth.tcl $(wildcard tests/mutants/*.patch)
+	@mkdir -p $(MUTANT_EQUIV_DIR)
+	@failed=0; passed=0; \
+	for entry in $(EQUIV_MUTANTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; unit=$${rest%%:*}; expect=$${rest#*:}; \
+	  if tools/mutant_equiv.sh $(MUTANT_EQUIV_DIR)/$${name}__$$unit $$unit tests/mutants/$$name.patch $$expect \
+	       $(EQUIV_THREADS) $(MUTANT_EQUIV_WALL_S); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed as expected, $$failed not"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
 # SIMULATION
 # One run of the testbench for each entry of the bench's plusargs in design.json.
 bench-runs: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES)
@@ -123,4 +153,4 @@ scan-shift: $(PLACED_NETLIST) tests/scan_shift_tb.sv
 	  tail -n 5 $(LAYOUT_DIR)/logs/scan_shift_long.log; echo "scan-shift failed otherwise on a chain 0 one flop too long"; exit 1; \
 	fi
 
-.PHONY: check-tools equiv-synth equiv-placed bench-runs scan-shift
+.PHONY: check-tools equiv-synth equiv-placed equiv-mutants bench-runs scan-shift
