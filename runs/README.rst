@@ -640,3 +640,14 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,962 cells, 66.2 mW
      - ``signoff.rst``
+   * - M1
+     - RTL of commit 29ab78f, sign-off ``design,bench,mutants``
+     - sign-off mutants, 2 of 2 items; RLS survivors 19 and 22 answered by
+       a proof (M3) and a unit-bench case (M2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
