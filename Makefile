@@ -68,8 +68,8 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
-SIGNOFF_STEPS := final gds check-sources signoff-run views views-check pad-map clock-final scan-shift-final xstate bist-gate \
-  check-em check-utilization power-reports power-split pad-transitions bench-cdc bench-cdc-final \
+SIGNOFF_STEPS := final gds check-sources signoff-run fill-timing views views-check pad-map clock-final scan-shift-final \
+  xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc bench-cdc-final \
   unit-benches rls-faults regs-faults gated-flops
 
 signoff:

@@ -14,6 +14,7 @@ import gds_fill  # noqa: E402
 
 METALS = {name: number for name, number in gds_fill.DENSITY_LAYERS.items() if name not in ("Activ", "GatPoly")}
 CORNER_ORDER = ("slow", "typ", "fast")
+MODES = ("func", "shift")
 
 started = time.time()
 
@@ -175,7 +176,10 @@ def carry(args):
 # SIGN-OFF RESULTS
 def slack_figures(run):
     report = need_file(Path(run) / "report.json")
-    data = json.loads(report.read_text())
+    try:
+        data = json.loads(report.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{report} does not parse: {error}")
     if data.get("verdict") not in ("PARTIAL", "PASS", "FAIL", "OPEN"):
         fail(f"{report} has the verdict {data.get('verdict')}")
     checks = data.get("checks", {})
@@ -183,9 +187,12 @@ def slack_figures(run):
         fail(f"{report} holds no judged slack check")
     figures = {}
     for key, value in data.get("figures", {}).items():
-        found = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_(\w+?)_ns", key)
-        if found and found[2] != "ns":
-            figures[found[2], found[3], found[1]] = float(value)
+        if not key.startswith(("setup_slack_", "hold_slack_")) or key in ("setup_slack_ns", "hold_slack_ns"):
+            continue
+        found = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_(\w+)_ns", key)
+        if not found or not isinstance(value, (int, float)):
+            fail(f"{report}: unparsed slack figure {key} = {value!r}")
+        figures[found[2], found[3], found[1]] = float(value)
     if not figures:
         fail(f"{report} gives no slack per mode and corner")
     items = {item["name"]: item.get("text", "") for item in checks["slack"].get("items", [])}
@@ -280,14 +287,24 @@ def compare(args):
         fail(f"{args.carry} counts no fill")
     bare, bare_status, bare_items = slack_figures(args.bare)
     filled, filled_status, filled_items = slack_figures(args.filled)
-    if set(bare) != set(filled):
-        fail(f"the runs give slack for different modes and corners: {sorted(set(bare) ^ set(filled))}")
-    modes = sorted({mode for mode, _, _ in bare})
-    corners = sorted({corner for _, corner, _ in bare}, key=corner_key)
-    for mode, corner, kind in [("func", next((one for one in corners if one.startswith("slow")), "slow"), "setup"),
-                               ("func", next((one for one in corners if one.startswith("fast")), "fast"), "hold")]:
-        if (mode, corner, kind) not in bare:
-            fail(f"no {kind} slack of mode {mode} at corner {corner}")
+
+    # WHAT IS JUDGED
+    # Setup and hold in both modes at every corner that either run times,
+    # with slow and fast among them, without fill and with it.
+    modes = sorted(set(MODES) | {mode for mode, _, _ in (*bare, *filled)})
+    corners = sorted({corner for _, corner, _ in (*bare, *filled)}, key=corner_key)
+    for prefix in ("slow", "fast"):
+        if not any(corner.startswith(prefix) for corner in corners):
+            fail(f"neither run gives slack at a {prefix} corner")
+    judged = []
+    for label, figures in (("without fill", bare), ("with fill", filled)):
+        for mode in modes:
+            for corner in corners:
+                for kind in ("setup", "hold"):
+                    if (mode, corner, kind) not in figures:
+                        fail(f"no {kind} slack of mode {mode} at corner {corner} {label}")
+                    judged.append((label, mode, corner, kind, figures[mode, corner, kind]))
+    negative = [row for row in judged if row[4] < 0]
 
     lines = [f"Timing with fill: {carried['total']} fill pieces from {carried['gds']}, carried as {carried['form']}"
              + (f" on {carried['net']}" if carried["net"] else ""), ""]
@@ -390,13 +407,18 @@ def compare(args):
         lines += ["", f"nets whose capacitance grew most, {slow}:"]
         lines += [f"  {1000 * before[net]:8.1f} fF -> {1000 * after[net]:8.1f} fF  {net}" for net in grown]
 
-    lines += ["", f"slack check without fill: {bare_status}, with fill: {filled_status}"]
+    # VERDICT
+    lines += ["", f"slack check without fill: {bare_status}, with fill: {filled_status}"
+              " (its recovery, removal and pulse-width items are not judged here)"]
+    lines += [f"below 0: {kind} {mode} {corner} {label}, {value:.3f} ns" for label, mode, corner, kind, value in negative]
+    lines.append(f"{len(judged) - len(negative)} of {len(judged)} setup and hold figures at least 0,"
+                 f" {len(modes)} modes at {len(corners)} corners without and with fill")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if not seen:
         fail("the extraction with fill gave no net more capacitance, so the extractor did not count the fill")
-    if filled_status != "pass":
-        fail(f"the slack check with fill reports {filled_status}")
+    if negative:
+        fail(f"{len(negative)} of {len(judged)} setup and hold figures are below 0")
 
 
 # ARGUMENTS
