@@ -42,6 +42,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/gds.mk
+-include flow/antenna.mk
 -include flow/fill_timing.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
@@ -68,9 +69,9 @@ early: $(SYNTH_NETLIST)
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
-SIGNOFF_STEPS := final gds check-sources signoff-run fill-timing views views-check pad-map clock-final scan-shift-final \
-  xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc bench-cdc-final \
-  unit-benches rls-faults regs-faults gated-flops
+SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
+  scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc \
+  bench-cdc-final unit-benches rls-faults regs-faults gated-flops antenna-collect
 
 signoff:
 	@passed=0; failed=0; \
