@@ -535,4 +535,5 @@ commit 996e001, beside the locked limits. It took 44 min 57 s::
 
 Every recorded figure lies within 2% of W8's. The project's own steps ended
 ``20 passed, 1 failed``, ``views-check`` on the same slow-model arc as in
-W8. Commit 996e001 is tagged ``v1.1``.
+W8. Release 1.1 is named by its commit, 996e001, because a clone holds no
+tags.
