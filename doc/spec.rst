@@ -1722,7 +1722,9 @@ the gaps. Metal2 carries the upright signal wires, so the centre leaves it
 mostly upright channels a few tracks wide, and 1.0 x 4.58 um upright bars
 go in before the small squares. With them the centre window holds 26.4%
 of Metal2 (24.7% with squares alone). The fill is not in the DEF that
-sign-off extracts. Its effect on timing is bounded in run K4.
+sign-off extracts. ``make signoff`` therefore times the layout once more
+with every fill piece as a grounded plate, and requires setup and hold of
+at least 0 in both modes at every corner (run K6 on release 1.1).
 
 Spare cells
 ~~~~~~~~~~~

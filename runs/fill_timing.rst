@@ -23,7 +23,11 @@ four steps:
   the GDS beside it.
 - The comparison reads both reports, the extraction logs and the SPEF files.
   It fails unless the extractor counted exactly one more wire for every
-  piece, and unless the slack check with fill passes.
+  piece. It passes only when setup and hold are at least 0 in ``func`` and
+  ``shift`` at every corner that the slack check times, slow and fast among
+  them, in both runs. A missing mode, corner or report section, or a slack
+  figure that it cannot read, fails it. Before K6 it judged only the slack
+  check's status with fill.
 
 Every piece is thus extracted as a plate tied to ground. Real fill floats,
 and a floating plate couples less than a grounded one, so the figures with
@@ -331,6 +335,97 @@ corner rose from 85 ps to 110 ps (limit 150 ps), and the spread of the
 The run took 5 min 27 s. The command itself is not part of ``make
 fill-timing``.
 
+Run K6: release 1.1, as a step of make signoff
+----------------------------------------------
+
+``make fill-timing`` is now a step of ``make signoff``, after the sign-off
+run. K6 is the step on the layout of release 1.1: the final DEF built from
+the sources of commit 996e001 (the layout of W8 and W9) and the GDS merged
+from it. It carried 1,360,602 pieces, and the extractor counted
+exactly that many more wires (416,340 without, 1,776,942 with). Total
+capacitance rose by 11.1% at every corner (538.5 to 598.4 pF at the slow
+corner), on 48,175 of 49,505 nets. Without fill, K6 gives exactly W8's
+slack figures.
+
+.. list-table:: Worst slack (ns) of K6 without and with the fill
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without
+     - setup with
+     - hold without
+     - hold with
+   * - ``func``, slow
+     - +0.416
+     - +0.172
+     - +0.286
+     - +0.306
+   * - ``func``, typical
+     - +1.781
+     - +1.737
+     - +0.138
+     - +0.174
+   * - ``func``, fast
+     - +2.203
+     - +2.175
+     - +0.070
+     - +0.083
+   * - ``shift``, slow
+     - +1.938
+     - +1.474
+     - +0.286
+     - +0.306
+   * - ``shift``, typical
+     - +4.959
+     - +4.698
+     - +0.138
+     - +0.164
+   * - ``shift``, fast
+     - +6.521
+     - +6.375
+     - +0.070
+     - +0.058
+
+::
+
+    slack check without fill: pass, with fill: pass (its recovery, removal and pulse-width items are not judged here)
+    24 of 24 setup and hold figures at least 0, 2 modes at 3 corners without and with fill
+
+The worst setup path is again the register file's read multiplexer, and it
+loses 0.244 ns with the fill::
+
+    0.172 (without   0.416, -0.244)  u_core.u_regs.read_addr[4]$_DFFE_PN0P_/Q -> u_core.u_regs.resp_data[2]$_DFF_PN0_/D
+
+Hold does not improve everywhere on this layout. In ``shift`` at the fast
+corner the SPI response registers feeding the transmit shift register lose
+about 30 ps, and the worst hold figure falls from +0.070 to +0.058 ns::
+
+    0.058 (without   0.092, -0.034)  u_core.u_spi.response[6]$_DFF_PN0_/Q -> u_core.u_spi.tx_shift[6]$_DFF_PP0_/D
+
+We therefore judge hold with the fill as well as without it.
+
+The judgement was tried on copies of K6's reports, each with one change,
+with the comparison as it was before K6 and as it is now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the report
+     - before
+     - now
+   * - ``func`` typical setup with fill set to -0.004 ns
+     - passed (slack check status ``pass``)
+     - failed, ``1 of 24 setup and hold figures are below 0``
+   * - ``shift`` removed from both reports
+     - passed
+     - failed, ``no setup slack of mode shift at corner slow_1p08V_125C without fill``
+   * - ``shift`` removed from the report with fill
+     - failed (different modes)
+     - failed, ``no setup slack of mode shift at corner slow_1p08V_125C with fill``
+   * - slack check removed from the report with fill
+     - not run
+     - failed, ``holds no judged slack check``
+
 Run time
 --------
 
@@ -340,6 +435,11 @@ comparison. The extraction accounts for most of the difference (38 s
 without fill, 235 s with 1.87 million wires). An earlier pass of the same
 steps, before the instance count was checked, gave the same figures in
 10 min 6 s. K2 took 6 min 27 s.
+
+K6 took 7 min 45 s with 3 jobs (``FILL_TIMING_JOBS``), with two runs of
+the antenna deck beside it: 13 s to carry the fill, 129 s for the slack
+check without fill and 313 s with it, and 8 s for the comparison. That is
+what the step adds to ``make signoff``.
 
 Not run
 -------
@@ -351,5 +451,7 @@ Not run
   between two signal wires through a shared floating piece is therefore not
   seen, and sign-off has no crosstalk analysis in any case.
 - Activ and GatPoly fill, which the extraction rules can't describe.
-- The electrical and clock checks with fill on the 2,240 um layout of K3.
-  They ran on W5's layout in K5.
+- The electrical and clock checks with fill on the 2,240 um layout of K3
+  and on release 1.1's layout of K6. They ran on W5's layout in K5.
+- Recovery, removal and pulse width with fill. The slack check reports them,
+  and the comparison prints its status but does not judge it.
