@@ -26,13 +26,17 @@ antenna-deck:
 	@changed=$$(diff $(KIT_ANTENNA_DECKS)/antenna.drc $(ANTENNA_DECK) | grep -c '^>'); \
 	test $$changed -eq 4 || { echo "the deck copy differs from the kit's in $$changed lines, not 4"; exit 1; }
 
+# KLayout reads a relative report path from the layout's folder, and exits 0
+# when it cannot write there, so the paths are absolute and the database is
+# checked for.
 antenna-strict: antenna-deck flow/antenna_report.py
 	@test -f $(ANTENNA_GDS) || { echo "missing $(ANTENNA_GDS)"; exit 1; }
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/antenna.rpt
 	@start=$$(date +%s); \
 	echo "klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) > $(ANTENNA_DIR)/antenna.log"; \
-	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1; \
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(abspath $(ANTENNA_DECK)) -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1; \
 	status=$$?; \
 	echo "antenna deck exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 || { tail -n 5 $(ANTENNA_DIR)/antenna.log; exit 1; }
