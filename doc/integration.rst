@@ -375,5 +375,7 @@ Open items
   arcs are up to 0.011 ns late at the slow corner and up to 0.003 ns at
   the others, and its early arcs are within 0.002 ns.
 * Not run: an extraction of floating fill, and any dynamic drop. The fill
-  was timed and checked as grounded plates (runs K4 and K5), and the kit's
-  own antenna rules found no violation (run D1).
+  is timed as grounded plates in every sign-off run (``make fill-timing``),
+  and the kit's antenna rules, and a stricter copy of them that counts a
+  diode only from the metal that joins it, found no violation on release
+  1.1's GDS (runs D5 and D4).

@@ -651,3 +651,53 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``mutants.rst``
+   * - K6
+     - release 1.1's layout with the fill as grounded plates, ``make fill-timing`` as a step of sign-off
+     - timing only, 24 of 24 setup and hold figures at least 0
+     - +0.172
+     - 0
+     - +0.058 (shift, fast)
+     -
+     -
+     -
+     - *Timing with metal fill*
+   * - D2, D3
+     - release 1.1's GDS, strict antenna deck with 4 and 1 threads
+     - the deck ran, its report was not written, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Strict antenna deck*
+   * - D4
+     - release 1.1's GDS, strict antenna deck in the background, ``make antenna-start`` and ``antenna-collect``
+     - no marker, passed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - *Strict antenna deck*
+   * - D5
+     - release 1.1's GDS, the kit's unmodified antenna deck
+     - no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - *Strict antenna deck*
+   * - D6
+     - D4 with Ant.b lowered to 50, by hand
+     - 4,481 gates over 50, the highest 199.3
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Strict antenna deck*
