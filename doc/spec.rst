@@ -280,17 +280,31 @@ sg13g2_buf_16 to the core centre, where the tree of the free registers and
 SRAMs starts. Three branches leave the trunk early, each for loads whose own
 delay the tree does not balance:
 
-* The 85 gates on ``core_clk`` take the clock ahead of the fourth trunk stage,
+* The gates on ``core_clk`` take the clock ahead of the third trunk stage,
   through a tree of their own, because the gate and the tree behind it add
-  about 0.5 ns.
+  0.3 to 0.6 ns.
 * The core clock inputs of the three clock multiplexers take it ahead of the
   fifth stage, so that in ``shift`` the converter, SPI and decision trees
   start at about the arrival of the centre and not of a leaf.
 * The inverter ahead of the falling-edge ``dec_clk`` register takes it ahead
-  of the fourth stage.
+  of the fifth stage, which puts the register near the median of the tree
+  and not at its early end.
+
+Each gate on ``core_clk`` is placed within 50 um of the centroid of its
+flops, on the side of the logic that drives its enable, because its enable
+is set up to the gate's clock, which arrives about 0.5 ns before that of its
+flops. Groups whose flops lie in two clusters keep one gate: a copy of the
+gate for the far cluster left the final netlist's equivalence with the RTL
+without an answer, and the skew was lower without copies. After the tree is built,
+each gated group whose mean arrival lies more than 60 ps before the median
+of the core clock's sinks at the slow corner gets a buffer ahead of its gate
+(up to three), and each SRAM clock pin more than 120 ps early gets one.
 
 The tree is built of buffers and inverters of drive 4 and more, with leaf
-clusters of at most 8 pins within 100 um.
+clusters of at most 8 pins within 100 um. The clock report
+(``make clock-final``) traces the earliest and latest sinks stage by stage
+and lists the setup and hold slack of every gate's enable pin at the slow
+and fast corners.
 
 Resets
 ------
