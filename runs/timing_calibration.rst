@@ -55,9 +55,9 @@ line.
 
 C1 is the fixed extraction on the release 1.1 layout (W8's final database,
 sign-off run on the same DEF), C2 the same after the new clock tree and
-routed repair with a setup margin of 0.31 ns (run J7 of
+routed repair with a setup margin of 0.31 ns (run J6 of
 ``release_1_2.rst``), and C3 the release 1.2 RTL with the register read in
-two stages (run J8, setup margin 0.40 ns, hold 0.09 ns)::
+two stages (run J7, setup margin 0.40 ns, hold 0.09 ns)::
 
     run  corner  check  endpoints  sign-off worst  flow worst  residual max  mean
     C1   slow    setup       1031          0.416        0.502        +0.123  -0.038
@@ -114,7 +114,7 @@ of setup.
 
 The other corner of each check does not bind: fast setup stands above
 2.1 ns and slow hold above 0.24 ns in every run here, so a single margin for
-each check serves. Run J8 was repaired with a setup margin of 0.40 ns (the
+each check serves. Run J7 was repaired with a setup margin of 0.40 ns (the
 C2 residual of 0.16 ns plus the fill), but its routed slack already stood at
 0.432 ns, so setup repair changed nothing there; the margin of 0.27 ns from
 C3 is the one kept.
