@@ -346,3 +346,81 @@ fail on a planted fault (``make rls-faults``).
      - closed; fault ``rls_enable_gates_products`` caught; the worst
        path is now in the register file (run W8)
 
+
+Release 1.2: margins and a clean hand-off
+-----------------------------------------
+
+The plan for release 1.2 was read against the specification, the interface,
+the register file and SPI RTL, the release 1.1 run records and the clock-tree
+and repair scripts, hunting faults at limits, mode changes and budgets. The
+SPI response deadline, the gates' scan enables and the cell and power
+headroom were found sound. Each row's check was in place before the layout
+runs that it judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 26
+     - A repair margin set to the measured residual alone leaves sign-off
+       near 0 ns, and grounded fill costs 0.12 to 0.24 ns of setup at the
+       slow corner, so timing with the fill fails. Repairing on sign-off's
+       own parasitics gives a residual of zero by construction while the
+       nets that the repair adds are still estimated about 10% low.
+     - high
+     - The bond-pad nets lose the pin stack that the router's extractor
+       counted as wire, capacitance is scaled by corner in the extraction
+       and the estimates as at sign-off, and each margin is the largest
+       residual near the worst plus the measured fill cost (setup 0.27 ns,
+       hold 0.09 ns).
+     - ``make fill-timing`` in ``make signoff`` at every corner in both
+       modes; ``make timing-calibration`` (``timing_calibration.rst``)
+     - closed; see the README for run W10's figures with and without fill
+   * - 27
+     - "Registered at the edge that loads the response word" can be read as
+       the SPI response word, one cycle later. Every tap read during
+       adaptation then returns the next value, and a weight read in
+       ``c(m)+20`` the new weight. The locked bench's one timed read falls
+       mid-window and would not notice.
+     - medium
+     - With the request in cycle r, each group copies the address at the
+       end of r and loads its word at the end of r+1; the response word
+       loads at r+2.
+     - register-file unit bench: taps that change every cycle, each read
+       against cycle r+1 (``tap_read_cycle``), weight reads on both sides
+       of a weight write (``weight_read_cycle``)
+     - closed; fault ``regs_late_sample`` caught before and after the
+       change (``make regs-faults``)
+   * - 28
+     - Gates fixed at their flops' centroid take their clock about 0.75 ns
+       before their flops while their enables come from across the die, so
+       an enable path of the reach of ``adapt_delay`` to ``u_ffe1.coeffs``
+       goes negative. Clocking the gates later to balance tightens enable
+       hold at the fast corner.
+     - medium
+     - Each gate stands within 50 um of its flops' centroid, on the side of
+       its enable's driver, and every gate's enable pin is timed at both
+       corners after the tree and after repair. Groups in two clusters keep
+       one gate, because copies left the final netlist's equivalence
+       without an answer (runs J6, J7).
+     - enable pin table of the clock report at ``4_1_cts`` and at
+       ``6_final`` on sign-off's parasitics (``make clock-final``), slow and
+       fast; sign-off's gating checks
+     - closed; see the README for the worst enable setup and hold
+   * - 29
+     - The crossing reason for the SPI response says the word is written at
+       least 225 ns before the next frame samples it, but 225 ns counts
+       from the request. After the word is written at least about 165 ns
+       remain.
+     - low
+     - The figure is given from the write of the response word.
+     - the crossing's reason, the specification and the
+       ``response_stable`` assertion of ``make bench-cdc``, which fails a
+       frame whose first edge comes less than 165 ns after the last write
+     - closed

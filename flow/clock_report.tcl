@@ -38,7 +38,9 @@ if {[string match 6_* $stage]} {
 
 # LIMITS
 set insertion_limit [expr {[info exists ::env(CORE_INSERTION_LIMIT)] ? $::env(CORE_INSERTION_LIMIT) : 3.5}]
-set skew_limit [expr {[info exists ::env(CORE_SKEW_LIMIT)] ? $::env(CORE_SKEW_LIMIT) : 0.6}]
+# Release 1.2 holds the core clock skew to 0.45 ns, within the
+# specification's 0.6 ns, to keep margin for the decision outputs.
+set skew_limit [expr {[info exists ::env(CORE_SKEW_LIMIT)] ? $::env(CORE_SKEW_LIMIT) : 0.45}]
 set failures 0
 set lines {}
 
