@@ -212,6 +212,7 @@ proc extract_corner_parasitics {} {
 # One round of repair on the routed database: fill comes out, the edits
 # are routed again incrementally, and fill goes back.
 proc routed_repair {steps} {
+  global layout_dir
   remove_fillers
   global_route -start_incremental -allow_congestion
   foreach step $steps {
@@ -219,11 +220,141 @@ proc routed_repair {steps} {
   }
   detailed_placement
   global_route -end_incremental -allow_congestion
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set drc_report $layout_dir/reports/routed_repair_drc.rpt
+  file delete $drc_report
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
+    -output_drc $drc_report
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
+  repair_routed_antennas $drc_report
+  reroute_marked_nets $drc_report
   extract_corner_parasitics
+}
+
+# ANTENNAS ON ROUTED WIRES
+# The guides differ in places from the routes that global route builds from
+# them, so a repair on global routes can miss nets that detailed routing
+# then lays long on Metal4 and Metal5 (199 nets over the ratio in run R6),
+# and the routed repair's incremental routes can do the same (11 nets in
+# run J9). Diodes go in beside the gates that check_antennas finds on the
+# routed wires, and the router goes on from its own wires. A net that a
+# diode did not cure (a scan input 228 times its gate area on Metal4 in run
+# J9) is routed again from its guides under another seed of the router.
+proc repair_routed_antennas {drc_report} {
+  global layout_dir
+  set antenna_report $layout_dir/reports/antenna_round.rpt
+  for {set round 1} {$round <= 4} {incr round} {
+    set violations [check_antennas -report_file $antenna_report]
+    puts "antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    if {$round <= 2} {
+      remove_fillers
+      global_route -start_incremental -allow_congestion
+      set diodes [repair_antennas sg13g2_antennanp -ratio_margin 20]
+      puts "antenna diodes added on routed wires: [llength $diodes]"
+      detailed_placement
+      global_route -end_incremental -allow_congestion
+      detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
+        -output_drc $drc_report
+      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+      check_placement -verbose
+    } else {
+      set nets [violating_nets $antenna_report]
+      puts "antenna nets routed again under seed $round: $nets"
+      reroute_nets $nets $round $drc_report
+    }
+  }
+}
+
+proc violating_nets {antenna_report} {
+  set file [open $antenna_report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach block [lrange [split [string map {"\nNet: " "\x01"} "\n$text"] \x01] 1 end] {
+    if {[string first VIOLATED $block] >= 0} {
+      lappend nets [string map {\\ ""} [lindex [split $block] 0]]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "no violating net named in $antenna_report"
+  }
+  return $nets
+}
+
+proc reroute_nets {nets seed drc_report} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      error "net $name is not a signal net"
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
+    -or_seed $seed -output_drc $drc_report
+}
+
+# MARKERS LEFT
+# A marker that the router's repair passes leave in place (two neighbouring
+# SRAM pins in run R6) goes once its nets are routed again from the guides.
+# Where the same marker comes back, the next round routes them under another
+# seed of the router. The last round moves a tie cell on a marked net four
+# rows away: a tie beside u_snapshot_ram0 left its wire to A_BM[23] against
+# the read data of A_DOUT[23] whatever the seed (run J10).
+proc reroute_marked_nets {drc_report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets {}
+    if {[file exists $drc_report]} {
+      set file [open $drc_report]
+      set text [read $file]
+      close $file
+      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set name [string map {\\ ""} $name]
+        if {[lsearch -exact $nets $name] < 0} {
+          lappend nets $name
+        }
+      }
+    }
+    puts "marker round $round: [llength $nets] nets"
+    if {[llength $nets] == 0} {
+      break
+    }
+    if {$round < 3} {
+      reroute_nets $nets [expr {$round - 1}] $drc_report
+    } else {
+      move_tie_cells $nets
+      reroute_nets $nets 0 $drc_report
+      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+      check_placement -verbose
+    }
+  }
+}
+
+proc move_tie_cells {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + round(4 * 3.78 * $dbu)}]
+        puts "tie cell [$inst getName] moved four rows up"
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
 }
 
 proc route_checks {name} {

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage 6_2_eco_shift
+load_stage 6_3_antenna
 
 # FINAL VIEWS
 # The netlist leaves out cells with no logic: fill, the pad ring's fillers,

@@ -153,7 +153,24 @@ $(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tc
 $(LAYOUT_DIR)/6_2_eco_shift.odb: $(call hashed,$(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl flow/common.tcl $(SHIFT_SDC_FILES))
 	$(call run_stage,eco_shift,6_2_eco_shift)
 
-$(LAYOUT_DIR)/6_final.odb: $(call hashed,$(LAYOUT_DIR)/6_2_eco_shift.odb flow/final.tcl flow/common.tcl)
+# The router's antenna check passed an SRAM input that OpenROAD's check,
+# which sign-off applies, finds over the ratio. OpenROAD checks the routed
+# DEF, the nets that it names get diodes, and the result must pass its check.
+ANTENNA_CHECK = $(OPENROAD) -exit -no_splash flow/antenna_check.tcl
+$(LAYOUT_DIR)/6_3_antenna.odb: $(call hashed,$(LAYOUT_DIR)/6_2_eco_shift.odb flow/antenna_eco.tcl flow/antenna_check.tcl flow/common.tcl)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	ANTENNA_DEF=$(LAYOUT_DIR)/6_2_eco_shift.def ANTENNA_REPORT=$(LAYOUT_DIR)/reports/6_2_antenna_check.rpt \
+	  $(ANTENNA_CHECK) > $(LAYOUT_DIR)/logs/6_2_antenna_check.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/6_2_antenna_check.log; exit 1; }
+	@grep '^antenna check:' $(LAYOUT_DIR)/logs/6_2_antenna_check.log
+	$(call run_stage,antenna_eco,6_3_antenna)
+	ANTENNA_DEF=$(LAYOUT_DIR)/6_3_antenna.def ANTENNA_REPORT=$(LAYOUT_DIR)/reports/6_3_antenna_check.rpt \
+	  $(ANTENNA_CHECK) > $(LAYOUT_DIR)/logs/6_3_antenna_check.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/6_3_antenna_check.log; rm -f $@; exit 1; }
+	@grep '^antenna check: 0 nets' $(LAYOUT_DIR)/logs/6_3_antenna_check.log \
+	  || { grep '^antenna check' $(LAYOUT_DIR)/logs/6_3_antenna_check.log; rm -f $@; exit 1; }
+
+$(LAYOUT_DIR)/6_final.odb: $(call hashed,$(LAYOUT_DIR)/6_3_antenna.odb flow/final.tcl flow/common.tcl)
 	$(call run_stage,final,6_final)
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb

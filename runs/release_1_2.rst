@@ -75,6 +75,11 @@ J10 after routing on sign-off's parasitics.
        equivalence proved in 14 s
    * - J10
      - J9 with the split taken out of the script, setup margin 0.27 ns
+     - sign-off's antenna check fails on 8 nets, its routing check on one
+       Metal2 spacing marker (below); slack and clocks as J9
+   * - J11
+     - antenna and marker repair in every routed repair round, and an
+       antenna ECO stage on OpenROAD's check
      - the release 1.2 layout (run W10)
 
 The split was meant to keep a gate near flops that lie in two clusters. The
@@ -87,6 +92,31 @@ The same RTL without the copies (J9) proved equivalent in 14 s, and its skew
 was lower, so the split was dropped. The balance buffers ahead of the early
 gates stay, since J8 shows that they hold the skew 50 ps lower for few hold
 buffers.
+
+Antennas and markers after the routed repair
+--------------------------------------------
+
+The routed repair of J10 left what release 1.1 had not: sign-off's antenna
+check found 8 nets over the ratio and its routing check one Metal2 spacing
+marker, between the wires to ``A_DOUT[23]`` and ``A_BM[23]`` of
+``u_snapshot_ram0``. The routed repair had reported 11 antenna nets and the
+marker but did not act on them; the 560 more hold buffers are its new long
+nets.
+
+* Each routed repair round now ends with the antenna rounds and the marker
+  rounds of the route stage (``flow/common.tcl``). The route stage and the
+  repair then left one antenna net of the router's own count, and the shift
+  round cured it.
+* Routing the two marked nets again under other seeds of the router left
+  the marker in place. Moving the tie cell of ``A_BM[23]`` four rows, up or
+  down, cleared it in a trial on the routed database, so the last marker
+  round moves the tie cells of its nets.
+* Sign-off still found one net, ``u_ffe_bank1`` ``A_ADDR[3]``, at 207.88
+  times its gate area on Metal4, which the router's own check passed: it
+  counts that net's long Metal5 wire against a Metal5 limit of 28,272. A new
+  stage, ``6_3_antenna``, has OpenROAD check the routed DEF with sign-off's
+  rules, puts a diode beside every pin of each net that it names, routes
+  those nets again, and fails unless OpenROAD then finds none.
 
 The falling-edge ``dec_clk`` register had been the earliest sink (1.822 ns
 against 2.391 in I13). Fed ahead of the fifth stage, it lands at about the
