@@ -701,3 +701,103 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - *Strict antenna deck*
+   * - J1
+     - release 1.1 placement, gates within 50 um of their flops, 7 groups split
+     - clock tree; skew 0.623 (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - J2
+     - J1, gates ahead of the third trunk stage, ``dec_clk`` inverter ahead of the fifth
+     - clock tree; skew 0.417 (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - J3
+     - J1, gates ahead of the fourth stage
+     - clock tree; skew 0.515 (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - J4
+     - J2 and the balance buffers, SRAM buffers at the macro origin
+     - clock tree; insertion 2.481 (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - J5
+     - J4, SRAM buffers at their pins
+     - clock tree; skew 0.304 (estimate)
+     - +0.539
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - J6
+     - J5 routed, repair on sign-off's wire loads, setup margin 0.31
+     - routed; sign-off slack and clocks pass, skew 0.372; final equivalence no answer in 30 min
+     - +0.198
+     - 0
+     - +0.111
+     - 0
+     - 0
+     -
+     - ``release_1_2.rst``
+   * - J7
+     - two-stage register read, 11 groups split, setup margin 0.40
+     - routed; sign-off slack and clocks pass, skew 0.309
+     - +0.533
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 39,849 cells
+     - ``release_1_2.rst``
+   * - J8
+     - J7, balance at 120 ps
+     - routed; skew 0.358
+     - +0.526
+     - 0
+     - +0.110
+     - 0
+     - 0
+     -
+     - ``release_1_2.rst``
+   * - J9
+     - J7 without the split
+     - routed; skew 0.234, final equivalence proved in 14 s
+     - +0.532
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 48,934 placed cells
+     - ``release_1_2.rst``
+   * - C1 to C3
+     - W8, J6 and J7 layouts, flow slack against sign-off's
+     - calibration; largest setup residual 0.123, 0.163, 0.032
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_calibration.rst``
