@@ -1445,6 +1445,15 @@ selection, so those fall in its rest. The three rows together went from
 7,457 to 6,584 cells. ``make synth`` writes the part counts to
 ``build/synth/rls_parts.txt``.
 
+Release 1.2
+~~~~~~~~~~~
+
+The two-stage register read adds 126 registers and six clock gates to the
+register file (154 cells). Synthesis of the release 1.2 RTL gives 39,849
+cells, which sign-off counts as 39,823 (run W10); the FFEs came out about
+1,080 cells smaller with unchanged RTL, as synthesis spent the slack freed
+on the read path differently.
+
 Floorplan
 ---------
 

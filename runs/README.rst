@@ -801,3 +801,33 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``timing_calibration.rst``
+   * - J10
+     - J9 with the split taken out of the script, commit 5698782
+     - routed; sign-off antenna fails on 8 nets, routing on 1 marker; record run stopped
+     - +0.532
+     - 0
+     - +0.097
+     - 0
+     - 1
+     -
+     - ``release_1_2.rst``
+   * - C4
+     - W10's layout, flow slack against sign-off's
+     - calibration; largest setup residual 0.049, hold 0.089
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_calibration.rst``
+   * - W10
+     - release 1.2, commit 85e0ef5, clean checkout
+     - whole sign-off, SIGNOFF PASS 30 checks; own steps 26 passed, 0 failed
+     - +0.532
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 39,823 cells, 66.3 mW
+     - ``signoff.rst``

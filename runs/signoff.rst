@@ -537,3 +537,41 @@ Every recorded figure lies within 2% of W8's. The project's own steps ended
 ``20 passed, 1 failed``, ``views-check`` on the same slow-model arc as in
 W8. Release 1.1 is named by its commit, 996e001, because a clone holds no
 tags.
+
+Run W10: release 1.2, recorded
+------------------------------
+
+W10 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+85e0ef5, beside the locked limits, with the RTL and layout of release 1.2
+(``release_1_2.rst``) and the locked testbench. It took 63 min 53 s, DRC
+with the kit's extra rules 34 min; the strict antenna deck ran beside it for
+23.5 min::
+
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  routing      5 of 5 items passed, 358 s
+    PASS  drc          3 of 3 items passed, 2057 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 221 s
+    SIGNOFF PASS fusilier: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The project's own steps ended ``26 passed, 0 failed``. Timing with the fill::
+
+    mode   corner             setup without     with  change  hold without     with  change
+    func   slow_1p08V_125C            0.532    0.474  -0.057         0.388    0.324  -0.064
+    func   typ_1p20V_25C              1.789    1.721  -0.069         0.211    0.165  -0.046
+    func   fast_1p32V_m40C            2.218    2.183  -0.035         0.097    0.075  -0.022
+    shift  slow_1p08V_125C            2.522    2.305  -0.217         0.388    0.319  -0.069
+    shift  typ_1p20V_25C              5.272    5.142  -0.130         0.211    0.144  -0.067
+    shift  fast_1p32V_m40C            6.672    6.589  -0.083         0.097    0.065  -0.032
+
+The views check passed at every corner: the slow model's ``spi_miso`` late
+rise arc is 0.008 ns off flat timing (0.011 ns on release 1.1's layout),
+which the model writer still adds (*Hand-off views*). The strict antenna
+deck found no violation and no marker. The clock report gave a core clock
+skew of 0.231 ns at slow and 0.111 ns at fast, and the worst gate enable
++1.752 ns of setup (slow) and +0.172 ns of hold (fast).
+
+The first start of this record, on commit 5698782 (the same RTL without the
+antenna ECO stage), was stopped once sign-off's antenna check had failed on
+8 nets and its routing check had found one marker (``release_1_2.rst``,
+run J10).

@@ -57,7 +57,8 @@ C1 is the fixed extraction on the release 1.1 layout (W8's final database,
 sign-off run on the same DEF), C2 the same after the new clock tree and
 routed repair with a setup margin of 0.31 ns (run J6 of
 ``release_1_2.rst``), and C3 the release 1.2 RTL with the register read in
-two stages (run J7, setup margin 0.40 ns, hold 0.09 ns)::
+two stages (run J7, setup margin 0.40 ns, hold 0.09 ns), and C4 the release
+1.2 layout of run W10 (setup margin 0.27 ns)::
 
     run  corner  check  endpoints  sign-off worst  flow worst  residual max  mean
     C1   slow    setup       1031          0.416        0.502        +0.123  -0.038
@@ -71,6 +72,10 @@ two stages (run J7, setup margin 0.40 ns, hold 0.09 ns)::
     C3   slow    hold        9500          0.372        0.395        +0.084  +0.004
     C3   fast    setup          6          2.109        2.126        +0.043  +0.006
     C3   fast    hold       11066          0.099        0.132        +0.080  +0.001
+    C4   slow    setup       1450          0.532        0.440        +0.049  -0.029
+    C4   slow    hold        9605          0.388        0.393        +0.073  +0.003
+    C4   fast    setup          6          2.218        2.237        +0.059  +0.019
+    C4   fast    hold       11090          0.097        0.130        +0.089  +0.001
 
 In C1 and C2 the largest setup residuals are all on the register read
 (``u_regs.resp_data``), whose data crossed the die in one cycle; the rest of
@@ -118,3 +123,13 @@ each check serves. Run J7 was repaired with a setup margin of 0.40 ns (the
 C2 residual of 0.16 ns plus the fill), but its routed slack already stood at
 0.432 ns, so setup repair changed nothing there; the margin of 0.27 ns from
 C3 is the one kept.
+
+On the release 1.2 layout (C4 and W10's timing with the fill) the rule gives
+a setup margin of 0.049 + 0.057 = 0.11 ns and a hold margin of
+0.089 + 0.032 = 0.12 ns (the shift fast-corner hold lost 0.032 ns to the
+fill). The setup margin of 0.27 ns stays above that, since the fill cost of
+the long register read of release 1.1 (0.244 ns) is the larger one measured.
+The hold margin of 0.09 ns is 0.03 ns short of the rule on this layout. It
+was not raised for the release: sign-off's hold with the fill stands at
++0.065 ns at the fast corner (W10), and raising it means another routed
+repair and sign-off. It is listed as open in the README.

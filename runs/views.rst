@@ -164,3 +164,12 @@ run once by hand on a fast-corner model, failed as well::
 Not checked: that a package or top-level router really lands on the new
 pins, and the kit's recommended rule TM2.bR (5 um beside wide TopMetal2),
 which the 2 um clearance does not meet.
+
+Run W10: the release 1.2 layout
+-------------------------------
+
+On the release 1.2 layout the same arc came out 0.008 ns off flat timing
+(12.858 against 12.866 ns), inside the tolerance, and ``views-check``
+passed at all three corners with every planted copy rejected. The writer's
+excess on late clock-to-output arcs is still there (``dec_data`` +0.007 ns
+at slow); the layout moved the arc, the cause was not removed.
