@@ -381,7 +381,10 @@ runs that it judges.
        hold 0.09 ns).
      - ``make fill-timing`` in ``make signoff`` at every corner in both
        modes; ``make timing-calibration`` (``timing_calibration.rst``)
-     - closed; see the README for run W10's figures with and without fill
+     - closed for setup; timing with the fill passes at every corner in
+       both modes (run W10, worst +0.065 ns of hold). By the calibration of
+       the release layout the hold margin is 0.03 ns short of the rule
+       (open)
    * - 27
      - "Registered at the edge that loads the response word" can be read as
        the SPI response word, one cycle later. Every tap read during
@@ -412,7 +415,9 @@ runs that it judges.
      - enable pin table of the clock report at ``4_1_cts`` and at
        ``6_final`` on sign-off's parasitics (``make clock-final``), slow and
        fast; sign-off's gating checks
-     - closed; see the README for the worst enable setup and hold
+     - closed; worst enable setup +1.752 ns (slow), hold +0.172 ns
+       (fast) in run W10. Gate copies for spread groups were not kept
+       (open)
    * - 29
      - The crossing reason for the SPI response says the word is written at
        least 225 ns before the next frame samples it, but 225 ns counts

@@ -155,8 +155,16 @@ Counted in the final DEFs without fill, tap and antenna cells:
      - 1,426
      - 6,642
      - 1,537
+   * - W10 (release 1.2)
+     - 48,936
+     - 1,427
+     - 6,643
+     - 1,537
 
-The repair buffers fell little: the 0.7 ns setup margin of release 1.1 had
-applied only where the routed slack stood below it. Hold buffers rose by 558,
+Power at the workload moved from 66.2 to 66.3 mW (W8 and W10): the flops
+took 24.1 mW against 23.8, the clock network 10.7 against 10.9, the logic
+14.0 against 14.1. The repair buffers fell little: the 0.7 ns setup margin
+of release 1.1 had applied only where the routed slack stood below it.
+Hold buffers rose by 559,
 from the hold margin (0.09 against 0.05 ns, from the calibration) and from
 the fast corner's capacitance at 0.88 of nominal, as sign-off reads it.
