@@ -831,3 +831,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39,823 cells, 66.3 mW
      - ``signoff.rst``
+   * - W11
+     - release 1.2, commit 1696bbf, clean checkout, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks (lock, record 20 of 20, faults 13 of 13); own steps 26 passed, 0 failed
+     - +0.532
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 39,823 cells, 66.3 mW
+     - ``signoff.rst``

@@ -575,3 +575,18 @@ The first start of this record, on commit 5698782 (the same RTL without the
 antenna ECO stage), was stopped once sign-off's antenna check had failed on
 8 nets and its routing check had found one marker (``release_1_2.rst``,
 run J10).
+
+Run W11: release 1.2
+--------------------
+
+W11 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 1696bbf, beside the locked limits. It took 49 min 46 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1089 s
+    PASS  faults       13 of 13 items passed, 202 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The project's own steps ended ``26 passed, 0 failed``, timing with the fill
+and the strict antenna deck among them.
