@@ -262,3 +262,51 @@ regs-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/spi_regs_tb.sv $(REGS_FAULT_PA
 	test $$missed -eq 0 -a $$caught -gt 0
 
 .PHONY: regs-faults
+
+# PLANTED SNAPSHOT FAULTS
+# The same for the snapshot bench and tests/faults/snapshot_<fault>.patch.
+# busy_ack is survivor 99 of sign-off's mutants check (runs/mutants.rst).
+SNAPSHOT_FAULT_DIR ?= $(BUILD)/snapshot_faults
+SNAPSHOT_FAULTS := busy_ack:one_ack_per_request,ack_without_request,busy_sram_access,served_request
+SNAPSHOT_FAULT_PATCHES := $(wildcard tests/faults/snapshot_*.patch)
+
+snapshot-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/snapshot_tb.sv $(SNAPSHOT_FAULT_PATCHES)
+	@rm -rf $(SNAPSHOT_FAULT_DIR); mkdir -p $(SNAPSHOT_FAULT_DIR)
+	@for file in $(SNAPSHOT_FAULT_PATCHES); do \
+	  name=$$(basename $$file .patch); \
+	  case " $(SNAPSHOT_FAULTS) " in *" $${name#snapshot_}:"*) ;; *) echo "FAIL  $$file is not in SNAPSHOT_FAULTS"; exit 1;; esac; \
+	done
+	@caught=0; missed=0; \
+	for entry in unchanged $(SNAPSHOT_FAULTS); do \
+	  fault=$${entry%%:*}; checks=$$(echo "$${entry#*:}" | tr ',' ' '); \
+	  copy=$(SNAPSHOT_FAULT_DIR)/$$fault; log=$$copy/snapshot_tb.log; mkdir -p $$copy/tests; \
+	  cp -r rtl $$copy/; cp -r tests/unit $$copy/tests/; \
+	  if [ $$fault != unchanged ]; then \
+	    patch -s -p1 -d $$copy < tests/faults/snapshot_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
+	  fi; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  $(SIM) sim -f $$copy/files.f $$copy/tests/unit/snapshot_tb.sv --top snapshot_tb --seed 1 --threads $(SIM_THREADS) \
+	    -DFUNCTIONAL > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$fault = unchanged ]; then \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	      echo "FAIL  snapshot_tb does not pass on the unchanged RTL ($$log)"; exit 1; \
+	    fi; \
+	    echo "pass    unchanged RTL: $$(tail -n 2 $$log | head -n 1)"; continue; \
+	  fi; \
+	  absent=""; found=""; \
+	  for check in $$checks; do \
+	    count=$$(grep -c "$$check: " $$log); \
+	    if [ $$count -eq 0 ]; then absent="$$absent $$check"; else found="$$found, $$check $$count"; fi; \
+	  done; \
+	  reason=""; [ -z "$$absent" ] || reason="no failure named$$absent"; \
+	  if [ $$status -eq 0 ] || tail -n 1 $$log | grep -q 'PASS'; then reason="the bench passes"; fi; \
+	  if [ -n "$$reason" ]; then \
+	    missed=$$((missed + 1)); echo "FAIL  $$fault: missed, $$reason ($$log)"; continue; \
+	  fi; \
+	  caught=$$((caught + 1)); echo "caught  $$fault: $${found#, } ($$(grep -m 1 'BENCH FAIL' $$log | sed 's/.*: //'))"; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+.PHONY: snapshot-faults
