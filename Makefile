@@ -71,7 +71,7 @@ FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc \
-  bench-cdc-final unit-benches rls-faults regs-faults equiv-mutants gated-flops antenna-collect
+  bench-cdc-final unit-benches rls-faults regs-faults snapshot-faults equiv-mutants gated-flops antenna-collect
 
 signoff:
 	@passed=0; failed=0; \
@@ -108,7 +108,7 @@ check-files:
 
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
-CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
+CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults snapshot-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
   ci-layout check_floorplan check-utilization gated-flops
 
 ci:

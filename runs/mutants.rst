@@ -1,11 +1,12 @@
-Survivors of the mutants check in the RLS engine, runs M1 to M3
-================================================================
+Survivors of the mutants check, runs M1 to M4
+=============================================
 
 Sign-off's ``mutants`` check draws one-bit mutants of the RTL and runs the
-locked testbench against each. Two of the survivors are in the RLS engine.
-Neither the RTL, the draw nor the locked testbench was changed for them:
-mutant 22 is now caught by a new case of the RLS unit bench, and mutant 19
-is proved equivalent to the unmutated RTL.
+locked testbench against each. Two of the survivors are in the RLS engine
+and one is in the snapshot unit. Neither the RTL, the draw nor the locked
+testbench was changed for them. Mutant 22 is now caught by a new case of
+the RLS unit bench, mutant 19 is proved equivalent to the unmutated RTL,
+and mutant 99 is caught by a new case of the snapshot unit bench.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,12 @@ is proved equivalent to the unmutated RTL.
      - ``make equiv-mutants``: eqcheck, mutated unit against the RTL
      - ``4 as expected, 0 not``: mutant 19 proved equivalent, its control
        found unequal
+   * - M4
+     - ``make snapshot-faults SIM_THREADS=4`` and ``make unit-benches
+       SIM_THREADS=4``, RTL of commit 29545ca, snapshot unit bench with the
+       new case
+     - ``1 caught, 0 missed``, mutant 99 as ``busy_ack``; unit benches
+       ``20 passed, 0 failed``
 
 The survivors, as ``mutants/mutants.csv`` of M1 gives them (the
 ``runs/NUMBER.log.cmd`` files repeat each mutant's last bench run with
@@ -39,7 +46,8 @@ The survivors, as ``mutants/mutants.csv`` of M1 gives them (the
   99,control,survived,,"rtl/fusilier_snapshot.sv:190: u_core.u_snapshot0.busy_ack stuck at 0 in '!busy_ack',
     in the logic of u_core.u_snapshot0.access_new"
 
-Survivor 99 is outside the RLS engine and is not answered here.
+Survivor 99 is in the snapshot unit's SPI access port, and its answer is
+the last section.
 
 Mutant 22: bit 0 of M0's accumulation
 -------------------------------------
@@ -109,8 +117,111 @@ The whole target took 58 s on 4 threads. The normalizer has no register
 and no input that the proof holds, so its proof covers every way the
 engine drives it.
 
-Sign-off's check still lists both mutants as survivors, since it runs only
-the locked testbench, and it passes with them.
+Sign-off's check still lists mutants 19 and 22 as survivors, since it runs
+only the locked testbench, and it passes with them.
+
+Mutant 99: the busy acknowledge of a snapshot access
+----------------------------------------------------
+
+**Why it survived.** The register file holds ``mem_req`` from the command
+up to the edge that ends the cycle of ``mem_ack``. A request that meets
+``bist_busy`` is answered in the next cycle by the busy acknowledge, with
+no SRAM access, and ``!busy_ack`` keeps the request, still held in that
+cycle, from being taken a second time. The locked testbench reaches the
+unit only through SPI. The register file refuses MEM_CMD while BIST runs,
+and an accepted access ends within 6 core cycles, while the next request
+is executed at least 26 core cycles later (32 SPI clock edges after a gap
+of at least 200 ns). A request therefore never meets BIST in the chip, and
+the mutant changes nothing that the locked testbench can see.
+
+The unit bench drives the port directly. We ran the mutated unit with the
+request during BIST held as the register file holds it, and with BIST
+ending at each cycle around the acknowledge. What the mutant does depends
+on the cycle in which ``bist_busy`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_busy`` falls
+     - mutant 99 at the unit's ports
+   * - in the first cycle of the request
+     - nothing differs, the request is served
+   * - in the acknowledge cycle
+     - the held request is taken again. An SRAM read or write of the
+       refused address follows 2 cycles after the acknowledge, so a refused
+       write lands in the SRAM, and a second ``mem_ack`` comes 4 cycles
+       after the first. A read presented by then takes that ``mem_ack`` as its own,
+       0 to 2 cycles after its request, without an SRAM access and with the
+       wrong word
+   * - 1 to 4 cycles after the acknowledge
+     - a second busy acknowledge in the cycle after the first, while
+       ``mem_req`` is already low, and no SRAM access
+
+The bench's existing held request during BIST already failed on the
+mutant, as an unnamed line (``held access during BIST: 2 mem_ack cycles
+for one held request``), because BIST runs on for 80 cycles there. It
+never let BIST end in the acknowledge cycle, so the SRAM access and the
+early answer went unseen.
+
+**Test.** A new case of ``tests/unit/snapshot_tb.sv`` runs with the capture
+off. In each of its 36 rounds two served writes set two words, BIST starts,
+and a read or write of the first word is held while BIST ends 0 to 5
+cycles after the request's first cycle. A read of the second word and a
+read back of the first follow, each after 1 to 3 idle cycles. A monitor
+follows every request up to the start of the next and names its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - requires
+   * - ``one_ack_per_request``
+     - exactly one ``mem_ack`` between a request and the next
+   * - ``ack_without_request``
+     - no ``mem_ack`` after the request has been answered
+   * - ``busy_sram_access``
+     - no SRAM read or write for a request that met ``bist_busy`` in its
+       first cycle
+   * - ``served_request``
+     - every other request makes exactly one SRAM access of its own
+       address, and is answered after it, within 6 cycles, with the word
+       last written there
+
+The last two also fail when the case judged fewer than 30 refused or 108
+served requests. The bench still passes on the unmutated RTL, in under a
+second. The mutation is kept as ``tests/faults/snapshot_busy_ack.patch``,
+and ``make snapshot-faults`` is built as ``regs-faults`` is: the bench
+must pass on an unchanged copy of the RTL and fail on the patched copy with
+every check that ``SNAPSHOT_FAULTS`` names for the patch, and a patch not
+listed fails the target. The result lines of M4::
+
+  pass    unchanged RTL: busy acknowledge: 36 refused and 144 served requests judged
+  caught  busy_ack: one_ack_per_request 28, ack_without_request 28, busy_sram_access 10, served_request 25 (BENCH FAIL (92 errors))
+  1 caught, 0 missed
+
+and of ``make unit-benches`` in the same tree::
+
+  pass  snapshot_tb
+  20 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - snapshot unit bench
+     - unmutated RTL
+     - mutant 99
+   * - before
+     - ``BENCH PASS``
+     - ``BENCH FAIL (1 errors)``, the unnamed held-request line
+   * - after
+     - ``BENCH PASS``, 36 refused and 144 served requests judged
+     - ``BENCH FAIL (92 errors)``, 91 of them under the four named checks
+
+Run by hand, not in M4: a patch not listed, a listed patch that the bench
+passes, a patch that does not compile and a bench that fails on the
+unchanged copy each fail the target. Sign-off's check still lists mutant 99
+as a survivor, because the locked testbench cannot reach the busy
+acknowledge. Sign-off's mutants check was not run again.
 
 Commands
 --------
@@ -122,3 +233,4 @@ Commands
   make unit-benches SIM_THREADS=4
   make rls-faults SIM_THREADS=4
   make equiv-mutants
+  make snapshot-faults SIM_THREADS=4

@@ -189,6 +189,136 @@ module snapshot_tb;
     pairs_sent = 0;
   endtask
 
+  // BUSY ACKNOWLEDGE
+  // The monitor follows one request at a time, from the cycle it is first
+  // driven to the start of the next. A request that meets bist_busy in that
+  // first cycle is refused and must not reach the SRAM. The monitor takes
+  // bist_busy as sampled, because the bench may drop it on the same falling
+  // edge that drives the request.
+  typedef struct {
+    bit          open;
+    bit          refused;
+    bit          write;
+    logic [7:0]  address;
+    logic [47:0] data;
+    longint      start;
+    int          acks;
+    int          accesses;
+  } request_t;
+
+  bit          busy_case = 1'b0;
+  longint      cycle = 0;
+  request_t    current = '{start: -1, default: '0};
+  logic [47:0] shadow [256];
+  bit          refused_at [256];
+  int          refused_judged = 0;
+  int          served_judged = 0;
+
+  task automatic check_fail(string check, string message);
+    errors++;
+    $error("%s: %s", check, message);
+  endtask
+
+  function automatic logic [47:0] random_word();
+    return {16'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic string request_text(request_t request);
+    return $sformatf("%s of %h from cycle %0d", request.write ? "write" : "read", request.address, request.start);
+  endfunction
+
+  task automatic judge_sram_access();
+    if (current.open && !current.refused && sram_addr == current.address && sram_we == current.write
+        && (!current.write || sram_wdata == current.data)) begin
+      current.accesses++;
+      if (sram_we) shadow[sram_addr] = sram_wdata;
+    end else if (current.refused || refused_at[sram_addr]) begin
+      check_fail("busy_sram_access", $sformatf("SRAM %s of %h in cycle %0d, last request the %s%s",
+                 sram_we ? "write" : "read", sram_addr, cycle, request_text(current),
+                 current.refused ? ", refused as busy" : ""));
+    end else begin
+      check_fail("served_request", $sformatf("SRAM %s of %h in cycle %0d does not belong to the %s",
+                 sram_we ? "write" : "read", sram_addr, cycle, request_text(current)));
+    end
+  endtask
+
+  task automatic judge_ack();
+    longint latency;
+    current.acks++;
+    if (!current.open) begin
+      check_fail("ack_without_request", $sformatf("mem_ack in cycle %0d, after the %s was answered",
+                 cycle, request_text(current)));
+      return;
+    end
+    current.open = 1'b0;
+    latency = cycle - current.start;
+    if (current.refused) begin
+      refused_judged++;
+      return;
+    end
+    served_judged++;
+    if (current.accesses != 1) begin
+      check_fail("served_request", $sformatf("%s answered in cycle %0d after %0d SRAM accesses",
+                 request_text(current), cycle, current.accesses));
+    end else if (latency > 6) begin
+      check_fail("served_request", $sformatf("%s answered after %0d cycles", request_text(current), latency));
+    end
+    if (!current.write && mem_rdata !== {16'h0000, shadow[current.address]}) begin
+      check_fail("served_request", $sformatf("%s returned %h, expected %h", request_text(current), mem_rdata,
+                 shadow[current.address]));
+    end
+  endtask
+
+  task automatic close_request();
+    if (current.start >= 0 && current.acks != 1) begin
+      check_fail("one_ack_per_request", $sformatf("%0d mem_ack cycles for the %s%s", current.acks,
+                 request_text(current), current.refused ? ", refused as busy" : ""));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (busy_case) begin
+      if (current.open && cycle == current.start) begin
+        current.refused = bist_busy;
+        if (bist_busy) refused_at[current.address] = 1'b1;
+      end
+      if (sram_req) judge_sram_access();
+      if (mem_ack) judge_ack();
+    end
+    cycle++;
+  end
+
+  // Held through the cycle of mem_ack, as the register file holds it.
+  // bist_busy falls bist_end cycles after the first cycle of the request
+  // (0: in that cycle), or stays as it is for a negative bist_end.
+  task automatic held_request(input bit write, input logic [7:0] address, input logic [47:0] data,
+                              input int bist_end);
+    int waited;
+    close_request();
+    mem_req   = 1'b1;
+    mem_we    = write;
+    mem_addr  = address;
+    mem_wdata = {16'hFFFF, data};  // upper bits are dropped
+    if (bist_end == 0) bist_busy = 1'b0;
+    if (bist_end > 0) begin
+      fork
+        begin
+          repeat (bist_end) @(negedge clk);
+          bist_busy = 1'b0;
+        end
+      join_none
+    end
+    current = '{open: 1'b1, refused: 1'b0, write: write, address: address, data: data, start: cycle,
+                acks: 0, accesses: 0};
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!mem_ack && waited < 20);
+    @(negedge clk);
+    mem_req = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     logic [47:0] word;
@@ -256,6 +386,42 @@ module snapshot_tb;
     join
     if (requests_in_bist != 0) fail_with($sformatf("%0d SRAM requests while BIST was busy", requests_in_bist));
     held_access(7, "held access");
+
+    // Request during BIST, BIST ending 0 to 5 cycles after it, then two
+    // reads back to back
+    @(negedge clk);
+    enable = 1'b0;
+    busy_case = 1'b1;
+    for (int bist_end = 0; bist_end <= 5; bist_end++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int gap = 1; gap <= 3; gap++) begin
+          logic [7:0] refused_address;
+          logic [7:0] next_address;
+          refused_address = 8'(128 + 2 * (bist_end * 6 + write * 3 + gap - 1));
+          next_address    = refused_address + 8'd1;
+
+          held_request(1'b1, refused_address, random_word(), -1);
+          @(negedge clk);
+          held_request(1'b1, next_address, random_word(), -1);
+          bist_busy = 1'b1;
+          repeat (3) @(negedge clk);
+
+          held_request(write[0], refused_address, random_word(), bist_end);
+          repeat (gap) @(negedge clk);
+          held_request(1'b0, next_address, '0, -1);
+          repeat (gap) @(negedge clk);
+          held_request(1'b0, refused_address, '0, -1);
+          repeat (10) @(negedge clk);
+        end
+      end
+    end
+    close_request();
+    busy_case = 1'b0;
+    if (refused_judged < 5 * 2 * 3)
+      check_fail("busy_sram_access", $sformatf("only %0d refused requests judged", refused_judged));
+    if (served_judged < 3 * 6 * 2 * 3)
+      check_fail("served_request", $sformatf("only %0d served requests judged", served_judged));
+    $display("busy acknowledge: %0d refused and %0d served requests judged", refused_judged, served_judged);
 
     if (errors == 0) $display("BENCH PASS");
     else $error("BENCH FAIL (%0d errors)", errors);
