@@ -22,12 +22,12 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # over sign-off's on the endpoints within 1 ns of the worst, at the corner
 # that binds, plus the cost of the fill there, both measured on routed
 # layouts (runs/timing_calibration.rst): setup at the slow corner
-# 0.03 + 0.24 ns, hold at the fast corner 0.08 + 0.01 ns. The other corner
+# 0.03 + 0.24 ns, hold at the fast corner 0.09 + 0.03 ns. The other corner
 # of each check stands more than 1.5 ns (setup) and 0.2 ns (hold) above the
 # binding one. The last step of setup repair may change clock cells, so it
 # is left out and the tree stays as built.
 set setup_margin 0.27
-set hold_margin 0.09
+set hold_margin 0.12
 routed_repair [list \
   repair_design \
   [list repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin] \

@@ -19,7 +19,7 @@ puts "shift mode, routed and extracted\n$before"
 
 # The hold margin is the func mode's (eco.tcl).
 routed_repair {
-  {repair_timing -hold -hold_margin 0.09}
+  {repair_timing -hold -hold_margin 0.12}
   repair_design
 }
 set after [corner_slacks]
