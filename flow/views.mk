@@ -105,7 +105,9 @@ views-spares: $(VIEWS_LAYOUT)/6_final.def flow/spare_list.py
 # derated, a slow model that gives IOVDD the core voltage, an abstract
 # without the spi_miso pin, the writer's abstract with its obstructions
 # over the pins, an abstract with one Metal5 obstruction left out, and an
-# abstract with a TopMetal2 obstruction over the spi_miso bond pad.
+# abstract with a TopMetal2 obstruction over the spi_miso bond pad, and one
+# with a TopMetal2 obstruction 3 um beside it, inside the 5 um that the
+# spacing table asks beside a wide pin.
 VIEWS_CHECK = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
   $(PNR) $(PNR_FLAGS) flow/views_check.tcl
 VIEWS_SLOW := $(firstword $(VIEWS_CORNERS))
@@ -158,6 +160,13 @@ views-check: flow/views_check.tcl flow/views.tcl
 	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/covered_pad.lef
 	$(call planted_check,covered_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/covered_pad.lef,\
 	  FAIL the obstructions cover the top-metal bond-pad pins of 1 ports: spi_miso,an abstract with a TopMetal2 obstruction over the spi_miso bond pad)
+	@awk '/^  PIN spi_miso$$/,/^  END spi_miso$$/ {if (top && $$1 == "RECT") {rect = sprintf("        RECT  %.3f %s %.3f %s ;", $$4 + 3, $$3, $$4 + 4, $$5); top = 0} \
+	  if (/LAYER TopMetal2 ;/) top = 1} \
+	  {print} /^  OBS$$/ {obstructions = 1} obstructions && /LAYER TopMetal2 ;/ {print rect; obstructions = 0}' \
+	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/crowded_pad.lef
+	$(call planted_check,crowded_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/crowded_pad.lef,\
+	  FAIL the obstructions come within the spacing table's distance of the top-metal bond-pad pins of 1 ports: spi_miso,\
+	  an abstract with a TopMetal2 obstruction 3 um beside the spi_miso bond pad)
 	@if test -e $(VIEWS_DIR)/logs/check_failed; then \
 	  echo "views-check failed at corners: $$(cat $(VIEWS_DIR)/logs/check_failed | tr '\n' ' ')"; exit 1; \
 	fi

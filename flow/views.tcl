@@ -195,8 +195,16 @@ proc grow_rect {rect margin} {
   list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
-proc layer_spacing {name} {
-  [[ord::get_db_tech] findLayer $name] getSpacing
+# A bond pad's pin runs along an obstruction that can be as wide as the die,
+# so the spacing table's wide-metal row applies: 5 um on TopMetal2 beside
+# a pin longer than 50 um, where the plain spacing is 2 um.
+proc pin_clearance {name rect} {
+  lassign $rect x1 y1 x2 y2
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [expr {max([$die dx], [$die dy])}]
+  set run [expr {max($x2 - $x1, $y2 - $y1)}]
+  [[ord::get_db_tech] findLayer $name] getSpacing $width $run
 }
 
 proc microns {rect dbu} {
@@ -224,16 +232,19 @@ if {$step eq "physical"} {
   # The database keeps the port pins on Metal5 for sign-off, which counts
   # them as wire of their nets. The abstract adds each bond pad's own pin on
   # its top metal, where a package or top-level router reaches it from above,
-  # and clears that layer's obstruction by the layer's spacing around it.
+  # and clears that layer's obstruction around it by the spacing of the pin's
+  # width and run length.
   set pad_pins [bond_pad_pins $block]
   set pad_shapes [llength [concat {*}[dict values $shapes]]]
   if {[llength $pad_pins] != $pad_shapes} {
     error "found [llength $pad_pins] bond-pad pins for $pad_shapes port pin shapes"
   }
   set pad_layers {}
+  set clearances [dict create]
   foreach pad_pin $pad_pins {
     lassign $pad_pin port layer rect
-    dict lappend holes $layer [grow_rect $rect [layer_spacing $layer]]
+    dict lappend holes $layer [grow_rect $rect [pin_clearance $layer $rect]]
+    dict lappend clearances $layer [pin_clearance $layer $rect]
     set pad_layers [lsort -unique [concat $pad_layers $layer]]
   }
 
@@ -270,7 +281,7 @@ if {$step eq "physical"} {
   write_text $lef $text
   set text [read_view $lef]
   puts "abstract: $cut pin shapes cut out of the obstructions"
-  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], cleared by [join [lmap layer $pad_layers {expr {[layer_spacing $layer] / double($dbu)}}] {, }] um"
+  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], cleared by [join [lmap layer $pad_layers {expr {[tcl::mathfunc::min {*}[dict get $clearances $layer]] / double($dbu)}}] {, }] um or more"
 
   # Every port of the die, signal and supply, must come out as a pin with
   # shapes on the bond pads.

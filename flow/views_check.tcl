@@ -110,7 +110,7 @@ foreach pad_pin $pad_pins {
   if {![dict exists $obstructions $layer]} {
     continue
   }
-  set clearance [grow_rect $rect [layer_spacing $layer]]
+  set clearance [grow_rect $rect [pin_clearance $layer $rect]]
   foreach obstruction [dict get $obstructions $layer] {
     if {[rects_overlap $rect $obstruction]} {
       lappend covered_pads $port
@@ -135,7 +135,7 @@ if {[llength $covered_pads] > 0} {
 }
 set crowded_pads [lsort -unique $crowded_pads]
 if {[llength $crowded_pads] > 0} {
-  puts "FAIL the obstructions come within the layer's spacing of the top-metal bond-pad pins of [llength $crowded_pads] ports: [join [lrange $crowded_pads 0 9] { }]"
+  puts "FAIL the obstructions come within the spacing table's distance of the top-metal bond-pad pins of [llength $crowded_pads] ports: [join [lrange $crowded_pads 0 9] { }]"
   incr faults
 }
 if {$faults == 0} {
@@ -181,7 +181,7 @@ foreach layer [lsort -unique [concat [dict keys $occupied] [dict keys $obstructi
   foreach pad_pin $pad_pins {
     lassign $pad_pin port pad_layer rect
     if {$pad_layer eq $layer} {
-      lappend holes [grow_rect $rect [layer_spacing $layer]]
+      lappend holes [grow_rect $rect [pin_clearance $layer $rect]]
     }
   }
   if {[dict exists $obstructions $layer]} {
