@@ -118,11 +118,11 @@ VIEWS_SLOW_LIBERTY := $(VIEWS_DIR)/$(VIEWS_TOP)_func_$(VIEWS_SLOW).lib
 define planted_check
 	@if VIEWS_CORNER=$(VIEWS_SLOW) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP)_$(VIEWS_SLOW).spef \
 	     VIEWS_LIBERTY=$(2) VIEWS_LEF=$(3) $(VIEWS_CHECK) > $(VIEWS_DIR)/logs/check_$(1).log 2>&1; then \
-	  echo "views-check passed $(5)"; exit 1; \
+	  echo "views-check passed $(strip $(5))"; exit 1; \
 	elif grep "$(strip $(4))" $(VIEWS_DIR)/logs/check_$(1).log; then \
-	  echo "views-check rejects $(5), as it must"; \
+	  echo "views-check rejects $(strip $(5)), as it must"; \
 	else \
-	  tail -n 5 $(VIEWS_DIR)/logs/check_$(1).log; echo "views-check failed otherwise on $(5)"; exit 1; \
+	  tail -n 5 $(VIEWS_DIR)/logs/check_$(1).log; echo "views-check failed otherwise on $(strip $(5))"; exit 1; \
 	fi
 endef
 
@@ -155,17 +155,17 @@ views-check: flow/views_check.tcl flow/views.tcl
 	@sed '/^  OBS$$/,/^  END$$/ {/LAYER Metal5 ;/ {n;d}}' $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/open_obstruction.lef
 	$(call planted_check,open_obstruction,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/open_obstruction.lef,\
 	  of occupied Metal5 outside the pins is not obstructed,an abstract with one Metal5 obstruction left out)
-	@awk '/^  PIN spi_miso$$/,/^  END spi_miso$$/ {if (top) {rect = $$0; top = 0} if (/LAYER TopMetal2 ;/) top = 1} \
+	@awk '/^  PIN spi_miso$$/,/^  END spi_miso$$/ {if (top) {rect = $$0; top = 0} if (/^ *LAYER TopMetal2 ;$$/) top = 1} \
 	  {print} /^  OBS$$/ {obstructions = 1} obstructions && /LAYER TopMetal2 ;/ {print rect; obstructions = 0}' \
 	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/covered_pad.lef
 	$(call planted_check,covered_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/covered_pad.lef,\
 	  FAIL the obstructions cover the top-metal bond-pad pins of 1 ports: spi_miso,an abstract with a TopMetal2 obstruction over the spi_miso bond pad)
 	@awk '/^  PIN spi_miso$$/,/^  END spi_miso$$/ {if (top && $$1 == "RECT") {rect = sprintf("        RECT  %.3f %s %.3f %s ;", $$4 + 3, $$3, $$4 + 4, $$5); top = 0} \
-	  if (/LAYER TopMetal2 ;/) top = 1} \
+	  if (/^ *LAYER TopMetal2 ;$$/) top = 1} \
 	  {print} /^  OBS$$/ {obstructions = 1} obstructions && /LAYER TopMetal2 ;/ {print rect; obstructions = 0}' \
 	  $(VIEWS_DIR)/$(VIEWS_TOP).lef > $(VIEWS_DIR)/logs/crowded_pad.lef
 	$(call planted_check,crowded_pad,$(VIEWS_SLOW_LIBERTY),$(VIEWS_DIR)/logs/crowded_pad.lef,\
-	  FAIL the obstructions come within the spacing table's distance of the top-metal bond-pad pins of 1 ports: spi_miso,\
+	  FAIL the obstructions come within the required spacing of the top-metal bond-pad pins of 1 ports: spi_miso,\
 	  an abstract with a TopMetal2 obstruction 3 um beside the spi_miso bond pad)
 	@if test -e $(VIEWS_DIR)/logs/check_failed; then \
 	  echo "views-check failed at corners: $$(cat $(VIEWS_DIR)/logs/check_failed | tr '\n' ' ')"; exit 1; \

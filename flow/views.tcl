@@ -195,16 +195,19 @@ proc grow_rect {rect margin} {
   list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
-# A bond pad's pin runs along an obstruction that can be as wide as the die,
-# so the spacing table's wide-metal row applies: 5 um on TopMetal2 beside
-# a pin longer than 50 um, where the plain spacing is 2 um.
+# The platform's LEF gives TopMetal2 only its plain 2 um spacing. The kit's
+# LEF asks 5 um between TopMetal2 shapes where one is 5 um wide or more and
+# they run side by side for 50 um or more (TM2.bR), as a bond pad's 70 um
+# pin does beside an obstruction.
 proc pin_clearance {name rect} {
   lassign $rect x1 y1 x2 y2
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set width [expr {max([$die dx], [$die dy])}]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
   set run [expr {max($x2 - $x1, $y2 - $y1)}]
-  [[ord::get_db_tech] findLayer $name] getSpacing $width $run
+  if {$name eq "TopMetal2" && $run >= 50 * $dbu} {
+    return [expr {5 * $dbu}]
+  }
+  [$tech findLayer $name] getSpacing
 }
 
 proc microns {rect dbu} {

@@ -76,8 +76,8 @@ puts "abstract: [llength [$block getBTerms]] ports, each with a pin"
 
 # BOND-PAD PINS
 # Every bond pad on a port's net must be a pin of that port on the pad's
-# top metal, with no obstruction of that layer over the pin or within the
-# layer's spacing of it.
+# top metal, with no obstruction of that layer over the pin or within its
+# spacing (pin_clearance) of it.
 set dbu [$block getDbUnitsPerMicron]
 set pad_pins [bond_pad_pins $block]
 set obstructions [dict create]
@@ -135,11 +135,11 @@ if {[llength $covered_pads] > 0} {
 }
 set crowded_pads [lsort -unique $crowded_pads]
 if {[llength $crowded_pads] > 0} {
-  puts "FAIL the obstructions come within the spacing table's distance of the top-metal bond-pad pins of [llength $crowded_pads] ports: [join [lrange $crowded_pads 0 9] { }]"
+  puts "FAIL the obstructions come within the required spacing of the top-metal bond-pad pins of [llength $crowded_pads] ports: [join [lrange $crowded_pads 0 9] { }]"
   incr faults
 }
 if {$faults == 0} {
-  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], each clear of obstructions by the layer's spacing"
+  puts "abstract: [llength $pad_pins] bond-pad pins on [join $pad_layers {, }], each clear of obstructions by its spacing (5 um on TopMetal2)"
 }
 
 # ABSTRACT OBSTRUCTIONS
