@@ -3,17 +3,17 @@ fusilier,bench_cycles,7168
 fusilier,bench_decisions,7168
 fusilier,bench_workload_end_ns,154511
 fusilier,bench_workload_start_ns,96671
-fusilier,cell_area_um2,760531
+fusilier,cell_area_um2,767703
 fusilier,core_area_um2,2.3035e+06
 fusilier,decisions_per_cycle,1
 fusilier,die_area_um2,5.0176e+06
 fusilier,excepted_endpoints,619
 fusilier,exceptions,16
-fusilier,hold_slack_ns,0.096892
+fusilier,hold_slack_ns,0.126052
 fusilier,max_delays_ns,100
 fusilier,period_ns,7.5
-fusilier,power_mw,66.3198
-fusilier,setup_slack_ns,0.531594
+fusilier,power_mw,66.4571
+fusilier,setup_slack_ns,0.535522
 fusilier,synth_cells,39823
 fusilier,timed_endpoints,37429
-fusilier,wire_length_um,3.21132e+06
+fusilier,wire_length_um,3.22255e+06
