@@ -354,15 +354,13 @@ pads, in two shapes:
 * the same square on Metal5, which is the port's pin in the final DEF.
 
 Every layer that the die uses is obstructed elsewhere. On TopMetal2 the
-obstruction stays 2 um (the layer's minimum spacing) clear of every bond
-pad, and on Metal5 it is cut exactly to the pin. The Metal5 shapes are kept
+obstruction stays 5 um clear of every bond pad, the kit's spacing beside
+TopMetal2 wider than 5 um (TM2.bR), and on Metal5 it is cut exactly to the
+pin. The Metal5 shapes are kept
 so that the abstract and the DEF name the same pin for each port. They are
 metal of the same pad, joined to its TopMetal2 by the pad's via stack, but
 cannot be reached on their own, because Metal5 around them and TopMetal1
-above them are obstructed. Note that the kit's recommended rule TM2.bR
-asks for 5 um beside TopMetal2 wider than 5 um, which the 2 um clearance
-does not give, so a router that keeps recommended rules must add the
-difference itself.
+above them are obstructed.
 
 Open items
 ----------

@@ -841,3 +841,53 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39,823 cells, 66.3 mW
      - ``signoff.rst``
+   * - M4
+     - snapshot unit bench with the busy-acknowledge case, RTL of commit 29545ca
+     - ``make snapshot-faults``: mutant 99 caught; unit benches 20 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - W12
+     - commit 29545ca (W10's layout), clean checkout, signoff 1.6d
+     - whole sign-off, SIGNOFF PASS 31 checks; own steps 26 passed, 0 failed
+     - +0.532
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 39,823 cells
+     - ``signoff.rst``
+   * - J12
+     - J11 with the routed repairs' hold margin at 0.12 ns
+     - routed; sign-off fast hold +0.126, +0.097 with the fill
+     - +0.536
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 963 more hold buffers
+     - ``release_1_2.rst``
+   * - C5
+     - J12's layout, flow slack against sign-off's
+     - calibration; largest setup residual 0.089, hold 0.087
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_calibration.rst``
+   * - H1
+     - J12's layout, abstract cleared by 5 um on TopMetal2
+     - ``make views views-check``, passed, 8 planted copies rejected
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views.rst``

@@ -1,4 +1,4 @@
-Release 1.2: margins and a clean hand-off, runs J1 to J10
+Release 1.2: margins and a clean hand-off, runs J1 to J12
 =========================================================
 
 Release 1.1 signed off with 31 ps of core clock skew left at the slow
@@ -25,7 +25,7 @@ Clock gates and the core clock tree
 
 Runs J1 to J6 were judged at the clock-tree stage on the release 1.1
 placement (estimates, slow corner, skew by ``flow/clock_report.tcl``), J7 to
-J10 after routing on sign-off's parasitics.
+J12 after routing on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,13 @@ J10 after routing on sign-off's parasitics.
    * - J11
      - antenna and marker repair in every routed repair round, and an
        antenna ECO stage on OpenROAD's check
-     - the release 1.2 layout (run W10)
+     - the release 1.2 layout of run W10
+   * - J12
+     - J11 with the hold margin of both routed repairs at 0.12 ns in place
+       of 0.09 (``timing_calibration.rst``, C4 and C5)
+     - sign-off fast hold +0.126 ns, +0.097 with the fill (W10 +0.097 and
+       +0.065); setup and skew as W10; 963 more hold buffers. The release
+       1.2 layout (run W13)
 
 The split was meant to keep a gate near flops that lie in two clusters. The
 copies cost the proof of the final netlist against the RTL: on J6's netlist
@@ -130,7 +136,9 @@ Flow timing against sign-off
 to two causes in the flow's extraction (the bond pads' pin stacks counted as
 1.6 pF on each pad net, and capacitance not scaled by corner), fixes both,
 and sets the margins from the residuals left: setup 0.27 ns at the slow
-corner, hold 0.09 ns at the fast corner.
+corner, hold 0.12 ns at the fast corner. The hold margin was 0.09 ns up to
+W10, and was raised once W10's layout showed a larger residual and fill
+cost (J12).
 
 Cells and hold buffers
 ----------------------

@@ -590,3 +590,20 @@ commit 1696bbf, beside the locked limits. It took 49 min 46 s::
 
 The project's own steps ended ``26 passed, 0 failed``, timing with the fill
 and the strict antenna deck among them.
+
+Run W12: release 1.2 under signoff 1.6d
+---------------------------------------
+
+W12 was ``make signoff`` on a clean checkout of commit 29545ca (W10's RTL
+and layout), beside the locked limits, after the sign-off command had moved
+to version 1.6d. It took 72 min 46 s, beside other runs::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 2355 s
+    PASS  faults       13 of 13 items passed, 253 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The project's own steps ended ``26 passed, 0 failed``. The layout was
+W10's, and the 20 recorded figures lay within 2% of W10's record, so the
+new version judges that layout as the old one did.

@@ -58,7 +58,10 @@ sign-off run on the same DEF), C2 the same after the new clock tree and
 routed repair with a setup margin of 0.31 ns (run J6 of
 ``release_1_2.rst``), and C3 the release 1.2 RTL with the register read in
 two stages (run J7, setup margin 0.40 ns, hold 0.09 ns), and C4 the release
-1.2 layout of run W10 (setup margin 0.27 ns)::
+1.2 layout of run W10 (setup margin 0.27 ns). C5 is the release layout
+after the hold margin was raised to 0.12 ns (run J12 of
+``release_1_2.rst``), tabled against sign-off's slack check on the same
+final DEF::
 
     run  corner  check  endpoints  sign-off worst  flow worst  residual max  mean
     C1   slow    setup       1031          0.416        0.502        +0.123  -0.038
@@ -76,6 +79,10 @@ two stages (run J7, setup margin 0.40 ns, hold 0.09 ns), and C4 the release
     C4   slow    hold        9605          0.388        0.393        +0.073  +0.003
     C4   fast    setup          6          2.218        2.237        +0.059  +0.019
     C4   fast    hold       11090          0.097        0.130        +0.089  +0.001
+    C5   slow    setup       1462          0.536        0.440        +0.089  -0.029
+    C5   slow    hold        9741          0.428        0.430        +0.071  +0.003
+    C5   fast    setup          6          2.218        2.237        +0.059  +0.019
+    C5   fast    hold       11090          0.126        0.141        +0.087  +0.001
 
 In C1 and C2 the largest setup residuals are all on the register read
 (``u_regs.resp_data``), whose data crossed the die in one cycle; the rest of
@@ -89,7 +96,9 @@ Margins
 -------
 
 Each margin is the largest residual at the corner that binds plus the cost
-of the fill there. The fill was measured with ``make fill-timing`` on the
+of the fill there. The table gives the margins in use. The hold row was
+first set to 0.09 ns from C3 and the fill cost of release 1.1, and raised
+to 0.12 ns from C4 and W10's fill cost (below). The fill was measured with ``make fill-timing`` on the
 release 1.1 layout: the register read lost 0.244 ns of setup at the slow
 corner, and shift hold at the fast corner lost 0.012 ns (func fast hold
 gained 0.014 ns). Runs K1 to K4 on older layouts had given 0.12 to 0.19 ns
@@ -112,9 +121,9 @@ of setup.
      - 0.70
    * - hold
      - fast
-     - 0.08
-     - 0.01
      - 0.09
+     - 0.03
+     - 0.12
      - 0.05
 
 The other corner of each check does not bind: fast setup stands above
@@ -124,12 +133,21 @@ C2 residual of 0.16 ns plus the fill), but its routed slack already stood at
 0.432 ns, so setup repair changed nothing there; the margin of 0.27 ns from
 C3 is the one kept.
 
-On the release 1.2 layout (C4 and W10's timing with the fill) the rule gives
-a setup margin of 0.049 + 0.057 = 0.11 ns and a hold margin of
-0.089 + 0.032 = 0.12 ns (the shift fast-corner hold lost 0.032 ns to the
-fill). The setup margin of 0.27 ns stays above that, since the fill cost of
-the long register read of release 1.1 (0.244 ns) is the larger one measured.
-The hold margin of 0.09 ns is 0.03 ns short of the rule on this layout. It
-was not raised for the release: sign-off's hold with the fill stands at
-+0.065 ns at the fast corner (W10), and raising it means another routed
-repair and sign-off. It is listed as open in the README.
+On the release 1.2 layout of W10 (C4 and W10's timing with the fill) the
+rule gave a setup margin of 0.049 + 0.057 = 0.11 ns and a hold margin of
+0.089 + 0.032 = 0.12 ns, since the shift fast-corner hold lost 0.032 ns to
+the fill. The setup margin of 0.27 ns stays above that, because the fill
+cost of the long register read of release 1.1 (0.244 ns) is the larger one
+measured. The hold margin of 0.09 ns was 0.03 ns short, so both routed
+repairs (``flow/eco.tcl`` and ``flow/eco_shift.tcl``) now take 0.12 ns.
+
+On the layout that this gives (C5, run J12) the rule holds. The largest
+fast-corner hold residual is 0.087 ns in ``func`` and 0.073 ns in
+``shift``, and the fill costs 0.029 ns of shift hold there, so
+0.087 + 0.029 = 0.116 ns lies within 0.12 ns. At the slow corner the
+largest setup residual is 0.089 ns, on a scan input of the SPI shift
+register 1.0 ns above the worst path, the next 0.049 ns, and
+the fill costs 0.059 ns, 0.15 ns in all, within the setup margin of
+0.27 ns. Sign-off's fast-corner hold rose from +0.097 to +0.126 ns without
+the fill and from +0.065 to +0.097 ns with it, for 1,024 hold buffers in
+the func repair where 513 had been added.

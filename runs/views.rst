@@ -5,7 +5,8 @@ The views are written from the layout built on this branch, whose flat
 timing of the arc below is W8's 13.385 ns, with sign-off's extracted
 parasitics (``signoff run signoff/fusilier.toml --only parasitics``, 3 of
 3 items passed). The runs below are V1, the measurements on the slow timing model,
-and V2, ``make views views-check`` at the end of the work.
+V2, ``make views views-check`` at the end of the work, and H1, the
+abstract's clearance on TopMetal2 for release 1.2.
 
 Run V1: the slow model's ``spi_miso`` arc
 -----------------------------------------
@@ -163,7 +164,7 @@ run once by hand on a fast-corner model, failed as well::
 
 Not checked: that a package or top-level router really lands on the new
 pins, and the kit's recommended rule TM2.bR (5 um beside wide TopMetal2),
-which the 2 um clearance does not meet.
+which the 2 um clearance did not meet (mended in run H1).
 
 Run W10: the release 1.2 layout
 -------------------------------
@@ -173,3 +174,31 @@ On the release 1.2 layout the same arc came out 0.008 ns off flat timing
 passed at all three corners with every planted copy rejected. The writer's
 excess on late clock-to-output arcs is still there (``dec_data`` +0.007 ns
 at slow); the layout moved the arc, the cause was not removed.
+
+Run H1: a 5 um clearance on TopMetal2
+-------------------------------------
+
+The abstract had cleared each bond pad's TopMetal2 pin by 2 um, the plain
+spacing that the platform's LEF gives the layer. The kit's own technology
+LEF carries a spacing table for TopMetal2 that asks 5 um where one shape is
+5 um wide or more and the two run side by side for 50 um or more (TM2.bR),
+and a 70 um pad beside an obstruction is such a case. The platform's LEF,
+which the layout reads, has no table, so ``pin_clearance`` in
+``flow/views.tcl`` gives TopMetal2 5 um beside any pin longer than 50 um,
+and ``views-check`` judges the obstructions against the same distance. A
+new planted copy, with a TopMetal2 obstruction 3 um beside the ``spi_miso``
+pad, is rejected.
+
+``make views views-check`` on the release 1.2 layout of run J12
+(``release_1_2.rst``), with sign-off's parasitics of the same DEF::
+
+    abstract: 80 bond-pad pins on TopMetal2, cleared by 5.0 um or more
+    abstract: 80 bond-pad pins on TopMetal2, each clear of obstructions by its spacing (5 um on TopMetal2)
+    spi_miso     spi_sclk  late   rise     12.858    12.866    +0.008
+    views-check rejects an abstract with a TopMetal2 obstruction over the spi_miso bond pad, as it must
+    views-check rejects an abstract with a TopMetal2 obstruction 3 um beside the spi_miso bond pad, as it must
+
+The first try of the check took the distance from the database's spacing
+table, which the platform's LEF leaves empty, so it cleared 2 um and passed
+the planted copy. That run is why the distance is now stated in the script.
+
