@@ -378,13 +378,13 @@ runs that it judges.
        counted as wire, capacitance is scaled by corner in the extraction
        and the estimates as at sign-off, and each margin is the largest
        residual near the worst plus the measured fill cost (setup 0.27 ns,
-       hold 0.09 ns).
+       hold 0.12 ns).
      - ``make fill-timing`` in ``make signoff`` at every corner in both
        modes; ``make timing-calibration`` (``timing_calibration.rst``)
-     - closed for setup; timing with the fill passes at every corner in
-       both modes (run W10, worst +0.065 ns of hold). By the calibration of
-       the release layout the hold margin is 0.03 ns short of the rule
-       (open)
+     - closed; timing with the fill passes at every corner in both modes
+       (run W13, worst hold +0.097 ns with the fill). The hold margin,
+       0.09 ns up to W10, was raised to 0.12 ns when W10's layout showed
+       0.089 ns of residual and 0.032 ns of fill cost (runs C4, C5)
    * - 27
      - "Registered at the edge that loads the response word" can be read as
        the SPI response word, one cycle later. Every tap read during
@@ -415,8 +415,8 @@ runs that it judges.
      - enable pin table of the clock report at ``4_1_cts`` and at
        ``6_final`` on sign-off's parasitics (``make clock-final``), slow and
        fast; sign-off's gating checks
-     - closed; worst enable setup +1.752 ns (slow), hold +0.172 ns
-       (fast) in run W10. Gate copies for spread groups were not kept
+     - closed; worst enable setup +1.754 ns (slow), hold +0.172 ns
+       (fast) in run W13. Gate copies for spread groups were not kept
        (open)
    * - 29
      - The crossing reason for the SPI response says the word is written at

@@ -10,7 +10,7 @@ the die and for the designer of the receiver board. Functions, formats and
 the register fields are in the *Fusilier-DFE specification* and the
 *Fusilier-DFE interface*.
 
-Unless a figure names another run, it comes from the whole sign-off run W10
+Unless a figure names another run, it comes from the whole sign-off run W13
 of release 1.2 on the 2,240 um layout (run record *Whole sign-off*). Figures marked (L)
 depend on the layout and must be taken again from the sign-off run of any
 later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
@@ -134,7 +134,7 @@ modest strength. Delays count from the clock at the pad.
 
    * - interface
      - requirement at the pads
-     - signed off (W10)
+     - signed off (W13)
    * - converter bus, ``adc_data[47:0]``
      - data valid from 1.0 ns to 4.5 ns after the rising edge of ``adc_clk``,
        captured on the next rising edge
@@ -245,7 +245,7 @@ The memory BIST tests all eight SRAMs and is run over SPI:
 BIST destroys the contents of every SRAM. It clears the profile-valid bits,
 so the training store must be loaded again afterwards. A burst in progress
 when BIST starts is dropped, and an SPI memory access during BIST is not
-done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W10 the BIST
+done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W13 the BIST
 bench passed 102 checks, and an FFE bank with a read bit stuck at 0 failed
 9 of them (``make bist-gate``).
 
@@ -273,12 +273,12 @@ not usable in test mode.
    * - scan outputs, chains 0 to 3
      - ``dec_data[1:0]``, ``dec_valid``, ``irq``
 
-There are four chains of 1,310 to 1,311 flops each in W10 (L), all four flushed
+There are four chains of 1,310 to 1,311 flops each in W13 (L), all four flushed
 on the final netlist (``make scan-shift-final``). The tester drives every input,
 ``scan_en`` included, 5 to 10 ns after the rising edge of the shift clock,
 and strobes the outputs 10 ns before the next rising edge, into 10 pF. At
 those settings the shift mode has a setup slack of +2.522 ns and a hold
-slack of +0.388 ns at the slow corner (L). Clock gates pass the clock while
+slack of +0.428 ns at the slow corner (L). Clock gates pass the clock while
 ``scan_en`` is 1.
 
 Power
@@ -289,15 +289,15 @@ of 256 training and 8,192 payload symbols with every adaptation and the
 snapshot on, on the final netlist with extracted parasitics at the typical
 corner.
 
-.. list-table:: Power at the workload, run W10 (L)
+.. list-table:: Power at the workload, run W13 (L)
    :header-rows: 1
 
    * - part
      - mW
    * - whole chip
-     - 66.3
+     - 66.5
    * - of it the core rails ``VDD`` and ``VSS``
-     - 53.8
+     - 54.0
    * - of it the pads
      - 12.5
    * - of it the clock network
@@ -310,8 +310,8 @@ corner.
 The power window covers cycles 12,890 to 20,602 of the workload run
 (96,671 to 154,511 ns), with all three datapaths, the RLS engine, the
 snapshot writes and the profile save at the burst's end in it. The static
-drop in W10 is at most 2.76 mV (0.23%) on VDD and 2.57 mV (0.21%) on VSS,
-and 3.44 mV (0.29%) at 1.25 times the power. At that current no strap,
+drop in W13 is at most 2.76 mV (0.23%) on VDD and 2.58 mV (0.21%) on VSS,
+and 3.45 mV (0.29%) at 1.25 times the power. At that current no strap,
 via or pad connection carries more than 0.28 of 70% of its LEF limit, the
 worst a VSS Metal1 rail (``make power-reports``).
 

@@ -891,3 +891,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``views.rst``
+   * - W13
+     - release 1.2, commit ba9ed12, clean checkout, ``--record``
+     - whole sign-off, SIGNOFF PASS 30 checks; own steps 27 passed, 0 failed
+     - +0.536
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 39,823 cells, 66.5 mW
+     - ``signoff.rst``

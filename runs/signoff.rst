@@ -607,3 +607,39 @@ to version 1.6d. It took 72 min 46 s, beside other runs::
 The project's own steps ended ``26 passed, 0 failed``. The layout was
 W10's, and the 20 recorded figures lay within 2% of W10's record, so the
 new version judges that layout as the old one did.
+
+Run W13: release 1.2, recorded
+------------------------------
+
+W13 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ba9ed12, beside the locked limits, with the routed repairs' hold
+margin at 0.12 ns (``release_1_2.rst``, run J12), the abstract's 5 um
+clearance on TopMetal2 and the snapshot bench's new case. It took 69 min
+4 s, beside a CI run, DRC with the kit's extra rules 36 min; the strict
+antenna deck ran beside it for 28 min::
+
+    PASS  antenna      1 of 1 items passed, 45 s
+    PASS  routing      5 of 5 items passed, 416 s
+    PASS  drc          3 of 3 items passed, 2166 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 203 s
+    SIGNOFF PASS fusilier: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The project's own steps ended ``27 passed, 0 failed``, ``snapshot-faults``
+among them. Timing with the fill::
+
+    mode   corner             setup without     with  change  hold without     with  change
+    func   slow_1p08V_125C            0.536    0.476  -0.059         0.428    0.414  -0.014
+    func   typ_1p20V_25C              1.789    1.721  -0.069         0.245    0.215  -0.030
+    func   fast_1p32V_m40C            2.218    2.183  -0.035         0.126    0.102  -0.024
+    shift  slow_1p08V_125C            2.522    2.305  -0.217         0.428    0.414  -0.014
+    shift  typ_1p20V_25C              5.272    5.142  -0.130         0.251    0.205  -0.047
+    shift  fast_1p32V_m40C            6.672    6.589  -0.083         0.126    0.097  -0.029
+
+Against W10, fast-corner hold rose by 0.029 ns without the fill and by
+0.032 ns with it, and setup and the clock tree stayed where they were
+(skew 0.232 ns at slow, 0.111 ns at fast). The views check passed at every
+corner, the slow ``spi_miso`` late rise arc again 0.008 ns off flat
+timing, and rejected all eight planted copies. The strict antenna deck
+found no violation and no marker. Power at the workload is 66.46 mW
+(66.32 in W10).
