@@ -901,3 +901,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39,823 cells, 66.5 mW
      - ``signoff.rst``
+   * - W14
+     - release 1.2, commit 7dc1622, clean checkout, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks (lock, record 20 of 20, faults 13 of 13); own steps 27 passed, 0 failed
+     - +0.536
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 39,823 cells, 66.5 mW
+     - ``signoff.rst``

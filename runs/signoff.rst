@@ -643,3 +643,21 @@ corner, the slow ``spi_miso`` late rise arc again 0.008 ns off flat
 timing, and rejected all eight planted copies. The strict antenna deck
 found no violation and no marker. Power at the workload is 66.46 mW
 (66.32 in W10).
+
+Run W14: release 1.2
+--------------------
+
+W14 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 7dc1622, which holds W13's record, beside the locked limits. It
+took 55 min 39 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1280 s
+    PASS  faults       13 of 13 items passed, 193 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The project's own steps ended ``27 passed, 0 failed``, timing with the fill,
+the views check and the strict antenna deck among them. Release 1.2 is
+this commit. The earlier candidate 1696bbf (W11) is superseded, because its
+routed hold margin was 0.03 ns short of the calibration's rule.
