@@ -89,8 +89,24 @@ def read_chained(path):
     return chained
 
 
-def check(components, nets, pins, chained):
+def read_used(path):
+    used = {}
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, master, role = line.split(None, 2)
+                    used[name] = (master, role.strip())
+    return used
+
+
+def check(components, nets, pins, chained, used):
     failures = []
+    for name, (master, _) in sorted(used.items()):
+        if name not in components:
+            failures.append("%s is listed as used but is no spare cell of the DEF" % name)
+        elif components[name]["master"] != master:
+            failures.append("%s is listed as used as %s but is %s" % (name, master, components[name]["master"]))
     clusters = {}
     for name, cell in components.items():
         match = SPARE_NAME.match(name)
@@ -112,7 +128,12 @@ def check(components, nets, pins, chained):
             if frozenset(members) != usual:
                 failures.append("cluster %d_%d holds other cells than the rest" % cluster)
 
+    # A spare that an ECO uses is wired into the logic: the rules below hold
+    # the unused ones only.
     for name, cell in sorted(components.items()):
+        if name in used:
+            cell["ties"] = ["used by an ECO: " + used[name][1]]
+            continue
         directions = pins.get(cell["master"], {})
         tie = cell["master"] in TIE_CELLS
         cell["ties"] = []
@@ -162,12 +183,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--def-name", help="DEF named in the list, if not --def")
+    parser.add_argument("--used", help="list of the spares that an ECO uses")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     pins = read_pins(args.lef)
     components, nets = read_def(args.def_path)
-    clusters, failures = check(components, nets, pins, read_chained(args.chains))
+    used = read_used(args.used)
+    clusters, failures = check(components, nets, pins, read_chained(args.chains), used)
     for failure in failures:
         print("FAIL %s" % failure)
     if failures:
@@ -175,8 +198,8 @@ def main():
     if args.out:
         write_list(args.out, args.def_name or args.def_path, components, clusters)
     ties = sum(1 for cell in components.values() if cell["master"] in TIE_CELLS)
-    print("spare cells: %d clusters, %d spare gates and flops, %d tie cells, every input tied and every output open"
-          % (len(clusters), len(components) - ties, ties))
+    print("spare cells: %d clusters, %d spare gates and flops, %d tie cells, %d used by an ECO; "
+          "every other input tied and every other output open" % (len(clusters), len(components) - ties, ties, len(used)))
     return 0
 
 

@@ -76,16 +76,20 @@ views-sdc: $(VIEWS_LAYOUT)/6_final.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) flow
 
 # SPARE CELLS
 # The list of spares and their tie cells is written from the final DEF. The
-# second run holds a copy of the DEF in which the clock pin of one spare flop
-# is cut from its tie cell, and must fail.
+# second run holds a copy of the DEF in which the clock pin of one unused
+# spare flop is cut from its tie cell, and must fail.
+# After an ECO, the spares that it uses are listed in SPARES_USED, and the
+# rules hold the others.
+SPARES_USED ?=
 SPARE_LIST = python3 flow/spare_list.py $(addprefix --lef ,$(filter %_stdcell.lef,$(LAYOUT_LEFS))) \
-  --chains $(VIEWS_LAYOUT)/scan_chains.txt
+  --chains $(VIEWS_LAYOUT)/scan_chains.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
 views-spares: $(VIEWS_LAYOUT)/6_final.def flow/spare_list.py
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(SPARE_LIST) --def $< --out $(VIEWS_DIR)/spare_cells.txt
 	@head -n 2 $(VIEWS_DIR)/spare_cells.txt
-	@sed -E '0,/ \( spare_[0-9]+_[0-9]+_flop CLK \)/s///' $< > $(VIEWS_DIR)/logs/untied_flop.def
+	@sed -E '0,/^ *- spare_\S+ .* \( spare_[0-9]+_[0-9]+_flop CLK \)/s/ \( spare_[0-9]+_[0-9]+_flop CLK \)//' $< \
+	  > $(VIEWS_DIR)/logs/untied_flop.def
 	@if $(SPARE_LIST) --def $(VIEWS_DIR)/logs/untied_flop.def > $(VIEWS_DIR)/logs/untied_flop.log 2>&1; then \
 	  rm -f $(VIEWS_DIR)/logs/untied_flop.def; echo "spare_list.py passed a DEF with an untied spare flop"; exit 1; \
 	elif grep -m 1 "FAIL spare_[0-9]*_[0-9]*_flop CLK is not tied" $(VIEWS_DIR)/logs/untied_flop.log; then \
