@@ -73,7 +73,8 @@ early: $(SYNTH_NETLIST)
 
 # SIGN-OFF
 # The whole level from the RTL to the GDS, the sign-off command on it, and
-# the project's own checks on the final views. Every step runs, also after
+# the project's own checks on the final views, for release 1.2 and then for
+# the ECO of release 1.3 (ECO_SIGNOFF_STEPS, eco/eco.mk). Every step runs, also after
 # one has failed, and the summary line counts them. The current-density
 # check reads the drop analysis of the sign-off run.
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
@@ -85,7 +86,7 @@ SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing v
 
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \

@@ -89,15 +89,18 @@ source $edits
 puts "eco: [llength $::changed_nets] nets change pins: $::changed_nets"
 
 # ROUTE
-# Each net whose pins changed is routed again in full, below Metal5, so
-# that Via4 and the layers above stay as release 1.2 drew them.
+# Each net whose pins changed is routed again in full, on Metal1 to
+# Metal4, so that Via4 and the layers above stay as release 1.2 drew them.
+# The other nets keep their wires. The clock layers stay as they were: the
+# tree's leaf net keeps to them without Metal5, and narrowing them too had
+# the router take up some 10,000 nets again.
 foreach name $::changed_nets {
   set net [find_net $name]
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set_net_routing -layers Metal1-Metal4 $net
 }
+set_routing_layers -signal Metal1-Metal4
 global_route -end_incremental -allow_congestion
 set drc_report $layout_dir/reports/7_1_spares_drc.rpt
 file delete $drc_report

@@ -4,12 +4,18 @@
 # stage on release 1.2's final database. The paths are set in the Makefile.
 
 # PATCHED RTL
-$(ECO_FILE_LIST): $(call hashed,$(FILE_LIST) $(RTL_FILES) $(ECO_PATCH))
+# Release 1.2's file list by name, since the sub-make of the own checks
+# below sets FILE_LIST to the copy's.
+BASE_FILE_LIST := rtl/files.f
+BASE_RTL_FILES := $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(BASE_FILE_LIST) 2>/dev/null)
+
+ifneq ($(FILE_LIST),$(ECO_FILE_LIST))
+$(ECO_FILE_LIST): $(call hashed,$(BASE_FILE_LIST) $(BASE_RTL_FILES) $(ECO_PATCH))
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/rtl
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed 's#^#$(ECO_SRC)/#' > $@
+	grep -v '^ *\(#\|//\|$$\)' $(BASE_FILE_LIST) | sed 's#^#$(ECO_SRC)/#' > $@
 
 # The sign-off command reads the design's files from a copy of design.json
 # that lists the patched RTL.
@@ -19,6 +25,8 @@ $(ECO_DESIGN_JSON): $(ECO_FILE_LIST) $(call hashed,$(DESIGN_JSON))
 	python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
 	design["files"] = ["$(ECO_SRC)/" + path for path in design["files"]]; \
 	json.dump(design, open("$@", "w"), indent=2)'
+
+endif
 
 eco-src: $(ECO_FILE_LIST) $(ECO_DESIGN_JSON)
 
@@ -38,6 +46,11 @@ eco-base: $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/
 # Writes eco/base.sha256 from a build of release 1.2, once its rebuilds agree
 eco-base-record: $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt
 	cd $(LAYOUT_DIR) && sha256sum $(ECO_BASE_FILES) > $(CURDIR)/eco/base.sha256
+
+# The sub-make of the own checks below sets LAYOUT_DIR to the ECO's layout,
+# whose files it takes as built: the rules that build them stand only in
+# the top make.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 
 # SPARE MAP
 # The changed cones of the patched netlist, mapped onto spares of release
@@ -71,6 +84,8 @@ $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v: $(ECO_LAYOUT)/6_final.odb
 
 eco-final: $(ECO_LAYOUT)/6_final.odb
 
+endif
+
 .PHONY: eco-base eco-base-record eco-final
 
 # OWN CHECKS ON THE ECO LAYOUT
@@ -84,15 +99,74 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO
   VIEWS_DIR=$(ECO_DIR)/views VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   SPARES_USED=$(ECO_LAYOUT)/spares_used.txt FILL_TIMING_DIR=$(ECO_DIR)/fill_timing ANTENNA_DIR=$(ECO_DIR)/antenna \
   POWER_DIR=$(ECO_DIR)/power GATE_CHECK_DIR=$(ECO_DIR)/gate_checks CDC_DIR=$(ECO_DIR)/cdc EQUIV_DIR=$(ECO_DIR)/equiv \
-  FILE_LIST=$(ECO_FILE_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+  FILE_LIST=$(ECO_FILE_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) CLOCK_STAGE=6_final \
   -o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.def -o $(ECO_LAYOUT)/6_final.v -o $(SYNTH_NETLIST)
 
-ECO_LAYOUT_STEPS := gds antenna-start signoff-run fill-timing views views-check pad-map clock-final scan-shift-final \
+# The wrappers clock-final, scan-shift-final and equiv-final call make once
+# more, which would not take the ECO's files as built, so their own
+# targets run here.
+ECO_LAYOUT_STEPS := gds antenna-start signoff-run fill-timing views views-check pad-map clock_report scan-shift \
   xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc-final gated-flops \
-  equiv-final antenna-collect
+  equiv-placed antenna-collect
+
+# In that sub-make a layout stage of release 1.2's flow must never run.
+ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+define run_stage
+	@echo "FAIL the ECO's checks would run stage $(2) of release 1.2's flow in $(LAYOUT_DIR)"; exit 1
+endef
+endif
 
 eco-layout-%: $(ECO_LAYOUT)/6_final.odb $(ECO_FILE_LIST)
 	$(ECO_MAKE) $*
 
 # The steps of make signoff for release 1.3, after those of release 1.2
-ECO_SIGNOFF_STEPS := eco-final $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS))
+ECO_SIGNOFF_STEPS := eco-final $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks
+
+# ECO TIMING
+# Setup and hold of every register pin that the ECO wired, in both modes at
+# the slow and fast corners, from sign-off's tables without and with the
+# fill. The second run reads a copy of the tables without the fast shift
+# hold path into the IRQ_LOW flop's scan input, and must fail.
+ECO_TIMING = python3 eco/eco_timing.py --edits $(ECO_LAYOUT)/eco_edits.tcl
+ECO_TIMING_CUT := $(ECO_DIR)/timing_cut
+
+eco-timing: eco/eco_timing.py $(ECO_LAYOUT)/eco_edits.tcl
+	$(ECO_TIMING) --run bare=$(ECO_SIGNOFF_OUT) --run filled=$(ECO_DIR)/fill_timing/slack_filled \
+	  --out $(ECO_LAYOUT)/reports/eco_timing.rpt | tail -n 1
+	@rm -rf $(ECO_TIMING_CUT)
+	@for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  mkdir -p $(ECO_TIMING_CUT)/timing/$$mode/$$corner; \
+	  grep -v 'hold.*spare_[0-9]*_[0-9]*_flop/SCD' $(ECO_SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tsv \
+	    > $(ECO_TIMING_CUT)/timing/$$mode/$$corner/sta.tsv; \
+	done; done
+	@if $(ECO_TIMING) --run cut=$(ECO_TIMING_CUT) > $(ECO_TIMING_CUT)/check.log 2>&1; then \
+	  echo "eco_timing.py passed tables without the scan input's hold path"; exit 1; \
+	elif grep -m 1 "FAIL cut shift fast hold: no hold path to spare_[0-9]*_[0-9]*_flop/SCD" $(ECO_TIMING_CUT)/check.log; then \
+	  echo "eco_timing.py rejects tables without the scan input's hold path, as it must"; \
+	else \
+	  tail -n 3 $(ECO_TIMING_CUT)/check.log; echo "eco_timing.py failed otherwise on the cut tables"; exit 1; \
+	fi
+
+.PHONY: eco-timing
+
+# MASKS
+# Release 1.2's GDS against the ECO's, layer by layer, fill included: only
+# Metal1 to Metal4 and Via1 to Via3 may differ. The second run adds a 1 um
+# square of Metal5 to the ECO's layout and compares that mask alone, and
+# must fail.
+MASK_DIFF = python3 eco/mask_diff.py --before $(LAYOUT_DIR)/6_final.gds --after $(ECO_LAYOUT)/6_final.gds \
+  --top $(GDS_TOP) --layers $(PLATFORM_DIR)/sg13g2.lyp
+
+eco-masks: eco/mask_diff.py
+	@test -f $(ECO_LAYOUT)/6_final.gds || { echo "missing $(ECO_LAYOUT)/6_final.gds"; exit 1; }
+	$(MASK_DIFF) --out $(ECO_LAYOUT)/reports/mask_diff.rpt > $(ECO_LAYOUT)/logs/mask_diff.log 2>&1; \
+	  status=$$?; grep "changed\|^mask diff" $(ECO_LAYOUT)/logs/mask_diff.log; exit $$status
+	@if $(MASK_DIFF) --only Metal5 --plant 67/0 > $(ECO_LAYOUT)/logs/mask_diff_planted.log 2>&1; then \
+	  echo "mask_diff.py passed a Metal5 square added by the ECO"; exit 1; \
+	elif grep -m 1 "held layers changed: Metal5.drawing" $(ECO_LAYOUT)/logs/mask_diff_planted.log; then \
+	  echo "mask_diff.py rejects a Metal5 square added by the ECO, as it must"; \
+	else \
+	  tail -n 3 $(ECO_LAYOUT)/logs/mask_diff_planted.log; echo "mask_diff.py failed otherwise on the planted square"; exit 1; \
+	fi
+
+.PHONY: eco-masks

@@ -46,3 +46,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 32
+
+# PLANTED FAULTS
+# One Metal5 wire moved by a track in the ECO's DEF must fail the frozen check.
+[[fault]]
+name = "moved_metal5_wire"
+build = "python3 eco/move_wire.py build/eco/layout/6_final.def"
+fails = "frozen:layer/Metal5"
