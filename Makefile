@@ -24,6 +24,15 @@ FLOW_SDC := $(FUNC_SDC)
 PLACED_DEF ?= $(LAYOUT_DIR)/3_2_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_2_place.v
 
+# The ECO of release 1.3 (eco/eco.mk)
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FILE_LIST := $(ECO_SRC)/files.f
+ECO_PATCH := eco/irq_low.patch
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/fusilier_chip.v
+ECO_LAYOUT := $(ECO_DIR)/layout
+
 # CONTENT STAMPS
 # A stage is rebuilt when the content of one of its inputs changes, not its
 # date: each input stands behind a checksum file that is rewritten only when
@@ -48,6 +57,7 @@ include tools/tools.mk
 -include tools/sim_checks.mk
 -include tests/checks.mk
 -include tests/power.mk
+-include eco/eco.mk
 
 .PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
 

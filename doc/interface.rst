@@ -81,7 +81,8 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - 0x000000
      - 0 RX_EN: burst controller enabled; 1 FFE_ADAPT; 2 DFE_ADAPT;
        3 RLS_EN; 4 SAVE_EN; 5 RESTORE_EN; 6 DD_ADAPT: adaptation also in
-       the payload; 8 DP_RST: datapath reset; 9 CVT_RST: converter-side reset
+       the payload; 8 DP_RST: datapath reset; 9 CVT_RST: converter-side reset;
+       10 IRQ_LOW: ``irq`` active low (from release 1.3)
    * - 0x02
      - STATUS
      - RO
@@ -221,6 +222,18 @@ the core cycle of the read (see *SPI*), also while adaptation moves it every
 symbol. Writing one takes effect in the next cycle, the one that its response
 reads. The taps and weights should be written only while the adaptation that
 owns them is off; a write in the same cycle as an update keeps the update.
+
+Interrupt
+---------
+
+``irq`` is driven from a register and follows IRQ_STATUS, IRQ_EN and
+CTRL.IRQ_LOW one core cycle later. With IRQ_LOW at 0 ``irq`` is high while any
+enabled IRQ_STATUS bit is set and low otherwise. With IRQ_LOW at 1 the level is
+inverted: ``irq`` is low while any enabled bit is set and high otherwise, for a
+host whose interrupt input is active low. Only a chip reset clears IRQ_LOW, so
+``irq`` is low from reset until the host sets the bit; DP_RST and CVT_RST leave
+it unchanged. Release 1.2 has no IRQ_LOW: bit 10 of CTRL reads 0 there and a
+write to it has no effect.
 
 Decision output
 ---------------
