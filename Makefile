@@ -55,6 +55,7 @@ include tools/tools.mk
 -include flow/fill_timing.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
+-include tools/eco_bench.mk
 -include tests/checks.mk
 -include tests/power.mk
 -include eco/eco.mk
