@@ -120,7 +120,8 @@ eco-layout-%: $(ECO_LAYOUT)/6_final.odb $(ECO_FILE_LIST)
 	$(ECO_MAKE) $*
 
 # The steps of make signoff for release 1.3, after those of release 1.2
-ECO_SIGNOFF_STEPS := eco-final $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks
+ECO_SIGNOFF_STEPS := eco-final $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks \
+  eco-bench-rtl eco-bench-synth eco-bench-final eco-bench-base eco-faults
 
 # ECO TIMING
 # Setup and hold of every register pin that the ECO wired, in both modes at

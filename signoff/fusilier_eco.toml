@@ -53,3 +53,26 @@ max = 32
 name = "moved_metal5_wire"
 build = "python3 eco/move_wire.py build/eco/layout/6_final.def"
 fails = "frozen:layer/Metal5"
+
+# The IRQ_LOW bench on the patched RTL: each fault is a change of
+# eco/irq_low.patch and must fail the check named.
+[[fault]]
+name = "irq_low_polarity_ignored"
+patch = "eco/faults/irq_low_polarity_ignored.patch"
+build = "make eco-src"
+command = "make eco-bench-rtl"
+says = "irq_polarity"
+
+[[fault]]
+name = "irq_low_not_read_back"
+patch = "eco/faults/irq_low_not_read_back.patch"
+build = "make eco-src"
+command = "make eco-bench-rtl"
+says = "ctrl_readback"
+
+[[fault]]
+name = "irq_low_reset_one"
+patch = "eco/faults/irq_low_reset_one.patch"
+build = "make eco-src"
+command = "make eco-bench-rtl"
+says = "ctrl_reset"

@@ -1,3 +1,5 @@
+deliberate test bug: CTRL bit 10 reads 0 whatever IRQ_LOW holds
+
 --- a/eco/irq_low.patch
 +++ b/eco/irq_low.patch
 @@ -62,7 +62,7 @@

@@ -1,3 +1,5 @@
+deliberate test bug: IRQ_LOW is left out of the irq register's next state
+
 --- a/eco/irq_low.patch
 +++ b/eco/irq_low.patch
 @@ -53,7 +53,7 @@

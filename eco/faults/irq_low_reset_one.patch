@@ -1,3 +1,5 @@
+deliberate test bug: IRQ_LOW resets to 1
+
 --- a/eco/irq_low.patch
 +++ b/eco/irq_low.patch
 @@ -21,6 +21,15 @@
