@@ -60,7 +60,7 @@ include tools/tools.mk
 -include tests/power.mk
 -include eco/eco.mk
 
-.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
+.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early ci-eco clean check-files
 
 synth: $(SYNTH_NETLIST)
 
@@ -121,7 +121,8 @@ check-files:
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
 CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults snapshot-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
-  ci-layout check_floorplan check-utilization gated-flops
+  ci-layout check_floorplan check-utilization gated-flops \
+  eco-bench-rtl eco-bench-base eco-faults eco-final eco-bench-synth eco-bench-final ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -145,6 +146,11 @@ ci-layout: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only placement,routing,antenna,slack,electrical,clocks,parasitics \
 	  --out $(BUILD)/ci/layout
 
+# The ECO of release 1.3 on CI's own build of release 1.2: its frozen
+# layers, cells and clock tree, and its netlist against the patched one
+ci-eco: $(ECO_LAYOUT)/6_final.odb
+	signoff run signoff/fusilier_eco.toml --only lock,frozen,equiv --out $(BUILD)/ci/eco
+
 equiv-final:
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
@@ -152,4 +158,4 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(BUILD)/signoff $(BUILD)/ci

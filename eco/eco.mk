@@ -91,7 +91,9 @@ endif
 # OWN CHECKS ON THE ECO LAYOUT
 # The release 1.2 steps run again with the ECO's layout, sign-off
 # configuration, netlists and build folders. The ECO's final files are
-# built by the rules above, so the sub-make takes them as they are.
+# built by the rules above, so the sub-make takes them as they are. The
+# pad map must come out as the committed one, which names release 1.2's DEF,
+# because the ECO moves no pad.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/fusilier-eco
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO_LAYOUT)/6_final.def \
   FINAL_NETLIST=$(ECO_LAYOUT)/6_final.v FINAL_GDS=$(ECO_LAYOUT)/6_final.gds PLACED_NETLIST=$(ECO_LAYOUT)/6_final.v \
@@ -100,6 +102,7 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO
   SPARES_USED=$(ECO_LAYOUT)/spares_used.txt FILL_TIMING_DIR=$(ECO_DIR)/fill_timing ANTENNA_DIR=$(ECO_DIR)/antenna \
   POWER_DIR=$(ECO_DIR)/power GATE_CHECK_DIR=$(ECO_DIR)/gate_checks CDC_DIR=$(ECO_DIR)/cdc EQUIV_DIR=$(ECO_DIR)/equiv \
   FILE_LIST=$(ECO_FILE_LIST) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) CLOCK_STAGE=6_final \
+  PAD_MAP_DEF_NAME=$(FINAL_DEF) \
   -o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.def -o $(ECO_LAYOUT)/6_final.v -o $(SYNTH_NETLIST)
 
 # The wrappers clock-final, scan-shift-final and equiv-final call make once
