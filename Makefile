@@ -148,7 +148,7 @@ ci-layout: $(FINAL_DEF)
 
 # The ECO of release 1.3 on CI's own build of release 1.2: its frozen
 # layers, cells and clock tree, and its netlist against the patched one
-ci-eco: $(ECO_LAYOUT)/6_final.odb
+ci-eco: $(ECO_LAYOUT)/6_final.odb eco-src
 	signoff run signoff/fusilier_eco.toml --only lock,frozen,equiv --out $(BUILD)/ci/eco
 
 equiv-final:

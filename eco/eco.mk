@@ -119,7 +119,7 @@ define run_stage
 endef
 endif
 
-eco-layout-%: $(ECO_LAYOUT)/6_final.odb $(ECO_FILE_LIST)
+eco-layout-%: $(ECO_LAYOUT)/6_final.odb eco-src
 	$(ECO_MAKE) $*
 
 # The steps of make signoff for release 1.3, after those of release 1.2

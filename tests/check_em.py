@@ -11,6 +11,9 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_config import power_sources  # noqa: E402
+
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -576,7 +579,7 @@ def main():
 
     try:
         layers, cuts, lef_vias, masters = read_lefs(options.lef)
-        sources = tomllib.loads(Path(options.config).read_text()).get("power", {}).get("sources", {})
+        sources = power_sources(options.config)
         design = read_def(options.def_path, options.nets, layers, lef_vias, masters)
     except (InputError, OSError, tomllib.TOMLDecodeError, ValueError, IndexError) as error:
         print(f"FAIL {error}")

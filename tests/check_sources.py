@@ -3,15 +3,17 @@
 
 import argparse
 import sys
-import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_config import power_sources  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--config", required=True)
 parser.add_argument("--feeds", required=True, help="reports/supply_pads.txt of the grid stage")
 options = parser.parse_args()
 
-with open(options.config, "rb") as file:
-    sources = tomllib.load(file).get("power", {}).get("sources", {})
+sources = power_sources(options.config)
 if not sources:
     sys.exit(f"FAIL no [power] sources in {options.config}")
 

@@ -48,14 +48,16 @@ check-utilization: tests/check_utilization.py
 
 # SUPPLY SOURCES
 # The drop analysis feeds the grid at the points that the grid stage found
-# on the supply pads. The second run holds a copy of the configuration with
-# one VSS source moved along its pad, and must fail.
+# on the supply pads. The second run holds a copy of the configuration part
+# that lists the sources, with one VSS source moved along its pad, and must
+# fail.
 SOURCES_CHECK = python3 tests/check_sources.py --feeds $(LAYOUT_DIR)/reports/supply_pads.txt
+SOURCES_CONFIG ?= signoff/fusilier_common.toml
 
 check-sources: tests/check_sources.py $(LAYOUT_DIR)/2_5_pdn.odb
 	$(SOURCES_CHECK) --config $(SIGNOFF_CONFIG)
 	@mkdir -p $(CHECK_REPORTS)
-	sed -E '/^sources.VSS/ s/\["TopMetal1", ([0-9]+)\.?[0-9]*,/["TopMetal1", \1.25,/' $(SIGNOFF_CONFIG) \
+	sed -E '/^sources.VSS/ s/\["TopMetal1", ([0-9]+)\.?[0-9]*,/["TopMetal1", \1.25,/' $(SOURCES_CONFIG) \
 	  > $(CHECK_REPORTS)/moved_source.toml
 	@if $(SOURCES_CHECK) --config $(CHECK_REPORTS)/moved_source.toml > $(CHECK_REPORTS)/moved_source.log; then \
 	  echo "check-sources passed a moved supply source"; exit 1; \

@@ -10,6 +10,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from signoff_config import power_sources  # noqa: E402
+
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 LOG_FIELDS = {"power_w": r"Total power\s*:\s*(\S+)\s*W", "supply_v": r"Supply voltage\s*:\s*(\S+)\s*V",
               "worst_v": r"Worstcase IR drop\s*:\s*(\S+)\s*V", "average_v": r"Average IR drop\s*:\s*(\S+)\s*V"}
@@ -216,7 +219,7 @@ def main():
     failures, rails = [], {}
     try:
         facts = read_report(options.report, options.nets)
-        sources = tomllib.loads(Path(options.config).read_text()).get("power", {}).get("sources", {})
+        sources = power_sources(options.config)
         if options.def_path:
             die = die_of_def(options.def_path)
             if max(abs(a - b) for a, b in zip(die, (facts["die_width_um"], facts["die_height_um"]))) > 0.01:
