@@ -429,3 +429,90 @@ runs that it judges.
        ``response_stable`` assertion of ``make bench-cdc``, which fails a
        frame whose first edge comes less than 165 ns after the last write
      - closed
+
+Release 1.3: a metal-only ECO
+-----------------------------
+
+The plan for release 1.3 was read against the requirements, the register
+file, the chip top, the constraints, the locked testbench, the spare-cell
+and scan sections and the flow scripts, hunting faults in ordinary
+operation, at resets and mode changes, and against the budgets. The locked
+bench's CTRL sweep and reset reads (bit 10 never written), the SPI write
+path (no new crossing), the resets, the test-mode multiplexer of the
+``irq`` pad, skew headroom for one sink, setup on the new whole-cycle paths
+and the mutant bars were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 30
+     - The kit's Liberty allows eight loads and the tree's leaves carry
+       eight sinks, so the IRQ_LOW flop on any nearby leaf can make nine,
+       and no buffer can be added on the clock. Repair split the ``ctrl_reg``
+       reset, ``scan_en``, the CTRL write decode and ``req_wdata[10]`` to
+       eight loads too.
+     - high
+     - The clock comes from a free-running leaf of the core clock with at
+       most seven sinks and the flop from the cluster nearest it. Every
+       other net is tapped at a copy of its value with a free load, or its
+       driver is copied with a spare; the script stops otherwise.
+     - sign-off's ``electrical`` and ``clocks`` on the ECO configuration;
+       the table of each tapped net's loads before and after
+       (``build/eco/layout/eco_loads.txt``)
+     - closed
+   * - 31
+     - ``[frozen] layers`` names the layers held unchanged, power included.
+       Listing the layers that may change fails the check at the first
+       rerouted wire and leaves TopMetal1, TopMetal2 and Metal5 unguarded.
+     - high
+     - ``layers`` names Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, since the ECO routes on Metal1 to Metal4 only. Metal1 to
+       Metal4 and Via1 to Via3 are the masks to remake.
+     - the ECO's ``frozen`` check, and its planted fault
+       ``moved_metal5_wire`` (one Metal5 wire moved by a track); ``make
+       eco-masks`` compares every GDS layer, fill included
+     - closed
+   * - 32
+     - The spare-list check fails unless every spare is tied, open, clocked
+       low and out of the chains, and the final scan-shift check holds the
+       chains to the stitching stage's file, so both reject the ECO by
+       construction.
+     - medium
+     - The ECO writes its list of used spares and a renewed chain file. The
+       spare check exempts the listed cells and holds every other spare to
+       the old rules; the scan shift reads the renewed file.
+     - ``make views`` and the scan shift on the ECO layout, with their
+       planted runs (an unused spare flop cut from its tie, chain 0 one
+       flop too long)
+     - closed
+   * - 33
+     - The two new scan links are direct wires, and fast-corner
+       clock-to-output (0.13 to 0.17 ns) barely covers a skew of up to
+       0.111 ns, 0.05 ns of hold uncertainty and the scan input's hold. A
+       nearest chain can put the flop beside a gated flop or one on another
+       tree.
+     - medium
+     - The flop is stitched between two consecutive chain flops on the leaf
+       that clocks it.
+     - ``make eco-timing``: shift hold at the fast corner on both scan
+       inputs, with and without the fill
+     - closed
+   * - 34
+     - An extra bench counts only for coverage and mutants, never in
+       ``bench`` or ``gatesim``, and is dropped at a release, while the
+       locked bench never sets bit 10, so a planted polarity fault against
+       ``bench`` goes uncaught and ``faults`` fails at a release.
+     - medium
+     - The IRQ_LOW bench is a step of ``make signoff`` on the patched RTL,
+       the patched synthesized netlist and the ECO netlist, and its planted
+       faults are ``[[fault]]`` entries with their own command.
+     - a ``--release`` run of the ECO configuration reports the faults
+       caught
+     - closed

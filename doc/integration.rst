@@ -207,6 +207,27 @@ are given in the *Fusilier-DFE interface*, sections *SPI*, *Register map*,
 significant bit first, and each frame returns the response to the one
 before.
 
+Interrupt polarity (release 1.3)
+--------------------------------
+
+Release 1.3 adds ``CTRL.IRQ_LOW`` (bit 10). With it at 1, ``irq`` is low
+while any enabled ``IRQ_STATUS`` bit is set, for a host whose interrupt
+input is active low. A chip reset clears the bit, so from reset until the
+host sets it ``irq`` is low and reads as asserted to an active-low host.
+Such a host should therefore:
+
+1. keep its interrupt input masked through the chip reset;
+2. write ``CTRL`` with ``IRQ_LOW`` set, together with the other ``CTRL``
+   bits that it wants (the write sets all of them), and read it back;
+3. write ``IRQ_EN``, then clear ``IRQ_STATUS`` by writing 1 to every bit;
+4. unmask its interrupt input.
+
+``DP_RST`` and ``CVT_RST`` leave ``IRQ_LOW`` as it is, but every later
+write to ``CTRL`` must keep bit 10 set. Release 1.2 reads the bit as 0 and
+ignores a write to it, so a host can tell the releases apart by writing the
+bit and reading it back. In ``shift`` mode the pad carries ``scan_out[3]``
+as before.
+
 Memory BIST
 -----------
 
@@ -333,6 +354,12 @@ tied, outputs open) for metal-only ECOs. ``make views`` lists each spare
 with its place and tie cells in ``build/views/spare_cells.txt``. They are
 outside the scan chains and the clock trees, and the specification's
 *Spare cells* says how an ECO reaches them.
+
+Release 1.3 is built from release 1.2's final database by a metal-only
+ECO (``make eco-final``; the specification's *Metal-only ECO*). Its views
+come from ``build/eco/layout`` in the same forms, and its list of spares
+marks the nine that the ECO uses. Only the Metal1 to Metal4 and Via1 to
+Via3 masks differ from release 1.2.
 
 ``make pad-map`` writes the *Fusilier-DFE pad map* with the position,
 cell, signal, direction, drive and supply domain of every pad. Both come

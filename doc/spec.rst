@@ -1845,18 +1845,101 @@ unless every spare input is tied within its own cluster, every output is
 open, each flop has its reset high and its clock low, and no spare is in a
 chain.
 
-A metal-only ECO reaches the spares on the routed database:
+Metal-only ECO
+~~~~~~~~~~~~~~
 
-* Pick spares near the logic to be changed from ``spare_cells.txt``.
-* Clear dont_touch on them.
-* Move the inputs that the change needs from their tie net to the logic,
-  and connect the outputs. Unused inputs stay tied.
-* Route the changed nets again on the metal and via layers alone. No cell
-  is added, moved or removed, so the base layers stay as they are.
+Release 1.3 adds CTRL bit 10, IRQ_LOW, by a metal-only ECO on release 1.2's
+routed database (commit 7dc1622). Release 1.2's RTL and flow stay as they
+are, so ``make`` still builds its database, and the ECO is a chain of
+scripted steps after it (``eco/eco.mk``):
 
-A spare flop in an ECO takes its clock from a nearby leaf net of the tree,
-so the skew of that leaf must be timed again. Its scan pins stay tied, and
-it stays out of the chains unless the ECO stitches it in.
+#. ``make eco-src`` copies ``rtl/`` into ``build/eco/src`` and applies
+   ``eco/irq_low.patch``, and ``make eco-synth`` synthesizes the copy with
+   the same script as release 1.2.
+#. ``make eco-base`` compares release 1.2's final DEF, netlist, database
+   and chain file with the checksums in ``eco/base.sha256``, which two
+   rebuilds from the tree gave alike. The ECO stops on any difference.
+#. ``eco/map_spares.py`` finds the changed cones and maps them onto spares.
+   Random simulation of the logic between registers, with 16,384 values on
+   every register, port and macro output, compares each register's next
+   state in the patched netlist with release 1.2's final netlist. The
+   register ``ctrl_reg[10]`` is new, and only ``irq`` and
+   ``other_word[10]`` change. The script builds each cone from the spares,
+   checks it against the patched netlist by the same simulation, and stops
+   if any other register differs.
+#. ``eco/apply.tcl`` makes the connections on release 1.2's final database,
+   destroys the wires of every net whose pins changed, and routes those nets
+   again on Metal1 to Metal4. No cell is added, moved, removed or resized,
+   fillers and decaps included, and the stage stops otherwise. It writes
+   the ECO's final database, DEF and netlist to ``build/eco/layout``, and
+   the GDS merge adds fill as for release 1.2.
+
+The cones take nine spares:
+
+.. list-table:: Cones of the ECO
+   :header-rows: 1
+
+   * - cone
+     - function
+     - spares
+   * - IRQ_LOW register
+     - the spare flop, held by the cluster's multiplexer on
+       ``write && req_addr == CTRL``
+     - flop, MUX2
+   * - ``irq`` next state
+     - the old next state XOR IRQ_LOW, as NOR(AND, NOR)
+     - NAND2, inverter, two NOR2
+   * - CTRL read, bit 10
+     - the old bit 10 of the read word OR (``read_addr == CTRL`` AND
+       IRQ_LOW)
+     - two NAND2, inverter
+
+The kit's Liberty allows eight loads on a net and the tree's leaves carry
+up to eight sinks. The flop's clock therefore comes from a free-running
+leaf of the core clock with at most seven sinks, and the script takes the
+flop from the cluster nearest that leaf. Among such leaves it takes the one
+that holds two consecutive flops of a scan chain, nearest the registers
+that the cones feed. The flop is stitched between those two flops, so both
+new scan links start and end on one leaf and see no skew, and scan stays
+full. Every other net is tapped where its value is found on a net with a
+free load, nearest the flop and with no wire on Metal5 or above, so that
+its new route stays below Metal5. Where every copy of a value is full, the
+script copies its driving gate with a spare of the same function, and it
+stops if that cannot be done. It writes the connections, the list of used
+spares, the renewed chain file and a table of each tapped net's loads
+before and after.
+
+Only the nets whose pins change are routed again, on Metal1 to Metal4, so
+Via4, Metal5 and the top metals stay as release 1.2 drew them. The router
+may shift a neighbour's jog aside to make way. The masks to remake are
+Metal1 to Metal4 and Via1 to Via3.
+
+The ECO has its own sign-off configuration, ``signoff/fusilier_eco.toml``,
+which includes the same locked limits. Its ``files.synth`` is the patched
+copy's synthesized netlist, and its design is the patched RTL. Its
+``[frozen]`` table starts from release 1.2's final DEF and keeps the ports,
+pins, pin order, outline, placement, base layers and clock tree, with the
+IRQ_LOW flop as the one new sink, and holds Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 unchanged. Its own goals are no cell
+added, removed, moved or resized and at most 32 nets routed again. The
+patch changes the pins of 23 nets (9 new, 14 tapped or cut from a tie
+cell), and one neighbour is allowed for each new net. ``make signoff``
+runs release 1.2's steps and then the ECO's (``ECO_SIGNOFF_STEPS``):
+
+* every layout check of release 1.2 on the ECO's layout, with its own
+  folders under ``build/eco``: timing with the fill, the strict antenna
+  deck, the views (the spare list reads the ECO's list of used spares and
+  holds every other spare to the old rules), the clock report, power, drop,
+  current density, BIST, scan shift through the renewed chains,
+  four-state, the crossings on the ECO netlist, and the equivalence of the
+  ECO netlist with the patched RTL;
+* ``eco-timing``: setup and hold of every register pin that the ECO wired,
+  in both modes at the slow and fast corners, without and with the fill;
+* ``eco-masks``: release 1.2's GDS against the ECO's, layer by layer, fill
+  included, where only Metal1 to Metal4 and Via1 to Via3 may differ;
+* the IRQ_LOW bench (``eco/irq_low_tb.sv``) on the patched RTL, its
+  synthesized netlist and the ECO netlist, its failure on release 1.2's RTL,
+  and its three planted faults.
 
 Power grid
 ----------
