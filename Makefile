@@ -122,7 +122,7 @@ check-files:
 # Every step runs, also after one has failed, and the summary line counts them.
 CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults snapshot-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
   ci-layout check_floorplan check-utilization gated-flops \
-  eco-bench-rtl eco-bench-base eco-faults eco-final eco-bench-synth eco-bench-final ci-eco
+  eco-bench-rtl eco-bench-base eco-faults eco-final eco-map-check eco-bench-synth eco-bench-final ci-eco
 
 ci:
 	@passed=0; failed=0; \

@@ -123,7 +123,7 @@ eco-layout-%: $(ECO_LAYOUT)/6_final.odb eco-src
 	$(ECO_MAKE) $*
 
 # The steps of make signoff for release 1.3, after those of release 1.2
-ECO_SIGNOFF_STEPS := eco-final $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks \
+ECO_SIGNOFF_STEPS := eco-final eco-map-check $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks \
   eco-bench-rtl eco-bench-synth eco-bench-final eco-bench-base eco-faults
 
 # ECO TIMING
@@ -174,3 +174,18 @@ eco-masks: eco/mask_diff.py
 	fi
 
 .PHONY: eco-masks
+
+# The map must stop on a netlist that lacks the patch: release 1.2's own
+# synthesized netlist in place of the patched one.
+eco-map-check: eco/map_spares.py eco/netlist.py $(FINAL_NETLIST) $(FINAL_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)/map_check
+	@if python3 eco/map_spares.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --synth $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) --out $(ECO_DIR)/map_check > $(ECO_DIR)/map_check/map.log 2>&1; then \
+	  echo "map_spares.py mapped release 1.2's own netlist as a patch"; exit 1; \
+	elif grep -m 1 "FAIL eco map: the patch changes registers \[\] and adds \[\]" $(ECO_DIR)/map_check/map.log; then \
+	  echo "map_spares.py stops on a netlist without the patch, as it must"; \
+	else \
+	  tail -n 3 $(ECO_DIR)/map_check/map.log; echo "map_spares.py failed otherwise on release 1.2's netlist"; exit 1; \
+	fi
+
+.PHONY: eco-map-check
