@@ -108,7 +108,8 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DEF=$(ECO
 # The wrappers clock-final, scan-shift-final and equiv-final call make once
 # more, which would not take the ECO's files as built, so their own
 # targets run here.
-ECO_LAYOUT_STEPS := gds antenna-start signoff-run fill-timing views views-check pad-map clock_report scan-shift \
+ECO_LAYOUT_STEPS_BEFORE := gds antenna-start
+ECO_LAYOUT_STEPS := fill-timing views views-check pad-map clock_report scan-shift \
   xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc-final gated-flops \
   equiv-placed antenna-collect
 
@@ -123,8 +124,36 @@ eco-layout-%: $(ECO_LAYOUT)/6_final.odb eco-src
 	$(ECO_MAKE) $*
 
 # The steps of make signoff for release 1.3, after those of release 1.2
-ECO_SIGNOFF_STEPS := eco-final eco-map-check $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks \
+ECO_SIGNOFF_STEPS := eco-final eco-map-check $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS_BEFORE)) eco-signoff-run \
+  $(addprefix eco-layout-,$(ECO_LAYOUT_STEPS)) eco-timing eco-masks \
   eco-bench-rtl eco-bench-synth eco-bench-final eco-bench-base eco-faults
+
+# The sign-off command on the ECO runs from the top make. Its planted faults
+# call make in a copy of the project, which must not inherit the sub-make's
+# variables above (with FILE_LIST set to the patched copy, make eco-src
+# there does nothing), so MAKEFLAGS is cleared for it.
+ECO_SIGNOFF_ONLY ?=
+eco-signoff-run: $(ECO_LAYOUT)/6_final.odb eco-src
+	@test -f $(ECO_LAYOUT)/6_final.gds || { echo "missing $(ECO_LAYOUT)/6_final.gds"; exit 1; }
+	env -u MAKEFLAGS -u MAKELEVEL signoff run signoff/fusilier_eco.toml --out $(ECO_SIGNOFF_OUT) \
+	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) $(SIGNOFF_FLAGS)
+
+# Release 1.3's steps alone, after a make signoff or on a build that holds
+# release 1.2's final database
+signoff-eco:
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: eco-signoff-run signoff-eco
 
 # ECO TIMING
 # Setup and hold of every register pin that the ECO wired, in both modes at
