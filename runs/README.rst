@@ -911,3 +911,44 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39,823 cells, 66.5 mW
      - ``signoff.rst``
+   * - E1
+     - release 1.3 ECO on release 1.2's final database (two rebuilds of it
+       equal), ``make eco-final``
+     - spares connected, 23 nets routed again on Metal1 to Metal4; no marker, antenna or wiring fault
+     - +0.535
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 9 spares used, no cell added or moved
+     - ``release_1_3.rst``
+   * - E2
+     - release 1.3 ECO, ``signoff run signoff/fusilier_eco.toml --record``, and the own steps on the ECO layout
+     - whole sign-off of the ECO, SIGNOFF PASS 31 checks; frozen 14 of 14, 26 nets routed again; every own step passed
+     - +0.535
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 40,393 synthesized cells, 66.5 mW
+     - ``release_1_3.rst``
+   * - W15
+     - releases 1.2 and 1.3, commit 13e996a, clean checkout, ``--release``
+     - release 1.2 SIGNOFF PASS 31 checks; the ECO SIGNOFF FAIL on its three planted bench faults (fault copies inherited the sub-make's variables); 54 of 55 steps passed
+     - +0.535
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 39,823 and 40,393 cells
+     - ``signoff.rst``, ``release_1_3.rst``
+   * - W16
+     - release 1.3, commit 8a26f2a, ``make signoff-eco SIGNOFF_FLAGS=--release`` on W15's build
+     - ECO SIGNOFF PASS 32 checks (faults 4 of 4, record 20 of 20); own steps 29 passed, 0 failed
+     - +0.535
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 40,393 cells, 66.5 mW
+     - ``release_1_3.rst``

@@ -661,3 +661,32 @@ The project's own steps ended ``27 passed, 0 failed``, timing with the fill,
 the views check and the strict antenna deck among them. Release 1.2 is
 this commit. The earlier candidate 1696bbf (W11) is superseded, because its
 routed hold margin was 0.03 ns short of the calibration's rule.
+
+Run W15: releases 1.2 and 1.3 from a clean checkout
+---------------------------------------------------
+
+W15 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 13e996a beside the locked limits, the first run that builds release
+1.2 and then the ECO of release 1.3 (``runs/release_1_3.rst``). It took 103
+min. Release 1.2's database came out with the checksums of
+``eco/base.sha256``, its third identical rebuild, and its part passed::
+
+    PASS  lock         3 of 3 items passed
+    PASS  faults       13 of 13 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ECO's sign-off failed on its planted faults alone::
+
+    FAIL  faults: irq_low_polarity_ignored: the command exited with 0 and did not print 'irq_polarity'
+    SIGNOFF FAIL fusilier-eco (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels
+
+The sign-off command had been started from the sub-make of the ECO's own
+steps, whose variables reach every make below it through MAKEFLAGS. In the
+fault copies ``make eco-src`` therefore saw ``FILE_LIST`` set to the patched
+copy, which turns that rule off, did nothing, and the bench ran on the
+unfaulted RTL. The moved Metal5 wire, which needs no make, was caught. Of
+the 55 steps, 54 passed. The ECO's sign-off now runs from the top make with
+MAKEFLAGS cleared (commit 8a26f2a); on that commit the ECO's planted faults
+alone gave ``PASS faults 4 of 4 items passed``, and run W16 repeated the
+ECO's steps.
