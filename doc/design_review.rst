@@ -466,7 +466,7 @@ and the mutant bars were found sound.
      - sign-off's ``electrical`` and ``clocks`` on the ECO configuration;
        the table of each tapped net's loads before and after
        (``build/eco/layout/eco_loads.txt``)
-     - closed
+     - closed; 7 to 8 loads on the tapped nets, the leaf 6 to 7 sinks (run E1), electrical and clocks pass (W16)
    * - 31
      - ``[frozen] layers`` names the layers held unchanged, power included.
        Listing the layers that may change fails the check at the first
@@ -478,7 +478,7 @@ and the mutant bars were found sound.
      - the ECO's ``frozen`` check, and its planted fault
        ``moved_metal5_wire`` (one Metal5 wire moved by a track); ``make
        eco-masks`` compares every GDS layer, fill included
-     - closed
+     - closed; 0 changes on the six layers, the moved wire caught, only Metal1 to Metal4 and Via1 to Via3 differ in the GDS (W16)
    * - 32
      - The spare-list check fails unless every spare is tied, open, clocked
        low and out of the chains, and the final scan-shift check holds the
@@ -491,7 +491,7 @@ and the mutant bars were found sound.
      - ``make views`` and the scan shift on the ECO layout, with their
        planted runs (an unused spare flop cut from its tie, chain 0 one
        flop too long)
-     - closed
+     - closed; 9 spares used, 401 held to the old rules, chain 2 of 1,311 flops flushed (W16)
    * - 33
      - The two new scan links are direct wires, and fast-corner
        clock-to-output (0.13 to 0.17 ns) barely covers a skew of up to
@@ -503,7 +503,7 @@ and the mutant bars were found sound.
        that clocks it.
      - ``make eco-timing``: shift hold at the fast corner on both scan
        inputs, with and without the fill
-     - closed
+     - closed; +0.210 and +0.290 ns, with the fill +0.212 and +0.296 ns (W16)
    * - 34
      - An extra bench counts only for coverage and mutants, never in
        ``bench`` or ``gatesim``, and is dropped at a release, while the
@@ -515,4 +515,4 @@ and the mutant bars were found sound.
        faults are ``[[fault]]`` entries with their own command.
      - a ``--release`` run of the ECO configuration reports the faults
        caught
-     - closed
+     - closed; the bench passes on three netlists and its three faults are caught at the release run (W16)
