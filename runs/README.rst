@@ -952,3 +952,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,393 cells, 66.5 mW
      - ``release_1_3.rst``
+   * - W17
+     - releases 1.2 and 1.3, commit 8a26f2a, clean checkout, ``--release``
+     - SIGNOFF PASS for both, 31 and 32 checks (faults 13 of 13 and 4 of 4, record 20 of 20 each); own steps 56 passed, 0 failed
+     - +0.535
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 39,823 and 40,393 cells, 66.5 mW
+     - ``signoff.rst``, ``release_1_3.rst``

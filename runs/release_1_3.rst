@@ -280,3 +280,12 @@ and the ECO's own steps ended ``29 passed, 0 failed``, with the map check,
 the strict antenna deck, ``eco-timing``, ``eco-masks``, the IRQ_LOW bench on
 three netlists and its faults among them. Its figures equal E2's within the
 record's 2%.
+
+Clean run W17
+-------------
+
+Run W17, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 8a26f2a, built release 1.2 (the fourth identical rebuild) and the
+ECO, and ended ``SIGNOFF PASS fusilier: 31 passed`` and ``SIGNOFF PASS
+fusilier-eco: 32 passed``, with ``56 passed, 0 failed`` over the own steps
+of both releases, in 86 min (``runs/signoff.rst``).

@@ -690,3 +690,17 @@ the 55 steps, 54 passed. The ECO's sign-off now runs from the top make with
 MAKEFLAGS cleared (commit 8a26f2a); on that commit the ECO's planted faults
 alone gave ``PASS faults 4 of 4 items passed``, and run W16 repeated the
 ECO's steps.
+
+Run W17: releases 1.2 and 1.3, clean
+------------------------------------
+
+W17 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 8a26f2a beside the locked limits. It took 86 min. Release 1.2's
+database came out with the checksums of ``eco/base.sha256`` once more::
+
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fusilier-eco: 32 passed; not applicable: rebuilt, levels
+
+Both configurations compared the lock, held every figure within 2% of the
+record (20 of 20 each) and caught their planted faults (13 of 13 and 4 of
+4). The project's own steps of both releases ended ``56 passed, 0 failed``.
