@@ -33,6 +33,10 @@ sdc = ["constraints/func/fusilier.sdc"]
 name = "shift"
 sdc = ["constraints/shift/fusilier.sdc"]
 
+[[mode]]
+name = "func150"
+sdc = ["constraints/func150/fusilier.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -53,12 +57,12 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "irq"
-modes = ["func"]
+modes = ["func", "func150"]
 load_ff = 10000
 
 [[timing.port]]
 name = "dec_clk"
-modes = ["func"]
+modes = ["func", "func150"]
 load_ff = 10000
 
 # The tester drives every input 5 to 10 ns after the rising edge of the
@@ -90,13 +94,13 @@ reason = "scan flops and chains are added after synthesis; in test mode the deci
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "the SPI slave is held in reset by rst_n or spi_cs_n and released by spi_cs_n, which is timed against spi_sclk; no frame starts before the chip reset ends (bench assertions rst_n_length, sclk_in_reset_release, sclk_after_cs_n)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "the chip reset asserts asynchronously and is released through a two-stage synchronizer in the core_clk, adc_clk and dec_div_clk domains"
 
 [[crossing]]

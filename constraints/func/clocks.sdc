@@ -1,8 +1,8 @@
 # CORE CLOCK
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # CONVERTER CLOCK
-create_clock -name adc_clk -period 10.0 [get_ports adc_clk]
+create_clock -name adc_clk -period $adc_period [get_ports adc_clk]
 
 # SPI CLOCK
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
@@ -16,7 +16,8 @@ create_generated_clock -name dec_div_clk -source [get_ports core_clk] -divide_by
 
 # The forwarded clock leaves dec_clk_reg, which samples the inverted divided
 # clock on the falling core_clk edge. It therefore rises on the fourth
-# core_clk edge, 11.25 ns after the dec_div_clk edge that launches the data.
+# core_clk edge, one and a half core periods after the dec_div_clk edge that
+# launches the data.
 create_generated_clock -name dec_clk -source [get_ports core_clk] -edges {4 6 8} \
   [get_ports dec_clk]
 

@@ -1,5 +1,11 @@
 set mode_dir [file dirname [info script]]
 
+# 133.33 MBd BIN
+# The clock files of this folder take their periods from these two figures,
+# and so do the bounds of the crossings and of irq.
+set core_period 7.5
+set adc_period 10.0
+
 source $mode_dir/clocks.sdc
 source $mode_dir/test.sdc
 source $mode_dir/converter.sdc
