@@ -6,8 +6,9 @@ BUILD := build
 FILE_LIST := rtl/files.f
 RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null)
 FUNC_SDC := constraints/func/fusilier.sdc
+FUNC150_SDC := constraints/func150/fusilier.sdc
 SHIFT_SDC := constraints/shift/fusilier.sdc
-FUNC_SDC_FILES := $(wildcard constraints/func/*.sdc)
+FUNC_SDC_FILES := $(wildcard constraints/func/*.sdc constraints/func150/*.sdc)
 SHIFT_SDC_FILES := $(wildcard constraints/shift/*.sdc)
 SIGNOFF_CONFIG := signoff/fusilier.toml
 DESIGN_JSON := design.json
@@ -20,18 +21,15 @@ BENCH_TOP := fusilier_tb
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 LAYOUT_DIR ?= $(BUILD)/layout
-FLOW_SDC := $(FUNC_SDC)
+# Synthesis and the layout's setup repair work against the 150 MBd bin.
+# Hold is the same in both bins inside the core, and at the decision pins
+# tighter in the fast one.
+FLOW_SDC := $(FUNC150_SDC)
 PLACED_DEF ?= $(LAYOUT_DIR)/3_2_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_2_place.v
 
-# The ECO of release 1.3 (eco/eco.mk)
+# Spare map check (eco/eco.mk)
 ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_FILE_LIST := $(ECO_SRC)/files.f
-ECO_PATCH := eco/irq_low.patch
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/fusilier_chip.v
-ECO_LAYOUT := $(ECO_DIR)/layout
 
 # CONTENT STAMPS
 # A stage is rebuilt when the content of one of its inputs changes, not its
@@ -55,12 +53,12 @@ include tools/tools.mk
 -include flow/fill_timing.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
--include tools/eco_bench.mk
+-include tools/irq_bench.mk
 -include tests/checks.mk
 -include tests/power.mk
 -include eco/eco.mk
 
-.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early ci-eco clean check-files
+.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
 
 synth: $(SYNTH_NETLIST)
 
@@ -73,21 +71,21 @@ early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
 
 # SIGN-OFF
-# The whole level from the RTL to the GDS, the sign-off command on it, and
-# the project's own checks on the final views, for release 1.2 and then for
-# the ECO of release 1.3 (ECO_SIGNOFF_STEPS, eco/eco.mk). Every step runs, also after
-# one has failed, and the summary line counts them. The current-density
-# check reads the drop analysis of the sign-off run.
+# The level from the RTL to the GDS, the sign-off command on it in the
+# three modes, and the project's own checks on the final views. Every step
+# runs, also after one has failed, and the summary line counts them. The
+# current-density check reads the drop analysis of the sign-off run.
 SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc \
-  bench-cdc-final unit-benches rls-faults regs-faults snapshot-faults equiv-mutants gated-flops antenna-collect
+  bench-cdc-final unit-benches rls-faults regs-faults snapshot-faults equiv-mutants gated-flops antenna-collect \
+  irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check
 
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
@@ -121,8 +119,7 @@ check-files:
 # CI
 # Every step runs, also after one has failed, and the summary line counts them.
 CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults snapshot-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
-  ci-layout check_floorplan check-utilization gated-flops \
-  eco-bench-rtl eco-bench-base eco-faults eco-final eco-map-check eco-bench-synth eco-bench-final ci-eco
+  ci-layout check_floorplan check-utilization gated-flops irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check
 
 ci:
 	@passed=0; failed=0; \
@@ -146,11 +143,6 @@ ci-layout: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only placement,routing,antenna,slack,electrical,clocks,parasitics \
 	  --out $(BUILD)/ci/layout
 
-# The ECO of release 1.3 on CI's own build of release 1.2: its frozen
-# layers, cells and clock tree, and its netlist against the patched one
-ci-eco: $(ECO_LAYOUT)/6_final.odb eco-src
-	signoff run signoff/fusilier_eco.toml --only lock,frozen,equiv --out $(BUILD)/ci/eco
-
 equiv-final:
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
@@ -158,4 +150,4 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(IRQ_BENCH_DIR) $(BUILD)/signoff $(BUILD)/ci

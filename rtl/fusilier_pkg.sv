@@ -61,7 +61,8 @@ package fusilier_pkg;
   localparam int CTRL_DD_ADAPT   = 6;
   localparam int CTRL_DP_RST     = 8;
   localparam int CTRL_CVT_RST    = 9;
-  localparam logic [23:0] CTRL_MASK = 24'h00037F;
+  localparam int CTRL_IRQ_LOW    = 10;
+  localparam logic [23:0] CTRL_MASK = 24'h00077F;
 
   // IRQ_STATUS FIELDS
   localparam int IRQ_BURST_DONE   = 0;

@@ -110,7 +110,7 @@ module fusilier_regs
   assign write = req_valid && req_write;
 
   // CONFIGURATION REGISTERS
-  logic [9:0]  ctrl_reg;
+  logic [10:0] ctrl_reg;
   logic [2:0]  mu_ffe_reg;
   logic [2:0]  mu_dfe_reg;
   logic [11:0] amp_reg;
@@ -148,7 +148,7 @@ module fusilier_regs
     end else begin
       if (write) begin
         case (req_addr)
-          ADDR_CTRL:      ctrl_reg <= req_wdata[9:0] & CTRL_MASK[9:0];
+          ADDR_CTRL:      ctrl_reg <= req_wdata[10:0] & CTRL_MASK[10:0];
           ADDR_IRQ_EN:    irq_en_reg <= req_wdata[6:0];
           ADDR_MU: begin
             mu_ffe_reg <= req_wdata[2:0];
@@ -324,6 +324,9 @@ module fusilier_regs
     end
   end
 
+  // Interrupt polarity
+  logic irq_low;
+
   assign rx_en           = ctrl_reg[CTRL_RX_EN];
   assign ffe_adapt       = ctrl_reg[CTRL_FFE_ADAPT];
   assign dfe_adapt       = ctrl_reg[CTRL_DFE_ADAPT];
@@ -333,6 +336,7 @@ module fusilier_regs
   assign dd_adapt        = ctrl_reg[CTRL_DD_ADAPT];
   assign dp_rst          = ctrl_reg[CTRL_DP_RST];
   assign cvt_rst         = ctrl_reg[CTRL_CVT_RST];
+  assign irq_low         = ctrl_reg[CTRL_IRQ_LOW];
   assign mu_ffe          = mu_ffe_reg;
   assign mu_dfe          = mu_dfe_reg;
   assign amp             = amp_reg;
@@ -548,7 +552,7 @@ module fusilier_regs
       irq        <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
-      irq        <= |(irq_status & irq_en_reg);
+      irq        <= (|(irq_status & irq_en_reg)) ^ irq_low;
     end
   end
 
@@ -760,7 +764,7 @@ module fusilier_regs
   always_comb begin
     case (read_addr)
       ADDR_ID:          read_data = CHIP_ID;
-      ADDR_CTRL:        read_data = {14'd0, ctrl_reg};
+      ADDR_CTRL:        read_data = {13'd0, ctrl_reg};
       ADDR_STATUS:      read_data = {14'd0, mem_busy, snap_frozen, bist_busy, burst_state, released, lock};
       ADDR_IRQ_STATUS:  read_data = {17'd0, irq_status};
       ADDR_IRQ_EN:      read_data = {17'd0, irq_en_reg};

@@ -89,3 +89,22 @@ says = "core_reset_release"
 [[fault]]
 patch = "tests/faults/gate_mem_data_read.patch"
 fails = "bench"
+
+# The IRQ_LOW bench on the RTL: each fault must fail the check named.
+[[fault]]
+name = "irq_low_polarity_ignored"
+patch = "tests/faults/irq_low_polarity_ignored.patch"
+command = "make irq-bench-rtl"
+says = "irq_polarity"
+
+[[fault]]
+name = "irq_low_not_read_back"
+patch = "tests/faults/irq_low_not_read_back.patch"
+command = "make irq-bench-rtl"
+says = "ctrl_readback"
+
+[[fault]]
+name = "irq_low_reset_one"
+patch = "tests/faults/irq_low_reset_one.patch"
+command = "make irq-bench-rtl"
+says = "ctrl_reset"
