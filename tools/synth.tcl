@@ -1,4 +1,4 @@
-lassign $argv out_dir file_list threads
+lassign $argv out_dir file_list threads sdc_file
 file mkdir $out_dir
 
 set platform $::env(PLATFORM_DIR)
@@ -94,7 +94,8 @@ set_keep_hierarchy fusilier_frontend* fusilier_ffe* fusilier_combiner* fusilier_
   fusilier_regs* fusilier_bist* fusilier_decision_out*
 
 # CONSTRAINTS
-read_sdc constraints/func/fusilier.sdc
+# The fast bin's constraints source those of the other bin.
+read_sdc -read_dir constraints/func $sdc_file
 
 # Every pad stays, also one whose core side is unread, and so do the
 # instantiated clock gates and multiplexers, also where an input is

@@ -41,17 +41,10 @@ check-tools:
 # SYNTHESIS
 $(SYNTH_NETLIST): $(call hashed,tools/synth.tcl $(FILE_LIST) $(RTL_FILES) $(FUNC_SDC_FILES))
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_THREADS) $(FLOW_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/unit_cells.txt
-
-# The ECO's patched copy of the RTL, by the same script
-$(ECO_SYNTH_NETLIST): $(call hashed,tools/synth.tcl $(ECO_FILE_LIST) $(FUNC_SDC_FILES))
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_FILE_LIST) $(SYNTH_THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
 # The reference names the bits of unpacked arrays as synthesis does.
