@@ -2,6 +2,7 @@ source flow/common.tcl
 
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 load_stage $stage
 
 # ONE CORNER
@@ -18,7 +19,7 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram.lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc constraints/$mode/fusilier.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 # A routed stage is timed on sign-off's own extraction of the final DEF. The
@@ -121,7 +122,7 @@ dict for {pin entry} $core {
   }
 }
 set skew [expr {$latest - $earliest}]
-lappend lines "stage $stage, corner $corner"
+lappend lines "stage $stage, mode $mode, corner $corner"
 lappend lines [format "core_clk: %d clock pins (%d of SRAMs)" [dict size $core] $sram_pins]
 lappend lines [format "  insertion %.3f ns at %s (limit %.2f)" $latest $latest_pin $insertion_limit]
 lappend lines [format "  earliest  %.3f ns at %s" $earliest $earliest_pin]
@@ -293,7 +294,7 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] {
     set worst_hold_gate $name
   }
 }
-set file [open $reports/${stage}_gate_enables_$corner.rpt w]
+set file [open $reports/${stage}_gate_enables_${mode}_$corner.rpt w]
 puts $file [join $gate_lines \n]
 close $file
 if {$enable_pins == 0} {
@@ -309,7 +310,7 @@ if {$enable_pins == 0} {
   }
 }
 
-set file [open $reports/${stage}_clocks_$corner.rpt w]
+set file [open $reports/${stage}_clocks_${mode}_$corner.rpt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]

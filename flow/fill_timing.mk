@@ -5,7 +5,7 @@
 # copies. The extractor ignores a DEF FILLS section, which is why the pieces
 # go on a supply net. A grounded plate bounds the coupling of floating fill
 # from above. A violation makes sign-off exit 1, so its exit is not taken
-# here. The comparison passes when every setup and hold figure of both modes
+# here. The comparison passes when every setup and hold figure of the three modes
 # is at least 0 at every corner, in both runs, and fails on a missing one.
 FILL_TIMING_DIR ?= $(BUILD)/fill_timing
 FILL_TIMING_DEF ?= $(FINAL_DEF)

@@ -14,7 +14,7 @@ import gds_fill  # noqa: E402
 
 METALS = {name: number for name, number in gds_fill.DENSITY_LAYERS.items() if name not in ("Activ", "GatPoly")}
 CORNER_ORDER = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "func150", "shift")
 
 started = time.time()
 
@@ -343,11 +343,11 @@ def compare(args):
         increases[spef.stem] = (before, after)
 
     # SLACK PER MODE AND CORNER
-    lines += ["", f"{'mode':6s} {'corner':18s} {'setup without':>13s} {'with':>8s} {'change':>7s}"
+    lines += ["", f"{'mode':8s} {'corner':18s} {'setup without':>13s} {'with':>8s} {'change':>7s}"
               f" {'hold without':>13s} {'with':>8s} {'change':>7s}"]
     for mode in modes:
         for corner in corners:
-            row = f"{mode:6s} {corner:18s}"
+            row = f"{mode:8s} {corner:18s}"
             for kind in ("setup", "hold"):
                 key = (mode, corner, kind)
                 row += f" {bare[key]:13.3f} {filled[key]:8.3f} {filled[key] - bare[key]:+7.3f}"

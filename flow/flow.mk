@@ -115,20 +115,24 @@ cts: $(LAYOUT_DIR)/4_1_cts.odb
 global_route: $(LAYOUT_DIR)/5_1_grt.odb
 
 # CLOCK REPORT
-# Each corner is timed in a session of its own. The last run sets the skew
-# limit below any tree that can be built and must fail.
+# Each corner of each functional bin is timed in a session of its own. The
+# tree is the same in both bins, and the gate enables are timed in each.
+# The last run sets the skew limit below any tree that can be built and
+# must fail.
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
+CLOCK_MODES := func150 func
 CLOCK_REPORT = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl
 
 clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_$$corner.log 2>&1; \
-	  status=$$?; cat $(LAYOUT_DIR)/reports/$(CLOCK_STAGE)_clocks_$$corner.rpt 2>/dev/null; \
-	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_$$corner.log; exit 1; }; \
-	done
-	@if CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
+	@for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	  name=$(CLOCK_STAGE)_clocks_$${mode}_$$corner; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$$name.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/$$name.rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$$name.log; exit 1; }; \
+	done; done
+	@if CLOCK_MODE=func150 CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 0.01 ns"; exit 1; \
 	elif grep "FAIL core_clk skew" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; then \
 	  echo "clock_report rejects a skew limit of 0.01 ns, as it must"; \

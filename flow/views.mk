@@ -10,10 +10,10 @@ VIEWS_PYTHON ?= $(or $(GDS_PYTHON),python3)
 VIEWS_RUN = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
   $(PNR) $(PNR_FLAGS) flow/views.tcl
 
-# The timing model is written from a copy of the func constraints without
-# the board drivers. write_timing_model would count the driver's delay into
-# every arc of the model, and the board or a top level that reads the model
-# gives its own drive.
+# The timing model's arcs do not depend on the bin. It is written from a
+# copy of the func constraints without the board drivers. write_timing_model
+# would count the driver's delay into every arc of the model, and the board
+# or a top level that reads the model gives its own drive.
 VIEWS_MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
 
 views: views-gds views-physical views-liberty views-spef views-sdc views-spares
@@ -37,7 +37,7 @@ views-physical: $(VIEWS_LAYOUT)/6_final.odb flow/views.tcl flow/common.tcl
 $(VIEWS_MODEL_SDC_DIR)/fusilier.sdc: $(FUNC_SDC_FILES)
 	@rm -rf $(VIEWS_MODEL_SDC_DIR)
 	@mkdir -p $(VIEWS_MODEL_SDC_DIR)
-	cp $(FUNC_SDC_FILES) $(VIEWS_MODEL_SDC_DIR)
+	cp $(wildcard constraints/func/*.sdc) $(VIEWS_MODEL_SDC_DIR)
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(VIEWS_MODEL_SDC_DIR)/*.sdc
 	@! grep -n set_driving_cell $(VIEWS_MODEL_SDC_DIR)/*.sdc
 
@@ -67,7 +67,7 @@ views-spef:
 
 views-sdc: $(VIEWS_LAYOUT)/6_final.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) flow/views.tcl flow/common.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
-	@for mode in func shift; do \
+	@for mode in func func150 shift; do \
 	  VIEWS_STEP=sdc VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode/fusilier.sdc \
 	    $(VIEWS_RUN) > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \

@@ -9,8 +9,12 @@ CHECK_REPORTS ?= $(LAYOUT_DIR)/reports
 # must have run on FINAL_DEF. The second run holds a copy in which one Metal1
 # rail segment carries 1 mA, and must fail.
 SUPPLY_V ?= 1.2
+# The workload runs at the 133.33 MBd bin's clocks. The fast bin draws at
+# most 150 / 133.33 = 1.125 times its current, and the grid's margin asks
+# for 1.25 times that.
+EM_SCALE ?= 1.40625
 EM_CHECK = python3 tests/check_em.py $(addprefix --lef ,$(LAYOUT_LEFS)) --def $(FINAL_DEF) \
-  --config $(SIGNOFF_CONFIG) --supply $(SUPPLY_V)
+  --config $(SIGNOFF_CONFIG) --supply $(SUPPLY_V) --scale $(EM_SCALE)
 
 check-em: tests/check_em.py
 	$(EM_CHECK) --ir $(SIGNOFF_OUT)/ir

@@ -15,7 +15,7 @@ PAD_LIB_DIR ?= $(PLATFORM_DIR)/lib
 IR_REPORT = python3 tests/ir_report.py --report $(SIGNOFF_OUT)/report.json --config $(POWER_CONFIG) \
   --def $(FINAL_DEF) --supply $(SUPPLY_V) --run $(POWER_RUN)
 EM_REPORT = python3 tests/check_em.py $(addprefix --lef ,$(LAYOUT_LEFS)) --def $(FINAL_DEF) \
-  --config $(POWER_CONFIG) --supply $(SUPPLY_V) --worst 10
+  --config $(POWER_CONFIG) --supply $(SUPPLY_V) --scale $(EM_SCALE) --worst 10
 
 power-reports: tests/ir_report.py tests/check_em.py
 	@mkdir -p $(POWER_DIR)/cut
