@@ -259,6 +259,51 @@ foreach port {dec_data[0] dec_data[1] dec_valid} {
     [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
+# SRAM READ REGISTERS
+# Each macro's read data goes straight into a register of its wrapper. The
+# register's clock arrival is given against the macro's A_CLK, with its
+# distance from the macro's data pin and the slack into it. Every register
+# must lie within the 60 um of a pin channel from its pin.
+set reach_limit [expr {[info exists ::env(READ_REGISTER_REACH)] ? $::env(READ_REGISTER_REACH) : 60.0}]
+lappend lines [format "%-28s %5s %10s %10s %9s %9s" sram registers clock_ns skew_ns far_um setup_ns]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set macro_name [get_full_name $macro]
+  set macro_clock [get_property [get_pins $macro_name/A_CLK] arrival_max_rise]
+  set count 0
+  set skew_low 1e9
+  set skew_high -1e9
+  set farthest 0.0
+  set worst 1e9
+  foreach output [get_pins $macro_name/A_DOUT*] {
+    set output_box [[[$block findInst $macro_name] findITerm [lindex [split [get_full_name $output] /] end]] getBBox]
+    foreach endpoint [get_pins -quiet [get_fanout -from $output -endpoints_only]] {
+      if {![string match */D [get_full_name $endpoint]]} {
+        continue
+      }
+      set register [get_cells -of_objects $endpoint]
+      set register_name [get_full_name $register]
+      set clock_pin [get_pins $register_name/CLK]
+      set skew [expr {[get_property $clock_pin arrival_max_rise] - $macro_clock}]
+      set skew_low [expr {min($skew_low, $skew)}]
+      set skew_high [expr {max($skew_high, $skew)}]
+      set location [[$block findInst $register_name] getLocation]
+      set distance [expr {(abs([lindex $location 0] - [$output_box xMin]) + abs([lindex $location 1] - [$output_box yMin])) / double($dbu)}]
+      set farthest [expr {max($farthest, $distance)}]
+      set worst [expr {min($worst, [get_property $endpoint slack_max])}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "$macro_name drives no read register"
+    continue
+  }
+  lappend lines [format "%-28s %5d %10.3f %4.3f..%.3f %9.1f %9.3f" [string map {u_core. {}} $macro_name] $count \
+    $macro_clock $skew_low $skew_high $farthest $worst]
+  if {$farthest > $reach_limit} {
+    fail [format "%s has a read register %.1f um from its pin, above %.1f um" $macro_name $farthest $reach_limit]
+  }
+}
+
 # CLOCK GATE ENABLES
 # A gate takes its clock ahead of its flops, so its enable is set up to that
 # earlier edge. Every gate's enable pin is listed, setup and hold, in a

@@ -211,6 +211,13 @@ proc extract_corner_parasitics {} {
 
 # One round of repair on the routed database: fill comes out, the edits
 # are routed again incrementally, and fill goes back.
+# Settings of the router's repair, which the tool's make include gives
+proc set_repair_config {} {
+  if {[info exists ::env(REPAIR_OPT_CONFIG)] && $::env(REPAIR_OPT_CONFIG) ne ""} {
+    set_opt_config {*}$::env(REPAIR_OPT_CONFIG)
+  }
+}
+
 proc routed_repair {steps} {
   global layout_dir
   remove_fillers

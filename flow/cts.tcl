@@ -212,6 +212,7 @@ set reports $layout_dir/reports
 puts "before repair\n[corner_slacks]"
 
 # REPAIR
+set_repair_config
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -27,6 +27,7 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # binding one. The last step of setup repair may change clock cells, so it
 # is left out and the tree stays as built.
 set setup_margin 0.27
+set_repair_config
 set hold_margin 0.12
 routed_repair [list \
   repair_design \

@@ -189,7 +189,7 @@ def slack_figures(run):
     for key, value in data.get("figures", {}).items():
         if not key.startswith(("setup_slack_", "hold_slack_")) or key in ("setup_slack_ns", "hold_slack_ns"):
             continue
-        found = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_(\w+)_ns", key)
+        found = re.fullmatch(r"(setup|hold)_slack_([a-z]+[0-9]*)_(\w+)_ns", key)
         if not found or not isinstance(value, (int, float)):
             fail(f"{report}: unparsed slack figure {key} = {value!r}")
         figures[found[2], found[3], found[1]] = float(value)
@@ -379,15 +379,16 @@ def compare(args):
                                  f"  {after[pin][1]} -> {pin}")
 
     # WORST PATH STAGES
+    # The fast bin binds in setup, and hold is the same in both bins.
     for kind, prefix in (("setup", "slow"), ("hold", "fast")):
         corner = next(one for one in corners if one.startswith(prefix))
-        text = filled_items[f"{kind}/func/{corner}"]
+        text = filled_items[f"{kind}/func150/{corner}"]
         pin = text.rsplit(" to ", 1)[-1].strip()
-        after = path_stages(Path(args.filled, "timing", "func", corner, f"{kind}.rpt"), pin)
-        before = path_stages(Path(args.bare, "timing", "func", corner, f"{kind}.rpt"), pin)
+        after = path_stages(Path(args.filled, "timing", "func150", corner, f"{kind}.rpt"), pin)
+        before = path_stages(Path(args.bare, "timing", "func150", corner, f"{kind}.rpt"), pin)
         if after is None:
-            fail(f"the {kind} report of func {corner} with fill lacks its worst path to {pin}")
-        lines += ["", f"worst {kind} path with fill, func {corner}, to {pin}, launch clock and data"
+            fail(f"the {kind} report of func150 {corner} with fill lacks its worst path to {pin}")
+        lines += ["", f"worst {kind} path with fill, func150 {corner}, to {pin}, launch clock and data"
                   " (cap fF, delay ns and arrival ns, each without and with fill):"]
         if before is None:
             lines.append("  (the report without fill holds no path to this pin)")

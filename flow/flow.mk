@@ -10,6 +10,15 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
   $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
     RM_IHPSG13_1P_256x32_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
 
+# The router's own settings, which the tools' make include gives, stand in
+# a file that is rewritten only when they change.
+TOOL_SETTINGS := $(STAMP_DIR)/tool_settings.txt
+
+$(TOOL_SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@printf 'CTS_ARGS=%s\nREPAIR_OPT_CONFIG=%s\n' '$(CTS_ARGS)' '$(REPAIR_OPT_CONFIG)' > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Each stage reads the database of the one before and writes its own .odb
 # and .def, with its log under logs/ and its run time in stage_times.txt.
 define run_stage
@@ -43,7 +52,7 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call hashed,$(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl
 $(LAYOUT_DIR)/3_1_stitch.odb: $(call hashed,$(LAYOUT_DIR)/2_5_pdn.odb flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,scan_stitch,3_1_stitch)
 
-$(LAYOUT_DIR)/3_2_place.odb: $(call hashed,$(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl flow/spares.tcl flow/common.tcl $(FUNC_SDC_FILES))
+$(LAYOUT_DIR)/3_2_place.odb: $(call hashed,$(LAYOUT_DIR)/3_1_stitch.odb flow/place.tcl flow/spares.tcl flow/common.tcl $(FUNC_SDC_FILES)) $(TOOL_SETTINGS)
 	$(call run_stage,place,3_2_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_place.odb
@@ -103,7 +112,7 @@ picture-routed: $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/png_palette.py
 .PHONY: floorplan place ir picture picture-routed check_floorplan
 
 # CLOCK TREE
-$(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/common.tcl $(FUNC_SDC_FILES))
+$(LAYOUT_DIR)/4_1_cts.odb: $(call hashed,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/common.tcl $(FUNC_SDC_FILES)) $(TOOL_SETTINGS)
 	$(call run_stage,cts,4_1_cts)
 
 # GLOBAL ROUTE
@@ -118,7 +127,8 @@ global_route: $(LAYOUT_DIR)/5_1_grt.odb
 # Each corner of each functional bin is timed in a session of its own. The
 # tree is the same in both bins, and the gate enables are timed in each.
 # The last run sets the skew limit below any tree that can be built and
-# must fail.
+# must fail, and so must the same run with the read registers held to 1 um
+# of their SRAM pins.
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
 CLOCK_MODES := func150 func
@@ -132,12 +142,14 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	  status=$$?; cat $(LAYOUT_DIR)/reports/$$name.rpt 2>/dev/null; \
 	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$$name.log; exit 1; }; \
 	done; done
-	@if CLOCK_MODE=func150 CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
-	  echo "clock_report passed a skew limit of 0.01 ns"; exit 1; \
-	elif grep "FAIL core_clk skew" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; then \
-	  echo "clock_report rejects a skew limit of 0.01 ns, as it must"; \
+	@if CLOCK_MODE=func150 CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 READ_REGISTER_REACH=1 $(CLOCK_REPORT) \
+	    > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 0.01 ns and a reach of 1 um"; exit 1; \
+	elif grep "FAIL core_clk skew" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log \
+	    && grep -m 1 "FAIL .* has a read register .* above 1.0 um" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; then \
+	  echo "clock_report rejects a skew limit of 0.01 ns and a reach of 1 um, as it must"; \
 	else \
-	  tail -n 5 $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; echo "clock_report failed otherwise on a skew limit of 0.01 ns"; exit 1; \
+	  tail -n 5 $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log; echo "clock_report failed otherwise on the tight limits"; exit 1; \
 	fi
 
 .PHONY: cts global_route clock_report
@@ -151,7 +163,7 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 .PHONY: route
 
 # ECO AND FINAL VIEWS
-$(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl $(FUNC_SDC_FILES))
+$(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl $(FUNC_SDC_FILES)) $(TOOL_SETTINGS)
 	$(call run_stage,eco,6_1_eco)
 
 $(LAYOUT_DIR)/6_2_eco_shift.odb: $(call hashed,$(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl flow/common.tcl $(SHIFT_SDC_FILES))
@@ -186,18 +198,19 @@ final: $(LAYOUT_DIR)/6_final.odb
 # TIMING CALIBRATION
 # The flow's own slack on the final database against sign-off's, on the
 # endpoints within 1 ns of the worst at each corner. This sets the routed
-# repair's margins and is not part of make signoff. In shift mode only hold
-# is tabled: its setup stands 1.5 ns above that of func.
+# repair's margins and is not part of make signoff. Setup repair works against
+# func150, whose setup binds, and in shift mode only hold
+# is tabled: its setup stands 1.9 ns above that of func150.
 CALIBRATION_SIGNOFF ?= $(BUILD)/signoff/fusilier/timing
 timing-calibration: $(LAYOUT_DIR)/6_final.odb flow/timing_calibration.tcl flow/timing_calibration.py
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	@for mode in func shift; do \
+	@for mode in func150 shift; do \
 	  CALIBRATION_STAGE=6_final CALIBRATION_SDC=constraints/$$mode/fusilier.sdc \
 	    CALIBRATION_OUT=$(LAYOUT_DIR)/reports/6_final_endpoints_$$mode.tsv \
 	    $(PNR) $(PNR_FLAGS) flow/timing_calibration.tcl > $(LAYOUT_DIR)/logs/timing_calibration_$$mode.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/timing_calibration_$$mode.log; exit 1; }; \
 	  echo "== $$mode"; \
-	  checks=$$([ $$mode = func ] && echo setup,hold || echo hold); \
+	  checks=$$([ $$mode = func150 ] && echo setup,hold || echo hold); \
 	  python3 flow/timing_calibration.py --flow $(LAYOUT_DIR)/reports/6_final_endpoints_$$mode.tsv \
 	    --signoff $(CALIBRATION_SIGNOFF)/$$mode --checks $$checks | tee $(LAYOUT_DIR)/reports/timing_calibration_$$mode.rpt || exit 1; \
 	done

@@ -34,6 +34,74 @@ set_layer_adjustments
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
   -skip_initial_place -density 0.62
 
+# SRAM READ REGISTERS
+# At 6.666 ns the SRAM's clock to output (5.26 to 5.57 ns at the slow
+# corner) leaves about 0.6 ns for the wire into its read register, so each
+# register is put at the data pin that feeds it, 12 um out from the macro
+# edge (beyond the 10 um row cut), and the legalizer below seats it. Global
+# placement had drawn the snapshot stores' registers up to 640 um towards
+# their loads (run F2).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_gap [expr {round(12.0 * $dbu)}]
+set read_registers {}
+foreach macro [find_master_insts RM_IHPSG13_*] {
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    # Timing-driven placement may have put buffers or pairs of inverters on
+    # the way, which go to the register's place too.
+    set nets [list [$iterm getNet]]
+    set registers {}
+    set buffers {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![$sink isInputSignal]} {
+          continue
+        } elseif {[string match sg13g2_*df* $master_name]} {
+          lappend registers $inst
+        } elseif {[string match sg13g2_buf_* $master_name]} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_inv_* $master_name]} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $registers] != 1} {
+      error "[$macro getName]/[[$iterm getMTerm] getName] drives [llength $registers] registers, not one"
+    }
+    set register [lindex $registers 0]
+    set master [$register getMaster]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    if {[$pin xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + $read_gap}]
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $read_gap - [$master getWidth]}]
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      set y [expr {[$box yMax] + $read_gap}]
+    } else {
+      set y [expr {[$box yMin] - $read_gap - [$master getHeight]}]
+    }
+    foreach inst [list $register {*}$buffers] {
+      $inst setLocation $x $y
+    }
+    lappend read_registers $register
+  }
+}
+if {[llength $read_registers] != 3 * 48 + 4 * 64 + 32} {
+  error "placed [llength $read_registers] SRAM read registers, not 432"
+}
+puts "SRAM read registers placed at their pins: [llength $read_registers]"
+
 # The legalizer takes the partial blockages of the pin channels and their
 # exits (40%) and of the pad channels behind the stacks (20%) as full
 # blockages, and failed on the read registers held in the pin channels.
@@ -53,6 +121,7 @@ if {$channels != 12} {
 }
 
 # REPAIR
+set_repair_config
 estimate_parasitics -placement
 repair_design
 
@@ -85,7 +154,11 @@ lassign [buffer_tree $scan_enable 0] loads cells levels
 puts "scan_en: $loads loads behind $cells buffers and inverters in $levels levels"
 
 # DETAILED PLACEMENT
+# The read registers stay where the legalizer seats them.
 detailed_placement
+foreach register $read_registers {
+  $register setPlacementStatus FIRM
+}
 improve_placement
 
 # Setup repair on the legal placement sizes and buffers only, so that the

@@ -64,15 +64,15 @@ pad-transitions: tests/pad_transition.py
 	fi
 
 # POWER BY CLASS
-# Pads, SRAMs, flops, clock network and logic, from the per-instance power of
-# the last whole sign-off run. The second run reads a copy cut in the middle
-# of a line, and must fail.
+# Pads, SRAMs, flops, clock network and logic, and the fast bin's power, from
+# the per-instance power of the last whole sign-off run. The second run
+# reads a copy cut in the middle of a line, and must fail.
 POWER_SPLIT = python3 tests/power_split.py
 
 power-split: tests/power_split.py
 	@mkdir -p $(POWER_DIR)/cut
 	$(POWER_SPLIT) --units $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_DIR)/power_split.txt; \
-	  status=$$?; head -n 7 $(POWER_DIR)/power_split.txt; exit $$status
+	  status=$$?; head -n 8 $(POWER_DIR)/power_split.txt; exit $$status
 	head -n 2000 $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_DIR)/cut/instances.tsv
 	printf 'u_core.u_rls._1000_\tsg13g2_nand2_1\t1.0e-7' >> $(POWER_DIR)/cut/instances.tsv
 	@if $(POWER_SPLIT) $(POWER_DIR)/cut/instances.tsv > $(POWER_DIR)/cut/power_split.txt; then \

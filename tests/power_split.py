@@ -37,10 +37,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--units", action="store_true", help="also list flop power by unit")
+    parser.add_argument("--dynamic-scale", type=float, default=150 / 133.33,
+                        help="factor on internal and switching power for the fast bin")
     args = parser.parse_args()
 
     totals = {name: [0, 0.0] for name, _, _ in CLASSES}
     totals["logic"] = [0, 0.0]
+    dynamic = 0.0
+    leakage = 0.0
     flop_units = {}
     try:
         with open(args.instances) as table:
@@ -60,10 +64,12 @@ def main():
         try:
             if len(fields) != len(HEADER):
                 raise ValueError
-            total = float(fields[5])
+            internal, switching, leaking, total = (float(field) for field in fields[2:6])
         except ValueError:
             print(f"FAIL {args.instances}:{number}: unparsed line")
             return 1
+        dynamic += internal + switching
+        leakage += leaking
         name = classify(fields[0], fields[1])
         totals[name][0] += 1
         totals[name][1] += total
@@ -77,6 +83,13 @@ def main():
     for name, (count, power) in totals.items():
         print(f"{name:16s} {count:10d} {power * 1e3:9.2f} {100 * power / grand:5.1f}%")
     print(f"{'total':16s} {sum(count for count, _ in totals.values()):10d} {grand * 1e3:9.2f}")
+
+    # FAST BIN
+    # The workload runs at the 133.33 MBd bin's clocks. At the same activity
+    # per cycle the dynamic part grows with the clock and leakage stays.
+    fast = dynamic * args.dynamic_scale + leakage
+    print(f"dynamic {dynamic * 1e3:.2f} mW, leakage {leakage * 1e3:.2f} mW; fast bin "
+          f"{fast * 1e3:.2f} mW (dynamic x {args.dynamic_scale:.4f})")
     if args.units:
         print()
         print(f"{'flops of unit':16s} {'flops':>10s} {'power_mw':>9s}")
