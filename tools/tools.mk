@@ -10,6 +10,11 @@ PNR_FLAGS ?= -no_splash -threads $(PNR_THREADS)
 # balances gated branches by delaying them; both options are its own.
 CTS_ARGS ?= -max_skew 0.3 -no_tree_balance
 export CTS_ARGS
+# Setup repair weighs 1% of the period against 1.2% of area by default and
+# stopped there 0.15 ns short of its margin at 6.666 ns with 119% of the
+# cell area still free; the router's own setting lets it go on.
+REPAIR_OPT_CONFIG ?= -area_per_period 20
+export REPAIR_OPT_CONFIG
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
