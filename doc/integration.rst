@@ -4,17 +4,20 @@ Fusilier-DFE integration notes
 Fusilier-DFE is a three-aperture diversity equalizer in IHP SG13G2. It takes
 two 6-bit samples per symbol from each of three photodiode channels over a
 48-bit bus at 100 MHz, equalizes and combines them, and returns one decision
-per symbol at 133.33 Mbaud with a forwarded clock. An SPI slave gives access
+per symbol at 133.33 Mbaud with a forwarded clock. The same die is sold in a
+second bin at 150 Mbaud, with the bus at 112.5 MHz. An SPI slave gives access
 to the registers and the eight SRAMs. These notes are for the integrator of
 the die and for the designer of the receiver board. Functions, formats and
 the register fields are in the *Fusilier-DFE specification* and the
 *Fusilier-DFE interface*.
 
 Unless a figure names another run, it comes from the whole sign-off run W13
-of release 1.2 on the 2,240 um layout (run record *Whole sign-off*). Figures marked (L)
-depend on the layout and must be taken again from the sign-off run of any
-later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
-generates.
+of release 1.2 on the 2,240 um layout (run record *Whole sign-off*). Figures
+marked (L) depend on the layout and must be taken again from the sign-off run
+of any later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
+generates. Release 1.4 is a new layout with the same outline and pad map.
+Its figures for both bins are in the README's Release 1.4 table, and a
+figure marked (L) below is release 1.2's until that table gives its own.
 
 Supplies and pads
 -----------------
@@ -58,8 +61,9 @@ Power-up and reset
 No order between the core and the I/O supply is specified. We bring the
 chip up as follows:
 
-1. Apply both supplies and start ``core_clk`` (133.33 MHz) and ``adc_clk``
-   (100 MHz) with ``rst_n`` low and ``test_mode`` and ``scan_en`` at 0.
+1. Apply both supplies and start ``core_clk`` and ``adc_clk`` at the
+   frequencies of the part's bin (see *Clocks*) with ``rst_n`` low and
+   ``test_mode`` and ``scan_en`` at 0.
 2. Hold ``rst_n`` low for at least 100 ns with both clocks running, then
    release it. It is released inside the chip through two-stage
    synchronizers in the ``core_clk``, ``adc_clk`` and ``dec_div_clk``
@@ -102,58 +106,83 @@ Clocks
 
    * - clock
      - source
-     - frequency
+     - 133.33 Mbaud bin
+     - 150 Mbaud bin
      - note
    * - ``core_clk``
      - board oscillator, pad S1
-     - 133.33 MHz; 25 MHz in scan shift
-     - datapath, registers, SRAMs, BIST
+     - 133.33 MHz
+     - 150 MHz
+     - datapath, registers, SRAMs, BIST; 25 MHz in scan shift
    * - ``adc_clk``
      - converter's forwarded clock, pad N11
-     - 100 MHz, within 100 ppm of 3/4 of ``core_clk``
-     - capture registers and the write side of the elastic buffers
+     - 100 MHz
+     - 112.5 MHz
+     - within 100 ppm of 3/4 of ``core_clk``; capture registers and the
+       write side of the elastic buffers
    * - ``spi_sclk``
      - SPI master, pad S5
-     - up to 20 MHz, only inside frames
-     - SPI mode 0
+     - up to 20 MHz
+     - up to 20 MHz
+     - SPI mode 0, only inside frames
    * - ``dec_clk``
      - output, pad S16, a register on the falling edge of ``core_clk``
      - 66.67 MHz
+     - 75 MHz
      - the board captures the decisions on its rising edge
 
-``adc_clk`` is asynchronous to ``core_clk``, and so is ``spi_sclk``.
+``adc_clk`` is asynchronous to ``core_clk``, and so is ``spi_sclk``. The
+board of the 150 Mbaud bin runs the converter at 112.5 MHz, so the ratio of
+the core to the converter clock is 4:3 in both bins, and every latency
+counted in core cycles is the same.
 
 Board timing
 ------------
 
 Every output is timed into 10 pF, and every input is driven by a buffer of
-modest strength. Delays count from the clock at the pad.
+modest strength. Delays count from the clock at the pad. The requirements
+at the pads are the same in both bins, and only the clock periods differ.
 
 .. list-table:: Interface timing
    :header-rows: 1
 
    * - interface
      - requirement at the pads
-     - signed off (W13)
+     - 133.33 Mbaud bin
+     - 150 Mbaud bin
    * - converter bus, ``adc_data[47:0]``
      - data valid from 1.0 ns to 4.5 ns after the rising edge of ``adc_clk``,
        captured on the next rising edge
-     - met at every corner
+     - capture edge at 10.0 ns
+     - capture edge at 8.888 ns
    * - decisions, ``dec_data[1:0]`` and ``dec_valid``
-     - the board's setup of 6.0 ns and hold of 1.0 ns against the rising edge
-       of ``dec_clk``, which comes 11.25 ns after the launch
-     - at least 2.88 ns setup and 2.64 ns hold slack (L)
+     - the board's setup of 6.0 ns and hold of 1.0 ns against the rising
+       edge of ``dec_clk``
+     - ``dec_clk`` 11.25 ns after the launch, the next launch 3.75 ns after
+       ``dec_clk``
+     - ``dec_clk`` 9.999 ns after the launch, the next launch 3.333 ns after
+       ``dec_clk``
    * - SPI inputs, ``spi_mosi`` and ``spi_cs_n``
      - valid from 0 to 20 ns after the rising edge of ``spi_sclk``; first
        rising edge at least 25 ns after ``spi_cs_n`` falls
-     - met at every corner
+     - the same
+     - the same
    * - SPI output, ``spi_miso``
      - changes after each rising edge of ``spi_sclk``, and is valid 22 ns
        before the next one, which the master samples
-     - met at every corner
+     - the same
+     - the same
    * - ``irq``
-     - level, at most 15 ns from ``core_clk``
-     - met at every corner
+     - level, within two core periods of ``core_clk``
+     - 15 ns
+     - 13.3 ns
+
+Sign-off times every interface in both bins at every corner. At the pads
+the fast bin leaves 1.25 ns less for the decisions' setup and 0.42 ns less
+for their hold, because ``dec_clk`` comes 1.25 ns sooner after the launch
+and the next launch 0.42 ns sooner after ``dec_clk``. Release 1.2 signed off
+at least 2.88 ns setup and 2.64 ns hold slack at 133.33 Mbaud (L), and the
+slack of release 1.4 in each bin is in the README's Release 1.4 table.
 
 ``dec_clk``, ``dec_data[1:0]`` and ``dec_valid`` leave through four matched
 16 mA pads side by side (S13 to S16). Route the four board traces to equal
@@ -207,10 +236,11 @@ are given in the *Fusilier-DFE interface*, sections *SPI*, *Register map*,
 significant bit first, and each frame returns the response to the one
 before.
 
-Interrupt polarity (release 1.3)
---------------------------------
+Interrupt polarity
+------------------
 
-Release 1.3 adds ``CTRL.IRQ_LOW`` (bit 10). With it at 1, ``irq`` is low
+``CTRL.IRQ_LOW`` (bit 10) came with release 1.3 and is part of the RTL from
+release 1.4 on, so parts of both bins have it. With it at 1, ``irq`` is low
 while any enabled ``IRQ_STATUS`` bit is set, for a host whose interrupt
 input is active low. A chip reset clears the bit, so from reset until the
 host sets it ``irq`` is low and reads as asserted to an active-low host.
@@ -224,9 +254,9 @@ Such a host should therefore:
 
 ``DP_RST`` and ``CVT_RST`` leave ``IRQ_LOW`` as it is, but every later
 write to ``CTRL`` must keep bit 10 set. Release 1.2 reads the bit as 0 and
-ignores a write to it, so a host can tell the releases apart by writing the
-bit and reading it back. In ``shift`` mode the pad carries ``scan_out[3]``
-as before.
+ignores a write to it, so a host can tell release 1.2 from the later
+releases by writing the bit and reading it back. In ``shift`` mode the pad
+carries ``scan_out[3]`` as before.
 
 Memory BIST
 -----------
@@ -263,8 +293,9 @@ The memory BIST tests all eight SRAMs and is run over SPI:
      - 2
      - ``BIST_DONE``, cleared by writing 1
 
-BIST destroys the contents of every SRAM. It clears the profile-valid bits,
-so the training store must be loaded again afterwards. A burst in progress
+BIST runs on ``core_clk``, so it tests the SRAMs at the core clock of the
+part's bin. It destroys the contents of every SRAM. It clears the
+profile-valid bits, so the training store must be loaded again afterwards. A burst in progress
 when BIST starts is dropped, and an SPI memory access during BIST is not
 done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W13 the BIST
 bench passed 102 checks, and an FFE bank with a read bit stuck at 0 failed
@@ -302,15 +333,121 @@ those settings the shift mode has a setup slack of +2.522 ns and a hold
 slack of +0.428 ns at the slow corner (L). Clock gates pass the clock while
 ``scan_en`` is 1.
 
+Shift and capture run at 25 MHz in both bins, so scan gives no at-speed
+screen. The bins are sorted by the functional test below.
+
+Bin screen
+----------
+
+Parts are sorted into the bins by an at-speed functional test at the fast
+bin's clocks, ``core_clk`` at 150 MHz and ``adc_clk`` at 112.5 MHz, in
+functional mode. A part that passes it is sold in the 150 Mbaud bin. The
+test has two parts: memory BIST on all eight SRAMs, and converter traffic
+with SPI reads of the registers and of every SRAM while the traffic runs.
+The decisions are checked on ``dec_data`` and ``dec_valid``, and the reads
+on ``spi_miso``. The register read path and the SPI response cross the die
+and show only on ``spi_miso``, so a screen on the decision pins alone would
+pass a part whose read path is slow.
+
+The source of the pattern is the testbench's cases in ``tests/cases/``, the
+same stimulus that the locked testbench ``tb/fusilier_tb.sv`` plays. For
+each case they give the register writes (``_regs.hex``), the training words
+(``_train.hex``), the converter stream (``_stream.hex``), the payload
+decisions (``_decisions.hex``), and the registers and saved profile words
+after the stream (``_expect.hex``, ``_banks.hex``). The expectations count
+symbols, not clock cycles, so they hold at any clocks. The testbench plays
+the cases at the 133.33 Mbaud bin's clocks with the converter clock fixed at
+10 ns, so the tester's pattern is written from the case files and not
+recorded from a run of the testbench.
+
+.. list-table:: Tester settings
+   :header-rows: 1
+
+   * - pins
+     - setting
+   * - ``core_clk``
+     - 150 MHz (6.666 ns)
+   * - ``adc_clk``
+     - 112.5 MHz (8.888 ns), within 100 ppm of 3/4 of ``core_clk``
+   * - ``adc_data[47:0]``
+     - each bus word 1.0 to 4.5 ns after the rising edge of ``adc_clk``
+       (the testbench uses 2.5 ns)
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - SPI mode 0 at 20 MHz, ``spi_cs_n`` high for 200 ns between frames
+   * - ``spi_miso``
+     - strobed before each rising edge of ``spi_sclk``
+   * - ``dec_data[1:0]``, ``dec_valid``
+     - captured on each rising edge of ``dec_clk``
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``rst_n``
+     - low for at least 100 ns with both clocks running, as in *Power-up
+       and reset*
+
+The pattern runs in this order:
+
+1. Chip reset and the first frame, which returns all zeros.
+2. Memory BIST. Write ``BIST_CTRL`` with ``START``, poll ``BIST_STATUS``
+   until ``DONE`` is 1 and ``BUSY`` is 0, and compare ``FAIL`` (bits 7:0)
+   with 0. BIST destroys the SRAMs' contents, so it comes before any load.
+3. Load the case ``fixed``: its training words by indirect writes
+   (``MEM_ADDR``, ``MEM_DATA0`` to 2, ``MEM_CMD.WRITE``) and its register
+   writes in the order of the file. Write one known word by the same means
+   into each of the other seven SRAMs (snapshot0 to 2, ffe_bank0 to 2,
+   dfe_bank). In ``fixed`` nothing adapts (``CTRL`` has ``RX_EN`` alone),
+   restore and save are off and the snapshot is not enabled, so the taps,
+   the weights and these words hold their values through the traffic.
+4. Send the alignment pattern until ``STATUS.RELEASED`` is 1 with all three
+   ``LOCK`` bits set, then the case's stream.
+5. While the stream plays, read every register of the map, one frame each,
+   whose answer comes with the next frame. This covers the six read groups
+   of the register file: the taps of each FFE, the DFE taps, the weights
+   and the other registers. Then read each of the eight SRAMs indirectly
+   (``MEM_ADDR`` with the memory and address, ``MEM_CMD.READ``, then
+   ``MEM_DATA0`` to 2).
+6. After the reads, play each of the cases ``bursts``, ``common_noise`` and
+   ``workload`` after a chip reset, with its own writes and training words,
+   and read the registers and profile words of its ``_expect.hex`` and
+   ``_banks.hex`` after its stream, as the testbench does.
+
+A frame takes at least 1.825 us (32 edges at 50 ns, 200 ns high and the
+25 ns lead), and the reads of step 5 take about 100 frames. One play of
+``fixed`` lasts about 14 us at 150 Mbaud (2,068 symbols), so its stream is
+played again until the reads are done, and the payload of every play is
+compared. ``NODE`` bits 23:8 then count the bursts of every play.
+
+The compare is as follows:
+
+* Every answer on ``spi_miso`` carries the address of its request in bits
+  30:24 and bit 31 at 1.
+* A register that the pattern has written reads the written value in its
+  listed fields, any other its reset value from the register map, and
+  ``ID`` reads 0x46D501. ``STATUS``, ``IRQ_STATUS``, ``NODE``, ``EB``,
+  ``SNAP_STATUS`` and ``BIST_STATUS`` follow the chip's state and are
+  compared only in the bits that the traffic cannot change, such as
+  ``STATUS.RELEASED`` and ``LOCK``.
+* Each SRAM word reads the word written before the traffic, and a training
+  word the case's own. ``IRQ_STATUS.MEM_ERR`` stays 0, so every indirect
+  access was done.
+* The pairs with ``dec_valid`` at 1 equal the case's decisions, in order.
+  The release of the elastic buffers depends on the synchronizers, so the
+  compare is aligned on the first valid pair and not on a fixed cycle.
+* After the streams of step 6, the registers and profile words equal the
+  case's expectations.
+
 Power
 -----
 
 Sign-off takes the power from the testbench's workload, one training burst
 of 256 training and 8,192 payload symbols with every adaptation and the
 snapshot on, on the final netlist with extracted parasitics at the typical
-corner.
+corner. The workload runs at the 133.33 Mbaud bin's clocks, so this is that
+bin's power. The 150 Mbaud bin's power is the measured power with its
+dynamic part (switching and internal, the SRAMs and the flops' clock pins
+included) scaled by 1.125 and its leakage unchanged. Both figures for release
+1.4 are in the README's Release 1.4 table.
 
-.. list-table:: Power at the workload, run W13 (L)
+.. list-table:: Power at the workload, release 1.2 at 133.33 Mbaud, run W13 (L)
    :header-rows: 1
 
    * - part
@@ -334,7 +471,10 @@ snapshot writes and the profile save at the burst's end in it. The static
 drop in W13 is at most 2.76 mV (0.23%) on VDD and 2.58 mV (0.21%) on VSS,
 and 3.45 mV (0.29%) at 1.25 times the power. At that current no strap,
 via or pad connection carries more than 0.28 of 70% of its LEF limit, the
-worst a VSS Metal1 rail (``make power-reports``).
+worst a VSS Metal1 rail (``make power-reports``). From release 1.4 on the
+drop is held to 1.42% at the workload, which is 2% at 1.25 times the fast
+bin's power, and the currents are checked at 1.406 times the workload's
+(the specification's *Speed bins*).
 
 Hand-off views
 --------------
@@ -346,7 +486,11 @@ Hand-off views
 * Liberty at the slow, typical and fast corners,
 * the netlist with and without physical cells,
 * SPEF at each corner,
-* the SDC.
+* the SDC of both bins and of scan shift (``fusilier_chip_func.sdc``,
+  ``fusilier_chip_func150.sdc``, ``fusilier_chip_shift.sdc``).
+
+The Liberty timing model is written from the constraints of ``func``. Its
+arcs do not depend on the bin, so the same model serves both.
 
 The base layers carry 41 clusters of spare cells (NAND2, NOR2, inverters,
 buffers, a 2:1 multiplexer and a scan flop each, 410 cells in all, inputs
@@ -355,11 +499,11 @@ with its place and tie cells in ``build/views/spare_cells.txt``. They are
 outside the scan chains and the clock trees, and the specification's
 *Spare cells* says how an ECO reaches them.
 
-Release 1.3 is built from release 1.2's final database by a metal-only
-ECO (``make eco-final``; the specification's *Metal-only ECO*). Its views
-come from ``build/eco/layout`` in the same forms, and its list of spares
-marks the nine that the ECO uses. Only the Metal1 to Metal4 and Via1 to
-Via3 masks differ from release 1.2.
+Release 1.3 was built from release 1.2's final database by a metal-only
+ECO (the specification's *Metal-only ECO*), and its views came from the
+ECO's layout at commit 8a26f2a, with only the Metal1 to Metal4 and Via1 to
+Via3 masks changed. Release 1.4 is a new revision of every mask, and ``make
+views`` builds its views from its own final layout.
 
 ``make pad-map`` writes the *Fusilier-DFE pad map* with the position,
 cell, signal, direction, drive and supply domain of every pad. Both come
@@ -392,13 +536,15 @@ above them are obstructed.
 Open items
 ----------
 
-* The cell count is about 45% above the plan, mostly in the RLS engine. An
-  architecture review of the RLS multiplier plan is open.
+* The synthesized cell count is about 27% above the plan's 32,000, mostly
+  in the RLS engine, and within the limit of 43,000.
 * The model's clock-tree path arcs carry no derate.
 * The slow model's late ``spi_miso`` arc is 0.011 ns pessimistic, which
   the model writer adds to its own table. The model's late clock-to-output
   arcs are up to 0.011 ns late at the slow corner and up to 0.003 ns at
   the others, and its early arcs are within 0.002 ns.
+* The bin screen has not been simulated at the fast bin's clocks, since the
+  locked testbench plays the cases at the 133.33 Mbaud bin's clocks.
 * Not run: an extraction of floating fill, and any dynamic drop. The fill
   is timed as grounded plates in every sign-off run (``make fill-timing``),
   and the kit's antenna rules, and a stricter copy of them that counts a

@@ -2,7 +2,91 @@ Fusilier-DFE interface
 ======================
 
 This note gives what is seen at the chip's ports and in its registers. The
-pin list, clocks and resets are in the specification.
+pin list and the resets are in the specification.
+
+Clocks and port timing
+----------------------
+
+One die is sold in two speed bins, 133.33 Mbaud and 150 Mbaud, which differ
+only in their clocks. The fast bin runs the core and the converter 1.125
+times faster and keeps their ratio of 4:3, so every latency counted in core
+cycles is the same in both bins. SPI and scan shift run at the same speed in
+both.
+
+.. list-table:: Clocks per bin
+   :header-rows: 1
+
+   * - clock
+     - 133.33 Mbaud
+     - 150 Mbaud
+   * - ``core_clk``
+     - 7.5 ns (133.33 MHz)
+     - 6.666 ns (150 MHz)
+   * - ``adc_clk``, within 100 ppm of 3/4 of ``core_clk``
+     - 10.0 ns (100 MHz)
+     - 8.888 ns (112.5 MHz)
+   * - ``dec_clk``
+     - 15.0 ns (66.67 MHz)
+     - 13.332 ns (75 MHz)
+   * - ``spi_sclk``, only inside frames
+     - 50 ns (20 MHz) at most
+     - 50 ns (20 MHz) at most
+   * - ``core_clk`` in scan shift
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+The port budgets are the same in both bins. Delays count from the clock at
+the pin, and every output is timed into 10 pF.
+
+.. list-table:: Port budgets, both bins
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - budget
+   * - ``adc_data[47:0]``
+     - rising edge of ``adc_clk``
+     - changes 1.0 to 4.5 ns after the edge, captured on the next rising edge
+   * - ``dec_data[1:0]``, ``dec_valid``
+     - rising edge of ``dec_clk``
+     - the board's setup of 6.0 ns and hold of 1.0 ns
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising edge of ``spi_sclk``
+     - valid 0 to 20 ns after the edge
+   * - ``spi_miso``
+     - rising edge of ``spi_sclk``
+     - changes after the edge, valid 22 ns before the next one
+   * - ``irq``
+     - ``core_clk``
+     - within two core periods (15 ns, or 13.3 ns in the fast bin)
+   * - ``rst_n``
+     - asynchronous
+     - low for at least 100 ns
+
+``dec_clk`` rises 1.5 core periods after the ``dec_div_clk`` edge that
+launches a pair, and the next pair is launched half a core period after
+that ``dec_clk`` edge. The margins below are at ideal clocks and pads. The
+four decision pads are matched, so their delay cancels except for its
+on-chip variation.
+
+.. list-table:: Decision outputs against ``dec_clk``
+   :header-rows: 1
+
+   * - item
+     - 133.33 Mbaud
+     - 150 Mbaud
+   * - launch to the rising edge of ``dec_clk``
+     - 11.25 ns
+     - 9.999 ns
+   * - rising edge of ``dec_clk`` to the next launch
+     - 3.75 ns
+     - 3.333 ns
+   * - left after the board's setup of 6.0 ns
+     - 5.25 ns
+     - 4.0 ns
+   * - left after the board's hold of 1.0 ns
+     - 2.75 ns
+     - 2.33 ns
 
 SPI
 ---
@@ -28,10 +112,11 @@ between frames, and the first rising edge of ``spi_sclk`` must come at least
 The core executes a request after the 32nd rising edge, within the gap before
 the next frame. The request reaches the core through a synchronizer, and the
 core reads the register in the cycle after the one in which it takes the
-request, within 45 ns of the 32nd edge: a read returns the register's value in
-that core cycle, and a write the value after the write. The response is ready
-at most 60 ns after the 32nd edge, at least 165 ns before the first rising
-edge of the next frame samples it. During each frame ``spi_miso`` returns the
+request, within six core periods of the 32nd edge (45 ns, or 40 ns in the
+fast bin). A read returns the register's value in that core cycle, and a
+write the value after the write. The response is ready at most eight core
+periods after the 32nd edge (60 ns, or 53.3 ns in the fast bin), at least
+165 ns before the first rising edge of the next frame samples it. During each frame ``spi_miso`` returns the
 response to the previous frame. ``spi_miso`` changes after each rising edge of
 ``spi_sclk`` and shows bit 31 from the fall of ``spi_cs_n``, so the master
 samples bit ``31-j`` on rising edge ``j+1``. A frame with fewer than 32 edges
@@ -243,7 +328,8 @@ The payload decisions leave in pairs, launched by the rising edge of
 earlier decision of the pair and ``dec_data[1]`` the later. ``dec_valid`` is 1
 for pairs that hold two payload decisions, and ``dec_data`` is 0 when
 ``dec_valid`` is 0. The board captures on the rising edge of ``dec_clk``,
-which comes 11.25 ns after the launch. The first pair of a payload leaves at
+which comes 1.5 core periods after the launch (11.25 ns, or 9.999 ns in the
+fast bin). The first pair of a payload leaves at
 most 8 ``dec_div_clk`` cycles after its second decision is made.
 
 Memory access

@@ -9,7 +9,9 @@ equalizer (FFE), combines the three with weights that an RLS engine trains,
 removes the remaining post-cursor interference with an 8-tap decision-feedback
 equalizer (DFE), and returns one on-off-keyed decision per symbol at
 133.33 Mbaud. A burst controller finds the preamble of each burst, reads the
-node ID and loads the equalizer profile that was saved for that node.
+node ID and loads the equalizer profile that was saved for that node. The
+same die is also sold for 150 Mbaud, with the converter at 112.5 MHz (see
+*Speed bins*).
 
 The chip is built in IHP SG13G2 as one flat level, ``fusilier``. The top
 module ``fusilier_chip`` holds the 80-pad ring and the core ``fusilier_core``.
@@ -38,11 +40,12 @@ Clocks
      - what it clocks
    * - ``core_clk``
      - pad, south side, slot 1 beside the SW corner
-     - 7.5 ns (func), 40 ns (shift)
+     - 7.5 ns (``func``), 6.666 ns (``func150``), 40 ns (``shift``)
      - datapath, register file, SRAMs, BIST
    * - ``adc_clk``
      - converter's forwarded clock, mid-north pad
-     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns (``func``), 8.888 ns (``func150``), asynchronous to
+       ``core_clk``
      - capture registers, elastic-buffer write side
    * - ``spi_sclk``
      - pad, south side
@@ -50,24 +53,91 @@ Clocks
      - SPI shift register
    * - ``dec_div_clk``
      - divider register on ``core_clk``
-     - 15 ns
+     - 15 ns (``func``), 13.332 ns (``func150``)
      - decision launch registers
    * - ``dec_clk``
      - register on the falling ``core_clk`` edge, output pad
-     - 15 ns
+     - 15 ns (``func``), 13.332 ns (``func150``)
      - the board's capture of the decisions
 
-In ``func`` the inputs ``test_mode`` and ``scan_en`` are 0. In ``shift``
-``test_mode`` is 1 and clock multiplexers put ``core_clk`` on the ``adc_clk``,
-``spi_sclk`` and ``dec_div_clk`` branches, so one 25 MHz clock shifts every
-chain. ``scan_en`` is a timed input in ``shift``. The ``adc_clk`` multiplexer
+In ``func`` and ``func150`` the inputs ``test_mode`` and ``scan_en`` are 0.
+In ``shift`` ``test_mode`` is 1 and clock multiplexers put ``core_clk`` on
+the ``adc_clk``, ``spi_sclk`` and ``dec_div_clk`` branches, so one 25 MHz
+clock shifts every chain. ``scan_en`` is a timed input in ``shift``. The ``adc_clk`` multiplexer
 sits beside its pad in the north channel and the ``spi_sclk`` multiplexer
 beside its pad in the south channel.
 
 ``dec_div_clk`` is the output of a divide-by-2 register. ``dec_clk`` is a copy
 of it retimed on the falling edge of ``core_clk``, so it rises 1.5 core cycles
-(11.25 ns) after each rising edge of ``dec_div_clk``, which launches the
-decision outputs.
+(11.25 ns in ``func``, 9.999 ns in ``func150``) after each rising edge of
+``dec_div_clk``, which launches the decision outputs.
+
+Speed bins
+~~~~~~~~~~
+
+Release 1.4 is closed so that one die is sold in two bins. Parts of the
+133.33 Mbaud bin run the clocks of mode ``func``, and parts of the 150 Mbaud
+bin those of ``func150``. The fast bin's board runs the converter at
+112.5 MHz, so the core and converter clocks keep their ratio of 4:3 and every
+schedule counted in core cycles is the same in both bins.
+
+.. list-table:: Clock periods per mode (ns)
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``adc_clk``
+     - ``dec_div_clk``, ``dec_clk``
+     - ``spi_sclk``
+   * - ``func``, 133.33 Mbaud
+     - 7.5
+     - 10.0
+     - 15.0
+     - 50
+   * - ``func150``, 150 Mbaud
+     - 6.666
+     - 8.888
+     - 13.332
+     - 50
+   * - ``shift``, scan
+     - 40
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+
+The bins share everything else:
+
+* the function, and the latencies in core cycles (slicer to slicer one
+  cycle, profile restore within 5 cycles, RLS iteration within 16 cycles);
+* the clock uncertainty (225 ps setup, 50 ps hold), the 5% derate, the case
+  analysis and the port budgets of *Timing budgets*;
+* the bounds that count core periods: one core period for the crossings and
+  ``rst_n``, 20 ns and one core period for ``spi_cs_n``, two core periods
+  for ``irq``. The bound from the core to ``spi_miso`` stays 50 ns. The scan
+  links between the decision unit's chain and the converter and SPI chains
+  take the bounds of the ``core_clk`` crossings.
+
+``constraints/func/fusilier.sdc`` sets ``core_period`` to 7.5 ns and
+``adc_period`` to 10.0 ns. ``constraints/func150/fusilier.sdc`` sets 6.666
+and 8.888 ns and sources the same files of ``constraints/func/``. Synthesis
+and the layout's setup repair work against ``func150``, and hold repair
+against ``func150`` and ``shift``. Inside the core hold is the same in both
+bins. At the decision pins it is tighter in the fast bin, because the hold
+edge of ``dec_clk`` lies half a core period before the launch. Sign-off
+times all three modes.
+
+The testbench's workload runs at the clocks of ``func``, so the power that
+sign-off measures is that of the 133.33 Mbaud bin. At the same activity per
+cycle the fast bin's dynamic power (switching and internal, the SRAMs and
+the flops' clock pins included) is 150 / 133.33 = 1.125 times larger, and
+its leakage is the same. The grid must keep the static drop within 2% at
+1.25 times the fast bin's power, which sets the limit at the workload to
+2% / (1.25 x 1.125) = 1.42%, or 17.0 mV. For the same reason the
+current-density check runs at 1.25 x 1.125 = 1.406 times the workload's
+currents, under 70% of the technology LEF's DC limit.
+
+Parts are sorted into the bins by an at-speed functional test at the fast
+bin's clocks (*Fusilier-DFE integration notes*, *Bin screen*).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -304,7 +374,7 @@ The tree is built of buffers and inverters of drive 4 and more, with leaf
 clusters of at most 8 pins within 100 um. The clock report
 (``make clock-final``) traces the earliest and latest sinks stage by stage
 and lists the setup and hold slack of every gate's enable pin at the slow
-and fast corners.
+and fast corners, in ``func`` and in ``func150``.
 
 Resets
 ------
@@ -380,11 +450,11 @@ Ports
    * - ``adc_clk``
      - in
      -
-     - converter clock, 100 MHz
+     - converter clock, 100 MHz, 112.5 MHz in ``func150``
    * - ``core_clk``
      - in
      -
-     - core clock, 133.33 MHz, 25 MHz in shift
+     - core clock, 133.33 MHz, 150 MHz in ``func150``, 25 MHz in ``shift``
    * - ``rst_n``
      - in
      -
@@ -412,7 +482,7 @@ Ports
    * - ``dec_clk``
      - out
      -
-     - forwarded clock, 66.67 MHz
+     - forwarded clock, 66.67 MHz, 75 MHz in ``func150``
    * - ``irq``
      - out
      - ``core_clk``
@@ -421,61 +491,82 @@ Ports
 Timing budgets
 --------------
 
-The budgets below follow from the clocks and the port limits. Each is before
-the on-chip variation of 5% unless it says otherwise.
+The budgets below follow from the clocks and the port limits, which are the
+same in both bins. Each is before the on-chip variation of 5% unless it says
+otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - derivation
-     - budget
+     - ``func``
+     - ``func150``
    * - logic per stage
-     - 7.5 ns less 0.225 ns setup uncertainty, 5% derate (0.375 ns), and the
-       clock to output and setup of a scan flop (about 0.9 ns)
-     - about 6 ns
+     - one core period less 0.225 ns setup uncertainty, the 5% derate and
+       the clock to output and setup of a scan flop (about 0.9 ns)
+     - 7.5 - 0.225 - 0.375 - 0.9, about 6.0 ns
+     - 6.666 - 0.225 - 0.333 - 0.9, about 5.2 ns
    * - SRAM read
-     - clock to output of 5.2 to 5.6 ns at the slow corner, so the read
-       data goes straight into a register next to the macro
-     - about 1.5 ns of wire and setup
+     - clock to output 5.26 to 5.57 ns at the slow corner, 5.85 ns with the
+       5% derate and 6.07 ns with the setup uncertainty. The rest of the
+       period holds the capture register's setup, the wire and the clock
+       skew between the macro and the register
+     - about 1.4 ns
+     - about 0.6 ns
    * - decision outputs
-     - ``dec_clk`` rises 11.25 ns after the launch; the board's setup of
-       6.0 ns leaves 5.25 ns, and its hold of 1.0 ns against the next launch
-       at 15 ns leaves 2.75 ns; the 5% derate on two matched pads of about
-       4.2 ns into 10 pF takes about 0.42 ns of either
-     - 5.25 ns setup, 2.75 ns hold
+     - ``dec_clk`` rises 1.5 core periods after the launch, and the board's
+       setup of 6.0 ns comes before it. The board's hold of 1.0 ns after a
+       ``dec_clk`` edge must pass before the next launch, half a core period
+       later. The 5% derate on two matched pads of about 4.2 ns into 10 pF
+       takes about 0.42 ns of either
+     - 11.25 - 6.0 = 5.25 ns setup, 3.75 - 1.0 = 2.75 ns hold
+     - 9.999 - 6.0 = 4.0 ns setup, 3.333 - 1.0 = 2.33 ns hold
    * - SPI output
      - launched on a rising edge, sampled on the next, 50 ns less the 22 ns
        output delay
      - 28 ns
+     - 28 ns
    * - SPI inputs
      - 50 ns less the 20 ns input delay
      - 30 ns
+     - 30 ns
    * - SPI response
-     - written at most 60 ns after the 32nd ``spi_sclk`` edge of a request,
-       or after ``spi_cs_n`` rises on a frame without one; the first edge of
-       the next frame comes at least 225 ns after either (see *SPI requests
-       and responses*)
-     - at least 165 ns before the edge that samples it
+     - written at most eight core periods after the 32nd ``spi_sclk`` edge
+       of a request, or after ``spi_cs_n`` rises on a frame without one; the
+       first edge of the next frame comes at least 225 ns after either (see
+       *SPI requests and responses*)
+     - written within 60 ns, at least 165 ns before the edge that samples it
+     - written within 53.3 ns, at least 171.7 ns before that edge
    * - converter inputs
      - data 1.0 to 4.5 ns after ``adc_clk`` at the pad and captured by the
-       next rising edge; the ``adc_clk`` tree of about 1.1 ns to the far W and
-       E capture registers exceeds the 1.0 ns minimum, so the data inputs get
-       hold delay in the pad channels
+       next rising edge; the ``adc_clk`` tree of about 1.1 ns to the far W
+       and E capture registers exceeds the 1.0 ns minimum, so the data
+       inputs get hold delay in the pad channels
      - 5.5 ns setup less the tree, hold delay of about 0.2 ns
+     - 4.39 ns setup less the tree, hold delay of about 0.2 ns
    * - core clock
      - from the pad in the SW corner to every register and SRAM
      - insertion at most 3.5 ns, skew at most 0.6 ns
+     - the same
    * - RLS iteration
      - capture to new weights, one iteration every 16 symbols
      - 16 cycles, scheduled in 14
+     - the same
    * - profile restore
      - node ID to loaded taps and weights
      - 5 cycles, used 4
+     - the same
    * - word alignment
      - at most 2 slips of two groups each, then 4 matching groups, from a
        fill of 5 words
      - about 10 groups (300 ns) after the read side starts
+     - about 10 groups (267 ns)
+
+The SRAM read leaves about 0.6 ns in the fast bin, so every read-data
+register sits at its macro's pins and is clocked by the macro's own clock.
+The register is part of the SRAM wrapper (``rtl/fusilier_sram_*.sv``) and
+takes the same ``clk`` as the macro.
 
 The elastic buffer holds 8 words and starts reading at a fill of 5. The read
 side takes three words in a group of four cycles, so the fill moves by one
@@ -506,19 +597,20 @@ word, which the next frame shifts out, is written at the end of r+3.
 
 The crossing bound lets the toggle reach the synchronizer up to one core
 period after the 32nd edge, and the first core edge that takes it comes up to
-one period after that, at most 15 ns after the 32nd edge. The response word is
-written six core edges later (second synchronizer stage, request, address
-copies, word registers, the register file's response word, the SPI response
-word), at most 60 ns after the 32nd edge. A frame that ends without a request
-has its response word cleared as late: ``spi_cs_n`` reaches its synchronizer
+one period after that, at most two core periods (15 ns in ``func``, 13.3 ns
+in ``func150``) after the 32nd edge. The response word is written six core
+edges later (second synchronizer stage, request, address copies, word
+registers, the register file's response word, the SPI response word), at
+most eight core periods after the 32nd edge, which is 60 ns and 53.3 ns. A
+frame that ends without a request has its response word cleared as late: ``spi_cs_n`` reaches its synchronizer
 within one core period of the pin, and the clear comes six core edges after
 the first stage has taken it. ``spi_cs_n`` may rise right after the 32nd edge,
 stays high for at least 200 ns and falls at least 25 ns before the next
 frame's first rising edge, which loads the response into the shift register;
 bit 31 is driven from the response word itself from the fall of ``spi_cs_n``.
 So the response word is written at least 165 ns before the edge that samples
-it, and holds until that edge, which the ``response_stable`` assertion of
-``make bench-cdc`` checks. These counts are at ideal clocks, as the crossing
+it (171.7 ns in the fast bin), and holds until that edge, which the
+``response_stable`` assertion of ``make bench-cdc`` checks. These counts are at ideal clocks, as the crossing
 bounds count. While the read was one stage, taken and loaded into the response
 in r+1, the response word was written one core cycle earlier, at least 172.5
 ns before its edge, and the cleared response of a frame without a request set
@@ -1454,6 +1546,14 @@ cells, which sign-off counts as 39,823 (run W10); the FFEs came out about
 1,080 cells smaller with unchanged RTL, as synthesis spent the slack freed
 on the read path differently.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the IRQ_LOW register, its polarity gate on ``irq`` and
+bit 10 of the CTRL read to the RTL, and synthesis works against the fast
+bin's constraints (see *Speed bins*). Its cell count is in the README's
+Release 1.4 table.
+
 Floorplan
 ---------
 
@@ -1701,10 +1801,11 @@ Keep-outs and regions:
   stack, and at 2,240 um it overflowed global route on 54 edges in the E
   channel beside the S stack. The port registers may still go there.
 * The registers on the outer row's data outputs are held in its pin channel
-  by an inclusive region. The SRAM's clock to output takes 5.6 ns of the
-  7.5 ns period and its outputs drive at most 64 fF. Left free, some of them
-  were placed behind the inner row, 170 um and more of wire from their
-  pins, which broke the load limit by up to 63 fF.
+  by an inclusive region. The SRAM's clock to output takes 5.85 ns with
+  the derate, of a 6.666 ns period in the fast bin, and its outputs drive
+  at most 64 fF. Left free, some of them were placed behind the inner row,
+  170 um and more of wire from their pins, which broke the load limit by up
+  to 63 fF.
 * The 16 capture registers of each converter side are held by an inclusive
   region to the 80 um pad channel of their side (W, N, E), so that the
   converter window is met against the clock at the pad.
@@ -1747,7 +1848,8 @@ go in before the small squares. With them the centre window holds 26.4%
 of Metal2 (24.7% with squares alone). The fill is not in the DEF that
 sign-off extracts. ``make signoff`` therefore times the layout once more
 with every fill piece as a grounded plate, and requires setup and hold of
-at least 0 in both modes at every corner (run K6 on release 1.1).
+at least 0 in every mode at every corner, ``func150`` included (first run
+K6 on release 1.1).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1848,35 +1950,29 @@ chain.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-Release 1.3 adds CTRL bit 10, IRQ_LOW, by a metal-only ECO on release 1.2's
-routed database (commit 7dc1622). Release 1.2's RTL and flow stay as they
-are, so ``make`` still builds its database, and the ECO is a chain of
-scripted steps after it (``eco/eco.mk``):
+Release 1.3 added CTRL bit 10, IRQ_LOW, by a metal-only ECO on release 1.2's
+routed database (commit 7dc1622). Release 1.4 has IRQ_LOW in the RTL itself
+(``rtl/fusilier_regs.sv``) and is a new revision of every mask, so the ECO
+belongs to release 1.3 alone. Its patch (``eco/irq_low.patch``), the
+checksums of release 1.2's database, its make stages, its own sign-off
+configuration (``signoff/fusilier_eco.toml``) and its bench location
+(``eco/irq_low_tb.sv``) stay at commit 8a26f2a.
 
-#. ``make eco-src`` copies ``rtl/`` into ``build/eco/src`` and applies
-   ``eco/irq_low.patch``, and ``make eco-synth`` synthesizes the copy with
-   the same script as release 1.2.
-#. ``make eco-base`` compares release 1.2's final DEF, netlist, database
-   and chain file with the checksums in ``eco/base.sha256``, which two
-   rebuilds from the tree gave alike. The ECO stops on any difference.
-#. ``eco/map_spares.py`` finds the changed cones and maps them onto spares.
-   Random simulation of the logic between registers, with 16,384 values on
-   every register, port and macro output, compares each register's next
-   state in the patched netlist with release 1.2's final netlist. The
-   register ``ctrl_reg[10]`` is new, and only ``irq`` and
-   ``other_word[10]`` change. The script builds each cone from the spares,
-   checks it against the patched netlist by the same simulation, and stops
-   if any other register differs.
-#. ``eco/apply.tcl`` makes the connections on release 1.2's final database,
-   destroys the wires of every net whose pins changed, and routes those nets
-   again on Metal1 to Metal4. No cell is added, moved, removed or resized,
-   fillers and decaps included, and the stage stops otherwise. It writes
-   the ECO's final database, DEF and netlist to ``build/eco/layout``, and
-   the GDS merge adds fill as for release 1.2.
+The ECO synthesized a patched copy of release 1.2's RTL and started only
+from a rebuild of release 1.2 that matched the recorded checksums.
+``eco/map_spares.py`` found the changed cones by random simulation against
+release 1.2's final netlist and mapped them onto nine spares (table below).
+The IRQ_LOW flop was clocked from a free-running leaf of the core clock with
+at most seven sinks and stitched between two flops of that leaf's chain, so
+scan stayed full. ``eco/apply.tcl`` made the connections and routed the 23
+nets whose pins changed again on Metal1 to Metal4, with no cell added,
+moved, removed or resized, so only the Metal1 to Metal4 and Via1 to Via3
+masks were remade. The ECO's sign-off held Via4 to TopMetal2, the base
+layers and the clock tree frozen, and added the setup and hold of every
+register pin that the ECO wired and a layer-by-layer comparison of the two
+GDS.
 
-The cones take nine spares:
-
-.. list-table:: Cones of the ECO
+.. list-table:: Cones of the release 1.3 ECO
    :header-rows: 1
 
    * - cone
@@ -1894,52 +1990,17 @@ The cones take nine spares:
        IRQ_LOW)
      - two NAND2, inverter
 
-The kit's Liberty allows eight loads on a net and the tree's leaves carry
-up to eight sinks. The flop's clock therefore comes from a free-running
-leaf of the core clock with at most seven sinks, and the script takes the
-flop from the cluster nearest that leaf. Among such leaves it takes the one
-that holds two consecutive flops of a scan chain, nearest the registers
-that the cones feed. The flop is stitched between those two flops, so both
-new scan links start and end on one leaf and see no skew, and scan stays
-full. Every other net is tapped where its value is found on a net with a
-free load, nearest the flop and with no wire on Metal5 or above, so that
-its new route stays below Metal5. Where every copy of a value is full, the
-script copies its driving gate with a spare of the same function, and it
-stops if that cannot be done. It writes the connections, the list of used
-spares, the renewed chain file and a table of each tapped net's loads
-before and after.
+The spare grid, ``eco/map_spares.py`` and ``eco/apply.tcl`` stay for a later
+metal-only change. ``make eco-map-check`` runs the map on the layout's own
+synthesized netlist, where no cone changes, and the map must stop.
 
-Only the nets whose pins change are routed again, on Metal1 to Metal4, so
-Via4, Metal5 and the top metals stay as release 1.2 drew them. The router
-may shift a neighbour's jog aside to make way. The masks to remake are
-Metal1 to Metal4 and Via1 to Via3.
-
-The ECO has its own sign-off configuration, ``signoff/fusilier_eco.toml``,
-which includes the same locked limits. Its ``files.synth`` is the patched
-copy's synthesized netlist, and its design is the patched RTL. Its
-``[frozen]`` table starts from release 1.2's final DEF and keeps the ports,
-pins, pin order, outline, placement, base layers and clock tree, with the
-IRQ_LOW flop as the one new sink, and holds Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 unchanged. Its own goals are no cell
-added, removed, moved or resized and at most 32 nets routed again. The
-patch changes the pins of 23 nets (9 new, 14 tapped or cut from a tie
-cell), and one neighbour is allowed for each new net. ``make signoff``
-runs release 1.2's steps and then the ECO's (``ECO_SIGNOFF_STEPS``):
-
-* every layout check of release 1.2 on the ECO's layout, with its own
-  folders under ``build/eco``: timing with the fill, the strict antenna
-  deck, the views (the spare list reads the ECO's list of used spares and
-  holds every other spare to the old rules), the clock report, power, drop,
-  current density, BIST, scan shift through the renewed chains,
-  four-state, the crossings on the ECO netlist, and the equivalence of the
-  ECO netlist with the patched RTL;
-* ``eco-timing``: setup and hold of every register pin that the ECO wired,
-  in both modes at the slow and fast corners, without and with the fill;
-* ``eco-masks``: release 1.2's GDS against the ECO's, layer by layer, fill
-  included, where only Metal1 to Metal4 and Via1 to Via3 may differ;
-* the IRQ_LOW bench (``eco/irq_low_tb.sv``) on the patched RTL, its
-  synthesized netlist and the ECO netlist, its failure on release 1.2's RTL,
-  and its three planted faults.
+The IRQ_LOW bench is now ``tb/fusilier_irq_low_tb.sv``. ``make
+irq-bench-rtl``, ``irq-bench-synth`` and ``irq-bench-final`` run it on the
+RTL, the synthesized netlist and the final netlist. Its three planted faults
+are ``tests/faults/irq_low_*.patch`` (polarity left out of ``irq``'s
+register, bit 10 not read back, bit 10 reset to 1), and they are
+``[[fault]]`` entries of ``signoff/fusilier.toml`` that must fail the checks
+``irq_polarity``, ``ctrl_readback`` and ``ctrl_reset``.
 
 Power grid
 ----------
@@ -2007,11 +2068,12 @@ rails are fed from TopMetal1 directly every 25.2 um, alternating VDD and VSS.
 Static drop
 ~~~~~~~~~~~
 
-The drop limit is 1.6% of 1.2 V, or 19.2 mV, at the workload's power, and so
-2% at 1.25 times that power. Until sign-off measures the workload, we size the
-grid for the vectorless estimate of the placed design (placement runs P2 to
-P4 of the run table) at an input activity of
-0.1, which is 163 mW in the core (136 mA). The drop has three parts:
+The drop limit at the workload's power is 1.42% of 1.2 V, or 17.0 mV, which
+is 2% at 1.25 times the fast bin's power (see *Speed bins*). Up to release
+1.3, with one bin, it was 1.6% (19.2 mV), or 2% at 1.25 times the workload's
+power. Until sign-off measures the workload, we size the grid for the
+vectorless estimate of the placed design (placement runs P2 to P4 of the run
+table) at an input activity of 0.1, which is 163 mW in the core (136 mA). The drop has three parts:
 
 * Mesh and ring. The TopMetal2 straps conduct in x with
   0.0145 x 75.6 / 10 = 0.110 ohm a square for each net, and the TopMetal1
@@ -2069,7 +2131,9 @@ to the SRAM halos, where a rail was fed from one end only. The worst point of
 the final grid is a single hot spot in the DFE pre-sum (17.9 mV), where the
 vectorless activity runs through long XOR chains, and the rest of the core
 stays under 10 mV. Note that the margin to 1.6% is small at this estimate, so
-the drop must be checked again at the workload's own activity.
+the drop must be checked again at the workload's own activity. Against the
+1.42% of release 1.4 this hot spot lies 0.9 mV over the limit, at about twice
+the workload's power.
 
 Sign-off runs the workload on the final netlist with extracted parasitics
 and feeds the grid at the ten supply pads alone. The power is taken over a
@@ -2102,14 +2166,17 @@ drop is 4.35 mV (0.36%) and 3.60 mV (0.30%), against 2%. Run W4, before the
 straps moved by half their spacing, gave 3.90 mV and 2.80 mV at 77.2 mW. In run W2, on the
 2,340 um layout with straps every 25.2 um and the shorter window, it was
 2.34 mV and 2.40 mV at 78.3 mW. The vectorless estimate was about twice the
-workload's power and spread it over fewer, hotter cells.
+workload's power and spread it over fewer, hotter cells. The drop of release
+1.4 at the workload is in the README's Release 1.4 table.
 
 Current density
 ~~~~~~~~~~~~~~~
 
-Every strap, via and pad connection must carry 1.25 times the workload's
-current at no more than 70% of the technology LEF's DCCURRENTDENSITY. The
-worst currents of the 163 mW run, scaled by 1.25, are:
+Every strap, via and pad connection must carry 1.406 times the workload's
+current (see *Speed bins*) at no more than 70% of the technology LEF's
+DCCURRENTDENSITY. Up to release 1.3 the factor was 1.25, and the grid was
+sized at it. The worst currents of the 163 mW run, scaled by both factors,
+are:
 
 .. list-table:: Current against 70% of the limit
    :header-rows: 1
@@ -2118,45 +2185,56 @@ worst currents of the 163 mW run, scaled by 1.25, are:
      - limit (LEF)
      - 70% of limit (mA)
      - worst x 1.25 (mA)
+     - worst x 1.406 (mA)
    * - via stack from a rail, 7 cuts a level
      - 0.4 mA a cut (Via1)
      - 1.96
      - 0.60
+     - 0.68
    * - Metal1 rail, 0.44 um, each side of a stack
      - 1 mA/um
      - 0.31
      - 0.30
+     - 0.34
    * - Metal4 SRAM pin, 2.81 um
      - 2 mA/um
      - 3.93
      - 1.58
+     - 1.78
    * - Metal5 strap, 2 um
      - 2 mA/um
      - 2.80
      - 1.66
+     - 1.87
    * - TopMetal1 strap, 3 um
      - 15 mA/um
      - 31.5
      - 13.8
+     - 15.5
    * - TopVia2 at a strap crossing, 5 cuts
      - 10 mA a cut
      - 35.0
      - 3.5
+     - 3.9
    * - pad stub, 12 um TopMetal2
      - 16 mA/um
      - 134
      - 27.6
+     - 31.1
 
 The analysis hangs each cell's current on its nearest via stack and so does
 not resolve the rails. We take half of the worst stack current for each side
-of it, which leaves the rails at the limit in the DFE hot spot.
+of it, which leaves the rails at the limit in the DFE hot spot at 1.25 times
+and over it at 1.406 times (0.34 against 0.31 mA). This estimate carries
+about twice the workload's current, and the check below resolves the rails.
 
 The project's current-density check (``make check-em``) reads sign-off's
 segment currents at the workload and resolves the rails. In run W5 the
 worst element is a VDD Metal1 rail at 0.29 of its allowance (1.25 times its
 current against 70% of the LEF limit; 0.37 in W4 and 0.24 in W2, where the
 straps fed the rails twice as often), the worst via level 0.07 and the pad
-stubs 0.14.
+stubs 0.14. For release 1.4 the check scales the workload's currents by
+1.406, and its worst elements are in the README's Release 1.4 table.
 ``make power-reports`` lists
 every strap, via level and pad connection of both rails, worst first, with
 the drop per rail and a map of each.
