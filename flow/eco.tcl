@@ -20,14 +20,15 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # buffers, one of which had driven an SRAM data input from 190 um away
 # (run S6). Each margin is the largest residual of this session's slack
 # over sign-off's on the endpoints within 1 ns of the worst, at the corner
-# that binds, plus the cost of the fill there, both measured on routed
-# layouts (runs/timing_calibration.rst): setup at the slow corner
-# 0.03 + 0.24 ns, hold at the fast corner 0.09 + 0.03 ns. The other corner
-# of each check stands more than 1.5 ns (setup) and 0.2 ns (hold) above the
-# binding one. The last step of setup repair may change clock cells, so it
-# is left out and the tree stays as built.
-set setup_margin 0.27
+# that binds, plus the largest cost of the fill on those endpoints, both
+# measured on release 1.4's routed layout (run F4): setup in func150 at the
+# slow corner 0.11 + 0.15 ns, hold at the fast corner 0.06 + 0.03 ns, and
+# the margins stand a little above those sums. The other corner of each
+# check stands more than 1.1 ns (setup) and 0.2 ns (hold) above the binding
+# one. The last step of setup repair may change clock cells, so it is left
+# out and the tree stays as built.
 set_repair_config
+set setup_margin 0.27
 set hold_margin 0.12
 routed_repair [list \
   repair_design \
