@@ -552,7 +552,8 @@ module spi_regs_tb;
     check_read(ADDR_NODE, 24'h000031);
 
     // write and read back
-    check_write(ADDR_CTRL, 24'hFFFFFF, 24'h00037F);
+    // Bit 10 is IRQ_LOW.
+    check_write(ADDR_CTRL, 24'hFFFFFF, 24'h00077F);
     expect_word("CTRL outputs", {23'd0, rx_en, ffe_adapt, dfe_adapt, rls_en, save_en, restore_en, dd_adapt, dp_rst, cvt_rst},
                 32'h1FF);
     check_write(ADDR_CTRL, 24'h000021, 24'h000021);
