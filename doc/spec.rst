@@ -566,7 +566,9 @@ otherwise.
 The SRAM read leaves about 0.6 ns in the fast bin, so every read-data
 register sits at its macro's pins and is clocked by the macro's own clock.
 The register is part of the SRAM wrapper (``rtl/fusilier_sram_*.sv``) and
-takes the same ``clk`` as the macro.
+takes the same ``clk`` as the macro. The placement stage puts each of the
+432 read registers 20 um out from the data pin that feeds it, and the clock
+report fails a register more than 60 um from its pin (*Floorplan*).
 
 The elastic buffer holds 8 words and starts reading at a fill of 5. The read
 side takes three words in a group of four cycles, so the fill moves by one
@@ -1806,6 +1808,11 @@ Keep-outs and regions:
   at most 64 fF. Left free, some of them were placed behind the inner row,
   170 um and more of wire from their pins, which broke the load limit by up
   to 63 fF.
+* After global placement every read register of all eight SRAMs, with any
+  buffer that timing-driven placement put before it, is moved 20 um out
+  from the data pin that feeds it and kept where the legalizer seats it.
+  The inner rows' registers had been drawn towards their loads, up to
+  640 um from their pins.
 * The 16 capture registers of each converter side are held by an inclusive
   region to the 80 um pad channel of their side (W, N, E), so that the
   converter window is met against the clock at the pad.

@@ -37,13 +37,15 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 # SRAM READ REGISTERS
 # At 6.666 ns the SRAM's clock to output (5.26 to 5.57 ns at the slow
 # corner) leaves about 0.6 ns for the wire into its read register, so each
-# register is put at the data pin that feeds it, 12 um out from the macro
-# edge (beyond the 10 um row cut), and the legalizer below seats it. Global
-# placement had drawn the snapshot stores' registers up to 640 um towards
-# their loads (run F2).
+# register is put at the data pin that feeds it, 20 um out from the macro
+# edge, and the legalizer below seats it. Global placement had drawn the
+# snapshot stores' registers up to 640 um towards their loads (run F2). At
+# 12 um, just beyond the 10 um row cut, the registers crowded the gcells
+# along the inner rows' pin edges, and global route overflowed there by a
+# track (run F4).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set read_gap [expr {round(12.0 * $dbu)}]
+set read_gap [expr {round(20.0 * $dbu)}]
 set read_registers {}
 foreach macro [find_master_insts RM_IHPSG13_*] {
   set box [$macro getBBox]
@@ -80,8 +82,12 @@ foreach macro [find_master_insts RM_IHPSG13_*] {
     set register [lindex $registers 0]
     set master [$register getMaster]
     set pin [$iterm getBBox]
+    # Along the edge the register stays within the macro's span, clear of
+    # the wires that pass the macro's ends.
     set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
     if {[$pin xMax] >= [$box xMax]} {
       set x [expr {[$box xMax] + $read_gap}]
     } elseif {[$pin xMin] <= [$box xMin]} {
