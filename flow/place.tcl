@@ -168,9 +168,12 @@ foreach register $read_registers {
 improve_placement
 
 # Setup repair on the legal placement sizes and buffers only, so that the
-# netlist keeps its logic and stays provable against the RTL.
+# netlist keeps its logic and stays provable against the RTL. The routed
+# repair can only size cells, and the routed wires took 0.3 ns more than
+# the global routes promised in the RLS multipliers (run F5), so setup is
+# built here with 0.3 ns in hand.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.3
 
 # SPARE CELLS
 # Spares go in after the chains are stitched and before the clock tree, so
