@@ -3,6 +3,8 @@ source flow/common.tcl
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
+# A planted run names its reports apart, so that it leaves the real ones
+set tag [expr {[info exists ::env(CLOCK_REPORT_TAG)] ? "_$::env(CLOCK_REPORT_TAG)" : ""}]
 load_stage $stage
 
 # ONE CORNER
@@ -339,7 +341,7 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] {
     set worst_hold_gate $name
   }
 }
-set file [open $reports/${stage}_gate_enables_${mode}_$corner.rpt w]
+set file [open $reports/${stage}_gate_enables_${mode}_$corner$tag.rpt w]
 puts $file [join $gate_lines \n]
 close $file
 if {$enable_pins == 0} {
@@ -355,7 +357,7 @@ if {$enable_pins == 0} {
   }
 }
 
-set file [open $reports/${stage}_clocks_${mode}_$corner.rpt w]
+set file [open $reports/${stage}_clocks_${mode}_$corner$tag.rpt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]

@@ -142,7 +142,7 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	  status=$$?; cat $(LAYOUT_DIR)/reports/$$name.rpt 2>/dev/null; \
 	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$$name.log; exit 1; }; \
 	done; done
-	@if CLOCK_MODE=func150 CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 READ_REGISTER_REACH=1 $(CLOCK_REPORT) \
+	@if CLOCK_MODE=func150 CLOCK_CORNER=slow CORE_SKEW_LIMIT=0.01 READ_REGISTER_REACH=1 CLOCK_REPORT_TAG=tight $(CLOCK_REPORT) \
 	    > $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 0.01 ns and a reach of 1 um"; exit 1; \
 	elif grep "FAIL core_clk skew" $(LAYOUT_DIR)/logs/$(CLOCK_STAGE)_clocks_tight.log \
