@@ -516,3 +516,61 @@ and the mutant bars were found sound.
      - a ``--release`` run of the ECO configuration reports the faults
        caught
      - closed; the bench passes on three netlists and its three faults are caught at the release run (W16)
+
+Release 1.4: a 150 Mbaud bin
+----------------------------
+
+The plan for release 1.4 was read twice, apart, against the requirements,
+the whole plan, the proposed limits, sign-off's timing rules, the built
+specification, constraints, sign-off configuration, locked testbench and
+the kit's SRAM timing views. The periods and port budgets, the drop scaling
+to 1.42%, current density at 1.406 times, the SRAM read, the logic per
+stage, the decision outputs, the converter inputs, the crossings, the reset
+lengths, the ``irq`` bound and the lock report at the old releases were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 35
+     - The RLS schedule has no free cycle: launch 1, launch 2 and schedule
+       cycles 0 to 13 fill the 16, the weights are written at the end of
+       ``c(m)+20``, ``P`` in ``c(m)+21`` and ``c(m)+22``, and the next
+       launch is ``c(m)+23``. The engine's worst path, +0.48 ns at 7.5 ns
+       and +0.36 ns with the fill, becomes about -0.35 and -0.47 ns at
+       6.666 ns.
+     - high
+     - Every schedule step closes in one 6.666 ns cycle with the write and
+       launch cycles unchanged, by retiming inside the steps or a fourth
+       multiplier, within 43,000 cells.
+     - ``func150`` setup of the RLS engine at placement and at sign-off,
+       slow corner, with and without the fill; the RLS unit cases against
+       the model and the locked bench, bit-exact
+     - closed without an RTL change: synthesized against 6.666 ns the
+       engine meets at placement (+0.117 ns, run F6) and at sign-off
+       (+0.315 ns, +0.223 ns with the fill, W18), against -0.194 ns on
+       release 1.3's layout (F1); the RLS unit cases and the locked bench
+       pass
+   * - 36
+     - The bin screen (BIST at 150 MHz and converter traffic checked on the
+       decision pins) never sees the register read and the SPI response,
+       which cross the die and show only on ``spi_miso``; a part slow on
+       that path passes and returns wrong taps, weights or snapshot words.
+     - medium
+     - The at-speed pattern reads every register group and each SRAM
+       through ``MEM_DATA`` during traffic and checks ``spi_miso`` as well
+       as the decision pins.
+     - the pattern in the integration notes (*Bin screen*); the locked
+       bench's register reads during traffic on the final netlist;
+       ``func150`` setup of the register read at sign-off
+     - closed for the pattern's definition and the path: register read
+       +1.125 ns in ``func150`` at sign-off and +0.957 ns with the fill,
+       the locked bench's reads pass on the final netlist (W18); the
+       pattern is not simulated at 150 MHz

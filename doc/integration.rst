@@ -11,13 +11,12 @@ the die and for the designer of the receiver board. Functions, formats and
 the register fields are in the *Fusilier-DFE specification* and the
 *Fusilier-DFE interface*.
 
-Unless a figure names another run, it comes from the whole sign-off run W13
-of release 1.2 on the 2,240 um layout (run record *Whole sign-off*). Figures
+Unless a figure names another run, it comes from the whole sign-off run W18
+of release 1.4 on the 2,240 um layout (run record *Release 1.4*). Figures
 marked (L) depend on the layout and must be taken again from the sign-off run
 of any later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
-generates. Release 1.4 is a new layout with the same outline and pad map.
-Its figures for both bins are in the README's Release 1.4 table, and a
-figure marked (L) below is release 1.2's until that table gives its own.
+generates. Release 1.4 is a new layout with the outline and pad map of the
+releases before it.
 
 Supplies and pads
 -----------------
@@ -180,9 +179,9 @@ at the pads are the same in both bins, and only the clock periods differ.
 Sign-off times every interface in both bins at every corner. At the pads
 the fast bin leaves 1.25 ns less for the decisions' setup and 0.42 ns less
 for their hold, because ``dec_clk`` comes 1.25 ns sooner after the launch
-and the next launch 0.42 ns sooner after ``dec_clk``. Release 1.2 signed off
-at least 2.88 ns setup and 2.64 ns hold slack at 133.33 Mbaud (L), and the
-slack of release 1.4 in each bin is in the README's Release 1.4 table.
+and the next launch 0.42 ns sooner after ``dec_clk``. Release 1.4 signs off
+at least 2.96 ns setup and 2.58 ns hold slack at 133.33 Mbaud and 1.71 ns
+setup and 2.16 ns hold at 150 Mbaud (L).
 
 ``dec_clk``, ``dec_data[1:0]`` and ``dec_valid`` leave through four matched
 16 mA pads side by side (S13 to S16). Route the four board traces to equal
@@ -297,7 +296,7 @@ BIST runs on ``core_clk``, so it tests the SRAMs at the core clock of the
 part's bin. It destroys the contents of every SRAM. It clears the
 profile-valid bits, so the training store must be loaded again afterwards. A burst in progress
 when BIST starts is dropped, and an SPI memory access during BIST is not
-done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W13 the BIST
+done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W18 the BIST
 bench passed 102 checks, and an FFE bank with a read bit stuck at 0 failed
 9 of them (``make bist-gate``).
 
@@ -325,12 +324,12 @@ not usable in test mode.
    * - scan outputs, chains 0 to 3
      - ``dec_data[1:0]``, ``dec_valid``, ``irq``
 
-There are four chains of 1,310 to 1,311 flops each in W13 (L), all four flushed
+There are four chains of 1,310 to 1,311 flops each (L), all four flushed
 on the final netlist (``make scan-shift-final``). The tester drives every input,
 ``scan_en`` included, 5 to 10 ns after the rising edge of the shift clock,
 and strobes the outputs 10 ns before the next rising edge, into 10 pF. At
-those settings the shift mode has a setup slack of +2.522 ns and a hold
-slack of +0.428 ns at the slow corner (L). Clock gates pass the clock while
+those settings the shift mode has a setup slack of +2.389 ns and a hold
+slack of +0.435 ns at the slow corner (L). Clock gates pass the clock while
 ``scan_en`` is 1.
 
 Shift and capture run at 25 MHz in both bins, so scan gives no at-speed
@@ -447,31 +446,38 @@ dynamic part (switching and internal, the SRAMs and the flops' clock pins
 included) scaled by 1.125 and its leakage unchanged. Both figures for release
 1.4 are in the README's Release 1.4 table.
 
-.. list-table:: Power at the workload, release 1.2 at 133.33 Mbaud, run W13 (L)
+.. list-table:: Power at the workload, release 1.4, run W18 (L)
    :header-rows: 1
 
    * - part
-     - mW
+     - 133.33 Mbaud, mW
+     - 150 Mbaud, mW
    * - whole chip
-     - 66.5
+     - 66.4
+     - 74.7
    * - of it the core rails ``VDD`` and ``VSS``
-     - 54.0
+     - 53.9
+     - 60.6
    * - of it the pads
      - 12.5
+     - 14.0
    * - of it the clock network
      - 10.7
+     - 12.0
    * - of it the SRAMs
      - 5.0
+     - 5.6
    * - leakage
+     - 0.01
      - 0.01
 
 The power window covers cycles 12,890 to 20,602 of the workload run
 (96,671 to 154,511 ns), with all three datapaths, the RLS engine, the
 snapshot writes and the profile save at the burst's end in it. The static
-drop in W13 is at most 2.76 mV (0.23%) on VDD and 2.58 mV (0.21%) on VSS,
-and 3.45 mV (0.29%) at 1.25 times the power. At that current no strap,
-via or pad connection carries more than 0.28 of 70% of its LEF limit, the
-worst a VSS Metal1 rail (``make power-reports``). From release 1.4 on the
+drop in W18 is at most 3.02 mV (0.25%) on VDD and 2.57 mV (0.21%) on VSS,
+and 4.25 mV (0.35%) at 1.406 times the power. At that current no strap,
+via or pad connection carries more than 0.285 of 70% of its LEF limit, the
+worst a VDD Metal1 rail (``make power-reports``). From release 1.4 on the
 drop is held to 1.42% at the workload, which is 2% at 1.25 times the fast
 bin's power, and the currents are checked at 1.406 times the workload's
 (the specification's *Speed bins*).

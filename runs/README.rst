@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each synthesis and layout run that was read. Times are slow
-corner, ``func`` mode, in ns; layout runs before the clock tree use ideal
-clocks. Routed runs give sign-off's figures on their final DEF, worst over
+corner, ``func`` mode, in ns, and from run F1 on ``func150`` (6.666 ns);
+layout runs before the clock tree use ideal clocks. Routed runs give sign-off's figures on their final DEF, worst over
 both modes and all corners, and the DRC column gives the router's markers.
 
 .. list-table::
@@ -962,3 +962,75 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 39,823 and 40,393 cells, 66.5 mW
      - ``signoff.rst``, ``release_1_3.rst``
+   * - F1
+     - release 1.3's final layout (W17's build of commit 8a26f2a) timed by
+       sign-off's slack check in ``func150``
+     - slack check, FAIL: 120 of 11,627 endpoints miss, TNS -5.75 ns
+     - -0.299
+     - -5.75
+     - +0.126
+     - 0
+     - 0
+     - 40,393 cells
+     - ``release_1_4.rst``
+   * - F2
+     - synthesis at 6.666 ns (``func150``), flow unchanged but for the
+       constraints
+     - final; sign-off slack, clocks, electrical and constraint checks pass
+     - +0.261 (+0.208 with fill)
+     - 0
+     - +0.134
+     - 1 track on 1 edge
+     - 0
+     - 40,727 cells
+     - ``release_1_4.rst``
+   * - F3
+     - F2 with the SRAM read registers at their data pins
+     - final; sign-off slack and routing pass
+     - +0.160
+     - 0
+     - +0.109
+     - 1 track on 1 edge
+     - 0
+     - 40,727 cells
+     - ``release_1_4.rst``
+   * - F4
+     - F3 with setup repair priced at 20% of area per 1% of period
+     - final; sign-off slack, routing, clocks and electrical pass; fill timing 36 of 36 figures at least 0
+     - +0.264 (+0.171 with fill)
+     - 0
+     - +0.117 (+0.105 with fill)
+     - 2 tracks on 2 edges
+     - 0
+     - 40,727 cells
+     - ``release_1_4.rst``
+   * - F5
+     - F4 with the read registers 20 um from their pins
+     - final; routed repair stalled at +0.145 ns of flow slack
+     -
+     -
+     -
+     - 1 track on 1 edge
+     - 0
+     - 40,727 cells
+     - ``release_1_4.rst``
+   * - F6
+     - F5 with setup repair at placement and after the tree aiming at 0.3 ns
+     - final; sign-off slack, clocks and electrical pass
+     - +0.315
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 40,727 cells
+     - ``release_1_4.rst``
+   * - W18
+     - release 1.4, commit 7e22118, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole sign-off, SIGNOFF PASS 30 checks (faults 16 of 16), record written; own steps 31 passed, 0 failed
+     - +0.315 (+0.223 with fill)
+     - 0
+     - +0.087 (+0.095 with fill)
+     - 0
+     - 0
+     - 40,701 cells, 66.38 mW
+     - ``release_1_4.rst``
