@@ -1034,3 +1034,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,701 cells, 66.38 mW
      - ``release_1_4.rst``
+   * - W19
+     - release 1.4, commit 2fb7512, clean checkout, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks (lock 3 of 3, record 20 of 20, faults 16 of 16); own steps 31 passed, 0 failed, 42 min
+     - +0.315 (+0.223 with fill)
+     - 0
+     - +0.087 (+0.095 with fill)
+     - 0
+     - 0
+     - 40,701 cells, 66.38 mW
+     - ``release_1_4.rst``

@@ -340,3 +340,21 @@ The drop is 3.02 mV on VDD and 2.57 mV on VSS (0.25% and 0.21%, limit
 0.285 of 70% of its limit (a VDD Metal1 rail). The strict antenna deck
 found no violation in 1,233 s, and the IRQ_LOW bench passed 902 checks on
 the RTL, the synthesized and the final netlist.
+
+Clean release run (W19)
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+2fb7512 beside the locked limits, with an empty build folder, took
+42 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 174 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+    31 passed, 0 failed
+
+Its final DEF has the SHA-256 of W18's and F6's
+(``80588c45...``), and its figures are W18's. CI on commit 7e22118, a
+clean checkout with an empty HOME, ended ``25 passed, 0 failed`` in
+15 min 53 s.
