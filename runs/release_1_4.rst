@@ -354,7 +354,7 @@ Clean release run (W19)
     SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
     31 passed, 0 failed
 
-Its final DEF has the SHA-256 of W18's and F6's
-(``80588c45...``), and its figures are W18's. CI on commit 7e22118, a
-clean checkout with an empty HOME, ended ``25 passed, 0 failed`` in
-15 min 53 s.
+Its final DEF has the SHA-256 of W18's and F6's (``80588c45...``), and
+its figures are W18's. CI (``.ci/run`` on a clean checkout with an empty
+HOME) ended ``25 passed, 0 failed`` on commit 7e22118 in 15 min 53 s and
+on commit 3059f35 in 18 min 13 s.
