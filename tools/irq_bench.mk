@@ -6,7 +6,7 @@
 IRQ_BENCH_DIR := $(BUILD)/irq_bench
 IRQ_BENCH_TOP := irq_low_tb
 IRQ_BENCH_FILES := tb/fusilier_tb_pkg.sv tb/fusilier_spi_master.sv tb/fusilier_adc_source.sv tb/fusilier_irq_low_tb.sv
-IRQ_BENCH_SIM = $(SIM) sim --top $(IRQ_BENCH_TOP) --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL
+IRQ_BENCH_SIM = $(SIM) sim --top $(IRQ_BENCH_TOP) --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL $(LEVEL_DEFINES)
 
 define irq_bench_run
 	@mkdir -p $(IRQ_BENCH_DIR)

@@ -1,7 +1,7 @@
 # GATE-LEVEL CHECKS
 FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 GATE_CHECK_DIR ?= $(BUILD)/gate_checks
-GATE_SIM = $(SIM) sim --seed 1 -nospecify -DFUNCTIONAL --threads $(SIM_THREADS)
+GATE_SIM = $(SIM) sim --seed 1 -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) $(LEVEL_DEFINES)
 SPI_BENCH_FILES := tb/fusilier_tb_pkg.sv tb/fusilier_spi_master.sv
 comma := ,
 
@@ -72,7 +72,7 @@ bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 	@{ printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST); \
 	  printf '%s\n' $(BENCH_FILES) tb/fusilier_cdc_probes.sv; } > $(CDC_DIR)/files.f
 	@for test in $(CDC_TESTS); do \
-	  $(SIM) sim -f $(CDC_DIR)/files.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) \
+	  $(SIM) sim -f $(CDC_DIR)/files.f --top $(BENCH_TOP) --seed 1 --threads $(SIM_THREADS) $(LEVEL_DEFINES) \
 	    -DFUNCTIONAL +test=$$test +period_ns=7.5 > $(CDC_DIR)/$$test.log 2>&1; \
 	  status=$$?; grep -m 5 'CHECK FAIL' $(CDC_DIR)/$$test.log; tail -n 1 $(CDC_DIR)/$$test.log; \
 	  if [ $$status -ne 0 ] || grep -q 'CHECK FAIL' $(CDC_DIR)/$$test.log \

@@ -1,13 +1,10 @@
-lassign $argv out_dir file_list threads sdc_file
+lassign $argv out_dir file_list threads sdc_file top
 file mkdir $out_dir
 
 set platform $::env(PLATFORM_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-  RM_IHPSG13_1P_64x64_c2_bm_bist
-  RM_IHPSG13_1P_256x32_c2_bm_bist
-}
+# The profile banks' size follows the level
+set macros $::env(SRAM_MASTERS)
 
 # LIBRARIES
 # The views are the layout platform's, as placement and sign-off read them.
@@ -82,7 +79,7 @@ foreach folder $includes {
 }
 # Bits of unpacked arrays are counted over the whole array, as the sign-off
 # RTL check reads the source, so that every register pairs by name.
-read_rtl -top fusilier_chip -arrays registers {*}$include_options {*}$sources
+read_rtl -top $top -arrays registers {*}$include_options {*}$sources
 
 # HIERARCHY
 # The units of the core stay modules so that their cells can be counted.
@@ -206,4 +203,4 @@ puts $table [format "%-20s %8d" total $total_count]
 close $table
 
 # NETLIST
-write_netlist -flat -paths $out_dir/fusilier_chip.v
+write_netlist -flat -paths $out_dir/$top.v

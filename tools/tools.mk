@@ -17,13 +17,16 @@ REPAIR_OPT_CONFIG ?= -area_per_period 20
 export REPAIR_OPT_CONFIG
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
+# Benches that instantiate the chip or bind into it take the level's top
+# module and bench by name.
+LEVEL_DEFINES = -DFUSILIER_CHIP=$(TOP) -DFUSILIER_BENCH=$(BENCH_TOP)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KIT_MACROS := $(SRAM_MASTERS)
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(KIT_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib \
@@ -46,7 +49,7 @@ check-tools:
 # SYNTHESIS
 $(SYNTH_NETLIST): $(call hashed,tools/synth.tcl $(FILE_LIST) $(RTL_FILES) $(FUNC_SDC_FILES))
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_THREADS) $(FLOW_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FILE_LIST) $(SYNTH_THREADS) $(FLOW_SDC) $(TOP) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/unit_cells.txt
@@ -60,7 +63,7 @@ $(EQUIV_DIR)/%/in/ref.v: $(FILE_LIST) $(RTL_FILES) tools/tools.mk tools/eqcheck_
 	@rm -rf $(EQUIV_DIR)/$*
 	@mkdir -p $(EQUIV_DIR)/$*/in
 	cp tools/eqcheck_pads.v $(EQUIV_DIR)/$*/in/pads.v
-	$(SYNTH) ref --top fusilier_chip --names flat $(addprefix --lib ,$(EQUIV_LIBS)) -f $(FILE_LIST) \
+	$(SYNTH) ref --top $(TOP) --names flat $(addprefix --lib ,$(EQUIV_LIBS)) -f $(FILE_LIST) \
 	  tools/eqcheck_pads.v tools/eqcheck_supply_pads.v --findings $(EQUIV_DIR)/$*/in/ref.found -o $@ > $(EQUIV_DIR)/$*/ref.log 2>&1 \
 	  || { tail -n 30 $(EQUIV_DIR)/$*/ref.log; exit 1; }
 
@@ -141,7 +144,7 @@ bench-runs: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES)
 # Shift through the four chains of the placed netlist, each checked against
 # the length that the stitch stage wrote. The second run claims chain 0 one
 # flop longer than it is, and must fail.
-SCAN_SHIFT = $(SIM) sim tests/scan_shift_tb.sv $(PLACED_NETLIST) $(KIT_MODELS) --top scan_shift_tb --seed 1 \
+SCAN_SHIFT = $(SIM) sim tests/scan_shift_tb.sv $(PLACED_NETLIST) $(KIT_MODELS) --top scan_shift_tb --seed 1 $(LEVEL_DEFINES) \
   -nospecify -DFUNCTIONAL --threads $(SIM_THREADS)
 SCAN_LENGTHS = $$(awk -v extra=$(1) '!/^\#/ {n[$$1]++} END {for (c = 0; c < 4; c++) printf "+length%d=%d ", c, n[c] + (c == 0 ? extra : 0)}' \
   $(LAYOUT_DIR)/scan_chains.txt)
