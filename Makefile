@@ -1,23 +1,45 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
-# PATHS
+# LEVELS
+# The base keeps 32 node profiles and the derivative 128. Both come from one
+# RTL, whose top file sets the node-ID width, and each has its own build
+# folder, design file and sign-off configuration. LEVEL picks one.
+LEVELS := fusilier fusilier128
+LEVEL ?= fusilier
+ifeq ($(LEVEL),fusilier)
+TOP := fusilier_chip
 BUILD := build
 FILE_LIST := rtl/files.f
+DESIGN_JSON := design.json
+PROFILE_BANK := RM_IHPSG13_1P_64x64_c2_bm_bist
+else ifeq ($(LEVEL),fusilier128)
+TOP := fusilier128_chip
+BUILD := build/fusilier128
+FILE_LIST := rtl/files128.f
+DESIGN_JSON := designs/fusilier128.json
+PROFILE_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+SRAM_MASTERS := RM_IHPSG13_1P_256x48_c2_bm_bist $(PROFILE_BANK) RM_IHPSG13_1P_256x32_c2_bm_bist
+export TOP SRAM_MASTERS
+
+# PATHS
 RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null)
 FUNC_SDC := constraints/func/fusilier.sdc
 FUNC150_SDC := constraints/func150/fusilier.sdc
 SHIFT_SDC := constraints/shift/fusilier.sdc
 FUNC_SDC_FILES := $(wildcard constraints/func/*.sdc constraints/func150/*.sdc)
 SHIFT_SDC_FILES := $(wildcard constraints/shift/*.sdc)
-SIGNOFF_CONFIG := signoff/fusilier.toml
-DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/fusilier_chip.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := $(BUILD)/bench
-BENCH_TOP := fusilier_tb
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -58,7 +80,7 @@ include tools/tools.mk
 -include tests/power.mk
 -include eco/eco.mk
 
-.PHONY: synth equiv bench early signoff signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
+.PHONY: synth equiv bench early signoff run-steps signoff-run clock-final scan-shift-final equiv-final ci ci-function ci-layout ci-early clean check-files
 
 synth: $(SYNTH_NETLIST)
 
@@ -75,33 +97,71 @@ early: $(SYNTH_NETLIST)
 # three modes, and the project's own checks on the final views. Every step
 # runs, also after one has failed, and the summary line counts them. The
 # current-density check reads the drop analysis of the sign-off run.
-SIGNOFF_OUT := $(BUILD)/signoff/fusilier
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+# Steps of each level, and steps that read the RTL's units or the pads'
+# Liberty alone and run once.
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
-  scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split pad-transitions bench-cdc \
-  bench-cdc-final unit-benches rls-faults regs-faults snapshot-faults equiv-mutants gated-flops antenna-collect \
-  irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check
+  scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split bench-cdc \
+  bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check equiv-final
+SIGNOFF_COMMON_STEPS := pad-transitions unit-benches rls-faults regs-faults snapshot-faults equiv-mutants
 
-signoff:
+# Every step runs, also after one has failed, and the summary line counts
+# them. STEPS names the steps and RUN_LOG the log of this run of them.
+run-steps:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	    passed=$$((passed + 1)); echo "passed: $$step in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	    failed=$$((failed + 1)); echo "FAILED: $$step in $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The levels and the common steps run side by side, each into a log of its
+# own, and the summary counts the steps of all. Two whole sign-off runs are
+# kept apart by a lock, because each takes most of the machine's memory.
+RUN_LOG_DIR := build/logs
+
+define run_levels
+	@mkdir -p $(RUN_LOG_DIR)
+	@pids=(); \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory run-steps LEVEL=$$level STEPS="$(2)" > $(RUN_LOG_DIR)/$(1)_$$level.log 2>&1 & \
+	  pids+=($$!); \
+	done; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(3)" > $(RUN_LOG_DIR)/$(1)_common.log 2>&1 & \
+	pids+=($$!); \
+	wait "$${pids[@]}"; \
+	passed=0; failed=0; \
+	for part in $(LEVELS) common; do \
+	  log=$(RUN_LOG_DIR)/$(1)_$$part.log; \
+	  grep -h '^passed: \|^FAILED: \|^SIGNOFF \|^[0-9]* passed, [0-9]* failed$$' $$log | sed "s/^/$$part: /"; \
+	  counts=$$(grep '^[0-9]* passed, [0-9]* failed$$' $$log | tail -n 1); \
+	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] \
+	    || { echo "$$part: no summary line in $$log"; failed=$$((failed + 1)); continue; }; \
+	  passed=$$((passed + $${BASH_REMATCH[1]})); failed=$$((failed + $${BASH_REMATCH[2]})); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+signoff:
+	$(call run_levels,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_COMMON_STEPS))
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_LOCK := build/signoff.lock
+
 signoff-run: $(FINAL_DEF) $(LAYOUT_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 clock-final:
 	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final
@@ -109,30 +169,23 @@ clock-final:
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(FINAL_NETLIST)
 
-# The sign-off configuration lists the RTL files once more, in design.json.
+# The sign-off configuration lists the RTL files once more, in the design file.
 check-files:
 	@python3 -c 'import json, sys; \
 	listed = json.load(open("$(DESIGN_JSON)"))["files"]; \
-	wanted = [line.strip() for line in open("$(FILE_LIST)") if line.strip() and not line.lstrip().startswith(("#", "//"))]; \
+	wanted = [line.strip() for line in open("$(FILE_LIST)") if line.strip() and not line.lstrip().startswith(("#", "//", "+", "-"))]; \
 	sys.exit(0 if listed == wanted else "$(DESIGN_JSON) and $(FILE_LIST) list different files")'
 
 # CI
-# Every step runs, also after one has failed, and the summary line counts them.
-CI_STEPS := check-tools check-files ci-function bench-cdc unit-benches rls-faults regs-faults snapshot-faults rls-sweep synth final check-sources equiv-final scan-shift-final xstate bist-gate bench-cdc-final \
-  ci-layout check_floorplan check-utilization gated-flops irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check
+# Each level from the RTL through placement, with its proof and early
+# check, and the unit benches once. The steps on the routed layout run in
+# make signoff.
+CI_STEPS := check-files ci-function bench-cdc synth place check-sources equiv-placed scan-shift ci-early \
+  check_floorplan irq-bench-rtl irq-bench-synth
+CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults rls-sweep
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_levels,ci,$(CI_STEPS),$(CI_COMMON_STEPS))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function

@@ -7,7 +7,7 @@ read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
-foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_lef $sram_dir/lef/$master.lef
 }
 read_def $::env(ANTENNA_DEF)

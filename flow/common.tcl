@@ -1,11 +1,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
-set sram_masters {
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-  RM_IHPSG13_1P_64x64_c2_bm_bist
-  RM_IHPSG13_1P_256x32_c2_bm_bist
-}
+set sram_masters $::env(SRAM_MASTERS)
 
 proc read_physical_views {} {
   global platform_dir sram_dir sram_masters

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_physical_views
 read_timing_views
 read_verilog $::env(SYNTH_NETLIST)
-link_design fusilier_chip
+link_design $::env(TOP)
 
 # OUTLINE
 # The pad ring leaves a 1600 um opening inside its 180 um corners. The core

@@ -7,8 +7,7 @@ export PLATFORM_DIR SRAM_DIR LAYOUT_DIR SYNTH_NETLIST FLOW_SDC SHIFT_SDC
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
-  $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
-    RM_IHPSG13_1P_256x32_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # The router's own settings, which the tools' make include gives, stand in
 # a file that is rewritten only when they change.
@@ -130,7 +129,7 @@ global_route: $(LAYOUT_DIR)/5_1_grt.odb
 # must fail, and so must the same run with the read registers held to 1 um
 # of their SRAM pins.
 CLOCK_STAGE ?= 4_1_cts
-CLOCK_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_MODES := func150 func
 CLOCK_REPORT = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl
 
@@ -201,7 +200,7 @@ final: $(LAYOUT_DIR)/6_final.odb
 # repair's margins and is not part of make signoff. Setup repair works against
 # func150, whose setup binds, and in shift mode only hold
 # is tabled: its setup stands 1.9 ns above that of func150.
-CALIBRATION_SIGNOFF ?= $(BUILD)/signoff/fusilier/timing
+CALIBRATION_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 timing-calibration: $(LAYOUT_DIR)/6_final.odb flow/timing_calibration.tcl flow/timing_calibration.py
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@for mode in func150 shift; do \

@@ -1,7 +1,7 @@
 # GDS
 GDS_PYTHON ?= python3
 GDS_THREADS ?= 4
-GDS_TOP ?= fusilier_chip
+GDS_TOP ?= $(TOP)
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 GDS_SCRATCH ?= $(LAYOUT_DIR)/gds

@@ -3,9 +3,9 @@
 # and the parasitics of sign-off's extraction.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
-VIEWS_SPEF_DIR ?= $(BUILD)/signoff/fusilier/parasitics
+VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_TOP ?= fusilier_chip
+VIEWS_TOP ?= $(TOP)
 VIEWS_PYTHON ?= $(or $(GDS_PYTHON),python3)
 VIEWS_RUN = LAYOUT_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/fusilier.sdc \
   $(PNR) $(PNR_FLAGS) flow/views.tcl

@@ -1,4 +1,4 @@
-include = "signoff/fusilier_common.toml"
+include = ["signoff/fusilier.limits.toml", "signoff/fusilier_common.toml"]
 design = "design.json"
 # The RTL proof's second attempt on this design takes about four minutes
 # against its two-minute limit; with three times the time-outs it proves
@@ -12,6 +12,16 @@ layout = "build/layout"
 synth = "build/synth/fusilier_chip.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PLANTED FAULTS
 # The clock-domain crossing assertions. Those on the pins are in the bench;

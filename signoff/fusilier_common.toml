@@ -1,5 +1,3 @@
-include = "signoff/fusilier.limits.toml"
-
 # CORNERS
 # The pads' Liberty, from the layout platform, is added to each of the kit's corners.
 [[corner]]
@@ -36,16 +34,6 @@ sdc = ["constraints/shift/fusilier.sdc"]
 [[mode]]
 name = "func150"
 sdc = ["constraints/func150/fusilier.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PORTS
 # The board drives every input through a buffer of modest strength. The

@@ -1,3 +1,10 @@
+`ifndef FUSILIER_CHIP
+`define FUSILIER_CHIP fusilier_chip
+`endif
+`ifndef FUSILIER_BENCH
+`define FUSILIER_BENCH fusilier_tb
+`endif
+
 module fusilier_cdc_probes (
   input logic        core_clk,
   input logic        adc_clk,
@@ -98,7 +105,7 @@ module fusilier_cdc_probes (
   // been read since its last write while the read side runs.
   always @(negedge core_clk) begin
     if (!test_mode && rst_n && adc_rst_n && running && !pause && group_phase != 2'd3
-        && !fusilier_tb.buffer_faults_expected) begin
+        && !`FUSILIER_BENCH.buffer_faults_expected) begin
       logic [4:0] seen_fill;
       logic [4:0] true_fill;
       seen_fill = gray_to_binary(write_gray_seen) - read_count;
@@ -116,7 +123,7 @@ module fusilier_cdc_probes (
   // moves; a core edge at the same instant counts as later.
   always @(posedge adc_clk)
     if (!test_mode && adc_rst_n && running && 5'(write_count - read_count) >= 5'd8
-        && !fusilier_tb.buffer_faults_expected)
+        && !`FUSILIER_BENCH.buffer_faults_expected)
       fail("buffer_overwrite", $sformatf("word %0d written again before read, read pointer at %0d",
                                          write_count, read_count));
 
@@ -277,7 +284,7 @@ endmodule
 // cell instance, whose name the layout keeps. A missing net becomes a
 // floating probe, and a missing instance fails the elaboration.
 `ifdef FUSILIER_NETLIST
-bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
+bind `FUSILIER_CHIP fusilier_cdc_probes u_cdc_probes (
   .core_clk        (core_clk),
   .adc_clk         (adc_clk),
   .rst_n           (rst_n),
@@ -331,7 +338,7 @@ bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
                      \u_core.u_spi.response[1] , \u_core.u_spi.response[0] })
 );
 `else
-bind fusilier_chip fusilier_cdc_probes u_cdc_probes (
+bind `FUSILIER_CHIP fusilier_cdc_probes u_cdc_probes (
   .core_clk        (core_clk),
   .adc_clk         (adc_clk),
   .rst_n           (rst_n),

@@ -1,3 +1,7 @@
+`ifndef FUSILIER_CHIP
+`define FUSILIER_CHIP fusilier_chip
+`endif
+
 module irq_low_tb;
 
   timeunit 1ns;
@@ -30,7 +34,7 @@ module irq_low_tb;
   logic        dec_clk;
   logic        irq;
 
-  fusilier_chip dut (
+  `FUSILIER_CHIP dut (
     .adc_data  (adc_data),
     .adc_clk   (adc_clk),
     .core_clk  (core_clk),

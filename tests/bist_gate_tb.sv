@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef FUSILIER_CHIP
+`define FUSILIER_CHIP fusilier_chip
+`endif
+
 module bist_gate_tb;
 
   import fusilier_tb_pkg::*;
@@ -23,7 +27,7 @@ module bist_gate_tb;
   wire         dec_clk;
   wire         irq;
 
-  fusilier_chip dut (.*);
+  `FUSILIER_CHIP dut (.*);
 
   fusilier_spi_master u_spi (
     .spi_sclk (spi_sclk),

@@ -1,7 +1,4 @@
-LAYOUT_DIR ?= build/layout
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
-SIGNOFF_OUT ?= build/signoff/fusilier
-SIGNOFF_CONFIG ?= signoff/fusilier.toml
 CHECK_REPORTS ?= $(LAYOUT_DIR)/reports
 
 # CURRENT DENSITY

@@ -1,6 +1,4 @@
-POWER_DIR ?= build/power
-SIGNOFF_OUT ?= build/signoff/fusilier
-SIGNOFF_CONFIG ?= signoff/fusilier.toml
+POWER_DIR ?= $(BUILD)/power
 POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 SUPPLY_V ?= 1.2

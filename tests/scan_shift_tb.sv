@@ -1,6 +1,10 @@
 // Shifts random bits through the four scan chains of the placed netlist and checks each chain's length.
 `timescale 1ns / 1ps
 
+`ifndef FUSILIER_CHIP
+`define FUSILIER_CHIP fusilier_chip
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 4;
@@ -21,7 +25,7 @@ module scan_shift_tb;
   wire         dec_clk;
   wire         irq;
 
-  fusilier_chip dut (.*);
+  `FUSILIER_CHIP dut (.*);
 
   // SHIFT
   // Data change 5 ns after the falling edge and the outputs are read just

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef FUSILIER_CHIP
+`define FUSILIER_CHIP fusilier_chip
+`endif
+
 module xstate_tb;
 
   import fusilier_tb_pkg::*;
@@ -42,7 +46,7 @@ module xstate_tb;
   wire         dec_clk;
   wire         irq;
 
-  fusilier_chip dut (.*);
+  `FUSILIER_CHIP dut (.*);
 
   fusilier_adc_source u_adc (
     .core_clk (core_clk),
