@@ -1,3 +1,4 @@
++incdir+rtl
 rtl/fusilier_pkg.sv
 rtl/fusilier_sync.sv
 rtl/fusilier_reset_sync.sv

@@ -1,5 +1,7 @@
 // March C- memory test of all eight SRAMs in parallel through their BIST ports.
-module fusilier_bist (
+module fusilier_bist #(
+  parameter int NODE_ID_BITS = 5          // 5 or 7
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -25,7 +27,9 @@ module fusilier_bist (
 );
 
   // SRAM 0..2 snapshot, 3..5 FFE banks, 6 DFE bank, 7 training store
-  localparam logic [7:0] SHALLOW_SRAMS = 8'b0111_1000;   // 64 words deep
+  // The profile banks hold two words for each node.
+  localparam int         PROFILE_WORDS = 2 ** (NODE_ID_BITS + 1);
+  localparam logic [7:0] SHALLOW_SRAMS = (PROFILE_WORDS < 256) ? 8'b0111_1000 : 8'b0000_0000;
   localparam logic [2:0] LAST_ELEMENT  = 3'd5;
 
   typedef enum logic [2:0] {
@@ -176,7 +180,7 @@ module fusilier_bist (
       data_invert <= '0;
     end else begin
       for (int sram = 0; sram < 8; sram++) begin
-        bist_men[sram] <= op_issue && (!SHALLOW_SRAMS[sram] || address < 8'd64);
+        bist_men[sram] <= op_issue && (!SHALLOW_SRAMS[sram] || 9'(address) < 9'(PROFILE_WORDS));
       end
       bist_wen    <= op_issue && !op_read;
       bist_ren    <= op_issue && op_read;

@@ -1,7 +1,9 @@
 // Burst controller: preamble correlator, header, training sequencer and burst end.
 module fusilier_burst
   import fusilier_pkg::*;
-(
+#(
+  parameter int NODE_ID_BITS = 5         // 5 or 7
+) (
   input  logic        clk,
   input  logic        rst_n,             // datapath reset
   input  logic        scan_en,
@@ -32,8 +34,8 @@ module fusilier_burst
   output logic        burst_done,        // pulse
 
   // PROFILE UNIT
-  output logic        node_decided,      // pulse in c(n0+10)+2
-  output logic [4:0]  node_id,
+  output logic        node_decided,      // pulse in c(n0+2N)+2
+  output logic [NODE_ID_BITS-1:0] node_id,
   output logic        save_req,          // pulse
 
   // DATAPATH CONTROL
@@ -60,6 +62,7 @@ module fusilier_burst
   output logic [63:0] mem_rdata
 );
 
+  localparam int HEADER_SYMBOLS   = header_symbols(NODE_ID_BITS);
   localparam int END_FLUSH_CYCLES = 12;   // last payload symbol to its last update
   localparam int SAVE_CYCLES      = 2;
   localparam int LOOKAHEAD        = 16;   // symbols between a prefix match and n0
@@ -266,8 +269,8 @@ module fusilier_burst
   logic signed [7:0] early_sum_prev;
   logic signed [8:0] pair_sum;
   logic              pair_one;
-  logic [7:0]        pair_sign_history;
-  logic              last_header;        // stage 1 holds symbol n0+10
+  logic [2*NODE_ID_BITS-3:0] pair_sign_history;
+  logic              last_header;        // stage 1 holds symbol n0+2N
 
   assign pair_sum = 9'(early_sum) + 9'(early_sum_prev);
   assign pair_one = (pair_sum >= 9'sd0);
@@ -278,7 +281,7 @@ module fusilier_burst
       pair_sign_history <= '0;
     end else begin
       early_sum_prev    <= early_sum;
-      pair_sign_history <= {pair_sign_history[6:0], pair_one};
+      pair_sign_history <= {pair_sign_history[2*NODE_ID_BITS-4:0], pair_one};
     end
   end
 
@@ -288,9 +291,13 @@ module fusilier_burst
       node_decided <= 1'b0;
     end else begin
       node_decided <= last_header && valid1 && !burst_drop;
+      // The ID is sent LSB first, so bit k is the pair that ended 2(N-1-k)
+      // symbols before the last one.
       if (last_header && valid1) begin
-        node_id <= {pair_one, pair_sign_history[1], pair_sign_history[3],
-                    pair_sign_history[5], pair_sign_history[7]};
+        node_id[NODE_ID_BITS-1] <= pair_one;
+        for (int k = 0; k < NODE_ID_BITS - 1; k++) begin
+          node_id[k] <= pair_sign_history[2 * (NODE_ID_BITS - 1 - k) - 1];
+        end
       end
     end
   end
@@ -475,7 +482,7 @@ module fusilier_burst
   // SEQUENCER
   // The state follows the symbol in the capture output register. Detection
   // of n0 comes four cycles after c(n0), when n0+4 is already there.
-  logic [4:0]  position;         // n - n0 in the header and guard
+  logic [4:0]  position;         // n - n0 in the header and guard, up to 30
   logic [4:0]  train_bit;
   logic [7:0]  train_word_index;
   logic [5:0]  payload_symbol;

@@ -1,7 +1,9 @@
 // Core of Fusilier-DFE: clocking, capture, equalizers, burst control, memories and SPI.
 module fusilier_core
   import fusilier_pkg::*;
-(
+#(
+  parameter int NODE_ID_BITS = 5          // 5 or 7
+) (
   input  logic        core_clk_pad,
   input  logic        adc_clk_pad,
   input  logic        spi_sclk_pad,
@@ -291,7 +293,7 @@ module fusilier_core
   logic [255:0] bank_rdata;
   logic [31:0]  train_rdata;
 
-  fusilier_bist u_bist (
+  fusilier_bist #(.NODE_ID_BITS(NODE_ID_BITS)) u_bist (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -494,7 +496,7 @@ module fusilier_core
   // BURST CONTROLLER
   logic [2:0]  burst_state;
   logic        node_decided;
-  logic [4:0]  node_id;
+  logic [NODE_ID_BITS-1:0] node_id;
   logic        save_req;
   logic        decision_valid;
   logic        train_req;
@@ -502,7 +504,7 @@ module fusilier_core
   logic [7:0]  train_addr;
   logic [31:0] train_wdata;
 
-  fusilier_burst u_burst (
+  fusilier_burst #(.NODE_ID_BITS(NODE_ID_BITS)) u_burst (
     .clk              (core_clk),
     .rst_n            (dp_rst_n),
     .scan_en          (scan_en),
@@ -564,18 +566,18 @@ module fusilier_core
   );
 
   // PROFILE UNIT AND BANKS
-  logic [31:0]  pvalid;
+  logic [2**NODE_ID_BITS-1:0]    pvalid;
   logic         pvalid_we_lo;
-  logic         pvalid_we_hi;
+  logic [2**NODE_ID_BITS/16-2:0] pvalid_we_hi;
   logic [15:0]  pvalid_wdata;
-  logic [4:0]   last_node;
+  logic [NODE_ID_BITS-1:0] last_node;
   logic         last_node_valid;
   logic [3:0]   bank_req;
   logic         bank_we;
-  logic [5:0]   bank_addr;
+  logic [NODE_ID_BITS:0] bank_addr;
   logic [255:0] bank_wdata;
 
-  fusilier_profile u_profile (
+  fusilier_profile #(.NODE_ID_BITS(NODE_ID_BITS)) u_profile (
     .clk             (core_clk),
     .rst_n           (dp_rst_n),
     .scan_en         (scan_en),
@@ -617,69 +619,137 @@ module fusilier_core
     .mem_rdata       (profile_mem_rdata)
   );
 
-  fusilier_sram_64x64 u_ffe_bank0 (
-    .clk        (core_clk),
-    .req        (bank_req[0]),
-    .we         (bank_we),
-    .addr       (bank_addr),
-    .wdata      (bank_wdata[63:0]),
-    .rdata      (bank_rdata[63:0]),
-    .bist_mode  (bist_mode),
-    .bist_men   (bist_men[3]),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wdata_bank[63:0]),
-    .ready      (sram_ready[3])
-  );
+  // The banks hold two words for each node, so their depth follows the
+  // node ID width. Both variants name the scope alike for the floorplan.
+  if (NODE_ID_BITS == 7) begin : g_profile_banks
+    fusilier_sram_256x64 u_ffe_bank0 (
+      .clk        (core_clk),
+      .req        (bank_req[0]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[63:0]),
+      .rdata      (bank_rdata[63:0]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[3]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr)   ,
+      .bist_wdata (bist_wdata_bank[63:0]),
+      .ready      (sram_ready[3])
+    );
 
-  fusilier_sram_64x64 u_ffe_bank1 (
-    .clk        (core_clk),
-    .req        (bank_req[1]),
-    .we         (bank_we),
-    .addr       (bank_addr),
-    .wdata      (bank_wdata[127:64]),
-    .rdata      (bank_rdata[127:64]),
-    .bist_mode  (bist_mode),
-    .bist_men   (bist_men[4]),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wdata_bank[127:64]),
-    .ready      (sram_ready[4])
-  );
+    fusilier_sram_256x64 u_ffe_bank1 (
+      .clk        (core_clk),
+      .req        (bank_req[1]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[127:64]),
+      .rdata      (bank_rdata[127:64]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[4]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr)   ,
+      .bist_wdata (bist_wdata_bank[127:64]),
+      .ready      (sram_ready[4])
+    );
 
-  fusilier_sram_64x64 u_ffe_bank2 (
-    .clk        (core_clk),
-    .req        (bank_req[2]),
-    .we         (bank_we),
-    .addr       (bank_addr),
-    .wdata      (bank_wdata[191:128]),
-    .rdata      (bank_rdata[191:128]),
-    .bist_mode  (bist_mode),
-    .bist_men   (bist_men[5]),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wdata_bank[191:128]),
-    .ready      (sram_ready[5])
-  );
+    fusilier_sram_256x64 u_ffe_bank2 (
+      .clk        (core_clk),
+      .req        (bank_req[2]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[191:128]),
+      .rdata      (bank_rdata[191:128]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[5]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr)   ,
+      .bist_wdata (bist_wdata_bank[191:128]),
+      .ready      (sram_ready[5])
+    );
 
-  fusilier_sram_64x64 u_dfe_bank (
-    .clk        (core_clk),
-    .req        (bank_req[3]),
-    .we         (bank_we),
-    .addr       (bank_addr),
-    .wdata      (bank_wdata[255:192]),
-    .rdata      (bank_rdata[255:192]),
-    .bist_mode  (bist_mode),
-    .bist_men   (bist_men[6]),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr[5:0]),
-    .bist_wdata (bist_wdata_bank[255:192]),
-    .ready      (sram_ready[6])
-  );
+    fusilier_sram_256x64 u_dfe_bank (
+      .clk        (core_clk),
+      .req        (bank_req[3]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[255:192]),
+      .rdata      (bank_rdata[255:192]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[6]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr)   ,
+      .bist_wdata (bist_wdata_bank[255:192]),
+      .ready      (sram_ready[6])
+    );
+  end else begin : g_profile_banks
+    fusilier_sram_64x64 u_ffe_bank0 (
+      .clk        (core_clk),
+      .req        (bank_req[0]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[63:0]),
+      .rdata      (bank_rdata[63:0]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[3]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr[5:0]),
+      .bist_wdata (bist_wdata_bank[63:0]),
+      .ready      (sram_ready[3])
+    );
+
+    fusilier_sram_64x64 u_ffe_bank1 (
+      .clk        (core_clk),
+      .req        (bank_req[1]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[127:64]),
+      .rdata      (bank_rdata[127:64]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[4]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr[5:0]),
+      .bist_wdata (bist_wdata_bank[127:64]),
+      .ready      (sram_ready[4])
+    );
+
+    fusilier_sram_64x64 u_ffe_bank2 (
+      .clk        (core_clk),
+      .req        (bank_req[2]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[191:128]),
+      .rdata      (bank_rdata[191:128]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[5]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr[5:0]),
+      .bist_wdata (bist_wdata_bank[191:128]),
+      .ready      (sram_ready[5])
+    );
+
+    fusilier_sram_64x64 u_dfe_bank (
+      .clk        (core_clk),
+      .req        (bank_req[3]),
+      .we         (bank_we),
+      .addr       (bank_addr),
+      .wdata      (bank_wdata[255:192]),
+      .rdata      (bank_rdata[255:192]),
+      .bist_mode  (bist_mode),
+      .bist_men   (bist_men[6]),
+      .bist_wen   (bist_wen),
+      .bist_ren   (bist_ren),
+      .bist_addr  (bist_addr[5:0]),
+      .bist_wdata (bist_wdata_bank[255:192]),
+      .ready      (sram_ready[6])
+    );
+  end
 
   // SPI SLAVE AND REGISTER FILE
   logic        req_valid;
@@ -707,7 +777,7 @@ module fusilier_core
     .resp_data  (resp_data)
   );
 
-  fusilier_regs u_regs (
+  fusilier_regs #(.NODE_ID_BITS(NODE_ID_BITS)) u_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),

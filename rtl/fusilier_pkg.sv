@@ -38,9 +38,14 @@ package fusilier_pkg;
   localparam logic [6:0] ADDR_SNAP_STATUS = 7'h59;
   localparam logic [6:0] ADDR_BIST_CTRL   = 7'h60;
   localparam logic [6:0] ADDR_BIST_STATUS = 7'h61;
+  localparam logic [6:0] ADDR_PVALID_2    = 7'h68;  // to 0x6D, 7-bit node IDs only
 
   // RESET VALUES
-  localparam logic [23:0] CHIP_ID          = 24'h46D501;
+  // The 128-node part has a part number of its own.
+  function automatic logic [23:0] chip_id(input int node_id_bits);
+    return (node_id_bits == 7) ? 24'h46D581 : 24'h46D501;
+  endfunction
+
   localparam logic [23:0] MU_RESET         = 24'h000023;
   localparam logic [23:0] AMP_RESET        = 24'h000100;
   localparam logic [23:0] RLS_RESET        = 24'h000004;
@@ -93,7 +98,11 @@ package fusilier_pkg;
   } burst_state_t;
 
   // BURST FORMAT
-  localparam int HEADER_SYMBOLS   = 10;
+  // Each node ID bit is sent on two symbols.
+  function automatic int header_symbols(input int node_id_bits);
+    return 2 * node_id_bits;
+  endfunction
+
   localparam int GUARD_SYMBOLS    = 16;
 
 endpackage

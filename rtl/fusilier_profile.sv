@@ -1,7 +1,9 @@
 // Profile unit: restore and save of per-node taps and weights in the four profile banks.
 module fusilier_profile
   import fusilier_pkg::*;
-(
+#(
+  parameter int NODE_ID_BITS = 5                     // 5 or 7
+) (
   input  logic                     clk,
   input  logic                     rst_n,            // datapath reset
   input  logic                     scan_en,
@@ -10,8 +12,8 @@ module fusilier_profile
   input  logic                     save_en,
 
   // BURST CONTROLLER
-  input  logic                     node_decided,     // pulse in c(n0+10)+2
-  input  logic [4:0]               node_id,
+  input  logic                     node_decided,     // pulse in c(n0+2N)+2
+  input  logic [NODE_ID_BITS-1:0]  node_id,
   input  logic                     save_req,         // pulse
 
   // CURRENT TAPS AND WEIGHTS
@@ -31,17 +33,17 @@ module fusilier_profile
   output logic                     rls_restart,
 
   // PROFILE VALID AND NODE STATUS
-  output logic [31:0]              pvalid,
+  output logic [2**NODE_ID_BITS-1:0] pvalid,
   input  logic                     pvalid_we_lo,
-  input  logic                     pvalid_we_hi,
+  input  logic [2**NODE_ID_BITS/16-2:0] pvalid_we_hi,  // nodes 16 to 31, then 32 to 127
   input  logic [15:0]              pvalid_wdata,
-  output logic [4:0]               last_node,
+  output logic [NODE_ID_BITS-1:0]  last_node,
   output logic                     last_node_valid,
 
   // BANKS: 0 TO 2 FFE_BANK0 TO 2, 3 DFE_BANK
   output logic [3:0]               bank_req,
   output logic                     bank_we,
-  output logic [5:0]               bank_addr,
+  output logic [NODE_ID_BITS:0]    bank_addr,
   output logic [255:0]             bank_wdata,       // bank j in bits 64j+63:64j
   input  logic [255:0]             bank_rdata,
 
@@ -55,7 +57,8 @@ module fusilier_profile
   output logic [63:0]              mem_rdata
 );
 
-  localparam int STORE_BITS = FFE_STORE_BITS;
+  localparam int STORE_BITS   = FFE_STORE_BITS;
+  localparam int PVALID_WORDS = 2 ** NODE_ID_BITS / 16;
 
   // FFE PROFILE PACKING
   function automatic logic [127:0] pack_ffe(input logic [FFE_TAPS*16-1:0] coeffs);
@@ -88,7 +91,7 @@ module fusilier_profile
   // Word 0 is read in the cycle of the node decision and word 1 in the next,
   // so the load pulse comes three cycles later with word 1 straight from the
   // wrapper's read register.
-  logic [4:0]  node;
+  logic [NODE_ID_BITS-1:0] node;
   logic        restore_read0;
   logic        restore_read1;
   logic        restore_wait;
@@ -99,7 +102,7 @@ module fusilier_profile
   logic        own_req;
   logic        own_we;
   logic        own_word;
-  logic [4:0]  own_node;
+  logic [NODE_ID_BITS-1:0] own_node;
   logic [255:0] word0_data;
 
   assign restore_read0 = node_decided && restore_en && !bist_busy;
@@ -202,7 +205,7 @@ module fusilier_profile
 
   fusilier_clock_gate u_pvalid_gate (
     .clk         (clk),
-    .enable      (bist_busy || pvalid_we_lo || pvalid_we_hi || save_word1 || !rst_n),
+    .enable      (bist_busy || pvalid_we_lo || (|pvalid_we_hi) || save_word1 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pvalid_clk)
   );
@@ -216,8 +219,10 @@ module fusilier_profile
       if (pvalid_we_lo) begin
         pvalid[15:0] <= pvalid_wdata;
       end
-      if (pvalid_we_hi) begin
-        pvalid[31:16] <= pvalid_wdata;
+      for (int word = 1; word < PVALID_WORDS; word++) begin
+        if (pvalid_we_hi[word-1]) begin
+          pvalid[16*word +: 16] <= pvalid_wdata;
+        end
       end
       if (save_word1) begin
         pvalid[node] <= 1'b1;
@@ -246,7 +251,7 @@ module fusilier_profile
     end else if (mem_issue) begin
       bank_req[mem_bank] = 1'b1;
       bank_we            = mem_we;
-      bank_addr          = mem_addr[5:0];
+      bank_addr          = mem_addr[NODE_ID_BITS:0];
       bank_wdata         = {4{mem_wdata}};
     end
   end
@@ -267,10 +272,10 @@ module fusilier_profile
     end
   end
 
-  // The banks hold 64 words, so the upper address bits are ignored.
+  // Banks of 64 words ignore the upper address bits.
   logic mem_addr_unused;
 
-  assign mem_addr_unused = ^mem_addr[7:6];
+  assign mem_addr_unused = ^(mem_addr >> (NODE_ID_BITS + 1));
   assign mem_ack         = mem_pipe[1];
   assign mem_rdata       = bank_rdata[64*mem_bank_reg +: 64];
 

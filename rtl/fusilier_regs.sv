@@ -1,7 +1,9 @@
 // Register file, interrupt logic and indirect SRAM access for the SPI slave.
 module fusilier_regs
   import fusilier_pkg::*;
-(
+#(
+  parameter int NODE_ID_BITS = 5                     // 5 or 7
+) (
   input  logic                     clk,
   input  logic                     rst_n,            // chip reset
   input  logic                     scan_en,
@@ -46,11 +48,11 @@ module fusilier_regs
   output logic                     irq,
 
   // NODE AND PROFILE VALID
-  input  logic [4:0]               node_id,
+  input  logic [NODE_ID_BITS-1:0]  node_id,
   input  logic                     node_valid,
-  input  logic [31:0]              pvalid,
+  input  logic [2**NODE_ID_BITS-1:0] pvalid,
   output logic                     pvalid_we_lo,
-  output logic                     pvalid_we_hi,
+  output logic [2**NODE_ID_BITS/16-2:0] pvalid_we_hi,  // nodes 16 to 31, then 32 to 127
   output logic [15:0]              pvalid_wdata,
 
   // TAPS AND WEIGHTS
@@ -103,6 +105,9 @@ module fusilier_regs
   input  logic                     train_mem_ack,
   input  logic [63:0]              train_mem_rdata
 );
+
+  localparam logic [23:0] CHIP_ID = chip_id(NODE_ID_BITS);
+  localparam int PVALID_WORDS = 2 ** NODE_ID_BITS / 16;
 
   // WRITE DECODE
   logic write;
@@ -379,9 +384,14 @@ module fusilier_regs
 
   // PROFILE VALID WRITES
   // The profile unit holds the register, so a write while it is in reset is lost.
+  // Nodes 32 to 127 follow from ADDR_PVALID_2 on, with 7-bit IDs only.
   assign pvalid_we_lo = write && (req_addr == ADDR_PVALID_LO);
-  assign pvalid_we_hi = write && (req_addr == ADDR_PVALID_HI);
-  assign pvalid_wdata = req_wdata[15:0];
+  assign pvalid_we_hi[0] = write && (req_addr == ADDR_PVALID_HI);
+  assign pvalid_wdata    = req_wdata[15:0];
+
+  for (genvar word = 2; word < PVALID_WORDS; word++) begin : g_pvalid_we
+    assign pvalid_we_hi[word-1] = write && (req_addr == ADDR_PVALID_2 + 7'(word - 2));
+  end
 
   // TAP AND WEIGHT WRITES
   // Writes are dropped while the datapath is in reset.
@@ -748,6 +758,7 @@ module fusilier_regs
   logic [23:0] read_data;
   logic [23:0] other_word;
   logic        other_word_clk;
+  logic [15:0] pvalid_upper;      // nodes 32 to 127, 0 with 5-bit IDs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -757,6 +768,15 @@ module fusilier_regs
       other_pending <= req_valid && other_select;
       if (req_valid && other_select) begin
         read_addr <= req_addr;
+      end
+    end
+  end
+
+  always_comb begin
+    pvalid_upper = '0;
+    for (int word = 2; word < PVALID_WORDS; word++) begin
+      if (read_addr == ADDR_PVALID_2 + 7'(word - 2)) begin
+        pvalid_upper = pvalid[16*word +: 16];
       end
     end
   end
@@ -775,7 +795,7 @@ module fusilier_regs
       ADDR_PRE:         read_data = {17'd0, pre_thresh_reg};
       ADDR_TRAIN:       read_data = {16'd0, train_words_reg};
       ADDR_PAYLOAD:     read_data = {16'd0, payload_blocks_reg};
-      ADDR_NODE:        read_data = {burst_count, 2'd0, node_valid, node_id};
+      ADDR_NODE:        read_data = {burst_count, 8'({node_valid, node_id})};
       ADDR_PVALID_LO:   read_data = {8'd0, pvalid[15:0]};
       ADDR_PVALID_HI:   read_data = {8'd0, pvalid[31:16]};
       ADDR_EB:          read_data = {8'd0, recentre_count, slip_count};
@@ -787,7 +807,7 @@ module fusilier_regs
       ADDR_SNAP_STATUS: read_data = {15'd0, snap_frozen, snap_freeze_addr};
       ADDR_BIST_CTRL:   read_data = {19'd0, bist_inject_en_reg, bist_inject_sel_reg, 1'b0};
       ADDR_BIST_STATUS: read_data = {14'd0, bist_busy, bist_done, bist_fail};
-      default:          read_data = '0;
+      default:          read_data = {8'd0, pvalid_upper};
     endcase
   end
 

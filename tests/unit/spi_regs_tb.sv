@@ -539,7 +539,7 @@ module spi_regs_tb;
     frame({1'b0, ADDR_ID, 24'd0}, response);
     expect_word("first response", response, 32'd0);
     frame({1'b0, ADDR_CTRL, 24'd0}, response);
-    expect_word("ID", response, {1'b1, ADDR_ID, CHIP_ID});
+    expect_word("ID", response, {1'b1, ADDR_ID, chip_id(5)});
 
     // reset values
     check_read(ADDR_MU, MU_RESET);

@@ -32,8 +32,10 @@ module sram_wrapper_check #(
     fusilier_sram_256x48 dut (.*);
   end else if (KIND == 1) begin : g_64x64
     fusilier_sram_64x64 dut (.*);
-  end else begin : g_256x32
+  end else if (KIND == 2) begin : g_256x32
     fusilier_sram_256x32 dut (.*);
+  end else begin : g_256x64
+    fusilier_sram_256x64 dut (.*);
   end
 
   // REFERENCE MODEL
@@ -186,22 +188,23 @@ module sram_wrapper_tb;
   logic clk = 1'b0;
   logic run = 1'b0;
   logic bad_expectation;
-  logic [2:0] finished;
-  int errors [3];
+  logic [3:0] finished;
+  int errors [4];
 
   always #3.75 clk = !clk;
 
   sram_wrapper_check #(.AW(8), .DW(48), .KIND(0)) u_check_256x48 (.clk, .run, .bad_expectation, .finished(finished[0]), .errors(errors[0]));
   sram_wrapper_check #(.AW(6), .DW(64), .KIND(1)) u_check_64x64  (.clk, .run, .bad_expectation, .finished(finished[1]), .errors(errors[1]));
   sram_wrapper_check #(.AW(8), .DW(32), .KIND(2)) u_check_256x32 (.clk, .run, .bad_expectation, .finished(finished[2]), .errors(errors[2]));
+  sram_wrapper_check #(.AW(8), .DW(64), .KIND(3)) u_check_256x64 (.clk, .run, .bad_expectation, .finished(finished[3]), .errors(errors[3]));
 
   initial begin
     bad_expectation = $test$plusargs("bad_expectation");
     repeat (4) @(posedge clk);
     run = 1'b1;
     wait (&finished);
-    if (errors[0] + errors[1] + errors[2] == 0) $display("BENCH PASS");
-    else $error("BENCH FAIL (%0d errors)", errors[0] + errors[1] + errors[2]);
+    if (errors[0] + errors[1] + errors[2] + errors[3] == 0) $display("BENCH PASS");
+    else $error("BENCH FAIL (%0d errors)", errors[0] + errors[1] + errors[2] + errors[3]);
     $finish;
   end
 
