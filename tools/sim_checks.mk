@@ -40,17 +40,18 @@ xstate: $(FINAL_NETLIST) $(XSTATE_BENCH) tests/xstate_planted_x.sv
 
 # Four-state memory test through SPI. The bad input is a copy of the netlist
 # in which one profile bank has a read data bit stuck at 0.
-STUCK_INSTANCE := u_core.u_ffe_bank1.u_macro
+STUCK_INSTANCE := u_core.g_profile_banks.u_ffe_bank1.u_macro
+STUCK_MODEL := $(patsubst RM_IHPSG13_1P_%_c2_bm_bist,sram_%_stuck_bit,$(PROFILE_BANK))
 
-bist-gate: $(FINAL_NETLIST) tests/bist_gate_tb.sv tests/sram_64x64_stuck_bit.sv $(SPI_BENCH_FILES)
+bist-gate: $(FINAL_NETLIST) tests/bist_gate_tb.sv tests/$(STUCK_MODEL).sv $(SPI_BENCH_FILES)
 	@mkdir -p $(GATE_CHECK_DIR)
 	$(GATE_SIM) $(SPI_BENCH_FILES) tests/bist_gate_tb.sv $(FINAL_NETLIST) $(KIT_MODELS) --top bist_gate_tb \
 	  > $(GATE_CHECK_DIR)/bist_gate.log 2>&1
 	$(call expect_pass,$(GATE_CHECK_DIR)/bist_gate.log)
-	sed 's/^ *RM_IHPSG13_1P_64x64_c2_bm_bist \(\\$(subst .,\.,$(STUCK_INSTANCE)) \)/ sram_64x64_stuck_bit \1/' \
+	sed 's/^ *$(PROFILE_BANK) \(\\$(subst .,\.,$(STUCK_INSTANCE)) \)/ $(STUCK_MODEL) \1/' \
 	  $(FINAL_NETLIST) > $(GATE_CHECK_DIR)/stuck_bit.v
-	test "$$(grep -c '^ sram_64x64_stuck_bit ' $(GATE_CHECK_DIR)/stuck_bit.v)" -eq 1
-	! $(GATE_SIM) $(SPI_BENCH_FILES) tests/bist_gate_tb.sv tests/sram_64x64_stuck_bit.sv $(GATE_CHECK_DIR)/stuck_bit.v \
+	test "$$(grep -c '^ $(STUCK_MODEL) ' $(GATE_CHECK_DIR)/stuck_bit.v)" -eq 1
+	! $(GATE_SIM) $(SPI_BENCH_FILES) tests/bist_gate_tb.sv tests/$(STUCK_MODEL).sv $(GATE_CHECK_DIR)/stuck_bit.v \
 	  $(KIT_MODELS) --top bist_gate_tb > $(GATE_CHECK_DIR)/bist_gate_stuck_bit.log 2>&1
 	$(call expect_fail,$(GATE_CHECK_DIR)/bist_gate_stuck_bit.log,^CHECK FAIL .*: BIST: FAIL reads 10$(comma) expected 00)
 
@@ -132,9 +133,16 @@ UNIT_RUNS := $(filter-out rls_tb,$(UNIT_BENCHES)) \
   rls_tb:+vectors=tests/cases/rls_lambda.hex rls_tb:+vectors=tests/cases/rls_pinit.hex \
   rls_tb:+vectors=tests/cases/rls_enable.hex rls_tb:+vectors=tests/cases/rls_ring_carry.hex
 
+# The SRAM wrapper and BIST benches cover both profile bank sizes.
+UNIT_BANK_MODELS := $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+UNIT_BANK_WRAPPERS := rtl/fusilier_sram_64x64.sv rtl/fusilier_sram_256x64.sv
+
 unit-benches: $(FILE_LIST) $(RTL_FILES) $(wildcard tests/unit/*.sv)
 	@mkdir -p $(UNIT_DIR)
-	@{ printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST); } > $(UNIT_DIR)/files.f
+	@{ printf '%s\n' $(KIT_MODELS) $(filter-out $(KIT_MODELS),$(UNIT_BANK_MODELS)); \
+	  grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | grep -v -x -F $(addprefix -e ,$(UNIT_BANK_WRAPPERS)); \
+	  printf '%s\n' $(UNIT_BANK_WRAPPERS); } > $(UNIT_DIR)/files.f
 	@failed=0; passed=0; \
 	for run in $(UNIT_RUNS); do \
 	  top=$${run%%:*}; args=$$(echo "$$run" | cut -s -d: -f2- | tr ':' ' '); \

@@ -19,7 +19,7 @@ SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
 # Benches that instantiate the chip or bind into it take the level's top
 # module and bench by name.
-LEVEL_DEFINES = -DFUSILIER_CHIP=$(TOP) -DFUSILIER_BENCH=$(BENCH_TOP)
+LEVEL_DEFINES = -DFUSILIER_CHIP=$(TOP) -DFUSILIER_BENCH=$(BENCH_TOP) -DFUSILIER_NODE_ID_BITS=$(NODE_ID_BITS)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 
