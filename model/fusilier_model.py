@@ -6,7 +6,8 @@ from rls import RLS_PINIT_DEFAULT, magnitude, rls_iteration, rls_restart
 
 # BURST FORMAT
 PREAMBLE_SYMBOLS = 64
-HEADER_SYMBOLS = 10
+NODE_ID_BITS = 5  # 7 on the derivative
+HEADER_SYMBOLS = 2 * NODE_ID_BITS
 GUARD_SYMBOLS = 16
 TRAIN_START = 27  # first training symbol, from n0
 RLS_INTERVAL = 16
@@ -33,15 +34,17 @@ RESTORE_DFE_TAP1 = 9
 RESTORE_FIRST = min(RESTORE_FFE, RESTORE_WEIGHTS, RESTORE_DFE_TAPS, RESTORE_DFE_TAP1)
 
 DFE_TAPS = 8
-NODES = 32
+NODES = 1 << NODE_ID_BITS
 WEIGHT_DEFAULT = 0x0AAB
 COEFF_CENTRE = 0x4000
 
 # REGISTER ADDRESSES
+ADDR_ID = 0x00
 ADDR_IRQ_STATUS = 0x03
 ADDR_NODE = 0x0C
 ADDR_PVALID_LO = 0x0D
 ADDR_PVALID_HI = 0x0E
+ADDR_PVALID = (ADDR_PVALID_LO, ADDR_PVALID_HI, 0x68, 0x69, 0x6A, 0x6B, 0x6C, 0x6D)  # 16 nodes each
 ADDR_W0 = 0x10
 ADDR_B1 = 0x18
 ADDR_FFE = 0x20  # + 16 i + k
@@ -54,6 +57,8 @@ CTRL_RLS_EN = 1 << 3
 CTRL_SAVE_EN = 1 << 4
 CTRL_RESTORE_EN = 1 << 5
 CTRL_DD_ADAPT = 1 << 6
+
+CHIP_ID = {5: 0x46D501, 7: 0x46D581}
 
 
 def sat(value, bits):
@@ -82,6 +87,57 @@ def default_coeffs(ffe_taps):
     coeffs = [0] * ffe_taps
     coeffs[ffe_taps // 2 - 1] = COEFF_CENTRE
     return coeffs
+
+
+# The constants give the positions of a 5-bit node ID. With a wider ID every
+# position after the header moves by two symbols for each further bit, and
+# all latencies counted from the node ID stay as they are.
+@dataclass(frozen=True)
+class Positions:
+    node_bits: int = NODE_ID_BITS
+
+    @property
+    def nodes(self):
+        return 1 << self.node_bits
+
+    @property
+    def header(self):
+        return 2 * self.node_bits
+
+    @property
+    def shift(self):
+        return self.header - HEADER_SYMBOLS
+
+    @property
+    def train_start(self):
+        return TRAIN_START + self.shift
+
+    @property
+    def restore_ffe(self):
+        return RESTORE_FFE + self.shift
+
+    @property
+    def restore_weights(self):
+        return RESTORE_WEIGHTS + self.shift
+
+    @property
+    def restore_dfe_taps(self):
+        return RESTORE_DFE_TAPS + self.shift
+
+    @property
+    def restore_dfe_tap1(self):
+        return RESTORE_DFE_TAP1 + self.shift
+
+    @property
+    def restore_first(self):
+        return RESTORE_FIRST + self.shift
+
+    @property
+    def rls_peak_start(self):
+        return RLS_PEAK_START + self.shift
+
+    def pvalid_addresses(self):
+        return ADDR_PVALID[:self.nodes // 16]
 
 
 @dataclass
@@ -127,8 +183,11 @@ class Burst:
 
 class FusilierModel:
 
-    def __init__(self, registers, training_store, ffe_taps=8):
+    def __init__(self, registers, training_store, ffe_taps=8, node_bits=NODE_ID_BITS):
         self.regs = registers
+        self.positions = Positions(node_bits)
+        self.node_bits = node_bits
+        self.nodes = 1 << node_bits
         self.store = list(training_store) + [0] * (256 - len(training_store))
         self.taps = ffe_taps
         self.coeffs = [default_coeffs(ffe_taps) for _ in range(3)]
@@ -167,7 +226,8 @@ class FusilierModel:
         hunt_from = 0
         hold = 0
         self.recentre_allowed = []
-        burst_length = TRAIN_START + self.regs.train_symbols + self.regs.payload_symbols
+        header = self.positions.header
+        burst_length = self.positions.train_start + self.regs.train_symbols + self.regs.payload_symbols
         threshold = self.regs.pre & 0x7F
         symbols = len(early)
         for n in range(symbols):
@@ -193,10 +253,10 @@ class FusilierModel:
                           if window[i] is None or window[i] == pattern[i])
             if matches < threshold:
                 continue
-            if n + HEADER_SYMBOLS >= symbols:
+            if n + header >= symbols:
                 break
             node = 0
-            for j in range(5):
+            for j in range(self.node_bits):
                 pair = [n + 1 + 2 * j, n + 2 + 2 * j]
                 total = sum(early[k][i] for k in pair for i in range(3))
                 node |= (1 if total >= 0 else 0) << j
@@ -263,13 +323,13 @@ class FusilierModel:
         payload_symbols = regs.payload_symbols
         phase = {}
         for burst in bursts:
-            start = burst.n0 + TRAIN_START
+            start = burst.n0 + self.positions.train_start
             burst.first_payload = start + train_symbols
             for n in range(start, start + train_symbols):
                 phase[n] = ('train', burst, n - start)
             for n in range(burst.first_payload, burst.first_payload + payload_symbols):
                 phase[n] = ('payload', burst, n - start)
-            at(burst.n0 + RESTORE_FIRST, ('restore', burst))
+            at(burst.n0 + self.positions.restore_first, ('restore', burst))
             at(burst.first_payload + payload_symbols + RLS_WEIGHT_DELAY, ('end', burst))
 
         pending_ffe = {}
@@ -364,15 +424,16 @@ class FusilierModel:
         self.irq_status |= 2
         self.p = rls_restart(regs.rls_pinit)
         self.y_peak = 0
-        self.peak_from = burst.n0 + RLS_PEAK_START
+        self.peak_from = burst.n0 + self.positions.rls_peak_start
         if not regs.ctrl & CTRL_RESTORE_EN:
             return
         coeffs, weights, taps = self.stored_profile(burst.node)
         n0 = burst.n0
-        restored.setdefault(n0 + RESTORE_DFE_TAP1, []).append(('dfe1', taps[1]))
-        restored.setdefault(n0 + RESTORE_DFE_TAPS, []).append(('dfe', taps[2:]))
-        restored.setdefault(n0 + RESTORE_WEIGHTS, []).append(('weights', weights))
-        restored.setdefault(n0 + RESTORE_FFE, []).append(('ffe', coeffs))
+        positions = self.positions
+        restored.setdefault(n0 + positions.restore_dfe_tap1, []).append(('dfe1', taps[1]))
+        restored.setdefault(n0 + positions.restore_dfe_taps, []).append(('dfe', taps[2:]))
+        restored.setdefault(n0 + positions.restore_weights, []).append(('weights', weights))
+        restored.setdefault(n0 + positions.restore_ffe, []).append(('ffe', coeffs))
 
     def finish(self, burst):
         if self.regs.ctrl & CTRL_SAVE_EN:
@@ -406,8 +467,10 @@ class FusilierModel:
         for i in range(3):
             for k in range(self.taps):
                 values[ADDR_FFE + 16 * i + k] = to_unsigned(self.coeffs[i][k], 16)
-        values[ADDR_NODE] = self.last_node | self.last_node_valid << 5 | self.bursts_completed << 8
-        values[ADDR_PVALID_LO] = self.pvalid & 0xFFFF
-        values[ADDR_PVALID_HI] = self.pvalid >> 16
+        values[ADDR_NODE] = (self.last_node | self.last_node_valid << self.node_bits
+                             | self.bursts_completed << 8)
+        for group, address in enumerate(self.positions.pvalid_addresses()):
+            values[address] = (self.pvalid >> (16 * group)) & 0xFFFF
         values[ADDR_IRQ_STATUS] = self.irq_status
+        values[ADDR_ID] = CHIP_ID[self.node_bits]
         return values

@@ -93,3 +93,19 @@ gated-flops: tests/gated_flops.py $(FINAL_NETLIST)
 	fi
 
 .PHONY: check-em check-utilization check-sources rls-sweep gated-flops
+
+# MODEL CASES
+# The model's cases of both node-ID widths are written again into the build
+# folder and compared with the committed ones.
+CASES_DIR ?= $(BUILD)/cases
+
+model-cases: model/fusilier_model.py model/channel.py model/rls.py tests/gen_cases.py
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)
+	@python3 tests/gen_cases.py --out $(CASES_DIR) > $(CASES_DIR)/cases.log || { grep FAIL $(CASES_DIR)/cases.log >&2; exit 1; }
+	@ls $(CASES_DIR)/workload_stream.hex $(CASES_DIR)/n128_workload_stream.hex > /dev/null
+	@for file in $(CASES_DIR)/*.hex; do \
+	  cmp $$file tests/cases/$$(basename $$file) || { echo "differs from the generator: $$file" >&2; exit 1; }; \
+	done
+	@echo "model-cases: $$(ls $(CASES_DIR)/*.hex | wc -l) files as generated"
+
+.PHONY: model-cases

@@ -52,6 +52,10 @@ MIN_GAP = 32
 IDLE_BEFORE = 64
 TAIL = 256
 
+# The derivative's cases carry its 7-bit node ID and are named with this prefix.
+DERIVATIVE_NODE_BITS = 7
+DERIVATIVE_PREFIX = 'n128_'
+
 # REGISTERS
 ADDR_CTRL = 0x01
 ADDR_MU = 0x05
@@ -95,6 +99,8 @@ class Case:
     error_free: bool = True
     delay: int = 1
     trace: bool = False  # also write the weights of every RLS iteration
+    node_bits: int = fm.NODE_ID_BITS
+    final_node: int = None  # NODE[7:0] that the last burst must leave
 
 
 # The default tap sits on s[2n + 2 - T/2], so d[n] decides the symbol sent one
@@ -121,7 +127,8 @@ def transmit(case, store, rng):
     registers = case.registers
     training = training_bits(store, registers.train_symbols)
     guard_symbols = fm.GUARD_SYMBOLS - case.delay
-    burst_symbols = (fm.PREAMBLE_SYMBOLS + fm.HEADER_SYMBOLS + guard_symbols
+    header_symbols = fm.Positions(case.node_bits).header
+    burst_symbols = (fm.PREAMBLE_SYMBOLS + header_symbols + guard_symbols
                      + registers.train_symbols + registers.payload_symbols)
     symbols = sum(plan.gap for plan in case.plans) + len(case.plans) * burst_symbols + TAIL
     stream = channel.Stream(symbols + (-symbols) % 4, rng, case.noise)
@@ -133,7 +140,7 @@ def transmit(case, store, rng):
         preamble = [(PREAMBLE[i // 32] >> (i % 32)) & 1 for i in range(fm.PREAMBLE_SYMBOLS)]
         if plan.lost:
             preamble = [bit ^ 1 if i % 4 == 1 else bit for i, bit in enumerate(preamble)]
-        header = [(plan.node >> (i // 2)) & 1 for i in range(fm.HEADER_SYMBOLS)]
+        header = [(plan.node >> (i // 2)) & 1 for i in range(header_symbols)]
         guard = [int(bit) for bit in rng.integers(0, 2, guard_symbols)]
         payload = [int(bit) for bit in rng.integers(0, 2, registers.payload_symbols)]
         stream.add(position, preamble + header + guard + training + payload, plan.link)
@@ -152,10 +159,11 @@ def build(case, ffe_taps):
     store = list(PREAMBLE) + [int(v) for v in rng.integers(0, 2 ** 32, words, dtype=np.uint64)]
     early, late, expected = transmit(case, store, rng)
 
-    model = fm.FusilierModel(registers, store, ffe_taps)
+    node_bits = case.node_bits
+    model = fm.FusilierModel(registers, store, ffe_taps, node_bits)
     training = fm.Registers(**{**registers.__dict__, 'ctrl': CTRL_ALL})
     for node in case.preload:
-        trained = trained_model(training, store, ffe_taps, node, channel.TURBID,
+        trained = trained_model(training, store, ffe_taps, node_bits, node, channel.TURBID,
                                 channel.RECEIVER_NOISE)
         model.ffe_bank, model.dfe_bank = trained.ffe_bank, trained.dfe_bank
         model.pvalid |= 1 << node
@@ -166,7 +174,7 @@ def build(case, ffe_taps):
         weights = combining_weights(plan.link, registers)
         adapting = fm.Registers(**{**registers.__dict__, 'ctrl': fm.CTRL_RX_EN | fm.CTRL_FFE_ADAPT
                                    | fm.CTRL_DFE_ADAPT})
-        trained = trained_model(adapting, store, ffe_taps, plan.node, plan.link,
+        trained = trained_model(adapting, store, ffe_taps, node_bits, plan.node, plan.link,
                                 channel.RECEIVER_NOISE, weights)
         written = (trained.coeffs, trained.weights, trained.dfe)
         model.coeffs = [list(row) for row in trained.coeffs]
@@ -176,17 +184,17 @@ def build(case, ffe_taps):
 
     # same stream with the default profile and no adaptation
     frozen = fm.Registers(**{**registers.__dict__, 'ctrl': fm.CTRL_RX_EN})
-    reference = fm.FusilierModel(frozen, store, ffe_taps).run(early, late)
+    reference = fm.FusilierModel(frozen, store, ffe_taps, node_bits).run(early, late)
     return store, early, late, model, bursts, expected, (preload_banks, written), reference
 
 
 # Preloaded and written profiles are what one training burst leaves.
-def trained_model(registers, store, ffe_taps, node, link, noise, weights=None):
+def trained_model(registers, store, ffe_taps, node_bits, node, link, noise, weights=None):
     rng = np.random.default_rng(channel.SEED_BURSTS + node)
     case = Case('preload', 0, registers, [Plan(node, link, IDLE_BEFORE)], noise=noise,
-                delay=decision_delay(ffe_taps))
+                delay=decision_delay(ffe_taps), node_bits=node_bits)
     early, late, _ = transmit(case, store, rng)
-    model = fm.FusilierModel(registers, store, ffe_taps)
+    model = fm.FusilierModel(registers, store, ffe_taps, node_bits)
     if weights:
         model.weights = list(weights)
     model.run(early, late)
@@ -214,10 +222,9 @@ def register_writes(case, profiles):
                 writes += memory_writes(MEM_FFE_BANK[i], address, ffe_bank[i][address])
             writes += memory_writes(MEM_DFE_BANK, address, dfe_bank[address])
         pvalid |= 1 << node
-    if pvalid & 0xFFFF:
-        writes.append((fm.ADDR_PVALID_LO, pvalid & 0xFFFF))
-    if pvalid >> 16:
-        writes.append((fm.ADDR_PVALID_HI, pvalid >> 16))
+    for group, address in enumerate(fm.Positions(case.node_bits).pvalid_addresses()):
+        if (pvalid >> (16 * group)) & 0xFFFF:
+            writes.append((address, (pvalid >> (16 * group)) & 0xFFFF))
     for address, name in ((ADDR_MU, 'mu'), (ADDR_AMP, 'amp'), (ADDR_RLS, 'rls'),
                           (ADDR_RLS_PINIT, 'rls_pinit'), (ADDR_PRE, 'pre')):
         if getattr(registers, name) != getattr(reset, name):
@@ -246,12 +253,18 @@ def expected_values(model, ffe_taps, bursts):
     entries += [values[fm.ADDR_B1 + k] for k in range(fm.DFE_TAPS)]
     entries += [values[fm.ADDR_FFE + 16 * i + k] for i in range(3) for k in range(ffe_taps)]
     entries.append(values[fm.ADDR_IRQ_STATUS])
+
+    # The wider node ID adds its lines at the end, where the base's reader
+    # does not look.
+    if model.node_bits != fm.NODE_ID_BITS:
+        entries += [values[address] for address in model.positions.pvalid_addresses()[2:]]
+        entries.append(values[fm.ADDR_ID])
     return entries
 
 
 def saved_words(model):
     entries = []
-    for node in range(fm.NODES):
+    for node in range(model.nodes):
         if not model.pvalid >> node & 1:
             continue
         for address in (2 * node, 2 * node + 1):
@@ -268,8 +281,7 @@ def package_ffe_taps():
     return int(match.group(1))
 
 
-def write_hex(path, digits, entries):
-    command = ' '.join(['python3 tests/gen_cases.py'] + sys.argv[1:])
+def write_hex(path, digits, entries, command):
     with open(path, 'w') as handle:
         handle.write(f'// generated by {command}\n')
         handle.write(f'{len(entries):0{digits}X}\n')
@@ -324,7 +336,7 @@ def weight_windows(model, bursts, iterations):
     symbols = regs.train_symbols
     if regs.ctrl & fm.CTRL_DD_ADAPT:
         symbols += regs.payload_symbols
-    captures = [burst.n0 + fm.TRAIN_START + index for burst in bursts
+    captures = [burst.n0 + model.positions.train_start + index for burst in bursts
                 for index in range(0, symbols, fm.RLS_INTERVAL)]
     if len(captures) != len(iterations):
         return None
@@ -339,21 +351,25 @@ def first_iteration_peak(case, ffe_taps):
     return max((abs(w) for weights in firsts for w in weights), default=0)
 
 
-def one_pulse_seed(ffe_taps):
+def one_pulse_seed(ffe_taps, make_case):
     peaks = []
     for seed in ONE_PULSE_SEEDS:
-        case = one_pulse_case(seed)
+        case = make_case(seed)
         peaks.append((first_iteration_peak(case, ffe_taps), seed))
     limited = [seed for peak, seed in peaks if peak >= 2 ** 15 - 1]
-    print(f'one_pulse sweep: first RLS iteration at the Q2.13 limit for seeds {limited}, '
+    print(f'{case.name} sweep: first RLS iteration at the Q2.13 limit for seeds {limited}, '
           f'{len(limited)} of {len(peaks)}; peaks {[peak for peak, _ in peaks]}')
     return max(peaks, key=lambda entry: (entry[0], -entry[1]))[1]
 
 
-def generate(case, ffe_taps, out):
+def generate(case, ffe_taps, out, command):
     with RlsTrace() as trace:
         store, early, late, model, bursts, expected, profiles, reference = build(case, ffe_taps)
     failures = []
+    nodes = [plan.node for plan in case.plans] + list(case.preload)
+    outside = [node for node in nodes if not 0 <= node < model.nodes]
+    if outside:
+        failures.append(f'node IDs {outside} do not fit in {case.node_bits} bits')
 
     # DETECTION
     found = [(burst.n0, burst.node) for burst in bursts]
@@ -389,17 +405,21 @@ def generate(case, ffe_taps, out):
     drift = max(abs(c - default[k]) for row in model.coeffs for k, c in enumerate(row))
     if drift > FFE_DRIFT_LIMIT:
         failures.append(f'an FFE coefficient moved {drift} from the default profile')
+    node = model.register_values()[fm.ADDR_NODE] & 0xFF
+    print(f'  NODE[7:0] {node:02X}, profile valid {model.pvalid:0{model.nodes // 4}X}')
+    if case.final_node is not None and node != case.final_node:
+        failures.append(f'NODE[7:0] reads {node:02X} after the last burst, expected {case.final_node:02X}')
 
     # FILES
-    write_hex(out / f'{case.name}_train.hex', 8, store)
-    write_hex(out / f'{case.name}_regs.hex', 8, register_writes(case, profiles))
-    write_hex(out / f'{case.name}_stream.hex', 9, pack_pairs(early, late))
-    write_hex(out / f'{case.name}_decisions.hex', 4, pack_decisions(bursts))
-    write_hex(out / f'{case.name}_expect.hex', 8, expected_values(model, ffe_taps, bursts))
-    write_hex(out / f'{case.name}_banks.hex', 20, saved_words(model))
+    write_hex(out / f'{case.name}_train.hex', 8, store, command)
+    write_hex(out / f'{case.name}_regs.hex', 8, register_writes(case, profiles), command)
+    write_hex(out / f'{case.name}_stream.hex', 9, pack_pairs(early, late), command)
+    write_hex(out / f'{case.name}_decisions.hex', 4, pack_decisions(bursts), command)
+    write_hex(out / f'{case.name}_expect.hex', 8, expected_values(model, ffe_taps, bursts), command)
+    write_hex(out / f'{case.name}_banks.hex', 20, saved_words(model), command)
     burst_entries = [burst.n0 << 48 | burst.first_payload << 32 | len(burst.decisions) << 16
-                     | burst.profile_valid << 5 | burst.node for burst in bursts]
-    write_hex(out / f'{case.name}_bursts.hex', 16, burst_entries)
+                     | burst.profile_valid << case.node_bits | burst.node for burst in bursts]
+    write_hex(out / f'{case.name}_bursts.hex', 16, burst_entries, command)
     if case.trace:
         windows = weight_windows(model, bursts, trace.iterations)
         if windows is None:
@@ -411,7 +431,7 @@ def generate(case, ffe_taps, out):
         entries = [start << 52 | first << 48 | sum(fm.to_unsigned(w, 16) << (32 - 16 * i)
                                                   for i, w in enumerate(weights))
                    for start, first, weights in windows]
-        write_hex(out / f'{case.name}_weights.hex', 16, entries)
+        write_hex(out / f'{case.name}_weights.hex', 16, entries, command)
     return failures
 
 
@@ -466,7 +486,98 @@ def cases(ffe_taps):
         written=True,
         error_free=False,
     )
-    return [workload, bursts, common_noise, fixed, one_pulse_case(one_pulse_seed(ffe_taps))]
+    one_pulse = one_pulse_case(one_pulse_seed(ffe_taps, one_pulse_case))
+    return [workload, bursts, common_noise, fixed, one_pulse]
+
+
+def derivative_one_pulse_case(seed):
+    return Case(
+        name=DERIVATIVE_PREFIX + 'one_pulse',
+        seed=seed,
+        registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=1),
+        plans=[Plan(71, ONE_PULSE, IDLE_BEFORE)],
+        error_free=False,
+        trace=True,
+        node_bits=DERIVATIVE_NODE_BITS,
+    )
+
+
+# The base's cases come again with the 7-bit node ID, mostly to nodes above 31.
+# Nodes 5, 37, 69 and 101 differ only in ID bits 5 and 6, and node 37 is also
+# sent while node 5 holds a profile, so a receiver that drops the upper bits
+# restores the wrong profile.
+def derivative_cases(ffe_taps):
+    bits = DERIVATIVE_NODE_BITS
+    prefix = DERIVATIVE_PREFIX
+    workload = Case(
+        name=prefix + 'workload',
+        seed=channel.SEED_WORKLOAD,
+        registers=fm.Registers(ctrl=CTRL_ALL | fm.CTRL_DD_ADAPT, mu=MU_CASES, pre=PRE_TURBID,
+                               train=8, payload=128),
+        plans=[Plan(83, channel.TURBID, IDLE_BEFORE)],
+        snapshot=True,
+        node_bits=bits,
+    )
+    bursts = Case(
+        name=prefix + 'bursts',
+        seed=channel.SEED_BURSTS,
+        registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=4),
+        plans=[
+            Plan(0, channel.TURBID, IDLE_BEFORE),
+            Plan(31, channel.CLEAR),
+            Plan(32, channel.TURBID, lost=True),
+            Plan(32, channel.TURBID),
+            Plan(31, channel.CLEAR, 200),
+            Plan(127, channel.TURBID),
+            Plan(100, channel.TURBID),
+        ],
+        preload=(100,),
+        final_node=0x80 | 100,
+        node_bits=bits,
+    )
+    header = Case(
+        name=prefix + 'header',
+        seed=channel.SEED_HEADER,
+        registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=4),
+        plans=[
+            Plan(5, channel.TURBID, IDLE_BEFORE),
+            Plan(37, channel.TURBID),
+            Plan(69, channel.CLEAR),
+            Plan(101, channel.TURBID),
+            Plan(5, channel.TURBID),
+        ],
+        final_node=0x85,
+        node_bits=bits,
+    )
+    unsaved = Case(
+        name=prefix + 'unsaved',
+        seed=channel.SEED_UNSAVED,
+        registers=fm.Registers(ctrl=CTRL_ALL, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=4),
+        plans=[Plan(37, channel.TURBID, IDLE_BEFORE)],
+        preload=(5,),
+        final_node=0x25,
+        node_bits=bits,
+    )
+    common_noise = Case(
+        name=prefix + 'common_noise',
+        seed=channel.SEED_COMMON_NOISE,
+        registers=fm.Registers(ctrl=CTRL_ALL | fm.CTRL_DD_ADAPT, mu=MU_CASES, train=8, payload=64),
+        plans=[Plan(64, channel.COMMON, IDLE_BEFORE)],
+        noise=channel.COMMON_NOISE,
+        node_bits=bits,
+    )
+    fixed = Case(
+        name=prefix + 'fixed',
+        seed=channel.SEED_FIXED,
+        registers=fm.Registers(ctrl=fm.CTRL_RX_EN, mu=MU_CASES, pre=PRE_TURBID, train=8, payload=8),
+        plans=[Plan(85, channel.CLEAR, IDLE_BEFORE), Plan(85, channel.CLEAR)],
+        noise=channel.LOW_SNR,
+        written=True,
+        error_free=False,
+        node_bits=bits,
+    )
+    one_pulse = derivative_one_pulse_case(one_pulse_seed(ffe_taps, derivative_one_pulse_case))
+    return [workload, bursts, header, unsaved, common_noise, fixed, one_pulse]
 
 
 def main():
@@ -476,12 +587,20 @@ def main():
     parser.add_argument('--only', nargs='+', metavar='CASE', help='write only these cases')
     args = parser.parse_args()
     ffe_taps = args.ffe_taps or package_ffe_taps()
+    command = 'python3 tests/gen_cases.py'
+    if args.ffe_taps:
+        command += f' --ffe-taps {args.ffe_taps}'
     args.out.mkdir(parents=True, exist_ok=True)
     failed = False
-    for case in cases(ffe_taps):
+    every_case = cases(ffe_taps) + derivative_cases(ffe_taps)
+    unknown = set(args.only or ()) - {case.name for case in every_case}
+    if unknown:
+        print(f'FAIL unknown cases {sorted(unknown)}')
+        return 1
+    for case in every_case:
         if args.only and case.name not in args.only:
             continue
-        for failure in generate(case, ffe_taps, args.out):
+        for failure in generate(case, ffe_taps, args.out, command):
             print(f'FAIL {case.name}: {failure}')
             failed = True
     return 1 if failed else 0
