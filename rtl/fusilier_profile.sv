@@ -200,34 +200,74 @@ module fusilier_profile
   assign save_dfe  = {weights, dfe_taps};
 
   // PROFILE VALID
-  // A save sets the node's bit after its second word is written.
-  logic pvalid_clk;
+  // A save sets the node's bit after its second word is written. Nodes 64
+  // to 127 take a gate of their own, so that no gate clocks more than 96
+  // flops.
+  localparam int LOW_BITS  = (2 ** NODE_ID_BITS > 64) ? 64 : 2 ** NODE_ID_BITS;
+  localparam int LOW_WORDS = LOW_BITS / 16;
+  localparam int LOW_INDEX = (NODE_ID_BITS > 6) ? 6 : NODE_ID_BITS;
+
+  logic [LOW_BITS-1:0] pvalid_low;   // nodes 0 to 63
+  logic                pvalid_clk;
 
   fusilier_clock_gate u_pvalid_gate (
     .clk         (clk),
-    .enable      (bist_busy || pvalid_we_lo || (|pvalid_we_hi) || save_word1 || !rst_n),
+    .enable      (bist_busy || pvalid_we_lo || (|pvalid_we_hi[LOW_WORDS-2:0]) || save_word1 || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pvalid_clk)
   );
 
   always_ff @(posedge pvalid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pvalid <= '0;
+      pvalid_low <= '0;
     end else if (bist_busy) begin
-      pvalid <= '0;
+      pvalid_low <= '0;
     end else begin
       if (pvalid_we_lo) begin
-        pvalid[15:0] <= pvalid_wdata;
+        pvalid_low[15:0] <= pvalid_wdata;
       end
-      for (int word = 1; word < PVALID_WORDS; word++) begin
+      for (int word = 1; word < LOW_WORDS; word++) begin
         if (pvalid_we_hi[word-1]) begin
-          pvalid[16*word +: 16] <= pvalid_wdata;
+          pvalid_low[16*word +: 16] <= pvalid_wdata;
         end
       end
-      if (save_word1) begin
-        pvalid[node] <= 1'b1;
+      if (save_word1 && (int'(node) < LOW_BITS)) begin
+        pvalid_low[node[LOW_INDEX-1:0]] <= 1'b1;
       end
     end
+  end
+
+  if (PVALID_WORDS > LOW_WORDS) begin : g_pvalid_high
+    logic [2**NODE_ID_BITS-LOW_BITS-1:0] pvalid_high;   // nodes 64 to 127
+    logic                                pvalid_high_clk;
+
+    fusilier_clock_gate u_pvalid_high_gate (
+      .clk         (clk),
+      .enable      (bist_busy || (|pvalid_we_hi[PVALID_WORDS-2:LOW_WORDS-1]) || save_word1 || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pvalid_high_clk)
+    );
+
+    always_ff @(posedge pvalid_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pvalid_high <= '0;
+      end else if (bist_busy) begin
+        pvalid_high <= '0;
+      end else begin
+        for (int word = LOW_WORDS; word < PVALID_WORDS; word++) begin
+          if (pvalid_we_hi[word-1]) begin
+            pvalid_high[16*(word-LOW_WORDS) +: 16] <= pvalid_wdata;
+          end
+        end
+        if (save_word1 && (int'(node) >= LOW_BITS)) begin
+          pvalid_high[node[LOW_INDEX-1:0]] <= 1'b1;
+        end
+      end
+    end
+
+    assign pvalid = {pvalid_high, pvalid_low};
+  end else begin : g_pvalid_low
+    assign pvalid = pvalid_low;
   end
 
   // BANK PORTS
