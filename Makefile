@@ -13,12 +13,14 @@ BUILD := build
 FILE_LIST := rtl/files.f
 DESIGN_JSON := design.json
 PROFILE_BANK := RM_IHPSG13_1P_64x64_c2_bm_bist
+NODE_ID_BITS := 5
 else ifeq ($(LEVEL),fusilier128)
 TOP := fusilier128_chip
 BUILD := build/fusilier128
 FILE_LIST := rtl/files128.f
 DESIGN_JSON := designs/fusilier128.json
 PROFILE_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+NODE_ID_BITS := 7
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -26,7 +28,7 @@ SRAM_MASTERS := RM_IHPSG13_1P_256x48_c2_bm_bist $(PROFILE_BANK) RM_IHPSG13_1P_25
 export TOP SRAM_MASTERS
 
 # PATHS
-RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null)
+RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null) $(wildcard rtl/*.svh)
 FUNC_SDC := constraints/func/fusilier.sdc
 FUNC150_SDC := constraints/func150/fusilier.sdc
 SHIFT_SDC := constraints/shift/fusilier.sdc
@@ -76,6 +78,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
 -include tools/irq_bench.mk
+-include tools/bin_screen.mk
 -include tests/checks.mk
 -include tests/power.mk
 -include eco/eco.mk
@@ -103,7 +106,7 @@ FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 # Liberty alone and run once.
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split bench-cdc \
-  bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check equiv-final
+  bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check equiv-final bin-screen
 SIGNOFF_COMMON_STEPS := pad-transitions unit-benches rls-faults regs-faults snapshot-faults equiv-mutants
 
 # Every step runs, also after one has failed, and the summary line counts
@@ -181,8 +184,8 @@ check-files:
 # check, and the unit benches once. The steps on the routed layout run in
 # make signoff.
 CI_STEPS := check-files ci-function bench-cdc synth place check-sources equiv-placed scan-shift ci-early \
-  check_floorplan irq-bench-rtl irq-bench-synth
-CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults rls-sweep
+  check_floorplan irq-bench-rtl irq-bench-synth bin-screen-rtl bin-screen-files
+CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults rls-sweep model-cases
 
 ci:
 	$(call run_levels,ci,$(CI_STEPS),$(CI_COMMON_STEPS))
@@ -203,4 +206,4 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(IRQ_BENCH_DIR) $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(IRQ_BENCH_DIR) $(BIN_SCREEN_DIR) $(BUILD)/signoff $(BUILD)/ci

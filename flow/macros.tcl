@@ -15,11 +15,11 @@ set pin_channel 60.0
 set halo 10.0
 
 # Each SRAM is found by its master inside the wrapper instance, so that the
-# wrapper's own naming of the macro does not matter.
+# wrapper's own naming of the macro does not matter. The profile banks sit
+# in a generate scope of the core, which the pattern allows.
 proc find_sram {wrapper} {
   foreach inst [find_master_insts RM_IHPSG13_*] {
-    if {[string first "u_core.$wrapper." [$inst getName]] == 0
-        || [string first "u_core/$wrapper/" [$inst getName]] == 0} {
+    if {[regexp "^u_core\[./\](g_\[A-Za-z0-9_\]+\[./\])?$wrapper\[./\]" [$inst getName]]} {
       return $inst
     }
   }

@@ -131,6 +131,57 @@ set_repair_config
 estimate_parasitics -placement
 repair_design
 
+# TIE CELLS OF THE OUTER SRAMS
+# Repair gives each constant SRAM input a tie cell of its own at the pin.
+# The pin channel of an outer SRAM is the region of its read registers, so
+# the legalizer took those ties out of it and past the inner SRAM, whose
+# Metal5 their wires then crossed beside its own pins. In the 128-node
+# layout one such wire ended 0.2 um from the inner SRAM's A_BIST_BM[23],
+# and the router had not closed that spacing marker after 150 iterations.
+# Each tie joins its SRAM's region and is put at its pin like the read
+# registers.
+set channel_ties 0
+foreach macro [find_master_insts RM_IHPSG13_*] {
+  if {![regexp {([^./]+)[./]u_macro$} [$macro getName] -> wrapper]} {
+    error "no wrapper name in [$macro getName]"
+  }
+  set group [$block findGroup read_$wrapper]
+  if {$group == "NULL"} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] == "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set tie [$driver getInst]
+      set master [$tie getMaster]
+      if {![$driver isOutputSignal] || ![string match sg13g2_tie* [$master getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+      set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      if {[$pin xMax] >= [$box xMax]} {
+        set x [expr {[$box xMax] + $read_gap}]
+      } elseif {[$pin xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - $read_gap - [$master getWidth]}]
+      } elseif {[$pin yMax] >= [$box yMax]} {
+        set y [expr {[$box yMax] + $read_gap}]
+      } else {
+        set y [expr {[$box yMin] - $read_gap - [$master getHeight]}]
+      }
+      $tie setLocation $x $y
+      $group addInst $tie
+      incr channel_ties
+    }
+  }
+}
+puts "tie cells of the outer SRAMs held in their pin channels: $channel_ties"
+
 # The scan enable reaches every flop and clock gate, so its tree of buffers
 # and inverters is reported.
 proc buffer_tree {net depth} {

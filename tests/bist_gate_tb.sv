@@ -3,6 +3,9 @@
 `ifndef FUSILIER_CHIP
 `define FUSILIER_CHIP fusilier_chip
 `endif
+`ifndef FUSILIER_NODE_ID_BITS
+`define FUSILIER_NODE_ID_BITS 5
+`endif
 
 module bist_gate_tb;
 
@@ -11,6 +14,7 @@ module bist_gate_tb;
   localparam realtime CORE_HALF = 3.75ns;
   localparam realtime ADC_HALF = 5ns;
   localparam int MAX_POLLS = 40;
+  localparam logic [23:0] EXPECTED_ID = (`FUSILIER_NODE_ID_BITS == 7) ? 24'h46D581 : CHIP_ID;  // part number of the 128-node variant
 
   logic [47:0] adc_data = '0;
   logic        adc_clk = 1'b0;
@@ -117,7 +121,7 @@ module bist_gate_tb;
       u_spi.frame({1'b0, ADDR_ID, 24'h0}, response);
     end
     reg_read(ADDR_ID, data);
-    check(data === CHIP_ID, $sformatf("ID reads %06h", data));
+    check(data === EXPECTED_ID, $sformatf("ID reads %06h", data));
 
     run_bist(24'h000001, 8'h00, "BIST");
     for (int memory = 0; memory < MEMORY_COUNT; memory++)

@@ -198,7 +198,7 @@ def check_macros(check, design, sizes, core):
     for side, (outer, inner, end) in STACKS.items():
         rows = []
         for wrapper, orient in (outer, inner):
-            match = [n for n in srams if n.startswith(f"u_core.{wrapper}.") or n.startswith(f"u_core/{wrapper}/")]
+            match = [n for n in srams if re.match(rf"u_core[./](g_\w+[./])?{wrapper}[./]", n)]
             check.expect(len(match) == 1, f"no single SRAM inside {wrapper}")
             if len(match) != 1:
                 return boxes
