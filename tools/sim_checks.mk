@@ -192,7 +192,7 @@ rls-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/rls_tb.sv $(wildcard tests/faul
 	  copy=$(RLS_FAULT_DIR)/$$fault; mkdir -p $$copy/tests; \
 	  cp -r rtl $$copy/; cp -r tests/unit tests/cases $$copy/tests/; \
 	  patch -s -p1 -d $$copy < tests/faults/rls_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
-	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed -e "s#^+incdir+#+incdir+$$copy/#" -e "/^+/!s#^#$$copy/#"; } > $$copy/files.f; \
 	  also=""; \
 	  for other in $(RLS_CASES); do \
 	    log=$$copy/$$other.log; \
@@ -244,7 +244,7 @@ regs-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/spi_regs_tb.sv $(REGS_FAULT_PA
 	  if [ $$fault != unchanged ]; then \
 	    patch -s -p1 -d $$copy < tests/faults/regs_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
 	  fi; \
-	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed -e "s#^+incdir+#+incdir+$$copy/#" -e "/^+/!s#^#$$copy/#"; } > $$copy/files.f; \
 	  $(SIM) sim -f $$copy/files.f $$copy/tests/unit/spi_regs_tb.sv --top spi_regs_tb --seed 1 --threads $(SIM_THREADS) \
 	    -DFUNCTIONAL > $$log 2>&1; \
 	  status=$$?; \
@@ -292,7 +292,7 @@ snapshot-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/snapshot_tb.sv $(SNAPSHOT_
 	  if [ $$fault != unchanged ]; then \
 	    patch -s -p1 -d $$copy < tests/faults/snapshot_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
 	  fi; \
-	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed "s#^#$$copy/#"; } > $$copy/files.f; \
+	  { printf '%s\n' $(KIT_MODELS); grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | sed -e "s#^+incdir+#+incdir+$$copy/#" -e "/^+/!s#^#$$copy/#"; } > $$copy/files.f; \
 	  $(SIM) sim -f $$copy/files.f $$copy/tests/unit/snapshot_tb.sv --top snapshot_tb --seed 1 --threads $(SIM_THREADS) \
 	    -DFUNCTIONAL > $$log 2>&1; \
 	  status=$$?; \
