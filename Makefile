@@ -14,6 +14,7 @@ FILE_LIST := rtl/files.f
 DESIGN_JSON := design.json
 PROFILE_BANK := RM_IHPSG13_1P_64x64_c2_bm_bist
 NODE_ID_BITS := 5
+PLACE_SETUP_MARGIN := 0.3
 else ifeq ($(LEVEL),fusilier128)
 TOP := fusilier128_chip
 BUILD := build/fusilier128
@@ -21,11 +22,14 @@ FILE_LIST := rtl/files128.f
 DESIGN_JSON := designs/fusilier128.json
 PROFILE_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 NODE_ID_BITS := 7
+PLACE_SETUP_MARGIN := 0.5
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
+# PLACE_SETUP_MARGIN is the setup margin, in ns, of the repair after
+# placement and after the clock tree (flow/place.tcl).
 SRAM_MASTERS := RM_IHPSG13_1P_256x48_c2_bm_bist $(PROFILE_BANK) RM_IHPSG13_1P_256x32_c2_bm_bist
-export TOP SRAM_MASTERS
+export TOP SRAM_MASTERS PLACE_SETUP_MARGIN
 
 # PATHS
 RTL_FILES = $(shell grep -v '^ *\(\#\|//\|+\|-\|$$\)' $(FILE_LIST) 2>/dev/null) $(wildcard rtl/*.svh)

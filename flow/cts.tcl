@@ -212,9 +212,9 @@ set reports $layout_dir/reports
 puts "before repair\n[corner_slacks]"
 
 # REPAIR
-# Setup keeps the placement's 0.3 ns in hand (place.tcl).
+# Setup keeps the placement's margin in hand (place.tcl).
 set_repair_config
-repair_timing -setup -skip_pin_swap -setup_margin 0.3
+repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,7 @@ TOOL_SETTINGS := $(STAMP_DIR)/tool_settings.txt
 
 $(TOOL_SETTINGS): FORCE
 	@mkdir -p $(dir $@)
-	@printf 'CTS_ARGS=%s\nREPAIR_OPT_CONFIG=%s\n' '$(CTS_ARGS)' '$(REPAIR_OPT_CONFIG)' > $@.new; \
+	@printf 'CTS_ARGS=%s\nREPAIR_OPT_CONFIG=%s\nPLACE_SETUP_MARGIN=%s\n' '$(CTS_ARGS)' '$(REPAIR_OPT_CONFIG)' '$(PLACE_SETUP_MARGIN)' > $@.new; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage reads the database of the one before and writes its own .odb

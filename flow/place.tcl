@@ -222,9 +222,12 @@ improve_placement
 # netlist keeps its logic and stays provable against the RTL. The routed
 # repair can only size cells, and the routed wires took 0.3 ns more than
 # the global routes promised in the RLS multipliers (run F5), so setup is
-# built here with 0.3 ns in hand.
+# built here with that much in hand. The level sets it: in the 128-node
+# layout the routed wires took 0.25 ns more than global route had promised,
+# and 0.3 ns left -0.13 ns after the routed repair (run N1), so it takes
+# 0.5 ns.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin 0.3
+repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # SPARE CELLS
 # Spares go in after the chains are stitched and before the clock tree, so
