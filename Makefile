@@ -48,7 +48,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_DIR := $(BUILD)/layout
 # Synthesis and the layout's setup repair work against the 150 MBd bin.
 # Hold is the same in both bins inside the core, and at the decision pins
 # tighter in the fast one.
