@@ -182,7 +182,8 @@ views-check: flow/views_check.tcl flow/views.tcl
 # document is compared with a fresh copy. The second run holds a copy of
 # the DEF without its first input pad, and must fail.
 PAD_COUNT ?= 80
-PAD_MAP_DEF_NAME ?= $(VIEWS_LAYOUT)/6_final.def
+# The map names the base's final layout as its source for both levels.
+PAD_MAP_DEF_NAME ?= build/layout/6_final.def
 PAD_MAP = python3 flow/pad_map.py $(addprefix --lef ,$(filter %_io.lef %/bondpad_70x70.lef,$(LAYOUT_LEFS))) \
   --pads $(PAD_COUNT) --def-name $(PAD_MAP_DEF_NAME)
 
