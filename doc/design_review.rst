@@ -573,4 +573,85 @@ found sound.
      - closed for the pattern's definition and the path: register read
        +1.125 ns in ``func150`` at sign-off and +0.957 ns with the fill,
        the locked bench's reads pass on the final netlist (W18); the
-       pattern is not simulated at 150 MHz
+       pattern was not simulated at 150 MHz in release 1.4, and from release
+       1.5 ``make bin-screen`` simulates it on each level's final netlist
+
+Release 1.5: the 128-node derivative
+------------------------------------
+
+The derivative's design was read against the requirements, the RTL with its
+node-ID parameter, the model, the sign-off configurations, the CI steps and
+the kit's SRAM views. The size, pins and read time
+of the 256 x 64 macro (5.151 to 5.288 ns from clock to output at the slow
+corner, against 5.152 to 5.292 ns for the 64 x 64), the stack depth of
+297.56 um, the centre of about 764 x 761 um, the lanes, a row utilization
+of about 51%, the estimate of about 41,600 cells, the burst positions, the
+width of the position counter, recentring, the widths of ``NODE`` and
+``MEM_ADDR``, the free register addresses, the depth mask of BIST, power
+and drop, and the bin screen's expectations, which count symbols, were
+checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 37
+     - Both parts read the same ``ID`` while the fields of ``NODE`` move.
+       After a burst from node 37 with no saved profile the derivative reads
+       ``NODE[7:0]`` = 0x25, which is what the base reads after a burst from
+       node 5 with a valid profile, so host software cannot tell the part
+       from the register map and decodes the wrong node.
+     - high
+     - The derivative's ``ID`` reads a part number of its own, 0x46D581,
+       and the host reads ``ID`` before it decodes ``NODE``.
+     - the derivative's testbench: ``ID`` read after reset, and ``NODE``
+       read after bursts to node 5 (saved) and node 37 (not saved)
+     - test in place; result from the derivative's bench run
+   * - 38
+     - The shared part of the sign-off configuration included the base's
+       limits. Included by the derivative beside its own limits, every key
+       would be set twice, which sign-off rejects. Left out, the release
+       goals on cells (43,000) and power (69.4 mW), the macro list and the
+       proof's patience would go unchecked or be wrong for one level.
+     - medium
+     - The shared part holds no limits include and no macro list. Each
+       level's configuration includes its own limits and the shared part,
+       and sets its macros, patience, files and planted faults.
+     - ``signoff run --only design`` of both configurations, each
+       reporting the cell and power goals
+     - configurations in place; result from the first run of each
+   * - 39
+     - CI took 18 min 13 s for the base alone. The derivative's synthesis,
+       mutants and layout up to global placement do not fit in what is left
+       of the 20-minute aim.
+     - medium
+     - CI runs the jobs of the two levels side by side, and the base's
+       steps after placement move to ``make signoff``.
+     - CI's log on the commit that brings the derivative, with both levels
+       and the total time
+     - open until that commit's CI run
+   * - 40
+     - The locked testbench already uses sign-off's twelve runs and builds a
+       10-symbol header in its top. A new bench with the base's kinds of run
+       and the node cases on top needs thirteen or more, and sign-off's
+       design check fails.
+     - medium
+     - The derivative's testbench keeps to twelve runs. Its node cases are
+       chained into its burst and workload runs.
+     - ``signoff run --only design,bench`` of ``fusilier128``
+     - bench has twelve runs; result from that run
+   * - 41
+     - The derivative's cases were at first to go into a folder of their
+       own, while the project keeps the test inputs it writes in
+       ``tests/cases/``.
+     - medium
+     - The cases go into ``tests/cases/`` with the prefix ``n128_``, and the
+       locked files there stay unchanged.
+     - ``signoff lock`` with the new cases present
+     - cases in place; result from that run

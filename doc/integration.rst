@@ -16,7 +16,53 @@ of release 1.4 on the 2,240 um layout (run record *Release 1.4*). Figures
 marked (L) depend on the layout and must be taken again from the sign-off run
 of any later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
 generates. Release 1.4 is a new layout with the outline and pad map of the
-releases before it.
+releases before it. These figures are those of the base part. The 128-node
+derivative has its own layout and takes its figures from its own sign-off
+run (see *Two products*).
+
+Two products
+------------
+
+From release 1.5 the repository builds two products from one RTL, which
+differ only in the width of the node ID:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - product
+     - Fusilier-DFE, 32 node profiles
+     - Fusilier-DFE-128, 128 node profiles
+   * - level
+     - ``fusilier``
+     - ``fusilier128``
+   * - top module
+     - ``fusilier_chip``
+     - ``fusilier128_chip``
+   * - make setting
+     - ``LEVEL=fusilier`` (the default)
+     - ``LEVEL=fusilier128``
+   * - build folder
+     - ``build/``
+     - ``build/fusilier128/``
+   * - ``ID`` register
+     - 0x46D501
+     - 0x46D581
+
+``LEVEL`` selects the top module, the file list, the profile bank macro, the
+sign-off configuration and the build folder of every make target that works
+on one level, such as ``make synth``, ``make views`` and ``make bin-screen``.
+``make signoff`` and CI run the steps of both levels side by side, each
+level into a log of its own.
+
+Both parts have the same die, the same 80 pads in the same slots, the same
+supplies, clocks, board timing and SPI frames, so one board serves both.
+Everything in these notes holds for both, apart from the register and burst
+differences in the *Fusilier-DFE interface* (section *Derivative
+differences*) and the figures taken from a run. Host software tells the
+parts apart by reading ``ID`` after reset.
 
 Supplies and pads
 -----------------
@@ -231,7 +277,8 @@ Registers
 
 The register map, the SPI frame format and the outcome of colliding requests
 are given in the *Fusilier-DFE interface*, sections *SPI*, *Register map*,
-*Memory access* and *Where requests meet*. Frames are exactly 32 bits, most
+*Memory access* and *Where requests meet*, and the derivative's changes in
+its section *Derivative differences*. Frames are exactly 32 bits, most
 significant bit first, and each frame returns the response to the one
 before.
 
@@ -293,12 +340,19 @@ The memory BIST tests all eight SRAMs and is run over SPI:
      - ``BIST_DONE``, cleared by writing 1
 
 BIST runs on ``core_clk``, so it tests the SRAMs at the core clock of the
-part's bin. It destroys the contents of every SRAM. It clears the
-profile-valid bits, so the training store must be loaded again afterwards. A burst in progress
-when BIST starts is dropped, and an SPI memory access during BIST is not
-done and sets ``IRQ_STATUS.MEM_ERR``. On the final netlist of W18 the BIST
-bench passed 102 checks, and an FFE bank with a read bit stuck at 0 failed
-9 of them (``make bist-gate``).
+part's bin. It destroys the contents of every SRAM, so the training store
+must be loaded again afterwards, and it clears every profile-valid bit (32
+in the base, 128 in the derivative). A burst in progress when BIST starts is
+dropped, and an SPI memory access during BIST is not done and sets
+``IRQ_STATUS.MEM_ERR``.
+
+The base's 64-word profile banks are tested over their own depth. In the
+derivative every SRAM is 256 words deep and is tested over all of it. The
+test takes the same number of core cycles in both parts.
+
+On the base's final netlist of W18 the BIST bench passed 102 checks, and an
+FFE bank with a read bit stuck at 0 failed 9 of them (``make bist-gate``).
+The derivative's figures come from its own final netlist.
 
 Test mode and scan
 ------------------
@@ -346,18 +400,22 @@ with SPI reads of the registers and of every SRAM while the traffic runs.
 The decisions are checked on ``dec_data`` and ``dec_valid``, and the reads
 on ``spi_miso``. The register read path and the SPI response cross the die
 and show only on ``spi_miso``, so a screen on the decision pins alone would
-pass a part whose read path is slow.
+pass a part whose read path is slow. The same screen serves both products,
+each with its own case files.
 
 The source of the pattern is the testbench's cases in ``tests/cases/``, the
-same stimulus that the locked testbench ``tb/fusilier_tb.sv`` plays. For
-each case they give the register writes (``_regs.hex``), the training words
-(``_train.hex``), the converter stream (``_stream.hex``), the payload
-decisions (``_decisions.hex``), and the registers and saved profile words
-after the stream (``_expect.hex``, ``_banks.hex``). The expectations count
-symbols, not clock cycles, so they hold at any clocks. The testbench plays
-the cases at the 133.33 Mbaud bin's clocks with the converter clock fixed at
-10 ns, so the tester's pattern is written from the case files and not
-recorded from a run of the testbench.
+same stimulus that the locked testbench plays (with the prefix ``n128_`` for
+the derivative). For each case they give the register writes
+(``_regs.hex``), the training words (``_train.hex``), the converter stream
+(``_stream.hex``), the payload decisions (``_decisions.hex``), and the
+registers and saved profile words after the stream (``_expect.hex``,
+``_banks.hex``). The expectations count symbols, not clock cycles, so they
+hold at any clocks. Two files per product add what the screen itself
+checks: ``tests/cases/bin_screen_<level>_regs.hex`` gives the address,
+compare mask and expected value of every register read, and
+``tests/cases/bin_screen_<level>_words.hex`` the SRAM words. Both are
+written by ``tests/gen_bin_screen.py`` from the case ``fixed`` and the
+register map. The tester's pattern is written from the same files.
 
 .. list-table:: Tester settings
    :header-rows: 1
@@ -385,7 +443,10 @@ recorded from a run of the testbench.
 
 The pattern runs in this order:
 
-1. Chip reset and the first frame, which returns all zeros.
+1. Chip reset and the first frame, which returns all zeros. The converter
+   then sends the alignment pattern until ``STATUS.RELEASED`` is 1 with all
+   three ``LOCK`` bits set. Alignment comes first because once ``RX_EN`` is
+   set the pattern's symbols would reach the correlator.
 2. Memory BIST. Write ``BIST_CTRL`` with ``START``, poll ``BIST_STATUS``
    until ``DONE`` is 1 and ``BUSY`` is 0, and compare ``FAIL`` (bits 7:0)
    with 0. BIST destroys the SRAMs' contents, so it comes before any load.
@@ -393,11 +454,14 @@ The pattern runs in this order:
    (``MEM_ADDR``, ``MEM_DATA0`` to 2, ``MEM_CMD.WRITE``) and its register
    writes in the order of the file. Write one known word by the same means
    into each of the other seven SRAMs (snapshot0 to 2, ffe_bank0 to 2,
-   dfe_bank). In ``fixed`` nothing adapts (``CTRL`` has ``RX_EN`` alone),
-   restore and save are off and the snapshot is not enabled, so the taps,
-   the weights and these words hold their values through the traffic.
-4. Send the alignment pattern until ``STATUS.RELEASED`` is 1 with all three
-   ``LOCK`` bits set, then the case's stream.
+   dfe_bank), at its highest address (word 255 of a snapshot buffer, word
+   63 of a base profile bank and word 255 of a derivative one), so that the
+   top address bit and every data bit are driven. In ``fixed`` nothing
+   adapts (``CTRL`` has ``RX_EN`` alone), restore and save are off and the
+   snapshot is not enabled, so the taps, the weights and these words hold
+   their values through the traffic.
+4. Check that ``STATUS`` still shows the release and all three locks, then
+   send the case's stream.
 5. While the stream plays, read every register of the map, one frame each,
    whose answer comes with the next frame. This covers the six read groups
    of the register file: the taps of each FFE, the DFE taps, the weights
@@ -405,15 +469,18 @@ The pattern runs in this order:
    (``MEM_ADDR`` with the memory and address, ``MEM_CMD.READ``, then
    ``MEM_DATA0`` to 2).
 6. After the reads, play each of the cases ``bursts``, ``common_noise`` and
-   ``workload`` after a chip reset, with its own writes and training words,
-   and read the registers and profile words of its ``_expect.hex`` and
-   ``_banks.hex`` after its stream, as the testbench does.
+   ``workload`` after a chip reset and a new alignment, with its own writes
+   and training words, and read the registers and profile words of its
+   ``_expect.hex`` and ``_banks.hex`` after its stream, as the testbench
+   does.
 
 A frame takes at least 1.825 us (32 edges at 50 ns, 200 ns high and the
-25 ns lead), and the reads of step 5 take about 100 frames. One play of
-``fixed`` lasts about 14 us at 150 Mbaud (2,068 symbols), so its stream is
-played again until the reads are done, and the payload of every play is
-compared. ``NODE`` bits 23:8 then count the bursts of every play.
+25 ns lead). The reads of step 5 take about 100 frames in the base (54
+registers) and about 110 in the derivative (60 registers). One play of
+``fixed`` lasts about 14 us at 150 Mbaud (2,068 symbols, or 2,072 in the
+derivative), so its stream is played again until the reads are done, and
+the payload of every play is compared. ``NODE`` bits 23:8 then count the
+bursts of every play.
 
 The compare is as follows:
 
@@ -421,10 +488,10 @@ The compare is as follows:
   30:24 and bit 31 at 1.
 * A register that the pattern has written reads the written value in its
   listed fields, any other its reset value from the register map, and
-  ``ID`` reads 0x46D501. ``STATUS``, ``IRQ_STATUS``, ``NODE``, ``EB``,
-  ``SNAP_STATUS`` and ``BIST_STATUS`` follow the chip's state and are
-  compared only in the bits that the traffic cannot change, such as
-  ``STATUS.RELEASED`` and ``LOCK``.
+  ``ID`` reads 0x46D501, or 0x46D581 in the derivative. ``STATUS``,
+  ``IRQ_STATUS``, ``NODE``, ``EB``, ``SNAP_STATUS`` and ``BIST_STATUS``
+  follow the chip's state and are compared only in the bits that the
+  traffic cannot change, such as ``STATUS.RELEASED`` and ``LOCK``.
 * Each SRAM word reads the word written before the traffic, and a training
   word the case's own. ``IRQ_STATUS.MEM_ERR`` stays 0, so every indirect
   access was done.
@@ -432,7 +499,50 @@ The compare is as follows:
   The release of the elastic buffers depends on the synchronizers, so the
   compare is aligned on the first valid pair and not on a fixed cycle.
 * After the streams of step 6, the registers and profile words equal the
-  case's expectations.
+  case's expectations. In the derivative these include ``PVALID_2`` to
+  ``PVALID_7`` and ``ID``.
+
+Simulation of the screen
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pattern is simulated by a testbench of its own, which plays the steps
+above at the fast bin's clocks: ``core_clk`` at 6.666 ns, ``adc_clk`` at
+8.888 ns and ``spi_sclk`` at 50 ns. ``make bin-screen`` runs it on the
+level's final netlist and is a step of ``make signoff`` for both levels.
+``make bin-screen-rtl`` runs it on the RTL and ``make bin-screen-files``
+writes the two screen files again and compares them with the committed
+ones, both in CI. A run passes only on the simulator's exit code together
+with the bench's closing ``BIN SCREEN PASS`` line. Each run is followed by a
+second one against a copy of the register file with one wrong bit in the
+expected value of ``W1`` (0x11), which must fail on that register alone.
+
+The netlist is simulated with zero delay, with the kit's functional cell
+models and no timing annotation. The run therefore shows that the part
+works at the fast bin's periods, counted in cycles of those clocks, but not
+that its paths meet them. The timing of the fast bin rests on the static
+timing of mode ``func150`` at sign-off. The bench also checks that the
+decision outputs change between the board's hold and setup times around
+each rising edge of ``dec_clk`` and that ``dec_clk`` runs at 13.332 ns. At
+zero delay these checks confirm the schedule of the launch and the clock,
+not the pad delays.
+
+The simulation does not cover:
+
+* cell, wire and pad delays, and the supply and temperature corners;
+* an offset between the converter and core clocks, since ``adc_clk`` runs
+  at exactly 3/4 of ``core_clk``, so the elastic buffers never recentre
+  during the screen, and the converter data at any delay but 2.5 ns after
+  its clock;
+* SRAM words other than the known word of each SRAM, the last training
+  word and the saved profile words of step 6, which are tested by BIST
+  alone, and the BIST failure path (``INJECT_EN``);
+* the snapshot buffers' capture, which is on only in ``workload``, whose
+  snapshot words are not read back;
+* the ``irq`` pin, which is checked only for a known level after reset;
+* scan and test mode.
+
+The results of ``make bin-screen`` on each level's final netlist are in
+the sign-off run records of that level.
 
 Power
 -----
@@ -482,10 +592,20 @@ drop is held to 1.42% at the workload, which is 2% at 1.25 times the fast
 bin's power, and the currents are checked at 1.406 times the workload's
 (the specification's *Speed bins*).
 
+The derivative's power is taken the same way, from its own workload case,
+one burst to node 83 with the same training and payload lengths, on its own
+final netlist. It is held to the same goal of 69.4 mW at the workload and
+the same drop and current-density limits. Its figures, which include the
+larger 256 x 64 banks, are those of its sign-off run.
+
 Hand-off views
 --------------
 
-``make views`` builds the views of the final layout into ``build/views/``:
+``make views`` builds the views of the level's final layout into the
+level's build folder, ``build/views/`` for the base and
+``build/fusilier128/views/`` for the derivative (``make views
+LEVEL=fusilier128``). Every file is named after the top module, so the two
+sets cannot be mixed up:
 
 * the GDS,
 * the abstract LEF,
@@ -493,7 +613,8 @@ Hand-off views
 * the netlist with and without physical cells,
 * SPEF at each corner,
 * the SDC of both bins and of scan shift (``fusilier_chip_func.sdc``,
-  ``fusilier_chip_func150.sdc``, ``fusilier_chip_shift.sdc``).
+  ``fusilier_chip_func150.sdc``, ``fusilier_chip_shift.sdc``, and
+  ``fusilier128_chip_func.sdc`` and so on for the derivative).
 
 The Liberty timing model is written from the constraints of ``func``. Its
 arcs do not depend on the bin, so the same model serves both.
@@ -501,7 +622,7 @@ arcs do not depend on the bin, so the same model serves both.
 The base layers carry 41 clusters of spare cells (NAND2, NOR2, inverters,
 buffers, a 2:1 multiplexer and a scan flop each, 410 cells in all, inputs
 tied, outputs open) for metal-only ECOs. ``make views`` lists each spare
-with its place and tie cells in ``build/views/spare_cells.txt``. They are
+with its place and tie cells in ``spare_cells.txt`` among the views. They are
 outside the scan chains and the clock trees, and the specification's
 *Spare cells* says how an ECO reaches them.
 
@@ -514,7 +635,9 @@ views`` builds its views from its own final layout.
 ``make pad-map`` writes the *Fusilier-DFE pad map* with the position,
 cell, signal, direction, drive and supply domain of every pad. Both come
 from the same final DEF as the sign-off run and must be rebuilt after each
-layout.
+layout. The two products share one pad ring, so there is one pad map for
+both. ``make pad-map`` of either level compares its own final DEF with that
+document and fails on any difference.
 
 The timing model gives every port arc within 0.01 ns of the flat timing
 of the routed design at its corner, on-chip-variation derate included
@@ -549,8 +672,9 @@ Open items
   the model writer adds to its own table. The model's late clock-to-output
   arcs are up to 0.011 ns late at the slow corner and up to 0.003 ns at
   the others, and its early arcs are within 0.002 ns.
-* The bin screen has not been simulated at the fast bin's clocks, since the
-  locked testbench plays the cases at the 133.33 Mbaud bin's clocks.
+* The bin screen is simulated at zero delay, so it checks the function of
+  the fast bin and leaves its timing to static timing (see *Simulation of
+  the screen*).
 * Not run: an extraction of floating fill, and any dynamic drop. The fill
   is timed as grounded plates in every sign-off run (``make fill-timing``),
   and the kit's antenna rules, and a stricter copy of them that counts a

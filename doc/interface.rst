@@ -4,6 +4,13 @@ Fusilier-DFE interface
 This note gives what is seen at the chip's ports and in its registers. The
 pin list and the resets are in the specification.
 
+It covers two parts built from the same RTL: the base chip, Fusilier-DFE,
+with profiles for 32 nodes, and the derivative Fusilier-DFE-128, with
+profiles for 128 nodes. Both have the same pins, clocks, port timing, SPI
+frames and register map, apart from the few registers and burst positions
+that depend on the width of the node ID. The sections below describe the
+base, and *Derivative differences* lists what the derivative changes.
+
 Clocks and port timing
 ----------------------
 
@@ -307,6 +314,66 @@ the core cycle of the read (see *SPI*), also while adaptation moves it every
 symbol. Writing one takes effect in the next cycle, the one that its response
 reads. The taps and weights should be written only while the adaptation that
 owns them is off; a write in the same cycle as an update keeps the update.
+
+The profile banks of the base are 64 words deep. Bits 7:6 of the word
+address in MEM_ADDR are ignored for memories 3 to 6, so words 64 to 255 of
+a profile bank reach words 0 to 63.
+
+Derivative differences
+----------------------
+
+Fusilier-DFE-128 reads a 7-bit node ID from a 14-symbol header and keeps
+the two words of each of its 128 profiles in 256-word banks. Its register
+map is the base's map with the changes below. Every other register, field
+and reset value is the same.
+
+.. list-table:: Derivative differences
+   :header-rows: 1
+
+   * - item
+     - Fusilier-DFE
+     - Fusilier-DFE-128
+   * - ID (0x00), reset value
+     - 0x46D501
+     - 0x46D581
+   * - NODE (0x0C)
+     - 4:0 node ID of the last burst; 5 its profile was valid; 7:6 read 0;
+       23:8 bursts completed
+     - 6:0 node ID of the last burst; 7 its profile was valid; 23:8 bursts
+       completed
+   * - PVALID_LO (0x0D), PVALID_HI (0x0E)
+     - nodes 0 to 15 and 16 to 31
+     - nodes 0 to 15 and 16 to 31
+   * - PVALID_2 to PVALID_7 (0x68 to 0x6D)
+     - not listed, read 0 and are not written
+     - RW, reset 0x000000, 15:0 profile-valid bits of nodes 32 to 47, 48 to
+       63 and so on up to 112 to 127, read and written as PVALID_LO
+   * - header
+     - 10 symbols, 5-bit node ID
+     - 14 symbols, 7-bit node ID
+   * - burst positions
+     - node ID decided in ``c(n0+10)+2``, restored taps and weights from
+       ``c(n0+10)+6``, training bit ``t`` the reference of ``d[n0+27+t]``
+     - node ID decided in ``c(n0+14)+2``, restored taps and weights from
+       ``c(n0+14)+6``, training bit ``t`` the reference of ``d[n0+31+t]``
+   * - profile banks (MEM_ADDR memories 3 to 6)
+     - 64 words, word address bits 7:6 ignored
+     - 256 words, word addresses 0 to 255
+   * - BIST
+     - profile banks tested over words 0 to 63, 32 profile-valid bits
+       cleared
+     - every SRAM tested over all 256 words, 128 profile-valid bits cleared
+
+A node's profile lies in words ``2*node`` and ``2*node+1`` of the four
+profile banks in both parts. Every position of a burst after its header lies
+four symbols later in the derivative, and every latency counted from the node
+ID is the same. The transmitters of a Fusilier-DFE-128 network must
+therefore send the 14-symbol header, and the guard stays 15 symbols.
+
+Host software tells the parts apart by the ID register. It should read ID
+after the chip reset, before it reads NODE or writes any PVALID register,
+because the profile-valid bit of NODE moves from bit 5 to bit 7 and a base
+part ignores writes to 0x68 to 0x6D. The two values differ in bit 7 alone.
 
 Interrupt
 ---------

@@ -16,6 +16,14 @@ same die is also sold for 150 Mbaud, with the converter at 112.5 MHz (see
 The chip is built in IHP SG13G2 as one flat level, ``fusilier``. The top
 module ``fusilier_chip`` holds the 80-pad ring and the core ``fusilier_core``.
 
+From release 1.5 the same RTL also builds a derivative, Fusilier-DFE-128
+(level ``fusilier128``, top module ``fusilier128_chip``), which keeps
+profiles for 128 nodes instead of 32. The two differ only in the width N of
+the node ID, the parameter ``NODE_ID_BITS`` of the core: 5 for the base and
+7 for the derivative. Where a figure below depends on the node ID, it is
+given in N or for both parts. *Release 1.5* lists what follows from the
+parameter.
+
 Notation
 --------
 
@@ -220,7 +228,7 @@ starts with the reset already low.
      - ``core_clk``
    * - ``u_profile``
      - node, last node and restore-default registers
-     - 12
+     - 2N + 2 (12, or 16 in the derivative)
      - node decided
      - ``core_clk``
    * - ``u_profile``
@@ -230,12 +238,12 @@ starts with the reset already low.
      - ``core_clk``
    * - ``u_profile``
      - profile-valid register
-     - 32
-     - BIST busy, ``PVALID`` write or completed save
+     - 2^N (32, or 128 in the derivative)
+     - BIST busy, a write of any ``PVALID`` register or completed save
      - ``core_clk``
    * - ``u_burst``
      - correlator history, known mask (one gate each) and header signs
-     - 144
+     - 2N + 134 (144, or 148 in the derivative)
      - pair in the first pipeline stage
      - ``core_clk``
    * - ``u_burst``
@@ -336,11 +344,13 @@ read was split in two stages).
 ``make gated-flops`` counts them in the final netlist by tracing each flop's
 clock pin to a gate's output. No gate drives more than 96 flops, so that the
 trees behind the gates have two to four levels and end near the free
-registers (see *Core clock tree*). In the RLS engine the peak register, the
-capture registers (``xn``, ``a``, ``a_p``), the sampled ``RLS.PINIT``, the
-alignment and the sequencer stay on the free-running clock, because the peak
-collects from a restart to the first capture and an iteration runs to its end
-whatever ``RLS.EN`` does.
+registers (see *Core clock tree*). The derivative breaks this rule in one
+place, because its profile-valid register keeps all 128 flops behind a
+single gate. The gate and flop counts above are those of the base. In the
+RLS engine the peak register, the capture registers (``xn``, ``a``,
+``a_p``), the sampled ``RLS.PINIT``, the alignment and the sequencer stay on
+the free-running clock, because the peak collects from a restart to the
+first capture and an iteration runs to its end whatever ``RLS.EN`` does.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -956,8 +966,8 @@ The signal peak is the OR of the one's complement magnitudes of every
 ``y_i`` that the engine has seen since the restart, the captured ``x``
 included. The engine sees ``y_i[m]`` in cycle ``c(m)+5``. The peak is cleared
 in the restart cycle and collects from the next cycle on, so after the
-restart of a detected burst, in ``c(n0+10)+5``, it covers ``y[n0+11]`` to the
-capture. After the datapath reset it covers every symbol since the reset,
+restart of a detected burst, in ``c(n0+2N)+5``, it covers ``y[n0+2N+1]`` to
+the capture. After the datapath reset it covers every symbol since the reset,
 and a restart after a loss of positive definiteness keeps it.
 
 With ``p`` the largest ``|y_i|`` since the restart, ``RLS.PINIT`` sets
@@ -1228,8 +1238,8 @@ A burst is, in symbols:
      - 64
      - training store words 0 and 1, bit ``i`` of word 0 first
    * - header
-     - 10
-     - node ID, 5 bits, LSB first, each bit sent on two symbols
+     - 2N (10 in the base, 14 in the derivative)
+     - node ID, N bits, LSB first, each bit sent on two symbols
    * - guard
      - 15
      - any data, not decided as payload
@@ -1250,24 +1260,65 @@ Here the index also counts the four symbols that a recentring skip drops, and
 each of them counts as a match. In the hunt state the first symbol ``n0``
 with a match count of at least ``PRE.THRESH`` ends the preamble. Header bit ``j`` is 1 when the sum of
 ``s_0[2n] + s_1[2n] + s_2[2n]`` over ``n = n0+1+2j`` and ``n0+2+2j`` is at least 0.
-The node ID is decided in cycle ``c(n0+10)+2``.
+The node ID is decided in cycle ``c(n0+2N)+2``.
 
 If restore is enabled, the profile unit reads the node's words from the four
 banks in the two cycles after the decision, and the taps and weights hold the
-restored values from cycle ``c(n0+10)+6`` on, four cycles after the node ID. A
+restored values from cycle ``c(n0+2N)+6`` on, four cycles after the node ID. A
 node whose profile-valid bit is clear restores the default profile in the same
-cycles. The FFE therefore uses restored taps from symbol ``n0+14``, the combiner
-restored weights from ``n0+11``, DFE taps 2 to 8 from ``n0+10`` and DFE tap 1 from
-``n0+9``. At the same time the RLS engine drops any iteration in flight, sets
-``P`` to ``RLS.PINIT`` times the identity and restarts its 16-symbol count.
+cycles. The FFE therefore uses restored taps from symbol ``n0+2N+4``, the
+combiner restored weights from ``n0+2N+1``, DFE taps 2 to 8 from ``n0+2N`` and
+DFE tap 1 from ``n0+2N-1``. At the same time the RLS engine drops any iteration
+in flight, sets ``P`` to ``RLS.PINIT`` times the identity and restarts its
+16-symbol count.
 
-Training bit ``t`` is the reference of decision ``d[n0+27+t]``, and payload
+Training bit ``t`` is the reference of decision ``d[n0+2N+17+t]``, and payload
 follows the training. With the default profile the one tap ``k = T/2 - 1``
 centres ``y[n]`` on the symbol sent one symbol before ``n`` (two at
 ``FFE_TAPS`` = 10), so the transmitter sends 15 guard symbols and decision
 ``d[n]`` is the symbol sent at ``n - 1``. Note that at 6 and 10 taps the
 default tap falls on a late sample, while the correlator and the header use
 early samples.
+
+Every position after the header lies ``2N - 10`` symbols later in the
+derivative than in the base, and every latency counted from the node ID is
+the same in both.
+
+.. list-table:: Burst positions from ``n0``
+   :header-rows: 1
+
+   * - event
+     - any N
+     - base, N = 5
+     - derivative, N = 7
+   * - node ID decided
+     - ``c(n0+2N)+2``
+     - ``c(n0+10)+2``
+     - ``c(n0+14)+2``
+   * - restored taps and weights held
+     - from ``c(n0+2N)+6``
+     - from ``c(n0+10)+6``
+     - from ``c(n0+14)+6``
+   * - FFE uses restored taps
+     - ``n0+2N+4``
+     - ``n0+14``
+     - ``n0+18``
+   * - combiner uses restored weights
+     - ``n0+2N+1``
+     - ``n0+11``
+     - ``n0+15``
+   * - DFE uses restored taps 2 to 8
+     - ``n0+2N``
+     - ``n0+10``
+     - ``n0+14``
+   * - DFE uses restored tap 1
+     - ``n0+2N-1``
+     - ``n0+9``
+     - ``n0+13``
+   * - training bit ``t`` is the reference of
+     - ``d[n0+2N+17+t]``
+     - ``d[n0+27+t]``
+     - ``d[n0+31+t]``
 
 ``CTRL.DD_ADAPT`` gates all three adaptations in the payload: FFE and DFE
 LMS and the RLS captures. Without it nothing adapts from a payload symbol. An
@@ -1322,7 +1373,10 @@ symbol 53 at the latest and ends before ``n0``, which the wildcards cover, and
 a skip that would start at preamble symbol 54 or later waits for the end of
 the burst. The fill level then enters the burst at most at the skip limit, as
 it does when the limit is crossed just after ``n0``, so the margin derived
-above holds.
+above holds. The length of the header does not enter this argument. From
+``n0+1`` on the controller is out of the hunt state until the burst has
+ended, so the 14 header symbols of the derivative are as safe from a skip as
+the 10 of the base.
 
 On idle symbols the lookahead matches by chance with a probability of
 ``1.7e-6`` per symbol at a ``PRE.THRESH`` of 56, so recentring is seldom
@@ -1333,7 +1387,7 @@ Further rules that the model and the RTL share:
 
 * The RLS restart comes with every detected burst, also with
   ``CTRL.RESTORE_EN`` = 0.
-* ``NODE`` bit 5 is the node's profile-valid bit when its burst is detected.
+* ``NODE`` bit N is the node's profile-valid bit when its burst is detected.
 * The correlator's shift register starts at 0 after reset and shifts in every
   state, but a match acts only in the hunt state, and only once 64 symbols
   have entered since reset, since ``RX_EN`` rose, since BIST ended or since
@@ -1359,10 +1413,12 @@ Memories
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - last 1,024 sample pairs of one aperture, 4 pairs a word
    * - ``ffe_bank0..2``
-     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - RM_IHPSG13_1P_64x64_c2_bm_bist (base),
+       RM_IHPSG13_1P_256x64_c2_bm_bist (derivative)
      - word ``2*node`` and ``2*node+1``: one aperture's FFE taps
    * - ``dfe_bank``
-     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - RM_IHPSG13_1P_64x64_c2_bm_bist (base),
+       RM_IHPSG13_1P_256x64_c2_bm_bist (derivative)
      - words ``2*node`` and ``2*node+1``: DFE taps and combiner weights
    * - ``training``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -1377,10 +1433,32 @@ coefficient, tap 0 in the lowest bits of word ``2*node``, packed without gaps
 across the two words. Restored coefficients get zeros in their lower
 ``16 - b`` bits.
 
+The four profile banks hold two words for each node, so they are
+2^(N+1) words deep: 64 words in the base and 256 in the derivative. The
+256 x 64 macro has the pins of the 64 x 64 one with two more address bits,
+and its wrapper (``fusilier_sram_256x64``) is the 64 x 64 wrapper with the
+wider address. The profile unit keeps one profile-valid bit for each of the
+2^N nodes.
+
 All SRAMs are clocked by ``core_clk`` on ``A_CLK`` and ``A_BIST_CLK`` with
 ``A_DLY`` tied to 1. Read data is registered as it leaves the macro. The
 wrappers hold both memory enables low in the cycle before and the cycle after
 ``A_BIST_EN`` changes.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST unit runs March C- on all eight SRAMs at once through their BIST
+ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
+Its address counter always runs over 256 words, so a test takes the same
+number of cycles in both parts. In the base the 64-word profile banks are
+enabled only for addresses 0 to 63. In the derivative every SRAM is 256
+words deep, and all eight are tested over their full depth with no mask.
+
+BIST destroys the contents of every SRAM. While it runs, the profile unit
+holds all 2^N profile-valid bits at 0 (32 in the base, 128 in the
+derivative), so that no burst after the test restores a profile from the
+tested banks.
 
 Size
 ----
@@ -1556,6 +1634,55 @@ bit 10 of the CTRL read to the RTL, and synthesis works against the fast
 bin's constraints (see *Speed bins*). Its cell count is in the README's
 Release 1.4 table.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 adds Fusilier-DFE-128, a derivative for networks in which one
+receiver serves more than 32 transmitting nodes. It keeps a profile for each
+of 128 nodes and is otherwise the base chip: the same die, pad ring, clocks,
+speed bins, port names, word lengths and schedules.
+
+Both parts come from one RTL with one parameter, ``NODE_ID_BITS`` (N), set to
+5 in ``fusilier_chip`` and to 7 in ``fusilier128_chip``. The two top files hold
+only the port list and the parameter, and include one shared body with the
+pads, the scan multiplexers and the core, so the pad and core instance names
+are the same in both netlists. From N follow:
+
+* the header of 2N symbols and the node ID of N bits, decided in
+  ``c(n0+2N)+2``, with every later burst position moved by ``2N - 10``
+  symbols (see *Burst format and control*);
+* 2^N profile-valid bits, and profile banks of 2^(N+1) words
+  (RM_IHPSG13_1P_256x64_c2_bm_bist in the derivative);
+* a bank address of N+1 bits, so the 8-bit word address of ``MEM_ADDR``
+  reaches all 256 words of a profile bank in the derivative;
+* ``NODE`` with the node ID in bits N-1:0 and the profile-valid bit in bit N,
+  and ``PVALID_2`` to ``PVALID_7`` at 0x68 to 0x6D for nodes 32 to 127;
+* the chip identifier, 0x46D581 in the derivative against 0x46D501;
+* memory BIST over the full depth of the profile banks, clearing all 2^N
+  valid bits (see *Memory BIST*).
+
+The register fields and the derivative's values are listed in the
+*Fusilier-DFE interface*, section *Derivative differences*.
+
+Every latency counted from the node ID stays as it is: the restore within
+five cycles, the slicer loop of one cycle, the RLS iteration within 16
+cycles and one symbol per cycle. The burst controller's position counter
+runs to the end of the guard, at most ``2N + 16`` (30 in the derivative),
+and keeps its five bits. The 256 x 64 macro reads no slower than the
+64 x 64 one at the slow corner (5.151 to 5.288 ns from clock to output at
+the smallest input transition, against 5.152 to 5.292 ns), so the SRAM read
+budget of *Timing budgets* holds for both.
+
+Recentring is allowed only in the hunt state, as in release 1.4. The
+controller leaves that state at ``n0`` and returns to it after the burst, so
+a skip can never fall into the header, whatever its length (see
+*Recentring and the preamble*).
+
+The base is unchanged. With N = 5 the RTL has the burst format, registers,
+memories and schedules of release 1.4, and the base's cases and locked
+testbench apply to it as before. The derivative is synthesized against the
+same goal of 43,000 cells and has cases and a testbench of its own.
+
 Floorplan
 ---------
 
@@ -1563,7 +1690,8 @@ The die is a square of 2,240 um with 20 pad cells abutted on each side.
 Four two-row SRAM stacks stand pinwheel fashion inside the core, each at one
 end of its side, and the logic fills the centre, the lanes between the
 stacks and the pad channels. All coordinates below are in um from the lower
-left corner of the die.
+left corner of the die. The derivative has the same die, pad ring and
+arrangement with deeper stacks (see *Floorplan of the derivative*).
 
 Die and core
 ~~~~~~~~~~~~
@@ -1777,7 +1905,7 @@ inner row is shorter.
      - (1799.52, 686.20)
 
 Lower left corners lie on the 0.48 um x 0.42 um track grid, so the pad
-channels come out between 80.1 and 82.3 um and the pin channels between
+channels come out between 79.8 and 80.2 um and the pin channels between
 59.7 and 60.4 um. No two stacks meet. The lanes between a stack's end and
 the next stack's inner edge are 328 to 332 um wide (W 328.5, N 332.0,
 E 328.1, S 331.9), and the centre between the stacks is 873 x 870 um, or
@@ -1840,6 +1968,139 @@ buffers. At 0.68 the centre kept one or two gcell edges a track over its
 capacity after hold repair (runs F11 to F15), and at 0.64 two edges stayed a
 track over once the gates' trees and the spare cells came in (run I11). Fill
 cells are not counted.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the core of the base, from (360, 362.88) to
+(1879.68, 1878.66), and the rules of the macro placement: each stack's outer
+edge 80 um inside the core edge, a 60 um pin channel between the two rows,
+rows cut 10 um around every SRAM, and lower left corners on the
+0.48 x 0.42 um track grid. Only the outer row changes. The 256 x 64 banks
+measure 784.48 x 118.78 um against 784.48 x 64.36 um, and the inner rows keep
+the 596.48 x 118.78 um snapshot buffers and the 416.64 x 118.78 um training
+store. A stack is therefore 118.78 + 60 + 118.78 = 297.56 um deep against
+243.14 um, and its inner edge stands 54.42 um further into the core. The
+length of a stack and the place of its corner end do not change.
+
+.. list-table:: Macro placement of the derivative (lower left and upper right corners)
+   :header-rows: 1
+
+   * - stack
+     - instance
+     - orientation
+     - lower left
+     - upper right
+   * - N, NW end
+     - ``u_ffe_bank1``
+     - R0
+     - (440.16, 1680.00)
+     - (1224.64, 1798.78)
+   * - N
+     - ``u_snapshot_ram1``
+     - R0
+     - (440.16, 1501.08)
+     - (1036.64, 1619.86)
+   * - W, SW end
+     - ``u_ffe_bank0``
+     - R90
+     - (440.16, 442.68)
+     - (558.94, 1227.16)
+   * - W
+     - ``u_snapshot_ram0``
+     - R90
+     - (618.72, 442.68)
+     - (737.50, 1039.16)
+   * - E, NE end
+     - ``u_ffe_bank2``
+     - R270
+     - (1680.96, 1014.30)
+     - (1799.74, 1798.78)
+   * - E
+     - ``u_snapshot_ram2``
+     - R270
+     - (1501.92, 1202.04)
+     - (1620.70, 1798.52)
+   * - S, SE end
+     - ``u_dfe_bank``
+     - MX
+     - (1015.20, 442.68)
+     - (1799.68, 561.46)
+   * - S
+     - ``u_training_ram``
+     - MX
+     - (1382.88, 621.60)
+     - (1799.52, 740.38)
+
+The corners are the placement rule applied to the macro sizes. The N bank,
+for example, has its lower edge at 1878.66 - 80 - 118.78 = 1679.88 um, or
+1680.00 um on the grid, and its snapshot buffer at
+1679.88 - 60 - 118.78 = 1501.10 um, or 1501.08 um. On the grid the pad
+channels come out between 79.8 and 80.2 um, the pin channels between 59.8
+and 60.3 um, and the stacks between 297.34 and 297.82 um deep.
+
+Each lane lies between the end of one stack, which stays where it was, and
+the inner edge of the next stack, which comes 54.42 um nearer. Along the
+N and S sides a lane is 1519.68 - 2 x 80 - 784.48 - 297.56 = 277.64 um wide,
+and along the W and E sides 1515.78 - 2 x 80 - 784.48 - 297.56 = 273.74 um.
+The centre between the inner edges is 1519.68 - 2 x (80 + 297.56) = 764.56 um
+wide and 1515.78 - 2 x (80 + 297.56) = 760.66 um high.
+
+.. list-table:: Lanes and centre, from the macro corners (um)
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - stack depth
+     - 243.14
+     - 297.56
+   * - W lane (N stack's inner edge to W stack's end)
+     - 328.5
+     - 273.9
+   * - N lane (E stack's inner edge to N stack's end)
+     - 332.0
+     - 277.3
+   * - E lane (E stack's end to S stack's inner edge)
+     - 328.1
+     - 273.9
+   * - S lane (S stack's end to W stack's inner edge)
+     - 331.9
+     - 277.7
+   * - centre
+     - 873.4 x 869.5, 0.759 mm2
+     - 764.4 x 760.7, 0.581 mm2
+
+The keep-outs and regions of *SRAM stacks* apply unchanged, and their sizes
+follow from the row lengths, which are the same:
+
+* the 40% blockage over each pin channel, 784.48 x 60 um, which also holds
+  the outer row's read registers;
+* the 40% blockage over each channel exit beside the shorter inner row,
+  188 x 118.78 um in the N, W and E stacks and 367.84 x 118.78 um in the S
+  stack;
+* the 20% blockage over the pad channel behind each outer row,
+  784.48 x 80 um;
+* the regions of the capture, launch and test multiplexer registers, which
+  lie in the pad channels and do not depend on the stacks.
+
+The pin channels and exits lie 54.42 um further in than in the base. The
+lanes are about 54 um narrower and the centre about 109 um smaller in each
+direction, and the wires that leave the pin channels reach the centre
+through them, so these are the places to watch in the derivative's global
+route.
+
+The SRAMs take 4 x 784.48 x 118.78 + 3 x 596.48 x 118.78 +
+416.64 x 118.78 = 634,760 um2, or 0.635 mm2 and 27.6% of the 2.304 mm2 core,
+against 0.464 mm2 and 20.1% in the base. The area that the cut rows offer to
+the standard cells, the utilization and the congestion of the derivative are
+those of its own placement run.
+
+The ``VDDARRAY!`` band of the 256 x 64 banks is 73.3 um deep, as in the
+snapshot buffers, against 18.9 um in the 64 x 64 banks, so the 16 um strap
+pitch over the stacks (see *Power grid*) crosses it several times. The spare-cell
+rule of *Spare cells* takes the same 41 of the 81 grid points, because no
+point lies in the band of 54.42 um that the stacks gain.
 
 Metal fill
 ~~~~~~~~~~
