@@ -290,18 +290,20 @@ def write_rst(path, rows, corners, fillers, layout, def_path):
                           "``%s``" % row["cell"], "``%s``" % row["signal"], row["direction"], row["drive"],
                           row["domain"]] for row in rows])
     lines += ["", "Corner and filler cells", "-----------------------", ""]
-    lines += textwrap.wrap("Each corner of the ring holds a corner cell, and the gaps between pads hold "
-                           "I/O fillers. Neither has a bond pad or a signal. The corner cells are given "
-                           "by their lower left corner.", 76) + [""]
+    gaps = ("the gaps between pads hold I/O fillers" if fillers
+            else "the pads abut, so the ring holds no I/O filler")
+    lines += textwrap.wrap("Each corner of the ring holds a corner cell, and %s. Corner cells have no "
+                           "bond pad or signal, and are given by their lower left corner." % gaps, 76) + [""]
     corner_rows = []
     for name, master, box in corners:
         vertical = "S" if box[1] - die[1] < die[3] - box[3] else "N"
         horizontal = "W" if box[0] - die[0] < die[2] - box[2] else "E"
         corner_rows.append([vertical + horizontal, "``%s``" % name, "``%s``" % master, um(box[0]), um(box[1])])
     lines += list_table("Corner cells", ["corner", "instance", "cell", "x (um)", "y (um)"], sorted(corner_rows))
-    lines += [""]
-    lines += list_table("I/O fillers", ["cell", "count"],
-                        [["``%s``" % master, str(count)] for master, count in sorted(fillers.items())])
+    if fillers:
+        lines += [""]
+        lines += list_table("I/O fillers", ["cell", "count"],
+                            [["``%s``" % master, str(count)] for master, count in sorted(fillers.items())])
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
