@@ -291,8 +291,11 @@ module fusilier128_tb;
     reg_write(ADDR_CTRL, control);
   endtask
 
+  // Keep this a repeat loop. Verilator unrolls a for loop of constant count
+  // at each call, and under line coverage the unrolled idle symbols gave the
+  // main initial block more lambdas than GCC 12 can number (32,768).
   task automatic push_idle(input int count);
-    for (int index = 0; index < count; index++)
+    repeat (count)
       u_adc.push_symbol(u_adc.idle_symbol());
   endtask
 
