@@ -228,7 +228,7 @@ def check_macros(check, design, sizes, core):
                      and not overlaps(region[0], outer_box) and not overlaps(region[0], inner_box),
                      f"{side} pin channel has no read-register region")
         members = design["groups"].get(f"read_{outer[0]}", (None, []))[1]
-        registers = [m for m in members if m.startswith(f"u_core.{outer[0]}.rdata")]
+        registers = [m for m in members if re.match(rf"u_core\.(g_\w+\.)?{outer[0]}\.rdata", m)]
         check.expect(len(registers) >= 32, f"{side} pin channel holds {len(registers)} read registers")
         if len(region) == 1:
             strays = [m for m in registers if m not in design["components"]
