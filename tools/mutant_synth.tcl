@@ -25,14 +25,21 @@ set_reset_inputs rst_n
 set_thread_count $threads
 
 set sources {}
+set includes {}
 set channel [open $file_list]
 foreach line [split [read $channel] \n] {
   set line [string trim [regsub {//.*$} $line {}]]
   if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[regexp {^\+incdir\+(.+)$} $line -> folder]} {
+    foreach path [split [string trimright $folder +] +] {
+      lappend includes -include $path
+    }
+    continue
+  }
   lappend sources $line
 }
 close $channel
-read_rtl -top $top -arrays registers {*}$sources
+read_rtl -top $top -arrays registers {*}$includes {*}$sources
 
 # The instantiated clock gates stay, as in the chip's synthesis.
 set kept [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
