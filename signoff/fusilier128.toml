@@ -31,7 +31,7 @@ patch = "tests/faults/cdc_short_spi_lead.patch"
 fails = "bench:run/test=fixed"
 
 [[fault]]
-patch = "tests/faults/cdc_short_chip_reset.patch"
+patch = "tests/faults/cdc_short_chip_reset_128.patch"
 fails = "bench:run/test=fixed"
 
 [[fault]]
