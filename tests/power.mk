@@ -10,8 +10,10 @@ PAD_LIB_DIR ?= $(PLATFORM_DIR)/lib
 # current-density report the DEF that run was made on. POWER_CONFIG must give
 # the supply sources of that run. Each report is then run once
 # more on a copy of its input cut in the middle of a line, and must fail.
+# The drop limit at the workload's power: 2% at 1.25 times the fast bin's.
+IR_LIMIT_PCT ?= 1.42
 IR_REPORT = python3 tests/ir_report.py --report $(SIGNOFF_OUT)/report.json --config $(POWER_CONFIG) \
-  --def $(FINAL_DEF) --supply $(SUPPLY_V) --run $(POWER_RUN)
+  --def $(FINAL_DEF) --supply $(SUPPLY_V) --run $(POWER_RUN) --limit-pct $(IR_LIMIT_PCT)
 EM_REPORT = python3 tests/check_em.py $(addprefix --lef ,$(LAYOUT_LEFS)) --def $(FINAL_DEF) \
   --config $(POWER_CONFIG) --supply $(SUPPLY_V) --scale $(EM_SCALE) --worst 10
 
