@@ -29,12 +29,13 @@ PAD_SPACE = 3.0
 FRONT_SPACE = 1.5  # Activ and GatPoly filler from any cell outline (AFil.c, AFil.d, GFil.d, GFil.e ask 1.1)
 FRONT_PAD_SPACE = 3.0  # Pad.d1R (11.2 um) reads drawn Activ only
 # Activ and GatPoly filler share one tile: an Activ square beside a GatPoly
-# bar. No rule spaces GatPoly filler from Activ filler, and the bar is as
-# wide as the Activ square: with a 3.0 um bar the 128-node die, whose larger
-# SRAMs hold no filler, came to 14.6% of GatPoly against GFil.g's 15%.
+# bar. No rule spaces GatPoly filler from Activ filler, so the bar takes
+# most of the tile: the 128-node die, whose larger SRAMs hold no filler,
+# came to 14.6% of GatPoly with a 3.0 um bar and 14.98% with a 3.4 um one,
+# against GFil.g's global 15%, while Activ stands near 37% against 35%.
 FRONT_TILE = (7.2, 4.2)
-FRONT_ACTIV = (0.0, 0.0, 3.2, 3.4)
-FRONT_POLY = (3.5, 0.0, 6.9, 3.4)
+FRONT_ACTIV = (0.0, 0.0, 3.0, 3.4)
+FRONT_POLY = (3.1, 0.0, 7.1, 3.4)
 FRONT_TILE_SPACE = 0.8  # between tiles of two grids (GFil.c)
 
 TILE_UM, TILE_BORDER_UM = 200.0, 15.0
