@@ -612,7 +612,8 @@ checked and found sound.
        and the host reads ``ID`` before it decodes ``NODE``.
      - the derivative's testbench: ``ID`` read after reset, and ``NODE``
        read after bursts to node 5 (saved) and node 37 (not saved)
-     - test in place; result from the derivative's bench run
+     - closed: the derivative's bench passes 17 of 17 items in sign-off
+       (W23), ``ID`` 0x46D581 at every bring-up, ``NODE[7:0]`` 0x85 and 0x25
    * - 38
      - The shared part of the sign-off configuration included the base's
        limits. Included by the derivative beside its own limits, every key
@@ -625,7 +626,8 @@ checked and found sound.
        and sets its macros, patience, files and planted faults.
      - ``signoff run --only design`` of both configurations, each
        reporting the cell and power goals
-     - configurations in place; result from the first run of each
+     - closed: ``design`` 14 of 14 items and ``goals`` 4 of 4 for both
+       levels (W20, W23)
    * - 39
      - CI took 18 min 13 s for the base alone. The derivative's synthesis,
        mutants and layout up to global placement do not fit in what is left
@@ -635,7 +637,9 @@ checked and found sound.
        steps after placement move to ``make signoff``.
      - CI's log on the commit that brings the derivative, with both levels
        and the total time
-     - open until that commit's CI run
+     - closed: CI with both levels side by side, 35 steps passed, 0
+       failed, in 12 min 10 s at commit 8e0c3f2 beside two sign-off runs;
+       the landing commit's CI time is in the README
    * - 40
      - The locked testbench already uses sign-off's twelve runs and builds a
        10-symbol header in its top. A new bench with the base's kinds of run
@@ -645,7 +649,8 @@ checked and found sound.
      - The derivative's testbench keeps to twelve runs. Its node cases are
        chained into its burst and workload runs.
      - ``signoff run --only design,bench`` of ``fusilier128``
-     - bench has twelve runs; result from that run
+     - closed: twelve runs, ``design`` 14 of 14 and ``bench`` 17 of 17
+       items
    * - 41
      - The derivative's cases were at first to go into a folder of their
        own, while the project keeps the test inputs it writes in
@@ -654,4 +659,5 @@ checked and found sound.
      - The cases go into ``tests/cases/`` with the prefix ``n128_``, and the
        locked files there stay unchanged.
      - ``signoff lock`` with the new cases present
-     - cases in place; result from that run
+     - closed: ``lock`` 3 of 3 items with the ``n128_`` cases present
+       (W20, W23)

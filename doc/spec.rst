@@ -1681,7 +1681,12 @@ a skip can never fall into the header, whatever its length (see
 The base is unchanged. With N = 5 the RTL has the burst format, registers,
 memories and schedules of release 1.4, and the base's cases and locked
 testbench apply to it as before. The derivative is synthesized against the
-same goal of 43,000 cells and has cases and a testbench of its own.
+same goal of 43,000 cells and has cases and a testbench of its own. It
+synthesizes to 42,960 cells, 2,259 more than the base: 100 more profile-valid
+registers with their write and read logic, and about 420 more cells in each
+FFE, whose products synthesis builds in AND rows where the base's get
+radix-4 digits. Its profile-valid register takes a second clock gate for
+nodes 64 to 127, so that no gate clocks more than 96 flops.
 
 Floorplan
 ---------
@@ -2090,11 +2095,18 @@ direction, and the wires that leave the pin channels reach the centre
 through them, so these are the places to watch in the derivative's global
 route.
 
-The SRAMs take 4 x 784.48 x 118.78 + 3 x 596.48 x 118.78 +
-416.64 x 118.78 = 634,760 um2, or 0.635 mm2 and 27.6% of the 2.304 mm2 core,
-against 0.464 mm2 and 20.1% in the base. The area that the cut rows offer to
-the standard cells, the utilization and the congestion of the derivative are
-those of its own placement run.
+The SRAMs take 4 x 784.48 x 118.78 + 3 x 596.48 x 118.78 + 416.64 x 118.78 =
+634,760 um2, or 0.635 mm2 and 27.6% of the 2.304 mm2 core, against 0.464 mm2
+and 20.1% in the base. In the derivative's final layout (run W23) the
+standard cells fill 53.5% of the core less the SRAMs and their keep-outs
+(46.0% in the base), cells and SRAMs 62.9% of the core, and the cells whose
+centre lies in the centre between the stacks fill 73.3% of its 0.581 mm2
+(59.0% of 0.759 mm2 in the base). Global placement raises its target density
+from 0.62 to 0.77 to hold them (0.63 in the base). Global route ends without
+overflow once the outer banks' tie cells stay in their pin channels, and the
+routed wires cost the derivative's paths 0.18 to 0.25 ns against its global
+routes, against 0.07 ns in the base, so its repair after placement aims at
+0.5 ns in hand (runs N0 to N2).
 
 The ``VDDARRAY!`` band of the 256 x 64 banks is 73.3 um deep, as in the
 snapshot buffers, against 18.9 um in the 64 x 64 banks, so the 16 um strap

@@ -1044,3 +1044,63 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,701 cells, 66.38 mW
      - ``release_1_4.rst``
+   * - N0
+     - derivative (``fusilier128``), 42,672 cells, release 1.4's flow
+     - global route +0.177; detailed routing stopped after 150 iterations on one Metal2 marker at a tie wire past the inner SRAM
+     -
+     -
+     -
+     - 2 tracks on 2 edges
+     - 1
+     - 42,672 cells
+     - ``release_1_5.rst``
+   * - N1
+     - N0 with the outer SRAMs' tie cells held in their pin channels
+     - final; sign-off slack passes
+     - +0.007
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 42,672 cells, 52.4% utilization
+     - ``release_1_5.rst``
+   * - N2
+     - N1 with setup repair at placement and after the tree aiming at 0.5 ns
+     - final; sign-off slack, routing and electrical pass
+     - +0.127
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 42,986 cells, 53.5% utilization
+     - ``release_1_5.rst``
+   * - N3
+     - N2 with the tree's skew bounded to 0.2 ns, router on 6 threads
+     - detailed route; routed -0.246 before repair, stopped
+     -
+     -
+     -
+     - 0
+     -
+     - 42,986 cells
+     - ``release_1_5.rst``
+   * - B1
+     - base with the bank scope in its names, release 1.4's flow
+     - final; sign-off slack passes
+     - +0.297
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 40,727 cells
+     - ``release_1_5.rst``
+   * - B2
+     - B1 with the tie cells held in the pin channels (the head)
+     - final; sign-off slack passes
+     - +0.296
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 40,727 cells, 46.0% utilization
+     - ``release_1_5.rst``

@@ -1,0 +1,221 @@
+Release 1.5: the 128-node derivative, runs N0 to W22
+====================================================
+
+Release 1.5 adds Fusilier-DFE-128 (level ``fusilier128``) beside release
+1.4 (level ``fusilier``). Both are built from one RTL, whose top file sets
+the node-ID width. The derivative's profile banks are
+RM_IHPSG13_1P_256x64_c2_bm_bist, so each SRAM stack is 297.56 um deep in
+place of 243.14 um and the centre between the stacks shrinks from
+873.4 x 869.5 um to 764.4 x 760.7 um. Every run below used the router on 8
+threads and synthesis on 4, except N3 (6 threads).
+
+Synthesis
+---------
+
+The base's netlist differs from release 1.4's only by the generate scope
+``g_profile_banks`` above the four bank wrappers, which the RTL needs to
+pick the bank macro by the node-ID width. With that scope taken out of every
+name the netlist is byte for byte release 1.4's
+(``da008e97382b43b39e7d542df94e4c19440a8b6812f0440771d0b4dec1520e8c``).
+
+The derivative synthesized to 42,672 cells at first (runs N0 and N1), 1,945
+more than the base. Its profile unit and register file grew by 467 and 134
+cells for the 128 valid bits and their registers, as planned, but each FFE
+grew by about 420 cells with no change to its RTL. Synthesis reads the wire
+loads from a rough placement of the whole netlist, whose SRAM area is now 8%
+larger, and it built the FFE products in AND rows (4,207.6 um2 each in its
+estimate) in place of the radix-4 digits of the base (2,974.7 um2)::
+
+    base        2974.7     0.469     4.685  22 bits, sum of product 16 x 6 in digits of radix 4, small
+    derivative  4207.6     0.469     4.741  22 bits, sum of product 16 x 6 in AND rows, small
+
+Synthesis has no option that picks the form. The profile-valid register then
+took a second clock gate for nodes 64 to 127, so that no gate clocks more
+than 96 flops, and the derivative came to 42,986 cells against the goal of
+43,000. The base's netlist did not change with it.
+
+Tie cells past the inner SRAM (N0)
+----------------------------------
+
+The first derivative layout ran release 1.4's flow, with the floorplan
+script and check taught the banks' generate scope. Global route ended at
++0.177 ns (``func150``, slow) with two gcell edges a track over, both with
+free tracks. Detailed routing did not close one Metal2 spacing marker::
+
+    violation type: Metal Spacing
+        srcs: net:net8713 net:
+        bbox = (737.8200, 711.0600) - (737.8200, 711.0600) on Layer Metal2
+
+``net8635`` ties ``u_ffe_bank0``'s ``A_BIST_BM[23]`` high from a tie cell at
+(749.28, 706.86), past the inner SRAM ``u_snapshot_ram0``, whose own tie
+``net8713`` sits beside it. Repair gives every constant SRAM input a tie cell
+at its pin, but the pin channel of an outer SRAM is the region of its read
+registers, so the legalizer moved those ties out past the inner SRAM, and
+their wires crossed its Metal5 beside its pins. The router was stopped after
+150 iterations and 7 minutes on that marker.
+
+The placement stage now adds each tie of an outer SRAM to its pin channel's
+region, at its pin like the read registers (516 ties in all). This holds for
+the base too.
+
+Derivative at release 1.4's margins (N1)
+----------------------------------------
+
+With the ties in the channels, global route had no overflow and ended at
++0.039 ns. Detailed routing took 183 s: the marker rounds moved one tie of
+``u_ffe_bank0`` four rows up. The routed layout started at -0.139 ns, and
+the routed repair ended at -0.128 ns. Sign-off's slack check passed, at
++0.007 ns setup (``func150``, slow) and +0.111 ns hold::
+
+    0.0073 u_core.u_ffe0.coeffs[48]$_DFFE_PN0P_ u_core.u_ffe0.product[64]$_DFF_PN0_
+    0.0531 u_core.u_ffe0.product[88]$_DFF_PN0_  u_core.u_ffe0.partial[49]$_DFF_PN0_
+    0.0914 adc_data[2]                            u_core.u_snapshot0.pack_data[21]$_DFF_PN0_ (SCD)
+
+The same 34-cell carry chain from ``product[110]`` to ``partial[48]`` in
+``u_ffe0`` arrives at 5.944 ns in N1 and at 5.466 ns in the base, with ideal
+clocks. The cells differ (AND rows above), and the chain's first flop drives
+42 fF in place of 17 fF. The converter pins' scan links (``adc_data[2]`` and
+``[3]`` to the heads of chains 2 and 3) also ran closer, at +0.09 and
++0.13 ns.
+
+.. list-table:: ``func150`` setup, slow corner, by stage (ns)
+   :header-rows: 1
+
+   * - run
+     - after the tree
+     - global route
+     - routed
+     - after the routed repair
+     - sign-off, no fill
+   * - base, release 1.4 (W18)
+     - +0.202
+     - +0.280
+     - +0.207
+     - +0.261
+     - +0.315
+   * - derivative, 0.3 ns margin (N1)
+     - +0.069
+     - +0.039
+     - -0.139
+     - -0.128
+     - +0.007
+   * - derivative, 0.5 ns margin (N2)
+     - -0.092
+     - +0.141
+     - -0.109
+     - +0.018
+     - +0.127
+   * - N2 with a skew bound of 0.2 ns (N3)
+     - -0.038
+     - +0.141
+     - -0.246
+     -
+     -
+
+The derivative's routed wires cost 0.18 to 0.25 ns against its global
+routes, where the base's cost 0.07 ns: its centre holds 73.3% of cells
+(0.426 mm2 in 0.581 mm2) against the base's 59.0%.
+
+Setup margin 0.5 ns (N2)
+------------------------
+
+The routed repair only sizes cells, so the derivative builds more slack
+before routing: its repair after placement and after the tree aims at
+0.5 ns in hand, against 0.3 ns for the base (``PLACE_SETUP_MARGIN`` by
+level in the Makefile). Global route then ended at +0.141 ns, the routed
+repair at +0.018 ns, and sign-off gave +0.127 ns setup and +0.107 ns hold,
+with the routing and electrical checks passing. The worst paths are now in
+``u_ffe2`` (``coeffs[17]`` to ``product[108]``), then the RLS engine at
++0.175 ns. Bounding the tree's skew to 0.2 ns on top (N3) made the routed
+layout 0.14 ns worse before its repair, and was dropped.
+
+The derivative's flow takes about 16 minutes to the final database, against
+3 for the base: each detailed route spends 7 to 8 minutes on the markers at
+the bank pins ``A_BM[23]`` and ``A_BIST_BM[23]`` before the marker rounds
+move a tie and close them.
+
+The base at the head (B1, B2)
+-----------------------------
+
+The generate scope changes the order in which the base's cells are read, so
+its layout is new although its logic is release 1.4's. With release 1.4's
+flow (B1) the final DEF, with the scope taken out of its names, was no
+longer W18's (``7546af1a...`` against ``80588c45...``), and sign-off's slack
+check gave +0.297 ns setup and +0.111 ns hold. With the ties held in the pin
+channels (B2, the head) it gave +0.296 ns and +0.137 ns.
+
+CI with both levels (CI11, CI12)
+--------------------------------
+
+CI runs each level's steps through placement, and the common steps once,
+in three processes side by side. The first run, CI11, failed the base's
+floorplan check, whose placement the derivative's process had overwritten:
+``LAYOUT_DIR`` was exported to the levels' own makes, where a default
+assignment kept the parent's folder, so both levels placed into
+``build/layout``::
+
+    ci_fusilier128.log: laypnr ... flow/floorplan.tcl > build/layout/logs/2_1_floorplan.log
+
+The planted-fault targets of the RLS, register and snapshot benches also
+failed, because their copies of the file list now name ``+incdir+rtl``.
+``LAYOUT_DIR`` now follows the level, and the fault targets turn the
+include line into their copy's own folder. CI12, at commit 8e0c3f2 and
+beside the record runs below, passed 35 steps, 0 failed, in 730 s.
+
+Record runs (W20, W21)
+----------------------
+
+W20 ran the base's steps of ``make signoff`` with ``SIGNOFF_FLAGS=--record``
+at commit 3910c3c, in the main build, and ended::
+
+    PASS  drc          3 of 3 items passed, 1990 s
+    PASS  faults       16 of 16 items passed, 354 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fusilier: 30 passed; not applicable: frozen, rebuilt, levels, record
+    27 passed, 0 failed
+
+Its common steps ran apart and found the mutant proof's synthesis unable to
+read the include line (``cannot read +incdir+rtl``), which was mended; the
+proof then gave 4 of 4 as expected.
+
+W21 ran the derivative's steps with ``--record`` at commit 097b7e0 and
+failed two checks::
+
+    fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+    fail cdc_short_chip_reset: no item of bench:run/test=fixed went from pass to fail
+    SIGNOFF FAIL fusilier128 (not signed off): 28 passed; failed: drc, faults
+
+The derivative's SRAMs take 0.635 mm2 of the die against the base's
+0.464 mm2 and hold no filler, and its GatPoly came to 14.6% of the die
+(the base's to 15.2%). No rule spaces GatPoly filler from Activ filler, so
+the fill tile's GatPoly bar is now 3.4 um wide in place of 3.0 um, as wide
+as its Activ square. The planted short chip reset patched the base's bench,
+which the derivative does not run; the derivative now has the same fault in
+its own bench (``tests/faults/cdc_short_chip_reset_128.patch``), which fails
+``rst_n_length`` in ``test=fixed``. W21's other figures are those of W23
+below, on the same final DEF.
+
+Mutants of the derivative
+-------------------------
+
+Sign-off's draw on the derivative (W21) left three survivors of 30, and one
+of 20 in the control draw::
+
+    survivor 18 (all): rtl/fusilier_rls_normalize.sv:58: bit 1 of '~lane_in[i]' inverted
+    survivor 21 (all): rtl/fusilier_rls_multiplier.sv:20: bit 0 of 'sum + addend' stuck at 0
+    survivor 23 (all): rtl/fusilier_sram_256x64.sv:46: u_core.u_bist.bist_addr[1] inverted
+      at pin A_BIST_ADDR of u_core.g_profile_banks.u_ffe_bank2.u_macro
+    survivor 101 (control): rtl/fusilier_snapshot.sv:190: u_core.u_snapshot0.busy_ack stuck at 0
+
+Survivors 18, 21 and 101 are the base's (18, 21 and 100 in its draw), with
+their unit case, proof and snapshot fault as before. Survivor 23 inverts one
+address bit of one bank's BIST port, which only permutes the order in which
+March C- visits the words, so BIST passes and ends with the same contents,
+and no port of the chip shows it. The SRAM wrapper's unit bench writes
+through the BIST port and reads through the functional one. On a copy of the
+RTL with the survivor's change it failed::
+
+    sram kind 3: 788 reads checked, 309 errors
+    ERROR: tests/unit/sram_wrapper_tb.sv:207: BENCH FAIL (309 errors)
+
+That run was made by hand and is not a make target.
