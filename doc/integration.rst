@@ -11,14 +11,14 @@ the die and for the designer of the receiver board. Functions, formats and
 the register fields are in the *Fusilier-DFE specification* and the
 *Fusilier-DFE interface*.
 
-Unless a figure names another run, it comes from the whole sign-off run W18
-of release 1.4 on the 2,240 um layout (run record *Release 1.4*). Figures
+Unless a figure names another run, it comes from the sign-off run W20 of
+release 1.5 on the 2,240 um layout (run record *Release 1.5*). Figures
 marked (L) depend on the layout and must be taken again from the sign-off run
 of any later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
-generates. Release 1.4 is a new layout with the outline and pad map of the
-releases before it. These figures are those of the base part. The 128-node
-derivative has its own layout and takes its figures from its own sign-off
-run (see *Two products*).
+generates. The base part has a new layout in release 1.5, with the outline
+and pad map of the releases before it. These figures are those of the base
+part. The 128-node derivative has its own layout and takes its figures from
+its own sign-off run (see *Two products*).
 
 Two products
 ------------
@@ -225,9 +225,9 @@ at the pads are the same in both bins, and only the clock periods differ.
 Sign-off times every interface in both bins at every corner. At the pads
 the fast bin leaves 1.25 ns less for the decisions' setup and 0.42 ns less
 for their hold, because ``dec_clk`` comes 1.25 ns sooner after the launch
-and the next launch 0.42 ns sooner after ``dec_clk``. Release 1.4 signs off
-at least 2.96 ns setup and 2.58 ns hold slack at 133.33 Mbaud and 1.71 ns
-setup and 2.16 ns hold at 150 Mbaud (L).
+and the next launch 0.42 ns sooner after ``dec_clk``. The base part of
+release 1.5 signs off at least 3.096 ns setup and 2.502 ns hold slack at
+133.33 Mbaud and 1.845 ns setup and 2.085 ns hold at 150 Mbaud (L).
 
 ``dec_clk``, ``dec_data[1:0]`` and ``dec_valid`` leave through four matched
 16 mA pads side by side (S13 to S16). Route the four board traces to equal
@@ -350,7 +350,7 @@ The base's 64-word profile banks are tested over their own depth. In the
 derivative every SRAM is 256 words deep and is tested over all of it. The
 test takes the same number of core cycles in both parts.
 
-On the base's final netlist of W18 the BIST bench passed 102 checks, and an
+On the base's final netlist of W20 the BIST bench passed 102 checks, and an
 FFE bank with a read bit stuck at 0 failed 9 of them (``make bist-gate``).
 The derivative's figures come from its own final netlist.
 
@@ -382,8 +382,8 @@ There are four chains of 1,310 to 1,311 flops each (L), all four flushed
 on the final netlist (``make scan-shift-final``). The tester drives every input,
 ``scan_en`` included, 5 to 10 ns after the rising edge of the shift clock,
 and strobes the outputs 10 ns before the next rising edge, into 10 pF. At
-those settings the shift mode has a setup slack of +2.389 ns and a hold
-slack of +0.435 ns at the slow corner (L). Clock gates pass the clock while
+those settings the shift mode has a setup slack of +2.138 ns and a hold
+slack of +0.357 ns at the slow corner (L). Clock gates pass the clock while
 ``scan_en`` is 1.
 
 Shift and capture run at 25 MHz in both bins, so scan gives no at-speed
@@ -553,27 +553,27 @@ snapshot on, on the final netlist with extracted parasitics at the typical
 corner. The workload runs at the 133.33 Mbaud bin's clocks, so this is that
 bin's power. The 150 Mbaud bin's power is the measured power with its
 dynamic part (switching and internal, the SRAMs and the flops' clock pins
-included) scaled by 1.125 and its leakage unchanged. Both figures for release
-1.4 are in the README's Release 1.4 table.
+included) scaled by 1.125 and its leakage unchanged. Both figures for the
+base part of release 1.5 are in the README's *Status* table.
 
-.. list-table:: Power at the workload, release 1.4, run W18 (L)
+.. list-table:: Power at the workload, base part of release 1.5, run W20 (L)
    :header-rows: 1
 
    * - part
      - 133.33 Mbaud, mW
      - 150 Mbaud, mW
    * - whole chip
-     - 66.4
-     - 74.7
+     - 66.7
+     - 75.0
    * - of it the core rails ``VDD`` and ``VSS``
-     - 53.9
-     - 60.6
+     - 54.2
+     - 61.0
    * - of it the pads
      - 12.5
      - 14.0
    * - of it the clock network
-     - 10.7
-     - 12.0
+     - 10.8
+     - 12.2
    * - of it the SRAMs
      - 5.0
      - 5.6
@@ -584,9 +584,9 @@ included) scaled by 1.125 and its leakage unchanged. Both figures for release
 The power window covers cycles 12,890 to 20,602 of the workload run
 (96,671 to 154,511 ns), with all three datapaths, the RLS engine, the
 snapshot writes and the profile save at the burst's end in it. The static
-drop in W18 is at most 3.02 mV (0.25%) on VDD and 2.57 mV (0.21%) on VSS,
-and 4.25 mV (0.35%) at 1.406 times the power. At that current no strap,
-via or pad connection carries more than 0.285 of 70% of its LEF limit, the
+drop in W20 is at most 2.85 mV (0.24%) on VDD and 2.36 mV (0.20%) on VSS,
+and 4.00 mV (0.33%) at 1.406 times the power. At that current no strap,
+via or pad connection carries more than 0.275 of 70% of its LEF limit, the
 worst a VDD Metal1 rail (``make power-reports``). From release 1.4 on the
 drop is held to 1.42% at the workload, which is 2% at 1.25 times the fast
 bin's power, and the currents are checked at 1.406 times the workload's
@@ -641,9 +641,9 @@ document and fails on any difference.
 
 The timing model gives every port arc within 0.01 ns of the flat timing
 of the routed design at its corner, on-chip-variation derate included
-(``make views-check``), except one. The slow model's ``spi_sclk`` to
-``spi_miso`` late rise arc is 0.011 ns later than flat timing (13.396
-against 13.385 ns). Its voltage map gives the I/O supply the pad
+(``make views-check``). The slow model's ``spi_sclk`` to ``spi_miso`` late
+rise arc comes closest to that bound, 0.009 ns later than flat timing
+(13.070 against 13.061 ns). Its voltage map gives the I/O supply the pad
 library's voltage (3.0, 3.3 and 3.6 V).
 
 The abstract gives every signal and supply port a pin on each of its bond
@@ -665,12 +665,12 @@ above them are obstructed.
 Open items
 ----------
 
-* The synthesized cell count is about 27% above the plan's 32,000, mostly
+* The synthesized cell count is about 27% above the specification's estimate of 32,000, mostly
   in the RLS engine, and within the limit of 43,000.
 * The model's clock-tree path arcs carry no derate.
-* The slow model's late ``spi_miso`` arc is 0.011 ns pessimistic, which
+* The slow model's late ``spi_miso`` arc is 0.009 ns pessimistic, which
   the model writer adds to its own table. The model's late clock-to-output
-  arcs are up to 0.011 ns late at the slow corner and up to 0.003 ns at
+  arcs are up to 0.009 ns late at the slow corner and up to 0.003 ns at
   the others, and its early arcs are within 0.002 ns.
 * The bin screen is simulated at zero delay, so it checks the function of
   the fast bin and leaves its timing to static timing (see *Simulation of
