@@ -1104,3 +1104,33 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,727 cells, 46.0% utilization
      - ``release_1_5.rst``
+   * - W20
+     - release 1.5 base (``fusilier``), commit 3910c3c, its steps of ``make signoff`` with ``--record``
+     - whole sign-off, SIGNOFF PASS 30 checks (faults 16 of 16), record written; own steps 27 passed, 0 failed
+     - +0.296 (+0.202 with fill)
+     - 0
+     - +0.137 (+0.125 with fill)
+     - 0
+     - 0
+     - 40,701 cells, 66.70 mW
+     - ``release_1_5.rst``
+   * - W21
+     - release 1.5 derivative (``fusilier128``), commit 097b7e0, ``--record``
+     - whole sign-off, SIGNOFF FAIL: GatPoly density 14.6% (GFil.g) and a planted fault in the base's bench only
+     - +0.127
+     - 0
+     - +0.107
+     - 0
+     - 1 (GFil.g)
+     - 42,960 cells, 67.43 mW
+     - ``release_1_5.rst``
+   * - W23
+     - release 1.5 derivative, commit 6861dbc, ``--record``, the fill tile with a 4.0 um GatPoly bar
+     - whole sign-off, SIGNOFF PASS 30 checks (faults 16 of 16), record written
+     - +0.127
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 42,960 cells, 67.43 mW
+     - ``release_1_5.rst``

@@ -219,3 +219,105 @@ RTL with the survivor's change it failed::
     ERROR: tests/unit/sram_wrapper_tb.sv:207: BENCH FAIL (309 errors)
 
 That run was made by hand and is not a make target.
+
+GatPoly density and the derivative's record (W23)
+-------------------------------------------------
+
+A 3.4 um GatPoly bar in the fill tile brought the derivative's die only to
+14.98% of GatPoly, measured on its GDS as the deck does (all GatPoly over
+the die), and its record run was stopped before its DRC. The tile now holds
+a 3.0 um Activ square and a 4.0 um GatPoly bar 0.1 um apart, which gives:
+
+.. list-table:: Global front-end density of the die (``reports/6_gds_density.rpt``)
+   :header-rows: 1
+
+   * - tile
+     - level
+     - Activ (35% at least)
+     - GatPoly (15% at least)
+   * - 3.2 um square, 3.0 um bar
+     - base
+     - 36.9%
+     - 15.2%
+   * - 3.2 um square, 3.0 um bar
+     - derivative
+     - 37.1%
+     - 14.6%
+   * - 3.0 um square, 4.0 um bar
+     - base
+     - 36.5%
+     - 16.4%
+   * - 3.0 um square, 4.0 um bar
+     - derivative
+     - 36.7%
+     - 15.8%
+
+W23 ran the derivative's layout and sign-off steps with ``--record`` at
+commit 6861dbc, on the final DEF of N2 and W21
+(``4cf8f9e719850f98a25cd1a50620e49cecf9657fb987f145f9510c9e061f87b1``)::
+
+    PASS  slack        63 of 63 items passed
+    PASS  drc          3 of 3 items passed, 2241 s
+    PASS  faults       16 of 16 items passed, 328 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fusilier128: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table:: Slack by mode and corner without the fill, W20 and W23 (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - base setup
+     - base hold
+     - derivative setup
+     - derivative hold
+   * - ``func150``
+     - slow
+     - +0.296
+     - +0.357
+     - +0.127
+     - +0.326
+   * - ``func150``
+     - typical
+     - +1.016
+     - +0.237
+     - +0.917
+     - +0.196
+   * - ``func150``
+     - fast
+     - +1.410
+     - +0.137
+     - +1.351
+     - +0.107
+   * - ``func``
+     - slow
+     - +1.130
+     - +0.357
+     - +0.961
+     - +0.326
+   * - ``func``
+     - fast
+     - +2.244
+     - +0.137
+     - +2.185
+     - +0.107
+   * - ``shift``
+     - slow
+     - +2.138
+     - +0.357
+     - +2.419
+     - +0.326
+   * - ``shift``
+     - fast
+     - +6.547
+     - +0.137
+     - +6.632
+     - +0.107
+
+The derivative's power at the workload is 67.43 mW (the base's 66.70 mW),
+its drop 2.91 mV (0.242%) on VDD, its mutant score 27 of 30 and 19 of 20,
+and its coverage 98.0% of lines and 95.4% of branches. The base's W20
+figures are those of the same final DEF as B2
+(``ded37fb42a7a03f6fd9e6f8ea2bab82b61b943523ca57d8e2179b7e0e951fe6f``); W20 ran
+before the fill change, and the release run below signs off the base's new
+GDS.
