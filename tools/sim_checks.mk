@@ -318,3 +318,55 @@ snapshot-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/snapshot_tb.sv $(SNAPSHOT_
 	test $$missed -eq 0 -a $$caught -gt 0
 
 .PHONY: snapshot-faults
+
+# PLANTED SRAM WRAPPER FAULTS
+# The same for the SRAM wrapper bench and tests/faults/sram_<fault>.patch,
+# with the unit benches' file list of both profile bank sizes. Each entry
+# names the fault and the text that its failing reads print, with + for
+# each space.
+# bist_addr_bit1 is survivor 23 of sign-off's mutants check on the 128-node
+# level: bit 1 of the BIST address inverted at a 256x64 bank's macro, which
+# BIST alone cannot see (runs/release_1_5.rst).
+SRAM_FAULT_DIR ?= $(BUILD)/sram_faults
+SRAM_FAULTS := bist_addr_bit1:sram+kind+3+read
+SRAM_FAULT_PATCHES := $(wildcard tests/faults/sram_*.patch)
+
+sram-faults: $(FILE_LIST) $(RTL_FILES) tests/unit/sram_wrapper_tb.sv $(SRAM_FAULT_PATCHES)
+	@rm -rf $(SRAM_FAULT_DIR); mkdir -p $(SRAM_FAULT_DIR)
+	@for file in $(SRAM_FAULT_PATCHES); do \
+	  name=$$(basename $$file .patch); \
+	  case " $(SRAM_FAULTS) " in *" $${name#sram_}:"*) ;; *) echo "FAIL  $$file is not in SRAM_FAULTS"; exit 1;; esac; \
+	done
+	@caught=0; missed=0; \
+	for entry in unchanged $(SRAM_FAULTS); do \
+	  fault=$${entry%%:*}; text=$$(echo "$${entry#*:}" | tr '+' ' '); \
+	  copy=$(SRAM_FAULT_DIR)/$$fault; log=$$copy/sram_wrapper_tb.log; mkdir -p $$copy/tests; \
+	  cp -r rtl $$copy/; cp -r tests/unit $$copy/tests/; \
+	  if [ $$fault != unchanged ]; then \
+	    patch -s -p1 -d $$copy < tests/faults/sram_$$fault.patch || { echo "FAIL  $$fault: patch does not apply"; exit 1; }; \
+	  fi; \
+	  { printf '%s\n' $(KIT_MODELS) $(filter-out $(KIT_MODELS),$(UNIT_BANK_MODELS)); \
+	    grep -v '^ *\(#\|//\|$$\)' $(FILE_LIST) | grep -v -x -F $(addprefix -e ,$(UNIT_BANK_WRAPPERS)) \
+	      | sed -e "s#^+incdir+#+incdir+$$copy/#" -e "/^+/!s#^#$$copy/#"; \
+	    printf "$$copy/%s\n" $(UNIT_BANK_WRAPPERS); } > $$copy/files.f; \
+	  $(SIM) sim -f $$copy/files.f $$copy/tests/unit/sram_wrapper_tb.sv --top sram_wrapper_tb --seed 1 --threads $(SIM_THREADS) \
+	    -DFUNCTIONAL > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$fault = unchanged ]; then \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	      echo "FAIL  sram_wrapper_tb does not pass on the unchanged RTL ($$log)"; exit 1; \
+	    fi; \
+	    echo "pass    unchanged RTL: $$(grep -c 'reads checked, 0 errors' $$log) bank kinds without error"; continue; \
+	  fi; \
+	  count=$$(grep -c "$$text" $$log); \
+	  reason=""; [ $$count -gt 0 ] || reason="no failure names '$$text'"; \
+	  if [ $$status -eq 0 ] || tail -n 1 $$log | grep -q 'PASS'; then reason="the bench passes"; fi; \
+	  if [ -n "$$reason" ]; then \
+	    missed=$$((missed + 1)); echo "FAIL  $$fault: missed, $$reason ($$log)"; continue; \
+	  fi; \
+	  caught=$$((caught + 1)); echo "caught  $$fault: $$(grep -h 'reads checked' $$log | grep -v ', 0 errors' | head -n 1)"; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+.PHONY: sram-faults
