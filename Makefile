@@ -111,7 +111,7 @@ FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split bench-cdc \
   bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check equiv-final bin-screen
-SIGNOFF_COMMON_STEPS := pad-transitions unit-benches rls-faults regs-faults snapshot-faults equiv-mutants
+SIGNOFF_COMMON_STEPS := pad-transitions unit-benches rls-faults regs-faults snapshot-faults sram-faults equiv-mutants
 
 # Every step runs, also after one has failed, and the summary line counts
 # them. STEPS names the steps and RUN_LOG the log of this run of them.
@@ -189,7 +189,7 @@ check-files:
 # make signoff.
 CI_STEPS := check-files ci-function bench-cdc synth place check-sources equiv-placed scan-shift ci-early \
   check_floorplan irq-bench-rtl irq-bench-synth bin-screen-rtl bin-screen-files
-CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults rls-sweep model-cases
+CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults sram-faults rls-sweep model-cases
 
 ci:
 	$(call run_levels,ci,$(CI_STEPS),$(CI_COMMON_STEPS))
