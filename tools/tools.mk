@@ -7,8 +7,9 @@ EQUIV := eqcheck
 PNR_THREADS ?= 8
 PNR_FLAGS ?= -no_splash -threads $(PNR_THREADS)
 # The router's tree builder spends skew on timing unless it is bounded, and
-# balances gated branches by delaying them; both options are its own.
-CTS_ARGS ?= -max_skew 0.3 -no_tree_balance
+# balances gated branches by delaying them; both options are its own. The
+# bound is the level's CLOCK_SKEW_BOUND (Makefile).
+CTS_ARGS ?= -max_skew $(CLOCK_SKEW_BOUND) -no_tree_balance
 export CTS_ARGS
 # Setup repair weighs 1% of the period against 1.2% of area by default and
 # stopped there 0.15 ns short of its margin at 6.666 ns with 119% of the
