@@ -1,5 +1,5 @@
-Survivors of the mutants check, runs M1 to M4
-=============================================
+Survivors of the mutants check, runs M1 to M4 and release 1.5
+=============================================================
 
 Sign-off's ``mutants`` check draws one-bit mutants of the RTL and runs the
 locked testbench against each. Two of the survivors are in the RLS engine
@@ -223,6 +223,33 @@ unchanged copy each fail the target. Sign-off's check still lists mutant 99
 as a survivor, because the locked testbench cannot reach the busy
 acknowledge. Sign-off's mutants check was not run again.
 
+Release 1.5: the draws of both levels
+-------------------------------------
+
+From release 1.5 sign-off draws the mutants of each level from its own
+design, so the numbers move. In the base's draw (record run W20) the
+survivors are 18 (mutant 19 above), 21 (mutant 22) and 100 in the control
+draw (mutant 99): 28 of 30 and 19 of 20 caught, as in M1. The derivative's
+draw (W23) has the same three as 18, 21 and 101, and one more, mutant 23,
+which inverts bit 1 of the BIST address at the macro of one 256 x 64
+profile bank (``u_ffe_bank2``): 27 of 30 and 19 of 20 caught.
+
+Mutant 23 only permutes the order in which March C- visits that bank's
+words, so BIST passes and leaves the same contents, and no port of the chip
+shows it. The SRAM wrapper's unit bench writes through the BIST port and
+reads through the functional one, and fails on it. The mutation is kept as
+``tests/faults/sram_bist_addr_bit1.patch``, and ``make sram-faults`` is
+built as ``snapshot-faults`` is, with the unit benches' file list of both
+bank sizes::
+
+  pass    unchanged RTL: 4 bank kinds without error
+  caught  bist_addr_bit1: sram kind 3: 788 reads checked, 309 errors
+  1 caught, 0 missed
+
+A copy of the patch that leaves the address unchanged made the step report
+``missed, the bench passes`` and fail. Sign-off's check still lists
+mutant 23 as a survivor, since it runs only the derivative's testbench.
+
 Commands
 --------
 
@@ -234,3 +261,4 @@ Commands
   make rls-faults SIM_THREADS=4
   make equiv-mutants
   make snapshot-faults SIM_THREADS=4
+  make sram-faults SIM_THREADS=4

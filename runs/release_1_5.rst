@@ -218,7 +218,20 @@ RTL with the survivor's change it failed::
     sram kind 3: 788 reads checked, 309 errors
     ERROR: tests/unit/sram_wrapper_tb.sv:207: BENCH FAIL (309 errors)
 
-That run was made by hand and is not a make target.
+That run was made by hand. The change is now the planted fault
+``tests/faults/sram_bist_addr_bit1.patch``, and ``make sram-faults``, a
+common step of CI and ``make signoff``, runs the SRAM wrapper bench on an
+unchanged copy of the RTL, which must pass, and on the patched copy, which
+must fail with wrong reads of the 256 x 64 bank::
+
+    pass    unchanged RTL: 4 bank kinds without error
+    caught  bist_addr_bit1: sram kind 3: 788 reads checked, 309 errors
+    1 caught, 0 missed
+
+With a patch that leaves the address as it is, the step reported
+``FAIL  bist_addr_bit1: missed, the bench passes`` and failed. Sign-off's
+mutants check runs only the derivative's testbench and still counts
+mutant 23 as a survivor.
 
 GatPoly density and the derivative's record (W23)
 -------------------------------------------------
