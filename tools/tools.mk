@@ -8,8 +8,10 @@ PNR_THREADS ?= 8
 PNR_FLAGS ?= -no_splash -threads $(PNR_THREADS)
 # The router's tree builder spends skew on timing unless it is bounded, and
 # balances gated branches by delaying them; both options are its own. The
-# bound is the level's CLOCK_SKEW_BOUND (Makefile).
-CTS_ARGS ?= -max_skew $(CLOCK_SKEW_BOUND) -no_tree_balance
+# bound is the level's CLOCK_SKEW_BOUND (Makefile). A plain assignment, so
+# that the value exported by the make of both levels does not reach the
+# other level's make; the command line still overrides it.
+CTS_ARGS = -max_skew $(CLOCK_SKEW_BOUND) -no_tree_balance
 export CTS_ARGS
 # Setup repair weighs 1% of the period against 1.2% of area by default and
 # stopped there 0.15 ns short of its margin at 6.666 ns with 119% of the
