@@ -47,6 +47,13 @@ check-utilization: tests/check_utilization.py
 	  tail -n 5 $(CHECK_REPORTS)/quarter_rows.log; echo "check-utilization failed otherwise on a quarter of the rows"; exit 1; \
 	fi
 
+# The share of the centre between the SRAM stacks that standard cells fill,
+# as a report (tests/centre_utilization.py); not a step of make signoff.
+centre-utilization: tests/centre_utilization.py tests/check_utilization.py
+	python3 tests/centre_utilization.py $(addprefix --lef ,$(LAYOUT_LEFS)) --core $(CORE_BOX) --def $(UTILIZATION_DEF)
+
+.PHONY: centre-utilization
+
 # SUPPLY SOURCES
 # The drop analysis feeds the grid at the points that the grid stage found
 # on the supply pads. The second run holds a copy of the configuration part
