@@ -18,7 +18,7 @@ of any later layout and from the *Fusilier-DFE pad map* that ``make pad-map``
 generates. The base part has a new layout in release 1.5, with the outline
 and pad map of the releases before it. These figures are those of the base
 part. The 128-node derivative has its own layout and takes its figures from
-its own sign-off run (see *Two products*).
+its own sign-off run, W26 of release 1.5 (see *Figures of the derivative*).
 
 Two products
 ------------
@@ -596,7 +596,7 @@ The derivative's power is taken the same way, from its own workload case,
 one burst to node 83 with the same training and payload lengths, on its own
 final netlist. It is held to the same goal of 69.4 mW at the workload and
 the same drop and current-density limits. Its figures, which include the
-larger 256 x 64 banks, are those of its sign-off run.
+larger 256 x 64 banks, are in *Figures of the derivative*.
 
 Hand-off views
 --------------
@@ -661,6 +661,51 @@ so that the abstract and the DEF name the same pin for each port. They are
 metal of the same pad, joined to its TopMetal2 by the pad's via stack, but
 cannot be reached on their own, because Metal5 around them and TopMetal1
 above them are obstructed.
+
+Figures of the derivative
+-------------------------
+
+The derivative has its own layout, and each figure marked (L) above takes
+the value below for it, from the release run W26 (``build/fusilier128/``).
+The pad map and the pads' drive and supplies are the same. All else in
+these notes holds for both parts.
+
+.. list-table:: Fusilier-DFE-128, run W26 (L)
+   :header-rows: 1
+
+   * - figure
+     - base (W20)
+     - derivative (W26)
+   * - release run
+     - W20 (and W26, the same final DEF)
+     - W26
+   * - decision outputs at 133.33 Mbaud, least setup and hold
+     - +3.096 and +2.502 ns
+     - +2.782 ns (slow) and +2.488 ns (fast)
+   * - decision outputs at 150 Mbaud, least setup and hold
+     - +1.845 and +2.085 ns
+     - +1.531 ns (slow) and +2.071 ns (fast)
+   * - scan chains; ``shift`` setup and hold at the slow corner
+     - 1,310 to 1,311 flops; +2.138 and +0.357 ns
+     - 1,337 to 1,338 flops; +2.440 and +0.280 ns
+   * - power at the workload, 133.33 and 150 Mbaud
+     - 66.7 and 75.0 mW
+     - 67.3 and 75.8 mW
+   * - of it the pads, the clock network, the SRAMs
+     - 12.5, 10.8, 5.0 mW
+     - 12.5, 10.4, 5.0 mW
+   * - static drop at the workload, VDD and VSS; VDD at 1.406 times
+     - 2.85 and 2.36 mV; 4.00 mV
+     - 2.91 and 2.80 mV; 4.10 mV
+   * - current density, share of 70% of the limit at 1.406 times
+     - 0.275 (a VDD Metal1 rail); pads 0.127
+     - 0.333 (a VSS Metal1 rail); pads 0.129
+   * - timing model, slow ``spi_sclk`` to ``spi_miso`` late rise against flat timing
+     - +0.009 ns (13.070 against 13.061 ns)
+     - +0.008 ns (13.357 against 13.349 ns)
+   * - core clock insertion and skew, slow and fast
+     - 2.352 and 0.278 ns; 1.032 and 0.141 ns
+     - 2.212 and 0.342 ns; 1.012 and 0.198 ns
 
 Open items
 ----------

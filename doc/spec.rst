@@ -2097,16 +2097,21 @@ route.
 
 The SRAMs take 4 x 784.48 x 118.78 + 3 x 596.48 x 118.78 + 416.64 x 118.78 =
 634,760 um2, or 0.635 mm2 and 27.6% of the 2.304 mm2 core, against 0.464 mm2
-and 20.1% in the base. In the derivative's final layout (run W23) the
+and 20.1% in the base. In the derivative's final layout (run W26) the
 standard cells fill 53.5% of the core less the SRAMs and their keep-outs
-(46.0% in the base), cells and SRAMs 62.9% of the core, and the cells whose
-centre lies in the centre between the stacks fill 73.3% of its 0.581 mm2
-(59.0% of 0.759 mm2 in the base). Global placement raises its target density
-from 0.62 to 0.77 to hold them (0.63 in the base). Global route ends without
-overflow once the outer banks' tie cells stay in their pin channels, and the
-routed wires cost the derivative's paths 0.18 to 0.25 ns against its global
-routes, against 0.07 ns in the base, so its repair after placement aims at
-0.5 ns in hand (runs N0 to N2).
+(46.0% in the base), cells and SRAMs 62.9% of the core, and the cells
+other than fill and decap whose centre lies in the centre between the stacks
+fill 77.3% of its 0.581 mm2 (63.2% of 0.759 mm2 in the base; 70.5% and
+59.4% after global placement). Global placement raises its target density
+from 0.62 to 0.77 to hold them (0.63 in the base). Once the outer banks' tie
+cells stay in their pin channels, global route ends with 7 tracks on 6 gcell edges (W26) over the
+router's adjusted capacity, all with free tracks, and detailed routing
+closes without a marker. The routed wires cost the derivative's paths 0.18
+to 0.25 ns against its global routes, against 0.07 ns in the base, so its
+repair after placement aims at 0.5 ns in hand (runs N0 to N2). Its clock
+tree is built with a skew bound of 0.25 ns, against 0.3 ns in the base,
+which left 0.524 ns of core clock skew in the derivative (runs W24, N4 to
+N6).
 
 The ``VDDARRAY!`` band of the 256 x 64 banks is 73.3 um deep, as in the
 snapshot buffers, against 18.9 um in the 64 x 64 banks, so the 16 um strap
