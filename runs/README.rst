@@ -1060,7 +1060,7 @@ both modes and all corners, and the DRC column gives the router's markers.
      - +0.007
      - 0
      - +0.111
-     - 0
+     - not known (0 at first, taken back)
      - 0
      - 42,672 cells, 52.4% utilization
      - ``release_1_5.rst``
@@ -1070,7 +1070,7 @@ both modes and all corners, and the DRC column gives the router's markers.
      - +0.127
      - 0
      - +0.107
-     - 0
+     - 16 tracks on 14 edges, all with free tracks (0 at first, taken back)
      - 0
      - 42,986 cells, 53.5% utilization
      - ``release_1_5.rst``
@@ -1133,4 +1133,64 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 0
      - 42,960 cells, 67.43 mW
+     - ``release_1_5.rst``
+   * - B3
+     - release 1.4's synthesis again at its commit 2fb7512
+     - synthesis; SHA-256 da008e97..., the head's base netlist without the bank scope in its names
+     -
+     -
+     -
+     -
+     -
+     - 40,701 cells
+     - ``release_1_5.rst``
+   * - W24
+     - release 1.5, both levels, commit 2a6f3e0, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks for each level; own steps 60 passed, 1 failed: the derivative's core clock skew 0.524 ns against 0.45 ns
+     - +0.296 base, +0.127 derivative
+     - 0
+     - +0.137 base, +0.107 derivative
+     - base 0; derivative 16 tracks on 14 edges, all with free tracks
+     - 0
+     - 40,701 and 42,960 cells
+     - ``release_1_5.rst``
+   * - N4
+     - derivative, tree built again on W24's placement with skew bounds of 0.2, 0.1 and 0.3 ns without ``-no_tree_balance``
+     - clock tree; skew 0.348, 0.266 and 0.541 ns by the clock report
+     - -0.038, -0.087, -0.068 after the tree's repair
+     -
+     -
+     -
+     -
+     - 42,960 cells
+     - ``release_1_5.rst``
+   * - N5
+     - derivative with the skew bound of 0.2 ns
+     - final; sign-off slack fails
+     - -0.232 (flow, after the routed repair)
+     -
+     - +0.369 (flow)
+     - 12 tracks on 12 edges
+     - 0
+     - 42,960 cells
+     - ``release_1_5.rst``
+   * - N6
+     - derivative with the skew bound of 0.25 ns
+     - final; sign-off slack, electrical and clocks pass; skew 0.342 ns
+     - +0.119
+     - 0
+     - +0.098
+     - 7 tracks on 6 edges
+     - 0
+     - 42,960 cells
+     - ``release_1_5.rst``
+   * - W26
+     - release 1.5, both levels, commit e0abd6f, ``--release``; the derivative at the skew bound of 0.25 ns
+     - whole sign-off, SIGNOFF PASS 31 checks for each level (record 20 of 20, faults 16 of 16); own steps 61 passed, 0 failed; derivative skew 0.342 ns
+     - +0.296 base, +0.119 derivative (+0.202 and +0.049 with fill)
+     - 0
+     - +0.137 base, +0.098 derivative
+     - base 0; derivative 7 tracks on 6 edges, all with free tracks
+     - 0
+     - 40,701 and 42,960 cells, 66.70 and 67.34 mW
      - ``release_1_5.rst``

@@ -1,4 +1,4 @@
-Release 1.5: the 128-node derivative, runs N0 to W22
+Release 1.5: the 128-node derivative, runs N0 to W26
 ====================================================
 
 Release 1.5 adds Fusilier-DFE-128 (level ``fusilier128``) beside release
@@ -61,8 +61,9 @@ the base too.
 Derivative at release 1.4's margins (N1)
 ----------------------------------------
 
-With the ties in the channels, global route had no overflow and ended at
-+0.039 ns. Detailed routing took 183 s: the marker rounds moved one tie of
+With the ties in the channels, global route ended at +0.039 ns (its
+overflow, first given as none, is no longer known; see *Global route of
+the derivative*). Detailed routing took 183 s: the marker rounds moved one tie of
 ``u_ffe_bank0`` four rows up. The routed layout started at -0.139 ns, and
 the routed repair ended at -0.128 ns. Sign-off's slack check passed, at
 +0.007 ns setup (``func150``, slow) and +0.111 ns hold::
@@ -334,3 +335,230 @@ figures are those of the same final DEF as B2
 (``ded37fb42a7a03f6fd9e6f8ea2bab82b61b943523ca57d8e2179b7e0e951fe6f``); W20 ran
 before the fill change, and the release run below signs off the base's new
 GDS.
+
+The base's netlist against release 1.4's (B3)
+---------------------------------------------
+
+Release 1.4's synthesis was run again at its commit 2fb7512 in a build of
+its own. Its netlist has the SHA-256
+``da008e97382b43b39e7d542df94e4c19440a8b6812f0440771d0b4dec1520e8c``, that of
+the head's base netlist with ``g_profile_banks.`` taken out of every name;
+the head's netlist as written has ``92cc580b...``, with the scope in 2,004
+lines. The head's final DEF is ``ded37fb4...`` as in W20 and B2; with the
+scope taken out it is ``ba431894...`` against release 1.4's ``80588c45...``.
+
+Release runs W22 and W24
+------------------------
+
+W22, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+3045536, was ended by a stop of the machine after the base's DRC had passed
+with the new fill tile. A second start at commit 9f47e2b was stopped after
+31 minutes, before any sign-off verdict, to take in ``make sram-faults``.
+
+W24 ran at commit 2a6f3e0. Both final DEFs were byte for byte those of the
+record runs (``ded37fb4...`` for the base, ``4cf8f9e7...`` for the
+derivative), and sign-off passed both levels::
+
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fusilier128: 31 passed; not applicable: frozen, rebuilt, levels
+    60 passed, 1 failed
+
+The own step that failed was the derivative's clock report::
+
+    stage 6_final, mode func150, corner slow
+    core_clk: 4814 clock pins (16 of SRAMs)
+      insertion 2.485 ns at u_core.g_profile_banks.u_dfe_bank.rdata[40]$_DFF_P_/CLK (limit 3.50)
+      earliest  1.961 ns at u_core.u_snapshot2.words_left[4]$_DFF_PN0_/CLK
+      skew      0.524 ns (limit 0.45)
+    FAIL core_clk skew 0.524 ns above 0.45 ns
+
+The base's steps passed as in W20 (27 of 27), with the same figures, the
+fill timing included; the common steps passed 7 of 7.
+
+The derivative's clock skew (N4 to N6)
+--------------------------------------
+
+Read at the tree's stage, the derivative's core clock already spanned
+0.549 ns: the read registers of ``u_dfe_bank`` in the east pin channel ended
+last (2.34 to 2.53 ns), behind two ``buf_4`` stages of 0.3 ns each, and the
+sinks spread in two groups around 2.0 to 2.09 ns and 2.25 to 2.30 ns. The
+tree builder's log gave the main tree 456 ps of skew with the bound of
+0.3 ns that the base uses. The tree was built again on the derivative's
+placement with other bounds (N4), then routed (N5, N6):
+
+.. list-table:: Derivative, core clock skew and ``func150`` setup at the slow corner
+   :header-rows: 1
+
+   * - run
+     - skew bound (ns)
+     - main tree's skew, builder (ps)
+     - clock report after the tree (ns)
+     - after the tree's repair
+     - routed, after the routed repair
+     - sign-off
+   * - W24
+     - 0.3
+     - 456
+     - 0.549
+     - -0.092
+     - +0.018
+     - +0.127 setup; skew 0.524
+   * - N4, N5
+     - 0.2
+     - 330
+     - 0.348
+     - -0.038
+     - -0.232
+     - slack fails (62 of 63 items)
+   * - N4
+     - 0.1
+     - 204
+     - 0.266
+     - -0.087
+     -
+     -
+   * - N6
+     - 0.25
+     - 326
+     -
+     -
+     - -0.003
+     - +0.119 setup, +0.098 hold; skew 0.342
+
+The bound of 0.2 ns costs the routed layout 0.25 ns (as in N3), and 0.25 ns
+keeps the routed slack, so the derivative's bound is 0.25 ns
+(``CLOCK_SKEW_BOUND`` in the Makefile); the base keeps 0.3 ns and its
+layout. N6's clock report on its final database and sign-off's parasitics
+gave a skew of 0.342 ns at the slow corner and 0.198 ns at the fast one, and
+W26 below built the same final DEF
+(``aedc9d72edaf5aa64c58b28c65215b0061870537164c27dc31d4052b88d5b7ab``).
+
+The first release run with the new bound, started at commit 26047a2 as W25,
+still built the derivative's tree at 0.3 ns::
+
+    tree builder options: -max_skew 0.3 -no_tree_balance
+
+The tree builder's options were a default assignment in the tools' make
+include, exported by the make of both levels, so the derivative's make kept
+the base's value from its environment. W25 was stopped at its sign-off, and
+the options are now a plain assignment.
+
+Global route of the derivative
+------------------------------
+
+The derivative's global route ends with tracks over the router's adjusted
+capacity on a few gcell edges, all of which have free tracks; detailed
+routing then closes without a marker::
+
+    [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+    overflow: 16 tracks on 14 gcell edges
+
+That is W24's global route, and W23's and N2's, whose final DEF W24
+repeats. The table of runs gave 0 for N1 and N2: N2's 0 is taken back, and
+N1's, read the same way, is no longer known. The
+tightest area lies below the north stack, at (1008, 1440) to
+(1036.8, 1468.8) um, at 107% of what detailed routing can fill; 0.1% of the
+die is above 100%. With the skew bound of 0.25 ns (N6, W26) the derivative's
+global route ends with 7 tracks over on 6 gcell edges, all with free tracks,
+its tightest area at (1051.2, 1440.0) to (1080.0, 1468.8) um at 105%. The
+base's global route ends without overflow.
+
+Clean release run (W26)
+-----------------------
+
+W26 ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit e0abd6f, with the derivative's tree bound to 0.25 ns, the router on 8
+threads and the two levels side by side, in 99 minutes::
+
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fusilier128: 31 passed; not applicable: frozen, rebuilt, levels
+    fusilier: 27 passed, 0 failed
+    fusilier128: 27 passed, 0 failed
+    common: 7 passed, 0 failed
+    61 passed, 0 failed
+
+The base's final DEF is W20's and W24's (``ded37fb4...``), and its figures
+are theirs. The derivative's is N6's (``aedc9d72...``). Its record check
+compared W26 with W23's figures in ``runs/signoff.csv``, which were not
+written again::
+
+    setup_slack_ns: 0.11872, recorded as 0.12734 (within 0.15)
+    hold_slack_ns: 0.098001, recorded as 0.10666 (within 0.15)
+
+.. list-table:: The derivative in W26, slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, no fill
+     - setup, with fill
+     - hold, no fill
+     - hold, with fill
+   * - ``func150``
+     - slow
+     - +0.119
+     - +0.049
+     - +0.280
+     - +0.271
+   * - ``func150``
+     - typical
+     - +0.867
+     - +0.823
+     - +0.162
+     - +0.152
+   * - ``func150``
+     - fast
+     - +1.317
+     - +1.289
+     - +0.098
+     - +0.089
+   * - ``func``
+     - slow
+     - +0.953
+     - +0.883
+     - +0.280
+     - +0.271
+   * - ``func``
+     - typical
+     - +1.701
+     - +1.657
+     - +0.162
+     - +0.152
+   * - ``func``
+     - fast
+     - +2.151
+     - +2.123
+     - +0.098
+     - +0.089
+   * - ``shift``
+     - slow
+     - +2.440
+     - +2.139
+     - +0.280
+     - +0.271
+   * - ``shift``
+     - typical
+     - +5.233
+     - +5.055
+     - +0.162
+     - +0.152
+   * - ``shift``
+     - fast
+     - +6.658
+     - +6.553
+     - +0.098
+     - +0.089
+
+The derivative's core clock: insertion 2.212 ns and skew 0.342 ns at the slow
+corner, 1.012 and 0.198 ns at the fast one; its power at the workload
+67.34 mW (fast bin 75.76 mW), its drop 2.91 mV (0.24%) on VDD and 2.80 mV
+(0.23%) on VSS, the worst current density 0.333 of 70% of the limit (a VSS
+Metal1 rail). The README's *Status* gives the rest.
+
+CI (CI14, CI15)
+---------------
+
+CI14 at commit 2a6f3e0 passed 36 steps, 0 failed, in 1,283 s, and CI15 at
+commit e0abd6f 36 steps, 0 failed, in 1,303 s, each on a clean checkout with
+an empty home, beside a release run's sign-off and at a lower priority
+than it.
