@@ -25,7 +25,7 @@ and mutant 99 is caught by a new case of the snapshot unit bench.
        case ``rls_ring_carry.hex``
      - ``9 caught, 0 missed``, mutant 22 among them
    * - M3
-     - ``make equiv-mutants``: eqcheck, mutated unit against the RTL
+     - ``make equiv-mutants``: the equivalence checker, mutated unit against the RTL
      - ``4 as expected, 0 not``: mutant 19 proved equivalent, its control
        found unequal
    * - M4
@@ -101,8 +101,9 @@ mutant. Sign-off's own proof of it ran out of its time (the ``dprove`` of
 **Proof.** ``make equiv-mutants`` applies
 ``tests/mutants/normalize_magnitude_bit1.patch`` to a copy of the RTL,
 synthesizes the unit from it with registers kept under their RTL names
-(``tools/mutant_synth.tcl``), and proves it with eqcheck against the
-unmutated RTL's ``gatesyn ref``: ``fusilier_rls_normalize`` with all its
+(``tools/mutant_synth.tcl``), and proves it with the equivalence checker
+against a reference of the unmutated RTL written by synthesis
+(``tools/``): ``fusilier_rls_normalize`` with all its
 inputs free, and ``fusilier_rls`` from a reset on ``rst_n``, at every
 output and register input. The same bit 2 (``normalize_magnitude_bit2``)
 does saturate, and must be found unequal. The result lines of M3::

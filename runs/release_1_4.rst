@@ -144,11 +144,9 @@ pin that feeds it, with any buffer that timing-driven placement put in
 between, and keeps it where the legalizer seats it. The registers then lie
 16 to 52 um from their pins, and the slow ``func150`` read path rose from
 +0.261 to +0.645 ns at sign-off. The RLS engine fell to +0.160 ns, because
-the routed repair stopped at +0.121 ns of its 0.27 ns margin::
-
-    [WARNING RSZ-0062] Unable to repair all setup violations.
-    [INFO RSZ-9933] Room was not short (919928 um^2 free, 119.4 % of the
-      cells): further steps gained less than they cost (rows marked x).
+the routed repair stopped at +0.121 ns of its 0.27 ns margin. Its log
+reported setup violations left unrepaired while 919,928 um2 (119.4% of the
+cells) stood free, because further steps gained less than they cost.
 
 Repair priced by area (F4)
 --------------------------

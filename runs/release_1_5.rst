@@ -24,10 +24,8 @@ cells for the 128 valid bits and their registers, as planned, but each FFE
 grew by about 420 cells with no change to its RTL. Synthesis reads the wire
 loads from a rough placement of the whole netlist, whose SRAM area is now 8%
 larger, and it built the FFE products in AND rows (4,207.6 um2 each in its
-estimate) in place of the radix-4 digits of the base (2,974.7 um2)::
-
-    base        2974.7     0.469     4.685  22 bits, sum of product 16 x 6 in digits of radix 4, small
-    derivative  4207.6     0.469     4.741  22 bits, sum of product 16 x 6 in AND rows, small
+estimate) in place of the radix-4 digits of the base (2,974.7 um2). Synthesis's
+report names the two forms for the 22-bit sum of the 16 x 6 products.
 
 Synthesis has no option that picks the form. The profile-valid register then
 took a second clock gate for nodes 64 to 127, so that no gate clocks more
@@ -40,11 +38,8 @@ Tie cells past the inner SRAM (N0)
 The first derivative layout ran release 1.4's flow, with the floorplan
 script and check taught the banks' generate scope. Global route ended at
 +0.177 ns (``func150``, slow) with two gcell edges a track over, both with
-free tracks. Detailed routing did not close one Metal2 spacing marker::
-
-    violation type: Metal Spacing
-        srcs: net:net8713 net:
-        bbox = (737.8200, 711.0600) - (737.8200, 711.0600) on Layer Metal2
+free tracks. Detailed routing did not close one Metal2 spacing marker, at
+(737.82, 711.06) um between ``net8713`` and an unnamed shape.
 
 ``net8635`` ties ``u_ffe_bank0``'s ``A_BIST_BM[23]`` high from a tie cell at
 (749.28, 706.86), past the inner SRAM ``u_snapshot_ram0``, whose own tie
@@ -155,7 +150,7 @@ floorplan check, whose placement the derivative's process had overwritten:
 assignment kept the parent's folder, so both levels placed into
 ``build/layout``::
 
-    ci_fusilier128.log: laypnr ... flow/floorplan.tcl > build/layout/logs/2_1_floorplan.log
+    ci_fusilier128.log: ... flow/floorplan.tcl > build/layout/logs/2_1_floorplan.log
 
 The planted-fault targets of the RLS, register and snapshot benches also
 failed, because their copies of the file list now name ``+incdir+rtl``.
@@ -434,9 +429,8 @@ W26 below built the same final DEF
 (``aedc9d72edaf5aa64c58b28c65215b0061870537164c27dc31d4052b88d5b7ab``).
 
 The first release run with the new bound, started at commit 26047a2 as W25,
-still built the derivative's tree at 0.3 ns::
-
-    tree builder options: -max_skew 0.3 -no_tree_balance
+still built the derivative's tree at 0.3 ns, as the clock-tree stage's log
+showed.
 
 The tree builder's options were a default assignment in the tools' make
 include, exported by the make of both levels, so the derivative's make kept
@@ -448,9 +442,9 @@ Global route of the derivative
 
 The derivative's global route ends with tracks over the router's adjusted
 capacity on a few gcell edges, all of which have free tracks; detailed
-routing then closes without a marker::
+routing then closes without a marker. The global-route stage's summary
+line reads::
 
-    [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
     overflow: 16 tracks on 14 gcell edges
 
 That is W24's global route, and W23's and N2's, whose final DEF W24

@@ -4,10 +4,9 @@ Synthesis runs S1 to S3
 S1 was the first synthesis of the full RTL at 8 FFE taps per aperture. It
 gave 54,963 cells, and its ideal-clock report missed 7.5 ns by up to 1.92 ns
 in the RLS denominator, the DFE pre-sum, the FFE coefficient update and the
-RLS products. The log showed why the miss was so wide::
-
-    [FLOW-040] ... the clock of 7.50 ns is missed by 13.28 ns
-    ... spi_cs_n -> u_core.u_spi/u_frame_sync.stage1
+RLS products. The log showed why the miss was so wide: it reported the
+clock of 7.50 ns missed by 13.28 ns on the path from ``spi_cs_n`` to
+``u_core.u_spi/u_frame_sync.stage1``.
 
 The ``spi_cs_n`` input has a 20 ns input delay against ``spi_sclk``, and its
 new core-clock synchronizer fell under the 7.5 ns bound of the
