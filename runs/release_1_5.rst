@@ -109,8 +109,10 @@ clocks. The cells differ (AND rows above), and the chain's first flop drives
      -
 
 The derivative's routed wires cost 0.18 to 0.25 ns against its global
-routes, where the base's cost 0.07 ns: its centre holds 73.3% of cells
-(0.426 mm2 in 0.581 mm2) against the base's 59.0%.
+routes, where the base's cost 0.07 ns: cells fill 77.3% of its centre
+(0.450 mm2 in 0.581 mm2) against the base's 63.2%, on the final layouts of
+W26 (``make centre-utilization``; 73.3% and 59.0% were given here at first,
+by a count whose method was not kept).
 
 Setup margin 0.5 ns (N2)
 ------------------------
