@@ -551,10 +551,11 @@ corner, 1.012 and 0.198 ns at the fast one; its power at the workload
 (0.23%) on VSS, the worst current density 0.333 of 70% of the limit (a VSS
 Metal1 rail). The README's *Status* gives the rest.
 
-CI (CI14, CI15)
----------------
+CI (CI14 to CI16)
+-----------------
 
 CI14 at commit 2a6f3e0 passed 36 steps, 0 failed, in 1,283 s, and CI15 at
 commit e0abd6f 36 steps, 0 failed, in 1,303 s, each on a clean checkout with
 an empty home, beside a release run's sign-off and at a lower priority
-than it.
+than it. CI16 at commit 8e318ee, with the machine otherwise idle, passed 36
+steps, 0 failed, in 553 s.
