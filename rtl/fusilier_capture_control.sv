@@ -20,10 +20,11 @@ module fusilier_capture_control (
   output logic       skip
 );
 
-  localparam logic signed [4:0] START_FILL = 5'sd5;
-  localparam logic signed [4:0] HIGH_FILL  = 5'sd6;
-  localparam logic signed [4:0] LOW_FILL   = 5'sd3;
-  localparam logic signed [4:0] FULL_FILL  = 5'sd8;
+  localparam logic signed [4:0] START_FILL = 5'sd4;
+  localparam logic signed [4:0] HIGH_FILL  = 5'sd4;
+  localparam logic signed [4:0] LOW_FILL   = 5'sd2;
+  localparam logic signed [4:0] HALF_FILL  = 5'sd4;   // splits overflow from underflow
+  localparam logic signed [4:0] AHEAD_FILL = 5'sd12;  // and up: reads ahead of the writes
   localparam logic [2:0]        LOCK_GROUPS = 3'd4;
 
   // WRITE POINTER
@@ -88,7 +89,7 @@ module fusilier_capture_control (
   logic       slip_pending;
   logic       release_pending;
   logic       released_reg;
-  logic       fill_high;
+  logic       fill_high;        // in the last cycle of a group
   logic       fill_low;
   logic       recentre_enable;
   logic       recentre_hold;    // fill sampled before the last move took effect
@@ -103,6 +104,15 @@ module fusilier_capture_control (
   // Recentring is also allowed before release, where no pair is delivered,
   // so that the slips of the alignment search cannot drain the buffers.
   assign recentre_enable = (!released_reg || recentre_allowed) && !recentre_hold;
+
+  // The fill is judged in the last cycle of a group, after its three reads,
+  // which puts the thresholds a quarter word from the lags at the start, so
+  // that a band of three words holds the start after two slips. A fill from
+  // AHEAD_FILL on is a read side up to 20 words ahead of the writes (a
+  // stopped converter clock), which pauses bring back. Skips would settle 32
+  // words away, which is no whole number of groups.
+  assign fill_high = (fill > HIGH_FILL) && (fill < AHEAD_FILL);
+  assign fill_low  = (fill < LOW_FILL) || (fill >= AHEAD_FILL);
 
   always_ff @(posedge core_clk or negedge cvt_rst_n) begin
     if (!cvt_rst_n) begin
@@ -119,8 +129,6 @@ module fusilier_capture_control (
       slip_pending    <= 1'b0;
       release_pending <= 1'b0;
       released_reg    <= 1'b0;
-      fill_high       <= 1'b0;
-      fill_low        <= 1'b0;
       recentre_hold   <= 1'b0;
       slip            <= 1'b0;
       recentre        <= 1'b0;
@@ -143,8 +151,6 @@ module fusilier_capture_control (
       // Judge the group read before. A mismatch is known only after the next
       // group has started, so the slip lands at the end of that group.
       if (running && group_phase == 2'd0) begin
-        fill_high <= fill > HIGH_FILL;
-        fill_low  <= fill < LOW_FILL;
         if (eval_valid) begin
           for (int aperture = 0; aperture < 3; aperture++) begin
             if (!group_match[aperture]) begin
@@ -220,24 +226,37 @@ module fusilier_capture_control (
   assign pair_valid = valid_stage2;
   assign skip       = skip_stage2;
 
-  // BUFFER ERRORS
-  // Both flags are judged on the synchronized write pointer, which trails the
-  // write side. A full buffer counts as overflow, and a read is taken as an
-  // underflow only when the pointer seen is behind it.
-  logic overflow_now;
-  logic overflow_prev;
+  // LAP BITS
+  // Each buffer word keeps bit 3 of the write count that wrote it, inverted,
+  // so that the reset value marks a word not yet written in lap 0 as one from
+  // the lap before. The three apertures share the bits.
+  logic [7:0] word_even_lap;
 
-  assign overflow_now = running && (fill >= FULL_FILL);
+  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      word_even_lap <= '0;
+    end else begin
+      word_even_lap[write_addr] <= !write_count[3];
+    end
+  end
+
+  // BUFFER ERRORS
+  // A word whose lap differs from the read pointer's was overwritten (next
+  // lap) or not yet written (lap before). The lap bit can change at the read
+  // edge in either case, so the compare is registered once more. In the cycle
+  // after the read the fill is at least 7 after an overwrite and at most -1
+  // after a read ahead of the writes, or aliased to AHEAD_FILL and up.
+  logic lap_error;
 
   always_ff @(posedge core_clk or negedge cvt_rst_n) begin
     if (!cvt_rst_n) begin
-      overflow_prev <= 1'b0;
-      eb_overflow   <= 1'b0;
-      eb_underflow  <= 1'b0;
+      lap_error    <= 1'b0;
+      eb_overflow  <= 1'b0;
+      eb_underflow <= 1'b0;
     end else begin
-      overflow_prev <= overflow_now;
-      eb_overflow   <= overflow_now && !overflow_prev;
-      eb_underflow  <= read_en && (fill < 5'sd0);
+      lap_error    <= read_en && (word_even_lap[read_addr] == read_count[3]);
+      eb_overflow  <= lap_error && (fill >= HALF_FILL) && (fill < AHEAD_FILL);
+      eb_underflow <= lap_error && !((fill >= HALF_FILL) && (fill < AHEAD_FILL));
     end
   end
 

@@ -121,8 +121,8 @@ reason = "the elastic buffers' shared write pointer, in Gray code, one step per 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_frontend.u_capture*.buffer"]
-reason = "elastic-buffer words, read only after the synchronized write pointer has passed them (assertions buffer_read_after_sync, buffer_read_after_write and buffer_overwrite of make bench-cdc)"
+from = ["u_core.u_frontend.u_capture*.buffer", "u_core.u_frontend.u_control.word_even_lap"]
+reason = "elastic-buffer words and their lap bits, written together and read at the read pointer only after the synchronized write pointer has passed them (assertions buffer_read_after_sync, buffer_read_after_write and buffer_overwrite of make bench-cdc); a lap bit read in a buffer fault goes through a second register before it sets a flag"
 
 [[crossing]]
 scheme = "synchroniser"
