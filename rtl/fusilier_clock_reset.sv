@@ -104,13 +104,17 @@ module fusilier_clock_reset (
   );
 
   // DECISION DOMAIN
-  logic dec_rst_n_async;
-
-  assign dec_rst_n_async = rst_n_pad && (test_mode || !dp_rst);
-
+  // The launch registers drive the decision pins and take the chip reset
+  // alone. A datapath reset reaches the pins through the pair registers
+  // behind them, on a launch edge, so that the pins never change inside the
+  // board's setup window. The synchronizer is cleared from core_rst_n rather
+  // than from the pad, because its clock stands still in reset, and a pad
+  // that is low from time 0 without an edge would leave it unknown in
+  // simulation. It still releases on the same dec_div_clk edge, since the
+  // divider starts only once core_rst_n is high.
   fusilier_reset_sync u_dec_reset_sync (
     .clk       (dec_div_clk),
-    .rst_n     (dec_rst_n_async),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (dec_rst_n)
   );

@@ -3,7 +3,7 @@ module fusilier_decision_out (
   input  logic       core_clk,
   input  logic       core_rst_n,     // datapath reset
   input  logic       dec_div_clk,
-  input  logic       dec_rst_n,
+  input  logic       dec_rst_n,      // chip reset
   input  logic       decision,
   input  logic       decision_valid,
   output logic [1:0] dec_data,
@@ -31,7 +31,9 @@ module fusilier_decision_out (
   // The launch side flips a toggle on every dec_div_clk edge. Seen back in
   // the core domain it marks the cycles that end on a dec_div_clk edge, and
   // the pair register never changes on such an edge, so the launch registers
-  // take it the same way in RTL simulation and in silicon.
+  // take it the same way in RTL simulation and in silicon. The toggle keeps
+  // running through a datapath reset, so the phase seen here may be wrong
+  // for one cycle after the release, long before the first decision.
   logic launch_toggle;
   logic toggle_sample;
   logic toggle_prev;
@@ -78,6 +80,10 @@ module fusilier_decision_out (
   end
 
   // LAUNCH REGISTERS
+  // A datapath reset clears the pair register at any core edge, a launch
+  // edge included. That change comes through the reset tree and so reaches
+  // the launch registers later than a pair launched on the same edge would,
+  // which hold timing covers, and they take the old pair as in simulation.
   logic [1:0] dec_data_reg;
   logic       dec_valid_reg;
 
