@@ -16,7 +16,7 @@ module fusilier_burst
   input  logic        skip,              // four symbols dropped before this pair
 
   // CONFIGURATION
-  input  logic        rx_en,
+  input  logic        rx_en,             // low until the converter side is released
   input  logic        ffe_adapt,
   input  logic        dfe_adapt,
   input  logic        rls_en,
@@ -303,7 +303,7 @@ module fusilier_burst
   end
 
   // PATTERN LOAD
-  // The preamble is copied from training store words 0 and 1 when RX_EN rises
+  // The preamble is copied from training store words 0 and 1 when rx_en rises
   // and when BIST ends, because BIST overwrites the store.
   logic rx_en_prev;
   logic bist_busy_prev;
@@ -492,10 +492,18 @@ module fusilier_burst
   logic [4:0]  end_count;
   logic        end_saving;
   logic        start;
+  logic        train_last;       // this word ends the training
+  logic        payload_last;     // this block ends the payload
 
   assign start      = (state == BURST_HUNT) && hunt_enabled && detect;
   assign burst_drop = bist_busy || !rx_en;
   assign fetch_addr = 8'd2 + train_word_index + 8'(state == BURST_TRAINING);
+
+  // A phase ends once its count has reached its length register, so that a
+  // length written below the count during the phase still ends it. The sum
+  // cannot wrap, because a count stops one below the register.
+  assign train_last   = (train_word_index + 8'd1) >= train_words;
+  assign payload_last = (payload_block + 8'd1) >= payload_blocks;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -542,7 +550,7 @@ module fusilier_burst
 
           BURST_TRAINING: begin
             if (pair_valid && (train_bit == 5'd31)) begin
-              if (train_word_index == train_words - 8'd1) begin
+              if (train_last) begin
                 state <= BURST_PAYLOAD;
               end else begin
                 fetch_req <= 1'b1;
@@ -551,7 +559,7 @@ module fusilier_burst
           end
 
           BURST_PAYLOAD: begin
-            if (pair_valid && (payload_symbol == 6'd63) && (payload_block == payload_blocks - 8'd1)) begin
+            if (pair_valid && (payload_symbol == 6'd63) && payload_last) begin
               state <= BURST_END;
             end
           end
@@ -618,7 +626,7 @@ module fusilier_burst
           train_bit <= train_bit + 5'd1;
           if (train_bit == 5'd31) begin
             train_word_index <= train_word_index + 8'd1;
-            if (train_word_index == train_words - 8'd1) begin
+            if (train_last) begin
               payload_symbol <= '0;
               payload_block  <= '0;
             end
@@ -629,7 +637,7 @@ module fusilier_burst
           payload_symbol <= payload_symbol + 6'd1;
           if (payload_symbol == 6'd63) begin
             payload_block <= payload_block + 8'd1;
-            if (payload_block == payload_blocks - 8'd1) begin
+            if (payload_last) begin
               end_count  <= '0;
               end_saving <= 1'b0;
             end

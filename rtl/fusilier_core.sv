@@ -494,6 +494,11 @@ module fusilier_core
   );
 
   // BURST CONTROLLER
+  // A converter-side reset clears released, which drops the burst as a
+  // cleared RX_EN does. The release after it starts the hunt afresh, with
+  // the correlator's wait for 64 new symbols, because the symbols from
+  // before the reset are still in its history.
+  logic        receiving;
   logic [2:0]  burst_state;
   logic        node_decided;
   logic [NODE_ID_BITS-1:0] node_id;
@@ -504,6 +509,8 @@ module fusilier_core
   logic [7:0]  train_addr;
   logic [31:0] train_wdata;
 
+  assign receiving = rx_en && released;
+
   fusilier_burst #(.NODE_ID_BITS(NODE_ID_BITS)) u_burst (
     .clk              (core_clk),
     .rst_n            (dp_rst_n),
@@ -513,7 +520,7 @@ module fusilier_core
     .early2           (pair2[5:0]),
     .pair_valid       (pair_valid),
     .skip             (skip),
-    .rx_en            (rx_en),
+    .rx_en            (receiving),
     .ffe_adapt        (ffe_adapt),
     .dfe_adapt        (dfe_adapt),
     .rls_en           (rls_en),
