@@ -20,9 +20,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
 # spi_cs_n also enters the core through its own synchronizer. Its bound of
-# one core period counts from the pin's latest arrival, 20 ns after the
+# one core period counts from the pin's latest arrival, 25 ns after the
 # spi_sclk edge.
-set_max_delay [expr {20.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+set_max_delay [expr {25.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # The response word is held in the core while the next frame shifts it out.
 # The scan link from the decision unit's chain takes the same bound.
