@@ -104,8 +104,12 @@ set_dont_touch $kept_cells
 puts "kept as instantiated: [llength $kept_cells] cells"
 
 # SYNTHESIS
+# The result hangs on the order in which gatesyn meets the gates, by about 2%
+# of the cells either way, and the derivative sits within that of its goal of
+# 43,000 cells. Three draws are built and gatesyn keeps the one that its own
+# estimate rates best.
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -tries 3 -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.txt
