@@ -87,6 +87,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include tools/sim_checks.mk
 -include tools/irq_bench.mk
+-include tools/pins_bench.mk
 -include tools/bin_screen.mk
 -include tests/checks.mk
 -include tests/power.mk
@@ -115,7 +116,8 @@ FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 # Liberty alone and run once.
 SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split bench-cdc \
-  bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final eco-map-check equiv-final bin-screen
+  bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final pins-bench-rtl pins-bench-final \
+  eco-map-check equiv-final bin-screen
 SIGNOFF_COMMON_STEPS := pad-transitions unit-benches rls-faults regs-faults snapshot-faults sram-faults equiv-mutants
 
 # Every step runs, also after one has failed, and the summary line counts
@@ -193,7 +195,7 @@ check-files:
 # check, and the unit benches once. The steps on the routed layout run in
 # make signoff.
 CI_STEPS := check-files ci-function bench-cdc synth place check-sources equiv-placed scan-shift ci-early \
-  check_floorplan irq-bench-rtl irq-bench-synth bin-screen-rtl bin-screen-files
+  check_floorplan irq-bench-rtl irq-bench-synth pins-bench-rtl bin-screen-rtl bin-screen-files
 CI_COMMON_STEPS := check-tools unit-benches rls-faults regs-faults snapshot-faults sram-faults rls-sweep model-cases
 
 ci:
