@@ -203,7 +203,8 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - AMP
      - RW
      - 0x000100
-     - 11:0 slicer target amplitude ``A``, in units of ``z``
+     - 11:0 slicer target amplitude ``A``, unsigned (0 to 4095), in units
+       of ``z``
    * - 0x07
      - RLS
      - RW
@@ -223,18 +224,30 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - TRAIN
      - RW
      - 0x000008
-     - 7:0 WORDS, training length in 32-symbol words, 1 to 254
+     - 7:0 WORDS, training length in 32-symbol words, 1 to 254 (0 acts as
+       1). The training ends with the word in which its count reaches WORDS,
+       so a write during the training acts on the burst in progress, and a
+       value at or below the count reached ends it with the current word.
+       WORDS plus twice PAYLOAD.BLOCKS at most 517 (bursts of at most 16,633
+       symbols, 16,637 in the derivative) keeps the elastic buffer's margin
+       at 100 ppm
    * - 0x0B
      - PAYLOAD
      - RW
      - 0x000010
-     - 7:0 BLOCKS, payload length in 64-symbol blocks, 1 to 255
+     - 7:0 BLOCKS, payload length in 64-symbol blocks, 1 to 255 (0 acts
+       as 1). The payload ends with the block in which its count reaches
+       BLOCKS, so a write before or during the payload acts on the burst in
+       progress, and a value at or below the count reached ends it with the
+       current block. TRAIN.WORDS plus twice BLOCKS at most 517 keeps the
+       elastic buffer's margin
    * - 0x0C
      - NODE
      - RO
      - 0x000000
      - 4:0 node ID of the last burst; 5 its profile was valid;
-       23:8 bursts completed, modulo 2^16
+       23:8 bursts completed, modulo 2^16. A datapath reset clears the node
+       ID and its valid bit and keeps the count.
    * - 0x0D
      - PVALID_LO
      - RW
@@ -250,7 +263,7 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - RO
      - 0x000000
      - 7:0 slips during word alignment; 15:8 recentring events, each
-       counter saturating at 255
+       counter saturating at 255 and cleared only by the chip reset
    * - 0x10 to 0x12
      - W0 to W2
      - RW
@@ -271,12 +284,13 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - RW
      - 0x000000
      - 7:0 word address; 11:8 memory: 0 to 2 snapshot0 to 2, 3 to 5
-       ffe_bank0 to 2, 6 dfe_bank, 7 training
+       ffe_bank0 to 2, 6 dfe_bank, 7 training. Codes 8 to 15 select no
+       SRAM, and a command to them is not done and sets IRQ_STATUS.MEM_ERR.
    * - 0x51
      - MEM_CMD
      - pulse
      - 0x000000
-     - 0 READ; 1 WRITE
+     - 0 READ; 1 WRITE; both set make a write
    * - 0x52 to 0x54
      - MEM_DATA0 to 2
      - RW
@@ -287,19 +301,21 @@ Fields marked "pulse" read 0 and act once when written with 1.
      - RW
      - 0x000000
      - 0 ENABLE; 2:1 TRIGGER (0 only FREEZE, 1 preamble found, 2 burst
-       done, 3 elastic-buffer error); 3 FREEZE, pulse; 4 REARM, pulse;
-       15:8 POST, words written after the trigger
+       done, 3 elastic-buffer error); 3 FREEZE, pulse, a trigger in any
+       TRIGGER setting; 4 REARM, pulse; 15:8 POST, words written after the
+       trigger (see *Snapshot*)
    * - 0x59
      - SNAP_STATUS
      - RO
      - 0x000000
-     - 7:0 next write address at the freeze, which holds the oldest word;
-       8 FROZEN
+     - 7:0 next write address, set to 0 by REARM, which holds the oldest
+       word once FROZEN is set; 8 FROZEN
    * - 0x60
      - BIST_CTRL
      - RW
      - 0x000000
-     - 0 START, pulse; 3:1 INJECT_SEL; 4 INJECT_EN: the selected SRAM is
+     - 0 START, pulse, ignored while BIST runs, so the test goes on and ends
+       with one BIST_DONE; 3:1 INJECT_SEL; 4 INJECT_EN: the selected SRAM is
        written with bit 0 inverted in the first March element, so it must
        fail
    * - 0x61
@@ -399,6 +415,19 @@ which comes 1.5 core periods after the launch (11.25 ns, or 9.999 ns in the
 fast bin). The first pair of a payload leaves at
 most 8 ``dec_div_clk`` cycles after its second decision is made.
 
+Snapshot
+--------
+
+While SNAP.ENABLE is 1, each snapshot buffer packs four sample pairs of its
+aperture into a word and writes it at the next write address, which wraps
+from 255 to 0. A trigger is the event that TRIGGER selects, or a FREEZE. It
+takes the value of POST, so a later write of POST acts from the next trigger.
+The word in progress and POST more words are then written, and the buffer
+freezes (SNAP_STATUS.FROZEN and IRQ_STATUS.SNAP_FROZEN). Clearing ENABLE
+only pauses the count of these words, and a change of TRIGGER does not touch
+it. REARM cancels a trigger whose words are still being written and clears
+FROZEN.
+
 Memory access
 -------------
 
@@ -426,23 +455,40 @@ Where requests meet
    * - SPI access to the training store during training
      - the training read goes first; the access is done in the next free cycle
    * - SPI access to any SRAM while BIST runs
-     - the access is not done, MEM_BUSY clears, MEM_DATA is unchanged, and
-       IRQ_STATUS.MEM_ERR is set
+     - the access is not done, MEM_BUSY is not set, MEM_DATA is unchanged,
+       and IRQ_STATUS.MEM_ERR is set
    * - BIST start while bursts run
-     - the burst in progress is dropped (no decisions, no save), the
-       snapshot pauses, and the controller stays in the hunt state until BIST
+     - the burst in progress is dropped as when RX_EN is cleared
+       (specification, *Burst format and control*), the snapshot pauses,
+       and the controller stays in the hunt state until BIST
        is done; BIST destroys every SRAM's contents, so it clears PVALID and
        the training store must be loaded again
    * - save and restore of one node
      - cannot meet: the restore of a burst comes before its own save, and the
        next restore comes at least 74 symbols after the save
    * - burst start while a save is under way
-     - cannot meet: the save ends within 20 cycles of the last payload symbol,
-       and the next preamble ends at least 64 symbols after it
+     - cannot meet: the save is done before the controller hunts again, 16
+       symbols after the last payload symbol
    * - snapshot freeze during a write
-     - the freeze takes effect after the write of the word in progress, so
-       the buffer never holds a part-written word
+     - FREEZE is a trigger, so the word in progress and POST more words are
+       written before the buffer freezes, and it never holds a part-written
+       word
    * - register write in the cycle a datapath reset ends
      - the write takes effect; the datapath starts from the written value
    * - SPI write of a weight in the cycle of an RLS update
      - the RLS update is kept
+   * - SPI write of a tap or weight in the cycle in which a restore loads
+       them
+     - the restore is kept
+   * - SPI write of a PVALID register in the cycle in which a save sets its
+       node's bit
+     - the written value, with that bit set
+   * - W1C write of an IRQ_STATUS bit in the cycle of a new event of that bit
+     - the event wins and the bit stays set
+   * - TRAIN or PAYLOAD written during a burst
+     - the phase in progress ends with the word or block in which its count
+       reaches the new value, and a value above the count lengthens it
+   * - converter-side reset during a burst
+     - the burst is dropped (specification, *Burst format and control*), and
+       the controller hunts again once 64 symbols have entered after the next
+       release

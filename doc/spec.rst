@@ -344,10 +344,10 @@ read was split in two stages).
 ``make gated-flops`` counts them in the final netlist by tracing each flop's
 clock pin to a gate's output. No gate drives more than 96 flops, so that the
 trees behind the gates have two to four levels and end near the free
-registers (see *Core clock tree*). The derivative breaks this rule in one
-place, because its profile-valid register keeps all 128 flops behind a
-single gate. The gate and flop counts above are those of the base. In the
-RLS engine the peak register, the capture registers (``xn``, ``a``,
+registers (see *Core clock tree*). In the derivative the profile-valid
+register's 128 flops sit behind two gates, one for nodes 0 to 63 and one for
+nodes 64 to 127, so the rule holds there too. The gate and flop counts above
+are those of the base. In the RLS engine the peak register, the capture registers (``xn``, ``a``,
 ``a_p``), the sampled ``RLS.PINIT``, the alignment and the sequencer stay on
 the free-running clock, because the peak collects from a restart to the
 first capture and an iteration runs to its end whatever ``RLS.EN`` does.
@@ -411,7 +411,7 @@ Resets
    * - datapath reset
      - register bit ``CTRL.DP_RST``
      - FFE, combiner, RLS, DFE, burst controller, profile unit, snapshot,
-       decision output
+       the decision pairs not yet launched
      - 8 core cycles
 
 ``rst_n`` asserts asynchronously and is released through a two-stage reset
@@ -435,12 +435,17 @@ The converter-side reset asserts the ``adc_clk`` domain reset asynchronously
 and releases it through the ``adc_clk`` reset synchronizer. The core-side read
 logic of the elastic buffers is held idle while the bit is set and until the
 write side has been seen running again, and then goes through word alignment.
+The reset clears ``STATUS.RELEASED``, which drops the burst in progress
+(*Burst format and control*).
 
 No port accepts a transfer while the logic behind it is in reset. While the
 datapath reset is set, decisions are not valid (``dec_valid`` = 0), bursts are
 not detected, and SPI accesses to the FFE, DFE and weight registers read 0 and
 are not written. A register write in the first cycle after a reset ends takes
-effect normally.
+effect normally. The decision pins are driven by the launch registers, which
+only the chip reset clears. A datapath reset clears the pairs not yet
+launched, so the pins go to 0/0 at the next launch edge, half a core period
+after a ``dec_clk`` rise, and never change between launch edges.
 
 Ports
 -----
@@ -569,7 +574,7 @@ otherwise.
      - the same
    * - word alignment
      - at most 2 slips of two groups each, then 4 matching groups, from a
-       fill of 5 words
+       fill of 4 words
      - about 10 groups (300 ns) after the read side starts
      - about 10 groups (267 ns)
 
@@ -580,13 +585,8 @@ takes the same ``clk`` as the macro. The placement stage puts each of the
 432 read registers 20 um out from the data pin that feeds it, and the clock
 report fails a register more than 60 um from its pin (*Floorplan*).
 
-The elastic buffer holds 8 words and starts reading at a fill of 5. The read
-side takes three words in a group of four cycles, so the fill moves by one
-word within a group, and the synchronized write pointer lags by up to three
-words. At 100 ppm a burst of 16,384 symbols (12,288 words) moves the fill by
-1.3 words. In the worst case of both extremes about one word of margin is left
-on each side at the end of such a burst, and the recentring between bursts
-brings the fill back.
+The elastic buffer's margins and the longest burst that they allow are
+derived in *Elastic buffer and word alignment*.
 
 SPI requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,7 +699,7 @@ same core cycle.
 
 The core side reads three words every four core cycles and turns them into
 four sample pairs, one per cycle. The read side starts when the synchronized
-fill level reaches 5 words. Word alignment compares each aperture's group with
+fill level reaches 4 words. Word alignment compares each aperture's group with
 the alignment pattern. When any aperture does not match, the read pointer
 skips one word (slip), and the search repeats. An aperture's lock bit is set
 after 4 matching groups in a row, and the three apertures are released
@@ -708,19 +708,72 @@ capture output holds one pair per aperture in every cycle. Lock is lost,
 and alignment starts again, only by a converter-side reset or a chip reset.
 
 The converter and the core clocks differ by at most 100 ppm from the nominal
-3:4 ratio. The fill level therefore drifts by at most one word in 10,000. A
-burst is at most 16,384 symbols (12,288 words), so it moves the fill level by
-at most 1.3 words, within the 2 words of margin on each side. Between bursts the
-read side recentres the fill level. It does so only when the burst controller
-allows it (``recentre_allowed``, see Recentring and the preamble below), and
-it takes that permission in the last cycle of a group alone. Above 6 words it
-skips one whole group of three words in all apertures together, which drops
-four symbols, and it marks the first pair after the gap (``skip``). Below 3
-words it pauses for one group, which gives four cycles with no new pairs
-(``pair_valid`` = 0). The correlator and every symbol count of the burst
-controller hold in such cycles. A refused move is tried again in the next
-group. A write into a word that has not been read (overflow) or a read of a
-word that has not been written (underflow) sets a sticky status bit.
+3:4 ratio, so the fill level drifts by at most one word in 10,000. Between
+bursts the read side recentres the fill level. It does so only when the burst
+controller allows it (``recentre_allowed``, see Recentring and the preamble
+below), and it takes that permission in the last cycle of a group alone, on
+the fill level of that cycle. Above 4 words it skips one whole group of three
+words in all apertures together, which drops four symbols, and it marks the
+first pair after the gap (``skip``). Below 2 words it pauses for one group,
+which gives four cycles with no new pairs (``pair_valid`` = 0). A fill level
+of 12 to 15 words is taken as a read side 17 to 20 words ahead of the writes,
+as after a stopped converter clock, and pauses as well. The correlator and
+every symbol count of the burst controller hold in such cycles. No move is
+taken in the group after a move, and a refused move is tried again in the
+next group. Before release recentring needs no permission, so that the slips
+of the alignment search cannot drain the buffers.
+
+We count the margins in converter periods ``T``, one bus word, so a core
+period is 0.75 ``T`` and a group reads three words in 3 ``T``. The age of a
+word is the time from the ``adc_clk`` edge that writes it to the ``core_clk``
+edge that reads it. The three reads of a group come 0.75 ``T`` apart while
+their words were written ``T`` apart, so the second and third words are read
+0.25 ``T`` and 0.5 ``T`` younger than the first. Every read must meet two
+rules on the true pointers:
+
+* No overwrite. Word ``j+8`` is written into the place of word ``j`` 8 ``T``
+  after it, so the first word of a group must be read before it is 8 ``T``
+  old.
+* No read ahead of the synchronized write pointer. The pointer seen in a read
+  cycle was sampled two core edges (1.5 ``T``) before the read, so every word
+  must be at least 1.5 ``T`` old, and the first word of a group at least
+  2 ``T``.
+
+The age ``a`` of a group's first word must therefore lie from 2 ``T`` to
+8 ``T``. The fill level ``f`` of a group's last cycle counts the words written
+up to 2.25 ``T`` before the next group's first read, less the words read, so
+it stands for an age of that read from ``(f + 1.25)`` to ``(f + 2.25)`` ``T``.
+A skip above 4 and a pause below 2 hold ``a`` from 3.25 to 6.25 ``T``. This
+band is three words wide, the size of one move, so a move from outside it
+lands in it. The read side starts at an age from 5.25 to 6 ``T``, and the two
+slips of the alignment search take it down to no less than 3.25 ``T``, so
+bring-up needs no move.
+
+The band leaves 1.25 ``T`` to the read limit and 1.75 ``T`` to an overwrite.
+At 100 ppm the age moves by 0.75e-4 ``T`` per symbol, so the slow extreme of
+the clocks uses the first margin in 16,666 symbols and the fast extreme the
+second in 23,333. The drift that counts runs from the last recentring before
+the end of the preamble, at least 16 symbols before it, to the hunt state
+after the burst (*Recentring and the preamble*), which is shorter than the
+burst. A burst of at most 16,666 symbols therefore keeps every read of the
+buffer within both rules at either extreme, and this is the longest burst
+for which the margin holds. A burst is 89 symbols (93 in the derivative) plus
+32 per training word and 64 per payload block, so ``TRAIN.WORDS`` plus twice
+``PAYLOAD.BLOCKS`` must be at most 517: bursts of at most 16,633 symbols, and
+16,637 in the derivative. The registers allow up to 24,537 and 24,541.
+
+Each buffer word keeps a lap bit, bit 3 of the write count that wrote it,
+which the read compares with bit 3 of the read pointer. A word from the next
+lap was overwritten before it was read (overflow), and one from the lap
+before was not yet written (underflow). The fill level in the cycle after the
+read tells them apart: 4 to 11 words for an overflow. Either sets its sticky
+bit, ``IRQ_STATUS.EB_OVERFLOW`` or ``EB_UNDERFLOW``. The flag is raised two
+cycles after the read of the first faulty word, in the cycle in which the
+capture output holds the first pair from it, and ``IRQ_STATUS`` shows it from
+the next cycle. A snapshot that the flag freezes therefore holds the pairs
+as sent but for those in its newest words. In a fault that lasts a lap or
+more, words two laps away match their lap bits again, so not every later word
+is flagged, but the first one is.
 
 A skip decided in cycle ``t`` removes the pairs that the capture output would
 have held in cycles ``t+3`` to ``t+6``, and the pair in ``t+3`` carries the
@@ -1325,11 +1378,22 @@ LMS and the RLS captures. Without it nothing adapts from a payload symbol. An
 update belongs to the phase of the symbol whose error it uses, so updates from
 the last training or payload symbols still land after the phase has ended.
 
-After the last payload symbol, once every update of the burst has landed, the
-profile unit saves the node's taps and weights in two cycles if
-``CTRL.SAVE_EN`` is set and sets the node's profile-valid bit. The saved
-profile therefore equals the values read back afterwards. The controller is
-back in the hunt state 21 symbols after the last payload symbol.
+After the last payload symbol ``L``, once every update of the burst has
+landed, the profile unit saves the node's taps and weights in cycles
+``c(L)+14`` and ``c(L)+15`` if ``CTRL.SAVE_EN`` is set and sets the node's
+profile-valid bit. The saved profile therefore equals the values read back
+afterwards. The controller holds the end state from ``c(L)+1`` to
+``c(L)+15`` and hunts again from ``c(L+16)``, in both parts.
+
+A burst is dropped when BIST starts, when ``CTRL.RX_EN`` is cleared, when the
+converter side is reset (``STATUS.RELEASED`` falls) or when the datapath reset
+is set. The controller returns to the hunt state at once, no save is started,
+no BURST_DONE is raised and ``NODE`` does not count the burst. When ``RX_EN``
+is cleared or the converter side is reset, the payload pairs completed before
+it still leave and no more follow. A burst that BIST, ``RX_EN`` or the
+converter-side reset drops after its node ID is decided leaves that node in
+the ID field of ``NODE``. After a converter-side reset the controller hunts
+again once the converter side is released.
 
 Recentring and the preamble
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1387,11 +1451,15 @@ Further rules that the model and the RTL share:
 
 * The RLS restart comes with every detected burst, also with
   ``CTRL.RESTORE_EN`` = 0.
-* ``NODE`` bit N is the node's profile-valid bit when its burst is detected.
+* ``NODE`` bit N is the node's profile-valid bit when its node ID is decided.
 * The correlator's shift register starts at 0 after reset and shifts in every
   state, but a match acts only in the hunt state, and only once 64 symbols
-  have entered since reset, since ``RX_EN`` rose, since BIST ended or since
-  the preamble pattern was written.
+  have entered since reset, since ``RX_EN`` rose, since the converter side
+  was released, since BIST ended or since the preamble pattern was written.
+  The count starts with the symbol in the capture output in the cycle in
+  which the event takes effect. With no recentring in the count, a match can
+  act from the 62nd symbol counted, whose window still holds the two symbols
+  before the count.
 * In the hunt state the DFE keeps deciding, so its decision history moves,
   while no tap or weight changes.
 * ``sgn(0)`` is +1 for the error too, so an error of 0 moves every tap. The
