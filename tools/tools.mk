@@ -15,8 +15,11 @@ CTS_ARGS = -max_skew $(CLOCK_SKEW_BOUND) -no_tree_balance
 export CTS_ARGS
 # Setup repair weighs 1% of the period against 1.2% of area by default and
 # stopped there 0.15 ns short of its margin at 6.666 ns with 119% of the
-# cell area still free; the router's own setting lets it go on.
-REPAIR_OPT_CONFIG ?= -area_per_period 20
+# cell area still free; the router's own setting lets it go on. It also
+# repairs by the worst end alone unless told to close every end within
+# reach, which left 229 ends of the derivative under the margin after the
+# tree stage.
+REPAIR_OPT_CONFIG ?= -area_per_period 20 -close_reachable 1
 export REPAIR_OPT_CONFIG
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
