@@ -62,6 +62,11 @@ global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# The setup repair that follows hold repair can remove buffers with their
+# nets, so the guides of the first route are written again from the updated
+# routes, or detailed routing meets guides of nets that are gone.
+write_guides $layout_dir/5_1_grt.guide
 check_placement -verbose
 estimate_parasitics -global_routing
 
