@@ -160,7 +160,21 @@ set test_mode [pad_net pad_test_mode p2c]
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file "# written by flow/scan_stitch.tcl: chain, position, flop as named in the netlist, clock edge"
 for {set index 0} {$index < $chain_count} {incr index} {
-  set previous [pad_net [lindex $scan_inputs $index] p2c]
+  # The scan input reaches the chain through a buffer of its own beside the
+  # pad. The capture register on the same pad gets hold delay from repair,
+  # and on a shared net that delay also lay on the scan link, which the
+  # functional modes bound by one core period: 0.03 ns short with the fill
+  # in the derivative (run N10).
+  set in_pad [$block findInst [lindex $scan_inputs $index]]
+  set in_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "u_scan_in_buf$index"]
+  set previous [odb::dbNet_create $block "scan_in_$index"]
+  [$in_buffer findITerm A] connect [pad_net [lindex $scan_inputs $index] p2c]
+  [$in_buffer findITerm X] connect $previous
+  set box [$in_pad getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}] \
+    [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  $in_buffer setPlacementStatus PLACED
   set position 0
   foreach inst [lindex $chains $index] {
     set scd [$inst findITerm SCD]
