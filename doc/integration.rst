@@ -141,7 +141,10 @@ chip up as follows:
      - 8 core cycles
 
 After a converter-side reset the converter must send the alignment pattern
-again until lock. While the datapath reset is set, ``dec_valid`` stays 0.
+again until lock. The reset drops a burst in progress, with no further
+decisions and no profile save. While the datapath reset is set, ``dec_valid``
+stays 0; the decision pins still change only on launch edges, so the reset
+reaches them at the next launch.
 
 Clocks
 ------

@@ -558,8 +558,10 @@ module irq_low_tb;
 
   // BIST SOURCES
   // A memory read started while BIST runs is refused and raises MEM_ERR,
-  // and BIST_DONE follows when the test ends. BIST clears the training
-  // store, so no burst may follow without a new load.
+  // and BIST_DONE follows when the test ends. BIST overwrites the training
+  // store, and the preamble is copied from it again when BIST ends, so
+  // RX_EN is cleared first: the controller would otherwise hunt on the
+  // pattern that BIST left and could find bursts in the idle symbols.
   task automatic wait_bist_done(input string what);
     logic [23:0] status;
     int          polls;
@@ -574,6 +576,7 @@ module irq_low_tb;
   endtask
 
   task automatic bist_sources();
+    irq_write(ADDR_CTRL, ctrl_value & ~RX_ONLY, "RX_EN cleared before BIST");
     arm_source(IRQ_MEM_ERR, 1'b0);
     reg_write(ADDR_MEM_ADDR, 24'((MEM_TRAINING << 8) | 3));
     reg_write(ADDR_BIST_CTRL, 24'h000001);

@@ -1,0 +1,259 @@
+Release 1.6: mends at the pins, runs E1 to W27
+==============================================
+
+Tests at the chip's pins found five faults and one loose constraint in
+release 1.5, in both levels, since they share the RTL. Release 1.6 mends
+them and lays out both levels again. Every layout run below used the router
+on 8 threads and synthesis on 4.
+
+The faults and their tests
+--------------------------
+
+Each mend has a test that failed on release 1.5's RTL (commit 41a1852) and
+passes at the head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - on release 1.5's RTL
+   * - the elastic buffer overwrites unread words in legal bursts with the
+       converter 100 ppm fast
+     - ``tests/unit/elastic_tb.sv``, margin runs
+     - 4 of 16 runs failed; at +100 ppm one burst read 1,835 overwritten
+       words and 4,171 pairs were not as sent, with no ``eb_overflow``
+   * - ``EB_OVERFLOW`` comes thousands of symbols after the first overwrite
+     - ``tests/unit/elastic_tb.sv``, flag runs
+     - 4 of 4 failed: the overflow flag 5,336 cycles after the first
+       overwritten read, the underflow flag 5,332 cycles before the first
+       unwritten read
+   * - a datapath reset changes the decision pins between launch edges
+     - ``tb/fusilier_pins_tb.sv``, ``+case=dp_reset``
+     - 4 checks failed on each level: the two ``CTRL.DP_RST`` writes that
+       landed on the other core edge cleared the pins at once
+   * - a converter-side reset leaves the burst open
+     - ``tb/fusilier_pins_tb.sv``, ``+case=cvt_reset``
+     - 22 checks failed on the base and 15 on the derivative: all 128
+       payload decisions left, BURST_DONE set, the node's profile was
+       saved over
+   * - ``TRAIN`` or ``PAYLOAD`` written below the count reached
+     - ``tb/fusilier_pins_tb.sv``, ``+case=lengths``
+     - 10 checks failed on each level: the counters ran round
+   * - ``spi_cs_n``'s recovery timed with a 30 ns lead
+     - the constraint; sign-off's recovery slack
+     - an input delay of 20 ns against the interface's lead of 25 ns
+
+At the head ``make unit-benches`` passes 21 of 21 runs and ``make
+pins-bench-rtl`` 1,712 checks on the base and 1,762 on the derivative; the
+pins bench also passed on the base's synthesized netlist. Both benches were
+written from the specification and the fault descriptions, apart from the
+mends, and each was run once against a rough mend of its own to see that it
+can pass.
+
+Elastic buffer thresholds (E1 to E3)
+------------------------------------
+
+The read side judged start, skip and pause on the synchronized fill, which
+counts the words written up to two core edges before the edge that judges.
+On the true age of a word, from the edge that writes it to the edge that
+reads it, in converter periods ``T``, the thresholds of release 1.5 held the
+first word of a group from 3.5 to 7.5 ``T`` between bursts, 0.5 ``T`` from
+an overwrite at 8 ``T``, which lasts 6,666 symbols at 100 ppm. The
+specification's *Elastic buffer and word alignment* now derives the margins
+once; its lower limit is the synchronized pointer's (every word at least
+1.5 ``T`` old), not the settling of the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start, skip above, pause below; judged in
+     - band of the first word's age
+     - result
+   * - E1
+     - 4, 5, 2; first cycle of a group
+     - 2.5 to 6.5 ``T``
+     - locked bench passed; ``make bench-cdc`` failed its ``resets`` run
+       with 20 reads ahead of the synchronized pointer: the band leaves
+       0.5 ``T`` to the pointer's limit
+   * - E2
+     - 4, 5, 3; first cycle of a group
+     - 3.5 to 6.5 ``T``
+     - locked bench failed twice: after two slips the start (3.25 to
+       4 ``T``) lay under the band and the buffer paused before release
+       (``EB`` read 0x000102), and a 200 ns converter stop read as a fill
+       of +15 and skipped
+   * - E3
+     - 4, 4, 2; last cycle of a group; fills of 12 to 15 pause
+     - 3.25 to 6.25 ``T``
+     - locked bench 17 of 17 on both levels; ``make bench-cdc`` on both
+       levels; unit benches; the three planted crossing faults caught
+
+Judged in the last cycle of a group the thresholds stand a quarter word from
+the start's ages, so a band of three words, one move, holds the start after
+two slips. E3 leaves 1.25 ``T`` to the pointer's limit and 1.75 ``T`` to an
+overwrite: 16,666 symbols at 100 ppm, or ``TRAIN.WORDS`` plus twice
+``PAYLOAD.BLOCKS`` at most 517. The planted fault ``cdc_high_fill_pause``
+now pauses at any fill up to the skip threshold; pausing below the skip
+threshold alone no longer overwrites.
+
+Synthesis and the cell goal (S4, S5)
+------------------------------------
+
+Synthesized with one draw, as before, the mended RTL gave the derivative
+43,103 cells by synthesis's count and 43,077 by sign-off's, against the goal
+of 43,000 (release 1.5: 42,986 and 42,960). Its own units moved by -6 cells
+(front end +19, burst controller -25), while the RLS engine moved by +131,
+the DFE by +79 and the register file by +45 with no change to their RTL.
+Release 1.5's RTL with the new SPI constraint alone gave 43,110, and the new
+RTL with the old constraint 43,154: synthesis draws the gates anew with any
+change of the text, by about 2% either way.
+
+Synthesis now builds three draws and keeps the best by its own estimate
+(``synthesize -tries 3``). For the derivative that is seed 1, 42,918 cells
+(42,892 by sign-off's count), rated 0.4% better than seed 0, and eqcheck
+proves it equal to the RTL; for the base it is seed 0, whose netlist is the
+one-draw netlist, 40,735 cells. Synthesis with ``-goal area`` gave 43,281
+and ``-effort high`` kept the medium build, 43,103.
+
+Layouts of the new netlists (N7 to N12, B4, B5)
+-----------------------------------------------
+
+N7, the derivative's first layout, stopped in detailed routing on a guide of
+a net that was gone::
+
+    [ERROR GRT-0234] Cannot find net _1509_.
+
+The setup repair that follows the global-route stage's hold repair had
+removed 41 buffers with their nets after the guides were written. The stage
+now writes the guides again after its incremental route (N8 on).
+
+Both levels then routed below release 1.5's slack, the derivative on the
+FFE adder chains and combiner products, the base on the RLS engine's
+``stage`` to ``p_entry`` paths:
+
+.. list-table:: ``func150`` setup, slow corner, by stage (ns)
+   :header-rows: 1
+
+   * - run
+     - after the tree
+     - global route, before hold repair
+     - after the routed repair (flow)
+     - sign-off, no fill
+   * - derivative, release 1.5 (W26)
+     - -0.040
+     - +0.314
+     - -0.003
+     - +0.119
+   * - derivative, seed 1 (N8)
+     - +0.048
+     - +0.004
+     - -0.173
+     - -0.068 (10 endpoints)
+   * - base (B4)
+     - -0.242
+     - -0.071
+     - -0.127
+     - -0.098 (31 endpoints)
+   * - derivative, seed 1, every reachable end (N9)
+     - +0.216
+     - +0.163
+     - +0.001
+     - +0.030
+   * - base, every reachable end (B5)
+     - -0.158
+     - +0.235
+     - +0.145
+     - +0.178
+   * - N9 with a placement margin of 0.7 ns (N10)
+     - +0.095
+     - +0.249
+     - -0.152
+     - -0.005
+   * - derivative, seed 0, every reachable end (N11)
+     - -0.047
+     - +0.276
+     - +0.016
+     - +0.140
+
+The router's setup repair goes by the worst end, and after N8's tree stage
+229 ends stood under its margin (RSZ-9945). With ``set_opt_config
+-close_reachable 1`` beside ``-area_per_period 20`` (``REPAIR_OPT_CONFIG``,
+``tools/``) it closes every end within reach, which gave N9 and B5. A
+larger placement margin (N10) made the routed repair end lower, and was
+dropped. Seed 0 (N11) routes 0.11 ns better than seed 1 but misses the cell
+goal by 77 cells, so the derivative keeps seed 1.
+
+N9's worst path was the scan link of chain 2, from ``adc_data[2]`` to the
+``SCD`` pin of the chain's first flop, which the functional modes bound by
+one core period from ``adc_clk``. It shared the pad's net with aperture 0's
+capture register, and the hold delay that repair gave that register lay on
+both::
+
+    4.5000  input external delay
+    5.6256  pad_adc_data_2/p2c (sg13g2_IOPadIn)
+    5.7323  rebuffer6674/Y (sg13g2_inv_16)
+    6.1854  hold43188/X (sg13g2_dlygate4sd1_1)
+    6.2937  rebuffer9253/Y (sg13g2_inv_16)
+    6.3068  u_core.u_snapshot0.access_wdata[36]$_DFF_PN0_/SCD
+    6.3373  data required time            0.0305  slack (MET)
+
+With the fill it missed by 0.032 ns, N9's only failing endpoint; the FFE
+paths stood at +0.120 ns without the fill. The stitching stage now gives
+each chain's scan input a buffer of its own at the pad's edge of the core
+(N12).
+
+Mutants
+-------
+
+Sign-off's draws on the mended RTL (CI's function run at commit 5528b43)
+caught 28 of 30 and 19 of 20 in the base, and 27 of 30 and 19 of 20 in the
+derivative. The survivors are release 1.5's under new numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor, base / derivative
+     - change
+     - covered by
+   * - 17 / 17
+     - ``fusilier_rls_normalize.sv:58``, bit 1 of ``~lane_in[i]`` inverted
+     - the equivalence proof of ``make equiv-mutants``
+   * - 20 / 20
+     - ``fusilier_rls_multiplier.sv:20``, bit 0 of ``sum + addend`` stuck
+       at 0
+     - the RLS unit case ``rls_ring_carry``
+   * - - / 22
+     - ``fusilier_sram_256x64.sv:46``, BIST address bit 1 inverted at
+       ``u_ffe_bank2``
+     - ``make sram-faults``
+   * - 100 / 101 (control)
+     - ``fusilier_snapshot.sv:190``, ``busy_ack`` stuck at 0
+     - ``make snapshot-faults``
+
+Coverage: 98.4% of lines and 95.9% of branches in the base, 98.0% and 95.4%
+in the derivative.
+
+Not run, and weaknesses
+-----------------------
+
+* The elastic buffer bench models ``recentre_allowed`` from the
+  specification, with clean preambles and no chance lookahead match; it
+  holds the converter clock at four offsets, not between them, and times
+  only the first flag in each direction.
+* ``tests/unit/frontend_tb.sv`` sets the converter's half period as a delay
+  at 1 ps precision, so its "+100 ppm" runs run at 0 ppm and its
+  "-100 ppm" runs at -200 ppm. ``elastic_tb`` places the edges at absolute
+  times and measures the offset in every run.
+* The pins bench runs one clock phase at the 133.33 Mbaud bin, with no
+  drift, and checks the decision pins at zero delay on the RTL and the
+  netlists; no timed simulation of the datapath reset at the pins was run.
+* A datapath reset that asserts on a launch edge relies on the pair
+  register's clear arriving after the launch register's hold window, since
+  timing does not follow paths through clear pins; this rests on the reset
+  tree's delay, not on a timed check.
+* The derivative's cell count rests on the draw that synthesis keeps; with
+  seed 0 it is 77 over the goal.
+* The antenna check of N11's stage ``6_3`` ended without a message once, and
+  passed when run again on the same database.
