@@ -1194,3 +1194,118 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,701 and 42,960 cells, 66.70 and 67.34 mW
      - ``release_1_5.rst``
+   * - E1 to E3
+     - release 1.6's RTL with three sets of elastic-buffer thresholds
+     - RTL benches
+     -
+     -
+     -
+     -
+     -
+     - E1 fails the crossing probes, E2 the locked bench, E3 passes both
+     - ``release_1_6.rst``
+   * - S4
+     - release 1.6's RTL, one draw
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 43,103 cells for the derivative (43,077 by sign-off's count), 40,735
+       for the base
+     - ``release_1_6.rst``
+   * - S5
+     - S4 with three draws, the best kept by synthesis's estimate
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - derivative seed 1, 42,918 cells (42,892); base seed 0, 40,735
+     - ``release_1_6.rst``
+   * - N7
+     - S5, derivative
+     - detailed routing stopped on a guide of a removed net (GRT-0234)
+     - +0.143 (global route)
+     -
+     - +0.101 (global route)
+     - 1 track on 1 edge
+     -
+     - 42,918 cells
+     - ``release_1_6.rst``
+   * - N8, B4
+     - S5, guides written again after the hold repair
+     - final; sign-off slack fails
+     - -0.068 derivative, -0.098 base
+     - -0.34, -0.97
+     - +0.101, +0.143
+     - derivative 2 tracks on 2 edges; base none
+     - 0
+     - 42,918 and 40,735 cells
+     - ``release_1_6.rst``
+   * - N10, B5
+     - N8 and B4 with the repairs closing every reachable end
+     - final; sign-off slack; N10 fails with the fill (-0.032 on chain 2's
+       scan link)
+     - +0.030 derivative, +0.178 base
+     - 0
+     - +0.100, +0.110
+     - derivative 2 tracks on 2 edges; base none
+     - 0
+     - 42,918 and 40,735 cells
+     - ``release_1_6.rst``
+   * - N9
+     - N10 with a placement margin of 0.7 ns
+     - final; sign-off slack fails
+     - -0.005
+     -
+     - +0.071
+     - none
+     - 0
+     - 42,918 cells
+     - ``release_1_6.rst``
+   * - N11
+     - the derivative's seed-0 netlist with the repairs of N10
+     - final; sign-off slack
+     - +0.140
+     - 0
+     - +0.085
+     - none
+     - 0
+     - 43,103 cells, over the goal
+     - ``release_1_6.rst``
+   * - N12
+     - N10 with a buffer of its own on each scan input
+     - final; sign-off slack; timing with the fill passes
+     - +0.075 (+0.010 with the fill)
+     - 0
+     - +0.076 (+0.079 with the fill)
+     - 3 tracks on 2 edges
+     - 0
+     - 42,918 cells
+     - ``release_1_6.rst``
+   * - W27
+     - release 1.6, both levels, ``--record``, layouts at commit ac234f7,
+       resumed at b77ccb8
+     - derivative: whole sign-off, SIGNOFF PASS 30 checks, record written;
+       own clock report fails (skew 0.543 ns). Base: sign-off's slack,
+       clock and electrical checks only; slack fails
+     - +0.075 derivative (+0.010 with fill); -0.016 base
+     - 0 derivative; -0.03 base
+     - +0.076 derivative; +0.129 base
+     - derivative 3 tracks on 2 edges; base none
+     - 0
+     - 42,892 and 40,735 cells; derivative 66.74 mW
+     - ``release_1_6.rst``
+   * - CI17
+     - ``.ci/run`` on a clean clone of commit b77ccb8, empty home, beside W27
+     - CI, 38 passed, 0 failed, 1,017 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``

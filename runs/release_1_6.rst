@@ -156,7 +156,7 @@ FFE adder chains and combiner products, the base on the RLS engine's
      - -0.071
      - -0.127
      - -0.098 (31 endpoints)
-   * - derivative, seed 1, every reachable end (N9)
+   * - derivative, seed 1, every reachable end (N10)
      - +0.216
      - +0.163
      - +0.001
@@ -166,7 +166,7 @@ FFE adder chains and combiner products, the base on the RLS engine's
      - +0.235
      - +0.145
      - +0.178
-   * - N9 with a placement margin of 0.7 ns (N10)
+   * - N10 with a placement margin of 0.7 ns (N9)
      - +0.095
      - +0.249
      - -0.152
@@ -180,12 +180,12 @@ FFE adder chains and combiner products, the base on the RLS engine's
 The router's setup repair goes by the worst end, and after N8's tree stage
 229 ends stood under its margin (RSZ-9945). With ``set_opt_config
 -close_reachable 1`` beside ``-area_per_period 20`` (``REPAIR_OPT_CONFIG``,
-``tools/``) it closes every end within reach, which gave N9 and B5. A
-larger placement margin (N10) made the routed repair end lower, and was
+``tools/``) it closes every end within reach, which gave N10 and B5. A
+larger placement margin (N9) made the routed repair end lower, and was
 dropped. Seed 0 (N11) routes 0.11 ns better than seed 1 but misses the cell
 goal by 77 cells, so the derivative keeps seed 1.
 
-N9's worst path was the scan link of chain 2, from ``adc_data[2]`` to the
+N10's worst path was the scan link of chain 2, from ``adc_data[2]`` to the
 ``SCD`` pin of the chain's first flop, which the functional modes bound by
 one core period from ``adc_clk``. It shared the pad's net with aperture 0's
 capture register, and the hold delay that repair gave that register lay on
@@ -199,10 +199,58 @@ both::
     6.3068  u_core.u_snapshot0.access_wdata[36]$_DFF_PN0_/SCD
     6.3373  data required time            0.0305  slack (MET)
 
-With the fill it missed by 0.032 ns, N9's only failing endpoint; the FFE
+With the fill it missed by 0.032 ns, N10's only failing endpoint; the FFE
 paths stood at +0.120 ns without the fill. The stitching stage now gives
 each chain's scan input a buffer of its own at the pad's edge of the core
-(N12).
+(N12). Repair took that buffer out again and joined the two branches behind
+a new hold buffer, but with less delay on the link: N12's worst path is
+still chain 2's scan link, at +0.075 ns without the fill and +0.010 ns with
+it, then ``u_ffe1.product[88]`` to ``partial[48]`` at +0.115 ns. Its timing
+with the fill passed, 36 of 36 setup and hold figures at least 0::
+
+    mode     corner             setup without     with  change  hold without     with  change
+    func150  slow_1p08V_125C            0.075    0.010  -0.065         0.304    0.211  -0.093
+    func150  fast_1p32V_m40C            1.287    1.259  -0.027         0.076    0.079  +0.002
+    shift    slow_1p08V_125C            2.455    2.206  -0.248         0.379    0.375  -0.004
+
+A buffer kept from repair (``set_dont_touch``) was tried on a copy (N13)
+and stopped during its detailed route to free the machine for the record
+run, so it is not known whether it holds the link apart. The router's
+wiring check counts one loop on a net in N12 (and in B4), which neither the
+router nor sign-off's routing check counts as a fault.
+
+The IRQ_LOW bench after BIST (W27)
+----------------------------------
+
+The first record run, W27, ran at commit ac234f7 on a clean clone. Its
+derivative sign-off failed ``faults``: the three planted IRQ_LOW faults
+could not run, because the IRQ_LOW bench failed without them, on both
+levels::
+
+    irq_w1c: MEM_ERR: IRQ_STATUS 07 after W1C of its bit, expected 04
+    IRQ_LOW BENCH FAIL: 6 of 890 checks failed (irq_polarity 4, irq_w1c 2)
+
+The bench left ``RX_EN`` set through its BIST sources. BIST overwrites the
+training store, and the preamble is copied from it again when BIST ends, so
+the controller hunted on the pattern that BIST left. A probe of the burst
+controller found a preamble about 9.5 us after each BIST and a completed
+burst 1 us later, five times in the derivative's run::
+
+    489356.2 ns bist_busy=1
+    508638.8 ns bist_busy=0
+    518193.8 ns preamble_found
+    519221.2 ns burst_done
+
+Whether idle symbols match such a pattern depends on the datapath's state,
+which the elastic buffer's new recentring after the bench's converter faults
+changed. The interface asks the host to load the training store again after
+BIST, so the bench now clears ``RX_EN`` before its BIST sources and passes
+905 checks on both levels. Judging fills of 14 and 15, not 12 to 15, as a
+read side ahead also made the old bench pass, but drew the derivative's
+synthesis anew at 43,255 cells (43,229 by sign-off's count) against the goal
+of 43,000, so the RTL stayed as in W27. W27 was stopped during the base's
+sign-off and resumed at commit b77ccb8, which changes the bench and documents only; make
+rebuilt no stage of either layout.
 
 Mutants
 -------
@@ -235,6 +283,51 @@ derivative. The survivors are release 1.5's under new numbers:
 Coverage: 98.4% of lines and 95.9% of branches in the base, 98.0% and 95.4%
 in the derivative.
 
+Record run W27
+--------------
+
+W27 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: it built
+both levels' layouts at commit ac234f7 (the derivative's final DEF is N12's,
+``008ae3ae...``), was stopped during the derivative's record after the IRQ_LOW
+bench failed, and resumed at commit b77ccb8, where make rebuilt no layout
+stage. The derivative's sign-off ended::
+
+    PASS  drc          3 of 3 items passed, 3728 s
+    PASS  faults       16 of 16 items passed, 440 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fusilier128: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+and renewed its rows of ``runs/signoff.csv`` (the exceptions' bounds rose
+from 146.664 to 156.664 ns with the ``spi_cs_n`` bound of both functional
+modes). Its own clock report then failed::
+
+    core_clk: 4812 clock pins (16 of SRAMs)
+      insertion 2.470 ns at u_core.u_snapshot2.sram_wdata[13]$_DFF_PN0_/CLK (limit 3.50)
+      earliest  1.927 ns at u_core.u_training_ram.u_macro/A_BIST_CLK
+      skew      0.543 ns (limit 0.45)
+
+while its scan shift, four-state, BIST, pins and IRQ_LOW benches on the
+final netlist passed. Its timing with the fill is N12's, on the same DEF.
+
+The base's whole sign-off would not have ended within the session, so it
+was stopped as it started, and its layout was checked with sign-off's
+slack, clock and electrical checks instead::
+
+    FAIL  slack        62 of 63 items passed, 223 s
+            fail setup/func150/slow_1p08V_125C: -0.015675 ns (at least 0),
+            u_core.u_rls.stage[12]$_DFF_PN0_/Q to u_core.u_rls.p_entry[85]$_DFF_PN0_/D;
+            3 of 11638 endpoints miss, by 0.03405 ns in all
+    PASS  electrical   28 of 28 items passed, 223 s
+    PASS  clocks       33 of 33 items passed, 434 s
+
+B5, the same flow without the scan input buffers, had +0.178 ns, so the
+buffers' change to the placement moved the RLS engine's paths by about
+0.19 ns. The base's own clock report (skew 0.385 ns, insertion 2.345 ns),
+scan shift, four-state, BIST, pins and IRQ_LOW benches on its final netlist
+passed. Both misses stand in ``signoff/pending``; no routed ECO was run on
+either. CI17 (``.ci/run`` on a clean clone of commit b77ccb8 with an empty
+home, beside W27) passed 38 steps, 0 failed, in 1,017 s.
+
 Not run, and weaknesses
 -----------------------
 
@@ -257,3 +350,7 @@ Not run, and weaknesses
   seed 0 it is 77 over the goal.
 * The antenna check of N11's stage ``6_3`` ended without a message once, and
   passed when run again on the same database.
+* Not run at the head: the base's whole sign-off, timing with the fill, power,
+  drop, current density, views, DRC and LVS; the derivative's views, power
+  split, current density and strict antenna deck (W27's remaining steps were
+  stopped with the session); a ``--release`` run of either level.

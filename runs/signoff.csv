@@ -19,19 +19,19 @@ fusilier,timed_endpoints,53478
 fusilier,wire_length_um,3.22779e+06
 fusilier128,bench_cycles,7168
 fusilier128,bench_decisions,7168
-fusilier128,bench_workload_end_ns,158201
-fusilier128,bench_workload_start_ns,100361
-fusilier128,cell_area_um2,814978
+fusilier128,bench_workload_end_ns,158186
+fusilier128,bench_workload_start_ns,100346
+fusilier128,cell_area_um2,809407
 fusilier128,core_area_um2,2.3035e+06
 fusilier128,decisions_per_cycle,1
 fusilier128,die_area_um2,5.0176e+06
-fusilier128,excepted_endpoints,1246
+fusilier128,excepted_endpoints,1238
 fusilier128,exceptions,16
-fusilier128,hold_slack_ns,0.106665
-fusilier128,max_delays_ns,146.664
+fusilier128,hold_slack_ns,0.076231
+fusilier128,max_delays_ns,156.664
 fusilier128,period_ns,7.5
-fusilier128,power_mw,67.4275
-fusilier128,setup_slack_ns,0.127343
-fusilier128,synth_cells,42960
-fusilier128,timed_endpoints,54590
-fusilier128,wire_length_um,3.20436e+06
+fusilier128,power_mw,66.7376
+fusilier128,setup_slack_ns,0.074845
+fusilier128,synth_cells,42892
+fusilier128,timed_endpoints,54648
+fusilier128,wire_length_um,3.23751e+06
