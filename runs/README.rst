@@ -1309,3 +1309,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_6.rst``
+   * - CI18
+     - ``.ci/run`` on a clean clone of commit b3e1293, empty home
+     - CI, 38 passed, 0 failed, 903 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
