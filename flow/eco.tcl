@@ -15,7 +15,7 @@ set before [corner_slacks]
 puts "routed and extracted\n$before"
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_1_eco_limits_before.rpt
 
-# REPAIR
+# MARGINS
 # Limits first, then setup, then hold, and limits again on the hold
 # buffers, one of which had driven an SRAM data input from 190 um away
 # (run S6). Each margin is the largest residual of this session's slack
@@ -27,9 +27,21 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 # check stands more than 1.1 ns (setup) and 0.2 ns (hold) above the binding
 # one. The last step of setup repair may change clock cells, so it is left
 # out and the tree stays as built.
-set_repair_config
 set setup_margin 0.27
 set hold_margin 0.12
+
+# EDITS
+# The scan inputs, lone launch registers, late gated groups and early
+# capture groups of flow/eco_edits.tcl, routed in a round of their own, so
+# that the repair below times their nets on routed wires.
+source flow/eco_edits.tcl
+routed_repair [list eco_scan_inputs [list eco_lone_launch_registers $setup_margin] \
+  [list eco_late_gate_groups 0.40] [list eco_early_capture_groups $setup_margin 0.40]]
+set edited [corner_slacks]
+puts "after the edits\n$edited"
+
+# REPAIR
+set_repair_config
 routed_repair [list \
   repair_design \
   [list repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin] \
@@ -41,6 +53,6 @@ report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6
 
 set checks [route_checks 6_1_eco]
 puts $checks
-write_report 6_1_eco_summary.rpt "routed and extracted\n$before\nafter repair\n$after\n$checks"
+write_report 6_1_eco_summary.rpt "routed and extracted\n$before\nafter the edits\n$edited\nafter repair\n$after\n$checks"
 
 save_stage 6_1_eco

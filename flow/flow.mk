@@ -162,7 +162,7 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 .PHONY: route
 
 # ECO AND FINAL VIEWS
-$(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/common.tcl $(FUNC_SDC_FILES)) $(TOOL_SETTINGS)
+$(LAYOUT_DIR)/6_1_eco.odb: $(call hashed,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/eco_edits.tcl flow/common.tcl $(FUNC_SDC_FILES)) $(TOOL_SETTINGS)
 	$(call run_stage,eco,6_1_eco)
 
 $(LAYOUT_DIR)/6_2_eco_shift.odb: $(call hashed,$(LAYOUT_DIR)/6_1_eco.odb flow/eco_shift.tcl flow/common.tcl $(SHIFT_SDC_FILES))
