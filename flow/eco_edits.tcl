@@ -104,7 +104,9 @@ proc eco_raise_clock_pin {iterm} {
 # of the same pad, the hold delay that repair gives that register lay on the
 # scan link too, which the functional modes bound by one core period: 0.04
 # ns to spare without the fill in the base, and 0.01 ns with it in the
-# derivative (run W27). The buffer and its net are kept from later repair.
+# derivative (run W27). The buffer is kept from later repair. Its net runs
+# up to 2.4 mm, to a read register beside an SRAM: a buf_4 there gave an
+# edge of 0.39 ns at the flop, which costs setup time, hence the buf_16.
 set eco_scan_inputs {pad_adc_data_0 pad_adc_data_1 pad_adc_data_2 pad_adc_data_3}
 
 proc eco_scan_inputs {} {
@@ -139,7 +141,7 @@ proc eco_scan_inputs {} {
       puts "  chain $chain: $name stands already"
       continue
     }
-    set buffer [odb::dbInst_create $eco_block [$eco_db findMaster sg13g2_buf_4] $name]
+    set buffer [odb::dbInst_create $eco_block [$eco_db findMaster sg13g2_buf_16] $name]
     set net [odb::dbNet_create $eco_block "scan_in_$chain"]
     # The pad nets are kept from repair (keep_pad_nets), which bars this
     # connection too while the mark stands.
@@ -156,7 +158,6 @@ proc eco_scan_inputs {} {
     $buffer setPlacementStatus PLACED
     set removed [eco_remove_dangling $old]
     set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets "scan_in_$chain"]
     puts "  chain $chain: $flop/SCD from $name on [$pad_net getName], $removed stage(s) removed"
   }
 }
