@@ -12,15 +12,33 @@ module frontend_tb;
 
   always #3.75 core_clk = !core_clk;
 
+  // Each converter edge is placed at its absolute time, so that the 1 ps
+  // rounding of each delay does not add up: a half period rounded once and
+  // repeated ran the +100 ppm runs at 0 ppm and the -100 ppm runs at -200.
+  real  adc_edge = 0.0;
   initial begin
     forever begin
-      #(adc_half) adc_clk = 1'b1;
-      #(adc_half) adc_clk = 1'b0;
+      adc_edge = adc_edge + adc_half;
+      #(adc_edge - $realtime) adc_clk = 1'b1;
+      adc_edge = adc_edge + adc_half;
+      #(adc_edge - $realtime) adc_clk = 1'b0;
       if (adc_gap > 0.0) begin
-        #(adc_gap);
+        adc_edge = adc_edge + adc_gap;
         adc_gap = 0.0;
       end
     end
+  end
+
+  // The converter frequency that a run had, from its rising edges since
+  // the run's reset, against the offset that it asked for
+  real  requested_ppm = 0.0;
+  int   adc_edges = 0;
+  real  adc_first_edge = 0.0;
+  real  adc_last_edge = 0.0;
+  always @(posedge adc_clk) begin
+    if (adc_edges == 0) adc_first_edge = $realtime;
+    adc_last_edge = $realtime;
+    adc_edges++;
   end
 
   // DUT
@@ -309,6 +327,19 @@ module frontend_tb;
     if (true_overflows != 0) fail($sformatf("%0d writes into unread words", true_overflows));
     if (true_underflows != 0) fail($sformatf("%0d reads of unwritten words", true_underflows));
     if (flag_overflows != 0 || flag_underflows != 0) fail("buffer error flag raised");
+    check_ppm();
+  endtask
+
+  task automatic check_ppm();
+    real measured;
+    if (adc_edges < 1000) begin
+      fail($sformatf("%0d converter edges in the run, too few to measure its offset", adc_edges));
+      return;
+    end
+    measured = (10.0 * real'(adc_edges - 1) / (adc_last_edge - adc_first_edge) - 1.0) * 1.0e6;
+    $display("  converter offset %0.2f ppm over %0d edges, %0.2f ppm asked", measured, adc_edges, requested_ppm);
+    if (measured - requested_ppm > 1.0 || requested_ppm - measured > 1.0)
+      fail($sformatf("converter offset %0.2f ppm, not the %0.2f ppm asked", measured, requested_ppm));
   endtask
 
   // ppm is the offset of the converter clock frequency from 100 MHz
@@ -318,12 +349,14 @@ module frontend_tb;
     cvt_rst_n = 1'b0;
     want_data = 1'b0;
     adc_half = 5.0 / (1.0 + ppm * 1.0e-6);
+    requested_ppm = ppm;
     repeat (10) @(posedge core_clk);
     adc_gap = real'($urandom_range(0, 9999)) / 1000.0;
     repeat (10) @(posedge core_clk);
     clear_checker();
     clear_counts();
     checking = 1'b1;
+    adc_edges = 0;
     #1.0 cvt_rst_n = 1'b1;
     @(posedge adc_clk);
     #1.0 adc_rst_n = 1'b1;
