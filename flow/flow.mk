@@ -153,6 +153,33 @@ clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 
 .PHONY: cts global_route clock_report
 
+# DATAPATH RESET AT THE DECISION PINS
+# The paths from the datapath reset's register through the decision pair
+# registers' clears to the launch registers, which timing leaves out
+# unless told, in each functional mode at each corner on sign-off's
+# parasitics. The last run asks 2 ns more hold of the divided clock and
+# must fail.
+CLEAR_PATHS = CLEAR_STAGE=6_final CLEAR_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) $(PNR_FLAGS) flow/clear_paths.tcl
+
+clear-paths-final: $(LAYOUT_DIR)/6_final.odb flow/clear_paths.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	  name=6_final_clear_paths_$${mode}_$$corner; \
+	  CLEAR_MODE=$$mode CLEAR_CORNER=$$corner $(CLEAR_PATHS) > $(LAYOUT_DIR)/logs/$$name.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/$$name.rpt 2>/dev/null; \
+	  test $$status -eq 0 || { tail -n 5 $(LAYOUT_DIR)/logs/$$name.log; exit 1; }; \
+	done; done
+	@if CLEAR_MODE=func CLEAR_CORNER=fast CLEAR_HOLD_EXTRA=2.0 $(CLEAR_PATHS) \
+	    > $(LAYOUT_DIR)/logs/6_final_clear_paths_planted.log 2>&1; then \
+	  echo "clear-paths-final passed 2 ns more hold"; exit 1; \
+	elif grep -q "FAIL hold slack" $(LAYOUT_DIR)/logs/6_final_clear_paths_planted.log; then \
+	  echo "clear-paths-final rejects 2 ns more hold, as it must"; \
+	else \
+	  tail -n 5 $(LAYOUT_DIR)/logs/6_final_clear_paths_planted.log; echo "clear-paths-final failed otherwise on the planted hold"; exit 1; \
+	fi
+
+.PHONY: clear-paths-final
+
 # DETAILED ROUTE
 $(LAYOUT_DIR)/5_2_route.odb: $(call hashed,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl flow/common.tcl $(FUNC_SDC_FILES))
 	$(call run_stage,detail_route,5_2_route)
