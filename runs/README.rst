@@ -1319,3 +1319,58 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_6.rst``
+   * - U1
+     - W27's routed databases, ECO stage with scan input buffers, lone
+       launch registers and late gated groups
+     - ECO stage (flow's extraction); the derivative's stopped on a chain
+       whose first flop is on the pad's net
+     - base +0.042 (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
+   * - U2
+     - U1 with early capture groups
+     - ECO stage (flow's extraction)
+     - base +0.110, derivative +0.005 (flow)
+     -
+     -
+     -
+     -
+     - core clock skew 0.358 and 0.343 (flow's extraction)
+     - ``release_1_6.rst``
+   * - U3
+     - U2 with the scan input nets left to repair
+     - ECO stage (flow's extraction)
+     - base +0.110, derivative +0.005 (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
+   * - U4
+     - U3 with buf_16 scan input buffers (commit dc8b4f0)
+     - ECO stage (flow's extraction)
+     - base +0.160, derivative +0.010 (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
+   * - W28
+     - release 1.6, both levels, ``--record``, commit dc8b4f0, rebuilt from
+       the ECO stage on W27's build
+     - both levels: whole sign-off, SIGNOFF PASS 30 checks, records
+       written; 64 of 65 steps pass, the derivative's ``views-check``
+       fails (0.011 ns)
+     - +0.132 base (+0.006 with fill); +0.117 derivative (+0.074 with fill)
+     - 0
+     - +0.128 base (+0.071 with fill); +0.109 derivative (+0.111 with fill)
+     - derivative 3 tracks on 2 edges; base none (W27's global route)
+     - 0
+     - 40,709 and 42,892 cells; 67.20 and 66.75 mW
+     - ``release_1_6.rst``

@@ -1,4 +1,4 @@
-Release 1.6: mends at the pins, runs E1 to W27
+Release 1.6: mends at the pins, runs E1 to W28
 ==============================================
 
 Tests at the chip's pins found five faults and one loose constraint in
@@ -328,6 +328,144 @@ passed. Both misses stand in ``signoff/pending``; no routed ECO was run on
 either. CI17 (``.ci/run`` on a clean clone of commit b77ccb8 with an empty
 home, beside W27) passed 38 steps, 0 failed, in 1,017 s.
 
+Edits on the routed layouts (U1 to U4)
+--------------------------------------
+
+W27's two misses had causes that the routed repair could not reach: it
+resizes, and stopped with the base 0.029 ns short of 0 by its own
+extraction ("further steps gained less than they cost"). Read from sign-off's
+paths and clock arrivals:
+
+* Every base path under 0.25 ns at sign-off but five started at RLS
+  ``stage[12]``, which sat alone on a leaf of the tree at 2.254 ns, and ended
+  in the groups of the RLS diagonal and off-diagonal clock gates, whose
+  flops the clock reached at about 2.00 ns; the paths that those flops
+  launch had at least 1.16 ns to spare.
+* The derivative's latest 56 core clock pins, 2.46 ns against 2.24 ns for
+  the next, were the third snapshot gate's group. Its first scan flop lies
+  beside the pad of ``adc_data[3]``, 650 um from the others, and the tree
+  builder balanced the whole group to that one flop, four levels below
+  the gate.
+* The scan links shared their pad's net with the capture registers behind
+  the hold buffers that repair gives those registers, which the stitching
+  stage's own buffer had not kept apart: repair removed that buffer at
+  placement.
+
+The ECO stage (``flow/eco.tcl``) now runs four edits of
+``flow/eco_edits.tcl`` in a routed round of their own before its repair:
+a buffer on each pad's core-side net for its chain's first flop, kept from
+repair; a lone register whose launched paths lie under the setup margin
+moved above its leaf; a gate whose group ends more than 0.40 ns after the
+earliest core clock pin moved one level up its tree; and up to three
+buffers ahead of a gate whose group captures under the margin while its
+launched paths have time to spare, within the same skew target. Each was
+run on copies of W27's routed databases (``5_2_route``), stage ``6_1``
+alone, by the flow's own extraction (``func150``, slow corner; sign-off
+read 0.013 to 0.07 ns more on W27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits
+     - base setup after the repair
+     - derivative setup after the repair
+     - core clock skew
+   * - W27
+     - none
+     - -0.029
+     - +0.006
+     - derivative 0.543 (sign-off's parasitics)
+   * - U1
+     - scan input buffers (buf_4, their nets kept from repair), lone
+       launch registers, late gated groups
+     - +0.042; ``stage[12]`` and ``fault`` moved above their leaves; then
+       ``restart_pending`` to ``p_entry[42]`` bound
+     - stopped: chain 3's first flop sits on the pad's net itself, which
+       the script then tried to take off it; that case is now left as it is
+     -
+   * - U2
+     - U1 and early capture groups
+     - +0.110: two buffers ahead of each RLS gate; worst path chain 3's
+       scan link (0.389 ns through a buf_4 into 0.25 pF, an edge of 0.39
+       ns at the flop)
+     - +0.005; the third snapshot gate moved up one level
+     - base 0.358, derivative 0.343 (flow's extraction)
+   * - U3
+     - U2 with the scan input nets left to repair
+     - +0.110, the same: repair left the link alone
+     - +0.005
+     -
+   * - U4
+     - U3 with buf_16 scan input buffers
+     - +0.160; chain 3's link +0.23 ns better
+     - +0.010
+     -
+
+U4's edits are the head's (commits 3b76b50 and dc8b4f0). The base's
+U4 log::
+
+      u_core.u_rls.stage\[12\]$_DFF_PN0_/CLK moved to net clknet_6_19__f__1385_, 1 stage(s) removed
+      u_core.u_rls.u_off_diagonal_gate.u_cell: capture -0.006 ns, launch 1.143 ns, group ends 1.940 ns: eco_capture_delay_2 ahead of its clock
+      u_core.u_rls.u_off_diagonal_gate.u_cell: capture 0.089 ns, launch 1.038 ns, group ends 2.045 ns: eco_capture_delay_3 ahead of its clock
+
+and the derivative's::
+
+      u_core.u_snapshot2.u_sram_gate.u_cell: 56 sinks end at 2.372 ns, 0.549 ns after the earliest
+      u_core.u_snapshot2.u_sram_gate.u_cell/CLK moved to net clknet_2_1_0_core_clk_gate_branch21902, 0 stage(s) removed
+
+Record run W28
+--------------
+
+W28 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit
+dc8b4f0 with a copy of W27's build folder, so make rebuilt each level from
+its ECO stage (``6_1``) on: ECO, shift ECO, antenna ECO, final, GDS, then
+every step. The ECO stages gave U4's figures exactly. The two sign-off runs
+ended::
+
+    fusilier128: PASS  slack        63 of 63 items passed, 215 s
+    fusilier128: PASS  drc          3 of 3 items passed, 3227 s
+    fusilier128: SIGNOFF PASS fusilier128: 30 passed; not applicable: frozen, rebuilt, levels, record
+    fusilier:    PASS  slack        63 of 63 items passed, 269 s
+    fusilier:    PASS  drc          3 of 3 items passed, 3837 s
+    fusilier:    SIGNOFF PASS fusilier: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+and wrote both levels' rows of ``runs/signoff.csv``. Sign-off's worst
+setup (``func150``, slow) is now +0.132 ns in the base, on chain 3's scan
+link, and +0.117 ns in the derivative, on FFE 1's ``product[88]`` to
+``partial[48]``; the RLS ``stage`` to ``p_entry`` paths stand at +0.20 ns.
+Timing with the fill passed on both levels, 36 of 36 figures at least 0::
+
+    fusilier     func150  slow_1p08V_125C   setup 0.132 -> 0.006   hold 0.346 -> 0.319
+    fusilier     shift    fast_1p32V_m40C   setup 6.611 -> 6.520   hold 0.128 -> 0.071
+    fusilier128  func150  slow_1p08V_125C   setup 0.117 -> 0.074   hold 0.303 -> 0.212
+    fusilier128  func150  fast_1p32V_m40C   setup 1.311 -> 1.294   hold 0.109 -> 0.111
+
+The base's worst setup with the fill is RLS ``x_select[0]`` to multiplier
+0's ``product[26]``, +0.153 ns without the fill and +0.006 ns with it: the
+fill slows that path by 0.147 ns, against 0.043 ns on the derivative's
+worst. Both clock reports passed::
+
+    fusilier     skew 0.397 ns (limit 0.45), earliest u_core.u_rls.fault$_DFF_PN0_/CLK at 1.948 ns, insertion 2.345 ns
+    fusilier128  skew 0.358 ns (limit 0.45), earliest u_core.u_training_ram.u_macro/A_BIST_CLK at 1.927 ns, insertion 2.284 ns
+
+Of the 65 steps, 64 passed and one failed, the derivative's
+``views-check``::
+
+    spi_miso     spi_sclk  late   rise     13.815    13.826    +0.011
+    FAIL 1 of 16 arcs differ from flat timing by more than 0.01 ns, corner slow_1p08V_125C
+
+the model writer's excess of run V1 (*Hand-off views*), which the base's
+model carries too (+0.008 ns). It stands in ``signoff/pending``.
+
+``make clear-paths-final``, added after W28, was run for both levels in
+W28's clone at commit b29479f, on W28's layouts without a rebuild::
+
+    fusilier     hold 1.327 ns (fast), setup 1.859 ns (func150, slow); the planted 2 ns of hold fails 3 paths
+    fusilier128  hold 1.308 ns (fast), setup 2.066 ns (func150, slow); the planted 2 ns of hold fails 3 paths
+
+The routed pictures of the README are W28's final DEFs.
+
 Not run, and weaknesses
 -----------------------
 
@@ -335,22 +473,26 @@ Not run, and weaknesses
   specification, with clean preambles and no chance lookahead match; it
   holds the converter clock at four offsets, not between them, and times
   only the first flag in each direction.
-* ``tests/unit/frontend_tb.sv`` sets the converter's half period as a delay
-  at 1 ps precision, so its "+100 ppm" runs run at 0 ppm and its
-  "-100 ppm" runs at -200 ppm. ``elastic_tb`` places the edges at absolute
-  times and measures the offset in every run.
+* ``tests/unit/frontend_tb.sv`` rounded the converter's half period to
+  1 ps once and repeated it, so its "+100 ppm" runs ran at 0 ppm and its
+  "-100 ppm" runs at -200 ppm, through W27. It now places each edge at its
+  absolute time and measures each run's offset, within 0.06 ppm of the
+  asked one at the head; with the old generator put back its first run
+  fails (-199.96 ppm against -100).
 * The pins bench runs one clock phase at the 133.33 Mbaud bin, with no
   drift, and checks the decision pins at zero delay on the RTL and the
   netlists; no timed simulation of the datapath reset at the pins was run.
 * A datapath reset that asserts on a launch edge relies on the pair
-  register's clear arriving after the launch register's hold window, since
-  timing does not follow paths through clear pins; this rests on the reset
-  tree's delay, not on a timed check.
+  register's clear arriving after the launch register's hold window, which
+  timing leaves out. ``make clear-paths-final`` now times those paths with
+  the clear arcs enabled (W28, above); it runs in ``make signoff`` from
+  commit b29479f, after W28.
 * The derivative's cell count rests on the draw that synthesis keeps; with
   seed 0 it is 77 over the goal.
 * The antenna check of N11's stage ``6_3`` ended without a message once, and
   passed when run again on the same database.
-* Not run at the head: the base's whole sign-off, timing with the fill, power,
-  drop, current density, views, DRC and LVS; the derivative's views, power
-  split, current density and strict antenna deck (W27's remaining steps were
-  stopped with the session); a ``--release`` run of either level.
+* The base's setup with the fill is +0.006 ns (``func150``, slow).
+* The derivative's ``views-check`` fails by 0.001 ns (W28, above).
+* Not run at the head: a ``--release`` run of either level. W28 ran at
+  commit dc8b4f0; the ``frontend_tb`` and ``clear-paths-final`` commits
+  after it were run on their own (above), and CI ran at the head.
