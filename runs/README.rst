@@ -1374,3 +1374,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 0
      - 40,709 and 42,892 cells; 67.20 and 66.75 mW
      - ``release_1_6.rst``
+   * - CI19
+     - ``.ci/run`` on a clean clone of commit a041264, empty home
+     - CI, 38 passed, 0 failed, 835 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``

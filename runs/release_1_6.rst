@@ -464,7 +464,9 @@ W28's clone at commit b29479f, on W28's layouts without a rebuild::
     fusilier     hold 1.327 ns (fast), setup 1.859 ns (func150, slow); the planted 2 ns of hold fails 3 paths
     fusilier128  hold 1.308 ns (fast), setup 2.066 ns (func150, slow); the planted 2 ns of hold fails 3 paths
 
-The routed pictures of the README are W28's final DEFs.
+The routed pictures of the README are W28's final DEFs. CI19 (``.ci/run``
+on a clean clone of commit a041264 with an empty home) passed 38 steps, 0
+failed, in 835 s.
 
 Not run, and weaknesses
 -----------------------
