@@ -9,17 +9,17 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 # PAD ROWS
-# Pad rows start 140 um inside the die edge (70 um seal-ring offset and the
-# 70 um bond pad), with 180 um corner cells.
+# Pad rows start 139 um inside the die edge (69 um seal-ring offset and the
+# 70 um bond pad), with 180 um corner cells, so each row holds 1602 um.
 make_fake_io_site -name IOLibSite -width 1 -height 180
 make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
-  -corner_site IOLibCSite -offset 140
+  -corner_site IOLibCSite -offset 139
 
 # PAD MAP
 # Slots count from west to east on N and S, from south to north on W and E.
-# The 80 um pad cells abut: slot k starts at 320 + 80 (k - 1) um, right after
-# the 180 um corner cell.
+# The 80 um pad cells abut from 319 um on, right after the 180 um corner
+# cell, except on the far side of an IOVdd pad.
 set pad_map {
   IO_WEST {
     pad_adc_data_0 pad_adc_data_1 pad_adc_data_2 pad_iovdd_w0 pad_iovss_w0
@@ -47,11 +47,20 @@ set pad_map {
   }
 }
 
+# The kit's IOVdd cell has guard-ring contacts 0.085 um inside its east
+# edge, which break the 0.18 um contact spacing (Cnt.b) against any pad that
+# abuts it there. A 1 um I/O filler goes after each, in slot order, which is
+# that edge in all four rows.
+set spaced_masters {sg13g2_IOPadIOVdd}
+set block [ord::get_db_block]
 foreach {row pads} $pad_map {
-  set slot 0
+  set location 319
   foreach pad $pads {
-    place_pad -row $row -location [expr {320 + 80 * $slot}] $pad
-    incr slot
+    place_pad -row $row -location $location $pad
+    incr location 80
+    if {[[[$block findInst $pad] getMaster] getName] in $spaced_masters} {
+      incr location 1
+    }
   }
 }
 
@@ -71,7 +80,6 @@ remove_io_rows
 # The port pins are moved from TopMetal2 to the bond pads' own Metal5.
 # Sign-off counts a port's pin as wire of its net, and signals may not rise
 # above Metal5; the bond pad's stack still joins every layer to the top.
-set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set moved 0
 foreach bterm [$block getBTerms] {

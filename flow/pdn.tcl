@@ -14,10 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE RING AND MESH
 # TopMetal1 and TopMetal2 carry no signals, so the mesh is sized for drop and
-# current alone.
+# current alone. The TopMetal2 sides of the ring stand 5 um apart, because
+# the kit asks that much beside a line over 5 um wide for a parallel run of
+# over 50 um (TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} \
-  -spacings {3.0 3.0} -core_offsets {4.0 4.0} -connect_to_pads
+  -spacings {3.0 5.0} -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # Each upright strap reaches every rail of its net through a via stack that
 # takes Metal2 to Metal4 tracks. At a 25.2 um pitch the stack columns held

@@ -8,8 +8,9 @@ from pathlib import Path
 
 # FLOORPLAN TARGETS
 PAD_CHANNEL = 80.0
-PAD_RING_START = 320.0
+PAD_RING_START = 319.0
 PAD_PITCH = 80.0
+PAD_SPACER = ("sg13g2_IOPadIOVdd", "sg13g2_Filler200", 1.0)
 PIN_CHANNEL = 60.0
 HALO = 10.0
 MAX_UTILIZATION = 0.70
@@ -140,7 +141,7 @@ def inside(box, outer, tolerance=0.01):
 
 
 def side_of(box, die):
-    # A pad's outer edge lies 140 um inside the die edge of its own side.
+    # A pad's outer edge lies 139 um inside the die edge of its own side.
     if box[1] <= 200:
         return "south"
     if box[3] >= die - 200:
@@ -176,15 +177,28 @@ def check_pads(check, design, sizes, die):
     check.expect(decision == list(range(decision[0], decision[0] + 4)),
                  f"decision pads are not together: slots {decision}")
     # The ring is pad-limited: the 20 pads of a side abut, from the corner
-    # cell at 320 um on, with no I/O filler between them.
+    # cell at 319 um on, but for a 1 um I/O filler after each IOVdd pad. The
+    # side's last 1 um, before the far corner, holds the other filler.
+    spaced, spacer, gap = PAD_SPACER
+    fillers = {name: c for name, c in design["components"].items() if c["master"].startswith("sg13g2_Filler")}
     for side in SIDE_SIGNALS:
-        along = sorted((box_of(pads[name], sizes)[0 if side in ("north", "south") else 1], name)
-                       for name in pads if slots[name][0] == side)
-        starts = [round(start, 3) for start, _ in along]
-        check.expect(starts == [PAD_RING_START + PAD_PITCH * k for k in range(20)],
-                     f"{side} pads do not abut from {PAD_RING_START:g} um at a {PAD_PITCH:g} um pitch")
-    fillers = [c for c in design["components"].values() if c["master"].startswith("sg13g2_Filler")]
-    check.expect(not fillers, f"{len(fillers)} I/O fillers in a ring of abutted pads")
+        along = 0 if side in ("north", "south") else 1
+        ordered = sorted((box_of(pads[name], sizes)[along], name) for name in pads if slots[name][0] == side)
+        expected, start = [], PAD_RING_START
+        for _, name in ordered:
+            expected.append(start)
+            start += PAD_PITCH + (gap if pads[name]["master"] == spaced else 0.0)
+        starts = [round(start, 3) for start, _ in ordered]
+        check.expect(starts == expected,
+                     f"{side} pads do not abut from {PAD_RING_START:g} um at a {PAD_PITCH:g} um pitch "
+                     f"with {gap:g} um after each {spaced}")
+        spacers = sorted(round(box_of(c, sizes)[along], 3) for c in fillers.values()
+                         if side_of(box_of(c, sizes), die) == side)
+        wanted = sorted([round(box_of(pads[name], sizes)[along + 2], 3) for _, name in ordered
+                         if pads[name]["master"] == spaced] + [round(start, 3)])
+        check.expect(spacers == wanted, f"{side} I/O fillers start at {spacers} um, expected {wanted}")
+    others = sorted({c["master"] for c in fillers.values()} - {spacer})
+    check.expect(not others, f"I/O fillers other than {spacer}: {others}")
     corners = [c for c in design["components"].values() if c["master"] == "sg13g2_Corner"]
     check.expect(len(corners) == 4, f"{len(corners)} corner cells, expected 4")
     bonds = [c for c in design["components"].values() if c["master"] == "bondpad_70x70"]
