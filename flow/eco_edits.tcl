@@ -57,8 +57,17 @@ proc eco_remove_dangling {net} {
     if {![eco_is_repeater $inst] || [$inst isDoNotTouch]} {
       break
     }
+    # A stage on a kept net (a pad net) leaves it with the mark lifted,
+    # because the mark bars every disconnection from that net.
     set input [[$inst findITerm A] getNet]
+    set kept [expr {$input != "NULL" && [$input isDoNotTouch]}]
+    if {$kept} {
+      $input setDoNotTouch 0
+    }
     odb::dbInst_destroy $inst
+    if {$kept} {
+      $input setDoNotTouch 1
+    }
     odb::dbNet_destroy $net
     incr removed
     set net $input
