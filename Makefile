@@ -114,7 +114,7 @@ FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 # Steps of each level, and steps that read the RTL's units or the pads'
 # Liberty alone and run once.
-SIGNOFF_STEPS := final gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final clear-paths-final \
+SIGNOFF_STEPS := final gds check_gds antenna-start check-sources signoff-run fill-timing views views-check pad-map clock-final clear-paths-final \
   scan-shift-final xstate bist-gate check-em check-utilization power-reports power-split bench-cdc \
   bench-cdc-final gated-flops antenna-collect irq-bench-rtl irq-bench-synth irq-bench-final pins-bench-rtl pins-bench-final \
   eco-map-check equiv-final bin-screen

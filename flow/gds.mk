@@ -25,15 +25,21 @@ $(FINAL_GDS): $(call hashed,$(FINAL_DEF) flow/gds.py flow/gds_fill.py)
 gds: $(FINAL_GDS)
 
 # GDS CHECKS
-# The kit's density rules on the whole die, and its main and extra rules on
-# two windows: the SW corner (seal ring, corner cell, bond pads, fill) and a
-# patch of the core at an SRAM's edge. The last run leaves out the technology
-# LEF, whose vias then fail to stream, and must fail.
-GDS_WINDOWS ?= 0,0,400,400 1000,1000,1150,1150
+# The kit's density rules on the whole die, and its main and extra rules
+# with the recommended ones on windows: the SW corner (seal ring, corner
+# cell, bond pads, fill), a patch of the core at an SRAM's edge, the four
+# bands between the pad ring and the core (core ring and pad stubs), and
+# every joint between two cells of the pad ring, 6 um to each side. The last
+# run leaves out the technology LEF, whose vias then fail to stream, and
+# must fail.
+GDS_WINDOWS ?= 0,0,400,400 1000,1000,1150,1150 \
+  150,300,2090,362 150,1879,2090,1940 300,362,360,1879 1880,362,1940,1879
+GDS_PAD_JOINTS ?= 6
 
 check_gds: $(FINAL_GDS) flow/gds_check.py
 	$(GDS_PYTHON) flow/gds_check.py --gds $(FINAL_GDS) --top $(GDS_TOP) --run-dir $(GDS_SCRATCH)/drc \
-	  --threads $(GDS_THREADS) $(addprefix --window ,$(GDS_WINDOWS)) | tee $(LAYOUT_DIR)/reports/6_gds_drc.rpt; \
+	  --threads $(GDS_THREADS) $(addprefix --window ,$(GDS_WINDOWS)) --pad-joints $(GDS_PAD_JOINTS) \
+	  | tee $(LAYOUT_DIR)/reports/6_gds_drc.rpt; \
 	  exit $${PIPESTATUS[0]}
 	@if $(GDS_MERGE) $(addprefix --lef ,$(filter-out %_tech.lef,$(LAYOUT_LEFS))) --def $(FINAL_DEF) \
 	  --out $(GDS_SCRATCH)/no_tech_lef.gds --work $(GDS_SCRATCH)/no_tech_lef > $(GDS_SCRATCH)/no_tech_lef.log 2>&1; then \

@@ -1,5 +1,7 @@
 import argparse
 import collections
+import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -14,9 +16,13 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--run-dir", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--jobs", type=int, default=4, help="deck runs side by side")
 parser.add_argument("--window", action="append", default=[], help="x1,y1,x2,y2 in um: the main deck on that clip")
 parser.add_argument("--edge", type=float, default=3.0, help="markers this close to a clip's edge are listed apart")
+parser.add_argument("--pad-joints", type=float, default=0.0, metavar="UM",
+                    help="the main deck on every joint between two cells of the pad ring, UM to each side")
 parser.add_argument("--no-density", action="store_true", help="the windows alone, while working")
+parser.add_argument("--no-wide", action="store_true", help="no wide-line spacing check, while working")
 args = parser.parse_args()
 
 deck = Path(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "run_drc.py")
@@ -25,8 +31,31 @@ if not deck.is_file() or not Path(args.gds).is_file():
 run_dir = Path(args.run_dir)
 
 
+def placements(root, top):
+    """{cell: [transformations into top]} from a report's cell list, through every level."""
+    parents = {}
+    for cell in root.iterfind("cells/cell"):
+        name = cell.findtext("name")
+        if cell.findtext("variant"):
+            name += ":" + cell.findtext("variant")
+        parents[name] = [(ref.findtext("parent"), db.DCplxTrans.from_s(ref.findtext("trans")))
+                         for ref in cell.iterfind("references/ref")]
+    found = {top: [db.DCplxTrans()]}
+
+    def resolve(name, depth=0):
+        if name not in found:
+            if depth > 20 or name not in parents or not parents[name]:
+                sys.exit(f"the report places cell {name} nowhere under {top}")
+            found[name] = [outer * trans for parent, trans in parents[name] for outer in resolve(parent, depth + 1)]
+        return found[name]
+
+    for name in parents:
+        resolve(name)
+    return found
+
+
 def markers(folder, top):
-    """{rule: [marker boxes in um]} from every report in folder, which must name top."""
+    """{rule: [marker boxes in um, in top's coordinates]} from every report in folder, which must name top."""
     reports = sorted(folder.glob("*.lyrdb"))
     if not reports:
         sys.exit(f"the deck left no report in {folder}")
@@ -35,12 +64,21 @@ def markers(folder, top):
         root = ElementTree.parse(report).getroot()
         if root.findtext("top-cell") != top or root.find("items") is None:
             sys.exit(f"{report} is no report on {top}")
+        # A marker inside a cell is given in that cell's coordinates, once for
+        # all its placements.
+        places = placements(root, top)
         for item in root.iterfind("items/item"):
             rule = item.findtext("category", "").strip("'\"")
+            cell = item.findtext("cell", top)
+            if cell not in places:
+                sys.exit(f"{report} has a marker in cell {cell}, which it places nowhere")
             values = " ".join(value.text or "" for value in item.iterfind("values/value"))
             points = [tuple(map(float, pair.split(","))) for pair in re.findall(r"-?\d[\d.e+-]*,-?\d[\d.e+-]*", values)]
-            xs, ys = zip(*points) if points else ((0.0,), (0.0,))
-            found[rule].append(db.DBox(min(xs), min(ys), max(xs), max(ys)))
+            if not points:
+                sys.exit(f"{report} has a marker of {rule} without coordinates")
+            xs, ys = zip(*points)
+            for trans in places[cell]:
+                found[rule].append(db.DBox(min(xs), min(ys), max(xs), max(ys)).transformed(trans))
     return found
 
 
@@ -66,32 +104,129 @@ def show(title, found):
     return count
 
 
-# DENSITY
-failed = 0
-if not args.no_density:
-    failed += show("density", run(args.gds, args.top, run_dir / "density", ["--density_only", f"--density_thr={args.threads}"]))
+# WIDE-LINE SPACING
+# The kit's rules for the space beside a wide line (M1.e, M1.f, Mn.e, Mn.f
+# and TM2.bR) check the layer against its own wide part with shielding, so
+# a pair of lines that are both wide shields itself and is never reported.
+# The same rules run here on the whole die without shielding, with the kit's
+# values.
+WIDE_RULES = [("M1", ["Metal1"]), ("Mn", ["Metal2", "Metal3", "Metal4", "Metal5"]), ("TM2", ["TopMetal2"])]
+LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+          "TopMetal2": (134, 0)}
 
-# WINDOWS
-# A clip cuts shapes at its edge, so markers there are counted apart.
-if args.window:
+
+def wide_line_spacing(gds, top_name):
+    values = json.loads(Path(deck.parent, "rule_decks", "sg13g2_tech_default.json").read_text())
+    rules = {}
+    for section in values.values():
+        if isinstance(section, dict):
+            rules.update(section)
     layout = db.Layout()
-    layout.read(args.gds)
-    for at, window in enumerate(args.window):
-        box = db.DBox(*map(float, window.split(",")))
-        clip = layout.cell(layout.clip(layout.cell(args.top).cell_index(), box))
-        clip.name = f"{args.top}_window{at}"
-        folder = run_dir / f"window{at}"
-        folder.mkdir(parents=True, exist_ok=True)
-        clip_file = folder / f"window{at}.gds"
-        options = db.SaveLayoutOptions()
-        options.gds2_write_timestamps = False
-        options.add_cell(clip.cell_index())
-        layout.write(str(clip_file), options)
-        found = run(clip_file, clip.name, folder, [f"--mp={args.threads}", "--no_density"])
-        inner = box.enlarged(-args.edge, -args.edge)
-        inside = {rule: [one for one in boxes if one.inside(inner)] for rule, boxes in found.items()}
-        edge = {rule: [one for one in boxes if not one.inside(inner)] for rule, boxes in found.items()}
-        failed += show(f"window {window}", {rule: boxes for rule, boxes in inside.items() if boxes})
-        show(f"window {window}, at the clip's edge (not counted)", {rule: boxes for rule, boxes in edge.items() if boxes})
+    layout.read(gds)
+    top = layout.cell(top_name)
+    if top is None:
+        sys.exit(f"{gds} has no cell {top_name}")
+    found = {}
+    for prefix, names in WIDE_RULES:
+        for suffix in (["bR"] if prefix == "TM2" else ["e", "f"]):
+            key = f"{prefix}_{suffix}"
+            if not all(name in rules for name in (key, key + "_w", key + "_cr")):
+                sys.exit(f"the kit's rule values hold no {key}, {key}_w and {key}_cr")
+            space, width, run_length = (float(rules[name]) / layout.dbu for name in (key, key + "_w", key + "_cr"))
+            for name in names:
+                index = layout.find_layer(*LAYERS[name])
+                if index is None:
+                    sys.exit(f"{gds} has no {name} layer")
+                metal = db.Region(top.begin_shapes_rec(index)).merged()
+                wide = metal.sized(-int(width / 2)).sized(int(width / 2))
+                pairs = wide.separation_check(metal, int(round(space)), False, db.Metrics.Projection, None,
+                                              int(round(run_length)) + 1, None, False,
+                                              db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
+                                              db.Region.IgnoreProperties,
+                                              db.ZeroDistanceMode.NeverIncludeZeroDistance)
+                boxes = {pair.bbox() for pair in pairs.each()}
+                found[f"{prefix}.{suffix} ({name})"] = [box.to_dtype(layout.dbu) for box in sorted(boxes, key=str)]
+    return found
+
+
+# CLIPS
+# A clip cuts shapes at its edge, so markers there are counted apart. The
+# kit's I/O cells overlap their neighbours by their guard rings, and
+# sign-off does not read inside them, so every joint between two cells of
+# the ring is cut out with its full depth, in one clip for each side.
+RING_CELL = re.compile(r"sg13g2_(IOPad|Filler|Corner)")
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"{args.gds} has no cell {args.top}")
+clips = []
+for at, window in enumerate(args.window):
+    box = db.DBox(*map(float, window.split(",")))
+    clips.append((f"window {window}", f"window{at}", [box.to_itype(layout.dbu)]))
+
+if args.pad_joints > 0:
+    ring = [inst.bbox() for inst in top.each_inst() if RING_CELL.match(inst.cell.name)]
+    if len(ring) < 84:
+        sys.exit(f"{len(ring)} cells of the pad ring in {args.gds}, expected at least 84")
+    side = int(args.pad_joints / layout.dbu)
+    depth = int(5.0 / layout.dbu)
+    die = top.bbox()
+    sides = collections.defaultdict(list)
+    for first in range(len(ring)):
+        for second in range(first + 1, len(ring)):
+            common = ring[first] & ring[second]
+            if common.empty():
+                continue
+            joint = common.enlarged(side, depth) if common.width() < common.height() else common.enlarged(depth, side)
+            centre = joint.center()
+            nearest = min((centre.x - die.left, "west"), (die.right - centre.x, "east"),
+                          (centre.y - die.bottom, "south"), (die.top - centre.y, "north"))[1]
+            sides[nearest].append(joint)
+    count = sum(map(len, sides.values()))
+    if count < 84 or len(sides) != 4:
+        sys.exit(f"{count} joints on {len(sides)} sides between {len(ring)} cells of the pad ring, "
+                 "expected at least 84 on 4")
+    print(f"pad ring: {count} joints between {len(ring)} cells")
+    for name, joints in sorted(sides.items()):
+        clips.append((f"pad ring joints, {name}", f"joints_{name}", joints))
+
+jobs = []
+for title, name, boxes in clips:
+    folder = run_dir / name
+    folder.mkdir(parents=True, exist_ok=True)
+    cell = layout.create_cell(f"{args.top}_{name}")
+    for clip in layout.multi_clip(top.cell_index(), boxes):
+        cell.insert(db.CellInstArray(clip, db.Trans()))
+    clip_file = folder / f"{name}.gds"
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    options.add_cell(cell.cell_index())
+    layout.write(str(clip_file), options)
+    inner = [box.to_dtype(layout.dbu).enlarged(-args.edge, -args.edge) for box in boxes]
+    jobs.append((title, inner, (clip_file, cell.name, folder, [f"--mp={args.threads}", "--no_density"])))
+if not args.no_density:
+    jobs.insert(0, ("density", None, (args.gds, args.top, run_dir / "density",
+                                      ["--density_only", f"--density_thr={args.threads}"])))
+
+# RUNS
+# The deck's extra rules run on one core, so the clips run side by side
+# while the wide-line check runs here.
+failed = 0
+with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    results = [pool.submit(run, *arguments) for _, _, arguments in jobs]
+    if not args.no_wide:
+        wide = wide_line_spacing(args.gds, args.top)
+        print(f"wide-line spacing: {len(wide)} rule and layer pairs checked")
+        failed += show("wide-line spacing, whole die", {rule: boxes for rule, boxes in wide.items() if boxes})
+    for (title, inner, _), result in zip(jobs, results):
+        found = result.result()
+        if inner is None:
+            failed += show(title, found)
+            continue
+        inside = {rule: [one for one in boxes if any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
+        edge = {rule: [one for one in boxes if not any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
+        failed += show(title, {rule: boxes for rule, boxes in inside.items() if boxes})
+        show(f"{title}, at the clip's edge (not counted)", {rule: boxes for rule, boxes in edge.items() if boxes})
 
 sys.exit(1 if failed else 0)
