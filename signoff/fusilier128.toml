@@ -100,6 +100,11 @@ says = "core_reset_release"
 patch = "tests/faults/gate_mem_data_read.patch"
 fails = "bench"
 
+# A reset in the save's second cycle must leave every profile-valid bit at 0.
+[[fault]]
+patch = "tests/faults/profile_save_word1_no_reset.patch"
+fails = "bench:run/test=resets"
+
 # The IRQ_LOW bench on the RTL: each fault must fail the check named.
 [[fault]]
 name = "irq_low_polarity_ignored"

@@ -1185,6 +1185,148 @@ module fusilier_tb;
     bench_traffic_check(1, 7, {what, ": bursts after the clock restarted"});
   endtask
 
+  // RESETS AROUND THE SAVE
+  // The last payload decision of a burst is L = n0 + 26 + 32 * TRAIN.WORDS
+  // + 64 * PAYLOAD.BLOCKS, and the save writes word 1 of the profile in
+  // c(L) + 15. Each step of a sweep sends its own burst and times the reset
+  // from the rise of the preamble interrupt, which lies a fixed number of
+  // cycles after c(n0). Pins such as the decision outputs would not do,
+  // because their phase to c(L) changes with every chip reset.
+  localparam int SAVE_WORD1_CYCLE   = 26 + 15;   // from c(n0), without the training and payload
+  localparam int PREAMBLE_IRQ_CYCLE = 7;         // match in c(n0) + 4, then pulse, IRQ_STATUS and irq
+
+  function automatic int save_word1_cycle(input int train_words, input int payload_blocks);
+    return SAVE_WORD1_CYCLE + 32 * train_words + 64 * payload_blocks;
+  endfunction
+
+  // The chip reset asserts one cycle later at each step, from 6 cycles
+  // before the save's second cycle to 5 after it. Whatever the step, it must
+  // leave every profile-valid bit and NODE at 0. The early steps cut the
+  // payload and the late ones let it out whole, which shows that the sweep
+  // lies around the end of the burst.
+  localparam int SAVE_RESET_STEPS = 12;
+  localparam int SAVE_RESET_LEAD  = 6;
+
+  task automatic save_chip_reset_test();
+    int received_from;
+    int expected_from;
+    int received;
+    int cut_steps;
+    int whole_steps;
+
+    cut_steps   = 0;
+    whole_steps = 0;
+    for (int step = 0; step < SAVE_RESET_STEPS; step++) begin
+      string what;
+      what = $sformatf("chip reset at step %0d around the save", step);
+      setup_bench_traffic(1, 1, TRAFFIC_CTRL);
+      reg_write(ADDR_IRQ_EN, 24'h000002);
+      received_from = u_monitor.count;
+      expected_from = expected_count;
+      push_burst(16 + step, 1'b1);
+      push_idle(48);
+
+      wait (irq == 1'b1);
+      #((save_word1_cycle(1, 1) - PREAMBLE_IRQ_CYCLE - SAVE_RESET_LEAD + step) * core_period + 1ns);
+      chip_reset(100ns);
+      u_adc.select_pattern(1'b1);
+      u_adc.clear_stream();
+
+      received = u_monitor.count - received_from;
+      if (received < 64)
+        cut_steps++;
+      else
+        whole_steps++;
+      check(received <= 64, $sformatf("%s: %0d decisions of a payload of 64", what, received));
+      check_decisions(received_from, expected_from, (received < 64) ? received : 64, what);
+      expected_count = expected_from;
+
+      #50ns;
+      reg_expect(ADDR_PVALID_LO, 24'h0, 24'hFFFFFF, {what, ": PVALID_LO"});
+      reg_expect(ADDR_PVALID_HI, 24'h0, 24'hFFFFFF, {what, ": PVALID_HI"});
+      reg_expect(ADDR_NODE, 24'h0, 24'hFFFFFF, {what, ": NODE"});
+      wait_release(what);
+    end
+    note($sformatf("chip reset around the save: %0d steps cut the payload, %0d let it out whole", cut_steps, whole_steps));
+    check(cut_steps >= 2 && whole_steps >= SAVE_RESET_LEAD,
+          $sformatf("chip reset sweep does not hold the end of the burst (%0d steps cut it, %0d not)",
+                    cut_steps, whole_steps));
+  endtask
+
+  // A write of DP_RST takes effect within eight core cycles of its 32nd SPI
+  // clock edge, and the datapath reset follows one cycle later. The 32nd edge
+  // moves from 12 cycles before the save's second cycle to 3 after it, so
+  // one step lands in that cycle. The frame starts about 1.6 us ahead of its
+  // 32nd edge, so the payload takes four blocks to keep the start after the
+  // preamble interrupt. NODE keeps its burst count through the reset and
+  // counts the burst only once the reset comes after the end state, which
+  // shows that the sweep holds the save.
+  localparam int SAVE_DP_RST_STEPS = 16;
+  localparam int SAVE_DP_RST_LEAD  = 12;
+
+  task automatic save_datapath_reset_test();
+    logic [23:0] values [0:127];
+    logic [23:0] previous;
+    logic [31:0] response;
+    realtime     start;
+    int          received_from;
+    int          expected_from;
+    int          received;
+    int          first_counted;
+    bit          ordered;
+
+    reg_write(ADDR_PAYLOAD, 24'd4);
+    bench_payload_blocks = 4;
+    reg_write(ADDR_IRQ_EN, 24'h000002);
+    first_counted = -1;
+    ordered       = 1'b1;
+    for (int step = 0; step < SAVE_DP_RST_STEPS; step++) begin
+      string what;
+      what = $sformatf("DP_RST at step %0d around the save", step);
+      reg_write(ADDR_IRQ_STATUS, 24'h000002);
+      reg_read(ADDR_NODE, previous);
+      received_from = u_monitor.count;
+      expected_from = expected_count;
+      push_burst(1 + step, 1'b1);
+      push_idle(48);
+
+      wait (irq == 1'b1);
+      start = $realtime + (save_word1_cycle(1, 4) - PREAMBLE_IRQ_CYCLE - SAVE_DP_RST_LEAD + step) * core_period
+              - 25ns - 31 * 50ns;
+      if (start > $realtime)
+        #(start - $realtime);
+      else
+        check(1'b0, $sformatf("%s: write came %0t late", what, $realtime - start));
+      spi_frame({1'b1, ADDR_CTRL, TRAFFIC_CTRL | (24'h1 << CTRL_DP_RST)}, response);
+      reg_write(ADDR_CTRL, TRAFFIC_CTRL);
+
+      received = u_monitor.count - received_from;
+      check(received <= 64 * 4, $sformatf("%s: %0d decisions of a payload of %0d", what, received, 64 * 4));
+      check_decisions(received_from, expected_from, (received < 64 * 4) ? received : 64 * 4, what);
+      expected_count = expected_from;
+
+      read_sequence(ADDR_NODE, 3, values);
+      check(values[ADDR_PVALID_LO] == 24'h0, $sformatf("%s: PVALID_LO reads %06h, expected 0", what, values[ADDR_PVALID_LO]));
+      check(values[ADDR_PVALID_HI] == 24'h0, $sformatf("%s: PVALID_HI reads %06h, expected 0", what, values[ADDR_PVALID_HI]));
+      check(values[ADDR_NODE][7:0] == 8'h0 &&
+            (values[ADDR_NODE][23:8] == previous[23:8] || values[ADDR_NODE][23:8] == 16'(previous[23:8] + 1)),
+            $sformatf("%s: NODE reads %06h after %06h", what, values[ADDR_NODE], previous));
+      if (values[ADDR_NODE][23:8] != previous[23:8]) begin
+        if (first_counted < 0)
+          first_counted = step;
+      end else if (first_counted >= 0)
+        ordered = 1'b0;
+    end
+    note($sformatf("DP_RST around the save: bursts counted from step %0d on", first_counted));
+    check(ordered && first_counted >= 3 && first_counted <= SAVE_DP_RST_STEPS - 3,
+          $sformatf("DP_RST sweep does not hold the end of the burst (counted from step %0d)", first_counted));
+
+    reg_write(ADDR_IRQ_EN, 24'h000000);
+    reg_write(ADDR_IRQ_STATUS, 24'h000002);
+    reg_write(ADDR_PAYLOAD, 24'd1);
+    bench_payload_blocks = 1;
+  endtask
+
   task automatic test_resets();
     u_adc.start_clock(10000, 2100);
     bring_up("resets");
@@ -1199,6 +1341,8 @@ module fusilier_tb;
     reset_in_frame_test();
     reset_word_phase_test();
     stopped_converter_reset_test();
+    save_datapath_reset_test();
+    save_chip_reset_test();
   endtask
 
   // CONVERTER AT ITS PPM LIMITS
