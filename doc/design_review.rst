@@ -10,7 +10,9 @@ whether the named test or run exists and passes at the commit that the README
 gives. Runs named W2, W3, R5, A1 and A2 are recorded in ``runs/``. Row 20
 is the change of outline at RTL freeze, read against the requirements, the
 plan and the built layout's records. Rows 21 to 25 are the reading of
-release 1.1 before its change.
+release 1.1 before its change. Rows 42 and 43 are faults of the layout that
+the kit's rule decks showed on cuts of the final GDS, where sign-off reads
+no marker.
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +663,31 @@ checked and found sound.
      - ``signoff lock`` with the new cases present
      - closed: ``lock`` 3 of 3 items with the ``n128_`` cases present
        (W20, W23)
+   * - 42
+     - The kit's IOVDD cell has guard-ring contacts 0.085 um inside its
+       east edge, and every other pad's lie 0.09 um inside its west edge.
+       Abutted, the four IOVDD pads broke the contact spacing (Cnt.b,
+       0.18 um) against the next pad, at (240.5, 640.0), (1999.5, 640.0),
+       (1600.0, 2003.2) and (1680.0, 236.8) um. Sign-off reads no cut
+       inside a pad.
+     - high
+     - Pad rows start 139 um inside the die edge, and a 1 um I/O filler
+       follows each IOVDD pad. The other 1 um ends the side.
+     - ``tests/check_floorplan.py`` (pad positions and fillers, in CI);
+       ``make check_gds``: the kit's main and extra rules on every joint of
+       the pad ring, in ``make signoff``
+     - open until the next sign-off run: both fail on the old ring (8
+       failures, Cnt.b at the four joints)
+   * - 43
+     - The core ring's TopMetal2 sides (S and N) stood 3 um apart over
+       their 1,560 um, under the 5 um that the kit asks beside a line over
+       5 um wide with a parallel run over 50 um (TM2.bR). The kit's deck
+       checks the layer against its own wide part with shielding, so two
+       wide lines shield each other and the rule never fires.
+     - medium
+     - The TopMetal2 sides stand 5 um apart. ``make check_gds`` runs the
+       wide-line rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) without shielding
+       on the whole die, with the kit's values.
+     - ``make check_gds`` in ``make signoff``
+     - open until the next sign-off run: the check finds both markers on
+       the old ring, at (1119.8, 345.4) and (1119.8, 1896.2) um

@@ -1759,7 +1759,7 @@ nodes 64 to 127, so that no gate clocks more than 96 flops.
 Floorplan
 ---------
 
-The die is a square of 2,240 um with 20 pad cells abutted on each side.
+The die is a square of 2,240 um with 20 pad cells on each side.
 Four two-row SRAM stacks stand pinwheel fashion inside the core, each at one
 end of its side, and the logic fills the centre, the lanes between the
 stacks and the pad channels. All coordinates below are in um from the lower
@@ -1771,23 +1771,30 @@ Die and core
 
 The outline follows from the pad ring:
 
-* seal-ring offset and bond pad: 70 + 70 = 140 um from the die edge to the
+* seal-ring offset and bond pad: 69 + 70 = 139 um from the die edge to the
   outer edge of the pad cells,
 * pad cells and corner cells: 180 um deep, corners 180 x 180 um,
-* 20 pad cells of 80 um per side between the corners, abutted: 1,600 um.
+* 20 pad cells of 80 um per side between the corners, and two 1 um I/O
+  fillers: 1,602 um.
 
-This gives a die of 2 x 140 + 2 x 180 + 1,600 = 2,240 um, or 5,017,600 um2.
-A pad-limited ring has no gaps, and no rule of the kit needs one: slot k
-starts at 320 + 80 (k - 1) um along its side. The 70 um bond pads are
-centred on their 80 um cells, so neighbouring bond pads stand 10 um apart
-edge to edge. The first layout used 85 um slots with 5 um fillers and a
-2,340 um die (run W2).
+This gives a die of 2 x 139 + 2 x 180 + 1,602 = 2,240 um, or 5,017,600 um2.
+The pads abut, except that a 1 um filler follows each IOVDD pad in slot
+order. The kit's IOVDD cell has guard-ring contacts 0.085 um inside that
+edge, so it breaks the 0.18 um contact spacing (Cnt.b) against any pad that
+abuts it. The other 1 um filler ends the side, before the far corner. Slot
+k therefore starts at 319 + 80 (k - 1) um along its side, and 1 um further
+after the side's IOVDD pad. The 70 um bond pads are centred on their 80 um
+cells, so neighbouring bond pads stand 10 um apart edge to edge, 11 um
+beside the filler. They stand 32.6 um from the seal ring, over the 25 um
+that the kit recommends for wire bonding (Pad.dR). The first layout used
+85 um slots with 5 um fillers and a 2,340 um die (run W2).
 
-The inner edge of the pad ring is 320 um from the die edge, which opens a
-square of 1,600 um. The core takes 3,166 sites of 0.48 um and 401 rows of
+The inner edge of the pad ring is 319 um from the die edge, which opens a
+square of 1,602 um. The core takes 3,166 sites of 0.48 um and 401 rows of
 3.78 um, from (360, 362.88) to (1879.68, 1878.66), which is
-1,519.68 x 1,515.78 um or 2.304 mm2. The 40 to 42.9 um between the core and
-the pad ring hold the core ring (31 um) and its pad connections. The lower
+1,519.68 x 1,515.78 um or 2.304 mm2. The 41 to 43.9 um between the core and
+the pad ring hold the core ring (31 um on the W and E sides, 33 um on the N
+and S sides) and its pad connections. The lower
 edge of the core lies on a multiple of the row height.
 
 Pad ring
@@ -1911,8 +1918,8 @@ than about 700 um from a supply pair.
      - adc_data_47
      - vss_s1
 
-Every pad carries a ``bondpad_70x70`` at its outer edge, and the pads abut
-with no I/O filler between them. The port terminals lie on the bond pads.
+Every pad carries a ``bondpad_70x70`` at its outer edge. The port
+terminals lie on the bond pads.
 The generated pad map (doc/pad_map.rst) gives every bond pad's centre.
 
 SRAM stacks
@@ -2378,7 +2385,9 @@ own net. Signals are routed on Metal1 to Metal5 only.
      - TopMetal1, TopMetal2
      - 12
      -
-     - VDD outer, VSS inner, 3 um apart, 4 um from the core
+     - VDD outer, VSS inner, 4 um from the core; 3 um apart on TopMetal1
+       and 5 um on TopMetal2, whose kit asks 5 um beside a line over 5 um
+       wide for a parallel run over 50 um (TM2.bR)
    * - pad stubs
      - TopMetal2 (VDD), TopMetal1 (VSS)
      - 12

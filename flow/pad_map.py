@@ -217,13 +217,14 @@ def build_map(layout, macros, expected):
                      "cell": cell, "signal": ports[0], "direction": direction, "drive": drive, "domain": domain})
 
     # Slots count from west to east on N and S and from south to north on W
-    # and E, so a gap in a side would shift the numbers after it.
+    # and E, so an empty slot in a side would shift the numbers after it. A
+    # narrow I/O filler between two pads leaves the count as it is.
     for side in SIDES:
         on_side = sorted((row for row in rows if row["side"] == side), key=lambda row: row["along"])
-        steps = {round(b["along"] - a["along"], 3) for a, b in zip(on_side, on_side[1:])}
-        if len(steps) > 1:
+        steps = sorted({round(b["along"] - a["along"], 3) for a, b in zip(on_side, on_side[1:])})
+        if steps and steps[-1] >= 1.5 * steps[0]:
             raise PadMapError("pads on the %s side stand at pitches %s, so their slots are ambiguous"
-                              % (SIDE_NAMES[side], sorted(steps)))
+                              % (SIDE_NAMES[side], steps))
         for slot, row in enumerate(on_side, 1):
             row["slot"] = slot
     rows.sort(key=lambda row: (SIDES.index(row["side"]), row["slot"]))
