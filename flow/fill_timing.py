@@ -383,7 +383,8 @@ def compare(args):
     for kind, prefix in (("setup", "slow"), ("hold", "fast")):
         corner = next(one for one in corners if one.startswith(prefix))
         text = filled_items[f"{kind}/func150/{corner}"]
-        pin = text.rsplit(" to ", 1)[-1].strip()
+        # A failed item adds the count of missed endpoints after a semicolon.
+        pin = text.rsplit(" to ", 1)[-1].split(";")[0].strip()
         after = path_stages(Path(args.filled, "timing", "func150", corner, f"{kind}.rpt"), pin)
         before = path_stages(Path(args.bare, "timing", "func150", corner, f"{kind}.rpt"), pin)
         if after is None:

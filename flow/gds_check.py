@@ -209,6 +209,28 @@ if not args.no_density:
     jobs.insert(0, ("density", None, (args.gds, args.top, run_dir / "density",
                                       ["--density_only", f"--density_thr={args.threads}"])))
 
+# MARKERS LISTED APART
+# Two kinds of marker in a clip say nothing of the design. The kit's bond
+# pad against its own I/O cell breaks the recommended exit length (Pad.fR),
+# and holds TopVia2 under its opening against the recommendation Pad.kR;
+# such markers within 10 um of a bond pad are listed apart. The seal ring's
+# unbroken passivation ring (Seal.n) is judged on the whole die only, where
+# sign-off's deck reads it, because a clip always breaks it.
+KIT_BOND_PAD_RULES = re.compile(r"Pad\.(fR_\w+|kR)$")
+WHOLE_DIE_RULES = {"Seal.n"}
+bond_pads = [inst.dbbox().enlarged(10.0, 10.0) for inst in top.each_inst() if inst.cell.name == "bondpad_70x70"]
+if len(bond_pads) != 80:
+    sys.exit(f"{len(bond_pads)} bond pads in {args.gds}, expected 80")
+
+
+def apart(rule, box):
+    if rule in WHOLE_DIE_RULES:
+        return "judged on the whole die only"
+    if KIT_BOND_PAD_RULES.match(rule) and any(box.inside(pad) for pad in bond_pads):
+        return "in or beside the kit's bond pad"
+    return None
+
+
 # RUNS
 # The deck's extra rules run on one core, so the clips run side by side
 # while the wide-line check runs here.
@@ -226,7 +248,18 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             continue
         inside = {rule: [one for one in boxes if any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
         edge = {rule: [one for one in boxes if not any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
-        failed += show(title, {rule: boxes for rule, boxes in inside.items() if boxes})
+        kept = collections.defaultdict(list)
+        listed = collections.defaultdict(list)
+        for rule, boxes in inside.items():
+            for one in boxes:
+                reason = apart(rule, one)
+                if reason:
+                    listed[f"{rule} ({reason})"].append(one)
+                else:
+                    kept[rule].append(one)
+        failed += show(title, kept)
+        if listed:
+            show(f"{title}, listed apart (not counted)", listed)
         show(f"{title}, at the clip's edge (not counted)", {rule: boxes for rule, boxes in edge.items() if boxes})
 
 sys.exit(1 if failed else 0)
