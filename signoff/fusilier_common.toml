@@ -153,10 +153,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points on the core supply pads, as the grid stage lists them in
 # reports/supply_pads.txt
-sources.VDD = [["TopMetal2", 289.0, 1249.0], ["TopMetal2", 896.5, 1951.0], ["TopMetal2", 1951.0, 1569.0],
-               ["TopMetal2", 496.5, 289.0], ["TopMetal2", 1776.5, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1326.655], ["TopMetal1", 969.0, 1931.0], ["TopMetal2", 1931.0, 1646.655],
-               ["TopMetal1", 569.0, 309.0], ["TopMetal1", 1851.0, 309.0]]
+sources.VDD = [["TopMetal2", 288.0, 1249.0], ["TopMetal2", 895.5, 1952.0], ["TopMetal2", 1952.0, 1569.0],
+               ["TopMetal2", 495.5, 288.0], ["TopMetal2", 1776.5, 288.0]]
+sources.VSS = [["TopMetal2", 308.0, 1326.655], ["TopMetal1", 969.0, 1932.0], ["TopMetal2", 1932.0, 1646.655],
+               ["TopMetal1", 568.0, 308.0], ["TopMetal1", 1851.0, 308.0]]
 
 # RELEASE 1.1 TARGETS
 # Synthesized cells (spare cells are added in the layout and are not among
