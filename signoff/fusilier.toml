@@ -101,9 +101,12 @@ patch = "tests/faults/gate_mem_data_read.patch"
 fails = "bench"
 
 # A reset in the save's second cycle must leave every profile-valid bit at 0.
+# The testbench is locked, so the pins bench holds this test.
 [[fault]]
+name = "profile_save_word1_no_reset"
 patch = "tests/faults/profile_save_word1_no_reset.patch"
-fails = "bench:run/test=resets"
+command = "make pins-bench-rtl"
+says = "save_reset_pvalid"
 
 # The IRQ_LOW bench on the RTL: each fault must fail the check named.
 [[fault]]

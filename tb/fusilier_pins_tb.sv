@@ -132,8 +132,9 @@ module pins_tb;
   endtask
 
   // WATCHDOG
+  // The save_reset case alone takes 1.5 ms in the derivative.
   initial begin
-    #3ms;
+    #8ms;
     check(1'b0, "watchdog", $sformatf("the bench had not ended by %0t", $realtime));
     finish_bench();
   end
@@ -798,6 +799,139 @@ module pins_tb;
                  "lengths_kept");
   endtask
 
+  // RESETS AROUND THE PROFILE SAVE
+  // The save writes word 1 of the node's profile 15 cycles after the last
+  // payload symbol, at symbol n0 + save_position. A chip reset asserted in
+  // each of the 12 cycles from 6 before to 5 after that cycle, and a DP_RST
+  // write landing in each of the 16 cycles from 10 before to 5 after it, must
+  // leave every PVALID bit at 0. Each step sends its own burst. The burst
+  // count of NODE shows that the DP_RST sweep holds the end of the burst,
+  // and the payload pairs that the chip reset cuts show the same for it.
+  localparam logic [23:0] SAVE_CTRL = (24'h1 << CTRL_RX_EN) | (24'h1 << CTRL_FFE_ADAPT) |
+                                      (24'h1 << CTRL_DFE_ADAPT) | (24'h1 << CTRL_SAVE_EN);
+  localparam int SAVE_NODE = 9;
+
+  function automatic int save_position(input int train_words, input int payload_blocks);
+    return TRAINING_FIRST + 32 * train_words + 64 * payload_blocks + 15;
+  endfunction
+
+  task automatic save_setup(input int payload_blocks);
+    reg_write(ADDR_IRQ_EN, 24'(1 << IRQ_PREAMBLE));
+    reg_write(ADDR_TRAIN, 24'd1);
+    reg_write(ADDR_PAYLOAD, 24'(payload_blocks));
+    reg_write(ADDR_CTRL, SAVE_CTRL);
+    clear_irq_status();
+  endtask
+
+  task automatic save_burst(input int payload_blocks, input string what, output realtime taken);
+    int   reference;
+    logic bits [$];
+    push_idle_aligned(8);
+    push_burst(SAVE_NODE, 1, payload_blocks, LEAD_SYMBOLS, reference, bits);
+    push_idle(64);
+    wait_reference(reference, taken);
+    measure_preamble(taken, what);
+  endtask
+
+  task automatic check_pvalid_clear(input string what);
+    logic [23:0] data;
+    for (int word = 0; word < PVALID_WORDS; word++) begin
+      reg_read(pvalid_address(word), data);
+      check(data === 24'h0, "save_reset_pvalid",
+            $sformatf("%s: PVALID word %0d (0x%02h) reads %06h, expected 0", what, word, pvalid_address(word), data));
+    end
+  endtask
+
+  task automatic save_chip_reset_sweep();
+    int cut_steps;
+    int whole_steps;
+
+    cut_steps   = 0;
+    whole_steps = 0;
+    bring_up(case_name);
+    for (int step = 0; step < 12; step++) begin
+      string       what;
+      int          pairs_before;
+      logic [23:0] data;
+      realtime     taken;
+
+      what = $sformatf("chip reset %0d cycles from the save's second cycle", step - 6);
+      save_setup(1);
+      pairs_before = valid_pairs;
+      save_burst(1, what, taken);
+      wait_until(position_time(taken, save_position(1, 1) - 6 + step) + 1ns);
+      rst_n = 1'b0;
+      #100ns;
+      rst_n = 1'b1;
+      #50ns;
+      if (valid_pairs - pairs_before < 32)
+        cut_steps++;
+      else
+        whole_steps++;
+      delay_known = 1'b0;
+      u_adc.clear_stream();
+      wait_release(what);
+
+      check_pvalid_clear(what);
+      reg_read(ADDR_NODE, data);
+      check(data === 24'h0, "save_reset_node", $sformatf("%s: NODE reads %06h, expected 0", what, data));
+    end
+    note($sformatf("chip reset sweep: %0d steps cut the payload, %0d let it out whole", cut_steps, whole_steps));
+    check(cut_steps >= 2 && whole_steps >= 6, "save_reset_sweep",
+          $sformatf("the chip reset sweep does not hold the end of the burst: %0d steps cut it, %0d not",
+                    cut_steps, whole_steps));
+  endtask
+
+  // The burst takes four payload blocks, so that each frame starts after the
+  // preamble interrupt that times it.
+  task automatic save_dp_reset_sweep();
+    int first_counted;
+    bit ordered;
+
+    first_counted = -1;
+    ordered       = 1'b1;
+    bring_up(case_name);
+    save_setup(4);
+    for (int step = 0; step < 16; step++) begin
+      string       what;
+      int          id;
+      int          count_before;
+      int          count_after;
+      bit          profile_valid;
+      realtime     taken;
+      realtime     land;
+
+      what = $sformatf("DP_RST landing %0d cycles from the save's second cycle", step - 10);
+      read_node(id, profile_valid, count_before);
+      clear_irq_status();
+      save_burst(4, what, taken);
+      land = position_time(taken, save_position(1, 4) - 10 + step);
+      spi_frame_at({1'b1, ADDR_CTRL, SAVE_CTRL | (24'h1 << CTRL_DP_RST)}, land - WRITE_LATENCY, what);
+      reg_write(ADDR_CTRL, SAVE_CTRL);
+      wait_stream_drained(1us);
+
+      check_pvalid_clear(what);
+      read_node(id, profile_valid, count_after);
+      check(id == 0 && !profile_valid && (count_after == count_before || count_after == count_before + 1),
+            "save_reset_node", $sformatf("%s: NODE shows node %0d, valid %b, %0d bursts after %0d", what, id,
+                                         profile_valid, count_after, count_before));
+      if (count_after != count_before) begin
+        if (first_counted < 0)
+          first_counted = step;
+      end else if (first_counted >= 0)
+        ordered = 1'b0;
+    end
+    note($sformatf("DP_RST sweep: bursts counted from step %0d of 16 on", first_counted));
+    check(ordered && first_counted >= 3 && first_counted <= 13, "save_reset_sweep",
+          $sformatf("the DP_RST sweep does not hold the end of the burst: counted from step %0d", first_counted));
+  endtask
+
+  task automatic save_reset_case();
+    case_name = "save_reset";
+    save_chip_reset_sweep();
+    save_dp_reset_sweep();
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string selected;
@@ -822,6 +956,8 @@ module pins_tb;
       cvt_reset_case();
     if (selected == "all" || selected == "lengths")
       lengths_case();
+    if (selected == "all" || selected == "save_reset")
+      save_reset_case();
     if (checks == 0)
       check(1'b0, "case", $sformatf("no case named %s", selected));
     finish_bench();
