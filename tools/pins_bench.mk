@@ -1,7 +1,7 @@
 # PINS BENCH
 # The bench drives the chip at its ports alone: a datapath reset during a
-# payload, a converter-side reset during a burst, and lengths written during
-# a burst. A run passes on the simulator's exit code and the bench's last
+# payload, a converter-side reset during a burst, lengths written during a
+# burst, and resets around a profile save. A run passes on the simulator's exit code and the bench's last
 # line, which on a failure names the failed checks with their counts.
 PINS_BENCH_DIR := $(BUILD)/pins_bench
 PINS_BENCH_FILES := tb/fusilier_tb_pkg.sv tb/fusilier_spi_master.sv tb/fusilier_adc_source.sv tb/fusilier_pins_tb.sv
