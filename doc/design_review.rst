@@ -676,8 +676,9 @@ checked and found sound.
      - ``tests/check_floorplan.py`` (pad positions and fillers, in CI);
        ``make check_gds``: the kit's main and extra rules on every joint of
        the pad ring, in ``make signoff``
-     - open until the next sign-off run: both fail on the old ring (8
-       failures, Cnt.b at the four joints)
+     - closed: on the old ring ``check_floorplan`` fails 8 items and the
+       joint check finds Cnt.b at the four joints (run D1); at the head
+       both pass on both levels (W29)
    * - 43
      - The core ring's TopMetal2 sides (S and N) stood 3 um apart over
        their 1,560 um, under the 5 um that the kit asks beside a line over
@@ -689,5 +690,6 @@ checked and found sound.
        wide-line rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) without shielding
        on the whole die, with the kit's values.
      - ``make check_gds`` in ``make signoff``
-     - open until the next sign-off run: the check finds both markers on
-       the old ring, at (1119.8, 345.4) and (1119.8, 1896.2) um
+     - closed: the check finds both markers on the old ring, at (1119.8,
+       345.4) and (1119.8, 1896.2) um (run D1), and none at the head on
+       either level (W29)

@@ -1384,3 +1384,60 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_6.rst``
+   * - D1
+     - release 1.6's and release 1.7's pad ring, macros and grid streamed
+       without standard cells, ``flow/gds_check.py``
+     - GDS check: old ring Cnt.b at 4 joints and TM2.bR twice; new ring
+       clean
+     -
+     -
+     -
+     -
+     - old 330, new 0 (own check)
+     -
+     - ``release_1_7.rst``
+   * - W29
+     - release 1.7, both levels, ``--record``, commit 635b01d, from
+       synthesis
+     - derivative: whole sign-off, SIGNOFF PASS 30 checks; base: sign-off
+       stopped on the lock (W30); 65 of 69 steps pass, the derivative's
+       ``fill-timing`` and ``views-check`` fail
+     - +0.025 derivative (-0.020 with fill)
+     - 0
+     - +0.111 derivative (+0.106 with fill)
+     - base 3 tracks on 3 edges, derivative 1 track on 1 edge
+     - 0
+     - 40,709 and 42,892 cells; 46.67% and 53.33%; 66.71 and 67.20 mW
+     - ``release_1_7.rst``
+   * - T1
+     - a second routed setup repair on a copy of W29's derivative ECO
+       database
+     - ECO stage (flow's extraction)
+     - -0.090 to -0.080 (flow)
+     - -0.42 to -0.32 (flow)
+     -
+     -
+     -
+     -
+     - ``release_1_7.rst``
+   * - W30
+     - the base's sign-off at commit 0ef0e86 on W29's layout, ``--record``
+     - whole sign-off, SIGNOFF PASS 30 checks; the steps that read its
+       output pass
+     - +0.228 (+0.156 with fill)
+     - 0
+     - +0.111 (+0.096 with fill)
+     - (W29)
+     - 0
+     - 40,709 cells; 66.71 mW
+     - ``release_1_7.rst``
+   * - CI20
+     - ``.ci/run`` on a clean clone of commit 635b01d, empty home
+     - CI, 38 passed, 0 failed, 1,190 s (beside W29)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_7.rst``
