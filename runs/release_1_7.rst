@@ -1,4 +1,4 @@
-Release 1.7: the pad ring's joints and the core ring, runs D1 to W29
+Release 1.7: the pad ring's joints and the core ring, runs D1 to W30
 ===================================================================
 
 Release 1.6's GDS broke two rules of the kit that sign-off does not show,
@@ -12,11 +12,13 @@ Contacts at the IOVDD joints
 
 The kit's I/O cells overlap their neighbours by their guard rings. The
 IOVDD cell (``sg13g2_IOPadIOVdd``) has its guard ring's contacts 0.085 um
-inside its east edge, and every pad cell has its own 0.09 um inside its
-west edge, so an abutted pair stands 0.175 um apart against the 0.18 um of
-Cnt.b. The four IOVDD pads broke the rule against the pad after them in
-slot order, which is their east edge in all four rows. No other pad cell
-comes closer than 0.19 um at that edge.
+inside its east edge and the VDD cell 0.085 um inside its west edge. The
+other cells have theirs 0.09 um inside both edges, or 0.19 um inside the
+east edge for the input and VSS cells. A joint breaks Cnt.b (0.18 um)
+where its two sides add up to less: every IOVDD pad against the pad after
+it in slot order, which is its east edge in all four rows, and a VDD pad
+after an output or a VDD-type supply pad. Each VDD pad of the map follows
+an input or a VSS pad, so the four IOVDD joints were the only faults.
 
 The ring had no slack: 20 pads of 80 um filled the 1,600 um between the
 corner cells. The pad rows now start 139 um inside the die edge instead of
@@ -30,15 +32,16 @@ fillers; on the old ring's DEF it fails 8 items.
 The core ring's TopMetal2 sides
 -------------------------------
 
-The core ring's S and N sides are on TopMetal2, 12 um wide and 3 um apart
-over 1,560 um. TM2.bR asks 5 um beside a line over 5 um wide over a
+The core ring's S and N sides are on TopMetal2, 12 um wide, and stood
+3 um apart over 1,560 um. TM2.bR asks 5 um beside a line over 5 um wide over a
 parallel run of more than 50 um. The kit's deck checks the layer against
 its own wide part with shielding, so that a pair of lines that are both
-wide shields itself, and the rule fires only where one line is narrow. The
-same holds for M1.e, M1.f, Mn.e and Mn.f. Two 12 um TopMetal2 lines 3 um
-apart over 200 um, and two 0.5 um Metal1 lines 0.2 um apart over 3 um,
-pass the deck's own tables here, while a 0.5 um line beside a 0.2 um line
-fails M1.e as it should. The ring's TopMetal2 sides now stand 5 um apart
+wide shields itself, and the rule fires only where one line is narrow.
+M1.e, M1.f, Mn.e and Mn.f are written the same way in the deck. Two 12 um
+TopMetal2 lines 3 um apart over 200 um pass its TopMetal2 table here, and
+two 0.5 um Metal1 lines 0.2 um apart over 3 um pass its Metal1 table,
+while a 0.5 um line beside a 0.2 um line fails M1.e as it should. M1.f,
+Mn.e and Mn.f were not tried on test layouts. The ring's TopMetal2 sides now stand 5 um apart
 (``flow/pdn.tcl``), which moves the outer ring 2 um toward the pads on S
 and N.
 
@@ -67,9 +70,11 @@ inside or beside the kit's bond pads, and Seal.n on the seal ring, whose
 passivation ring every clip breaks. These are listed apart with their
 reason. Sign-off's deck judges Seal.n on the whole die.
 
-Run D1 took the pad, macro and grid stages of both rings (commit f1af2a5
-and the head) to a GDS without standard cells and ran the check on it.
-The old ring fails where the kit's rules are broken, the new one passes:
+Run D1 took the pad, macro and grid stages of both rings (commits f1af2a5
+and 4bb4b71) to a GDS without standard cells and ran the check on it. The
+old ring fails where the kit's rules are broken, and the new one passes.
+D1's joint run on the new ring was stopped unfinished; the joints of both
+levels' final GDS passed in W29:
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +85,13 @@ The old ring fails where the kit's rules are broken, the new one passes:
    * - pad ring joints (88 and 104 joints)
      - Cnt.b, 82 markers on each side, at (240.5, 640.0), (1999.5, 640.0),
        (1600.0, 2002.9) and (1680.0, 237.1) um
-     - 0
+     - 0 on both levels' final GDS (W29)
    * - wide-line spacing, whole die
      - TM2.bR at (1119.8, 345.4) and (1119.8, 1896.2) um
      - 0
    * - band windows
-     - 0
-     - 0
+     - S and N bands: 0
+     - all four: 0
    * - ``tests/check_floorplan.py``, pads
      - 8 failed
      - 173 passed
