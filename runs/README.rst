@@ -1441,3 +1441,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_7.rst``
+   * - CI21
+     - ``.ci/run`` on a clean clone of commit affb983, empty home
+     - CI, 38 passed, 0 failed, 604 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_7.rst``

@@ -244,7 +244,8 @@ the same to the byte, so T1 went no further. The miss stands in
 ``signoff/pending``.
 
 CI20 (``.ci/run`` on a clean clone of commit 635b01d with an empty home,
-beside W29) passed 38 steps, 0 failed, in 1,190 s.
+beside W29) passed 38 steps, 0 failed, in 1,190 s, and CI21 (commit
+affb983, alone on the machine) in 604 s.
 
 Not run, and weaknesses
 -----------------------
