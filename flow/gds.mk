@@ -29,16 +29,16 @@ gds: $(FINAL_GDS)
 # with the recommended ones on windows: the SW corner (seal ring, corner
 # cell, bond pads, fill), a patch of the core at an SRAM's edge, the four
 # bands between the pad ring and the core (core ring and pad stubs), and
-# every joint between two cells of the pad ring, 6 um to each side. The last
-# run leaves out the technology LEF, whose vias then fail to stream, and
-# must fail.
+# each side's pad row with its bond pads and seal ring, whole cells from
+# the die edge to 5 um past the row's inner edge. The last run leaves out the
+# technology LEF, whose vias then fail to stream, and must fail.
 GDS_WINDOWS ?= 0,0,400,400 1000,1000,1150,1150 \
   150,300,2090,362 150,1879,2090,1940 300,362,360,1879 1880,362,1940,1879
-GDS_PAD_JOINTS ?= 6
+GDS_PAD_ROWS ?= 5
 
 check_gds: $(FINAL_GDS) flow/gds_check.py
 	$(GDS_PYTHON) flow/gds_check.py --gds $(FINAL_GDS) --top $(GDS_TOP) --run-dir $(GDS_SCRATCH)/drc \
-	  --threads $(GDS_THREADS) $(addprefix --window ,$(GDS_WINDOWS)) --pad-joints $(GDS_PAD_JOINTS) \
+	  --threads $(GDS_THREADS) $(addprefix --window ,$(GDS_WINDOWS)) --pad-rows $(GDS_PAD_ROWS) \
 	  | tee $(LAYOUT_DIR)/reports/6_gds_drc.rpt; \
 	  exit $${PIPESTATUS[0]}
 	@if $(GDS_MERGE) $(addprefix --lef ,$(filter-out %_tech.lef,$(LAYOUT_LEFS))) --def $(FINAL_DEF) \

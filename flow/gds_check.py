@@ -19,8 +19,8 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--jobs", type=int, default=4, help="deck runs side by side")
 parser.add_argument("--window", action="append", default=[], help="x1,y1,x2,y2 in um: the main deck on that clip")
 parser.add_argument("--edge", type=float, default=3.0, help="markers this close to a clip's edge are listed apart")
-parser.add_argument("--pad-joints", type=float, default=0.0, metavar="UM",
-                    help="the main deck on every joint between two cells of the pad ring, UM to each side")
+parser.add_argument("--pad-rows", type=float, default=0.0, metavar="UM",
+                    help="the main deck on each side's pad row, from the die edge to UM inside its cells")
 parser.add_argument("--no-density", action="store_true", help="the windows alone, while working")
 parser.add_argument("--no-wide", action="store_true", help="no wide-line spacing check, while working")
 args = parser.parse_args()
@@ -150,61 +150,73 @@ def wide_line_spacing(gds, top_name):
 
 
 # CLIPS
-# A clip cuts shapes at its edge, so markers there are counted apart. The
-# kit's I/O cells overlap their neighbours by their guard rings, and
-# sign-off does not read inside them, so every joint between two cells of
-# the ring is cut out with its full depth, in one clip for each side.
+# A clip cuts shapes at its edge, so markers within --edge of a cut are
+# counted apart; the die's own edge cuts nothing. The kit's I/O cells
+# overlap their neighbours by their guard rings, and sign-off does not read
+# inside them, so each side's pad row is cut out whole, with its corner
+# cells, bond pads and seal ring, from the die edge to just inside the core
+# ring's band.
 RING_CELL = re.compile(r"sg13g2_(IOPad|Filler|Corner)")
 layout = db.Layout()
 layout.read(args.gds)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"{args.gds} has no cell {args.top}")
+die = top.dbbox()
 clips = []
 for at, window in enumerate(args.window):
     box = db.DBox(*map(float, window.split(",")))
-    clips.append((f"window {window}", f"window{at}", [box.to_itype(layout.dbu)]))
+    clips.append((f"window {window}", f"window{at}", box))
 
-if args.pad_joints > 0:
-    ring = [inst.bbox() for inst in top.each_inst() if RING_CELL.match(inst.cell.name)]
+if args.pad_rows > 0:
+    ring = [inst.dbbox() for inst in top.each_inst() if RING_CELL.match(inst.cell.name)]
     if len(ring) < 84:
         sys.exit(f"{len(ring)} cells of the pad ring in {args.gds}, expected at least 84")
-    side = int(args.pad_joints / layout.dbu)
-    depth = int(5.0 / layout.dbu)
-    die = top.bbox()
     sides = collections.defaultdict(list)
-    for first in range(len(ring)):
-        for second in range(first + 1, len(ring)):
-            common = ring[first] & ring[second]
-            if common.empty():
-                continue
-            joint = common.enlarged(side, depth) if common.width() < common.height() else common.enlarged(depth, side)
-            centre = joint.center()
-            nearest = min((centre.x - die.left, "west"), (die.right - centre.x, "east"),
-                          (centre.y - die.bottom, "south"), (die.top - centre.y, "north"))[1]
-            sides[nearest].append(joint)
-    count = sum(map(len, sides.values()))
-    if count < 84 or len(sides) != 4:
-        sys.exit(f"{count} joints on {len(sides)} sides between {len(ring)} cells of the pad ring, "
-                 "expected at least 84 on 4")
-    print(f"pad ring: {count} joints between {len(ring)} cells")
-    for name, joints in sorted(sides.items()):
-        clips.append((f"pad ring joints, {name}", f"joints_{name}", joints))
+    for box in ring:
+        centre = box.center()
+        nearest = min((centre.x - die.left, "west"), (die.right - centre.x, "east"),
+                      (centre.y - die.bottom, "south"), (die.top - centre.y, "north"))[1]
+        sides[nearest].append(box)
+    depth = {"west": max(box.right for box in sides["west"]) - die.left,
+             "east": die.right - min(box.left for box in sides["east"]),
+             "south": max(box.top for box in sides["south"]) - die.bottom,
+             "north": die.top - min(box.bottom for box in sides["north"])}
+    if not all(100.0 < value < die.width() / 4 for value in depth.values()):
+        sys.exit(f"pad rows of unexpected depth in {args.gds}: {depth}")
+    rows = {"west": db.DBox(die.left, die.bottom, die.left + depth["west"] + args.pad_rows, die.top),
+            "east": db.DBox(die.right - depth["east"] - args.pad_rows, die.bottom, die.right, die.top),
+            "south": db.DBox(die.left, die.bottom, die.right, die.bottom + depth["south"] + args.pad_rows),
+            "north": db.DBox(die.left, die.top - depth["north"] - args.pad_rows, die.right, die.top)}
+    for name, box in rows.items():
+        cells = sum(1 for cell in ring if cell.inside(box))
+        if cells < 22:
+            sys.exit(f"the {name} pad row {box} holds {cells} whole ring cells, expected 20 pads and 2 corners or more")
+        print(f"pad row, {name}: {box}, {cells} whole ring cells")
+        clips.append((f"pad row, {name}", f"row_{name}", box))
+
+
+def counted_area(box):
+    """The clip less --edge along each side that cuts the layout."""
+    return db.DBox(box.left if box.left <= die.left else box.left + args.edge,
+                   box.bottom if box.bottom <= die.bottom else box.bottom + args.edge,
+                   box.right if box.right >= die.right else box.right - args.edge,
+                   box.top if box.top >= die.top else box.top - args.edge)
+
 
 jobs = []
-for title, name, boxes in clips:
+for title, name, box in clips:
     folder = run_dir / name
     folder.mkdir(parents=True, exist_ok=True)
     cell = layout.create_cell(f"{args.top}_{name}")
-    for clip in layout.multi_clip(top.cell_index(), boxes):
-        cell.insert(db.CellInstArray(clip, db.Trans()))
+    clip = layout.clip(top.cell_index(), box.to_itype(layout.dbu))
+    cell.insert(db.CellInstArray(clip, db.Trans()))
     clip_file = folder / f"{name}.gds"
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     options.add_cell(cell.cell_index())
     layout.write(str(clip_file), options)
-    inner = [box.to_dtype(layout.dbu).enlarged(-args.edge, -args.edge) for box in boxes]
-    jobs.append((title, inner, (clip_file, cell.name, folder, [f"--mp={args.threads}", "--no_density"])))
+    jobs.append((title, counted_area(box), (clip_file, cell.name, folder, [f"--mp={args.threads}", "--no_density"])))
 if not args.no_density:
     jobs.insert(0, ("density", None, (args.gds, args.top, run_dir / "density",
                                       ["--density_only", f"--density_thr={args.threads}"])))
@@ -246,8 +258,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         if inner is None:
             failed += show(title, found)
             continue
-        inside = {rule: [one for one in boxes if any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
-        edge = {rule: [one for one in boxes if not any(one.inside(box) for box in inner)] for rule, boxes in found.items()}
+        inside = {rule: [one for one in boxes if one.inside(inner)] for rule, boxes in found.items()}
+        edge = {rule: [one for one in boxes if not one.inside(inner)] for rule, boxes in found.items()}
         kept = collections.defaultdict(list)
         listed = collections.defaultdict(list)
         for rule, boxes in inside.items():
