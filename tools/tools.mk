@@ -21,6 +21,11 @@ export CTS_ARGS
 # tree stage.
 REPAIR_OPT_CONFIG ?= -area_per_period 20 -close_reachable 1
 export REPAIR_OPT_CONFIG
+# Setup repair on the placement keeps the logic's form under -skip_pin_swap
+# unless -remap is given, which the level asks for with PLACE_REBUILD_LOGIC
+# (Makefile). The placed netlist is then proved against the RTL as before.
+PLACE_REPAIR_ARGS = $(if $(filter 1,$(PLACE_REBUILD_LOGIC)),-remap,)
+export PLACE_REPAIR_ARGS
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
 # Benches that instantiate the chip or bind into it take the level's top
