@@ -214,7 +214,7 @@ puts "before repair\n[corner_slacks]"
 # REPAIR
 # Setup keeps the placement's margin in hand (place.tcl).
 set_repair_config
-repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
+repair_timing -setup -skip_pin_swap {*}$::env(PLACE_REPAIR_ARGS) -setup_margin $::env(PLACE_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,8 @@ TOOL_SETTINGS := $(STAMP_DIR)/tool_settings.txt
 
 $(TOOL_SETTINGS): FORCE
 	@mkdir -p $(dir $@)
-	@printf 'CTS_ARGS=%s\nREPAIR_OPT_CONFIG=%s\nPLACE_SETUP_MARGIN=%s\n' '$(CTS_ARGS)' '$(REPAIR_OPT_CONFIG)' '$(PLACE_SETUP_MARGIN)' > $@.new; \
+	@printf 'CTS_ARGS=%s\nREPAIR_OPT_CONFIG=%s\nPLACE_SETUP_MARGIN=%s\nPLACE_REPAIR_ARGS=%s\n' '$(CTS_ARGS)' '$(REPAIR_OPT_CONFIG)' \
+	  '$(PLACE_SETUP_MARGIN)' '$(PLACE_REPAIR_ARGS)' > $@.new; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage reads the database of the one before and writes its own .odb

@@ -218,8 +218,9 @@ foreach register $read_registers {
 }
 improve_placement
 
-# Setup repair on the legal placement sizes and buffers only, so that the
-# netlist keeps its logic and stays provable against the RTL. The routed
+# Setup repair on the legal placement sizes and buffers, and rebuilds cones
+# of logic where the level asks for it (Makefile); the placed netlist is
+# proved against the RTL either way. The routed
 # repair can only size cells, and the routed wires took 0.3 ns more than
 # the global routes promised in the RLS multipliers (run F5), so setup is
 # built here with that much in hand. The level sets it: in the 128-node
@@ -227,7 +228,7 @@ improve_placement
 # and 0.3 ns left -0.13 ns after the routed repair (run N1), so it takes
 # 0.5 ns.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
+repair_timing -setup -skip_pin_swap {*}$::env(PLACE_REPAIR_ARGS) -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # SPARE CELLS
 # Spares go in after the chains are stitched and before the clock tree, so
