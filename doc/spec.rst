@@ -1771,8 +1771,8 @@ Die and core
 
 The outline follows from the pad ring:
 
-* seal-ring offset and bond pad: 69 + 70 = 139 um from the die edge to the
-  outer edge of the pad cells,
+* seal-ring offset, bond pad and bridge: 64 + 70 + 5 = 139 um from the die
+  edge to the outer edge of the pad cells,
 * pad cells and corner cells: 180 um deep, corners 180 x 180 um,
 * 20 pad cells of 80 um per side between the corners, and two 1 um I/O
   fillers: 1,602 um.
@@ -1785,9 +1785,15 @@ abuts it. The other 1 um filler ends the side, before the far corner. Slot
 k therefore starts at 319 + 80 (k - 1) um along its side, and 1 um further
 after the side's IOVDD pad. The 70 um bond pads are centred on their 80 um
 cells, so neighbouring bond pads stand 10 um apart edge to edge, 11 um
-beside the filler. They stand 32.6 um from the seal ring, over the 25 um
-that the kit recommends for wire bonding (Pad.dR). The first layout used
-85 um slots with 5 um fillers and a 2,340 um die (run W2).
+beside the filler. A bond pad abutting its cell would have its passivation
+opening 8.14 um from the cell's guard-ring Activ, under the 11.2 um that
+the kit recommends (Pad.d1R). Each bond pad therefore stands 5 um off its
+cell, and a bridge of the cell's pad-pin metals (Metal2 to TopMetal2, 70 um
+wide) fills the gap. The opening then stands 13.14 um from the Activ and
+27.6 um from the seal ring, over the 25 um that the kit recommends for wire
+bonding (Pad.dR), and the bridge with the cell's 3 um pin gives 8 um of
+metal exit from the bond pad, over the kit's 7 um (Pad.fR). The first
+layout used 85 um slots with 5 um fillers and a 2,340 um die (run W2).
 
 The inner edge of the pad ring is 319 um from the die edge, which opens a
 square of 1,602 um. The core takes 3,166 sites of 0.48 um and 401 rows of

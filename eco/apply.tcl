@@ -125,6 +125,6 @@ save_stage 7_1_spares
 # As for release 1.2, the netlist leaves out cells with no logic.
 write_db $layout_dir/6_final.odb
 write_def $layout_dir/6_final.def
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400
+write_verilog -remove_cells {bondpad_70x70 fusilier_pad_bridge sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400
   sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $layout_dir/6_final.v

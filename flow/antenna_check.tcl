@@ -7,6 +7,7 @@ read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
+read_lef $::env(PAD_BRIDGE_LEF)
 foreach master $::env(SRAM_MASTERS) {
   read_lef $sram_dir/lef/$master.lef
 }

@@ -9,6 +9,7 @@ proc read_physical_views {} {
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   read_lef $platform_dir/lef/sg13g2_io.lef
   read_lef $platform_dir/lef/bondpad_70x70.lef
+  read_lef $::env(PAD_BRIDGE_LEF)
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }

@@ -5,9 +5,19 @@ PLACED_PICTURE ?= doc/images/placed.png
 OPENROAD ?= openroad
 export PLATFORM_DIR SRAM_DIR LAYOUT_DIR SYNTH_NETLIST FLOW_SDC SHIFT_SDC
 
+# The bridges between the pad cells and their bond pads are the flow's own
+# cell, written with the layout.
+PAD_BRIDGE_LEF := $(LAYOUT_DIR)/fusilier_pad_bridge.lef
+PAD_BRIDGE_GDS := $(LAYOUT_DIR)/fusilier_pad_bridge.gds
+export PAD_BRIDGE_LEF
+
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(PAD_BRIDGE_LEF) \
   $(foreach macro,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(macro).lef)
+
+$(PAD_BRIDGE_LEF) $(PAD_BRIDGE_GDS) &: flow/pad_bridge.py
+	@mkdir -p $(LAYOUT_DIR)
+	python3 flow/pad_bridge.py --lef $(PAD_BRIDGE_LEF) --gds $(PAD_BRIDGE_GDS)
 
 # The router's own settings, which the tools' make include gives, stand in
 # a file that is rewritten only when they change.
@@ -31,7 +41,7 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashed,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl)
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashed,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl $(PAD_BRIDGE_LEF))
 	$(call run_stage,floorplan,2_1_floorplan)
 
 $(LAYOUT_DIR)/2_2_pads.odb: $(call hashed,$(LAYOUT_DIR)/2_1_floorplan.odb flow/pads.tcl flow/common.tcl)

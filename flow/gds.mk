@@ -7,13 +7,13 @@ FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
 GDS_SCRATCH ?= $(LAYOUT_DIR)/gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 GDS_LIBRARIES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
-  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PAD_BRIDGE_GDS) \
   $(patsubst $(SRAM_DIR)/lef/%.lef,$(SRAM_DIR)/gds/%.gds,$(filter $(SRAM_DIR)/lef/%,$(LAYOUT_LEFS)))
 GDS_MERGE = $(GDS_PYTHON) flow/gds.py --top $(GDS_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
   --map $(PLATFORM_DIR)/sg13g2.map --seal-script $(KIT_KLAYOUT)/scripts/sealring.py \
   --threads $(GDS_THREADS) $(addprefix --gds ,$(GDS_LIBRARIES))
 
-$(FINAL_GDS): $(call hashed,$(FINAL_DEF) flow/gds.py flow/gds_fill.py)
+$(FINAL_GDS): $(call hashed,$(FINAL_DEF) flow/gds.py flow/gds_fill.py $(PAD_BRIDGE_GDS))
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@start=$$(date +%s%N); \
 	echo "flow/gds.py --def $(FINAL_DEF) --out $@ > $(LAYOUT_DIR)/logs/6_gds.log"; \

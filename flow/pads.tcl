@@ -73,33 +73,130 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # BOND PADS
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} pad_*
-place_io_terminals IO_BOND_*/pad
+# A bond pad abutting its pad cell has its opening 8.14 um from the cell's
+# guard-ring Activ, where the kit recommends 11.2 um (Pad.d1R). Each bond
+# pad stands 5 um further out, joined to the cell's pad pin by a bridge of
+# the pin's own metals, so the opening stands 13.14 um from the Activ, the
+# 7 um metal exit that Pad.fR recommends is kept, and 27.6 um remain to the
+# edge seal, above Pad.dR's 25 um.
+set bridge_length 5.0
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-70.0 - $bridge_length}]] pad_*
+
+# A bond pad apart from its cell is not joined to the pad's net by the
+# placer, so the bridge and the bond pad are joined here.
+set dbu [$block getDbUnitsPerMicron]
+
+# The pad pin of a pad cell is its 70 um strip on TopMetal2 along the outer
+# edge. A supply pad's pin is on the supply net that the global connections
+# above name after it, before the grid stage connects them.
+proc pad_pin_net {pad} {
+  set block [$pad getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [$pad getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer == "NULL" || [$layer getName] ne "TopMetal2" || [$box yMin] != 0
+            || [$box xMin] != 5 * $dbu || [$box xMax] != 75 * $dbu} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net == "NULL"} {
+          set net [$block findNet [string toupper [[$iterm getMTerm] getName]]]
+        }
+        return $net
+      }
+    }
+  }
+  return NULL
+}
+
+set bridge_master [[ord::get_db] findMaster fusilier_pad_bridge]
+set bridges 0
+set bridge_nets {}
+foreach bond [find_master_insts bondpad_70x70] {
+  set pad [$block findInst [string range [$bond getName] [string length IO_BOND_] end]]
+  if {$pad == "NULL"} {
+    error "no pad cell for [$bond getName]"
+  }
+  set net [pad_pin_net $pad]
+  set bond_pin [$bond findITerm pad]
+  if {$net == "NULL" || [$bond_pin getNet] ni [list NULL $net]} {
+    error "[$bond getName] and its pad cell are not on one net"
+  }
+  if {[$bond_pin getNet] == "NULL"} {
+    $bond_pin connect $net
+  }
+  set outer [$bond getBBox]
+  set cell [$pad getBBox]
+  if {[$outer xMax] <= [$cell xMin]} {
+    set gap [list [$outer xMax] [$outer yMin] [$cell xMin] [$outer yMax]]
+    set orient R90
+  } elseif {[$outer xMin] >= [$cell xMax]} {
+    set gap [list [$cell xMax] [$outer yMin] [$outer xMin] [$outer yMax]]
+    set orient R90
+  } elseif {[$outer yMax] <= [$cell yMin]} {
+    set gap [list [$outer xMin] [$outer yMax] [$outer xMax] [$cell yMin]]
+    set orient R0
+  } else {
+    set gap [list [$outer xMin] [$cell yMax] [$outer xMax] [$outer yMin]]
+    set orient R0
+  }
+  set bridge [odb::dbInst_create $block $bridge_master IO_BRIDGE_[$pad getName]]
+  $bridge setOrient $orient
+  $bridge setLocation [lindex $gap 0] [lindex $gap 1]
+  $bridge setPlacementStatus FIRM
+  set box [$bridge getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $gap} {
+    error "bridge of [$pad getName] at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not in the gap $gap"
+  }
+  lappend bridge_nets $bridge $net
+  incr bridges
+}
+if {$bridges != 80 || abs([lindex $gap 2] - [lindex $gap 0]) + abs([lindex $gap 3] - [lindex $gap 1])
+    != round((70.0 + $bridge_length) * $dbu)} {
+  error "placed $bridges pad bridges, the last in the gap $gap"
+}
 remove_io_rows
 
-# The port pins are moved from TopMetal2 to the bond pads' own Metal5.
+# PORT PINS
+# Each bond pad carries its port's pin on the bond pad's own Metal5.
 # Sign-off counts a port's pin as wire of its net, and signals may not rise
 # above Metal5; the bond pad's stack still joins every layer to the top.
+# The pins are drawn here, because the router's placer of terminals skips
+# bond pads that do not touch their pad cells.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set moved 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set boxes {}
-    foreach box [$bpin getBoxes] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set pin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $pin $metal5 {*}$box
-    }
-    $pin setPlacementStatus $status
-    incr moved
+set pins 0
+foreach bond [find_master_insts bondpad_70x70] {
+  set net [[$bond findITerm pad] getNet]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] == 0 && [$net isSpecial]} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setIoType INPUT
+    set bterms [list $bterm]
+  }
+  if {[llength $bterms] != 1} {
+    error "[$bond getName] is on a net with [llength $bterms] ports"
+  }
+  set bterm [lindex $bterms 0]
+  $bterm setSigType [$net getSigType]
+  $bterm setSpecial
+  set box [$bond getBBox]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+  incr pins
+}
+# The pad nets are special nets, as the router leaves them unrouted.
+foreach {bridge net} $bridge_nets {
+  [$bridge findITerm pad] connect $net
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
   }
 }
-if {$moved != 80} {
-  error "moved $moved port pins to Metal5, not 80"
+if {$pins != 80} {
+  error "drew $pins port pins on bond pads, not 80"
 }
 
 save_stage 2_2_pads

@@ -254,5 +254,5 @@ report_worst_slack -max
 report_tns -max
 
 save_stage 3_2_place
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400
+write_verilog -remove_cells {bondpad_70x70 fusilier_pad_bridge sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400
   sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000} $layout_dir/3_2_place.v

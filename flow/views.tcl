@@ -150,7 +150,7 @@ proc port_shapes {block} {
 proc bond_pad_pins {block} {
   set pins {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "COVER"} {
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -14,12 +14,14 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 
 # PLATFORM
 # The kit's cell views with the pads' added, because a layout given as DEF
-# is otherwise read without the pad cells.
+# is otherwise read without the pad cells, and the flow's bridge between a
+# pad cell and its bond pad, which the layout writes (flow/pad_bridge.py).
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+       "$layout/fusilier_pad_bridge.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
-       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds", "$layout/fusilier_pad_bridge.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # MODES

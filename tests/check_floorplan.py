@@ -11,6 +11,7 @@ PAD_CHANNEL = 80.0
 PAD_RING_START = 319.0
 PAD_PITCH = 80.0
 PAD_SPACER = ("sg13g2_IOPadIOVdd", "sg13g2_Filler200", 1.0)
+BOND_GAP = ("fusilier_pad_bridge", 5.0)
 PIN_CHANNEL = 60.0
 HALO = 10.0
 MAX_UTILIZATION = 0.70
@@ -201,8 +202,29 @@ def check_pads(check, design, sizes, die):
     check.expect(not others, f"I/O fillers other than {spacer}: {others}")
     corners = [c for c in design["components"].values() if c["master"] == "sg13g2_Corner"]
     check.expect(len(corners) == 4, f"{len(corners)} corner cells, expected 4")
-    bonds = [c for c in design["components"].values() if c["master"] == "bondpad_70x70"]
+    bonds = {name: c for name, c in design["components"].items() if c["master"] == "bondpad_70x70"}
     check.expect(len(bonds) == 80, f"{len(bonds)} bond pads, expected 80")
+    # Each bond pad stands BOND_GAP off the outer edge of its pad cell, and
+    # a bridge fills the gap over the bond pad's width.
+    bridge_master, gap = BOND_GAP
+    bridges = {name: c for name, c in design["components"].items() if c["master"] == bridge_master}
+    check.expect(len(bridges) == 80, f"{len(bridges)} pad bridges, expected 80")
+    for name, bond in bonds.items():
+        pad_name = name.removeprefix("IO_BOND_")
+        if pad_name not in pads:
+            check.expect(False, f"bond pad {name} has no pad cell {pad_name}")
+            continue
+        pad, outer = box_of(pads[pad_name], sizes), box_of(bond, sizes)
+        side = side_of(pad, die)
+        apart = {"west": pad[0] - outer[2], "east": outer[0] - pad[2],
+                 "south": pad[1] - outer[3], "north": outer[1] - pad[3]}[side]
+        check.expect(abs(apart - gap) < 0.01, f"{name} stands {apart:.3f} um off {pad_name}, expected {gap:g}")
+        wanted = {"west": (outer[2], outer[1], pad[0], outer[3]), "east": (pad[2], outer[1], outer[0], outer[3]),
+                  "south": (outer[0], outer[3], outer[2], pad[1]), "north": (outer[0], pad[3], outer[2], outer[1])}[side]
+        bridge = bridges.get(f"IO_BRIDGE_{pad_name}")
+        found = box_of(bridge, sizes) if bridge else None
+        check.expect(found is not None and all(abs(a - b) < 0.01 for a, b in zip(found, wanted)),
+                     f"no bridge of {pad_name} fills {wanted}, found {found}")
 
 
 def check_macros(check, design, sizes, core):
