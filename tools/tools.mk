@@ -18,13 +18,15 @@ export CTS_ARGS
 # cell area still free; the router's own setting lets it go on. It also
 # repairs by the worst end alone unless told to close every end within
 # reach, which left 229 ends of the derivative under the margin after the
-# tree stage.
-REPAIR_OPT_CONFIG ?= -area_per_period 20 -close_reachable 1
+# tree stage. At its normal effort and with the logic's form kept, the
+# repair left the FFEs' partial sums chained over long wires, 920 um on the
+# derivative's worst path in W29, and that path missed setup with the fill.
+# At high effort, and with -remap on the placement and after the tree,
+# the FFEs' D pins stand 0.64 ns or more after the tree (run P6), and the
+# placed netlist is still proved against the RTL.
+REPAIR_OPT_CONFIG ?= -area_per_period 20 -close_reachable 1 -effort high
 export REPAIR_OPT_CONFIG
-# Setup repair on the placement keeps the logic's form under -skip_pin_swap
-# unless -remap is given, which the level asks for with PLACE_REBUILD_LOGIC
-# (Makefile). The placed netlist is then proved against the RTL as before.
-PLACE_REPAIR_ARGS = $(if $(filter 1,$(PLACE_REBUILD_LOGIC)),-remap,)
+PLACE_REPAIR_ARGS ?= -remap
 export PLACE_REPAIR_ARGS
 SYNTH_THREADS ?= 4
 SIM_THREADS ?= 4
