@@ -15,7 +15,6 @@ DESIGN_JSON := design.json
 PROFILE_BANK := RM_IHPSG13_1P_64x64_c2_bm_bist
 NODE_ID_BITS := 5
 PLACE_SETUP_MARGIN := 0.3
-PLACE_REBUILD_LOGIC := 0
 CLOCK_SKEW_BOUND := 0.3
 else ifeq ($(LEVEL),fusilier128)
 TOP := fusilier128_chip
@@ -25,18 +24,12 @@ DESIGN_JSON := designs/fusilier128.json
 PROFILE_BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 NODE_ID_BITS := 7
 PLACE_SETUP_MARGIN := 0.5
-PLACE_REBUILD_LOGIC := 1
 CLOCK_SKEW_BOUND := 0.25
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
 # PLACE_SETUP_MARGIN is the setup margin, in ns, of the repair after
-# placement and after the clock tree (flow/place.tcl). PLACE_REBUILD_LOGIC
-# lets that repair rebuild cones of logic. The derivative's FFE products
-# come out of synthesis in AND rows, larger than the base's, and the sums
-# behind them were left chained across 920 um of wire on FFE 0's worst
-# path, which missed setup with the fill; rebuilt, its partial sums stand
-# 1.2 ns further from the clock after the tree (run P1). CLOCK_SKEW_BOUND, in
+# placement and after the clock tree (flow/place.tcl). CLOCK_SKEW_BOUND, in
 # ns, bounds the skew of the clock tree builder (flow/cts.tcl): at 0.3 ns
 # the derivative's core clock came to 0.524 ns of skew at sign-off's slow
 # corner against the limit of 0.45 ns, and at 0.25 ns to 0.342 ns.

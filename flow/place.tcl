@@ -218,9 +218,9 @@ foreach register $read_registers {
 }
 improve_placement
 
-# Setup repair on the legal placement sizes and buffers, and rebuilds cones
-# of logic where the level asks for it (Makefile); the placed netlist is
-# proved against the RTL either way. The routed
+# Setup repair on the legal placement sizes, buffers and rebuilds cones of
+# logic (PLACE_REPAIR_ARGS, tools/), and the placed netlist is proved
+# against the RTL. The routed
 # repair can only size cells, and the routed wires took 0.3 ns more than
 # the global routes promised in the RLS multipliers (run F5), so setup is
 # built here with that much in hand. The level sets it: in the 128-node
