@@ -2,8 +2,9 @@
 # Sign-off extracts the DEF, which holds no fill. A copy of the final DEF
 # carries the GDS's metal fill as wiring of VSS, so that the extractor counts
 # every piece as a grounded plate, and sign-off's slack check times both
-# copies. The extractor ignores a DEF FILLS section, which is why the pieces
-# go on a supply net. A grounded plate bounds the coupling of floating fill
+# copies, each in a folder that also holds the bridge cell's views, which
+# sign-off reads from the layout's folder. The extractor ignores a DEF FILLS
+# section, which is why the pieces go on a supply net. A grounded plate bounds the coupling of floating fill
 # from above. A violation makes sign-off exit 1, so its exit is not taken
 # here. The comparison passes when every setup and hold figure of the three modes
 # is at least 0 at every corner, in both runs, and fails on a missing one.
@@ -23,6 +24,9 @@ fill-timing: flow/fill_timing.py
 	cp $(FILL_TIMING_DEF) $(FILL_TIMING_DIR)/bare/6_final.def
 	ln -s $(abspath $(FILL_TIMING_GDS)) $(FILL_TIMING_DIR)/bare/6_final.gds
 	ln -s $(abspath $(FILL_TIMING_GDS)) $(FILL_TIMING_DIR)/filled/6_final.gds
+	for copy in bare filled; do \
+	  ln -s $(abspath $(PAD_BRIDGE_LEF)) $(abspath $(PAD_BRIDGE_GDS)) $(FILL_TIMING_DIR)/$$copy/ || exit 1; \
+	done
 	$(FILL_TIMING_PYTHON) flow/fill_timing.py carry --def $(FILL_TIMING_DEF) --gds $(FILL_TIMING_GDS) \
 	  --out $(FILL_TIMING_DIR)/filled/6_final.def --report $(FILL_TIMING_DIR)/carry.json --form $(FILL_TIMING_FORM) \
 	  > $(FILL_TIMING_DIR)/carry.log 2>&1 || { tail -n 12 $(FILL_TIMING_DIR)/carry.log; exit 1; }
