@@ -85,7 +85,9 @@ bench-cdc: $(FILE_LIST) $(RTL_FILES) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 
 # The same probes on the routed netlist. The bad inputs are a copy in which
 # the phase register's net is renamed, so that its probe floats, and a copy
-# in which the core reset is taken from the first synchronizer stage.
+# in which the core reset is taken from the first synchronizer stage: every
+# load of the second stage but the scan input moves to the first, the
+# bypass multiplexer itself or a buffer that repair put ahead of it.
 CDC_FINAL_SIM = $(GATE_SIM) -DFUSILIER_NETLIST $(BENCH_FILES) tb/fusilier_cdc_probes.sv $(1) $(KIT_MODELS) \
   --top $(BENCH_TOP) +period_ns=7.5
 PHASE_NET := \\u_core\.u_frontend\.u_control\.read_phase\[
@@ -113,8 +115,12 @@ bench-cdc-final: $(FINAL_NETLIST) $(BENCH_FILES) tb/fusilier_cdc_probes.sv
 	test "$$(grep -c 'u_control\.phase_renamed\[' $(GATE_CHECK_DIR)/cdc_renamed.v)" -gt 0
 	! $(call CDC_FINAL_SIM,$(GATE_CHECK_DIR)/cdc_renamed.v) +test=fixed > $(GATE_CHECK_DIR)/cdc_final_renamed.log 2>&1
 	$(call expect_cdc_fail,$(GATE_CHECK_DIR)/cdc_final_renamed.log,probe: group_phase not found)
-	sed 's/\.A0($(CORE_RESET_STAGE)2 )/.A0($(CORE_RESET_STAGE)1 )/' $(FINAL_NETLIST) > $(GATE_CHECK_DIR)/cdc_one_stage.v
-	test "$$(grep -c '\.A0($(CORE_RESET_STAGE)1 )' $(GATE_CHECK_DIR)/cdc_one_stage.v)" -eq 1
+	sed -E '/\.(Q|SCD)\($(CORE_RESET_STAGE)2 \)/!s/\($(CORE_RESET_STAGE)2 \)/($(CORE_RESET_STAGE)1 )/' \
+	  $(FINAL_NETLIST) > $(GATE_CHECK_DIR)/cdc_one_stage.v
+	test "$$(grep -c '($(CORE_RESET_STAGE)2 )' $(GATE_CHECK_DIR)/cdc_one_stage.v)" \
+	  -eq "$$(grep -E -c '\.(Q|SCD)\($(CORE_RESET_STAGE)2 \)' $(FINAL_NETLIST))"
+	test "$$(grep -c '($(CORE_RESET_STAGE)1 )' $(GATE_CHECK_DIR)/cdc_one_stage.v)" \
+	  -gt "$$(grep -c '($(CORE_RESET_STAGE)1 )' $(FINAL_NETLIST))"
 	! $(call CDC_FINAL_SIM,$(GATE_CHECK_DIR)/cdc_one_stage.v) +test=fixed > $(GATE_CHECK_DIR)/cdc_final_one_stage.log 2>&1
 	$(call expect_cdc_fail,$(GATE_CHECK_DIR)/cdc_final_one_stage.log,core_reset_release)
 
