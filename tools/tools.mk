@@ -22,7 +22,7 @@ export CTS_ARGS
 # repair left the FFEs' partial sums chained over long wires, 920 um on the
 # derivative's worst path in W29, and that path missed setup with the fill.
 # At high effort, and with -remap on the placement and after the tree,
-# the FFEs' D pins stand 0.64 ns or more after the tree (run P6), and the
+# the FFEs' D pins stand 0.64 ns or more after the tree (run Q3), and the
 # placed netlist is still proved against the RTL.
 REPAIR_OPT_CONFIG ?= -area_per_period 20 -close_reachable 1 -effort high
 export REPAIR_OPT_CONFIG
