@@ -1451,3 +1451,150 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_7.rst``
+   * - D2
+     - release 1.7's GDS of both levels, ``flow/gds_check.py`` on the four
+       pad rows cut out whole
+     - GDS check: Pad.d1R at every bond pad, 26 markers a row, nothing else
+       counted
+     -
+     -
+     -
+     -
+     - 104 a level (own check)
+     -
+     - ``release_1_8.rst``
+   * - L1
+     - W29's derivative netlist and pads, setup repair with ``-remap`` on
+       the placement and after the tree
+     - ECO stage (flow's extraction)
+     - +0.067 (flow; W29 -0.090)
+     - 0
+     - +0.246 (flow)
+     - 2 tracks on 2 edges
+     - 0
+     - 42,892 cells
+     - ``release_1_8.rst``
+   * - L2
+     - W29's derivative, timing-driven placement over 30% of the ends
+     - clock tree
+     - +0.063 (placement parasitics)
+     -
+     - +0.019
+     -
+     -
+     -
+     - ``release_1_8.rst``
+   * - L3
+     - W29's derivative, no register spreading in placement
+     - clock tree
+     - +0.162 (as W29)
+     -
+     - +0.103
+     -
+     -
+     -
+     - ``release_1_8.rst``
+   * - L4
+     - W29's derivative, placement timed against the tree's latency
+     - clock tree
+     - +0.141
+     -
+     - +0.102
+     -
+     -
+     -
+     - ``release_1_8.rst``
+   * - L5
+     - W29's derivative, tree-stage repair without placing again
+     - clock tree
+     - +0.162 (as W29)
+     -
+     - +0.103
+     -
+     -
+     -
+     - ``release_1_8.rst``
+   * - Y1
+     - the derivative synthesized with the base's operator forms
+     - synthesis
+     - (no operator matched)
+     -
+     -
+     -
+     -
+     - 42,918 cells by synthesis's count, as W29
+     - ``release_1_8.rst``
+   * - Q1
+     - the derivative with the bond pads moved and ``-remap``, router on 6
+       threads
+     - GDS, GDS check, sign-off ``routing`` and ``lvs``
+     - -0.091 (flow)
+     - -0.15 (flow)
+     - +0.341 (flow)
+     -
+     - 0; GDS check clean
+     - 42,892 cells
+     - ``release_1_8.rst``
+   * - Q2
+     - Q1 on 8 threads
+     - clock tree
+     - +0.090 (as Q1)
+     -
+     - +0.108
+     -
+     -
+     -
+     - ``release_1_8.rst``
+   * - Q3
+     - Q2 with the repair at high effort
+     - final; sign-off ``equiv`` and ``rtl``
+     - +0.329 (flow)
+     - 0
+     - +0.350 (flow)
+     - 1 track on 1 edge
+     - 0
+     - 42,892 cells
+     - ``release_1_8.rst``
+   * - Q4
+     - the base with the bond pads moved, repair as in release 1.7
+     - ECO stage
+     - +0.043 (flow)
+     - 0
+     - +0.417 (flow)
+     - 1 track on 1 edge
+     - 0
+     - 40,709 cells
+     - ``release_1_8.rst``
+   * - Q5
+     - Q4 with ``-remap`` and the repair at high effort
+     - ECO stage
+     - +0.385 (flow)
+     - 0
+     - +0.404 (flow)
+     - none
+     - 0
+     - 40,709 cells
+     - ``release_1_8.rst``
+   * - W31
+     - release 1.8, both levels, ``--record``, commit 7e5cfd9, from
+       synthesis
+     - whole sign-off at both levels, SIGNOFF PASS 30 checks each; 65 of
+       69 steps pass, three own steps mended and passed after it, the
+       derivative's ``views-check`` fails
+     - +0.345 base (+0.142 with fill), +0.304 derivative (+0.250 with fill)
+     - 0
+     - +0.135 base (+0.106 with fill), +0.092 derivative (+0.077 with fill)
+     - base none, derivative 1 track on 1 edge
+     - 0
+     - 40,709 and 42,892 cells; 45.87% and 52.29%; 66.90 and 66.78 mW
+     - ``release_1_8.rst``
+   * - CI22
+     - ``.ci/run`` on a clean clone of commit 6e9adc1, empty home
+     - CI, 38 passed, 0 failed, 710 s (beside W31)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_8.rst``
