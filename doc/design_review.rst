@@ -674,8 +674,8 @@ checked and found sound.
      - Pad rows start 139 um inside the die edge, and a 1 um I/O filler
        follows each IOVDD pad. The other 1 um ends the side.
      - ``tests/check_floorplan.py`` (pad positions and fillers, in CI);
-       ``make check_gds``: the kit's main and extra rules on every joint of
-       the pad ring, in ``make signoff``
+       ``make check_gds``: the kit's main and extra rules on each whole pad
+       row, in ``make signoff``
      - closed: on the old ring ``check_floorplan`` fails 8 items and the
        joint check finds Cnt.b at the four joints (run D1); at the head
        both pass on both levels (W29)
@@ -693,3 +693,34 @@ checked and found sound.
      - closed: the check finds both markers on the old ring, at (1119.8,
        345.4) and (1119.8, 1896.2) um (run D1), and none at the head on
        either level (W29)
+   * - 44
+     - A bond pad abutting its pad cell has its passivation opening 8.14 um
+       from the cell's guard-ring Activ, under the 11.2 um that the kit
+       recommends (Pad.d1R), at every pad of both levels. The GDS check cut
+       the pad ring into 12 um joint clips, so each marker, which runs along
+       a pad, reached a clip's edge and was not counted.
+     - medium
+     - Each bond pad stands 5 um off its cell, and a bridge of the pad
+       pin's metals (Metal2 to TopMetal2) fills the gap. The bond pads keep
+       27.6 um to the seal ring (Pad.dR 25 um). ``make check_gds`` cuts
+       each pad row out whole.
+     - ``tests/check_floorplan.py`` (bond-pad gap and bridges, in CI);
+       ``make check_gds`` in ``make signoff``
+     - closed: on release 1.7's layouts the check counts Pad.d1R 26 times
+       in each pad row (run D2) and ``check_floorplan`` fails 161 items; at
+       the head both pass on both levels (W31)
+   * - 45
+     - In the derivative, FFE 0's setup in ``func150`` at the slow corner
+       with the metal fill was -0.020 ns (W29). Its products come out of
+       synthesis in AND rows, larger than the base's, and the partial sums
+       behind them ran over 920 um of wire on the worst path, against
+       323 um in the base.
+     - high
+     - The layout's setup repair runs at high effort and rebuilds cones of
+       logic on the placement and after the tree, at both levels, because
+       the bond pads' move placed both anew and left the base near 0 with
+       the fill as well. The placed netlist is proved against the RTL in CI.
+     - ``make fill-timing`` and ``signoff run`` of both levels; the placed
+       netlist's proof in CI
+     - closed: setup in ``func150`` at the slow corner with the fill is
+       +0.250 ns in the derivative and +0.142 ns in the base (W31)
