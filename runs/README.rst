@@ -1598,3 +1598,13 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_8.rst``
+   * - CI23
+     - ``.ci/run`` on a clean clone of commit 7c0e220, empty home
+     - CI, 38 passed, 0 failed, 522 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_8.rst``

@@ -260,7 +260,8 @@ seal ring listed apart, and LVS passed 23 of 23 items, the new one the
 bridge, which it takes for a black box.
 
 CI22 (``.ci/run`` on a clean clone of commit 6e9adc1, empty home, beside
-W31) passed 38 steps, 0 failed, in 710 s.
+W31) passed 38 steps, 0 failed, in 710 s, and CI23 (commit 7c0e220, with
+the mends, figures and records, alone on the machine) in 522 s.
 
 Not run, and weaknesses
 -----------------------
