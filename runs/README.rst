@@ -1464,8 +1464,8 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      - ``release_1_8.rst``
    * - L1
-     - W29's derivative netlist and pads, setup repair with ``-remap`` on
-       the placement and after the tree
+     - W29's derivative netlist and pads, setup repair rebuilding cones of
+       logic on the placement and after the tree
      - ECO stage (flow's extraction)
      - +0.067 (flow; W29 -0.090)
      - 0
@@ -1525,8 +1525,8 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 42,918 cells by synthesis's count, as W29
      - ``release_1_8.rst``
    * - Q1
-     - the derivative with the bond pads moved and ``-remap``, router on 6
-       threads
+     - the derivative with the bond pads moved and cones rebuilt, router on
+       6 threads
      - GDS, GDS check, sign-off ``routing`` and ``lvs``
      - -0.091 (flow)
      - -0.15 (flow)
@@ -1566,7 +1566,7 @@ both modes and all corners, and the DRC column gives the router's markers.
      - 40,709 cells
      - ``release_1_8.rst``
    * - Q5
-     - Q4 with ``-remap`` and the repair at high effort
+     - Q4 with cones rebuilt and the repair at high effort
      - ECO stage
      - +0.385 (flow)
      - 0

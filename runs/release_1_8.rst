@@ -81,8 +81,8 @@ pads, judged by the worst slack of the FFEs' ``D`` pins after the tree
      - +0.162; +0.325, +0.241, +0.186 (FFE 1's y +0.162)
      - routed -0.090 ns, sign-off with fill -0.020 ns
    * - L1
-     - setup repair at placement and after the tree rebuilds cones
-       (``-remap``)
+     - setup repair at placement and after the tree rebuilds cones of
+       logic
      - +0.176; +0.321, +1.454, +0.415
      - routed +0.067 ns (FFE 0's product); the placed netlist proved equal
        to the RTL in about 30 s
@@ -95,7 +95,7 @@ pads, judged by the worst slack of the FFEs' ``D`` pins after the tree
      - the same as W29
      - no effect
    * - L4
-     - timing-driven placement against the tree's latency (``-virtual_cts``)
+     - timing-driven placement against the tree's latency
      - +0.141; +0.434, +0.314, +0.141
      - dropped
    * - L5
@@ -103,9 +103,8 @@ pads, judged by the worst slack of the FFEs' ``D`` pins after the tree
      - the same as W29
      - no effect
    * - Y1
-     - the derivative synthesized with the base's operator forms
-       (``synthesize -like``)
-     - none: FLOW-063, 0 of 120 operators matched
+     - the derivative synthesized with the base's record of operator forms
+     - none: synthesis matched 0 of its 120 operators to the record
      - no effect
 
 Timing-driven placement weighs the nets of the ends nearest the worst
@@ -127,7 +126,7 @@ lower again:
      - after the tree: tree stage WNS; FFE 0 product, partial, y
      - routed worst setup, flow's extraction
    * - Q1
-     - derivative, bond pads moved, ``-remap``, router on 6 threads
+     - derivative, bond pads moved, cones rebuilt, router on 6 threads
      - +0.090; +0.234, +0.362, +0.365 (FFE 1's partial +0.272)
      - -0.091 ns (FFE 0's product[130]); FFE 1's y -0.032 ns
    * - Q2
@@ -143,19 +142,20 @@ lower again:
      - -0.090 (global route +0.098)
      - +0.043 ns
    * - Q5
-     - Q4 with ``-remap`` and the repair at high effort
+     - Q4 with cones rebuilt and the repair at high effort
      - -0.018 (global route +0.227)
      - +0.385 ns
 
 W29's base read +0.237 ns by the flow's extraction and +0.228 ns at
 sign-off, and its fill cost 0.072 ns, so Q4's base would have come close to
 0 with the fill. At high effort the tree stage rebuilt 43,900 of the
-derivative's cones (``RSZ-9903``) and took 200 s instead of 100 s.
+derivative's cones and took 200 s instead of 100 s.
 Sign-off's ``equiv`` (final against synthesized netlist) and ``rtl`` checks
 passed on Q3's final netlist, in 31 s and 348 s; 391 of the ``rtl`` check's
 18,007 compare points rest on its 20,000 random cycles, as it notes. Both
-levels now take ``-remap`` on the placement and after the tree and the
-repair at high effort (``tools/tools.mk``), and W31 lays them out so.
+levels now rebuild cones on the placement and after the tree, with the
+repair at high effort (``tools/``, where the options are named), and W31
+lays them out so.
 
 Q1's layout went on through the GDS: ``make check_gds`` found no marker on
 the whole die, the six windows or the four pad rows; Pad.d1R and Pad.fR
