@@ -1608,3 +1608,14 @@ both modes and all corners, and the DRC column gives the router's markers.
      -
      -
      - ``release_1_8.rst``
+   * - W32
+     - the base's sign-off at commit e808c83 on W31's layout, ``--release``
+     - whole sign-off, SIGNOFF PASS 31 checks (lock, record 20 of 20,
+       faults 17 of 17)
+     - (W31)
+     - 0
+     - (W31)
+     - (W31)
+     - 0
+     - 40,709 cells; 66.90 mW
+     - ``release_1_8.rst``

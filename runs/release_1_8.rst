@@ -263,10 +263,27 @@ CI22 (``.ci/run`` on a clean clone of commit 6e9adc1, empty home, beside
 W31) passed 38 steps, 0 failed, in 710 s, and CI23 (commit 7c0e220, with
 the mends, figures and records, alone on the machine) in 522 s.
 
+Release run W32
+---------------
+
+W32 ran ``signoff run signoff/fusilier.toml --release`` at commit e808c83
+on W31's base layout, after the mends::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 351 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fusilier: 31 passed; not applicable: frozen, rebuilt, levels
+
+At release the deck notes that the kit's extra rules were not run on a
+design of over 10,000 cells; ``make check_gds`` runs them on the windows
+and pad rows.
+
 Not run, and weaknesses
 -----------------------
 
-* No ``--release`` run was made; W31 ran with ``--record``.
+* No ``--release`` run of the derivative, and no whole ``make signoff
+  SIGNOFF_FLAGS=--release``; W31 ran with ``--record``, W32 the base's
+  sign-off alone.
 * The three mended steps were run again alone on W31's layouts, not in a
   whole ``make signoff``.
 * The derivative's ``views-check`` fails (above).
